@@ -1,0 +1,420 @@
+Hamal-MXU interface
+===================
+
+Hamal-MXU computes one INT8 convolution layer per pass. It reads activations
+and weights from its own SRAMs, multiplies and accumulates them in eight tiles
+of 8 output channels by P pixels, requantizes every result to INT8 and streams
+the results out. A checker recomputes the sum of every pixel's 64 results from
+the same activations, and any difference raises ``fault``. This document
+specifies what is seen at the ports and registers. The sizing parameter P
+(``PIXELS``) is 4 in this implementation.
+
+Ports
+-----
+
+All ports are on the north edge except the fabric link, which enters on the
+west edge and leaves on the east edge. No port is on the south edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock, 1.125 GHz
+   * - ``fab_clk``
+     - in
+     - 1
+     -
+     - fabric clock, 600 MHz, asynchronous to ``core_clk``
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``fab_rst_n``
+     - in
+     - 1
+     - async
+     - fabric reset, active low
+   * - ``ld_valid``, ``ld_ready``
+     - in, out
+     - 1, 1
+     - core
+     - load port handshake
+   * - ``ld_addr``
+     - in
+     - 11
+     - core
+     - load address (see `Load port`_)
+   * - ``ld_data``
+     - in
+     - 256
+     - core
+     - load data
+   * - ``out_valid``, ``out_ready``
+     - out, in
+     - 1, 1
+     - core
+     - output stream handshake
+   * - ``out_last``
+     - out
+     - 1
+     - core
+     - last beat of a group
+   * - ``out_data``
+     - out
+     - 64
+     - core
+     - one output channel of one pixel from each tile
+   * - ``fault``
+     - out
+     - 1
+     - core
+     - one-cycle pulse for each group whose checksum mismatched
+   * - ``ahb_*``
+     - in, out
+     -
+     - fab
+     - AHB-Lite slave, 32-bit data, 12-bit address
+   * - ``lnk_in_valid``, ``lnk_in_data``
+     - in
+     - 1, 288
+     - fab
+     - fabric link input (west)
+   * - ``lnk_out_valid``, ``lnk_out_data``
+     - out
+     - 1, 288
+     - fab
+     - fabric link output (east)
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable, 0 in functional mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 42, 42
+     - core, fab
+     - scan chains (see `Scan`_)
+
+A transfer on a valid/ready port happens at a rising ``core_clk`` edge at
+which both valid and ready are high. ``ld_ready`` and ``out_valid`` are driven
+from registers and never depend combinationally on an input. No path runs
+combinationally from an AHB-Lite input to an AHB-Lite output.
+
+Data format
+-----------
+
+A pass computes G groups with one set of weights. A group is P adjacent output
+pixels of one image row by 64 output channels. Output channel ``o`` is
+computed by tile ``o / 8``, as its local channel ``o % 8``.
+
+The image is H rows by W columns with C input channels. C is a multiple of 8,
+and ``N = C / 8`` is the number of 8-channel words per pixel. The window is
+1x1 or 3x3, with stride 1 and zero padding of one pixel at every image border
+for 3x3. The reduction depth is K = 8N for 1x1 and K = 72N for 3x3.
+
+For step ``k`` of a group (0 to K-1), with ``j = k % 8``, the word index
+``w = k / 8`` is split into the window offset and the channel word:
+
+* 1x1: ``cw = w``, ``ky = kx = 1``.
+* 3x3: ``cw = w % N``, ``kx = (w / N) % 3``, ``ky = w / (3N)``.
+
+The activation of pixel ``p`` (0 to P-1) at step ``k`` of a group whose first
+output pixel is ``(y, x0)`` is channel ``8 cw + j`` of input pixel
+``(y + ky - 1, x0 + p + kx - 1)``, or 0 when that pixel lies outside the
+image. Groups are numbered from 0 in row-major order: group ``g`` has
+``y = g / (W/P)`` and ``x0 = P (g % (W/P))``. G = H W / P.
+
+For each output channel ``o`` and pixel ``p`` of a group, with ``a[k][p]``
+the activation and ``w[o][k]`` the weight of step ``k`` (all signed INT8):
+
+* ``acc = sum over k of a[k][p] w[o][k]``, a 24-bit signed value.
+* ``z = acc * scale[o] + bias[o]``, exact (40-bit signed), with ``scale``
+  unsigned 16-bit and ``bias`` signed 32-bit.
+* ``q = sat8((z + R) >>> shift)``, where ``R = 2^(shift-1)`` for shift > 0
+  and 0 for shift = 0, ``>>>`` is an arithmetic shift and ``sat8`` clamps to
+  -128 to 127.
+* ``r = z - (q << shift)``, the exact 40-bit residual.
+
+The checker forms ``S_p = sum over k of a[k][p] ws[k] + B`` modulo 2^48, where
+``ws[k]`` is the weight-sum word of step ``k`` and ``B`` the bias-sum word.
+Software loads ``ws[k] = sum over o of w[o][k] scale[o]`` and
+``B = sum over o of bias[o]``. The checker compares ``S_p`` with the sum over
+the 64 channels of ``(q << shift) + r``, which equals the sum of ``z``. Any
+difference in any pixel of a group makes that group faulted.
+
+Output stream
+-------------
+
+Each group produces 8P beats in pixel-major order. Beat ``b`` of a group
+(0 to 8P-1) holds channel ``c = b % 8`` of pixel ``p = b / 8`` from every
+tile: byte ``t`` of ``out_data`` (bits ``8t+7`` to ``8t``) is ``q`` of
+output channel ``8t + c``. ``out_last`` is high on beat 8P-1 of every group.
+Beats leave in group order, and a pass of G groups produces exactly 8PG beats.
+
+Without back-pressure the first beats of consecutive groups are exactly K
+cycles apart, so the engine sustains 64P MACs per cycle. The values of a
+group leave the tiles' drain ports 2 cycles before they appear on
+``out_data``.
+
+``out_ready`` may be low in any cycle and may depend on ``out_valid``. The
+engine registers ``stall = out_valid and not out_ready`` and freezes its whole
+pipeline for one cycle for each cycle in which that register is high. A beat
+offered on ``out_data`` stays unchanged until it is taken. Back-pressure
+changes no value and loses or repeats no beat.
+
+Fault output
+------------
+
+``fault`` is high for exactly one ``core_clk`` cycle for each faulted group
+and is low otherwise. Without back-pressure it is high exactly 4 cycles after
+the cycle in which the group's last beat first appears on ``out_data``, which
+is 6 cycles after the group's last value leaves a tile's drain port. Under
+back-pressure the pulse is delayed by one cycle for every cycle in which the
+stall register is high between those two points, and still follows the
+group's last beat. The fault log (``FAULT_*`` registers) records every
+faulted group.
+
+Load port
+---------
+
+The load port writes the SRAMs and the tiles' scale and bias registers. A beat
+is accepted at an edge where ``ld_valid`` and ``ld_ready`` are high. Accepted
+beats are written in the order that they were accepted. ``ld_ready`` is low
+during core reset and whenever the port's two-entry buffer cannot take a beat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ld_addr``
+     - Target
+     - Data
+   * - ``0x000`` to ``0x1FF``
+     - weights of step ``k = ld_addr[8:1]``; half ``h = ld_addr[0]``
+     - ``h = 0``: channels 0 to 7 and 32 to 39 in bits 127:0 (tiles 0 and 4),
+       channels 8 to 15 and 40 to 47 in bits 255:128 (tiles 1 and 5).
+       ``h = 1``: tiles 2 and 6, then tiles 3 and 7. Within a tile's 64 bits,
+       byte ``j`` is the weight of its local channel ``j``.
+   * - ``0x200`` to ``0x2FF``
+     - activation word ``ld_addr[7:0]`` of all four activation SRAMs
+     - bits ``64s+63`` to ``64s`` go to activation SRAM ``s``; byte ``j`` is
+       channel ``8 cw + j``
+   * - ``0x300`` to ``0x3FF``
+     - weight sum ``ws[k]``, ``k = ld_addr[7:0]``
+     - bits 31:0, signed
+   * - ``0x400`` to ``0x43F``
+     - scale and bias of output channel ``ld_addr[5:0]``
+     - scale in bits 15:0 (unsigned), bias in bits 63:32 (signed)
+   * - ``0x440``
+     - bias sum ``B``
+     - bits 47:0
+   * - any other
+     - none
+     - accepted and discarded
+
+Input pixel ``(y, x)`` with channel word ``cw`` is stored in activation SRAM
+``x % 4`` at word ``((y W/4) + x/4) N + cw``. W must be a multiple of 4, and
+the image must fit: ``H W N / 4 <= 256``.
+
+A pass is busy from the accepted start until its last beat has been taken and
+its last group checked. Beats to the weights, weight sums, scales, biases and
+bias sum are written only while no pass is busy. One that arrives during a
+pass waits in the buffer, and later beats wait behind it. Activation beats are
+also written during a pass, in cycles in which the feeders do not read the
+activation SRAMs and the stall register is low. Software writes only
+activation words that the running pass has finished reading, so that the next
+image streams in while a pass computes. A pass reads words of group ``g``
+only while it feeds group ``g``; for 3x3 it also reads the neighbouring rows.
+A start is accepted only once every beat accepted before it has been written,
+so the first read of a pass sees all of them.
+
+Registers
+---------
+
+The AHB-Lite slave decodes ``ahb_haddr[11:0]`` and supports single 32-bit
+accesses. Every access takes one data-phase cycle with OKAY, except an ERROR,
+which takes two cycles (``ahb_hreadyout`` low with ``ahb_hresp`` high, then
+both high). ``ahb_hburst``, ``ahb_hprot`` and ``ahb_hmastlock`` are ignored.
+An access is answered with ERROR, and has no effect, when:
+
+* ``ahb_hsize`` is not 2 or the address is not a multiple of 4,
+* the address is not in the table below,
+* a read-only register is written,
+* the register is core-side and the core is in reset,
+* the fabric side is itself in reset (see `Resets`_),
+* a start is written while a start is pending, or with a configuration that
+  is not legal (see below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Side
+     - Access
+     - Reset
+     - Fields
+   * - ``0x000``
+     - ``ID``
+     - fabric
+     - RO
+     - ``0x484D5855``
+     - constant
+   * - ``0x004``
+     - ``CTRL``
+     - core
+     - WO, reads 0
+     - 0
+     - bit 0 ``START``: writing 1 requests a pass
+   * - ``0x008``
+     - ``STATUS``
+     - core
+     - RO
+     - 0
+     - bit 0 ``BUSY``, bit 1 ``PENDING``, bit 2 ``FAULTED`` (a group of the
+       last pass faulted), bits 31:16 ``PASSES`` (passes completed, wraps)
+   * - ``0x00C``
+     - ``FAULT_COUNT``
+     - core
+     - RO
+     - 0
+     - bits 15:0 faulted groups since the last accepted start
+   * - ``0x010``
+     - ``FAULT_GROUP``
+     - core
+     - RO
+     - 0
+     - bits 15:0 number of the last faulted group, bits 18:16 number of its
+       pixels that mismatched (1 to P)
+   * - ``0x020``
+     - ``CFG_WINDOW``
+     - fabric
+     - RW
+     - 0
+     - bit 0: 0 for 1x1, 1 for 3x3
+   * - ``0x024``
+     - ``CFG_WORDS``
+     - fabric
+     - RW
+     - 4
+     - bits 5:0 ``N = C/8``
+   * - ``0x028``
+     - ``CFG_WIDTH``
+     - fabric
+     - RW
+     - 4
+     - bits 10:0 ``W``
+   * - ``0x02C``
+     - ``CFG_HEIGHT``
+     - fabric
+     - RW
+     - 1
+     - bits 10:0 ``H``
+   * - ``0x030``
+     - ``CFG_SHIFT``
+     - fabric
+     - RW
+     - 0
+     - bits 4:0 the requantizer's shift
+
+A configuration is legal when ``32 <= K <= 256`` (``4 <= N <= 32`` for 1x1,
+``1 <= N <= 3`` for 3x3), W is a non-zero multiple of 4 and of P, H is not
+zero and ``H W N <= 1024``.
+
+Writing 1 to ``START`` takes a copy of the five configuration registers and
+marks a start pending. The core accepts a pending start when no pass is busy,
+no load beat is waiting and the core is out of reset. The accepted pass runs
+only on its own copy: configuration writes, and a fabric reset, after the
+start write change nothing in it. ``BUSY`` is high from the accepted start to
+the end of the pass, ``PENDING`` while a written start waits. A start written
+during a busy pass is therefore held and begins when the pass ends. ``FAULTED``
+and ``FAULT_COUNT`` clear when a start is accepted. Core-side register values
+reach the fabric side through a handshake and may be read a few cycles late.
+
+Resets
+------
+
+Each reset pin may be asserted asynchronously. Each is synchronized in its own
+domain and in the other, and must be held low for at least 16 ``core_clk``
+cycles and at least 8 ``fab_clk`` cycles. Either reset clears both halves of
+the start handshake and of the status handshake.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``core_rst_n``
+     - Ends any pass: no beat and no ``fault`` follow until a new start is
+       accepted. Clears the load buffer, the output stream, the stall
+       register, ``STATUS``, the fault log and any pending start.
+       ``ld_ready``, ``out_valid`` and ``fault`` are low during it. Core-side
+       registers answer ERROR; the fabric-side registers work as usual.
+   * - ``fab_rst_n``
+     - Returns the configuration registers to their reset values, drops the
+       two link beats in flight and any that arrive during it
+       (``lnk_out_valid`` low), and discards a start that the core has not
+       accepted. A running pass continues with its own copy. The AHB-Lite
+       slave answers every selected transfer with ERROR while its logic is in
+       reset, including up to 3 ``fab_clk`` cycles after ``fab_rst_n`` rises.
+       Outside a transfer it drives ``ahb_hreadyout`` high and
+       ``ahb_hresp`` low.
+
+A reset of one domain alone neither loses nor invents a start: a start is
+accepted once, or is discarded by a reset, and only a write of ``START``
+creates one. Load-port beats and AHB-Lite transfers may begin in the first
+cycle after either reset ends. A load beat is accepted once ``ld_ready``
+rises, and an AHB-Lite transfer gets OKAY once the slave is out of reset.
+
+Fabric link
+-----------
+
+``lnk_out_valid`` and ``lnk_out_data`` repeat ``lnk_in_valid`` and
+``lnk_in_data`` exactly two ``fab_clk`` cycles later. The link has no ready.
+``lnk_out_data`` holds the last valid beat while ``lnk_out_valid`` is low.
+
+Concurrent requests
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - weight, weight-sum, scale, bias or bias-sum beat during a pass
+     - accepted into the buffer while it has room, written after the pass ends
+   * - activation beat during a pass
+     - written in the next cycle without a feeder read or stall
+   * - load beat accepted before a start is accepted
+     - written before the pass's first read
+   * - start written during a pass
+     - held pending, accepted when the pass ends
+   * - start written while one is pending
+     - ERROR, ignored
+   * - configuration write while a start is pending or a pass runs
+     - takes effect at the next start write
+   * - ``out_ready`` low in any cycle of a group
+     - pipeline frozen, no value changed
+   * - AHB-Lite access during core reset
+     - fabric-side registers as usual, core-side ERROR
+   * - AHB-Lite access during fabric reset or its synchronizer delay
+     - ERROR
+   * - load beat during core reset
+     - not accepted (``ld_ready`` low)
+
+Scan
+----
+
+Scan is full and mux-D. ``scan_in[32+i]`` and ``scan_out[32+i]`` carry the
+top's own chains, 8 in the core domain (``i`` = 0 to 7) and 2 in the fabric
+domain (``i`` = 8, 9). ``scan_in[4t+c]`` and ``scan_out[4t+c]`` carry chain
+``c`` of tile ``t``. Each chain holds at most 1,000 flops of one clock domain
+and shifts on the rising edge while ``scan_en`` is high.
