@@ -279,7 +279,7 @@ An access is answered with ERROR, and has no effect, when:
      - core
      - RO
      - 0
-     - bit 0 ``BUSY``, bit 1 ``PENDING``, bit 2 ``FAULTED`` (a group of the
+     - bit 0 ``BUSY`` (pass pending or running), bit 1 ``PENDING``, bit 2 ``FAULTED`` (a group of the
        last pass faulted), bits 31:16 ``PASSES`` (passes completed, wraps)
    * - ``0x00C``
      - ``FAULT_COUNT``
@@ -333,19 +333,24 @@ Writing 1 to ``START`` takes a copy of the five configuration registers and
 marks a start pending. The core accepts a pending start when no pass is busy,
 no load beat is waiting and the core is out of reset. The accepted pass runs
 only on its own copy: configuration writes, and a fabric reset, after the
-start write change nothing in it. ``BUSY`` is high from the accepted start to
-the end of the pass, ``PENDING`` while a written start waits. A start written
-during a busy pass is therefore held and begins when the pass ends. ``FAULTED``
-and ``FAULT_COUNT`` clear when a start is accepted. Core-side register values
-reach the fabric side through a handshake and may be read a few cycles late.
+start write change nothing in it. ``BUSY`` reads high from the ``START`` write
+to the end of the pass, with no gap at the acceptance, and ``PENDING`` while a
+written start waits. A core-side change reaches the fabric-side registers
+within 12 ``fab_clk`` cycles. A start written during a busy pass is therefore
+held and begins when the pass ends. ``FAULTED`` and ``FAULT_COUNT`` clear when a
+start is accepted.
 
 Resets
 ------
 
 Each reset pin may be asserted asynchronously. Each is synchronized in its own
 domain and in the other, and must be held low for at least 16 ``core_clk``
-cycles and at least 8 ``fab_clk`` cycles. Either reset clears both halves of
-the start handshake and of the status handshake.
+cycles and at least 8 ``fab_clk`` cycles. A domain's logic is in reset from
+the second rising edge of its clock after the pin falls to the second rising
+edge after the pin rises. The other domain sees the reset two edges of its own
+clock later. Either reset clears both halves of the start handshake and of the
+status handshake. In this section "during" a reset means while the logic is in
+reset.
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,157 @@
+Hamal-MXU design review
+=======================
+
+The plan was reviewed against the requirements before design work, by working
+concrete cases through it and recomputing its budgets. Findings R1 to R9 come
+from the first review and R10 to R13 from a second review of the revised
+plan. The plan has been changed as the fix column says, and each finding is
+covered by a testbench run or a flow run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A stall lost an SRAM word and the check missed it. With the address
+       register at step 10, the SRAM output at word 9 and the read register
+       at word 8, one frozen edge let the SRAM's output register take word
+       10, and the tiles saw steps 8, 10, 10, 11. The weight sums slipped
+       alike, so the checksum agreed with the wrong result. An activation
+       SRAM frozen after a read presented X.
+     - serious
+     - While the stall register is high, each SRAM takes its address and chip
+       enable from a copy of the previous cycle's values and reads its word
+       again. Weights and weight sums have separate address counters.
+     - bench run stall_every_step (``out_ready`` low for 1, 2, 3 and 7
+       cycles at each step of a group, K = 32 and 72), and an assertion in
+       each SRAM wrapper
+   * - R2
+     - The predicted checksum was overwritten before its group was compared.
+       At P = 4 and K = 32 group g is compared about 41 cycles after its
+       shadow copy, but the single predictor register took group g + 1's
+       sums at 32. All groups but the last faulted. K = 40, and P = 3 at
+       K = 32, failed too.
+     - serious
+     - A two-entry queue of predicted sums with the group number, released
+       after the group's last compare. 8P + 11 cycles stay below 2K for
+       all K.
+     - bench run back_to_back_groups (K = 32 and 40, at least four groups,
+       ``fault`` low and count 0), and bench run wrong_weight_sum (one
+       faulted group, one pulse within 7 cycles, the right group logged)
+   * - R3
+     - The kit's SRAM models OR a write into the old word. A second weight
+       load of 0x30 over 0x0F read 0x3F, and in four-state simulation each
+       zero bit of the first load read X.
+     - serious
+     - The project's own model of each macro (overwrite on a write, X on the
+       read port with the chip enable low) is named for all simulations.
+     - bench run two_pass_reload, and a wrapper test that writes A, then B,
+       and reads B
+   * - R4
+     - The link's valid flop gated its own clock. After one beat and idle,
+       stage 1's valid stayed 1 and stage 2 took the beat again in each
+       cycle. A synchronous reset with the clock gated off left the valid X.
+     - serious
+     - Both valid flops are clocked in each cycle and have a reset. Only the data
+       flops are gated, by the valid of the stage before.
+     - bench run link_traffic (isolated, back-to-back and gapped beats, one
+       output beat for each input beat two cycles later), and bench run
+       link_reset (four-state, ``lnk_out_valid`` 0 after a fabric reset)
+   * - R5
+     - Each reset reached only its own domain. A start written during a core
+       reset got OKAY. A core reset during a pass left the fabric-side
+       request high, and the pass restarted without a new start. A fabric
+       reset alone turned a two-phase toggle from 1 to 0, which the core
+       took as a new start.
+     - serious
+     - Each reset is also synchronized into the other domain and clears both
+       halves of each handshake. Core-side registers answer ERROR during a
+       core reset. Minimum lengths are given in cycles of both clocks.
+     - bench run reset_alone (each reset alone at its minimum length, in
+       each fabric cycle of a start handshake and in mid-pass, and a load
+       and an AHB-Lite access in the first cycle after it)
+   * - R6
+     - Loads met a pass at its ends. ``ld_ready`` rose after the last step,
+       and new scales reached the tiles while about 30 outputs of the last
+       group were still being requantized. A beat accepted in the cycle
+       before a start still held the single-port SRAM when word 0 was read.
+     - serious
+     - A pass is busy until its last beat is taken and checked. Weights,
+       weight sums, scales and biases are written only while no pass is
+       busy, and a beat completes its write before the next pass reads.
+     - bench run load_at_pass_edges (loads offered from the cycle after the
+       last step, ``out_ready`` low for 200 cycles in the last drain,
+       ``ld_valid`` held across a start at each fabric-clock phase)
+   * - R7
+     - Activation loads only between passes capped a layer at 89%. For a 1x1
+       layer with C = 256 the buffer holds 2,048 cycles of work and takes
+       256 cycles to refill, so the layer ran at 256 × 2,048 / 2,304 = 227.6
+       MACs per cycle.
+     - serious
+     - Activation loads are also accepted during a pass, in cycles without a
+       feeder read and with the stall register low.
+     - bench run sustained_workload (1x1, C = 256, four passes of new
+       activations with the same weights, MACs per cycle over all passes)
+   * - R8
+     - The spine's centre was short of horizontal tracks. A 25 µm spine gives
+       about 680 usable M4 and M6 tracks, and the link (289), eight
+       converging drain buses (194 on one side), the broadcast and control
+       needed about 530 before straps, via landings and the checker's own
+       wiring.
+     - serious (estimate)
+     - The spine is 35 µm wide (about 950 usable tracks), and the checker's
+       first adder level sits at each column, so four column sums converge
+       instead of eight drain buses.
+     - first global route of the top with tile abstracts (M4 and M6 at the
+       spine's centre without overflow)
+   * - R9
+     - The budget from the stall register to the tiles' clock-gate enables
+       was stated as 780 ps. After clock-to-output, the clock gate's setup
+       (57 ps at the slow corner) and derate it is about 690 ps.
+     - minor
+     - The budget was corrected, and it now also allows for the clock gates'
+       earlier clock.
+     - flat timing report of the stall paths at both corners
+   * - R10
+     - ``fault`` could pulse in mid-group, at the first mismatching pixel.
+       No pulse then followed the group's last beat, and the sink committed
+       the bad group.
+     - serious
+     - One pulse per faulted group, at a fixed latency after the group's
+       last value at the drain port, delayed only by stalled cycles.
+     - bench run fault_timing (a fault in each pixel of a group, with
+       ``out_ready`` low around the pulse), and the testbench's monitor in
+       all runs, which rejects a pulse at any other time
+   * - R11
+     - A running pass had no stable copy of its configuration. An AHB-Lite
+       write to ``CFG_SHIFT``, or a fabric reset, during a pass changed the
+       later groups of that pass.
+     - serious
+     - The configuration is copied into core-domain registers at the
+       accepted start. AHB-Lite writes and a fabric reset cannot change it
+       during the pass.
+     - bench run config_during_pass (configuration writes and a fabric reset
+       in mid-pass, each beat compared with the configuration at the start)
+   * - R12
+     - The top's IR-drop analysis had no current for the eight tiles, so it
+       reported the drop of the SRAMs and the top's own cells only.
+     - serious
+     - Each tile's power under the sustained workload is given to the top as
+       macro power, drawn at its M6 pins. The analysis fails if a placed
+       macro has no power.
+     - IR-drop run of the top, seen to fail once with one tile's power
+       removed
+   * - R13
+     - An AHB-Lite write during the fabric reset's synchronizer delay was
+       lost with an OKAY response.
+     - serious
+     - The address phase is sampled in flops that the fabric reset does not
+       clear, and each selected access during that reset gets a two-cycle
+       ERROR.
+     - bench run ahb_fabric_reset (an access in each fabric cycle from the
+       reset's fall to three cycles after its rise)

@@ -1,0 +1,521 @@
+Hamal-MXU plan
+==============
+
+Hamal-MXU is one of the four convolution engines of a safety NPU. In each
+core cycle it multiplies the INT8 activations of P output pixels by the INT8
+weights of 64 output channels and accumulates the products, 64P
+multiply-accumulates in all (256 at P = 4). Each finished sum is requantized
+to INT8 with a per-channel scale and bias and a per-layer shift, and each
+pixel is checked against a checksum that is predicted from the same
+activations. The engine is built in ASAP7 for 1.125 GHz at the slow corner
+(SS, 0.63 V, 100 °C) as two levels. The tile ``mxu_tile`` is hardened once and
+placed eight times. The top ``mxu`` holds the nine SRAMs, the sequencer,
+feeders, checker and interfaces, and two stages of a fabric link that crosses
+the die. The behaviour at the ports and registers is specified in the
+*Hamal-MXU interface* document, and this plan gives the structure, sizes and
+budgets behind it.
+
+Levels
+------
+
+=====  ============  ========================  ===========  ===================================
+Level  Module        Instances                 Own cells    Contents
+                                               (estimate)
+=====  ============  ========================  ===========  ===================================
+top    ``mxu``       1                         18,000       SRAMs, sequencer, feeders, load
+                                                            unit, predictor, checker, output
+                                                            stream, AHB-Lite slave, reset
+                                                            synchronizers, fabric link
+tile   ``mxu_tile``  ``u_tile_0`` to           26,000       8 × P MAC units, accumulators and
+                     ``u_tile_7``                           shadows, scales and biases,
+                                                            requantizer, drain
+=====  ============  ========================  ===========  ===================================
+
+Tiles 0 to 3 form the north row and tiles 4 to 7 the south row, each from west
+to east. Tile t computes output channels 8t to 8t + 7. The tile is
+instantiated without parameter overrides, so the sizing parameter ``PIXELS``
+of ``mxu_pkg`` holds at both levels (see `Sizing decision`_).
+
+Data flow
+---------
+
+A pass computes G groups with one set of weights. A group is P adjacent output
+pixels of one image row by 64 output channels, and it takes K steps, each one
+input channel at one window position. K is C for a 1x1 window and 9C for a
+3x3 window, between 32 and 256. Groups follow each other without a gap, and a
+group completes every K cycles.
+
+In step k the sequencer reads word k of the four weight SRAMs and of the
+weight-sum SRAM. The weights and the weight sums have separate address
+counters, because one shared counter with a fault would shift both sides of
+the check alike and hide the error. Every eighth step the feeders read one
+8-channel word per pixel from the activation SRAMs and rotate the words into
+pixel order. They then broadcast one channel of P pixels (8P bits) per step to
+all tiles. Pixel x is stored in activation SRAM x mod 4, so P adjacent pixels
+lie in different SRAMs and a window offset is only a rotation. The weight SRAM
+above tile column c delivers 128 bits per step, 64 to tile c and 64 to tile
+c + 4. The step's valid, first and last flags travel through the same
+registers as its data.
+
+Each tile is output-stationary. Its 8P MAC units register the product and add
+it into a 24-bit accumulator. At a group's last step the accumulators are
+copied into shadow registers and start the next group. The requantizer then
+drains the 8P shadow values in pixel-major order, one per cycle, while the next
+group computes. The drain takes 8P cycles, which at P = 4 equals the smallest
+K. The eight tiles drain in lockstep. In each drain cycle the top receives
+channel c of pixel p from all tiles and forms one 64-bit output beat from the
+eight q bytes.
+
+The predictor sits at the spine's centre and takes the step stream one cycle
+before the tiles' input registers take it, so that both sides of the check see
+the same values. For each pixel it accumulates ``a[k][p] × ws[k]`` over the
+group's steps, starting from the bias sum B. Finished sums enter a two-entry
+queue together with the group number, and an entry is released after the
+group's last pixel has been compared. That compare comes about 8P + 11 cycles
+after the group's shadow copy, 43 cycles at P = 4 and 35 at P = 3. One entry
+is not enough, because this exceeds the smallest K of 32. Two entries are
+enough, because it stays below 2K for all K.
+
+The checker rebuilds ``z = (q << shift) + r`` for the eight values of a drain
+cycle, sums them per pixel over the pixel's eight drain cycles, and compares
+the sum with the predicted ``S_p`` modulo 2^48. Its first adder level sits at
+each tile column in the spine and adds the north and south tiles' values, so
+four column sums rather than eight drain buses converge at the centre. A
+mismatch in any pixel marks the group as faulted.
+
+.. table:: Registers along one step and one output value
+
+   ==================================  ==========================  ==================================
+   Register                            Place                       Holds
+   ==================================  ==========================  ==================================
+   address and chip-enable registers   beside each SRAM            address of step k, and a copy of
+                                                                   the previous cycle's
+   read registers                      beside each SRAM            word k, one cycle after the
+                                                                   SRAM's own output register
+   tile port registers                 spine, at each tile's pins  weights of the column, rotated
+                                                                   activations, step flags, scale
+                                                                   and bias writes, core reset
+   input registers                     tile edge                   ``bc_``, ``wt_`` and ``cfg_``
+   products, accumulators, shadows     tile                        16-bit products, 24-bit sums
+   requantizer stages 1 to 5           tile                        five stages (see `Requantizer`_)
+                                                                   ending at the drain port in
+                                                                   cycle t
+   receive registers                   spine, at each tile's pins  cycle t + 1
+   output register and skid buffer     SRAM band, centre           ``out_data`` in cycle t + 2
+   checker stages                      spine                       ``fault`` in cycle t + 6
+   ==================================  ==========================  ==================================
+
+Word widths
+-----------
+
+===============================  ===========================  ==================================
+Quantity                         Width (bits)                 Range
+===============================  ===========================  ==================================
+activation, weight, q            8 signed                     −128 to 127
+product                          16 signed                    −16,256 to 16,384
+accumulator                      24 signed                    −4,161,536 to 4,194,304
+scale, bias, shift               16 unsigned, 32 signed, 5    per output channel, shift per layer
+z, residual                      40 signed                    magnitude below 2^38 + 2^31
+weight sum ``ws[k]``             32 signed (30 used)          magnitude below 2^29
+bias sum, checksum, checker      48, compared modulo 2^48     checksum magnitude below 2^45
+===============================  ===========================  ==================================
+
+The accumulator is sized by the critical-case wordlength growth of Wacey and
+Bull, *POFGEN: A Design Automation System for VLSI Digital Filters with
+Invariant Transfer Function*, Section V.B, equation (11). The bound adds to
+the input wordlength the base-2 logarithm, rounded up, of the sum of the
+coefficient magnitudes. Up to 256 weights of magnitude at most 128 sum to at
+most 2^15, and with 8-bit activations the bound gives 23 bits. The bound
+misses one corner case. When every weight and every activation is −128, the
+sum is 256 × 16,384 = 2^22, one more than the largest 23-bit value, and the
+24th bit is needed. The most negative sum, 256 × (−128) × 127, fits.
+
+The accumulator magnitude is at most 2^22 and the scale is below 2^16, so the
+product is below 2^38. With a bias of at most 2^31 in magnitude, z needs 40
+bits signed. Without saturation the residual is at most 2^(shift−1) in
+magnitude. When q saturates, the residual lies between 0 and z, and 40 bits
+hold it too.
+
+A weight sum is at most 64 × 128 × 65,535 = 536,862,720 < 2^29 in magnitude.
+It needs 30 bits and is stored as the SRAM's 32-bit word. Each term of the
+checksum is then below 2^36, 256 terms stay below 2^44, and the bias sum adds
+at most 64 × 2^31 = 2^37. The checksum stays below 2^45 and needs 46 bits.
+Both sides of the compare are exact integers below 2^45, so comparing
+them modulo 2^48 is exact and leaves two bits of margin.
+
+Stall
+-----
+
+The output stream's back-pressure freezes the whole core pipeline. The stall
+register is set at an edge where a beat is offered and not taken (``out_valid``
+high and ``out_ready`` low). A sink whose ready waits for valid cannot
+deadlock the engine. At the next edge the register freezes all pipeline
+registers in the eight tiles and in the sequencer, feeders, weight path, load
+unit and checker, including the registers that drive SRAM addresses and chip
+enables. One beat is still in flight when the freeze takes
+effect, and a one-entry skid buffer beside the output register holds it.
+
+The register is built as twelve identical replicas, one beside each tile's
+``stall`` pin and one for each of four top regions (sequencer, weight path,
+checker, load unit). Synthesis keeps them, and the equivalence check proves
+them equal to the single RTL register. Inside a tile ``stall`` passes through
+no register. It drives the enables of the tile's pipeline clock gates through
+a buffer tree.
+
+An SRAM's own output register is a pipeline stage that the freeze cannot
+reach. Without care it would sample the next address at a frozen edge and lose
+the word that it holds. While the stall register is high, each SRAM therefore
+takes its address and chip enable from a copy of the previous cycle's values,
+with the write enable low, and reads again the word that it presents. A load
+write is never repeated, because writes happen only in cycles in which the
+stall register is low.
+
+Registers that emit one-cycle pulses (``fault``, the group-checked pulse and
+the fault log's count) must not hold a 1 across a frozen edge. Each loads its
+pulse only in a cycle in which the stall register is low and is cleared
+otherwise. A freeze then delays a pulse by one cycle per stalled cycle and
+neither stretches nor repeats it.
+
+Memories
+--------
+
+=========================  ====================  ============  ====================================
+Instances                  Macro                 Size (µm)     Use
+=========================  ====================  ============  ====================================
+``u_wbuf_0`` to ``_3``     ``fakeram_256x128``   16.72 × 84    weights of tile column c, read every
+                                                               step, written while no pass is busy
+``u_abuf_0`` to ``_3``     ``fakeram_256x64``    16.72 × 42    activations, pixel x in SRAM x mod 4,
+                                                               read every eighth step, written in
+                                                               any cycle without a feeder read and
+                                                               with the stall register low
+``u_wsum``                 ``fakeram7_256x32``   8.36 × 42     weight sums, read every step, written
+                                                               while no pass is busy
+=========================  ====================  ============  ====================================
+
+A pass is busy from its accepted start until its last beat has been taken and
+its last group checked. Weights, weight sums, scales, biases and the bias sum
+are written only while no pass is busy. Activation words can be written
+during a pass, so that the next image streams in while the current one is
+computed. A start is accepted only after all earlier load beats have been
+written.
+
+The SRAMs have typical timing views only. Their instances carry a 10% derate,
+and all figures that rest on them are estimates. Their pins lie on the left
+edge on M4 and need about 50 ps of hold at both corners. The kit's
+simulation models OR a write into the old word. All simulations, sign-off
+included, therefore use the project's models of the macros, which overwrite
+on a write and drive X on the read port while the chip enable is low.
+
+Clocks, resets and modes
+------------------------
+
+============  =====================  ======  ============  ==============================
+Clock         func period            shift   Setup / hold  Domain
+============  =====================  ======  ============  ==============================
+``core_clk``  888.89 ps (1.125 GHz)  10 ns   27 / 8 ps     tiles, SRAMs, sequencer,
+                                                           feeders, checker, load port,
+                                                           output stream, ``fault``
+``fab_clk``   1,666.67 ps (600 MHz)  10 ns   50 / 8 ps     AHB-Lite slave, configuration
+                                                           registers, fabric link
+============  =====================  ======  ============  ==============================
+
+The clocks are asynchronous to each other. ``core_clk`` enters at the centre
+of the north edge, drops to the spine's centre on M7 and branches along the
+spine to the eight tiles' clock pins and the top's regions. The top clocks its
+own registers and the SRAMs at the tiles' internal insertion delay, which is
+read from the tiles' timing views, so that skew stays within 100 ps across
+the hierarchy.
+
+Each reset pin is active low and can fall at any time. A two-flop synchronizer
+in each domain samples it as data, and the flops behind it have synchronous
+resets. A domain's logic is therefore reset at each rising edge of its clock
+from the third after the pin falls to the second after it rises, and it runs
+normally from the third edge after the pin rises. The tiles follow the top two
+core cycles later, through one register at each tile's port and one at the
+tile's edge.
+
+Each reset is also synchronized into the other domain and clears both halves
+of the start and status handshakes. A reset of one domain alone can thus
+neither lose nor invent a start. The longest path that a reset must clear is
+the other domain's synchronizer, up to three ``fab_clk`` edges (5.0 ns),
+followed by one edge in reset (1.7 ns). The *Hamal-MXU interface* document,
+section Resets, requires each reset to last at least 16 ``core_clk`` cycles
+and at least 8 ``fab_clk`` cycles. Together these mean at least 14.2 ns,
+about twice what the synchronizers need.
+
+A start write takes a copy of the five configuration registers on the fabric
+side. At the accepted start the copy is taken again into core-domain
+registers, and the pass runs only on these. AHB-Lite writes and a fabric reset
+during the pass cannot change them. The AHB-Lite slave samples each address
+phase in flops that the fabric reset does not clear. Each selected access
+whose address phase falls in the slave's reset window, which ends at the third
+``fab_clk`` edge after the pin rises, is answered with a two-cycle ERROR, and
+no write is lost behind an OKAY.
+
+In ``func`` mode ``scan_en`` is 0. In ``shift`` mode ``scan_en`` is 1 and both
+clocks run at 100 MHz. Clock gates are the kit's ICG cells behind
+``mxu_clock_gate``, with the test enable tied to ``scan_en``. Each register
+bank of 16 bits or more with an enable has one.
+
+Scan
+----
+
+Scan is full and mux-D, with the kit's SDFH flop, whose output is inverted.
+Each chain stays in one clock domain and holds at most 1,000 flops, so no
+lockup latch is needed. Chains are stitched by location after the first
+global placement.
+
+==========================  ======================================  ======  ============================
+Chains                      Ports                                   Domain  Flops (estimate, P = 4)
+==========================  ======================================  ======  ============================
+4 in each tile, 32 in all   ``scan_in[4t+c]``, ``scan_out[4t+c]``   core    about 3,100 a tile, 780 a
+                                                                            chain
+8 of the top                ``scan_in[32]`` to ``scan_in[39]``      core    about 5,200, 650 a chain
+2 of the top                ``scan_in[40]``, ``scan_in[41]``        fabric  about 700, 350 a chain
+==========================  ======================================  ======  ============================
+
+A tile holds 768 accumulator, 768 shadow and 512 product flops at P = 4,
+with 384 for scales and biases, about 450 in the requantizer and about 210 at
+its ports. The top's core flops are mostly the tile port and receive
+registers (about 1,650), the SRAM read registers (800), the predictor and its
+queue (about 600) and the load buffer (534). The fabric chains hold the link's
+578 flops, the configuration registers and the AHB-Lite slave.
+
+Floorplan
+---------
+
+The floorplan follows the data flow. Weights come from the north, the
+broadcast and the checker run along a spine between the two tile rows, and
+the fabric link crosses the die along that spine.
+
+===================  ===========  ==================================================
+Region, north first  Height (µm)  Contents
+===================  ===========  ==================================================
+SRAM band            84           ``u_wbuf_c`` above tile column c, activation SRAMs
+                                  stacked in pairs and ``u_wsum`` at the centre,
+                                  their registers, the load port, the output
+                                  registers, skid buffer and ``fault`` register,
+                                  and the AHB-Lite slave
+gap                  6            halo and grid
+north tile row       h            tiles 0 to 3, orientation R0, pins on their south
+                                  edges
+spine                35           tile port and receive registers, stall replicas,
+                                  sequencer, feeders, predictor and checker at the
+                                  centre, link stages at one and two thirds of the
+                                  width
+south tile row       h            tiles 4 to 7, orientation MX, pins facing the spine
+south margin         6            halo and grid
+===================  ===========  ==================================================
+
+Tile outline
+~~~~~~~~~~~~
+
+The tile is a rectangle of width w and height h = 2w at 58% utilization. With
+A the tile's cell area from the first synthesis, the core area is A / 0.58 and
+w = sqrt(A / 1.16). The tile has no core margin, because its signal pins lie
+on its edge and its supply pins on M6 over the core. Both sides are rounded
+up to whole rows (0.27 µm) and sites (0.054 µm). The planning outline of
+50 × 100 µm corresponds to A of about 2,900 µm², or 0.11 µm² for each of the
+26,000 cells.
+
+A tile has about 218 signal pins at P = 4: 64 for weights, 35 for the
+broadcast, 57 for scale and bias writes, 50 for the drain, and clock, reset,
+stall and scan. They sit on M5 at every second track (0.096 µm) in the middle
+21 µm of the south edge, to keep the broadcast short (see `Timing
+budgets`_).
+
+Die
+~~~
+
+The die is 4w + 30 µm wide and 4w + 131 µm high, 230 × 331 µm at w = 50 µm.
+The width holds four tile columns, three channels of 6 µm and a 6 µm margin
+on the west and east. A channel contains a 1 µm placement halo on each side,
+one VDD and VSS pair of the top's M5 straps, and about 3 µm of rows for
+buffers, and it carries no signal bus. It stays below the specification's
+limit of 10 µm. The edge margins and the gap under the SRAM band have the same
+contents and width. The height adds the south margin, two tile rows, the
+spine, the gap and the SRAM band.
+
+The SRAM band's macros take 108.7 µm of the 230 µm width. ``u_wbuf_1`` and
+``u_wbuf_2`` sit at the outer ends of their columns, which leaves about 72 µm
+between them for the two activation stacks, ``u_wsum`` and their registers.
+Each SRAM's pin edge faces a strip of at least 6 µm. A weight SRAM has 138
+data inputs, and about five hold buffers on each, with the 128-bit read
+register and the address copy, need about 210 µm² at 50% density, 2.5 µm of
+an 84 µm strip. The rest of the strip holds the load write registers.
+
+Spine
+~~~~~
+
+The spine's width is set by the horizontal tracks at its centre. On each side
+of the centre the following cross a vertical cut:
+
+* the fabric link, 289 wires,
+* two checker column sums of 48 bits, 96 wires,
+* the q bytes of four tiles on their way to the output register, 32 wires,
+* the broadcast with its step flags, 35 wires,
+* the scale and bias write bus, 57 wires,
+* stall feeds, reset pipeline, drain flags and scan, about 20 wires.
+
+This makes about 530 wires. M4 (48 nm pitch) and M6 (64 nm pitch) give 729 and
+546 tracks across 35 µm, 1,275 in all, and about 950 after the top's M5 and
+M6 straps and the M7 via landings. Demand is 56% of that, which leaves room
+for the local wiring of the logic at the centre. At 25 µm the same demand
+would take 78%. The first global route of the top with tile abstracts must
+show M4 and M6 at the spine's centre without overflow.
+
+Vertical traffic runs on M7 over the north tiles, which use M1 to M6 only. The
+weights (128 bits a column), the 256 activation bits and the 32 weight-sum
+bits run south, and the output beat, ``out_ready`` and ``fault`` run north.
+M7 gives 781 tracks over a 50 µm tile.
+
+Pins
+~~~~
+
+On the north edge ``core_clk``, ``core_rst_n``, the ``out_`` ports and
+``fault`` sit at the centre above the spine's centre, with ``ahb_``,
+``fab_clk`` and ``fab_rst_n`` west of them. ``ld_`` spreads across the band
+above the SRAMs, and ``scan_`` sits at the two ends. North-edge pins lie on
+M5, over the SRAMs' M1 to M4 obstructions. The link enters on the west edge
+and leaves on the east edge within the spine's 35 µm. Its 289 pins on every
+second M4 track (0.096 µm) take 27.7 µm. The south edge has no pins.
+
+Timing budgets
+--------------
+
+The budgets below use the kit's slow-corner RVT figures: about 110 ps
+clock-to-output and 35 ps setup for a scan flop, 55 to 70 ps enable setup and
+about 50 ps clock-to-gated-clock for a clock gate, and the SRAMs' 218 ps
+typical clock-to-output (240 ps with the derate) and 50 ps setup. Wire delays
+use M7 at 12.5 Ω and 0.147 fF per µm and M4 at 20.3 Ω and 0.189 fF per µm.
+Data paths also carry the 5% OCV derate.
+
+The tiles' constraints give the outside 20% of the period (178 ps) at all
+functional ports. Tile inputs other than ``stall`` are registered at the edge.
+The split therefore binds only the stall, and the top meets it by placing each
+replica beside its tile's pin.
+
+===========================================  ======  ==================================================
+Path                                         Cycles  Budget and derivation
+===========================================  ======  ==================================================
+``out_ready`` to the farthest stall replica  1       888.89 − 356 input delay − 27 − 35 setup = 471 ps,
+                                                     448 ps after derate, for about 292 µm (84 µm
+                                                     along the spine and 208 µm down from the north
+                                                     edge). Unbuffered M7 of that length adds 60 ps.
+stall replica to the tiles' clock gates      1       888.89 − 27 − 110 − 65 setup − 50 for the clock
+                                                     gates' earlier clock = 637 ps, 607 ps after
+                                                     derate. The top's part fits the 178 ps share, and
+                                                     the tile keeps about 540 ps for its buffer tree
+                                                     to all pipeline clock gates, the farthest about
+                                                     125 µm from the pin.
+SRAM to read register                        1       240 + 35 + 27 = 302 ps of 888.89, with the read
+                                                     register beside the SRAM
+read register to tile port register          1       about 200 µm of M7 (28 ps unbuffered) within
+                                                     683 ps after clock-to-output, setup and derate
+address register to SRAM                     1       50 ps setup behind the copy multiplexer, and about
+                                                     five hold buffers on each input for the 50 ps hold
+broadcast to the eight tiles' inputs         1       84 µm to the outer column's centre, 10.5 µm to the
+                                                     end of its pin group and 17.5 µm across half the
+                                                     spine give at most 112 µm (18 ps of M4) and a
+                                                     fanout of 8, within about 660 ps after
+                                                     clock-to-output, the tile's pin-to-register delay
+                                                     and setup, and derate
+link input, stage to stage, output           1 each  664, 1,471 and 673 ps for about 77 µm each
+MAC multiply, accumulate                     1 each  the clock-setting paths of the tile
+===========================================  ======  ==================================================
+
+Fault latency
+~~~~~~~~~~~~~
+
+Without back-pressure ``fault`` rises 6 cycles after the group's last value
+leaves a tile's drain port, one cycle inside the specification's limit of 7.
+In cycle t the value is at the drain port.
+
+=====  ===================================  ===============================================
+Cycle  Register                             Work before it
+=====  ===================================  ===============================================
+t + 1  receive register at the tile's pins  wire from the tile
+t + 2  column sum                           rebuild z of the north and south tile, add them
+t + 3  centre sum                           add the four column sums
+t + 4  pixel sum                            add into the pixel's sum over its 8 drain cycles
+t + 5  compare                              compare with ``S_p`` from the queue, collect
+                                            the group's pixels
+t + 6  ``fault`` register at the pin        pulse once the group's last pixel is compared
+=====  ===================================  ===============================================
+
+Requantizer
+~~~~~~~~~~~
+
+The requantizer takes one value per cycle in five stages, after the stage that
+selects the shadow value, its scale and its bias.
+
+=====  ==================================================================
+Stage  Work
+=====  ==================================================================
+1      24 × 16 partial products and the bias reduced to carry-save form
+2      carry-propagate add to the 40-bit z
+3      add ``2^(shift−1)`` when shift > 0
+4      arithmetic shift right by shift, saturate to INT8
+5      residual ``z − (q << shift)``, into the drain port registers
+=====  ==================================================================
+
+Power
+-----
+
+The tile's grid uses M1 and M2 rails and M5 and M6 straps, and its supply pins
+are on M6. The top's grid is an M8 and M9 mesh that reaches the tiles' M6
+pins and the top's own M5 and M6 straps through M7. The SRAMs' M4 rails are
+reached by a macro grid of M5 straps. The mesh is fed at a bump array on M9,
+which the top's analysis takes as its power sources.
+
+Static IR drop is limited to 2% per rail, and the drops of the two levels add.
+The limit is split into 0.5% inside a tile and 1.5% at the top, 3.5 mV and
+10.5 mV at 0.7 V. In the top's analysis each placed macro draws its power at
+its supply pins.
+
+=====================  =====  ===============================================  =========
+Macro                  Count  Power each                                       Drawn at
+=====================  =====  ===============================================  =========
+``fakeram_256x128``    4      4 mW, the specification's estimate               M4 pins
+``fakeram_256x64``     4      2.5 mW, the specification's estimate             M4 pins
+``fakeram7_256x32``    1      1.5 mW, the specification's estimate             M4 pins
+``mxu_tile``           8      the tile's power under the sustained workload    M6 pins
+=====================  =====  ===============================================  =========
+
+The analysis fails when a placed macro has no power. The tile's figure comes
+from the testbench's sustained workload run, whose activity also gives the
+tile's IR drop.
+
+Targets
+-------
+
+============================================  ==============================================
+Target                                        Value
+============================================  ==============================================
+core clock at SS, 0.63 V, 100 °C              1.125 GHz
+throughput                                    at least 64P MACs per cycle
+``fault`` after a group's last drained value  at most 7 cycles without back-pressure
+tile outline                                  rectangle, aspect about 1:2, 58% utilization
+plain channels between tiles                  at most 10 µm
+routing layers                                M1 to M6 in tiles, M1 to M7 at the top, M8 and
+                                              M9 for power
+SLVT cells                                    at most 25% at each level
+core-clock skew across the hierarchy          at most 100 ps
+static IR drop                                2% per rail, 0.5% tile and 1.5% top
+============================================  ==============================================
+
+Sizing decision
+---------------
+
+``PIXELS`` is 4 as planned, or 3 if the first tile synthesis runs large. It is
+chosen once, as the value whose tile cell count lies nearer 26,000, and the
+tile outline then follows from that value's cell area. The rows below are
+entered from the first synthesis.
+
+=======  =========================  =========================  =========================
+PIXELS   Tile cells                 Tile cell area A (µm²)     Top's own cells
+=======  =========================  =========================  =========================
+4        pending first synthesis    pending first synthesis    pending first synthesis
+3        pending first synthesis    pending first synthesis    pending first synthesis
+chosen   pending first synthesis    pending first synthesis    pending first synthesis
+=======  =========================  =========================  =========================
