@@ -3,8 +3,8 @@ module mxu_sram_256x64 (
   input  logic             ce,
   input  logic             we,
   input  logic [7:0]       addr,
-  input  logic [64-1:0] wdata,
-  output logic [64-1:0] rdata
+  input  logic [63:0] wdata,
+  output logic [63:0] rdata
 );
 
   fakeram_256x64 u_macro (
@@ -14,6 +14,11 @@ module mxu_sram_256x64 (
     .addr_in (addr),
     .wd_in   (wdata),
     .rd_out  (rdata)
+  );
+
+  // a read repeated with the same address, as under a stall, keeps its word
+  reread_keeps_word: assert property (
+    @(posedge clk) (ce && !we && $past(ce && !we) && (addr == $past(addr))) |=> (rdata === $past(rdata))
   );
 
 endmodule
