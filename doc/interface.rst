@@ -250,8 +250,9 @@ An access is answered with ERROR, and has no effect, when:
 * a read-only register is written,
 * the register is core-side and the core is in reset,
 * the fabric side is itself in reset (see `Resets`_),
-* a start is written while a start is pending, or with a configuration that
-  is not legal (see below).
+* ``CTRL`` is written while a start is pending, or while the configuration
+  is not legal (see below). The decision is taken in the address phase, so
+  this holds for any value written.
 
 .. list-table::
    :header-rows: 1
@@ -334,8 +335,10 @@ marks a start pending. The core accepts a pending start when no pass is busy,
 no load beat is waiting and the core is out of reset. The accepted pass runs
 only on its own copy: configuration writes, and a fabric reset, after the
 start write change nothing in it. ``BUSY`` reads high from the ``START`` write
-to the end of the pass, with no gap at the acceptance, and ``PENDING`` while a
-written start waits. A core-side change reaches the fabric-side registers
+to the end of the pass, with no gap at the acceptance. ``PENDING`` is high
+from the ``START`` write until ``STATUS`` shows the accepted pass. A fabric
+reset leaves the fabric copy of ``STATUS`` as it was, and the next status
+transfer renews it. A core-side change reaches the fabric-side registers
 within 12 ``fab_clk`` cycles. A start written during a busy pass is therefore
 held and begins when the pass ends. ``FAULTED`` and ``FAULT_COUNT`` clear when a
 start is accepted.
@@ -383,7 +386,9 @@ Fabric link
 -----------
 
 ``lnk_out_valid`` and ``lnk_out_data`` repeat ``lnk_in_valid`` and
-``lnk_in_data`` exactly two ``fab_clk`` cycles later. The link has no ready.
+``lnk_in_data`` exactly two ``fab_clk`` cycles later. The first beat carried
+after a fabric reset is the one sampled at the edge at which the link's logic
+leaves reset. The link has no ready.
 ``lnk_out_data`` holds the last valid beat while ``lnk_out_valid`` is low.
 
 Concurrent requests
