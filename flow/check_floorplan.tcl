@@ -1,0 +1,390 @@
+set platform $::env(PLATFORM_DIR)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+if {[info exists ::env(ADDITIONAL_LEFS)]} {
+  foreach lef $::env(ADDITIONAL_LEFS) {
+    read_lef $lef
+  }
+}
+read_def $::env(DEF)
+
+set tech [ord::get_db_tech]
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set level [$block getName]
+set failures 0
+
+proc check {condition text} {
+  if {[uplevel 1 [list expr $condition]]} {
+    puts "pass  $text"
+  } else {
+    puts "FAIL  $text"
+    incr ::failures
+  }
+}
+
+proc microns {value} {
+  expr {double($value) / $::micron}
+}
+
+# the level's targets: top routing layer, scan chains per clock
+if {$level eq "mxu_tile"} {
+  set top_layer M6
+  set chains_planned {core_clk 4}
+} else {
+  set top_layer M7
+  set chains_planned {core_clk 8 fab_clk 2}
+}
+
+# the flow's settings
+check {$::env(MAX_ROUTING_LAYER) eq $top_layer} "signal routing ends on $top_layer (setting $::env(MAX_ROUTING_LAYER))"
+check {$::env(SCAN_CHAINS) eq $chains_planned} "scan chains planned as $chains_planned (setting $::env(SCAN_CHAINS))"
+
+# outline
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_width [microns [$die dx]]
+set die_height [microns [$die dy]]
+set core_width [microns [$core dx]]
+set core_height [microns [$core dy]]
+
+# cells: macros, taps, logic and its low-threshold share
+set macros {}
+set cell_area 0.0
+set cells 0
+set low_threshold 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    lappend macros $inst
+    continue
+  }
+  set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[$master getType] eq "CORE"} {
+    incr cells
+    if {[string match *_SL [$master getName]]} {
+      incr low_threshold
+    }
+  }
+}
+set slvt_share [expr {100.0 * $low_threshold / max($cells, 1)}]
+check {$slvt_share <= 25.0} "SLVT cells [format %.1f $slvt_share]% of $cells, at most 25%"
+
+# pins by edge and layer
+proc edge_of {box} {
+  set die [[ord::get_db_block] getDieArea]
+  if {[$box yMin] <= [$die yMin]} {
+    return south
+  } elseif {[$box yMax] >= [$die yMax]} {
+    return north
+  } elseif {[$box xMin] <= [$die xMin]} {
+    return west
+  } elseif {[$box xMax] >= [$die xMax]} {
+    return east
+  }
+  return inside
+}
+set misplaced {}
+set supply_layers {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      if {[$bterm getSigType] in {POWER GROUND}} {
+        lappend supply_layers $layer
+        continue
+      }
+      set edge [edge_of $box]
+      if {$level eq "mxu_tile"} {
+        set planned south
+        set layers {M5}
+      } elseif {[string match lnk_in_* $name]} {
+        set planned west
+        set layers {M4 M6}
+      } elseif {[string match lnk_out_* $name]} {
+        set planned east
+        set layers {M4 M6}
+      } else {
+        set planned north
+        set layers {M5 M7}
+      }
+      if {$edge ne $planned || $layer ni $layers} {
+        lappend misplaced "$name ($edge, $layer)"
+      }
+    }
+  }
+}
+check {[llength $misplaced] == 0} "signal pins on their planned edges and layers[expr {[llength $misplaced] ? ": [lrange $misplaced 0 4]" : ""}]"
+
+# wires of the supply grid within the level's layers
+set grid_layers [lsort -unique $supply_layers]
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        continue
+      }
+      if {[$box getWireShapeType] in {STRIPE FOLLOWPIN RING}} {
+        lappend grid_layers [[$box getTechLayer] getName]
+      }
+    }
+  }
+}
+set grid_layers [lsort -unique $grid_layers]
+if {$level eq "mxu_tile"} {
+  check {[lsort -unique $supply_layers] eq {M6}} "supply pins on M6 ([lsort -unique $supply_layers])"
+  check {$grid_layers eq {M1 M2 M5 M6}} "grid on M1, M2, M5 and M6 ($grid_layers)"
+} else {
+  check {[lsort $grid_layers] eq {M1 M2 M5 M6 M7 M8 M9}} "grid on M1, M2, M5 to M9 ($grid_layers)"
+}
+
+if {$level eq "mxu_tile"} {
+
+  # tile: upright, twice as tall as wide, 58% used by the synthesized cells
+  set aspect [expr {$core_height / $core_width}]
+  set utilization [expr {100.0 * $cell_area / ($core_width * $core_height)}]
+  check {$aspect >= 1.9 && $aspect <= 2.1} "core [format %.2f $core_width] x [format %.2f $core_height] um, aspect [format %.2f $aspect], upright about 1:2"
+  check {$::env(CORE_UTILIZATION) == 58} "outline sized for 58% (setting $::env(CORE_UTILIZATION))"
+  check {$utilization >= 58 && $utilization <= 68} "placed utilization [format %.1f $utilization]%, from 58% plus at most 10 points of taps and repair"
+  check {[llength $macros] == 0} "no macros in the tile"
+
+} else {
+
+  # top: die about 230 x 330 um
+  check {$die_width <= 250 && $die_height <= 350} "die [format %.1f $die_width] x [format %.1f $die_height] um, about 230 x 330"
+
+  # macros inside the core, on the grid, apart from each other
+  set grid [$tech getManufacturingGrid]
+  set illegal {}
+  foreach inst $macros {
+    set box [$inst getBBox]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend illegal "[$inst getName] outside the core"
+    }
+    lassign [$inst getLocation] x y
+    if {$x % $grid || $y % $grid} {
+      lappend illegal "[$inst getName] off the grid"
+    }
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      lappend illegal "[$inst getName] not fixed"
+    }
+  }
+  foreach inst $macros {
+    foreach other $macros {
+      if {[string compare [$inst getName] [$other getName]] < 0} {
+        set a [$inst getBBox]
+        set b [$other getBBox]
+        if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+          lappend illegal "[$inst getName] overlaps [$other getName]"
+        }
+      }
+    }
+  }
+  check {[llength $illegal] == 0} "macros inside the core, on the grid, fixed and apart[expr {[llength $illegal] ? ": [lrange $illegal 0 4]" : ""}]"
+
+  # tiles: two rows of four, north row upright, south row mirrored, pins facing the spine
+  foreach inst $macros {
+    if {[regexp {^u_tile_([0-9]+)$} [$inst getName] -> index]} {
+      set tile($index) $inst
+    }
+  }
+  check {[array size tile] == 8} "eight tiles"
+  set rows_ok 1
+  for {set column 0} {$column < 4} {incr column} {
+    set north $tile($column)
+    set south $tile([expr {$column + 4}])
+    if {[$north getOrient] ne "R0" || [$south getOrient] ne "MX"} {
+      set rows_ok 0
+    }
+    if {[[$north getBBox] xMin] != [[$south getBBox] xMin] || [[$north getBBox] yMin] != [[$tile(0) getBBox] yMin] || [[$south getBBox] yMin] != [[$tile(4) getBBox] yMin]} {
+      set rows_ok 0
+    }
+  }
+  check {$rows_ok} "tiles 0 to 3 upright in the north row, 4 to 7 mirrored below them"
+  set spine [microns [expr {[[$tile(0) getBBox] yMin] - [[$tile(4) getBBox] yMax]}]]
+  check {$spine >= 30 && $spine <= 40} "spine [format %.1f $spine] um between the rows, about 35"
+  set widest 0
+  for {set column 0} {$column < 3} {incr column} {
+    set width [microns [expr {[[$tile([expr {$column + 1}]) getBBox] xMin] - [[$tile($column) getBBox] xMax]}]]
+    set widest [expr {max($widest, $width)}]
+  }
+  check {$widest <= 10} "channels between tile columns at most 10 um ([format %.1f $widest])"
+
+  # SRAMs along the north edge, each weight SRAM above its column, the rest at the centre
+  set band_bottom [[$tile(0) getBBox] yMax]
+  set middle [expr {([$die xMin] + [$die xMax]) / 2}]
+  set placed_ok {}
+  foreach inst $macros {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {![string match fakeram* [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {[$box yMin] < $band_bottom} {
+      lappend placed_ok "$name not in the north band"
+    }
+    if {[regexp {wbuf_([0-9])} $name -> column]} {
+      set column_box [$tile($column) getBBox]
+      if {[$box xMin] < [$column_box xMin] || [$box xMax] > [$column_box xMax]} {
+        lappend placed_ok "$name not above tile column $column"
+      }
+      if {[microns [expr {[$core yMax] - [$box yMax]}]] > 10} {
+        lappend placed_ok "$name not along the north edge"
+      }
+    } elseif {[microns [expr {abs(([$box xMin] + [$box xMax]) / 2 - $middle)}]] > 30} {
+      lappend placed_ok "$name not at the centre"
+    }
+    set expected R0
+    if {[regexp {wbuf_([0-9])} $name -> index] && $index >= 2} {
+      set expected MY
+    } elseif {[regexp {abuf_([0-9])} $name -> index] && $index < 2} {
+      set expected MY
+    }
+    if {[$inst getOrient] ne $expected} {
+      lappend placed_ok "$name is [$inst getOrient], planned $expected"
+    }
+  }
+  check {[llength $placed_ok] == 0} "SRAMs in the north band, placed and turned as planned[expr {[llength $placed_ok] ? ": [lrange $placed_ok 0 4]" : ""}]"
+
+  # keep-outs: no cell over a macro or its halo
+  set halo [expr {round(1.0 * $micron)}]
+  set intruders 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$inst isPlaced]} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach macro $macros {
+      set keep [$macro getBBox]
+      if {[$box xMin] < [$keep xMax] + $halo && [$keep xMin] - $halo < [$box xMax] && [$box yMin] < [$keep yMax] + $halo && [$keep yMin] - $halo < [$box yMax]} {
+        incr intruders
+      }
+    }
+  }
+  check {$intruders == 0} "no cell within 1 um of a macro ($intruders)"
+}
+
+# scan: every flop is a scan flop, on a chain of one clock from scan_in to scan_out, at most 1,000 long
+proc through_buffers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|HB|INV)} $master]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend found {*}[through_buffers [$output getNet]]
+        }
+      }
+    } else {
+      lappend found $iterm
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    lappend found $bterm
+  }
+  return $found
+}
+
+proc clock_root {net} {
+  foreach bterm [$net getBTerms] {
+    return [$bterm getName]
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set inst [$iterm getInst]
+      foreach pin {A CLK} {
+        set input [$inst findITerm $pin]
+        if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+          return [clock_root [$input getNet]]
+        }
+      }
+    }
+  }
+  return unknown
+}
+
+set flops {}
+set plain_flops 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match SDFH* $master]} {
+    lappend flops $inst
+  } elseif {[string match DFF* $master]} {
+    incr plain_flops
+  }
+}
+check {$plain_flops == 0} "every flop has its scan twin ($plain_flops plain)"
+
+set chained {}
+set chain_count {}
+set chain_faults {}
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> index] || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  set net [$bterm getNet]
+  set length 0
+  set clocks {}
+  set end ""
+  while {$end eq ""} {
+    set next {}
+    foreach load [through_buffers $net] {
+      if {[$load getObjectType] == [$bterm getObjectType]} {
+        if {[string match scan_out* [$load getName]]} {
+          set end [$load getName]
+        }
+      } elseif {[[$load getMTerm] getName] eq "SI"} {
+        lappend next [$load getInst]
+      } elseif {$length == 0 && [[[$load getInst] getMaster] isBlock]} {
+        set end block
+      }
+    }
+    if {$end ne "" || [llength $next] != 1} {
+      break
+    }
+    set flop [lindex $next 0]
+    if {[dict exists $chained [$flop getName]]} {
+      lappend chain_faults "chain $index loops at [$flop getName]"
+      break
+    }
+    dict set chained [$flop getName] $index
+    lappend clocks [clock_root [[$flop findITerm CLK] getNet]]
+    incr length
+    set net [[$flop findITerm QN] getNet]
+  }
+  if {$end eq "block"} {
+    continue
+  }
+  set clocks [lsort -unique $clocks]
+  if {$end ne "scan_out\[$index\]"} {
+    lappend chain_faults "chain $index ends at '$end' after $length flops"
+  }
+  if {[llength $clocks] != 1} {
+    lappend chain_faults "chain $index on clocks $clocks"
+  }
+  if {$length > 1000} {
+    lappend chain_faults "chain $index holds $length flops"
+  }
+  dict incr chain_count [lindex $clocks 0]
+}
+check {[llength $chain_faults] == 0} "chains from scan_in to scan_out, one clock each, at most 1,000 flops[expr {[llength $chain_faults] ? ": [lrange $chain_faults 0 4]" : ""}]"
+check {[dict size $chained] == [llength $flops]} "every scan flop on a chain ([dict size $chained] of [llength $flops])"
+set counted {}
+foreach {clock count} $chains_planned {
+  lappend counted $clock [expr {[dict exists $chain_count $clock] ? [dict get $chain_count $clock] : 0}]
+}
+check {$counted eq $chains_planned} "chains per clock $counted, planned $chains_planned"
+
+if {$failures} {
+  puts "floorplan check: $failures failed"
+  exit 1
+}
+puts "floorplan check: all passed"

@@ -1,0 +1,38 @@
+source flow/read_libraries.tcl
+read_db $::env(RESULTS_DIR)/1_floorplan.odb
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name Core -power VDD -ground VSS
+
+# rails, the top's own M5 and M6 straps, M7 over everything, and the M8 and M9 mesh that the bumps feed
+define_pdn_grid -name top -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.7
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 2.7
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 5.4
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 10.8
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 10.8
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+# wider cut pitches than the default arrays, which break the via spacing rules above M6
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# tiles, whose M6 supply pins meet the M7 straps
+define_pdn_grid -name tiles -macro -cells {^mxu_tile$} -halo 0
+add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
+
+# SRAMs, whose M4 rails meet the M5 straps
+define_pdn_grid -name srams -macro -cells {^fakeram} -halo 2
+add_pdn_connect -grid srams -layers {M4 M5}
+
+pdngen
+
+check_power_grid -net VDD -floorplanning
+check_power_grid -net VSS -floorplanning
+write_db $::env(RESULTS_DIR)/2_pdn.odb
