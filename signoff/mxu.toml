@@ -27,8 +27,13 @@ model = ["model/sram/fakeram_256x64.sv"]
 name = "fakeram7_256x32"
 model = ["model/sram/fakeram7_256x32.sv"]
 
+[[macro]]
+name = "mxu_tile"
+lef = "build/mxu_tile/mxu_tile.lef"
+lib = { slow = "build/mxu_tile/mxu_tile.SS.lib", typical = "build/mxu_tile/mxu_tile.TT.lib", fast = "build/mxu_tile/mxu_tile.FF.lib" }
+
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched after synthesis"

@@ -14,8 +14,32 @@ sdc = ["constraints/mxu_tile.sdc"]
 name = "shift"
 sdc = ["constraints/mxu_tile.sdc"]
 
+# every port in shift mode and the scan ports in functional mode take 30% of the period
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = "scan_*"
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+# functional ports meet top registers at the pins
+[[timing.port]]
+name = "*"
+input_pct = [0.0, 20.0]
+output_pct = [0.0, 20.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched after synthesis"

@@ -1,0 +1,44 @@
+#!/bin/bash
+set -uo pipefail
+cd "$(dirname "$0")/.."
+export THREADS=${THREADS:-8}
+
+passed=0
+failed=0
+step() {
+  local name=$1
+  shift
+  echo "== $name"
+  if "$@"; then
+    echo "PASS $name"
+    passed=$((passed + 1))
+  else
+    echo "FAIL $name"
+    failed=$((failed + 1))
+  fi
+}
+
+# sources, lock and testbench of each level
+for level in mxu_tile mxu; do
+  step "$level: lock, design, bench" signoff run signoff/$level.toml --only lock,design,bench --out build/signoff/$level.bench
+done
+
+# the tile through placement; each step stops on an unconstrained endpoint, a name that matches
+# nothing, an illegal macro or an unconnected supply
+step "mxu_tile: layout through placement" make -s tile-place
+step "mxu_tile: placed netlist equals the sources" make -s tile-equiv
+
+# the top on the tile's views
+step "mxu: layout through placement" make -s top-place
+
+# constraints and taps of each placed level
+for level in mxu_tile mxu; do
+  step "$level: early sign-off" signoff run signoff/$level.toml --early build/$level/5_place.def
+done
+
+# floorplan and scan targets, and the bad inputs that must fail them
+step "floorplan check" make -s check-floorplan
+step "floorplan check fails on its bad inputs" make -s test-check-floorplan
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
