@@ -22,9 +22,10 @@ module mxu_checker
   localparam int BEATS = PIXELS * TILE_CHANNELS;
   localparam int BEAT_WIDTH = $clog2(BEATS);
   localparam int CHANNEL_WIDTH = $clog2(TILE_CHANNELS);
-  localparam int PAIR_WIDTH = ACT_WIDTH + 1;
-  localparam int COLUMN_WIDTH = Z_WIDTH + 2;
-  localparam int TOTAL_WIDTH = COLUMN_WIDTH + 2;
+  localparam int Q_PAIR_WIDTH = ACT_WIDTH + 1;
+  localparam int Q_WIDTH = Q_PAIR_WIDTH + $clog2(COLUMNS);
+  localparam int RESIDUAL_PAIR_WIDTH = Z_WIDTH + 1;
+  localparam int RESIDUAL_WIDTH = RESIDUAL_PAIR_WIDTH + $clog2(COLUMNS);
   localparam int COUNT_WIDTH = 3;
 
   logic advance;
@@ -33,32 +34,36 @@ module mxu_checker
 
   logic column_valid;
   logic [BEAT_WIDTH-1:0] column_beat;
+  logic signed [Q_WIDTH-1:0] column_q [COLUMNS];
+  logic signed [RESIDUAL_WIDTH-1:0] column_residual [COLUMNS];
 
-  logic signed [TOTAL_WIDTH-1:0] column_wide [COLUMNS];
-  logic signed [TOTAL_WIDTH-1:0] total_next;
+  logic signed [Q_WIDTH-1:0] q_total;
+  logic signed [RESIDUAL_WIDTH-1:0] residual_total;
   logic total_valid;
   logic total_clk;
   logic [BEAT_WIDTH-1:0] total_beat;
   logic total_first;
-  logic signed [TOTAL_WIDTH-1:0] total;
+  logic total_pixel_end;
+  logic total_group_end;
+  logic [CHECK_WIDTH-1:0] q_shifted;
+  logic signed [RESIDUAL_WIDTH-1:0] residual;
+
+  logic expected_clk;
+  logic [CHECK_WIDTH-1:0] expected;
+  logic [GROUP_WIDTH-1:0] expected_group;
 
   logic pixel_valid;
   logic pixel_clk;
   logic [BEAT_WIDTH-1:0] pixel_beat;
   logic [CHECK_WIDTH-1:0] pixel_base;
-  logic signed [CHECK_WIDTH-1:0] pixel_addend;
   logic [CHECK_WIDTH-1:0] pixel_sum;
 
   logic pixel_done;
   logic group_done;
   logic first_pixel;
   logic mismatch;
-  logic [BEAT_WIDTH-CHANNEL_WIDTH-1:0] pixel_index;
-  logic [CHECK_WIDTH-1:0] predicted;
   logic compare_done;
-  logic compare_clk;
   logic [COUNT_WIDTH-1:0] mismatch_count;
-  logic [GROUP_WIDTH-1:0] compare_group;
 
   logic faulted;
   logic record_clk;
@@ -88,28 +93,21 @@ module mxu_checker
   end
 
   // column sums of north and south tile
+  // q and residual are summed apart, and q is shifted once after the columns are added,
+  // since the sum of shifted q equals the shifted sum of q
   for (genvar c = 0; c < COLUMNS; c++) begin : g_column
     logic signed [ACT_WIDTH-1:0] q_north;
     logic signed [ACT_WIDTH-1:0] q_south;
     logic signed [Z_WIDTH-1:0] residual_north;
     logic signed [Z_WIDTH-1:0] residual_south;
-    logic signed [PAIR_WIDTH-1:0] q_pair;
-    logic signed [COLUMN_WIDTH-1:0] q_wide;
-    logic signed [COLUMN_WIDTH-1:0] q_shifted;
-    logic signed [COLUMN_WIDTH-1:0] column_next;
     logic column_clk;
-    logic signed [COLUMN_WIDTH-1:0] column_sum;
+    logic signed [Q_PAIR_WIDTH-1:0] q_pair;
+    logic signed [RESIDUAL_PAIR_WIDTH-1:0] residual_pair;
 
     assign q_north = drain_q[c*ACT_WIDTH +: ACT_WIDTH];
     assign q_south = drain_q[(c+COLUMNS)*ACT_WIDTH +: ACT_WIDTH];
     assign residual_north = drain_residual[c*Z_WIDTH +: Z_WIDTH];
     assign residual_south = drain_residual[(c+COLUMNS)*Z_WIDTH +: Z_WIDTH];
-
-    // both tiles share the shift, so their q are added before it
-    assign q_pair = q_north + q_south;
-    assign q_wide = COLUMN_WIDTH'(q_pair);
-    assign q_shifted = q_wide <<< shift;
-    assign column_next = q_shifted + COLUMN_WIDTH'(residual_north) + COLUMN_WIDTH'(residual_south);
 
     mxu_clock_gate u_column_gate (
       .clk         (core_clk),
@@ -118,17 +116,23 @@ module mxu_checker
       .gated_clk   (column_clk)
     );
 
-    always_ff @(posedge column_clk)
-      column_sum <= column_next;
+    always_ff @(posedge column_clk) begin
+      q_pair <= Q_PAIR_WIDTH'(q_north) + Q_PAIR_WIDTH'(q_south);
+      residual_pair <= RESIDUAL_PAIR_WIDTH'(residual_north) + RESIDUAL_PAIR_WIDTH'(residual_south);
+    end
 
-    assign column_wide[c] = TOTAL_WIDTH'(column_sum);
+    assign column_q[c] = Q_WIDTH'(q_pair);
+    assign column_residual[c] = RESIDUAL_WIDTH'(residual_pair);
   end
 
   // sum of the columns
   always_comb begin
-    total_next = '0;
-    for (int c = 0; c < COLUMNS; c++)
-      total_next = total_next + column_wide[c];
+    q_total = '0;
+    residual_total = '0;
+    for (int c = 0; c < COLUMNS; c++) begin
+      q_total = q_total + column_q[c];
+      residual_total = residual_total + column_residual[c];
+    end
   end
 
   mxu_clock_gate u_total_gate (
@@ -139,14 +143,32 @@ module mxu_checker
   );
 
   always_ff @(posedge total_clk) begin
-    total <= total_next;
+    q_shifted <= CHECK_WIDTH'(q_total) << shift;
+    residual <= residual_total;
     total_beat <= column_beat;
     total_first <= column_beat[CHANNEL_WIDTH-1:0] == '0;
+    total_pixel_end <= column_beat[CHANNEL_WIDTH-1:0] == '1;
+    total_group_end <= column_beat == BEAT_WIDTH'(BEATS - 1);
+  end
+
+  // predicted sum of each pixel, taken while its last channel is added
+  // the queue head is released as soon as the last pixel has taken its sum
+  assign head_release = total_valid & total_group_end & advance;
+
+  mxu_clock_gate u_expected_gate (
+    .clk         (core_clk),
+    .enable      (total_valid & total_pixel_end & advance),
+    .test_enable (scan_en),
+    .gated_clk   (expected_clk)
+  );
+
+  always_ff @(posedge expected_clk) begin
+    expected <= head_sum[total_beat[BEAT_WIDTH-1:CHANNEL_WIDTH]*CHECK_WIDTH +: CHECK_WIDTH];
+    expected_group <= head_group;
   end
 
   // sum over the channels of a pixel
   assign pixel_base = total_first ? '0 : pixel_sum;
-  assign pixel_addend = CHECK_WIDTH'(total);
 
   mxu_clock_gate u_pixel_gate (
     .clk         (core_clk),
@@ -156,7 +178,7 @@ module mxu_checker
   );
 
   always_ff @(posedge pixel_clk) begin
-    pixel_sum <= pixel_base + pixel_addend;
+    pixel_sum <= pixel_base + q_shifted + CHECK_WIDTH'(residual);
     pixel_beat <= total_beat;
   end
 
@@ -176,13 +198,10 @@ module mxu_checker
   end
 
   // compare with the predicted sum
-  assign pixel_index = pixel_beat[BEAT_WIDTH-1:CHANNEL_WIDTH];
   assign pixel_done = pixel_valid & (pixel_beat[CHANNEL_WIDTH-1:0] == '1);
   assign group_done = pixel_done & (pixel_beat == BEAT_WIDTH'(BEATS - 1));
-  assign first_pixel = pixel_index == '0;
-  assign predicted = head_sum[pixel_index*CHECK_WIDTH +: CHECK_WIDTH];
-  assign mismatch = pixel_sum != predicted;
-  assign head_release = group_done & advance;
+  assign first_pixel = pixel_beat[BEAT_WIDTH-1:CHANNEL_WIDTH] == '0;
+  assign mismatch = pixel_sum != expected;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -199,16 +218,6 @@ module mxu_checker
       end
     end
   end
-
-  mxu_clock_gate u_compare_gate (
-    .clk         (core_clk),
-    .enable      (head_release),
-    .test_enable (scan_en),
-    .gated_clk   (compare_clk)
-  );
-
-  always_ff @(posedge compare_clk)
-    compare_group <= head_group;
 
   // fault pulse and record
   // a frozen edge leaves fault low, so a group end held by the stall still pulses once
@@ -232,7 +241,7 @@ module mxu_checker
   );
 
   always_ff @(posedge record_clk) begin
-    fault_group <= compare_group;
+    fault_group <= expected_group;
     fault_pixels <= mismatch_count;
   end
 

@@ -17,24 +17,31 @@ module mxu_predictor
   output logic [GROUP_WIDTH-1:0]           head_group
 );
 
-  localparam int PRODUCT_WIDTH = ACT_WIDTH + WSUM_WIDTH;
+  localparam int HALF_WIDTH = WSUM_WIDTH / 2;
+  localparam int PARTIAL_WIDTH = ACT_WIDTH + HALF_WIDTH;
+  localparam int WEIGHT_COPIES = (PIXELS + 1) / 2;
 
   logic input_valid;
   logic input_first;
   logic input_last;
   logic input_clk;
-  logic [PIXELS-1:0][ACT_WIDTH-1:0] act;
-  logic signed [WSUM_WIDTH-1:0] weight_sum;
+  logic [PIXELS-1:0][ACT_WIDTH-1:0] act_low;
+  logic [PIXELS-1:0][ACT_WIDTH-1:0] act_high;
+  logic [WEIGHT_COPIES-1:0][WSUM_WIDTH-1:0] weight_sum;
 
-  logic product_valid;
-  logic product_first;
-  logic product_last;
-  logic product_clk;
-  logic signed [PRODUCT_WIDTH-1:0] product [PIXELS];
+  logic partial_valid;
+  logic [PIXELS-1:0] partial_first;
+  logic partial_last;
+  logic partial_clk;
+  logic signed [PARTIAL_WIDTH-1:0] partial_low [PIXELS];
+  logic signed [PARTIAL_WIDTH-1:0] partial_high [PIXELS];
+
+  logic bias_clk;
+  logic [CHECK_WIDTH-1:0] bias;
 
   logic sum_clk;
+  logic sum_done;
   logic [PIXELS-1:0][CHECK_WIDTH-1:0] sum;
-  logic [PIXELS-1:0][CHECK_WIDTH-1:0] sum_next;
 
   logic push;
   logic head_valid;
@@ -49,25 +56,30 @@ module mxu_predictor
   logic [GROUP_WIDTH-1:0] tail_group;
 
   // step control
+  // the first flag has a copy for each pixel, since each copy selects 48 bits of sum
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       input_valid <= 1'b0;
       input_first <= 1'b0;
       input_last <= 1'b0;
-      product_valid <= 1'b0;
-      product_first <= 1'b0;
-      product_last <= 1'b0;
+      partial_valid <= 1'b0;
+      partial_first <= '0;
+      partial_last <= 1'b0;
+      sum_done <= 1'b0;
     end else if (!stall) begin
       input_valid <= step_valid;
       input_first <= step_first;
       input_last <= step_last;
-      product_valid <= input_valid;
-      product_first <= input_first;
-      product_last <= input_last;
+      partial_valid <= input_valid;
+      partial_first <= {PIXELS{input_first}};
+      partial_last <= input_last;
+      sum_done <= partial_valid & partial_last;
     end
   end
 
   // step inputs
+  // each partial product has its own copy of the activations and each pair of pixels its own
+  // copy of the weight sum, so that no input register drives more than about 16 multiplier inputs
   mxu_clock_gate u_input_gate (
     .clk         (core_clk),
     .enable      (step_valid & ~stall),
@@ -76,45 +88,66 @@ module mxu_predictor
   );
 
   always_ff @(posedge input_clk) begin
-    act <= step_act;
-    weight_sum <= step_ws;
+    act_low <= step_act;
+    act_high <= step_act;
+    weight_sum <= {WEIGHT_COPIES{step_ws}};
   end
 
-  // products
-  mxu_clock_gate u_product_gate (
+  // partial products of both weight halves
+  mxu_clock_gate u_partial_gate (
     .clk         (core_clk),
     .enable      (input_valid & ~stall),
     .test_enable (scan_en),
-    .gated_clk   (product_clk)
+    .gated_clk   (partial_clk)
   );
 
-  for (genvar p = 0; p < PIXELS; p++) begin : g_product
-    always_ff @(posedge product_clk)
-      product[p] <= $signed(act[p]) * weight_sum;
+  for (genvar p = 0; p < PIXELS; p++) begin : g_partial
+    logic signed [HALF_WIDTH:0] weight_low;
+    logic signed [HALF_WIDTH-1:0] weight_high;
+
+    assign weight_low = {1'b0, weight_sum[p/2][HALF_WIDTH-1:0]};
+    assign weight_high = weight_sum[p/2][WSUM_WIDTH-1:HALF_WIDTH];
+
+    always_ff @(posedge partial_clk) begin
+      partial_low[p] <= $signed(act_low[p]) * weight_low;
+      partial_high[p] <= $signed(act_high[p]) * weight_high;
+    end
   end
+
+  // bias sum copy beside the adders
+  mxu_clock_gate u_bias_gate (
+    .clk         (core_clk),
+    .enable      (~stall),
+    .test_enable (scan_en),
+    .gated_clk   (bias_clk)
+  );
+
+  always_ff @(posedge bias_clk)
+    bias <= bias_sum;
 
   // sums, started from the bias sum
-  for (genvar p = 0; p < PIXELS; p++) begin : g_sum
-    logic [CHECK_WIDTH-1:0] base;
-    logic signed [CHECK_WIDTH-1:0] addend;
-
-    assign base = product_first ? bias_sum : sum[p];
-    assign addend = CHECK_WIDTH'(product[p]);
-    assign sum_next[p] = base + addend;
-  end
-
   mxu_clock_gate u_sum_gate (
     .clk         (core_clk),
-    .enable      (product_valid & ~stall),
+    .enable      (partial_valid & ~stall),
     .test_enable (scan_en),
     .gated_clk   (sum_clk)
   );
 
-  always_ff @(posedge sum_clk)
-    sum <= sum_next;
+  for (genvar p = 0; p < PIXELS; p++) begin : g_sum
+    logic [CHECK_WIDTH-1:0] base;
+    logic signed [CHECK_WIDTH-1:0] addend_low;
+    logic signed [CHECK_WIDTH-1:0] addend_high;
+
+    assign base = partial_first[p] ? bias : sum[p];
+    assign addend_low = CHECK_WIDTH'(partial_low[p]);
+    assign addend_high = CHECK_WIDTH'(partial_high[p]) <<< HALF_WIDTH;
+
+    always_ff @(posedge sum_clk)
+      sum[p] <= base + addend_low + addend_high;
+  end
 
   // group number
-  assign push = product_valid & product_last & ~stall;
+  assign push = sum_done & ~stall;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -150,12 +183,13 @@ module mxu_predictor
     .gated_clk   (head_clk)
   );
 
+  // a valid tail implies a valid head, so the head loads from the tail only when it is released
   always_ff @(posedge head_clk) begin
-    if (head_release && tail_valid) begin
+    if (tail_valid) begin
       head <= tail;
       head_group <= tail_group;
     end else begin
-      head <= sum_next;
+      head <= sum;
       head_group <= group;
     end
   end
@@ -168,13 +202,14 @@ module mxu_predictor
   );
 
   always_ff @(posedge tail_clk) begin
-    tail <= sum_next;
+    tail <= sum;
     tail_group <= group;
   end
 
   assign head_sum = head;
 
   released_full: assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1) head_release |-> head_valid);
+  tail_behind_head: assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1) tail_valid |-> head_valid);
   no_overflow: assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1) !(push && tail_valid && !head_release));
 
 endmodule
