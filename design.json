@@ -87,7 +87,8 @@
   "macros": [
     "fakeram_256x128",
     "fakeram_256x64",
-    "fakeram7_256x32"
+    "fakeram7_256x32",
+    "mxu_tile"
   ],
   "platform": "asap7",
   "flow": {
