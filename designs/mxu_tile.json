@@ -49,6 +49,9 @@
       "rtl/mxu_sync.sv",
       "rtl/mxu_tile_port.sv",
       "rtl/mxu_weight_path.sv",
+      "model/sram/fakeram_256x128.sv",
+      "model/sram/fakeram_256x64.sv",
+      "model/sram/fakeram7_256x32.sv",
       "model/mxu_model_pkg.sv",
       "tb/mxu_tb_pkg.sv",
       "tb/mxu_tb_ahb.sv",
