@@ -1,0 +1,264 @@
+package mxu_model_pkg;
+
+  localparam int PIXELS = mxu_pkg::PIXELS;
+  localparam int CHANNELS = 64;
+  localparam int TILE_CHANNELS = 8;
+  localparam int TILES = CHANNELS / TILE_CHANNELS;
+  localparam int DEPTH = 256;
+  localparam int ACT_SRAMS = 4;
+  localparam int GROUP_BEATS = TILE_CHANNELS * PIXELS;
+  localparam longint CHECK_MASK = (longint'(1) <<< 48) - 1;
+
+  typedef struct {
+    bit window;
+    int words;
+    int width;
+    int height;
+    int shift;
+  } layer_t;
+
+  function automatic int layer_steps(layer_t layer);
+    if (layer.window)
+      return 72 * layer.words;
+    return 8 * layer.words;
+  endfunction
+
+  function automatic int layer_groups(layer_t layer);
+    return layer.height * layer.width / PIXELS;
+  endfunction
+
+  function automatic bit layer_legal(layer_t layer);
+    int steps;
+    steps = layer_steps(layer);
+    if (steps < 32 || steps > 256)
+      return 0;
+    if (layer.width == 0 || layer.width % 4 != 0 || layer.width % PIXELS != 0)
+      return 0;
+    if (layer.height == 0)
+      return 0;
+    return layer.height * layer.width * layer.words <= 1024;
+  endfunction
+
+  function automatic int saturate(longint value);
+    if (value > 127)
+      return 127;
+    if (value < -128)
+      return -128;
+    return int'(value);
+  endfunction
+
+  // z, rounding, saturation and residual exactly as the interface states them
+  function automatic void requantize(input longint acc, input longint scale, input longint bias,
+                                     input int shift, output int q, output longint residual);
+    longint z;
+    longint rounded;
+    z = acc * scale + bias;
+    rounded = z;
+    if (shift > 0)
+      rounded = z + (longint'(1) <<< (shift - 1));
+    q = saturate(rounded >>> shift);
+    residual = z - (longint'(q) <<< shift);
+  endfunction
+
+  class mxu_result;
+    layer_t layer;
+    int steps;
+    int groups;
+    bit [63:0] beats [];
+    int q [][CHANNELS][PIXELS];
+    longint residual [][CHANNELS][PIXELS];
+    longint predicted [][PIXELS];
+    longint checked [][PIXELS];
+    bit faulted [];
+    int mismatched [];
+
+    function int faulted_groups();
+      int count;
+      count = 0;
+      foreach (faulted[g])
+        count += faulted[g];
+      return count;
+    endfunction
+
+    function int last_faulted_group();
+      int last;
+      last = -1;
+      foreach (faulted[g])
+        if (faulted[g])
+          last = g;
+      return last;
+    endfunction
+  endclass
+
+  class mxu_model;
+    bit [8 * CHANNELS - 1:0] weight_row [];
+    int weight_sum [];
+    int scale [];
+    int bias [];
+    longint bias_sum;
+    bit [63:0] activation_word [];
+
+    // dynamic arrays, so that a copy is one assignment each
+    function new();
+      weight_row = new[DEPTH];
+      weight_sum = new[DEPTH];
+      scale = new[CHANNELS];
+      bias = new[CHANNELS];
+      bias_sum = 0;
+      activation_word = new[ACT_SRAMS * DEPTH];
+    endfunction
+
+    function mxu_model copy();
+      mxu_model twin;
+      twin = new();
+      twin.weight_row = weight_row;
+      twin.weight_sum = weight_sum;
+      twin.scale = scale;
+      twin.bias = bias;
+      twin.bias_sum = bias_sum;
+      twin.activation_word = activation_word;
+      return twin;
+    endfunction
+
+    function int weight(int step, int channel);
+      return int'($signed(weight_row[step][8 * channel +: 8]));
+    endfunction
+
+    // one accepted load beat
+    function void load(bit [10:0] address, bit [255:0] data);
+      int tile;
+      int word;
+      bit [63:0] slice;
+      if (address < 11'h200) begin
+        for (int column = 0; column < 2; column++) begin
+          for (int row = 0; row < 2; row++) begin
+            tile = 2 * address[0] + column + 4 * row;
+            slice = data[128 * column + 64 * row +: 64];
+            for (int j = 0; j < TILE_CHANNELS; j++)
+              weight_row[address[8:1]][8 * (TILE_CHANNELS * tile + j) +: 8] = slice[8 * j +: 8];
+          end
+        end
+      end else if (address < 11'h300) begin
+        word = address[7:0];
+        for (int s = 0; s < ACT_SRAMS; s++)
+          activation_word[DEPTH * s + word] = data[64 * s +: 64];
+      end else if (address < 11'h400) begin
+        weight_sum[address[7:0]] = data[31:0];
+      end else if (address < 11'h440) begin
+        scale[address[5:0]] = int'(data[15:0]);
+        bias[address[5:0]] = data[63:32];
+      end else if (address == 11'h440) begin
+        bias_sum = longint'(data[47:0]);
+      end
+    endfunction
+
+    // input pixel (y, x), channel word cw as stored
+    function bit [63:0] pixel_word(layer_t layer, int y, int x, int channel_word);
+      int word;
+      word = ((y * layer.width / 4) + x / 4) * layer.words + channel_word;
+      return activation_word[DEPTH * (x % 4) + word];
+    endfunction
+
+    function int activation(layer_t layer, int group, int step, int pixel);
+      int j;
+      int word_index;
+      int channel_word;
+      int kx;
+      int ky;
+      int y;
+      int x;
+      bit [63:0] word;
+      j = step % 8;
+      word_index = step / 8;
+      if (layer.window) begin
+        channel_word = word_index % layer.words;
+        kx = (word_index / layer.words) % 3;
+        ky = word_index / (3 * layer.words);
+      end else begin
+        channel_word = word_index;
+        kx = 1;
+        ky = 1;
+      end
+      y = group / (layer.width / PIXELS) + ky - 1;
+      x = PIXELS * (group % (layer.width / PIXELS)) + pixel + kx - 1;
+      if (y < 0 || y >= layer.height || x < 0 || x >= layer.width)
+        return 0;
+      word = pixel_word(layer, y, x, channel_word);
+      return int'($signed(word[8 * j +: 8]));
+    endfunction
+
+    function void compute_group(mxu_result result, int group);
+      layer_t layer;
+      int act [][PIXELS];
+      longint acc;
+      longint predicted;
+      longint checked;
+      int q;
+      longint residual;
+      int channel;
+      int pixel;
+      bit [63:0] beat;
+      layer = result.layer;
+      act = new[result.steps];
+      for (int k = 0; k < result.steps; k++)
+        for (int p = 0; p < PIXELS; p++)
+          act[k][p] = activation(layer, group, k, p);
+
+      // tiles and requantizer
+      for (int o = 0; o < CHANNELS; o++) begin
+        for (int p = 0; p < PIXELS; p++) begin
+          acc = 0;
+          for (int k = 0; k < result.steps; k++)
+            acc += longint'(act[k][p]) * longint'(weight(k, o));
+          requantize(acc, longint'(scale[o]), longint'(bias[o]), layer.shift, q, residual);
+          result.q[group][o][p] = q;
+          result.residual[group][o][p] = residual;
+        end
+      end
+
+      // predicted and checked sums
+      result.mismatched[group] = 0;
+      for (int p = 0; p < PIXELS; p++) begin
+        predicted = bias_sum;
+        for (int k = 0; k < result.steps; k++)
+          predicted += longint'(act[k][p]) * longint'(weight_sum[k]);
+        checked = 0;
+        for (int o = 0; o < CHANNELS; o++)
+          checked += (longint'(result.q[group][o][p]) <<< layer.shift) + result.residual[group][o][p];
+        result.predicted[group][p] = predicted & CHECK_MASK;
+        result.checked[group][p] = checked & CHECK_MASK;
+        if (result.predicted[group][p] != result.checked[group][p])
+          result.mismatched[group]++;
+      end
+      result.faulted[group] = result.mismatched[group] != 0;
+
+      // output beats, pixel-major
+      for (int b = 0; b < GROUP_BEATS; b++) begin
+        channel = b % TILE_CHANNELS;
+        pixel = b / TILE_CHANNELS;
+        for (int t = 0; t < TILES; t++)
+          beat[8 * t +: 8] = result.q[group][TILE_CHANNELS * t + channel][pixel][7:0];
+        result.beats[group * GROUP_BEATS + b] = beat;
+      end
+    endfunction
+
+    function mxu_result compute(layer_t layer);
+      mxu_result result;
+      result = new();
+      result.layer = layer;
+      result.steps = layer_steps(layer);
+      result.groups = layer_groups(layer);
+      result.beats = new[result.groups * GROUP_BEATS];
+      result.q = new[result.groups];
+      result.residual = new[result.groups];
+      result.predicted = new[result.groups];
+      result.checked = new[result.groups];
+      result.faulted = new[result.groups];
+      result.mismatched = new[result.groups];
+      for (int g = 0; g < result.groups; g++)
+        compute_group(result, g);
+      return result;
+    endfunction
+  endclass
+
+endpackage
