@@ -1,0 +1,148 @@
+module mxu_tb_ahb (
+  input  logic        fab_clk,
+  input  logic        check_enable,
+  output logic        hsel,
+  output logic [11:0] haddr,
+  output logic [1:0]  htrans,
+  output logic        hwrite,
+  output logic [2:0]  hsize,
+  output logic [2:0]  hburst,
+  output logic [3:0]  hprot,
+  output logic        hmastlock,
+  output logic [31:0] hwdata,
+  input  logic        hready,
+  input  logic        hreadyout,
+  input  logic        hresp,
+  input  logic [31:0] hrdata
+);
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  int errors = 0;
+  int accesses = 0;
+  bit data_phase = 0;
+  int address_cycle = 0;
+  realtime address_time = 0;
+  logic [33:0] sampled;
+  int fab_cycle = 0;
+
+  initial begin
+    hsel = 0;
+    haddr = '0;
+    htrans = 2'b00;
+    hwrite = 0;
+    hsize = 3'd2;
+    hburst = '0;
+    hprot = '0;
+    hmastlock = 0;
+    hwdata = '0;
+  end
+
+  function automatic void fail(string message);
+    errors++;
+    $display("BENCH FAIL %t ahb: %s", $realtime, message);
+  endfunction
+
+  // what the slave sees at each edge
+  always @(posedge fab_clk) begin
+    fab_cycle++;
+    if (hsel === 1'b1 && htrans[1] === 1'b1 && hready === 1'b1)
+      address_time = $realtime;
+    if (data_phase && hreadyout !== 1'b1)
+      data_phase = 1;
+    else
+      data_phase = hsel === 1'b1 && htrans[1] === 1'b1 && hready === 1'b1;
+  end
+
+  // no path from an input to an output: the outputs hold through the input changes at the falling edge
+  always @(posedge fab_clk) begin
+    if (check_enable && {hreadyout, hresp, hrdata} !== sampled)
+      fail($sformatf("hreadyout %b hresp %b hrdata %h changed within the cycle", hreadyout, hresp, hrdata));
+  end
+
+  // outside a transfer the slave is ready and OKAY
+  always @(negedge fab_clk) begin
+    sampled = {hreadyout, hresp, hrdata};
+    if (check_enable && !data_phase && (hreadyout !== 1'b1 || hresp !== 1'b0))
+      fail($sformatf("hreadyout %b hresp %b outside a transfer", hreadyout, hresp));
+  end
+
+  // one single transfer; the address phase starts at the next falling edge
+  task automatic access(input bit write, input bit [11:0] address, input bit [2:0] size,
+                        input bit [31:0] write_data, output bit [31:0] read_data, output bit error);
+    @(negedge fab_clk);
+    hsel = 1;
+    haddr = address;
+    htrans = 2'b10;
+    hwrite = write;
+    hsize = size;
+    hburst = 3'($urandom_range(1));
+    hprot = 4'($urandom());
+    hmastlock = 1'($urandom());
+    @(negedge fab_clk);
+    address_cycle = fab_cycle;
+    hsel = 1'($urandom());
+    htrans = 2'b00;
+    haddr = 12'($urandom());
+    hwrite = 1'($urandom());
+    hwdata = write_data;
+    accesses++;
+    if (hreadyout === 1'b1 && hresp === 1'b0) begin
+      read_data = hrdata;
+      error = 0;
+    end else if (hreadyout === 1'b0 && hresp === 1'b1) begin
+      @(negedge fab_clk);
+      if (hreadyout !== 1'b1 || hresp !== 1'b1)
+        fail($sformatf("second error cycle hreadyout %b hresp %b", hreadyout, hresp));
+      read_data = 'x;
+      error = 1;
+    end else begin
+      fail($sformatf("data phase hreadyout %b hresp %b", hreadyout, hresp));
+      read_data = 'x;
+      error = 1;
+    end
+    if (!write && !error && $isunknown(read_data))
+      fail($sformatf("read of %h returns %h", address, read_data));
+  endtask
+
+  // a write and a read in consecutive address phases
+  task automatic write_then_read(input bit [11:0] write_address, input bit [31:0] write_data,
+                                 input bit [11:0] read_address, output bit [31:0] read_data);
+    @(negedge fab_clk);
+    hsel = 1;
+    haddr = write_address;
+    htrans = 2'b10;
+    hwrite = 1;
+    hsize = 3'd2;
+    @(negedge fab_clk);
+    haddr = read_address;
+    hwrite = 0;
+    hwdata = write_data;
+    if (hreadyout !== 1'b1 || hresp !== 1'b0)
+      fail($sformatf("pipelined write to %h: hreadyout %b hresp %b", write_address, hreadyout, hresp));
+    @(negedge fab_clk);
+    hsel = 0;
+    htrans = 2'b00;
+    hwdata = 32'($urandom());
+    if (hreadyout !== 1'b1 || hresp !== 1'b0)
+      fail($sformatf("pipelined read of %h: hreadyout %b hresp %b", read_address, hreadyout, hresp));
+    read_data = hrdata;
+    accesses += 2;
+  endtask
+
+  // an idle transfer to the selected slave
+  task automatic idle_selected();
+    @(negedge fab_clk);
+    hsel = 1;
+    htrans = 2'b00;
+    haddr = 12'h004;
+    hwrite = 1;
+    @(negedge fab_clk);
+    hsel = 0;
+    hwdata = 32'h1;
+    if (hreadyout !== 1'b1 || hresp !== 1'b0)
+      fail($sformatf("idle transfer: hreadyout %b hresp %b", hreadyout, hresp));
+  endtask
+
+endmodule
