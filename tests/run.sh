@@ -18,9 +18,9 @@ step() {
   fi
 }
 
-# sources, lock and testbench of each level
+# sources, lock, testbench and its mutants at each level
 for level in mxu_tile mxu; do
-  step "$level: lock, design, bench" signoff run signoff/$level.toml --only lock,design,bench --out build/signoff/$level.bench
+  step "$level: lock, design, bench, mutants" signoff run signoff/$level.toml --only lock,design,bench,mutants -j 6 --out build/signoff/$level.bench
 done
 
 # the tile through placement; each step stops on an unconstrained endpoint, a name that matches
