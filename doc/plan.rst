@@ -509,13 +509,19 @@ Sizing decision
 
 ``PIXELS`` is 4 as planned, or 3 if the first tile synthesis runs large. It is
 chosen once, as the value whose tile cell count lies nearer 26,000, and the
-tile outline then follows from that value's cell area. The rows below are
-entered from the first synthesis.
+tile outline then follows from that value's cell area. The counts below come
+from the first synthesis at the slow corner with 888.89 ps. Both lie well
+below the estimate, and 4 is the nearer, so ``PIXELS`` stays 4. The tile's
+outline is therefore smaller than the planning figure of 50 x 100 µm, and the
+die shrinks with it (see `Floorplan`_).
 
-=======  =========================  =========================  =========================
-PIXELS   Tile cells                 Tile cell area A (µm²)     Top's own cells
-=======  =========================  =========================  =========================
-4        pending first synthesis    pending first synthesis    pending first synthesis
-3        pending first synthesis    pending first synthesis    pending first synthesis
-chosen   pending first synthesis    pending first synthesis    pending first synthesis
-=======  =========================  =========================  =========================
+=======  ==========  ======================  ====================
+PIXELS   Tile cells  Tile cell area (µm²)    Top's own cells
+=======  ==========  ======================  ====================
+4        12,265      1,942                   18,615
+3        9,672       1,556                   not synthesized
+=======  ==========  ======================  ====================
+
+The flow's synthesis, which keeps every register, gives 12,787 tile cells
+(1,998 µm²) and 18,754 cells of the top's own (29,829 µm² with the nine SRAMs
+and eight tiles as macros). Run records in ``runs/`` give the later counts.
