@@ -27,9 +27,9 @@ covered by a testbench run or a flow run.
      - While the stall register is high, each SRAM takes its address and chip
        enable from a copy of the previous cycle's values and reads its word
        again. Weights and weight sums have separate address counters.
-     - bench run stall_every_step (``out_ready`` low for 1, 2, 3 and 7
-       cycles at each step of a group, K = 32 and 72), and an assertion in
-       each SRAM wrapper
+     - testbench run ``stall`` (``out_ready`` low for 1, 2, 3 and 7 cycles
+       at each beat of a group, K = 32 and 72), and an assertion in each
+       SRAM wrapper that a repeated read keeps its word
    * - R2
      - The predicted checksum was overwritten before its group was compared.
        At P = 4 and K = 32 group g is compared about 41 cycles after its
@@ -40,9 +40,10 @@ covered by a testbench run or a flow run.
      - A two-entry queue of predicted sums with the group number, released
        after the group's last compare. 8P + 11 cycles stay below 2K for
        all K.
-     - bench run back_to_back_groups (K = 32 and 40, at least four groups,
-       ``fault`` low and count 0), and bench run wrong_weight_sum (one
-       faulted group, one pulse within 7 cycles, the right group logged)
+     - testbench run ``fault`` (fault-free passes at K = 32 and 40 with at
+       least four groups, ``fault`` low and count 0; a wrong weight-sum word
+       in one group, one pulse 6 cycles after its last output and the right
+       group logged)
    * - R3
      - The kit's SRAM models OR a write into the old word. A second weight
        load of 0x30 over 0x0F read 0x3F, and in four-state simulation each
@@ -50,8 +51,8 @@ covered by a testbench run or a flow run.
      - serious
      - The project's own model of each macro (overwrite on a write, X on the
        read port with the chip enable low) is named for all simulations.
-     - bench run two_pass_reload, and a wrapper test that writes A, then B,
-       and reads B
+     - testbench run ``normal`` (new weights in every pass over the same
+       addresses, each beat compared with the model)
    * - R4
      - The link's valid flop gated its own clock. After one beat and idle,
        stage 1's valid stayed 1 and stage 2 took the beat again in each
@@ -59,9 +60,9 @@ covered by a testbench run or a flow run.
      - serious
      - Both valid flops are clocked in each cycle and have a reset. Only the data
        flops are gated, by the valid of the stage before.
-     - bench run link_traffic (isolated, back-to-back and gapped beats, one
-       output beat for each input beat two cycles later), and bench run
-       link_reset (four-state, ``lnk_out_valid`` 0 after a fabric reset)
+     - testbench run ``link`` (isolated, back-to-back and gapped beats, one
+       output beat for each input beat two cycles later, fabric resets in
+       traffic), also from X in the four-state simulator
    * - R5
      - Each reset reached only its own domain. A start written during a core
        reset got OKAY. A core reset during a pass left the fabric-side
@@ -72,9 +73,10 @@ covered by a testbench run or a flow run.
      - Each reset is also synchronized into the other domain and clears both
        halves of each handshake. Core-side registers answer ERROR during a
        core reset. Minimum lengths are given in cycles of both clocks.
-     - bench run reset_alone (each reset alone at its minimum length, in
-       each fabric cycle of a start handshake and in mid-pass, and a load
-       and an AHB-Lite access in the first cycle after it)
+     - testbench run ``resets`` (each reset alone and both together at their
+       minimum lengths, swept across the start and status handshakes and in
+       mid-pass, and a load and an AHB-Lite access in the first cycle after
+       each)
    * - R6
      - Loads met a pass at its ends. ``ld_ready`` rose after the last step,
        and new scales reached the tiles while about 30 outputs of the last
@@ -84,9 +86,9 @@ covered by a testbench run or a flow run.
      - A pass is busy until its last beat is taken and checked. Weights,
        weight sums, scales and biases are written only while no pass is
        busy, and a beat completes its write before the next pass reads.
-     - bench run load_at_pass_edges (loads offered from the cycle after the
-       last step, ``out_ready`` low for 200 cycles in the last drain,
-       ``ld_valid`` held across a start at each fabric-clock phase)
+     - testbench run ``loads`` (the next pass's loads offered from the cycle
+       after the last step with ``out_ready`` low for 200 cycles in the last
+       drain, and ``ld_valid`` held across a start at 15 clock phases)
    * - R7
      - Activation loads only between passes capped a layer at 89%. For a 1x1
        layer with C = 256 the buffer holds 2,048 cycles of work and takes
@@ -95,8 +97,9 @@ covered by a testbench run or a flow run.
      - serious
      - Activation loads are also accepted during a pass, in cycles without a
        feeder read and with the stall register low.
-     - bench run sustained_workload (1x1, C = 256, four passes of new
-       activations with the same weights, MACs per cycle over all passes)
+     - testbench run ``workload`` (1x1, C = 256, four passes of new
+       activations with the same weights: 250.8 MACs per cycle over all
+       passes)
    * - R8
      - The spine's centre was short of horizontal tracks. A 25 µm spine gives
        about 680 usable M4 and M6 tracks, and the link (289), eight
@@ -124,9 +127,10 @@ covered by a testbench run or a flow run.
      - serious
      - One pulse per faulted group, at a fixed latency after the group's
        last value at the drain port, delayed only by stalled cycles.
-     - bench run fault_timing (a fault in each pixel of a group, with
-       ``out_ready`` low around the pulse), and the testbench's monitor in
-       all runs, which rejects a pulse at any other time
+     - testbench run ``fault`` (a wrong weight sum hitting one pixel, a
+       wrong bias sum hitting all, and a fault under back-pressure), and the
+       testbench's monitor in all runs, which rejects a pulse at any other
+       cycle
    * - R11
      - A running pass had no stable copy of its configuration. An AHB-Lite
        write to ``CFG_SHIFT``, or a fabric reset, during a pass changed the
@@ -135,8 +139,10 @@ covered by a testbench run or a flow run.
      - The configuration is copied into core-domain registers at the
        accepted start. AHB-Lite writes and a fabric reset cannot change it
        during the pass.
-     - bench run config_during_pass (configuration writes and a fabric reset
-       in mid-pass, each beat compared with the configuration at the start)
+     - testbench runs ``normal`` (configuration writes during a pass and
+       while a start is pending) and ``resets`` (a fabric reset in
+       mid-pass), each beat compared with the configuration at the
+       ``START`` write
    * - R12
      - The top's IR-drop analysis had no current for the eight tiles, so it
        reported the drop of the SRAMs and the top's own cells only.
@@ -153,5 +159,5 @@ covered by a testbench run or a flow run.
      - The address phase is sampled in flops that the fabric reset does not
        clear, and each selected access during that reset gets a two-cycle
        ERROR.
-     - bench run ahb_fabric_reset (an access in each fabric cycle from the
-       reset's fall to three cycles after its rise)
+     - testbench run ``resets`` (an access in each fabric cycle from the
+       reset's fall to four cycles after its rise)

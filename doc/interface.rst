@@ -199,10 +199,10 @@ during core reset and whenever the port's two-entry buffer cannot take a beat.
      - Data
    * - ``0x000`` to ``0x1FF``
      - weights of step ``k = ld_addr[8:1]``; half ``h = ld_addr[0]``
-     - ``h = 0``: channels 0 to 7 and 32 to 39 in bits 127:0 (tiles 0 and 4),
-       channels 8 to 15 and 40 to 47 in bits 255:128 (tiles 1 and 5).
-       ``h = 1``: tiles 2 and 6, then tiles 3 and 7. Within a tile's 64 bits,
-       byte ``j`` is the weight of its local channel ``j``.
+     - ``h = 0``: tile 0 in bits 63:0, tile 4 in 127:64, tile 1 in 191:128
+       and tile 5 in 255:192. ``h = 1``: tiles 2, 6, 3 and 7 in the same
+       order. Within a tile's 64 bits, byte ``j`` is the weight of its local
+       channel ``j``.
    * - ``0x200`` to ``0x2FF``
      - activation word ``ld_addr[7:0]`` of all four activation SRAMs
      - bits ``64s+63`` to ``64s`` go to activation SRAM ``s``; byte ``j`` is
@@ -341,7 +341,12 @@ reset leaves the fabric copy of ``STATUS`` as it was, and the next status
 transfer renews it. A core-side change reaches the fabric-side registers
 within 12 ``fab_clk`` cycles. A start written during a busy pass is therefore
 held and begins when the pass ends. ``FAULTED`` and ``FAULT_COUNT`` clear when a
-start is accepted.
+start is accepted, and ``FAULT_GROUP`` keeps the last faulted group until the
+next fault or a core reset.
+
+Register bits outside the listed fields read 0 and ignore writes. Writing 0 to
+``START`` has no effect. A read in the transfer after a write to the same
+register returns the new value.
 
 Resets
 ------
@@ -365,7 +370,10 @@ reset.
        accepted. Clears the load buffer, the output stream, the stall
        register, ``STATUS``, the fault log and any pending start.
        ``ld_ready``, ``out_valid`` and ``fault`` are low during it. Core-side
-       registers answer ERROR; the fabric-side registers work as usual.
+       registers answer ERROR until the third ``fab_clk`` edge after
+       ``core_rst_n`` rises, and the fabric-side registers work as usual. The
+       bias sum is cleared, and the SRAM contents, scales and biases are
+       kept.
    * - ``fab_rst_n``
      - Returns the configuration registers to their reset values, drops the
        two link beats in flight and any that arrive during it
