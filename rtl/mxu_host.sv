@@ -88,7 +88,7 @@ module mxu_host
     .ahb_hreadyout    (ahb_hreadyout),
     .ahb_hresp        (ahb_hresp),
     .ahb_hrdata       (ahb_hrdata),
-    .status_word      ({status_passes, 13'd0, status_faulted, pending, status_busy}),
+    .status_word      ({status_passes, 13'd0, status_faulted, pending, status_busy | pending}),
     .fault_count_word ({16'd0, status_fault_count}),
     .fault_group_word ({13'd0, status_fault_pixels, status_fault_group}),
     .window_word      ({31'd0, next_window}),
