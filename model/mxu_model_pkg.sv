@@ -47,7 +47,7 @@ package mxu_model_pkg;
     return int'(value);
   endfunction
 
-  // z, rounding, saturation and residual exactly as the interface states them
+  // requantizer
   function automatic void requantize(input longint acc, input longint scale, input longint bias,
                                      input int shift, output int q, output longint residual);
     longint z;
@@ -98,7 +98,7 @@ package mxu_model_pkg;
     longint bias_sum;
     bit [63:0] activation_word [];
 
-    // dynamic arrays, so that a copy is one assignment each
+    // dynamic arrays make a copy one assignment each, which keeps the simulator's build small
     function new();
       weight_row = new[DEPTH];
       weight_sum = new[DEPTH];

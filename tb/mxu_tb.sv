@@ -19,6 +19,14 @@ module mxu_tb;
   bit ahb_check = 0;
   int configured_width = 4;
 
+  // configuration registers
+  localparam bit [11:0] CONFIGURATION [5] = '{CFG_WINDOW, CFG_WORDS, CFG_WIDTH, CFG_HEIGHT, CFG_SHIFT};
+  localparam bit [31:0] FIELD [5] = '{32'h1, 32'h3F, 32'h7FF, 32'h7FF, 32'h1F};
+  localparam bit [31:0] RESET_VALUE [5] = '{32'd0, 32'd4, 32'd4, 32'd1, 32'd0};
+
+  // cycles near a reset pin's fall and rise that saw a write and a read
+  bit stream_seen [2][2][6];
+
   // the fault log as the bench expects it
   int expected_fault_group = 0;
   int expected_fault_count = 0;
@@ -232,7 +240,7 @@ module mxu_tb;
       fail($sformatf("write of %h to %h: error %b, expected %b", data, address, error, error_expected));
   endtask
 
-  // poll a register until it shows a value; core-side values arrive a few cycles late
+  // core-side values reach the fabric side a few cycles late, so poll until the value shows
   task automatic poll_register(input bit [11:0] address, input bit [31:0] mask, input bit [31:0] value,
                                input int attempts);
     bit [31:0] data;
@@ -246,12 +254,15 @@ module mxu_tb;
     fail($sformatf("register %h reads %h (error %b), expected %h under mask %h", address, data, error, value, mask));
   endtask
 
+  // the five registers in a random order
   task automatic configure(layer_t layer);
-    expect_write(CFG_WINDOW, 32'(layer.window), 0);
-    expect_write(CFG_WORDS, 32'(layer.words), 0);
-    expect_write(CFG_WIDTH, 32'(layer.width), 0);
-    expect_write(CFG_HEIGHT, 32'(layer.height), 0);
-    expect_write(CFG_SHIFT, 32'(layer.shift), 0);
+    bit [11:0] address [5] = '{CFG_WINDOW, CFG_WORDS, CFG_WIDTH, CFG_HEIGHT, CFG_SHIFT};
+    int value [5];
+    int order [5] = '{0, 1, 2, 3, 4};
+    value = '{int'(layer.window), layer.words, layer.width, layer.height, layer.shift};
+    order.shuffle();
+    foreach (order[i])
+      expect_write(address[order[i]], 32'(value[order[i]]), 0);
   endtask
 
   // loads
@@ -360,17 +371,25 @@ module mxu_tb;
     end
     fork
       if (core_reset) begin
-        repeat (core_cycles) @(posedge core_clk);
+        hold_low(core_cycles, fab_cycles);
         #0.01;
         core_rst_n = 1;
         core_rise = $realtime;
       end
       if (fab_reset) begin
-        repeat (fab_cycles) @(posedge fab_clk);
+        hold_low(core_cycles, fab_cycles);
         #0.01;
         fab_rst_n = 1;
         fab_rise = $realtime;
       end
+    join
+  endtask
+
+  // either pin is synchronized into both domains, so it is held for the minimum of both clocks
+  task automatic hold_low(int core_cycles, int fab_cycles);
+    fork
+      repeat (core_cycles > CORE_RESET_CYCLES ? core_cycles : CORE_RESET_CYCLES) @(posedge core_clk);
+      repeat (fab_cycles > FAB_RESET_CYCLES ? fab_cycles : FAB_RESET_CYCLES) @(posedge fab_clk);
     join
   endtask
 
@@ -450,11 +469,404 @@ module mxu_tb;
     expected_faulted = 0;
   endfunction
 
+  // back-to-back transfers
+
+  function automatic transfer_t new_transfer(bit write, bit [11:0] address, bit [31:0] data);
+    transfer_t transfer;
+    transfer.write = write;
+    transfer.address = address;
+    transfer.data = data;
+    transfer.error = 0;
+    transfer.sampled = -1;
+    return transfer;
+  endfunction
+
+  function automatic layer_t configured_layer(bit [31:0] value [5]);
+    layer_t layer;
+    layer.window = value[0][0];
+    layer.words = int'(value[1] & FIELD[1]);
+    layer.width = int'(value[2] & FIELD[2]);
+    layer.height = int'(value[3] & FIELD[3]);
+    layer.shift = int'(value[4] & FIELD[4]);
+    return layer;
+  endfunction
+
+  function automatic void layer_values(layer_t layer, output bit [31:0] value [5]);
+    value = '{32'(layer.window), 32'(layer.words), 32'(layer.width), 32'(layer.height), 32'(layer.shift)};
+  endfunction
+
+  function automatic int configuration_index(bit [11:0] address);
+    foreach (CONFIGURATION[i])
+      if (CONFIGURATION[i] == address)
+        return i;
+    return -1;
+  endfunction
+
+  function automatic bit core_side(bit [11:0] address);
+    return address >= CTRL && address <= FAULT_GROUP;
+  endfunction
+
+  // legality of a configuration whose last write is still in its data phase when CTRL is written
+  task automatic check_legality(layer_t layer, int index);
+    bit [31:0] value [5];
+    bit [31:0] previous [5];
+    bit [31:0] control;
+    transfer_t transfers [$];
+    bit legal;
+
+    // the register before holds a value of the other verdict where it can
+    legal = layer_legal(layer);
+    layer_values(layer, value);
+    previous = value;
+    if (index == 0)
+      previous[0] = !value[0];
+    else if (index == 4)
+      previous[4] = $urandom() & FIELD[4];
+    else
+      previous[index] = legal ? 0 : RESET_VALUE[index];
+    configure(configured_layer(previous));
+
+    // reserved bits set at random in both writes
+    control = $urandom();
+    if (legal && $urandom_range(3) != 0)
+      control[0] = 1;
+    transfers.push_back(new_transfer(1, CONFIGURATION[index], value[index] | ($urandom() & ~FIELD[index])));
+    transfers.push_back(new_transfer(1, CTRL, control));
+    ahb.stream(transfers);
+    if (transfers[0].error || transfers[1].error == legal) begin
+      fail($sformatf("layer %p with %h written right before CTRL: errors %b %b, legal %b", layer,
+                     CONFIGURATION[index], transfers[0].error, transfers[1].error, legal));
+      return;
+    end
+
+    // BUSY from the start write until a core reset ends the pass
+    if (legal && control[0]) begin
+      expect_read(STATUS, 32'h1, 32'h1);
+      pulse_resets(1, 0, CORE_RESET_CYCLES, 0);
+      after_core_reset();
+      access_after_reset(STATUS, 32'hFFFF_0007, 32'h0, 20);
+    end else begin
+      expect_read(STATUS, 32'h3, 32'h0);
+    end
+  endtask
+
+  task automatic test_legality();
+    layer_t cases [$];
+    int written [$];
+    int heights [$];
+    int widths [$];
+    int words [$];
+    int limit;
+    layer_t layer;
+
+    // height, bit 7 set and around the limit of H W N
+    heights = '{128, 200, 255, 256, 257, 383, 384, 640, 1152, 2047};
+    foreach (heights[i])
+      cases.push_back('{window: 1, words: 1, width: 4, height: heights[i], shift: 0});
+    heights = '{127, 128, 129, 130, 255};
+    foreach (heights[i])
+      cases.push_back('{window: 1, words: 2, width: 4, height: heights[i], shift: 0});
+    heights = '{128, 129, 191};
+    foreach (heights[i])
+      cases.push_back('{window: 1, words: 1, width: 8, height: heights[i], shift: 0});
+    heights = '{85, 86, 128, 170};
+    foreach (heights[i])
+      cases.push_back('{window: 1, words: 3, width: 4, height: heights[i], shift: 0});
+    heights = '{64, 65, 128, 192};
+    foreach (heights[i])
+      cases.push_back('{window: 0, words: 4, width: 4, height: heights[i], shift: 0});
+    heights = '{8, 9, 136};
+    foreach (heights[i])
+      cases.push_back('{window: 0, words: 32, width: 4, height: heights[i], shift: 0});
+    heights = '{32, 33, 160};
+    foreach (heights[i])
+      cases.push_back('{window: 0, words: 4, width: 8, height: heights[i], shift: 0});
+    while (written.size() < cases.size())
+      written.push_back(3);
+
+    // width
+    widths = '{1020, 1024, 1028, 1536, 2044};
+    foreach (widths[i])
+      cases.push_back('{window: 1, words: 1, width: widths[i], height: 1, shift: 0});
+    widths = '{4, 8, 12, 132};
+    foreach (widths[i])
+      cases.push_back('{window: 1, words: 1, width: widths[i], height: 128, shift: 0});
+    widths = '{0, 2, 6, 252, 256, 260, 384};
+    foreach (widths[i])
+      cases.push_back('{window: 0, words: 4, width: widths[i], height: 1, shift: 0});
+    widths = '{28, 32, 36, 160};
+    foreach (widths[i])
+      cases.push_back('{window: 0, words: 32, width: widths[i], height: 1, shift: 0});
+    widths = '{64, 68, 72};
+    foreach (widths[i])
+      cases.push_back('{window: 0, words: 5, width: widths[i], height: 3, shift: 0});
+    while (written.size() < cases.size())
+      written.push_back(2);
+
+    // channel words
+    words = '{0, 3, 4, 31, 32, 33, 63};
+    foreach (words[i])
+      cases.push_back('{window: 0, words: words[i], width: 4, height: 8, shift: 0});
+    words = '{16, 17, 25, 26};
+    foreach (words[i])
+      cases.push_back('{window: 0, words: words[i], width: 8, height: 5, shift: 0});
+    words = '{0, 1, 2, 3, 4};
+    foreach (words[i])
+      cases.push_back('{window: 1, words: words[i], width: 4, height: 85, shift: 0});
+    words = '{1, 2, 3};
+    foreach (words[i])
+      cases.push_back('{window: 1, words: words[i], width: 4, height: 129, shift: 0});
+    words = '{1, 2};
+    foreach (words[i])
+      cases.push_back('{window: 1, words: words[i], width: 4, height: 256, shift: 0});
+    while (written.size() < cases.size())
+      written.push_back(1);
+
+    // window and shift
+    for (int window = 0; window < 2; window++) begin
+      cases.push_back('{window: window, words: 3, width: 4, height: 1, shift: 0});
+      cases.push_back('{window: window, words: 4, width: 4, height: 1, shift: 0});
+      cases.push_back('{window: window, words: 2, width: 4, height: 129, shift: 0});
+    end
+    while (written.size() < cases.size())
+      written.push_back(0);
+    cases.push_back('{window: 0, words: 8, width: 4, height: 32, shift: 31});
+    cases.push_back('{window: 0, words: 8, width: 4, height: 33, shift: 17});
+    while (written.size() < cases.size())
+      written.push_back(4);
+
+    // random layers at the image limit, any factor written last
+    for (int i = 0; i < 12; i++) begin
+      layer.window = 1'($urandom());
+      layer.words = layer.window ? random_range(1, 3) : random_range(4, 32);
+      layer.width = 4 * random_range(1, 1024 / (4 * layer.words));
+      limit = 1024 / (layer.width * layer.words);
+      layer.height = limit + random_range(-1, 1);
+      if (layer.height == 0)
+        layer.height = 1;
+      layer.shift = random_range(0, 31);
+      cases.push_back(layer);
+      written.push_back(random_range(1, 3));
+    end
+
+    foreach (cases[i])
+      check_legality(cases[i], written[i]);
+  endtask
+
+  // one reset pin low for its minimum length, both of its edges away from a rising fab_clk edge
+  task automatic reset_off_edge(input bit core_reset, output int fall_cycle, output int rise_cycle);
+    @(negedge fab_clk);
+    #($urandom_range(50, 700) * 0.001);
+    fall_cycle = ahb.fab_cycle;
+    if (core_reset) begin
+      core_rst_n = 0;
+      core_fall = $realtime;
+    end else begin
+      fab_rst_n = 0;
+      fab_fall = $realtime;
+    end
+    hold_low(CORE_RESET_CYCLES, FAB_RESET_CYCLES);
+    @(negedge fab_clk);
+    #($urandom_range(50, 700) * 0.001);
+    rise_cycle = ahb.fab_cycle;
+    if (core_reset) begin
+      core_rst_n = 1;
+      core_rise = $realtime;
+    end else begin
+      fab_rst_n = 1;
+      fab_rise = $realtime;
+    end
+  endtask
+
+  // writes and reads back to back around one reset pin, judged by the edge that sampled each address
+  task automatic reset_stream(input bit core_reset, input int lead, input bit write_first);
+    bit [11:0] status_address [3] = '{STATUS, FAULT_COUNT, FAULT_GROUP};
+    transfer_t transfers [$];
+    bit [31:0] model [5];
+    bit [31:0] status_before [3];
+    bit [31:0] data;
+    bit [31:0] expected;
+    bit [11:0] written;
+    bit error;
+    bit expected_error;
+    bit in_reset;
+    bit counted;
+    int fall_cycle;
+    int rise_cycle;
+    int first_edge;
+    int last_edge;
+    int modelled;
+    int landing;
+    int landing_index;
+    bit [31:0] landing_value;
+    int index;
+    int offset;
+    int choice;
+    string pin;
+
+    pin = core_reset ? "core_rst_n" : "fab_rst_n";
+
+    // registers before
+    foreach (CONFIGURATION[i]) begin
+      read_register(CONFIGURATION[i], model[i], error);
+      if (error)
+        fail($sformatf("read of %h before a reset answered ERROR", CONFIGURATION[i]));
+    end
+    foreach (status_address[i]) begin
+      read_register(status_address[i], status_before[i], error);
+      if (error)
+        fail($sformatf("read of %h before a reset answered ERROR", status_address[i]));
+    end
+
+    // a write and a read in turn, CTRL written with START clear
+    written = CFG_WIDTH;
+    for (int i = 0; i < 24; i++) begin
+      choice = $urandom_range(9);
+      if ((i % 2 == 0) == write_first) begin
+        if (choice < (core_reset ? 4 : 2)) begin
+          transfers.push_back(new_transfer(1, CTRL, $urandom() & ~32'h1));
+        end else begin
+          written = CONFIGURATION[$urandom_range(4)];
+          transfers.push_back(new_transfer(1, written, $urandom()));
+        end
+      end else if (core_reset) begin
+        transfers.push_back(new_transfer(0, status_address[$urandom_range(2)], 0));
+      end else begin
+        if (choice < 5)
+          transfers.push_back(new_transfer(0, written, 0));
+        else if (choice < 7)
+          transfers.push_back(new_transfer(0, CONFIGURATION[$urandom_range(4)], 0));
+        else if (choice < 9)
+          transfers.push_back(new_transfer(0, status_address[$urandom_range(2)], 0));
+        else
+          transfers.push_back(new_transfer(0, ID, 0));
+      end
+    end
+
+    fork
+      begin
+        wait_fab(lead);
+        ahb.stream(transfers);
+      end
+      begin
+        wait_fab(2);
+        reset_off_edge(core_reset, fall_cycle, rise_cycle);
+      end
+    join
+
+    // the pin is sampled at the next rising edge, so the side is in reset from the third edge after its
+    // fall to the second after its rise
+    first_edge = fall_cycle + 3;
+    last_edge = rise_cycle + 2;
+    modelled = transfers[0].sampled - 1;
+    landing = -1;
+    foreach (transfers[t]) begin
+      for (int e = modelled + 1; e <= transfers[t].sampled; e++) begin
+        if (e == landing) begin
+          model[landing_index] = landing_value;
+          landing = -1;
+        end
+        if (!core_reset && e >= first_edge && e <= last_edge)
+          model = RESET_VALUE;
+      end
+      modelled = transfers[t].sampled;
+      in_reset = transfers[t].sampled >= first_edge && transfers[t].sampled <= last_edge;
+      index = configuration_index(transfers[t].address);
+
+      // cycles around the pin's edges that saw a write and a read of the side in reset
+      counted = !core_reset || transfers[t].write || core_side(transfers[t].address);
+      offset = transfers[t].sampled - fall_cycle - 1;
+      if (counted && offset >= -1 && offset <= 4)
+        stream_seen[0][transfers[t].write][offset + 1] = 1;
+      offset = transfers[t].sampled - rise_cycle - 1;
+      if (counted && offset >= -1 && offset <= 4)
+        stream_seen[1][transfers[t].write][offset + 1] = 1;
+
+      // response
+      expected_error = in_reset && (!core_reset || core_side(transfers[t].address));
+      if (transfers[t].write && transfers[t].address == CTRL)
+        expected_error |= !layer_legal(configured_layer(model));
+      if (transfers[t].error != expected_error) begin
+        fail($sformatf("%s %h sampled at fabric edge %0d, pin %s between edges %0d and %0d: error %b, expected %b",
+                       transfers[t].write ? "write to" : "read of", transfers[t].address, transfers[t].sampled,
+                       pin, fall_cycle, rise_cycle, transfers[t].error,
+                       expected_error));
+        continue;
+      end
+      if (transfers[t].error)
+        continue;
+
+      // a write answered OKAY takes effect at the end of its data phase
+      if (transfers[t].write) begin
+        if (index >= 0) begin
+          landing = transfers[t].sampled + 1;
+          landing_index = index;
+          landing_value = transfers[t].data & FIELD[index];
+        end
+        continue;
+      end
+
+      // a read returns the value after the edge that sampled it
+      if (index >= 0)
+        expected = model[index];
+      else if (transfers[t].address == ID)
+        expected = ID_VALUE;
+      else if (core_reset && transfers[t].sampled > last_edge)
+        expected = 0;
+      else
+        expected = status_before[(transfers[t].address - STATUS) / 4];
+      if (transfers[t].data !== expected && !(core_reset && core_side(transfers[t].address)
+                                                && transfers[t].sampled > fall_cycle && transfers[t].data == 0))
+        fail($sformatf("read of %h sampled at fabric edge %0d, pin %s between edges %0d and %0d: %h, expected %h",
+                       transfers[t].address, transfers[t].sampled, pin,
+                       fall_cycle, rise_cycle, transfers[t].data, expected));
+    end
+
+    // no write answered OKAY was lost
+    if (landing >= 0)
+      model[landing_index] = landing_value;
+    foreach (CONFIGURATION[i])
+      expect_read(CONFIGURATION[i], 32'hFFFF_FFFF, model[i]);
+  endtask
+
+  // an ERROR takes two cycles, so the first address phase moves from 3 cycles before the fall to 4 after
+  // it until each cycle near both pin edges has seen a write and a read
+  task automatic reset_streams(bit core_reset, layer_source source);
+    string pin;
+    bit covered;
+    int variants;
+    pin = core_reset ? "core_rst_n" : "fab_rst_n";
+    foreach (stream_seen[w, k, o])
+      stream_seen[w][k][o] = 0;
+    covered = 0;
+    for (variants = 0; variants < 28 && !covered; variants++) begin
+      if (core_reset)
+        run_pass(source, 0);
+      reset_stream(core_reset, variants % 7, variants / 7 % 2 == 0);
+      if (core_reset)
+        after_core_reset();
+      covered = 1;
+      foreach (stream_seen[w, k, o])
+        covered &= stream_seen[w][k][o];
+    end
+    if (!covered)
+      fail($sformatf("bench error: streams around %s left a cycle without a write or read: %p", pin, stream_seen));
+    $display("streams around %s: %0d", pin, variants);
+  endtask
+
+  // random configuration writes until a pass has given some beats
+  task automatic scramble_until(pass_record record, int beats);
+    int start;
+    start = core.cycle;
+    while (record.taken < beats && core.cycle - start < 8 * beats * layer_steps(record.layer) + 4000)
+      expect_write(CONFIGURATION[$urandom_range(4)], $urandom(), 0);
+    if (record.taken < beats)
+      fail($sformatf("pass %0d: %0d beats taken, waited for %0d", record.number, record.taken, beats));
+  endtask
+
   // normal passes and registers
 
   task automatic test_registers();
-    bit [11:0] configuration [5] = '{CFG_WINDOW, CFG_WORDS, CFG_WIDTH, CFG_HEIGHT, CFG_SHIFT};
-    bit [31:0] field [5] = '{32'h1, 32'h3F, 32'h7FF, 32'h7FF, 32'h1F};
     bit [31:0] value [5];
     bit [11:0] unmapped [8] = '{12'h014, 12'h018, 12'h01C, 12'h034, 12'h040, 12'h100, 12'h800, 12'hFFC};
     bit [2:0] sizes [4] = '{3'd0, 3'd1, 3'd3, 3'd4};
@@ -498,12 +910,12 @@ module mxu_tb;
     expect_read(FAULT_GROUP, 32'h7_FFFF, 32'h0);
 
     // configuration fields
-    foreach (configuration[i]) begin
-      value[i] = $urandom() & field[i];
-      expect_write(configuration[i], value[i], 0);
+    foreach (CONFIGURATION[i]) begin
+      value[i] = $urandom() & FIELD[i];
+      expect_write(CONFIGURATION[i], value[i], 0);
     end
-    foreach (configuration[i])
-      expect_read(configuration[i], field[i], value[i]);
+    foreach (CONFIGURATION[i])
+      expect_read(CONFIGURATION[i], FIELD[i], value[i]);
 
     // read-only registers
     expect_write(ID, $urandom(), 1);
@@ -528,7 +940,7 @@ module mxu_tb;
       expect_write(CFG_WIDTH + 12'(offset), 32'h10, 1);
       expect_error_read(CFG_WIDTH + 12'(offset));
     end
-    expect_read(CFG_WIDTH, field[2], value[2]);
+    expect_read(CFG_WIDTH, FIELD[2], value[2]);
 
     // unmapped addresses
     foreach (unmapped[i]) begin
@@ -577,9 +989,11 @@ module mxu_tb;
     pass_record record;
     pass_record pending;
     layer_t layer;
+    transfer_t transfers [$];
 
     test_registers();
     after_core_reset();
+    test_legality();
 
     // 1x1 at K = 32
     source = new_source(0, 4, 4 * random_range(1, 4), random_range(1, 3), random_range(20, 24));
@@ -606,21 +1020,40 @@ module mxu_tb;
     source.randomize_data(65535, 31);
     run_pass(source, 1);
 
-    // a start during a pass is held, and a second one is refused
+    // a start takes the configuration written right before it, and none of the writes right behind it
+    source = new_source(0, 4, 8, 2, 21);
+    load_source(source);
+    layer = source.layer;
+    layer.shift = 9;
+    configure(layer);
+    transfers.push_back(new_transfer(1, CFG_SHIFT, 32'(source.layer.shift)));
+    transfers.push_back(new_transfer(1, CTRL, 32'h1));
+    foreach (CONFIGURATION[i])
+      transfers.push_back(new_transfer(1, CONFIGURATION[i], $urandom()));
+    record = new_pass(source.layer, 1);
+    ahb.stream(transfers);
+    foreach (transfers[i])
+      if (transfers[i].error)
+        fail($sformatf("back-to-back write of %h to %h answered ERROR", transfers[i].data, transfers[i].address));
+    wait_pass(record);
+    check_status();
+
+    // a start during a pass is held and a second one refused, and configuration writes while a pass runs
+    // or a start is pending change neither pass, whose fields all differ
     source = new_source(0, 32, 8, 4, 26);
     load_source(source);
     configure(source.layer);
     start_pass(source.layer, 1, record);
     wait_taken(record, 1);
     expect_read(STATUS, 32'h3, 32'h1);
-    layer = source.layer;
-    layer.height = 2;
-    layer.shift = 23;
+    scramble_until(record, record.total / 2);
+    layer = '{window: 1, words: 2, width: 4, height: 8, shift: 23};
     configure(layer);
     start_pass(layer, 1, pending);
     expect_read(STATUS, 32'h3, 32'h3);
     expect_write(CTRL, 32'h1, 1);
-    configure('{window: 1, words: 2, width: 12, height: 5, shift: 3});
+    configure('{window: 0, words: 5, width: 12, height: 3, shift: 3});
+    scramble_until(pending, pending.total / 2);
     wait_pass(record);
     wait_pass(pending);
     check_status();
@@ -974,19 +1407,23 @@ module mxu_tb;
     expect_read(FAULT_COUNT, 32'hFFFF, 32'h0);
     expect_read(FAULT_GROUP, 32'h7_FFFF, 32'h0);
 
-    // a longer core reset: core-side registers refuse, fabric-side ones answer
+    // core-side registers refuse during a longer core reset, fabric-side ones answer
     configured_width = source.layer.width;
     core_reset_checks(80);
     access_after_reset(STATUS, 32'hFFFF_0007, 32'h0, 20);
     wait_core(300);
     run_pass(new_source(0, 4, 8, 2, 22), 1);
 
-    // fabric reset alone in mid-pass: the pass runs on with its own copy
-    source = new_source(0, 4, 16, 4, 22);
+    // a fabric reset alone in mid-pass leaves the pass running on its own copy, unlike the reset values in
+    // every field, and discards the start pending behind it
+    source = new_source(1, 2, 8, 4, 21);
     load_source(source);
     configure(source.layer);
     start_pass(source.layer, 1, record);
     wait_taken(record, 2 * GROUP_BEATS + 3);
+    configure('{window: 0, words: 8, width: 8, height: 2, shift: 9});
+    expect_write(CTRL, 32'h1, 0);
+    expect_read(STATUS, 32'h3, 32'h3);
     source.add_image_beats(core.load_queue, 0, 8);
     fork
       pulse_resets(0, 1, 0, FAB_RESET_CYCLES);
@@ -1001,6 +1438,7 @@ module mxu_tb;
     join
     check_configuration_reset();
     wait_pass(record);
+    wait_core(300);
     check_status();
 
     // both resets together in mid-pass
@@ -1040,7 +1478,7 @@ module mxu_tb;
     end
     $display("core reset in a start handshake: %0d of 10 starts refused", refused);
 
-    // fabric reset in each fabric cycle of a start handshake: the pass runs once or never
+    // a fabric reset in each fabric cycle of a start handshake lets the pass run once or never
     load_source(source);
     for (int d = 0; d < 10; d++) begin
       configure(source.layer);
@@ -1067,7 +1505,7 @@ module mxu_tb;
     end
     $display("fabric reset in a start handshake: %0d of 10 passes ran", ran);
 
-    // fabric reset around the end of a pass: no status change is lost or repeated
+    // a fabric reset around the end of a pass loses or repeats no status change
     for (int d = 0; d < 8; d++) begin
       configure(source.layer);
       start_pass(source.layer, 1, record);
@@ -1076,6 +1514,15 @@ module mxu_tb;
       pulse_resets(0, 1, 0, FAB_RESET_CYCLES);
       wait_pass(record);
       check_status();
+    end
+
+    // an access in each fabric cycle around each reset pin, the core's after a faulted pass
+    source = new_source(0, 4, 4, 1, 22);
+    source.bias_sum_error = 1;
+    for (int core_reset = 0; core_reset < 2; core_reset++) begin
+      if (core_reset)
+        load_source(source);
+      reset_streams(core_reset, source);
     end
     link_mode = 0;
   endtask

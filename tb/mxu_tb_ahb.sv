@@ -1,4 +1,6 @@
-module mxu_tb_ahb (
+module mxu_tb_ahb
+  import mxu_tb_pkg::*;
+(
   input  logic        fab_clk,
   input  logic        check_enable,
   output logic        hsel,
@@ -55,7 +57,7 @@ module mxu_tb_ahb (
       data_phase = hsel === 1'b1 && htrans[1] === 1'b1 && hready === 1'b1;
   end
 
-  // no path from an input to an output: the outputs hold through the input changes at the falling edge
+  // outputs hold through the input changes at the falling edge
   always @(posedge fab_clk) begin
     if (check_enable && {hreadyout, hresp, hrdata} !== sampled)
       fail($sformatf("hreadyout %b hresp %b hrdata %h changed within the cycle", hreadyout, hresp, hrdata));
@@ -68,7 +70,7 @@ module mxu_tb_ahb (
       fail($sformatf("hreadyout %b hresp %b outside a transfer", hreadyout, hresp));
   end
 
-  // one single transfer; the address phase starts at the next falling edge
+  // single transfer from the next falling edge
   task automatic access(input bit write, input bit [11:0] address, input bit [2:0] size,
                         input bit [31:0] write_data, output bit [31:0] read_data, output bit error);
     @(negedge fab_clk);
@@ -129,6 +131,72 @@ module mxu_tb_ahb (
       fail($sformatf("pipelined read of %h: hreadyout %b hresp %b", read_address, hreadyout, hresp));
     read_data = hrdata;
     accesses += 2;
+  endtask
+
+  // back-to-back transfers, each address phase held while the slave stretches the data phase before it
+  task automatic stream(ref transfer_t transfers [$]);
+    int next;
+    int address_index;
+    int data_index;
+    bit error_cycle;
+    next = 0;
+    address_index = -1;
+    data_index = -1;
+    error_cycle = 0;
+    forever begin
+      @(negedge fab_clk);
+
+      // response of the data phase in this cycle
+      if (data_index >= 0) begin
+        if (transfers[data_index].write)
+          hwdata = transfers[data_index].data;
+        if (hreadyout === 1'b1 && hresp === 1'b0 && !error_cycle) begin
+          transfers[data_index].error = 0;
+          if (!transfers[data_index].write) begin
+            transfers[data_index].data = hrdata;
+            if ($isunknown(hrdata))
+              fail($sformatf("read of %h returns %h", transfers[data_index].address, hrdata));
+          end
+        end else if (hreadyout === 1'b0 && hresp === 1'b1 && !error_cycle) begin
+          transfers[data_index].error = 1;
+          error_cycle = 1;
+        end else if (hreadyout === 1'b1 && hresp === 1'b1 && error_cycle) begin
+          error_cycle = 0;
+        end else begin
+          fail($sformatf("transfer to %h: hreadyout %b hresp %b, error cycle %b", transfers[data_index].address,
+                         hreadyout, hresp, error_cycle));
+          error_cycle = 0;
+        end
+      end
+
+      // next address phase
+      if (address_index < 0) begin
+        if (next < transfers.size()) begin
+          address_index = next;
+          next++;
+          hsel = 1;
+          haddr = transfers[address_index].address;
+          htrans = 2'b10;
+          hwrite = transfers[address_index].write;
+          hsize = 3'd2;
+        end else begin
+          hsel = 0;
+          htrans = 2'b00;
+        end
+      end
+
+      // the edge ahead samples the address phase and ends the data phase when the slave is ready
+      if (hreadyout === 1'b1) begin
+        data_index = address_index;
+        address_index = -1;
+        if (data_index >= 0) begin
+          transfers[data_index].sampled = fab_cycle + 1;
+          accesses++;
+        end else if (next >= transfers.size()) begin
+          break;
+        end
+      end
+    end
   endtask
 
   // an idle transfer to the selected slave

@@ -125,8 +125,9 @@ module mxu_tb_core
     return 0;
   endfunction
 
-  // a core reset ends every pass and every pending fault
+  // a core reset ends every pass and every pending fault, and clears the bias sum
   function automatic void flush();
+    live.bias_sum = 0;
     passes.delete();
     windows.delete();
     stall_events.delete();
@@ -327,7 +328,7 @@ module mxu_tb_core
     previous_data = out_data;
     previous_last = out_last;
 
-    // load port: a beat stays offered until accepted
+    // a load beat stays offered until accepted
     if (!offered)
       offered = load_queue.size() > 0 && $urandom_range(99) < load_rate;
     if (offered) begin

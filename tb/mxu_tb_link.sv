@@ -68,7 +68,7 @@ module mxu_tb_link (
       seeded = 1;
     end
 
-    // history of this cycle: index 0 is now, index 2 is two cycles earlier
+    // history, index 0 is this cycle
     for (int i = HISTORY - 1; i > 0; i--) begin
       pin[i] = pin[i - 1];
       in_valid[i] = in_valid[i - 1];

@@ -6,6 +6,15 @@ package mxu_tb_pkg;
     bit [255:0] data;
   } load_beat_t;
 
+  // one AHB-Lite transfer, with the fabric edge that sampled its address phase
+  typedef struct {
+    bit write;
+    bit [11:0] address;
+    bit [31:0] data;
+    bit error;
+    int sampled;
+  } transfer_t;
+
   // register map
   localparam bit [11:0] ID = 12'h000;
   localparam bit [11:0] CTRL = 12'h004;
