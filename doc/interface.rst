@@ -353,10 +353,10 @@ Resets
 
 Each reset pin may be asserted asynchronously. Each is synchronized in its own
 domain and in the other, and must be held low for at least 16 ``core_clk``
-cycles and at least 8 ``fab_clk`` cycles. A domain's logic is in reset from
-the second rising edge of its clock after the pin falls to the second rising
-edge after the pin rises. The other domain sees the reset two edges of its own
-clock later. Either reset clears both halves of the start handshake and of the
+cycles and at least 8 ``fab_clk`` cycles. A domain's registers are held in
+reset at every rising edge of its clock from the third after the pin falls to
+the second after the pin rises. The other domain's logic that follows the
+reset is held at the same edges of its own clock. Either reset clears both halves of the start handshake and of the
 status handshake. In this section "during" a reset means while the logic is in
 reset.
 
@@ -370,8 +370,10 @@ reset.
        accepted. Clears the load buffer, the output stream, the stall
        register, ``STATUS``, the fault log and any pending start.
        ``ld_ready``, ``out_valid`` and ``fault`` are low during it. Core-side
-       registers answer ERROR until the third ``fab_clk`` edge after
-       ``core_rst_n`` rises, and the fabric-side registers work as usual. The
+       registers answer ERROR to every address phase sampled from the third
+       ``fab_clk`` edge after ``core_rst_n`` falls to the second after it
+       rises, and the first OKAY read shows their cleared values. The
+       fabric-side registers work as usual. The
        bias sum is cleared, and the SRAM contents, scales and biases are
        kept.
    * - ``fab_rst_n``
@@ -379,8 +381,9 @@ reset.
        two link beats in flight and any that arrive during it
        (``lnk_out_valid`` low), and discards a start that the core has not
        accepted. A running pass continues with its own copy. The AHB-Lite
-       slave answers every selected transfer with ERROR while its logic is in
-       reset, including up to 3 ``fab_clk`` cycles after ``fab_rst_n`` rises.
+       slave answers ERROR to every selected address phase sampled from the
+       third ``fab_clk`` edge after ``fab_rst_n`` falls to the second after it
+       rises, and no write answered OKAY is lost.
        Outside a transfer it drives ``ahb_hreadyout`` high and
        ``ahb_hresp`` low.
 
