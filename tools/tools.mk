@@ -12,11 +12,17 @@ synthesize = RTL_FILES="$(2)" SDC_FILE=$(3) MACRO_LIBS="$(4)" BLACKBOXES="$(5)" 
 	PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
 	$(GATESYN) tools/synth.tcl $(1) $(@D) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 
-# one layout step, of script $(1), ending on the checks $(2)
+# one layout run of script $(1), ending on the checks $(2), with its exit code
 # a name in the constraints that matches nothing stops it, as does anything else that the tool would drop or guess
-layout_step = STAGE_SCRIPT=$(1) STAGE_CHECKS="$(2)" PLATFORM_DIR=$(PLATFORM_DIR) \
+layout_run = STAGE_SCRIPT=$(1) STAGE_CHECKS="$(2)" PLATFORM_DIR=$(PLATFORM_DIR) \
 	$(LAYPNR) --no-guess --run-record $(basename $@).record.json -threads $(THREADS) -no_splash -exit \
-	-log $(basename $@).log tools/hooks/stage.tcl > /dev/null || { tail -20 $(basename $@).log; exit 1; }
+	-log $(basename $@).log tools/hooks/stage.tcl > /dev/null
+
+# one layout step, which stops make where the run fails
+layout_step = $(call layout_run,$(1),$(2)) || { tail -20 $(basename $@).log; exit 1; }
 
 # equivalence of a layout's netlist with the sources: $(1) top, $(2) sources, $(3) netlist
 equivalence = tools/equivalence.sh $(1) "$(2)" $(3) $(@D)
+
+# four-state simulation of testbench $(1) on the file list $(2)
+simulate_four_state = $(POPPY) sim -f $(2) --top $(1) > $(basename $@).log 2>&1 || { tail -20 $(basename $@).log; exit 1; }

@@ -1,3 +1,15 @@
 # the checks that the step ends on, then the step
-check_run $::env(STAGE_CHECKS)
+
+# the router holds none of the technology's density rules (DRT-9890), and the kit states no antenna
+# rules (ANT-9700), which the antenna step checks for itself
+set allowed {DRT-9890 ANT-9700}
+
+# with several corners in one session the fast library's extra non-unate arcs of the XOR and XNOR cells
+# find no twin in the slow one and are passed by (STA-1122); their unate arcs stay timed, and sign-off
+# times each corner alone
+if {[info exists ::env(CORNERS)] && [llength $::env(CORNERS)] > 1} {
+  lappend allowed STA-1122
+}
+
+check_run -allow $allowed $::env(STAGE_CHECKS)
 source $::env(STAGE_SCRIPT)
