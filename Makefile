@@ -13,20 +13,49 @@ TOP = $(BUILD)/mxu
 SRAMS = fakeram_256x128 fakeram_256x64 fakeram7_256x32
 SRAM_LIBS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(sram).lib)
 SRAM_LEFS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef)
+SRAM_VIEWS = $(foreach sram,$(SRAMS),$(BUILD)/sram/$(sram))
+CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-.PHONY: test tile-synth tile-place tile-views tile-equiv top-synth top-place check-floorplan test-check-floorplan
+# the routed layout with the cells' and blocks' own layouts; the kit ships the SRAMs as views alone
+merge_gds = klayout -zz -r flow/merge_gds.py -rd def=$(1) -rd lefs="$(CELL_LEFS) $(2)" -rd gds="$(CELL_GDS)" -rd blocks="$(3)" \
+	-rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd empty='^fakeram' -rd out=$@ > $(basename $@).gds.log 2>&1 \
+	|| { tail -20 $(basename $@).gds.log; exit 1; }
+
+.PHONY: test signoff tile-synth tile-place tile-cts tile-route tile-final tile-gds tile-views tile-equiv \
+	top-synth top-place top-cts top-route top-final top-gds flat-timing test-flat-timing check-floorplan test-check-floorplan
 tile-synth: $(TILE)/synth.v
 tile-place: $(TILE)/5_place.odb
+tile-cts: $(TILE)/6_2_repair.odb
+tile-route: $(TILE)/8_detail_route.odb
+tile-final: $(TILE)/final.odb $(TILE)/final.gds $(TILE)/mxu_tile.lef
+tile-gds: $(TILE)/final.gds
 tile-views: $(TILE)/mxu_tile.lef
 tile-equiv: $(TILE)/equivalence.pass
 top-synth: $(TOP)/synth.v
 top-place: $(TOP)/5_place.odb
+top-cts: $(TOP)/6_2_repair.odb
+top-route: $(TOP)/8_detail_route.odb
+top-final: $(TOP)/final.odb $(TOP)/final.gds
+top-gds: $(TOP)/final.gds
+flat-timing: $(TOP)/flat_timing.SS.pass $(TOP)/flat_timing.FF.pass
+test-flat-timing: $(TOP)/flat_timing_stall_cut.fail $(TOP)/flat_timing_broadcast_late.fail
 check-floorplan: $(TILE)/floorplan.pass $(TOP)/floorplan.pass
 test-check-floorplan: $(TILE)/floorplan_north_pin.fail $(TOP)/floorplan_upright_south_tile.fail
 
 # the landing checks
 test:
 	tests/run.sh
+
+# both levels rebuilt from their sources to the final layout, then judged, the tile first, since the
+# top's sign-off reads the tile's
+signoff:
+	rm -rf $(TILE) $(TOP) $(BUILD)/sram
+	$(MAKE) tile-final tile-equiv top-final flat-timing check-floorplan
+	tile=0; top=0; \
+	signoff run signoff/mxu_tile.toml -D build=$(BUILD) -j $(THREADS) || tile=$$?; \
+	signoff run signoff/mxu.toml -D build=$(BUILD) -j $(THREADS) || top=$$?; \
+	[ $$tile -eq 0 ] && [ $$top -eq 0 ]
 
 # tile
 $(TILE)/%: export DESIGN_NAME = mxu_tile
@@ -42,6 +71,20 @@ $(TILE)/%: export MAX_ROUTING_LAYER = M6
 $(TILE)/%: export SCAN_CHAINS = core_clk 4
 $(TILE)/%: export ADDITIONAL_LEFS =
 $(TILE)/%: export ADDITIONAL_LIBS =
+$(TILE)/%: export MACRO_VIEWS =
+$(TILE)/%: export BLOCK_VIEWS =
+# the tree aims at 50 ps of clock-pin slew at the slow corner, under the 60 ps limit at the typical one
+$(TILE)/%: export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+$(TILE)/%: export CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_L
+$(TILE)/%: export CTS_MAX_SLEW = 50
+$(TILE)/%: export CTS_MAX_SKEW = 20
+# hold inside a tile reads a few ps worse in flat timing than alone
+$(TILE)/%: export SETUP_MARGIN = 10
+$(TILE)/%: export HOLD_MARGIN = 10
+$(TILE)/%: export ROUTING_ADJUSTMENT = 0.25
+$(TILE)/%: export SIGNAL_WIRE_LAYERS =
+$(TILE)/%: export GDS_LEFS =
+$(TILE)/%: export GDS_BLOCKS =
 
 $(TILE)/synth.v: $(TILE_RTL) constraints/mxu_tile.sdc tools/synth.tcl
 	mkdir -p $(TILE)/reports
@@ -56,18 +99,24 @@ $(TILE)/2_pdn.odb: $(TILE)/1_floorplan.odb flow/mxu_tile.pdn.tcl
 $(TILE)/3_scan.odb: $(TILE)/2_pdn.odb flow/scan_swap.tcl
 	$(call layout_step,flow/scan_swap.tcl)
 
-$(TILE)/4_global_place.odb: $(TILE)/3_scan.odb flow/global_place.tcl flow/scan_chains.tcl
+$(TILE)/4_global_place.odb: $(TILE)/3_scan.odb flow/global_place.tcl flow/scan_chains.tcl flow/wire_rc.tcl
 	$(call layout_step,flow/global_place.tcl,timed)
 
-$(TILE)/5_place.odb: $(TILE)/4_global_place.odb flow/detail_place.tcl
+$(TILE)/5_place.odb: $(TILE)/4_global_place.odb flow/detail_place.tcl flow/wire_rc.tcl
 	$(call layout_step,flow/detail_place.tcl,timed placement power_grid)
 
-# views of the placed tile, each corner in a session of its own, without the port drivers
-$(TILE)/mxu_tile.lef: $(TILE)/5_place.odb flow/views.tcl
+# views of the routed tile, each corner in a session of its own, without the port drivers
+$(TILE)/mxu_tile.lef: $(TILE)/final.odb flow/views.tcl
 	for corner in SS TT FF; do CORNER=$$corner SDC_PORT_DRIVERS=0 $(call layout_step,flow/views.tcl); done
 
 $(TILE)/equivalence.pass: $(TILE)/5_place.odb
 	$(call equivalence,mxu_tile,$(TILE_RTL),$(TILE)/5_place.v)
+
+# the SRAMs' one typical view under a library name for each corner, since a session of several
+# corners reads each library once
+$(BUILD)/sram/%.lib: $(SRAM_LIBS)
+	mkdir -p $(@D)
+	sed '1s/^library(\(.*\))/library(\1_$(subst .,,$(suffix $*)))/' $(PLATFORM_DIR)/lib/NLDM/$(basename $*).lib > $@
 
 # top, with the tile as a hard macro by its views
 $(TOP)/%: export DESIGN_NAME = mxu
@@ -80,13 +129,26 @@ $(TOP)/%: export MIN_ROUTING_LAYER = M2
 $(TOP)/%: export MAX_ROUTING_LAYER = M7
 $(TOP)/%: export SCAN_CHAINS = core_clk 8 fab_clk 2
 $(TOP)/%: export ADDITIONAL_LEFS = $(SRAM_LEFS) $(TILE)/mxu_tile.lef
-$(TOP)/%: export ADDITIONAL_LIBS = $(SRAM_LIBS) $(TILE)/mxu_tile.SS.lib
+$(TOP)/%: export ADDITIONAL_LIBS =
+$(TOP)/%: export MACRO_VIEWS = $(SRAM_VIEWS)
+$(TOP)/%: export BLOCK_VIEWS = $(TILE)/mxu_tile
+$(TOP)/%: export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+$(TOP)/%: export CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_L
+$(TOP)/%: export CTS_MAX_SLEW = 50
+$(TOP)/%: export CTS_MAX_SKEW = 20
+$(TOP)/%: export SETUP_MARGIN = 10
+$(TOP)/%: export HOLD_MARGIN = 5
+$(TOP)/%: export ROUTING_ADJUSTMENT = 0.25
+$(TOP)/%: export SIGNAL_WIRE_LAYERS = M4 M5
+$(TOP)/%: export GDS_LEFS = $(SRAM_LEFS) $(TILE)/mxu_tile.lef
+$(TOP)/%: export GDS_BLOCKS = $(TILE)/final.gds
 
 $(TOP)/synth.v: $(TOP_RTL) constraints/mxu.sdc tools/synth.tcl $(TILE)/mxu_tile.lef
 	mkdir -p $(TOP)/reports
 	$(call synthesize,mxu,$(TOP_RTL),constraints/mxu.sdc,$(SRAM_LIBS) $(TILE)/mxu_tile.SS.lib,mxu_tile)
 
-$(TOP)/1_floorplan.odb: $(TOP)/synth.v flow/mxu.floorplan.tcl flow/read_libraries.tcl
+$(TOP)/1_floorplan.odb: $(TOP)/synth.v flow/mxu.floorplan.tcl flow/read_libraries.tcl \
+		$(foreach view,$(SRAM_VIEWS),$(view).SS.lib $(view).TT.lib $(view).FF.lib)
 	$(call layout_step,flow/mxu.floorplan.tcl)
 
 $(TOP)/2_pdn.odb: $(TOP)/1_floorplan.odb flow/mxu.pdn.tcl
@@ -95,11 +157,60 @@ $(TOP)/2_pdn.odb: $(TOP)/1_floorplan.odb flow/mxu.pdn.tcl
 $(TOP)/3_scan.odb: $(TOP)/2_pdn.odb flow/scan_swap.tcl
 	$(call layout_step,flow/scan_swap.tcl)
 
-$(TOP)/4_global_place.odb: $(TOP)/3_scan.odb flow/global_place.tcl flow/scan_chains.tcl
+$(TOP)/4_global_place.odb: $(TOP)/3_scan.odb flow/global_place.tcl flow/scan_chains.tcl flow/wire_rc.tcl
 	$(call layout_step,flow/global_place.tcl,timed)
 
-$(TOP)/5_place.odb: $(TOP)/4_global_place.odb flow/detail_place.tcl
+$(TOP)/5_place.odb: $(TOP)/4_global_place.odb flow/detail_place.tcl flow/wire_rc.tcl
 	$(call layout_step,flow/detail_place.tcl,timed placement power_grid)
+
+# every step's database is kept
+.SECONDARY:
+
+# clock tree, repair, routing and the final layout of each level
+# several corners in one session where cells are repaired or routed by slack, the slow and the fast
+%/6_1_clock_tree.odb: %/5_place.odb flow/clock_tree.tcl flow/wire_rc.tcl
+	$(call layout_step,flow/clock_tree.tcl,placement)
+
+%/6_2_repair.odb: %/6_1_clock_tree.odb flow/repair_timing.tcl flow/repair_settings.tcl
+	CORNERS="SS FF" $(call layout_step,flow/repair_timing.tcl,placement hold limits)
+
+%/7_global_route.odb: %/6_2_repair.odb flow/global_route.tcl flow/repair_settings.tcl
+	CORNERS="SS FF" $(call layout_step,flow/global_route.tcl,placement setup hold limits)
+
+%/8_detail_route.odb: %/7_global_route.odb flow/detail_route.tcl
+	CORNERS="SS FF" $(call layout_step,flow/detail_route.tcl,routed route_violations)
+
+%/9_antennas.odb: %/8_detail_route.odb flow/antennas.tcl
+	$(call layout_step,flow/antennas.tcl,antennas)
+
+%/10_fill.odb: %/9_antennas.odb flow/fill.tcl
+	$(call layout_step,flow/fill.tcl,placement)
+
+%/final.odb: %/10_fill.odb flow/final.tcl
+	CORNERS="SS FF" $(call layout_step,flow/final.tcl,placement routed route_violations setup hold limits)
+
+%/final.gds: %/final.odb flow/merge_gds.py
+	$(call merge_gds,$*/final.def,$(GDS_LEFS),$(GDS_BLOCKS))
+
+$(TOP)/final.gds: $(TILE)/final.gds
+
+# flat timing of both levels at the slow and the fast corner, the tiles by their routed netlists
+$(TOP)/flat_timing.%.pass: $(TOP)/final.odb $(TILE)/final.odb flow/flat_timing.tcl
+	CORNER=$* BLOCK_VIEWS= NETLIST=$(TOP)/final.v TILE_NETLIST=$(TILE)/final.v TILE_SPEF=$(TILE)/final.spef SKEW_LIMIT=100 \
+		$(call layout_step,flow/flat_timing.tcl)
+	grep '^section\|^flat timing' $(basename $@).log
+	touch $@
+
+# each bad set of constraints must fail the flat timing, on the section that it breaks
+$(TOP)/flat_timing_%.fail: $(TOP)/final.odb $(TILE)/final.odb flow/flat_timing.tcl tests/cases/flat_timing_%.sdc
+	! CORNER=SS BLOCK_VIEWS= NETLIST=$(TOP)/final.v TILE_NETLIST=$(TILE)/final.v TILE_SPEF=$(TILE)/final.spef SKEW_LIMIT=100 \
+		SDC_FILE=tests/cases/flat_timing_$*.sdc $(call layout_run,flow/flat_timing.tcl)
+	grep -q 'flat timing at SS fails: $(FLAT_TIMING_FAILURE_$*)' $(basename $@).log
+	echo 'fails as it must: $(FLAT_TIMING_FAILURE_$*)'
+	touch $@
+
+FLAT_TIMING_FAILURE_stall_cut = stall setup: no path
+FLAT_TIMING_FAILURE_broadcast_late = .*broadcast setup: slack -
 
 # floorplan and scan targets of each placed level
 %/floorplan.pass: %/5_place.odb flow/check_floorplan.tcl
@@ -118,3 +229,15 @@ expect_failure = DEF=$*/5_place.def BAD_DEF=$*/$(1).def openroad -no_init -exit 
 
 %/floorplan_upright_south_tile.fail: %/5_place.odb flow/check_floorplan.tcl tests/cases/floorplan_upright_south_tile.tcl
 	$(call expect_failure,floorplan_upright_south_tile,tiles 0 to 3 upright)
+
+# no control output unknown after reset, from X in the four-state simulator, with the kit's model of the clock gate
+.PHONY: xcheck
+xcheck: $(BUILD)/xcheck/xcheck.pass
+
+$(BUILD)/xcheck/xcheck.pass: $(TOP_RTL) tests/xcheck/mxu_xcheck_tb.sv
+	mkdir -p $(@D)
+	printf '%s\n' $(TOP_RTL) $(wildcard model/sram/*.sv) $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+		tests/xcheck/mxu_xcheck_tb.sv > $(@D)/files.f
+	$(call simulate_four_state,mxu_xcheck_tb,$(@D)/files.f)
+	grep 'XCHECK PASS' $(basename $@).log
+	touch $@

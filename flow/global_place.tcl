@@ -1,7 +1,7 @@
 source flow/read_libraries.tcl
 read_db $::env(RESULTS_DIR)/3_scan.odb
 read_sdc $::env(SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/wire_rc.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # timing-driven, a little looser than the outline's utilization

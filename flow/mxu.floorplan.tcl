@@ -148,15 +148,21 @@ puts "output registers under the weight sums: [llength [$group getInsts]]"
 
 # rows clear of the macros, taps and row ends
 cut_rows -halo_width_x $halo -halo_width_y $halo -endcap_master TAPCELL_ASAP7_75t_R
+
+# the channels between tile columns keep no rows: repairs legalized the buffers of the long buses over
+# the tiles into them, and 400 to 500 nets then had to cross a 6 um channel
+for {set column 0} {$column < 3} {incr column} {
+  set west [expr {round($column_east($column) * $micron)}]
+  set east [expr {round($column_west([expr {$column + 1}]) * $micron)}]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] >= $west && [$box xMax] <= $east} {
+      odb::dbRow_destroy $row
+    }
+  }
+}
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R -halo_width_x $halo -halo_width_y $halo
 
-# channels between tile columns take buffers only
-for {set column 0} {$column < 3} {incr column} {
-  set blockage [odb::dbBlockage_create $block \
-    [expr {round($column_east($column) * $micron)}] [expr {round($south_row * $micron)}] \
-    [expr {round($column_west([expr {$column + 1}]) * $micron)}] [expr {round(($north_row + $tile_height) * $micron)}]]
-  $blockage setSoft
-}
 
 # the link's pins west and east along the spine, all others on the north edge, none on the south edge
 set spine_bottom [expr {$south_row + $tile_height}]

@@ -2,10 +2,95 @@ include = "signoff/mxu.limits.toml"
 design = "design.json"
 patience = 4
 
+# the build folder, which a run of the flow elsewhere names by -D build=FOLDER
+[vars]
+build = "build"
+
 [files]
-synth = "build/mxu/synth.v"
-def = "build/mxu/final.def"
-gds = "build/mxu/final.gds"
+synth = "$build/mxu/synth.v"
+def = "$build/mxu/final.def"
+gds = "$build/mxu/final.gds"
+
+# the tile's power under the sustained workload (test=workload, seed 2) at TT, from the tile's own run
+[power]
+macro_mw.mxu_tile = 7.65
+
+# the bump array on M9: a staggered array of 16 um pads, 43.2 um apart for each rail and centred on the
+# die, each fed at three points along the strap under its pad
+sources.VDD = [
+  ["M9", 15.08, 19.88], ["M9", 15.08, 25.88], ["M9", 15.08, 31.88],
+  ["M9", 15.08, 63.08], ["M9", 15.08, 69.08], ["M9", 15.08, 75.08],
+  ["M9", 15.08, 106.28], ["M9", 15.08, 112.28], ["M9", 15.08, 118.28],
+  ["M9", 15.08, 149.48], ["M9", 15.08, 155.48], ["M9", 15.08, 161.48],
+  ["M9", 15.08, 192.68], ["M9", 15.08, 198.68], ["M9", 15.08, 204.68],
+  ["M9", 15.08, 235.88], ["M9", 15.08, 241.88], ["M9", 15.08, 247.88],
+  ["M9", 15.08, 279.08], ["M9", 15.08, 285.08], ["M9", 15.08, 291.08],
+  ["M9", 58.28, 19.88], ["M9", 58.28, 25.88], ["M9", 58.28, 31.88],
+  ["M9", 58.28, 63.08], ["M9", 58.28, 69.08], ["M9", 58.28, 75.08],
+  ["M9", 58.28, 106.28], ["M9", 58.28, 112.28], ["M9", 58.28, 118.28],
+  ["M9", 58.28, 149.48], ["M9", 58.28, 155.48], ["M9", 58.28, 161.48],
+  ["M9", 58.28, 192.68], ["M9", 58.28, 198.68], ["M9", 58.28, 204.68],
+  ["M9", 58.28, 235.88], ["M9", 58.28, 241.88], ["M9", 58.28, 247.88],
+  ["M9", 58.28, 279.08], ["M9", 58.28, 285.08], ["M9", 58.28, 291.08],
+  ["M9", 101.48, 19.88], ["M9", 101.48, 25.88], ["M9", 101.48, 31.88],
+  ["M9", 101.48, 63.08], ["M9", 101.48, 69.08], ["M9", 101.48, 75.08],
+  ["M9", 101.48, 106.28], ["M9", 101.48, 112.28], ["M9", 101.48, 118.28],
+  ["M9", 101.48, 149.48], ["M9", 101.48, 155.48], ["M9", 101.48, 161.48],
+  ["M9", 101.48, 192.68], ["M9", 101.48, 198.68], ["M9", 101.48, 204.68],
+  ["M9", 101.48, 235.88], ["M9", 101.48, 241.88], ["M9", 101.48, 247.88],
+  ["M9", 101.48, 279.08], ["M9", 101.48, 285.08], ["M9", 101.48, 291.08],
+  ["M9", 144.68, 19.88], ["M9", 144.68, 25.88], ["M9", 144.68, 31.88],
+  ["M9", 144.68, 63.08], ["M9", 144.68, 69.08], ["M9", 144.68, 75.08],
+  ["M9", 144.68, 106.28], ["M9", 144.68, 112.28], ["M9", 144.68, 118.28],
+  ["M9", 144.68, 149.48], ["M9", 144.68, 155.48], ["M9", 144.68, 161.48],
+  ["M9", 144.68, 192.68], ["M9", 144.68, 198.68], ["M9", 144.68, 204.68],
+  ["M9", 144.68, 235.88], ["M9", 144.68, 241.88], ["M9", 144.68, 247.88],
+  ["M9", 144.68, 279.08], ["M9", 144.68, 285.08], ["M9", 144.68, 291.08],
+  ["M9", 187.88, 19.88], ["M9", 187.88, 25.88], ["M9", 187.88, 31.88],
+  ["M9", 187.88, 63.08], ["M9", 187.88, 69.08], ["M9", 187.88, 75.08],
+  ["M9", 187.88, 106.28], ["M9", 187.88, 112.28], ["M9", 187.88, 118.28],
+  ["M9", 187.88, 149.48], ["M9", 187.88, 155.48], ["M9", 187.88, 161.48],
+  ["M9", 187.88, 192.68], ["M9", 187.88, 198.68], ["M9", 187.88, 204.68],
+  ["M9", 187.88, 235.88], ["M9", 187.88, 241.88], ["M9", 187.88, 247.88],
+  ["M9", 187.88, 279.08], ["M9", 187.88, 285.08], ["M9", 187.88, 291.08],
+]
+sources.VSS = [
+  ["M9", 33.48, 41.48], ["M9", 33.48, 47.48], ["M9", 33.48, 53.48],
+  ["M9", 33.48, 84.68], ["M9", 33.48, 90.68], ["M9", 33.48, 96.68],
+  ["M9", 33.48, 127.88], ["M9", 33.48, 133.88], ["M9", 33.48, 139.88],
+  ["M9", 33.48, 171.08], ["M9", 33.48, 177.08], ["M9", 33.48, 183.08],
+  ["M9", 33.48, 214.28], ["M9", 33.48, 220.28], ["M9", 33.48, 226.28],
+  ["M9", 33.48, 257.48], ["M9", 33.48, 263.48], ["M9", 33.48, 269.48],
+  ["M9", 33.48, 300.68], ["M9", 33.48, 306.68], ["M9", 33.48, 312.68],
+  ["M9", 76.68, 41.48], ["M9", 76.68, 47.48], ["M9", 76.68, 53.48],
+  ["M9", 76.68, 84.68], ["M9", 76.68, 90.68], ["M9", 76.68, 96.68],
+  ["M9", 76.68, 127.88], ["M9", 76.68, 133.88], ["M9", 76.68, 139.88],
+  ["M9", 76.68, 171.08], ["M9", 76.68, 177.08], ["M9", 76.68, 183.08],
+  ["M9", 76.68, 214.28], ["M9", 76.68, 220.28], ["M9", 76.68, 226.28],
+  ["M9", 76.68, 257.48], ["M9", 76.68, 263.48], ["M9", 76.68, 269.48],
+  ["M9", 76.68, 300.68], ["M9", 76.68, 306.68], ["M9", 76.68, 312.68],
+  ["M9", 119.88, 41.48], ["M9", 119.88, 47.48], ["M9", 119.88, 53.48],
+  ["M9", 119.88, 84.68], ["M9", 119.88, 90.68], ["M9", 119.88, 96.68],
+  ["M9", 119.88, 127.88], ["M9", 119.88, 133.88], ["M9", 119.88, 139.88],
+  ["M9", 119.88, 171.08], ["M9", 119.88, 177.08], ["M9", 119.88, 183.08],
+  ["M9", 119.88, 214.28], ["M9", 119.88, 220.28], ["M9", 119.88, 226.28],
+  ["M9", 119.88, 257.48], ["M9", 119.88, 263.48], ["M9", 119.88, 269.48],
+  ["M9", 119.88, 300.68], ["M9", 119.88, 306.68], ["M9", 119.88, 312.68],
+  ["M9", 163.08, 41.48], ["M9", 163.08, 47.48], ["M9", 163.08, 53.48],
+  ["M9", 163.08, 84.68], ["M9", 163.08, 90.68], ["M9", 163.08, 96.68],
+  ["M9", 163.08, 127.88], ["M9", 163.08, 133.88], ["M9", 163.08, 139.88],
+  ["M9", 163.08, 171.08], ["M9", 163.08, 177.08], ["M9", 163.08, 183.08],
+  ["M9", 163.08, 214.28], ["M9", 163.08, 220.28], ["M9", 163.08, 226.28],
+  ["M9", 163.08, 257.48], ["M9", 163.08, 263.48], ["M9", 163.08, 269.48],
+  ["M9", 163.08, 300.68], ["M9", 163.08, 306.68], ["M9", 163.08, 312.68],
+  ["M9", 206.28, 41.48], ["M9", 206.28, 47.48], ["M9", 206.28, 53.48],
+  ["M9", 206.28, 84.68], ["M9", 206.28, 90.68], ["M9", 206.28, 96.68],
+  ["M9", 206.28, 127.88], ["M9", 206.28, 133.88], ["M9", 206.28, 139.88],
+  ["M9", 206.28, 171.08], ["M9", 206.28, 177.08], ["M9", 206.28, 183.08],
+  ["M9", 206.28, 214.28], ["M9", 206.28, 220.28], ["M9", 206.28, 226.28],
+  ["M9", 206.28, 257.48], ["M9", 206.28, 263.48], ["M9", 206.28, 269.48],
+  ["M9", 206.28, 300.68], ["M9", 206.28, 306.68], ["M9", 206.28, 312.68],
+]
 
 [[mode]]
 name = "func"
@@ -29,8 +114,9 @@ model = ["model/sram/fakeram7_256x32.sv"]
 
 [[macro]]
 name = "mxu_tile"
-lef = "build/mxu_tile/mxu_tile.lef"
-lib = { slow = "build/mxu_tile/mxu_tile.SS.lib", typical = "build/mxu_tile/mxu_tile.TT.lib", fast = "build/mxu_tile/mxu_tile.FF.lib" }
+lef = "$build/mxu_tile/mxu_tile.lef"
+gds = "$build/mxu_tile/final.gds"
+lib = { slow = "$build/mxu_tile/mxu_tile.SS.lib", typical = "$build/mxu_tile/mxu_tile.TT.lib", fast = "$build/mxu_tile/mxu_tile.FF.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -1,10 +1,14 @@
 include = "signoff/mxu_tile.limits.toml"
 design = "designs/mxu_tile.json"
 
+# the build folder, which a run of the flow elsewhere names by -D build=FOLDER
+[vars]
+build = "build"
+
 [files]
-synth = "build/mxu_tile/synth.v"
-def = "build/mxu_tile/final.def"
-gds = "build/mxu_tile/final.gds"
+synth = "$build/mxu_tile/synth.v"
+def = "$build/mxu_tile/final.def"
+gds = "$build/mxu_tile/final.gds"
 
 [[mode]]
 name = "func"
