@@ -1,0 +1,164 @@
+Runs
+====
+
+Each row is one run of the layout flow that decided something, with the
+record that tells why. Slacks are sign-off's (``slack``, worst of every mode
+and corner) where a sign-off run was made, and otherwise the flow's own after the last
+step that finished. Overflow is that of global routing against the tracks of each
+layer, with the gcell edges over the router's 25% reserve in brackets. DRC is
+the count of the router's violations after detailed routing. Area is the
+placed cell area, macros included at the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (µm²)
+     - Record
+   * - 1
+     - tile
+     - final, GDS, views
+     - +43.8
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 2,404
+     - :doc:`tile_scan_enable_slew`
+   * - 2
+     - tile
+     - final, GDS, views
+     - +39.5
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 2,400
+     - :doc:`tile_scan_enable_slew`
+   * - 3
+     - top
+     - repair after the tree (failed setup)
+     - −354
+     - −1,681,292
+     - +1.5
+     -
+     -
+     - 47,555
+     - :doc:`tile_scan_enable_slew`
+   * - 4
+     - top
+     - final, GDS
+     - +36.3
+     - 0
+     - +3.2
+     - 0 (43)
+     - 0
+     - 47,499
+     - :doc:`top_port_buffers`
+   * - 5
+     - top
+     - final, GDS, flat timing
+     - +31.9
+     - 0
+     - +5.8
+     - 0 (43)
+     - 0
+     - 47,553
+     - :doc:`top_port_buffers`, :doc:`top_sram_clock`, :doc:`flat_timing`
+   * - 6
+     - top
+     - global route (failed)
+     - +10.6
+     - 0
+     - +6.9
+     - 738 (over the reserve)
+     -
+     - 47,045
+     - :doc:`top_channel_repeaters`
+   * - 7
+     - tile
+     - final, GDS, views
+     - +39.1
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 2,385
+     - :doc:`top_channel_repeaters`
+   * - 8
+     - top
+     - final, GDS, flat timing
+     - +54.4
+     - 0
+     - +6.6
+     - 0 (12)
+     - 0
+     - 47,222
+     - :doc:`top_channel_repeaters`, :doc:`flat_timing`
+   * - 9
+     - top
+     - global route (failed)
+     - +38.4
+     - 0
+     -
+     - 434 nets across 502 tracks
+     -
+     -
+     - :doc:`top_channel_repeaters`, :doc:`top_ir_drop`
+   * - 10
+     - top
+     - global route (failed)
+     - +37.4
+     - 0
+     - +6.9
+     - 543 nets across 502 tracks
+     -
+     - 46,931
+     - :doc:`top_channel_repeaters`
+   * - 11
+     - top
+     - final, GDS, flat timing
+     - +43.7
+     - 0
+     - +3.9
+     - 0 (15)
+     - 0
+     - 47,181
+     - :doc:`top_channel_repeaters`, :doc:`top_ir_drop`, :doc:`flat_timing`
+   * - 12
+     - top
+     - final, GDS, flat timing
+     - +43.1
+     - 0
+     - +5.2
+     - 0 (33)
+     - 0
+     - 47,181
+     - :doc:`top_sram_clock`, :doc:`top_ir_drop`
+   * - 13
+     - top
+     - final, GDS, flat timing
+     - +24.7
+     - 0
+     - +5.9
+     - 0 (114)
+     - 0
+     - 47,225
+     - :doc:`top_sram_clock`
+   * - 14
+     - top
+     - final, GDS, flat timing
+     - +50.7
+     - 0
+     - +5.9
+     - 0 (15)
+     - 0
+     - 47,226
+     - :doc:`top_sram_clock`, :doc:`top_ir_drop`, :doc:`flat_timing`
