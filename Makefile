@@ -41,7 +41,7 @@ top-gds: $(TOP)/final.gds
 flat-timing: $(TOP)/flat_timing.SS.pass $(TOP)/flat_timing.FF.pass
 test-flat-timing: $(TOP)/flat_timing_stall_cut.fail $(TOP)/flat_timing_broadcast_late.fail
 check-floorplan: $(TILE)/floorplan.pass $(TOP)/floorplan.pass
-test-check-floorplan: $(TILE)/floorplan_north_pin.fail $(TOP)/floorplan_upright_south_tile.fail
+test-check-floorplan: $(TILE)/floorplan_north_pin.fail $(TOP)/floorplan_upright_south_tile.fail $(TOP)/floorplan_macro_power.fail
 
 # the landing checks
 test:
@@ -227,6 +227,13 @@ expect_failure = DEF=$*/5_place.def BAD_DEF=$*/$(1).def openroad -no_init -exit 
 %/floorplan_north_pin.fail: %/5_place.odb flow/check_floorplan.tcl tests/cases/floorplan_north_pin.tcl
 	$(call expect_failure,floorplan_north_pin,signal pins on their planned edges)
 
+# a configuration that gives the tiles no power must fail the check
+%/floorplan_macro_power.fail: %/5_place.odb flow/check_floorplan.tcl tests/cases/macro_power_missing.toml
+	DEF=$*/5_place.def POWER_CONFIGS="signoff/mxu.limits.toml tests/cases/macro_power_missing.toml" \
+		openroad -no_init -exit flow/check_floorplan.tcl > $*/floorplan_macro_power.log 2>&1 \
+		&& exit 1; grep -q -F 'FAIL  every placed macro has a power' $*/floorplan_macro_power.log \
+		&& echo 'fails as it must: every placed macro has a power' && touch $@
+
 %/floorplan_upright_south_tile.fail: %/5_place.odb flow/check_floorplan.tcl tests/cases/floorplan_upright_south_tile.tcl
 	$(call expect_failure,floorplan_upright_south_tile,tiles 0 to 3 upright)
 
@@ -241,3 +248,13 @@ $(BUILD)/xcheck/xcheck.pass: $(TOP_RTL) tests/xcheck/mxu_xcheck_tb.sv
 	$(call simulate_four_state,mxu_xcheck_tb,$(@D)/files.f)
 	grep 'XCHECK PASS' $(basename $@).log
 	touch $@
+
+# layout pictures for the documents
+.PHONY: pictures
+pictures: $(TOP)/mxu_layout.png $(TILE)/mxu_tile_layout.png
+
+$(TOP)/mxu_layout.png: $(TOP)/final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ RESOLUTION=0.6 openroad -no_init -exit flow/picture.tcl > $(@D)/picture.log 2>&1
+
+$(TILE)/mxu_tile_layout.png: $(TILE)/final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ RESOLUTION=0.15 openroad -no_init -exit flow/picture.tcl > $(@D)/picture.log 2>&1

@@ -147,11 +147,13 @@ covered by a testbench run or a flow run.
      - The top's IR-drop analysis had no current for the eight tiles, so it
        reported the drop of the SRAMs and the top's own cells only.
      - serious
-     - Each tile's power under the sustained workload is given to the top as
-       macro power, drawn at its M6 pins. The analysis fails if a placed
-       macro has no power.
-     - IR-drop run of the top, seen to fail once with one tile's power
-       removed
+     - Each tile's power under the sustained workload (7.65 mW from the
+       tile's own sign-off power run) is given to the top as macro power,
+       drawn at its M6 pins. The floorplan check fails if a placed macro has
+       no power in the sign-off configuration.
+     - the top's static drop check with the tiles' power (1.44% on VDD and
+       1.38% on VSS, run 14), and the floorplan check, seen to fail on a
+       configuration without the tiles' power
    * - R13
      - An AHB-Lite write during the fabric reset's synchronizer delay was
        lost with an OKAY response.

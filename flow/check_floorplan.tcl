@@ -185,6 +185,30 @@ if {$level eq "mxu_tile"} {
   }
   check {[llength $illegal] == 0} "macros inside the core, on the grid, fixed and apart[expr {[llength $illegal] ? ": [lrange $illegal 0 4]" : ""}]"
 
+  # every placed macro draws its power in the drop analysis, the tiles' included
+  set configs {signoff/mxu.limits.toml signoff/mxu.toml}
+  if {[info exists ::env(POWER_CONFIGS)]} {
+    set configs $::env(POWER_CONFIGS)
+  }
+  set powered {}
+  foreach config $configs {
+    set stream [open $config]
+    foreach line [split [read $stream] "\n"] {
+      if {[regexp {^\s*macro_mw\.([A-Za-z0-9_]+)\s*=} $line -> master]} {
+        lappend powered $master
+      }
+    }
+    close $stream
+  }
+  set unpowered {}
+  foreach inst $macros {
+    set master [[$inst getMaster] getName]
+    if {$master ni $powered && $master ni $unpowered} {
+      lappend unpowered $master
+    }
+  }
+  check {[llength $unpowered] == 0} "every placed macro has a power for the drop analysis[expr {[llength $unpowered] ? ": $unpowered missing" : ""}]"
+
   # tiles: two rows of four, north row upright, south row mirrored, pins facing the spine
   foreach inst $macros {
     if {[regexp {^u_tile_([0-9]+)$} [$inst getName] -> index]} {
