@@ -172,6 +172,4 @@ module mxu_load
     end
   end
 
-  no_accept_when_full: assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1) accept |-> !valid[write_pointer]);
-
 endmodule

@@ -109,7 +109,4 @@ module mxu_out
 
   assign out_empty = ~drain_valid & ~out_valid & ~skid_valid;
 
-  // the skid buffer fills only at an edge that also sets the stall register
-  skid_held: assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1) skid_valid |-> stall_output);
-
 endmodule

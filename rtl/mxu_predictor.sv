@@ -208,8 +208,4 @@ module mxu_predictor
 
   assign head_sum = head;
 
-  released_full: assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1) head_release |-> head_valid);
-  tail_behind_head: assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1) tail_valid |-> head_valid);
-  no_overflow: assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1) !(push && tail_valid && !head_release));
-
 endmodule

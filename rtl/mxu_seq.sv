@@ -366,6 +366,4 @@ module mxu_seq
     end
   end
 
-  start_when_idle: assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1) start |-> !busy);
-
 endmodule

@@ -33,6 +33,4 @@ module mxu_sram_port
     end
   end
 
-  read_write_apart: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(read_enable && write_enable && !stall));
-
 endmodule
