@@ -123,3 +123,37 @@ hold = { scan_en = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched after synthesis"
+
+# inputs that the specification leaves unused
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hmastlock", "ahb_hprot", "ahb_htrans[0]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "the slave takes single word accesses, so burst, protection and lock are ignored, NONSEQ and SEQ are told apart by htrans[1] alone, and no register field lies above bit 10"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_host.u_start.acknowledge", "u_host.u_start.request", "u_host.u_status.status_acknowledge", "u_host.u_status.status_request"]
+reason = "four-phase request and acknowledge of the start and status handshakes, one two-flop synchronizer each"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_resets.u_core_in_core.meta", "u_resets.u_core_in_fab.meta"]
+reason = "the core reset pin is asynchronous and is synchronized in both domains"
+
+[[crossing]]
+scheme = "reset"
+from = ["fab_rst_n"]
+to = ["u_resets.u_fab_in_core.meta", "u_resets.u_fab_in_fab.meta"]
+reason = "the fabric reset pin is asynchronous and is synchronized in both domains"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_host.u_start.snapshot_window", "u_host.u_start.snapshot_words", "u_host.u_start.snapshot_width", "u_host.u_start.snapshot_height", "u_host.u_start.snapshot_shift"]
+reason = "the start snapshot is held from the START write until the acknowledge, and the core copies it only when the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_host.u_status.snapshot"]
+reason = "the status snapshot is held while the request is high, and the fabric copy loads only when the synchronized request is seen"
