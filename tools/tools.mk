@@ -26,3 +26,10 @@ equivalence = tools/equivalence.sh $(1) "$(2)" $(3) $(@D)
 
 # four-state simulation of testbench $(1) on the file list $(2)
 simulate_four_state = $(POPPY) sim -f $(2) --top $(1) > $(basename $@).log 2>&1 || { tail -20 $(basename $@).log; exit 1; }
+
+# gate-level simulation of testbench $(1) on the file list $(2), from X and without delays, with its exit code
+simulate_netlist_run = $(POPPY) sim -f $(2) --top $(1) --threads 4 --build-threads 4 --timescale 1ns/1ps -nospecify \
+	> $(basename $@).log 2>&1
+
+# one that stops make where the run fails
+simulate_netlist = $(call simulate_netlist_run,$(1),$(2)) || { tail -20 $(basename $@).log; exit 1; }
