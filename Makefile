@@ -258,3 +258,62 @@ $(TOP)/mxu_layout.png: $(TOP)/final.def flow/picture.tcl
 
 $(TILE)/mxu_tile_layout.png: $(TILE)/final.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ RESOLUTION=0.15 openroad -no_init -exit flow/picture.tcl > $(@D)/picture.log 2>&1
+
+# scan shift through every chain of both levels, on copies of the final layouts
+SCAN = $(BUILD)/scan
+SCAN_CELL_LIBS = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*VT_TT_nldm_2*.lib*)
+SCAN_MODELS_mxu = $(wildcard model/sram/*.sv) $(SCAN)/mxu_tile/final.v
+.PHONY: scan-shift test-scan-shift
+scan-shift: $(SCAN)/mxu_tile/shift.pass $(SCAN)/mxu/shift.pass
+test-scan-shift: $(SCAN)/crossed_chains/shift.fail
+
+scan_trace_run = DEF=$(1) CHAINS=$(@D)/chains.txt SCAN_CHAINS="$(2)" openroad -no_init -exit flow/scan_trace.tcl > $(@D)/trace.log 2>&1
+scan_trace = $(call scan_trace_run,$(1),$(2)) || { rm -f $@; grep -E '^(FAIL|scan trace)' $(@D)/trace.log; exit 1; }
+scan_files = printf '%s\n' $(SCAN)/cells.v tests/scan/clock_gate_cell.sv $(1) $(@D)/scan_shift_tb.sv > $(@D)/files.f
+scan_bench = python3 tests/scan/scan_shift_tb.py --netlist $(1) --top $(2) --chains $(3) --output $(@D)/scan_shift_tb.sv
+
+# the cells' models from the kit's Liberty, which leaves out the clock gate
+$(SCAN)/cells.v: $(SCAN_CELL_LIBS)
+	mkdir -p $(@D)
+	yosys -q -p '$(foreach lib,$^,read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@' > $(@D)/cells.log 2>&1
+
+# the copies depend only on files that no rule makes, so that nothing here rebuilds a layout
+$(SCAN)/mxu_tile/final.def: $(TILE)/final.def $(TILE)/final.v
+	mkdir -p $(@D)
+	cp $(TILE)/final.v $(TILE)/mxu_tile.lef $(@D)/
+	cp $(TILE)/final.def $@
+
+$(SCAN)/mxu/final.def: $(TOP)/final.def $(TOP)/final.v
+	mkdir -p $(@D)
+	cp $(TOP)/final.v $(@D)/
+	cp $(TOP)/final.def $@
+
+$(SCAN)/mxu_tile/chains.txt: $(SCAN)/mxu_tile/final.def flow/scan_trace.tcl
+	$(call scan_trace,$<,core_clk 4)
+
+$(SCAN)/mxu/chains.txt: $(SCAN)/mxu/final.def $(SCAN)/mxu_tile/chains.txt flow/scan_trace.tcl
+	ADDITIONAL_LEFS="$(SRAM_LEFS) $(SCAN)/mxu_tile/mxu_tile.lef" BLOCK_CHAINS="mxu_tile $(SCAN)/mxu_tile/chains.txt" \
+		$(call scan_trace,$<,core_clk 40 fab_clk 2)
+
+$(SCAN)/%/shift.pass: $(SCAN)/%/chains.txt $(SCAN)/cells.v tests/scan/scan_shift_tb.py tests/scan/clock_gate_cell.sv
+	$(call scan_bench,$(@D)/final.v,$*,$<)
+	$(call scan_files,$(SCAN_MODELS_$*) $(@D)/final.v)
+	$(call simulate_netlist,scan_shift_tb,$(@D)/files.f)
+	grep 'SCAN SHIFT PASS' $(basename $@).log
+	touch $@
+
+# a copy of the tile whose first two chains trade their first flops must fail the trace, and the
+# shift against the chains of the good layout
+$(SCAN)/crossed_chains/shift.fail: $(SCAN)/mxu_tile/chains.txt $(SCAN)/cells.v tests/cases/scan_crossed_chains.tcl \
+		flow/scan_trace.tcl tests/scan/scan_shift_tb.py tests/scan/clock_gate_cell.sv
+	mkdir -p $(@D)
+	DEF=$(SCAN)/mxu_tile/final.def CHAINS=$< BAD_DEF=$(@D)/final.def BAD_NETLIST=$(@D)/final.v \
+		openroad -no_init -exit tests/cases/scan_crossed_chains.tcl > $(@D)/case.log 2>&1
+	! $(call scan_trace_run,$(@D)/final.def,core_clk 4)
+	grep -F 'FAIL  chain 0 ends at scan_out[1]' $(@D)/trace.log
+	$(call scan_bench,$(@D)/final.v,mxu_tile,$<)
+	$(call scan_files,$(@D)/final.v)
+	! $(call simulate_netlist_run,scan_shift_tb,$(@D)/files.f)
+	grep -F 'SCAN SHIFT FAIL: 2 of 4 chains' $(basename $@).log
+	echo 'fails as it must: chains 0 and 1 crossed'
+	touch $@
