@@ -329,9 +329,11 @@ Die
 
 The die is 4w + 30 µm wide and 4w + 131 µm high, 230 × 331 µm at w = 50 µm.
 The width holds four tile columns, three channels of 6 µm and a 6 µm margin
-on the west and east. A channel contains a 1 µm placement halo on each side,
-one VDD and VSS pair of the top's M5 straps, and about 3 µm of rows for
-buffers, and it carries no signal bus. It stays below the specification's
+on the west and east. A channel contains a 1 µm placement halo on each side and
+one VDD and VSS pair of the top's M5 straps, and it carries no signal bus. It
+has no placement rows, because the placer filled rows there with about 500
+repeaters between tile columns 2 and 3, whose mouths then overflowed in global
+routing. It stays below the specification's
 limit of 10 µm. The edge margins and the gap under the SRAM band have the same
 contents and width. The height adds the south margin, two tile rows, the
 spine, the gap and the SRAM band.
@@ -343,6 +345,16 @@ Each SRAM's pin edge faces a strip of at least 6 µm. A weight SRAM has 138
 data inputs, and about five hold buffers on each, with the 128-bit read
 register and the address copy, need about 210 µm² at 50% density, 2.5 µm of
 an 84 µm strip. The rest of the strip holds the load write registers.
+
+As built
+~~~~~~~~
+
+The first synthesis gave the tile 1,998 µm² of cells, so the tile's die is
+45.79 × 89.64 µm (core 43.63 × 87.48 µm, aspect 2.00), placed at 60.2%. With
+w = 45.8 µm the top's die is 215.35 × 314.55 µm, the spine 34.8 µm and the
+channels 6 µm. Global routing of the top leaves no overflow on the real
+tracks, and 15 gcell edges use one track of the router's reserve, which
+detailed routing clears. Run records in ``runs/`` hold the figures.
 
 Spine
 ~~~~~
@@ -435,8 +447,10 @@ In cycle t the value is at the drain port.
 Cycle  Register                             Work before it
 =====  ===================================  ===============================================
 t + 1  receive register at the tile's pins  wire from the tile
-t + 2  column sum                           rebuild z of the north and south tile, add them
-t + 3  centre sum                           add the four column sums
+t + 2  column sums                          add the north and south tiles' q values, and
+                                            separately their residuals
+t + 3  centre sum                           add the four columns, shift the q sum once by
+                                            the layer's shift and add the residual sum
 t + 4  pixel sum                            add into the pixel's sum over its 8 drain cycles
 t + 5  compare                              compare with ``S_p`` from the queue, collect
                                             the group's pixels
@@ -446,17 +460,17 @@ t + 6  ``fault`` register at the pin        pulse once the group's last pixel is
 Requantizer
 ~~~~~~~~~~~
 
-The requantizer takes one value per cycle in five stages, after the stage that
-selects the shadow value, its scale and its bias.
+The requantizer takes one value per cycle in four stages, after the stage that
+selects the shadow value and its scale. The tile's latency from a group's last
+step at its pins to the first drained value is 8 cycles.
 
 =====  ==================================================================
 Stage  Work
 =====  ==================================================================
-1      24 × 16 partial products and the bias reduced to carry-save form
-2      carry-propagate add to the 40-bit z
-3      add ``2^(shift−1)`` when shift > 0
-4      arithmetic shift right by shift, saturate to INT8
-5      residual ``z − (q << shift)``, into the drain port registers
+1      two 24 × 8 partial products, one for each byte of the scale
+2      z plus the rounding half, with the channel's bias
+3      saturation check by masks of the shift, and q
+4      residual ``z − (q << shift)``, into the drain port registers
 =====  ==================================================================
 
 Power
