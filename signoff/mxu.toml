@@ -157,3 +157,14 @@ reason = "the start snapshot is held from the START write until the acknowledge,
 scheme = "qualified"
 from = ["u_host.u_status.snapshot"]
 reason = "the status snapshot is held while the request is high, and the fabric copy loads only when the synchronized request is seen"
+
+# die frozen with the RTL
+[[goal]]
+figure = "die_width_um"
+min = 215.34
+max = 215.36
+
+[[goal]]
+figure = "die_height_um"
+min = 314.54
+max = 314.56

@@ -47,3 +47,14 @@ hold = { scan_en = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched after synthesis"
+
+# outline frozen with the RTL
+[[goal]]
+figure = "die_width_um"
+min = 45.79
+max = 45.80
+
+[[goal]]
+figure = "die_height_um"
+min = 89.63
+max = 89.65
