@@ -1,4 +1,24 @@
 name,figure,value
+mxu,bench_fault_latency_cycles,6
+mxu,bench_layer_macs_per_cycle,250.77
+mxu,bench_macs_per_cycle,256
+mxu,bench_pixels,4
+mxu,bench_workload_end_ns,8495.1
+mxu,bench_workload_start_ns,1010
+mxu,cell_area_um2,5389.41
+mxu,core_area_um2,66599
+mxu,die_area_um2,67739
+mxu,excepted_endpoints,396
+mxu,exceptions,8
+mxu,hold_slack_ns,0.005857
+mxu,max_delays_ns,0.88889
+mxu,period_ns,0.88889
+mxu,power_mw,135.362
+mxu,setup_slack_ns,0.050743
+mxu,synth_cells,18733
+mxu,throughput_margin,0
+mxu,timed_endpoints,31534
+mxu,wire_length_um,465963
 mxu_tile,bench_fault_latency_cycles,6
 mxu_tile,bench_layer_macs_per_cycle,250.77
 mxu_tile,bench_macs_per_cycle,256

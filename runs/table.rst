@@ -162,3 +162,13 @@ placed cell area, macros included at the top.
      - 0
      - 47,226
      - :doc:`top_sram_clock`, :doc:`top_ir_drop`, :doc:`flat_timing`
+   * - 15
+     - tile, top
+     - sign-off, SIGNOFF PASS at both levels
+     - +39.1, +50.7
+     - 0
+     - +8.7, +5.9
+     - 0, 0 (15)
+     - 0, 0
+     - 2,362, 47,226
+     - :doc:`signoff`, :doc:`verification`
