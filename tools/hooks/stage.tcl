@@ -11,5 +11,11 @@ if {[info exists ::env(CORNERS)] && [llength $::env(CORNERS)] > 1} {
   lappend allowed STA-1122
 }
 
+# the top's timing model leaves out the crossings' bounds, which name clocks with -to (LPN-0006), so its
+# arcs are tighter than the constraints, which is the safe side for a view used in integration
+if {[file tail $::env(STAGE_SCRIPT)] eq "views.tcl" && $::env(DESIGN_NAME) eq "mxu"} {
+  lappend allowed LPN-0006
+}
+
 check_run -allow $allowed $::env(STAGE_CHECKS)
 source $::env(STAGE_SCRIPT)
