@@ -249,6 +249,26 @@ $(BUILD)/xcheck/xcheck.pass: $(TOP_RTL) tests/xcheck/mxu_xcheck_tb.sv
 	grep 'XCHECK PASS' $(basename $@).log
 	touch $@
 
+# views of the routed top, each corner in a session of its own, without the port drivers
+$(TOP)/mxu.lef: $(TOP)/final.odb flow/views.tcl
+	for corner in SS TT FF; do CORNER=$$corner SDC_PORT_DRIVERS=0 $(call layout_step,flow/views.tcl); done
+
+# hand-off views of both levels, with the flat timing report of the stall and broadcast paths
+HANDOFF = $(BUILD)/handoff
+.PHONY: handoff
+handoff: $(TOP)/mxu.lef $(TOP)/final.gds $(TILE)/mxu_tile.lef $(TILE)/final.gds $(TOP)/flat_timing.SS.pass $(TOP)/flat_timing.FF.pass
+	mkdir -p $(HANDOFF)
+	cp $(TOP)/final.gds $(HANDOFF)/mxu.gds
+	cp $(TOP)/mxu.lef $(TOP)/mxu.SS.lib $(TOP)/mxu.TT.lib $(TOP)/mxu.FF.lib $(HANDOFF)/
+	cp $(TOP)/final.v $(HANDOFF)/mxu.v
+	cp $(TOP)/final.spef $(HANDOFF)/mxu.spef
+	cp $(TILE)/final.gds $(HANDOFF)/mxu_tile.gds
+	cp $(TILE)/mxu_tile.lef $(TILE)/mxu_tile.SS.lib $(TILE)/mxu_tile.TT.lib $(TILE)/mxu_tile.FF.lib $(HANDOFF)/
+	cp $(TILE)/final.v $(HANDOFF)/mxu_tile.v
+	cp $(TILE)/final.spef $(HANDOFF)/mxu_tile.spef
+	cp constraints/mxu.sdc constraints/mxu_tile.sdc $(HANDOFF)/
+	cp $(TOP)/flat_timing.SS.log $(TOP)/flat_timing.FF.log $(HANDOFF)/
+
 # layout pictures for the documents
 .PHONY: pictures
 pictures: $(TOP)/mxu_layout.png $(TILE)/mxu_tile_layout.png

@@ -119,20 +119,24 @@ lengths follow from the stitched netlist.
 Hand-off views
 --------------
 
-``make handoff`` builds the views of both levels from a clean checkout and
-writes them under ``build/handoff/``. It runs the whole flow first where the
-routed databases are missing.
+``make handoff`` collects the views of both levels under ``build/handoff/``,
+and runs the flow first where the routed databases are missing.
 
 =========  ==================================================================
 View       Contents
 =========  ==================================================================
-GDS        ``mxu`` with the tiles, SRAMs and standard cells merged
-LEF        abstract of ``mxu`` with its pins and obstructions
-Liberty    timing model of ``mxu`` in functional mode, at the slow corner
-           (SS, 0.63 V, 100 °C) and the fast corner (FF, 0.77 V, 0 °C)
+GDS        ``mxu`` with the tiles and standard cells merged (the SRAMs are
+           abstracts), and ``mxu_tile``
+LEF        abstracts of ``mxu`` and ``mxu_tile`` with their pins and
+           obstructions
+Liberty    timing models of ``mxu`` and ``mxu_tile`` at SS, TT and FF, each
+           written in a session of its own without port drivers. The top's
+           model leaves out the bounds of its clock-domain crossings, so its
+           arcs between the clocks are tighter than the constraints.
 netlist    Verilog of ``mxu`` and ``mxu_tile`` after routing, scan stitched
-SPEF       parasitics of both levels at both corners
-SDC        constraints of ``mxu`` for the ``func`` and ``shift`` modes
+SPEF       parasitics of both levels (ASAP7 has one set of RC rules)
+SDC        constraints of both levels, with the mode from ``SIGNOFF_MODE``
+           (``func`` or ``shift``)
 =========  ==================================================================
 
 A flat timing report of the stall and broadcast paths at both corners comes
