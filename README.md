@@ -104,7 +104,9 @@ Other targets:
 | `make tile-final`, `make top-final` | clock tree, routing, fill, GDS, netlist and views |
 | `make flat-timing` | flat timing of both levels at the slow and fast corners, with the stall and broadcast paths |
 | `make xcheck` | four-state simulation: no control output unknown after reset |
-| `make signoff` | both levels rebuilt from a clean checkout, then sign-off of the tile and the top |
+| `make signoff` | both levels rebuilt from a clean checkout, the project's own checks, then sign-off of the tile and the top |
+| `make handoff` | GDS, LEF, Liberty, netlists, SPEF and constraints of both levels in `build/handoff/` |
+| `make scan-shift` | every chain of both levels traced and shifted on the final netlists |
 
 Every result is built under `build/`, which is never committed.
 
