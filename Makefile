@@ -39,9 +39,10 @@ top-route: $(TOP)/8_detail_route.odb
 top-final: $(TOP)/final.odb $(TOP)/final.gds
 top-gds: $(TOP)/final.gds
 flat-timing: $(TOP)/flat_timing.SS.pass $(TOP)/flat_timing.FF.pass
-test-flat-timing: $(TOP)/flat_timing_stall_cut.fail $(TOP)/flat_timing_broadcast_late.fail
+test-flat-timing: $(TOP)/flat_timing_stall_cut.fail $(TOP)/flat_timing_broadcast_late.fail $(TOP)/flat_timing_skew_spread.fail
 check-floorplan: $(TILE)/floorplan.pass $(TOP)/floorplan.pass
-test-check-floorplan: $(TILE)/floorplan_north_pin.fail $(TOP)/floorplan_upright_south_tile.fail $(TOP)/floorplan_macro_power.fail
+test-check-floorplan: $(TILE)/floorplan_north_pin.fail $(TILE)/floorplan_slvt_share.fail $(TOP)/floorplan_upright_south_tile.fail \
+	$(TOP)/floorplan_wide_channel.fail $(TOP)/floorplan_macro_power.fail
 
 # the landing checks
 test:
@@ -211,6 +212,7 @@ $(TOP)/flat_timing_%.fail: $(TOP)/final.odb $(TILE)/final.odb flow/flat_timing.t
 
 FLAT_TIMING_FAILURE_stall_cut = stall setup: no path
 FLAT_TIMING_FAILURE_broadcast_late = .*broadcast setup: slack -
+FLAT_TIMING_FAILURE_skew_spread = .*skew: core_clk spread
 
 # floorplan and scan targets of each placed level
 %/floorplan.pass: %/5_place.odb flow/check_floorplan.tcl
@@ -226,6 +228,12 @@ expect_failure = DEF=$*/5_place.def BAD_DEF=$*/$(1).def openroad -no_init -exit 
 
 %/floorplan_north_pin.fail: %/5_place.odb flow/check_floorplan.tcl tests/cases/floorplan_north_pin.tcl
 	$(call expect_failure,floorplan_north_pin,signal pins on their planned edges)
+
+%/floorplan_slvt_share.fail: %/5_place.odb flow/check_floorplan.tcl tests/cases/floorplan_slvt_share.tcl
+	$(call expect_failure,floorplan_slvt_share,SLVT cells)
+
+%/floorplan_wide_channel.fail: %/5_place.odb flow/check_floorplan.tcl tests/cases/floorplan_wide_channel.tcl
+	$(call expect_failure,floorplan_wide_channel,channels between tile columns at most 10 um)
 
 # a configuration that gives the tiles no power must fail the check
 %/floorplan_macro_power.fail: %/5_place.odb flow/check_floorplan.tcl tests/cases/macro_power_missing.toml
