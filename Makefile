@@ -52,7 +52,8 @@ test:
 # top's sign-off reads the tile's
 signoff:
 	rm -rf $(TILE) $(TOP) $(BUILD)/sram
-	$(MAKE) tile-final tile-equiv top-final flat-timing check-floorplan xcheck scan-shift
+	$(MAKE) tile-final tile-equiv top-final flat-timing check-floorplan xcheck scan-shift \
+		test-flat-timing test-check-floorplan test-scan-shift
 	tile=0; top=0; \
 	signoff run signoff/mxu_tile.toml -D build=$(BUILD) -j $(THREADS) || tile=$$?; \
 	signoff run signoff/mxu.toml -D build=$(BUILD) -j $(THREADS) || top=$$?; \

@@ -60,9 +60,11 @@ Open points, none of them a sign-off failure:
   writes each chain's length and inversions.
 - Metal density fill is not done, and ASAP7 has no antenna rules, so the
   antenna step is a check only.
-- The floorplan check is seen to fail on three bad inputs (a pin on the wrong
-  edge, an upright south tile, a tile without power), not on each of its
-  items.
+- The floorplan check is seen to fail on five bad inputs (a pin on the wrong
+  edge, an upright south tile, a wide channel, a third of the tile's cells on
+  SLVT, a tile without power), not yet on its utilization, aspect and layer
+  items. `make test-check-floorplan`, `test-flat-timing` and
+  `test-scan-shift` run the bad inputs, and `make signoff` runs them too.
 - Three mutants that the draw can hit survive at the ports, and no port
   behaviour changes under them (`runs/verification.rst`).
 
