@@ -110,8 +110,9 @@ covered by a testbench run or a flow run.
      - The spine is 35 µm wide (about 950 usable tracks), and the checker's
        first adder level sits at each column, so four column sums converge
        instead of eight drain buses.
-     - first global route of the top with tile abstracts (M4 and M6 at the
-       spine's centre without overflow)
+     - global routing of the top with the tiles' abstracts: no overflow on
+       the real tracks, 15 gcell edges into the router's reserve, cleared
+       by detailed routing (run 14)
    * - R9
      - The budget from the stall register to the tiles' clock-gate enables
        was stated as 780 ps. After clock-to-output, the clock gate's setup
@@ -119,7 +120,8 @@ covered by a testbench run or a flow run.
      - minor
      - The budget was corrected, and it now also allows for the clock gates'
        earlier clock.
-     - flat timing report of the stall paths at both corners
+     - flat timing of both levels (``make flat-timing``): the stall paths
+       meet setup by 129 ps at SS and hold by 136 ps at FF (run 14)
    * - R10
      - ``fault`` could pulse in mid-group, at the first mismatching pixel.
        No pulse then followed the group's last beat, and the sink committed
