@@ -96,3 +96,9 @@ max = 4
 [[goal]]
 figure = "bench_max_fault_latency_cycles"
 max = 7
+
+# outline from the tiles, channels, spine and sram band, frozen with the rtl (215.35 x 314.55 um)
+[[goal]]
+figure = "die_area_um2"
+min = 67700.0
+max = 67780.0

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 52000                   # twice the tile's estimate of 26,000
+cells = 26000                   # twice the tile as built at 4 pixels (12,782); the first estimate of 26,000 was not reached
 
 [limits]
 ir_drop_pct = 0.5               # the tile's share of 2% per rail; the top has 1.5%
@@ -20,3 +20,9 @@ name = "core_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# outline at 58% utilization and 1:2, frozen with the rtl (45.79 x 89.64 um)
+[[goal]]
+figure = "die_area_um2"
+min = 4095.0
+max = 4115.0
