@@ -5,6 +5,13 @@ TILE_DESIGN ?= designs/mxu_tile.json
 TOP_DESIGN ?= design.json
 export PLATFORM_DIR
 
+# a copy of each source in the build folder, written only when its content changes, so that a new
+# checkout of unchanged files redoes no step
+SOURCE = $(BUILD)/source
+$(SOURCE)/%: %
+	@mkdir -p $(@D)
+	@cmp -s $< $@ || cp $< $@
+
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 TILE_RTL = $(call design_files,$(TILE_DESIGN))
 TOP_RTL = $(call design_files,$(TOP_DESIGN))
@@ -88,27 +95,27 @@ $(TILE)/%: export SIGNAL_WIRE_LAYERS =
 $(TILE)/%: export GDS_LEFS =
 $(TILE)/%: export GDS_BLOCKS =
 
-$(TILE)/synth.v: $(TILE_RTL) constraints/mxu_tile.sdc tools/synth.tcl
+$(TILE)/synth.v: $(addprefix $(SOURCE)/,$(TILE_RTL)) $(SOURCE)/constraints/mxu_tile.sdc $(SOURCE)/tools/synth.tcl
 	mkdir -p $(TILE)/reports
 	$(call synthesize,mxu_tile,$(TILE_RTL),constraints/mxu_tile.sdc)
 
-$(TILE)/1_floorplan.odb: $(TILE)/synth.v flow/mxu_tile.floorplan.tcl flow/read_libraries.tcl
+$(TILE)/1_floorplan.odb: $(TILE)/synth.v $(SOURCE)/flow/mxu_tile.floorplan.tcl $(SOURCE)/flow/read_libraries.tcl
 	$(call layout_step,flow/mxu_tile.floorplan.tcl)
 
-$(TILE)/2_pdn.odb: $(TILE)/1_floorplan.odb flow/mxu_tile.pdn.tcl
+$(TILE)/2_pdn.odb: $(TILE)/1_floorplan.odb $(SOURCE)/flow/mxu_tile.pdn.tcl
 	$(call layout_step,flow/mxu_tile.pdn.tcl)
 
-$(TILE)/3_scan.odb: $(TILE)/2_pdn.odb flow/scan_swap.tcl
+$(TILE)/3_scan.odb: $(TILE)/2_pdn.odb $(SOURCE)/flow/scan_swap.tcl
 	$(call layout_step,flow/scan_swap.tcl)
 
-$(TILE)/4_global_place.odb: $(TILE)/3_scan.odb flow/global_place.tcl flow/scan_chains.tcl flow/wire_rc.tcl
+$(TILE)/4_global_place.odb: $(TILE)/3_scan.odb $(SOURCE)/flow/global_place.tcl $(SOURCE)/flow/scan_chains.tcl $(SOURCE)/flow/wire_rc.tcl
 	$(call layout_step,flow/global_place.tcl,timed)
 
-$(TILE)/5_place.odb: $(TILE)/4_global_place.odb flow/detail_place.tcl flow/wire_rc.tcl
+$(TILE)/5_place.odb: $(TILE)/4_global_place.odb $(SOURCE)/flow/detail_place.tcl $(SOURCE)/flow/wire_rc.tcl
 	$(call layout_step,flow/detail_place.tcl,timed placement power_grid)
 
 # views of the routed tile, each corner in a session of its own, without the port drivers
-$(TILE)/mxu_tile.lef: $(TILE)/final.odb flow/views.tcl
+$(TILE)/mxu_tile.lef: $(TILE)/final.odb $(SOURCE)/flow/views.tcl
 	for corner in SS TT FF; do CORNER=$$corner SDC_PORT_DRIVERS=0 $(call layout_step,flow/views.tcl); done
 
 $(TILE)/equivalence.pass: $(TILE)/5_place.odb
@@ -145,24 +152,24 @@ $(TOP)/%: export SIGNAL_WIRE_LAYERS = M4 M5
 $(TOP)/%: export GDS_LEFS = $(SRAM_LEFS) $(TILE)/mxu_tile.lef
 $(TOP)/%: export GDS_BLOCKS = $(TILE)/final.gds
 
-$(TOP)/synth.v: $(TOP_RTL) constraints/mxu.sdc tools/synth.tcl $(TILE)/mxu_tile.lef
+$(TOP)/synth.v: $(addprefix $(SOURCE)/,$(TOP_RTL)) $(SOURCE)/constraints/mxu.sdc $(SOURCE)/tools/synth.tcl $(TILE)/mxu_tile.lef
 	mkdir -p $(TOP)/reports
 	$(call synthesize,mxu,$(TOP_RTL),constraints/mxu.sdc,$(SRAM_LIBS) $(TILE)/mxu_tile.SS.lib,mxu_tile)
 
-$(TOP)/1_floorplan.odb: $(TOP)/synth.v flow/mxu.floorplan.tcl flow/read_libraries.tcl \
+$(TOP)/1_floorplan.odb: $(TOP)/synth.v $(SOURCE)/flow/mxu.floorplan.tcl $(SOURCE)/flow/read_libraries.tcl \
 		$(foreach view,$(SRAM_VIEWS),$(view).SS.lib $(view).TT.lib $(view).FF.lib)
 	$(call layout_step,flow/mxu.floorplan.tcl)
 
-$(TOP)/2_pdn.odb: $(TOP)/1_floorplan.odb flow/mxu.pdn.tcl
+$(TOP)/2_pdn.odb: $(TOP)/1_floorplan.odb $(SOURCE)/flow/mxu.pdn.tcl
 	$(call layout_step,flow/mxu.pdn.tcl)
 
-$(TOP)/3_scan.odb: $(TOP)/2_pdn.odb flow/scan_swap.tcl
+$(TOP)/3_scan.odb: $(TOP)/2_pdn.odb $(SOURCE)/flow/scan_swap.tcl
 	$(call layout_step,flow/scan_swap.tcl)
 
-$(TOP)/4_global_place.odb: $(TOP)/3_scan.odb flow/global_place.tcl flow/scan_chains.tcl flow/wire_rc.tcl
+$(TOP)/4_global_place.odb: $(TOP)/3_scan.odb $(SOURCE)/flow/global_place.tcl $(SOURCE)/flow/scan_chains.tcl $(SOURCE)/flow/wire_rc.tcl
 	$(call layout_step,flow/global_place.tcl,timed)
 
-$(TOP)/5_place.odb: $(TOP)/4_global_place.odb flow/detail_place.tcl flow/wire_rc.tcl
+$(TOP)/5_place.odb: $(TOP)/4_global_place.odb $(SOURCE)/flow/detail_place.tcl $(SOURCE)/flow/wire_rc.tcl
 	$(call layout_step,flow/detail_place.tcl,timed placement power_grid)
 
 # every step's database is kept
@@ -170,41 +177,41 @@ $(TOP)/5_place.odb: $(TOP)/4_global_place.odb flow/detail_place.tcl flow/wire_rc
 
 # clock tree, repair, routing and the final layout of each level
 # several corners in one session where cells are repaired or routed by slack, the slow and the fast
-%/6_1_clock_tree.odb: %/5_place.odb flow/clock_tree.tcl flow/wire_rc.tcl
+%/6_1_clock_tree.odb: %/5_place.odb $(SOURCE)/flow/clock_tree.tcl $(SOURCE)/flow/wire_rc.tcl
 	$(call layout_step,flow/clock_tree.tcl,placement)
 
-%/6_2_repair.odb: %/6_1_clock_tree.odb flow/repair_timing.tcl flow/repair_settings.tcl
+%/6_2_repair.odb: %/6_1_clock_tree.odb $(SOURCE)/flow/repair_timing.tcl $(SOURCE)/flow/repair_settings.tcl
 	CORNERS="SS FF" $(call layout_step,flow/repair_timing.tcl,placement hold limits)
 
-%/7_global_route.odb: %/6_2_repair.odb flow/global_route.tcl flow/repair_settings.tcl
+%/7_global_route.odb: %/6_2_repair.odb $(SOURCE)/flow/global_route.tcl $(SOURCE)/flow/repair_settings.tcl
 	CORNERS="SS FF" $(call layout_step,flow/global_route.tcl,placement setup hold limits)
 
-%/8_detail_route.odb: %/7_global_route.odb flow/detail_route.tcl
+%/8_detail_route.odb: %/7_global_route.odb $(SOURCE)/flow/detail_route.tcl
 	CORNERS="SS FF" $(call layout_step,flow/detail_route.tcl,routed route_violations)
 
-%/9_antennas.odb: %/8_detail_route.odb flow/antennas.tcl
+%/9_antennas.odb: %/8_detail_route.odb $(SOURCE)/flow/antennas.tcl
 	$(call layout_step,flow/antennas.tcl,antennas)
 
-%/10_fill.odb: %/9_antennas.odb flow/fill.tcl
+%/10_fill.odb: %/9_antennas.odb $(SOURCE)/flow/fill.tcl
 	$(call layout_step,flow/fill.tcl,placement)
 
-%/final.odb: %/10_fill.odb flow/final.tcl
+%/final.odb: %/10_fill.odb $(SOURCE)/flow/final.tcl
 	CORNERS="SS FF" $(call layout_step,flow/final.tcl,placement routed route_violations setup hold limits)
 
-%/final.gds: %/final.odb flow/merge_gds.py
+%/final.gds: %/final.odb $(SOURCE)/flow/merge_gds.py
 	$(call merge_gds,$*/final.def,$(GDS_LEFS),$(GDS_BLOCKS))
 
 $(TOP)/final.gds: $(TILE)/final.gds
 
 # flat timing of both levels at the slow and the fast corner, the tiles by their routed netlists
-$(TOP)/flat_timing.%.pass: $(TOP)/final.odb $(TILE)/final.odb flow/flat_timing.tcl
+$(TOP)/flat_timing.%.pass: $(TOP)/final.odb $(TILE)/final.odb $(SOURCE)/flow/flat_timing.tcl
 	CORNER=$* BLOCK_VIEWS= NETLIST=$(TOP)/final.v TILE_NETLIST=$(TILE)/final.v TILE_SPEF=$(TILE)/final.spef SKEW_LIMIT=100 \
 		$(call layout_step,flow/flat_timing.tcl)
 	grep '^section\|^flat timing' $(basename $@).log
 	touch $@
 
 # each bad set of constraints must fail the flat timing, on the section that it breaks
-$(TOP)/flat_timing_%.fail: $(TOP)/final.odb $(TILE)/final.odb flow/flat_timing.tcl tests/cases/flat_timing_%.sdc
+$(TOP)/flat_timing_%.fail: $(TOP)/final.odb $(TILE)/final.odb $(SOURCE)/flow/flat_timing.tcl $(SOURCE)/tests/cases/flat_timing_%.sdc
 	! CORNER=SS BLOCK_VIEWS= NETLIST=$(TOP)/final.v TILE_NETLIST=$(TILE)/final.v TILE_SPEF=$(TILE)/final.spef SKEW_LIMIT=100 \
 		SDC_FILE=tests/cases/flat_timing_$*.sdc $(call layout_run,flow/flat_timing.tcl)
 	grep -q 'flat timing at SS fails: $(FLAT_TIMING_FAILURE_$*)' $(basename $@).log
@@ -216,7 +223,7 @@ FLAT_TIMING_FAILURE_broadcast_late = .*broadcast setup: slack -
 FLAT_TIMING_FAILURE_skew_spread = .*skew: core_clk spread
 
 # floorplan and scan targets of each placed level
-%/floorplan.pass: %/5_place.odb flow/check_floorplan.tcl
+%/floorplan.pass: %/5_place.odb $(SOURCE)/flow/check_floorplan.tcl
 	DEF=$*/5_place.def openroad -no_init -exit flow/check_floorplan.tcl > $*/floorplan.log 2>&1 \
 		|| { grep -E '^(FAIL|floorplan)' $*/floorplan.log; exit 1; }
 	grep '^floorplan' $*/floorplan.log
@@ -227,30 +234,30 @@ expect_failure = DEF=$*/5_place.def BAD_DEF=$*/$(1).def openroad -no_init -exit 
 	&& ! DEF=$*/$(1).def openroad -no_init -exit flow/check_floorplan.tcl > $*/$(1).check.log 2>&1 \
 	&& grep -q -F 'FAIL  $(2)' $*/$(1).check.log && echo 'fails as it must: $(2)' && touch $@
 
-%/floorplan_north_pin.fail: %/5_place.odb flow/check_floorplan.tcl tests/cases/floorplan_north_pin.tcl
+%/floorplan_north_pin.fail: %/5_place.odb $(SOURCE)/flow/check_floorplan.tcl $(SOURCE)/tests/cases/floorplan_north_pin.tcl
 	$(call expect_failure,floorplan_north_pin,signal pins on their planned edges)
 
-%/floorplan_slvt_share.fail: %/5_place.odb flow/check_floorplan.tcl tests/cases/floorplan_slvt_share.tcl
+%/floorplan_slvt_share.fail: %/5_place.odb $(SOURCE)/flow/check_floorplan.tcl $(SOURCE)/tests/cases/floorplan_slvt_share.tcl
 	$(call expect_failure,floorplan_slvt_share,SLVT cells)
 
-%/floorplan_wide_channel.fail: %/5_place.odb flow/check_floorplan.tcl tests/cases/floorplan_wide_channel.tcl
+%/floorplan_wide_channel.fail: %/5_place.odb $(SOURCE)/flow/check_floorplan.tcl $(SOURCE)/tests/cases/floorplan_wide_channel.tcl
 	$(call expect_failure,floorplan_wide_channel,channels between tile columns at most 10 um)
 
 # a configuration that gives the tiles no power must fail the check
-%/floorplan_macro_power.fail: %/5_place.odb flow/check_floorplan.tcl tests/cases/macro_power_missing.toml
+%/floorplan_macro_power.fail: %/5_place.odb $(SOURCE)/flow/check_floorplan.tcl $(SOURCE)/tests/cases/macro_power_missing.toml
 	DEF=$*/5_place.def POWER_CONFIGS="signoff/mxu.limits.toml tests/cases/macro_power_missing.toml" \
 		openroad -no_init -exit flow/check_floorplan.tcl > $*/floorplan_macro_power.log 2>&1 \
 		&& exit 1; grep -q -F 'FAIL  every placed macro has a power' $*/floorplan_macro_power.log \
 		&& echo 'fails as it must: every placed macro has a power' && touch $@
 
-%/floorplan_upright_south_tile.fail: %/5_place.odb flow/check_floorplan.tcl tests/cases/floorplan_upright_south_tile.tcl
+%/floorplan_upright_south_tile.fail: %/5_place.odb $(SOURCE)/flow/check_floorplan.tcl $(SOURCE)/tests/cases/floorplan_upright_south_tile.tcl
 	$(call expect_failure,floorplan_upright_south_tile,tiles 0 to 3 upright)
 
 # no control output unknown after reset, from X in the four-state simulator, with the kit's model of the clock gate
 .PHONY: xcheck
 xcheck: $(BUILD)/xcheck/xcheck.pass
 
-$(BUILD)/xcheck/xcheck.pass: $(TOP_RTL) tests/xcheck/mxu_xcheck_tb.sv
+$(BUILD)/xcheck/xcheck.pass: $(addprefix $(SOURCE)/,$(TOP_RTL)) $(SOURCE)/tests/xcheck/mxu_xcheck_tb.sv
 	mkdir -p $(@D)
 	printf '%s\n' $(TOP_RTL) $(wildcard model/sram/*.sv) $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
 		tests/xcheck/mxu_xcheck_tb.sv > $(@D)/files.f
@@ -259,7 +266,7 @@ $(BUILD)/xcheck/xcheck.pass: $(TOP_RTL) tests/xcheck/mxu_xcheck_tb.sv
 	touch $@
 
 # views of the routed top, each corner in a session of its own, without the port drivers
-$(TOP)/mxu.lef: $(TOP)/final.odb flow/views.tcl
+$(TOP)/mxu.lef: $(TOP)/final.odb $(SOURCE)/flow/views.tcl
 	for corner in SS TT FF; do CORNER=$$corner SDC_PORT_DRIVERS=0 $(call layout_step,flow/views.tcl); done
 
 # hand-off views of both levels, with the flat timing report of the stall and broadcast paths
@@ -282,10 +289,10 @@ handoff: $(TOP)/mxu.lef $(TOP)/final.gds $(TILE)/mxu_tile.lef $(TILE)/final.gds 
 .PHONY: pictures
 pictures: $(TOP)/mxu_layout.png $(TILE)/mxu_tile_layout.png
 
-$(TOP)/mxu_layout.png: $(TOP)/final.def flow/picture.tcl
+$(TOP)/mxu_layout.png: $(TOP)/final.def $(SOURCE)/flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ RESOLUTION=0.6 openroad -no_init -exit flow/picture.tcl > $(@D)/picture.log 2>&1
 
-$(TILE)/mxu_tile_layout.png: $(TILE)/final.def flow/picture.tcl
+$(TILE)/mxu_tile_layout.png: $(TILE)/final.def $(SOURCE)/flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ RESOLUTION=0.15 openroad -no_init -exit flow/picture.tcl > $(@D)/picture.log 2>&1
 
 # scan shift through every chain of both levels, on copies of the final layouts
@@ -317,14 +324,14 @@ $(SCAN)/mxu/final.def: $(TOP)/final.def $(TOP)/final.v
 	cp $(TOP)/final.v $(@D)/
 	cp $(TOP)/final.def $@
 
-$(SCAN)/mxu_tile/chains.txt: $(SCAN)/mxu_tile/final.def flow/scan_trace.tcl
+$(SCAN)/mxu_tile/chains.txt: $(SCAN)/mxu_tile/final.def $(SOURCE)/flow/scan_trace.tcl
 	$(call scan_trace,$<,core_clk 4)
 
-$(SCAN)/mxu/chains.txt: $(SCAN)/mxu/final.def $(SCAN)/mxu_tile/chains.txt flow/scan_trace.tcl
+$(SCAN)/mxu/chains.txt: $(SCAN)/mxu/final.def $(SCAN)/mxu_tile/chains.txt $(SOURCE)/flow/scan_trace.tcl
 	ADDITIONAL_LEFS="$(SRAM_LEFS) $(SCAN)/mxu_tile/mxu_tile.lef" BLOCK_CHAINS="mxu_tile $(SCAN)/mxu_tile/chains.txt" \
 		$(call scan_trace,$<,core_clk 40 fab_clk 2)
 
-$(SCAN)/%/shift.pass: $(SCAN)/%/chains.txt $(SCAN)/cells.v tests/scan/scan_shift_tb.py tests/scan/clock_gate_cell.sv
+$(SCAN)/%/shift.pass: $(SCAN)/%/chains.txt $(SCAN)/cells.v $(SOURCE)/tests/scan/scan_shift_tb.py $(SOURCE)/tests/scan/clock_gate_cell.sv
 	$(call scan_bench,$(@D)/final.v,$*,$<)
 	$(call scan_files,$(SCAN_MODELS_$*) $(@D)/final.v)
 	$(call simulate_netlist,scan_shift_tb,$(@D)/files.f)
@@ -333,8 +340,8 @@ $(SCAN)/%/shift.pass: $(SCAN)/%/chains.txt $(SCAN)/cells.v tests/scan/scan_shift
 
 # a copy of the tile whose first two chains trade their first flops must fail the trace, and the
 # shift against the chains of the good layout
-$(SCAN)/crossed_chains/shift.fail: $(SCAN)/mxu_tile/chains.txt $(SCAN)/cells.v tests/cases/scan_crossed_chains.tcl \
-		flow/scan_trace.tcl tests/scan/scan_shift_tb.py tests/scan/clock_gate_cell.sv
+$(SCAN)/crossed_chains/shift.fail: $(SCAN)/mxu_tile/chains.txt $(SCAN)/cells.v $(SOURCE)/tests/cases/scan_crossed_chains.tcl \
+		$(SOURCE)/flow/scan_trace.tcl $(SOURCE)/tests/scan/scan_shift_tb.py $(SOURCE)/tests/scan/clock_gate_cell.sv
 	mkdir -p $(@D)
 	DEF=$(SCAN)/mxu_tile/final.def CHAINS=$< BAD_DEF=$(@D)/final.def BAD_NETLIST=$(@D)/final.v \
 		openroad -no_init -exit tests/cases/scan_crossed_chains.tcl > $(@D)/case.log 2>&1
