@@ -46,7 +46,8 @@ top-route: $(TOP)/8_detail_route.odb
 top-final: $(TOP)/final.odb $(TOP)/final.gds
 top-gds: $(TOP)/final.gds
 flat-timing: $(TOP)/flat_timing.SS.pass $(TOP)/flat_timing.FF.pass
-test-flat-timing: $(TOP)/flat_timing_stall_cut.fail $(TOP)/flat_timing_broadcast_late.fail $(TOP)/flat_timing_skew_spread.fail
+test-flat-timing: $(TOP)/flat_timing_stall_cut.fail $(TOP)/flat_timing_broadcast_late.fail $(TOP)/flat_timing_skew_spread.fail \
+	$(TOP)/flat_timing_weight_slow_read.fail
 check-floorplan: $(TILE)/floorplan.pass $(TOP)/floorplan.pass
 test-check-floorplan: $(TILE)/floorplan_north_pin.fail $(TILE)/floorplan_slvt_share.fail $(TOP)/floorplan_upright_south_tile.fail \
 	$(TOP)/floorplan_wide_channel.fail $(TOP)/floorplan_macro_power.fail
@@ -204,23 +205,25 @@ $(TOP)/5_place.odb: $(TOP)/4_global_place.odb $(SOURCE)/flow/detail_place.tcl $(
 $(TOP)/final.gds: $(TILE)/final.gds
 
 # flat timing of both levels at the slow and the fast corner, the tiles by their routed netlists
+# the report beside the log is the one handed off
 $(TOP)/flat_timing.%.pass: $(TOP)/final.odb $(TILE)/final.odb $(SOURCE)/flow/flat_timing.tcl
 	CORNER=$* BLOCK_VIEWS= NETLIST=$(TOP)/final.v TILE_NETLIST=$(TILE)/final.v TILE_SPEF=$(TILE)/final.spef SKEW_LIMIT=100 \
-		$(call layout_step,flow/flat_timing.tcl)
+		FLAT_TIMING_REPORT=$(basename $@).rpt $(call layout_step,flow/flat_timing.tcl)
 	grep '^section\|^flat timing' $(basename $@).log
 	touch $@
 
-# each bad set of constraints must fail the flat timing, on the section that it breaks
+# each bad set of constraints must fail the flat timing on the section that it breaks, and on no other
 $(TOP)/flat_timing_%.fail: $(TOP)/final.odb $(TILE)/final.odb $(SOURCE)/flow/flat_timing.tcl $(SOURCE)/tests/cases/flat_timing_%.sdc
 	! CORNER=SS BLOCK_VIEWS= NETLIST=$(TOP)/final.v TILE_NETLIST=$(TILE)/final.v TILE_SPEF=$(TILE)/final.spef SKEW_LIMIT=100 \
-		SDC_FILE=tests/cases/flat_timing_$*.sdc $(call layout_run,flow/flat_timing.tcl)
-	grep -q 'flat timing at SS fails: $(FLAT_TIMING_FAILURE_$*)' $(basename $@).log
+		FLAT_TIMING_REPORT=$(basename $@).rpt SDC_FILE=tests/cases/flat_timing_$*.sdc $(call layout_run,flow/flat_timing.tcl)
+	grep -q 'flat timing at SS fails: $(FLAT_TIMING_FAILURE_$*)$$' $(basename $@).log
 	echo 'fails as it must: $(FLAT_TIMING_FAILURE_$*)'
 	touch $@
 
-FLAT_TIMING_FAILURE_stall_cut = stall setup: no path
-FLAT_TIMING_FAILURE_broadcast_late = .*broadcast setup: slack -
-FLAT_TIMING_FAILURE_skew_spread = .*skew: core_clk spread
+FLAT_TIMING_FAILURE_stall_cut = stall setup: no path; stall hold: no path
+FLAT_TIMING_FAILURE_broadcast_late = broadcast setup: slack -[0-9.]* ps
+FLAT_TIMING_FAILURE_skew_spread = skew: core_clk spread [0-9.]* ps over 100 ps
+FLAT_TIMING_FAILURE_weight_slow_read = weight setup: slack -[0-9.]* ps
 
 # floorplan and scan targets of each placed level
 %/floorplan.pass: %/5_place.odb $(SOURCE)/flow/check_floorplan.tcl
