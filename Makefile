@@ -50,7 +50,8 @@ test-flat-timing: $(TOP)/flat_timing_stall_cut.fail $(TOP)/flat_timing_broadcast
 	$(TOP)/flat_timing_weight_slow_read.fail
 check-floorplan: $(TILE)/floorplan.pass $(TOP)/floorplan.pass
 test-check-floorplan: $(TILE)/floorplan_north_pin.fail $(TILE)/floorplan_slvt_share.fail $(TOP)/floorplan_upright_south_tile.fail \
-	$(TOP)/floorplan_wide_channel.fail $(TOP)/floorplan_macro_power.fail
+	$(TOP)/floorplan_wide_channel.fail $(TOP)/floorplan_macro_power.fail $(TILE)/floorplan_low_utilization.fail \
+	$(TILE)/floorplan_square_tile.fail $(TILE)/floorplan_grid_on_m7.fail $(TILE)/floorplan_routing_layer.fail
 
 # the landing checks
 test:
@@ -243,6 +244,15 @@ expect_failure = DEF=$*/5_place.def BAD_DEF=$*/$(1).def openroad -no_init -exit 
 %/floorplan_slvt_share.fail: %/5_place.odb $(SOURCE)/flow/check_floorplan.tcl $(SOURCE)/tests/cases/floorplan_slvt_share.tcl
 	$(call expect_failure,floorplan_slvt_share,SLVT cells)
 
+%/floorplan_low_utilization.fail: %/5_place.odb $(SOURCE)/flow/check_floorplan.tcl $(SOURCE)/tests/cases/floorplan_low_utilization.tcl
+	$(call expect_failure,floorplan_low_utilization,placed utilization)
+
+%/floorplan_square_tile.fail: %/5_place.odb $(SOURCE)/flow/check_floorplan.tcl $(SOURCE)/tests/cases/floorplan_square_tile.tcl
+	$(call expect_failure,floorplan_square_tile,core)
+
+%/floorplan_grid_on_m7.fail: %/5_place.odb $(SOURCE)/flow/check_floorplan.tcl $(SOURCE)/tests/cases/floorplan_grid_on_m7.tcl
+	$(call expect_failure,floorplan_grid_on_m7,grid on M1)
+
 %/floorplan_wide_channel.fail: %/5_place.odb $(SOURCE)/flow/check_floorplan.tcl $(SOURCE)/tests/cases/floorplan_wide_channel.tcl
 	$(call expect_failure,floorplan_wide_channel,channels between tile columns at most 10 um)
 
@@ -252,6 +262,12 @@ expect_failure = DEF=$*/5_place.def BAD_DEF=$*/$(1).def openroad -no_init -exit 
 		openroad -no_init -exit flow/check_floorplan.tcl > $*/floorplan_macro_power.log 2>&1 \
 		&& exit 1; grep -q -F 'FAIL  every placed macro has a power' $*/floorplan_macro_power.log \
 		&& echo 'fails as it must: every placed macro has a power' && touch $@
+
+# a tile setting that lets signals route on M7 must fail the check
+%/floorplan_routing_layer.fail: %/5_place.odb $(SOURCE)/flow/check_floorplan.tcl
+	DEF=$*/5_place.def MAX_ROUTING_LAYER=M7 openroad -no_init -exit flow/check_floorplan.tcl > $*/floorplan_routing_layer.log 2>&1 \
+		&& exit 1; grep -q -F 'FAIL  signal routing ends on M6' $*/floorplan_routing_layer.log \
+		&& echo 'fails as it must: signal routing ends on M6' && touch $@
 
 %/floorplan_upright_south_tile.fail: %/5_place.odb $(SOURCE)/flow/check_floorplan.tcl $(SOURCE)/tests/cases/floorplan_upright_south_tile.tcl
 	$(call expect_failure,floorplan_upright_south_tile,tiles 0 to 3 upright)
