@@ -308,11 +308,26 @@ handoff: $(TOP)/mxu.lef $(TOP)/final.gds $(TILE)/mxu_tile.lef $(TILE)/final.gds 
 .PHONY: pictures
 pictures: $(TOP)/mxu_layout.png $(TILE)/mxu_tile_layout.png
 
+# the viewer draws offscreen, and it only warns where it writes no image
+picture = rm -f $@; QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ RESOLUTION=$(1) openroad -gui -no_init -exit flow/picture.tcl \
+	> $(basename $@).log 2>&1 && test -s $@ || { tail -20 $(basename $@).log; exit 1; }
+
 $(TOP)/mxu_layout.png: $(TOP)/final.def $(SOURCE)/flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ RESOLUTION=0.6 openroad -no_init -exit flow/picture.tcl > $(@D)/picture.log 2>&1
+	$(call picture,0.3)
 
 $(TILE)/mxu_tile_layout.png: $(TILE)/final.def $(SOURCE)/flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ RESOLUTION=0.15 openroad -no_init -exit flow/picture.tcl > $(@D)/picture.log 2>&1
+	$(call picture,0.12)
+
+# maps of the static drop on both rails from one sign-off run, over the die of the level that it judged
+DROP_RUN ?= build/signoff/mxu
+DROP_DEF ?= $(TOP)/final.def
+DROP_MAPS = $(BUILD)/drop_maps/$(notdir $(DROP_RUN))
+.PHONY: drop-maps
+drop-maps: $(DROP_MAPS)/VDD.png $(DROP_MAPS)/VSS.png
+
+$(DROP_MAPS)/%.png: $(DROP_RUN)/ir/%.voltage.csv $(DROP_DEF) $(SOURCE)/flow/drop_map.py
+	mkdir -p $(@D)
+	python3 flow/drop_map.py $< $(DROP_DEF) $@
 
 # scan shift through every chain of both levels, on copies of the final layouts
 SCAN = $(BUILD)/scan
