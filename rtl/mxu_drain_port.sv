@@ -39,4 +39,14 @@ module mxu_drain_port
     residual <= drn_residual;
   end
 
+  // the tile's logic is reset two edges after this port, so its valid must be low once this port
+  // has been in reset for three edges
+  // simulation only: the assertion alone reads this history, so synthesis removes it
+  logic [2:0] reset_history = 3'b000;
+
+  always_ff @(posedge core_clk)
+    reset_history <= {reset_history[1:0], !core_rst_n};
+
+  no_tile_beat_in_reset: assert property (@(posedge core_clk) reset_history == 3'b111 |-> !drn_valid);
+
 endmodule

@@ -172,4 +172,19 @@ module mxu_load
     end
   end
 
+  // a register can start at any value, so the assertions wait until a reset has been seen
+  // simulation only: the assertions alone read this flag, so synthesis removes it
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  no_accept_when_full: assert property (@(posedge core_clk) disable iff (!reset_seen || core_rst_n !== 1'b1) accept |-> !valid[write_pointer]);
+
+  // a tile takes a scale or bias beat in the next cycle, and its write registers load only without a stall
+  no_stall_after_scale_write: assert property (@(posedge core_clk) disable iff (!reset_seen || core_rst_n !== 1'b1) |cfg_write |=> !stall);
+
 endmodule

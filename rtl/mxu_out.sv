@@ -109,4 +109,17 @@ module mxu_out
 
   assign out_empty = ~drain_valid & ~out_valid & ~skid_valid;
 
+  // a register can start at any value, so the assertion waits until a reset has been seen
+  // simulation only: the assertion alone reads this flag, so synthesis removes it
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // the skid buffer fills only at an edge that also sets the stall register
+  skid_only_in_stall: assert property (@(posedge core_clk) disable iff (!reset_seen || core_rst_n !== 1'b1) skid_valid |-> stall_output);
+
 endmodule

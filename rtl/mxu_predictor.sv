@@ -208,4 +208,18 @@ module mxu_predictor
 
   assign head_sum = head;
 
+  // a register can start at any value, so the assertions wait until a reset has been seen
+  // simulation only: the assertions alone read this flag, so synthesis removes it
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  release_needs_head: assert property (@(posedge core_clk) disable iff (!reset_seen || core_rst_n !== 1'b1) head_release |-> head_valid);
+  tail_behind_head: assert property (@(posedge core_clk) disable iff (!reset_seen || core_rst_n !== 1'b1) tail_valid |-> head_valid);
+  no_push_when_full: assert property (@(posedge core_clk) disable iff (!reset_seen || core_rst_n !== 1'b1) !(push && tail_valid && !head_release));
+
 endmodule

@@ -366,4 +366,16 @@ module mxu_seq
     end
   end
 
+  // a register can start at any value, so the assertion waits until a reset has been seen
+  // simulation only: the assertion alone reads this flag, so synthesis removes it
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  start_when_idle: assert property (@(posedge core_clk) disable iff (!reset_seen || core_rst_n !== 1'b1) start |-> !busy);
+
 endmodule

@@ -33,4 +33,16 @@ module mxu_sram_port
     end
   end
 
+  // a register can start at any value, so the assertion waits until a reset has been seen
+  // simulation only: the assertion alone reads this flag, so synthesis removes it
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  read_write_apart: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !(read_enable && write_enable && !stall));
+
 endmodule

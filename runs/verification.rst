@@ -8,7 +8,10 @@ check runs it on the RTL, and its gate-level check runs it on the
 synthesized and final netlists of each level, from three random starts and
 from all ones.
 
-Figures of the sign-off runs recorded in ``runs/signoff.csv``:
+The bench figures are those of the sign-off runs recorded in
+``runs/signoff.csv``. Coverage and mutants are from
+``signoff run signoff/NAME.toml --only lock,design,bench,mutants,coverage``
+at each level, after the internal assertions returned.
 
 .. list-table::
    :header-rows: 1
@@ -29,14 +32,159 @@ Figures of the sign-off runs recorded in ``runs/signoff.csv``:
      - 100%, 100%
      - 99.7%, 99.2%
    * - mutants caught, of all and of control
-     - 100%, 90%
+     - 100%, 95%
      - 100%, 100%
+
+CI runs these checks at both levels with ``-j 6``. They took 1.9 minutes for
+the tile and 5.7 minutes for the top. The coverage check ran beside the
+others and took about a minute at each level.
+
+Internal assertions
+-------------------
+
+The top's RTL holds nine internal assertions, all in the core domain. Each
+is disabled until its module has seen its own synchronized core reset
+asserted and then released. A flag (``reset_seen``) starts at 0 and is set at
+the first edge that samples the reset low, and the assertion is also
+disabled while the reset is low. The drain port keeps its last three reset
+samples (``reset_history``) instead. Only the assertions read these
+registers, so synthesis removes them, and they are given a start value
+because a gate-level run starts every other register at any value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Assertion
+     - Module
+     - Checks that
+   * - ``no_accept_when_full``
+     - ``mxu_load``
+     - a load beat is accepted only into a free entry
+   * - ``no_stall_after_scale_write``
+     - ``mxu_load``
+     - the stall register is low in the cycle after a scale or bias beat
+       leaves for a tile
+   * - ``skid_only_in_stall``
+     - ``mxu_out``
+     - the skid buffer holds a beat only while the stall register is set
+   * - ``release_needs_head``
+     - ``mxu_predictor``
+     - the checker releases only a valid head
+   * - ``tail_behind_head``
+     - ``mxu_predictor``
+     - a valid tail has a valid head
+   * - ``no_push_when_full``
+     - ``mxu_predictor``
+     - no sum is pushed into a full queue unless its head is released
+   * - ``start_when_idle``
+     - ``mxu_seq``
+     - a start is accepted only while no pass is busy
+   * - ``read_write_apart``
+     - ``mxu_sram_port``
+     - no SRAM is read and written in the same unstalled cycle
+   * - ``no_tile_beat_in_reset``
+     - ``mxu_drain_port``
+     - a tile's drain valid is low once the port has been in reset for
+       three edges, since the tile's logic follows two edges later
+
+Synthesis of both levels (``make tile-synth top-synth``, the top on the
+tile's views of the sign-off runs) gave netlists byte for byte equal to those
+built from the RTL without the assertions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Cells before
+     - Cells after
+     - Flip-flops before
+     - Flip-flops after
+   * - tile
+     - 12,787
+     - 12,787
+     - 2,854
+     - 2,854
+   * - top, with its 8 tiles and 9 SRAMs as cells
+     - 18,750
+     - 18,750
+     - 6,543
+     - 6,543
+
+Each assertion was seen to fail on a deliberate edit of a copy of the RTL,
+run in the bench check's simulator, and every run passed on the unchanged
+copy. ``no_tile_beat_in_reset`` was seen to fail on the mutant that it
+catches (see below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Assertion
+     - Edit
+     - Runs that failed
+   * - ``no_accept_when_full``
+     - ``ld_ready`` always high
+     - ``workload``, ``loads``, ``resets``
+   * - ``no_stall_after_scale_write``
+     - scale and bias beats leave the buffer during a pass
+     - ``loads``
+   * - ``skid_only_in_stall``
+     - ``stall_output`` held low
+     - ``normal``, ``stall``, ``fault``, ``loads``
+   * - ``release_needs_head``
+     - the head is never filled from an empty queue
+     - all seven
+   * - ``tail_behind_head``, ``no_push_when_full``
+     - ``tail_valid`` set by reset
+     - all seven, and ``no_push_when_full`` in ``stall``, ``fault``,
+       ``loads``, ``resets``
+   * - ``start_when_idle``
+     - ``start_ready`` ignores ``busy``
+     - ``normal``, ``workload``, ``resets``
+   * - ``read_write_apart``
+     - activation beats written during feeder reads
+     - ``workload``, ``resets``
 
 Mutants that survived
 ---------------------
 
-The first mutant runs left two survivors at each level. Two of them got a
-better test, and the others change nothing that a port can show.
+Sign-off simulates each mutant in the RTL as Yosys reads it, which has no
+assertions. At the tile's level that is the tile alone, and the top around
+it is simulated as its RTL, so the top's assertions can catch a tile's
+mutant. At the top's level the whole design is mutated, and only the
+testbench judges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Tile before
+     - Tile after
+     - Top before
+     - Top after
+   * - mutants caught, of all
+     - 100%
+     - 100%
+     - 100%
+     - 100%
+   * - mutants caught, of control
+     - 90%
+     - 95%
+     - 100%
+     - 100%
+   * - survivors
+     - 2
+     - 1
+     - 0
+     - 0
+   * - set aside by rule and redrawn
+     - 0
+     - 0
+     - 4
+     - 4
+
+The draws of both levels were unchanged by the assertions and their
+registers. The outcome of each mutant that survived a run or was set aside
+for other than SRAM pins:
 
 .. list-table::
    :header-rows: 1
@@ -54,17 +202,30 @@ better test, and the others change nothing that a port can show.
        after a core reset (the first OKAY read returned the value from
        before the reset)
    * - ``mxu_tile_requant.sv``: reset of ``drn_valid`` lost
-     - no port change. The extra valid lasts at most until the sixth core
-       edge after the pin falls, while the top's drain-port valid is held in
-       reset from the third edge, and a reset lasts at least 16 cycles.
+     - caught by ``no_tile_beat_in_reset`` in the ``resets`` run, whose core
+       reset in mid-pass meets a drain. The tile's valid stays high for one
+       edge longer, which no port shows, because the top's drain-port valid
+       is held in reset from the third edge after the pin falls.
    * - ``mxu_tile_config.sv``: stall term of the scale and bias write enable
        stuck at 1
-     - no port change. A scale or bias beat reaches a tile only while no
-       pass is busy, when ``out_valid`` and therefore the stall register are
-       low.
+     - no check can see it. A scale or bias beat leaves the load buffer only
+       while no pass is busy, and the stall register can rise only while
+       ``out_valid`` is high, which needs a pass, so the tile never takes
+       such a beat under a stall. ``no_stall_after_scale_write`` checks this
+       in every run and stayed silent. Sign-off's proof of the tile takes its
+       inputs as free, so it cannot show the mutant equivalent, and the testbench
+       drives only the top's ports.
    * - ``mxu_weight_path.sv``: ``weight_present`` stuck at 1 (set aside by
-       the draw)
-     - no port change. The extra loads carry words that no tile takes.
+       rule)
+     - no check can see it. The read and spine registers then also load in
+       cycles between steps, in which no tile port takes the word, and the
+       next step's load is made at the same edge as without the mutant. No
+       port shows these registers, and the top's mutant runs have no
+       assertions.
+   * - ``mxu_tile_requant.sv``: ``select_valid`` of tile 1 stuck at 1 in
+       the logic of ``part_valid`` (set aside by rule)
+     - not simulated by sign-off. The same change in every tile, made by
+       hand, failed every run with beats offered while no pass was running.
 
 Gate-level runs from all ones
 -----------------------------
@@ -78,12 +239,33 @@ At the tile's level the rest of the top is simulated as RTL. Its internal
 assertions were disabled only by the synchronized core reset, whose flops
 start at 1 in that run, so they judged the state before reset had acted. The
 four-state runs from a random start had shown the same for three other
-assertions. The seven internal assertions were removed (commit e8cca17),
-because the testbench compares every beat, fault and register and so covers
-what they checked. The SRAM wrappers keep their assertion that a repeated
-read keeps its word, which holds from any start. Afterwards three random
-starts of the four-state simulator passed the ``normal`` run with no
-assertion message, and the tile's next whole sign-off passed ``gatesim``.
+assertions. The seven internal assertions were first removed (commit
+e8cca17), and the tile's next whole sign-off passed ``gatesim``.
+
+They returned with the wait for a seen reset described above, beside two new
+ones. Then:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``signoff run signoff/mxu_tile.toml --only gatesim``
+     - PASS, 14 of 14 items, no assertion message in the 56 runs
+   * - ``signoff run signoff/mxu.toml --only gatesim``
+     - PASS, 14 of 14 items
+   * - the bench on the RTL in the bench check's simulator, every run from
+       three random starts
+     - 21 of 21 passed, no assertion message
+   * - the four-state testbench of ``make xcheck``, from X
+     - XCHECK PASS, no assertion message
+   * - the four-state simulator from three random starts of the top,
+       ``normal`` and ``resets``
+     - 6 of 6 passed, no assertion message
+
+Without the wait, the same RTL failed ``start_when_idle`` from all ones in
+the ``normal`` and ``workload`` runs, and ``skid_only_in_stall`` from one of
+the three random starts of the four-state simulator.
 
 Not run
 -------
@@ -91,3 +273,4 @@ Not run
 - The testbench does not use P = 3, since ``PIXELS`` is 4, and does not let
   ``PASSES`` wrap.
 - Scan is tested only by ``make scan-shift``, which has no cell delays.
+- The assertions are checked only in simulation. None is proved.

@@ -18,9 +18,9 @@ step() {
   fi
 }
 
-# sources, lock, testbench and its mutants at each level
+# sources, lock, testbench, its mutants and coverage at each level
 for level in mxu_tile mxu; do
-  step "$level: lock, design, bench, mutants" signoff run signoff/$level.toml --only lock,design,bench,mutants -j 6 --out build/signoff/$level.bench
+  step "$level: lock, design, bench, mutants, coverage" signoff run signoff/$level.toml --only lock,design,bench,mutants,coverage -j 6 --out build/signoff/$level.bench
 done
 
 # the tile through placement; each step stops on an unconstrained endpoint, a name that matches
