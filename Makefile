@@ -290,19 +290,64 @@ $(TOP)/mxu.lef: $(TOP)/final.odb $(SOURCE)/flow/views.tcl
 
 # hand-off views of both levels, with the flat timing report of the stall and broadcast paths
 HANDOFF = $(BUILD)/handoff
-.PHONY: handoff
-handoff: $(TOP)/mxu.lef $(TOP)/final.gds $(TILE)/mxu_tile.lef $(TILE)/final.gds $(TOP)/flat_timing.SS.pass $(TOP)/flat_timing.FF.pass
+HANDOFF_SDC = $(foreach mode,func shift,$(TOP)/mxu.$(mode).sdc $(TILE)/mxu_tile.$(mode).sdc)
+.PHONY: handoff test-handoff
+handoff: $(TOP)/final.odb $(TOP)/final.gds $(TOP)/mxu.lef $(TILE)/final.odb $(TILE)/final.gds $(TILE)/mxu_tile.lef \
+		$(addsuffix .pass,$(HANDOFF_SDC)) $(TOP)/flat_timing.SS.pass $(TOP)/flat_timing.FF.pass
+	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
+	cp $(TOP)/final.odb $(HANDOFF)/mxu.odb
+	cp $(TOP)/final.def $(HANDOFF)/mxu.def
 	cp $(TOP)/final.gds $(HANDOFF)/mxu.gds
 	cp $(TOP)/mxu.lef $(TOP)/mxu.SS.lib $(TOP)/mxu.TT.lib $(TOP)/mxu.FF.lib $(HANDOFF)/
 	cp $(TOP)/final.v $(HANDOFF)/mxu.v
 	cp $(TOP)/final.spef $(HANDOFF)/mxu.spef
+	cp $(TILE)/final.odb $(HANDOFF)/mxu_tile.odb
+	cp $(TILE)/final.def $(HANDOFF)/mxu_tile.def
 	cp $(TILE)/final.gds $(HANDOFF)/mxu_tile.gds
 	cp $(TILE)/mxu_tile.lef $(TILE)/mxu_tile.SS.lib $(TILE)/mxu_tile.TT.lib $(TILE)/mxu_tile.FF.lib $(HANDOFF)/
 	cp $(TILE)/final.v $(HANDOFF)/mxu_tile.v
 	cp $(TILE)/final.spef $(HANDOFF)/mxu_tile.spef
-	cp constraints/mxu.sdc constraints/mxu_tile.sdc $(HANDOFF)/
-	cp $(TOP)/flat_timing.SS.log $(TOP)/flat_timing.FF.log $(HANDOFF)/
+	cp $(HANDOFF_SDC) $(HANDOFF)/
+	cp $(FLAT_TIMING_REPORTS) $(HANDOFF)/
+
+# the flat timing's own reports where it writes them, else its logs
+FLAT_TIMING_REPORTS = $(or $(wildcard $(TOP)/flat_timing.*.rpt),$(TOP)/flat_timing.SS.log $(TOP)/flat_timing.FF.log)
+
+# the constraints of each mode as written from the final layout, so that they stand alone: budgets as
+# numbers from a named register's clock arrival, and the SRAMs under the kit's own library names
+$(TILE)/mxu_tile.%.sdc: $(TILE)/final.odb $(SOURCE)/flow/handoff_sdc.tcl $(SOURCE)/constraints/mxu_tile.sdc
+	SIGNOFF_MODE=$* $(call layout_step,flow/handoff_sdc.tcl)
+
+$(TOP)/mxu.%.sdc: $(TOP)/final.odb $(SOURCE)/flow/handoff_sdc.tcl $(SOURCE)/constraints/mxu.sdc
+	SIGNOFF_MODE=$* MACRO_VIEWS= ADDITIONAL_LIBS="$(SRAM_LIBS)" $(call layout_step,flow/handoff_sdc.tcl)
+
+# each one read back in a session of its own with the final netlist, at the slow and the fast corner,
+# without the mode variable
+HANDOFF_LIBS_mxu = $(SRAM_LIBS)
+check_sdc = env -u SIGNOFF_MODE -u SDC_PORT_DRIVERS CORNER=$(2) SDC=$(1) NETLIST=$(@D)/final.v \
+	ADDITIONAL_LIBS="$(HANDOFF_LIBS_$(DESIGN_NAME))" sta -no_init -exit flow/check_sdc.tcl > $(3) 2>&1
+
+%.sdc.pass: %.sdc $(SOURCE)/flow/check_sdc.tcl
+	for corner in SS FF; do \
+		$(call check_sdc,$<,$$corner,$*.check.$$corner.log) || { grep -E '^(FAIL|ports|Error)' $*.check.$$corner.log; exit 1; }; \
+		grep '^sdc check' $*.check.$$corner.log || exit 1; \
+	done
+	touch $@
+
+# a set that lost one port's budget line, or names a port that is not there, must fail the check
+test-handoff: $(TOP)/handoff_sdc_lost_budget.fail $(TOP)/handoff_sdc_broken_name.fail
+
+$(TOP)/handoff_sdc_%.fail: $(TOP)/mxu.func.sdc $(SOURCE)/flow/check_sdc.tcl $(SOURCE)/tests/cases/handoff_sdc_%.sed
+	sed -f tests/cases/handoff_sdc_$*.sed $< > $(basename $@).sdc
+	! cmp -s $< $(basename $@).sdc
+	! $(call check_sdc,$(basename $@).sdc,SS,$(basename $@).log)
+	grep -x -F '$(HANDOFF_SDC_FAILURE_$*)' $(basename $@).log
+	echo 'fails as it must: $(HANDOFF_SDC_FAILURE_$*)'
+	touch $@
+
+HANDOFF_SDC_FAILURE_lost_budget = ports without a budget: fault (max)
+HANDOFF_SDC_FAILURE_broken_name = FAIL  read alone, every name found
 
 # layout pictures for the documents
 .PHONY: pictures

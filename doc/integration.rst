@@ -2,147 +2,524 @@ Hamal-MXU integration notes
 ===========================
 
 Hamal-MXU is delivered as one hard macro ``mxu`` in ASAP7, closed for
-1.125 GHz at the slow corner (SS, 0.63 V, 100 °C). It contains eight
-hardened tiles and nine SRAMs and is about 230 × 331 µm at the planning tile
-size. The final outline follows the first synthesis, as derived in the
-*Hamal-MXU plan*, section Floorplan. The behaviour at its ports is specified
-in the *Hamal-MXU interface* document. These notes cover what the SoC must
-supply and what it receives.
+1.125 GHz at the slow corner (SS, 0.63 V, 100 °C). It holds eight instances of
+the hardened tile ``mxu_tile`` and nine SRAMs, and its die is 215.352 ×
+314.55 µm. The behaviour at its ports and registers is specified in the
+*Hamal-MXU interface* document, and the floorplan and budgets behind these
+notes are derived in the *Hamal-MXU plan*. These notes give what the SoC needs
+to place, connect and time the block.
 
-Clocks and resets
------------------
-
-==============  ===============================================================
-Pin             What the SoC supplies
-==============  ===============================================================
-``core_clk``    1.125 GHz in functional mode, 100 MHz in shift mode. The block
-                was closed with 27 ps of setup and 8 ps of hold uncertainty.
-``fab_clk``     600 MHz in functional mode, 100 MHz in shift mode, asynchronous
-                to ``core_clk``. Closed with 50 ps of setup and 8 ps of hold
-                uncertainty.
-``core_rst_n``  active low, may fall at any time, held low for at least 16
-                ``core_clk`` cycles and at least 8 ``fab_clk`` cycles
-``fab_rst_n``   active low, with the same minimum length as ``core_rst_n``
-``scan_en``     0 in functional mode, 1 while shifting
-==============  ===============================================================
-
-Both clocks must run while a reset is low, because each reset is synchronized
-in both domains. Either reset can be applied alone and in any order. The
-block's logic is reset from the third rising edge of its domain's clock after
-the pin falls, so a port can still complete a transfer in the first two
-cycles of a reset. The first normal edge is the third after the pin rises.
-Load beats are accepted once ``ld_ready`` rises, and AHB-Lite accesses get
-OKAY once the slave is out of reset, up to three ``fab_clk`` cycles after
-``fab_rst_n`` rises.
-
-Ports and budgets
------------------
-
-A budget is the part of the clock period that belongs to the SoC outside the
-pin. For an input it is the latest arrival after the clock edge, and for an
-output it is the time that the SoC needs after the pin before its capturing
-edge. Inputs must hold for at least 0 ps after the edge. Ports were closed
-with a ``BUFx2_ASAP7_75t_R`` driver and a 10 fF load. In shift mode each
-port has 30% of the 10 ns period each way.
-
-=============  ==========================================================  ========  ==============
-Interface      Signals                                                     Clock     Budget (func)
-=============  ==========================================================  ========  ==============
-load port      ``ld_valid``, ``ld_ready``, ``ld_addr[10:0]``,              core      400 ps each way
-               ``ld_data[255:0]``
-output stream  ``out_valid``, ``out_ready``, ``out_last``,                 core      356 ps each way
-               ``out_data[63:0]``
-fault          ``fault``                                                   core      311 ps
-AHB-Lite       ``ahb_hsel``, ``ahb_haddr[11:0]``, ``ahb_htrans``,          fab       667 ps each way
-               ``ahb_hwrite``, ``ahb_hsize``, ``ahb_hburst``,
-               ``ahb_hprot``, ``ahb_hmastlock``, ``ahb_hwdata[31:0]``,
-               ``ahb_hready``, ``ahb_hreadyout``, ``ahb_hresp``,
-               ``ahb_hrdata[31:0]``
-link input     ``lnk_in_valid``, ``lnk_in_data[287:0]``                    fab       917 ps
-link output    ``lnk_out_valid``, ``lnk_out_data[287:0]``                  fab       833 ps
-scan           ``scan_en``, ``scan_in[41:0]``, ``scan_out[41:0]``          both      30% of 10 ns
-=============  ==========================================================  ========  ==============
-
-No path runs combinationally from an AHB-Lite input to an AHB-Lite output,
-and ``ld_ready`` and ``out_valid`` come from registers.
-
-``fault`` rises 4 ``core_clk`` cycles after the last beat of a faulted group
-first appears on ``out_data`` (the beat with ``out_last`` high), and one
-cycle later for each cycle in which the block's stall register is high in
-between. A sink must hold a group for that long before it commits it. The
-fabric link repeats its input two ``fab_clk`` cycles later, has no ready, and
-drops the beats that meet a fabric reset.
-
-Edges and pin groups
---------------------
-
-The block uses every metal layer from M1 to M9, with M8 and M9 for its power
-mesh, and no SoC wire can cross it. This is why the fabric link runs through
-the block.
-
-=====  =================================================  =======================================
-Edge   Pins                                               Place
-=====  =================================================  =======================================
-north  ``core_clk``, ``core_rst_n``, ``out_*``,           centre
-       ``fault``
-north  ``ahb_*``, ``fab_clk``, ``fab_rst_n``              west of the centre
-north  ``ld_*``                                           across the SRAM band
-north  ``scan_*``                                         both ends
-west   ``lnk_in_*``                                       within the spine, 106 to 141 µm from the
-                                                          south edge at the planning size
-east   ``lnk_out_*``                                      same height as ``lnk_in_*``
-south  none
-=====  =================================================  =======================================
-
-North-edge pins lie on M5, and the link's pins on M4. The exact pin positions
-are in the block's LEF.
-
-Power
------
-
-The block's power mesh on M8 and M9 is fed at a bump array on M9, and the SoC
-connects its supply there. Static IR drop inside the block is limited to 2%
-per rail, 0.5% in the tiles and 1.5% at the top. The SoC's own drop up to the
-bumps is outside that share. The block's power is measured on the sustained
-workload of the testbench, and its SRAM part uses the specification's
-estimates of 4 mW per 256x128, 2.5 mW per 256x64 and 1.5 mW per 256x32 SRAM.
-
-Scan
-----
-
-The block has 42 mux-D chains, each in one clock domain and with at most
-1,000 flops. Chains 0 to 39 shift on ``core_clk`` (chain 4t + c is chain c of
-tile t, and 32 to 39 are the top's), and chains 40 and 41 shift on
-``fab_clk``. Both clocks run at 100 MHz while ``scan_en`` is high. The chain
-lengths follow from the stitched netlist.
+Figures that come from a layout are given in tables whose title names the
+run. The run here is the hand-off build of commit ``519bff0`` (``make
+handoff`` with ``BUILD=build/handoff-test``). The outline, the pin edges and
+the budgets are frozen, and the other figures change with each layout run.
 
 Hand-off views
 --------------
 
-``make handoff`` collects the views of both levels under ``build/handoff/``,
-and runs the flow first where the routed databases are missing.
+``make handoff`` builds both levels from their sources when their layouts are
+missing, reads each constraint set back alone, and collects the views in
+``$(BUILD)/handoff``. The tile's views are included so that the top can be
+timed flat or rebuilt, and the SoC normally needs only those of ``mxu``.
 
-=========  ==================================================================
-View       Contents
-=========  ==================================================================
-GDS        ``mxu`` with the tiles and standard cells merged (the SRAMs are
-           abstracts), and ``mxu_tile``
-LEF        abstracts of ``mxu`` and ``mxu_tile`` with their pins and
-           obstructions
-Liberty    timing models of ``mxu`` and ``mxu_tile`` at SS, TT and FF, each
-           written in a session of its own without port drivers. The top's
-           model leaves out the bounds of its clock-domain crossings, so its
-           arcs between the clocks are tighter than the constraints.
-netlist    Verilog of ``mxu`` and ``mxu_tile`` after routing, scan stitched
-SPEF       parasitics of both levels (ASAP7 has one set of RC rules)
-SDC        constraints of both levels, with the mode from ``SIGNOFF_MODE``
-           (``func`` or ``shift``)
-=========  ==================================================================
+.. list-table::
+   :header-rows: 1
 
-A flat timing report of the stall and broadcast paths at both corners comes
-with the views.
+   * - View
+     - Files
+     - Use
+     - Rests on
+   * - routed database
+     - ``mxu.odb``, ``mxu_tile.odb``
+     - the layout tool's own database of each level, for an ECO or a
+       rebuild of the views
+     - the final layout as routed, before extraction
+   * - DEF
+     - ``mxu.def``, ``mxu_tile.def``
+     - the same layout for other tools, which cannot read the database
+     - as above
+   * - GDS
+     - ``mxu.gds``, ``mxu_tile.gds``
+     - the layout for the SoC's DRC, LVS and tape-out merge
+     - the kit's cell layouts, and the tile's own GDS merged into ``mxu``.
+       The SRAMs are empty cells (see `SRAM macros`_).
+   * - LEF
+     - ``mxu.lef``, ``mxu_tile.lef``
+     - the abstract for placement and routing in the SoC
+     - the final database: outline, pins and obstructions
+   * - Liberty
+     - ``mxu.SS.lib``, ``mxu.TT.lib``, ``mxu.FF.lib`` and the same of
+       ``mxu_tile``
+     - the timing model of each corner for the SoC's timing and synthesis
+     - the final layout with its extracted parasitics, one corner a session,
+       written without port drivers. The top's model rests on the SRAMs'
+       typical view and on the tile's model, and it leaves out the bounds of
+       the clock-domain crossings, so its arcs between the clocks are
+       tighter than the constraints.
+   * - netlist
+     - ``mxu.v``, ``mxu_tile.v``
+     - the routed netlist with its scan chains stitched, for gate-level
+       simulation, equivalence and flat timing
+     - the final database, without filler and tap cells, which hold no logic
+   * - SPEF
+     - ``mxu.spef``, ``mxu_tile.spef``
+     - parasitics for flat timing with the netlists
+     - one extraction of the routed metal (see below)
+   * - SDC
+     - ``mxu.func.sdc``, ``mxu.shift.sdc``, ``mxu_tile.func.sdc``,
+       ``mxu_tile.shift.sdc``
+     - the constraints of each mode for timing the block from its netlist
+     - the project's constraints of each level and mode, applied to the
+       final layout (see `Constraint sets`_)
+   * - flat timing report
+     - ``flat_timing.SS.*`` and ``flat_timing.FF.*``
+     - the stall and broadcast paths and the core-clock skew across both
+       levels at the slow and the fast corner
+     - the routed netlists of both levels with each level's parasitics
 
-The SRAMs have typical timing views only. They carry a 10% derate in all
-analyses, and the block's timing figures and Liberty arcs that rest on them,
-as well as the power and IR-drop figures that use the specification's SRAM
-powers, are estimates.
+The kit has one set of extraction rules for every corner. The flow therefore
+extracts each routed level once, and the same SPEF serves SS, TT and FF. Each
+corner's timing session of the views extracts again with the same rules and
+gets the same values.
+
+Constraint sets
+~~~~~~~~~~~~~~~
+
+Each SDC is written from the final database in a session that reads the
+project's constraints under one mode, so it holds plain commands only. The
+mode is fixed by the file, and no environment variable, sourced helper or
+computed budget is left. Each port budget is a number, counted from the clock
+arrival at a named register near the mean of its clock tree (``-reference_pin``),
+so that the budgets hold for the SoC's registers when they are clocked at
+that latency (see `Clocks`_). Every input is driven by a
+``BUFx2_ASAP7_75t_R`` and every output loaded with 10 fF, as the block was
+closed. No library of a corner is named, and the SRAMs' derate names the
+kit's own SRAM libraries, so each set reads at any corner.
+
+Each set is read back in a fresh OpenSTA session with the final netlist and
+the libraries of SS and of FF, and with no mode variable set. The check
+requires that every name is found, that every port but the clocks has a
+setup and a hold budget, that every register is clocked by one clock, and
+that no loop is found. In ``func`` it also requires every endpoint to be
+timed. In ``shift`` that item is left unchecked. The kit's clock gate times
+its rising edge by a plain arc beside two conditional falling arcs, and once
+the held ``scan_en`` makes one of those conditions true, OpenSTA disables the
+plain arc. The registers behind every clock gate then get no rising edge in
+OpenSTA, and their scan paths go untimed there. The project's own
+constraints show the same in OpenSTA in ``shift``, so this is a matter of the
+reader and the kit's view rather than of the written sets. A set that lost
+one budget line, or names a port that is not there, is seen to fail the check
+(``make test-handoff``).
+
+.. table:: Read-back of the constraint sets in OpenSTA at SS and FF (run 519bff0)
+
+   ======================  ==============================  =====================================
+   Set                     Names, budgets, clocks, loops   Endpoints
+   ======================  ==============================  =====================================
+   ``mxu.func.sdc``        pass                            every endpoint timed
+   ``mxu_tile.func.sdc``   pass                            every endpoint timed
+   ``mxu.shift.sdc``       pass                            unchecked, 11,307 untimed at SS
+   ``mxu_tile.shift.sdc``  pass                            unchecked, 5,777 untimed at SS
+   ======================  ==============================  =====================================
+
+.. table:: Reference registers of the constraint sets (run 519bff0)
+
+   ============  ============  =========================================================
+   Level         Clock         Reference register, both modes
+   ============  ============  =========================================================
+   ``mxu``       ``core_clk``  ``u_host.u_status.fault_count[11]$_DFF_P_/CLK``
+   ``mxu``       ``fab_clk``   ``u_link.u_stage_2.out_data[165]$_DFF_P_/CLK``
+   ``mxu_tile``  ``core_clk``  ``g_channel[2].u_channel.accumulator[0][7]$_DFF_P_/CLK``
+   ============  ============  =========================================================
+
+Outline and pins
+----------------
+
+The block is a rectangle of 215.352 × 314.55 µm with its origin at the lower
+left corner. Its abstract obstructs every metal layer from M1 to M9 over the
+whole outline. No SoC wire can cross it, which is why the fabric link runs
+through the block.
+
+All signal pins lie on the north edge except the fabric link, which enters on
+the west edge and leaves on the east edge. The south edge has no pins. North
+pins alternate between M5 and M7, and the link's pins between M4 and M6. The
+table gives the span of each group along its edge, measured from the west end
+for the north edge and from the south end for the side edges. Every pin's
+exact shape is in ``mxu.lef``.
+
+.. list-table:: Pin groups of ``mxu`` (run 519bff0)
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layers
+     - Span (µm)
+     - Count
+   * - north
+     - ``scan_in``, ``scan_out``, ``scan_en``
+     - M5, M7
+     - 2.0 to 14.0
+     - 43
+   * - north
+     - ``ahb_*`` but the six below, ``fab_clk``, ``fab_rst_n``
+     - M5, M7
+     - 62.7 to 67.6
+     - 90
+   * - north
+     - ``ahb_hprot[1:0]``, ``ahb_hmastlock``, ``ahb_hburst``
+     - M5, M7
+     - 92.2 to 92.4
+     - 6
+   * - north
+     - ``core_rst_n``, ``fault``
+     - M7, M5
+     - 92.7 to 92.8
+     - 2
+   * - north
+     - ``out_valid``, ``out_ready``, ``out_last``, ``out_data``
+     - M5, M7
+     - 94.4 to 116.3
+     - 67
+   * - north
+     - ``core_clk``
+     - M5
+     - 119.3
+     - 1
+   * - north
+     - ``ld_ready``, ``ld_valid``, ``ld_addr``
+     - M5, M7
+     - 122.7 to 124.7
+     - 13
+   * - north
+     - ``ld_data``
+     - M5, M7
+     - 128.8 to 170.0
+     - 256
+   * - north
+     - ``scan_in``, ``scan_out``
+     - M5, M7
+     - 201.4 to 213.3
+     - 42
+   * - west
+     - ``lnk_in_data``
+     - M4, M6
+     - 96.5 to 116.2
+     - 288
+   * - west
+     - ``lnk_in_valid``
+     - M6
+     - 139.4
+     - 1
+   * - east
+     - ``lnk_out_data``
+     - M4, M6
+     - 96.2 to 116.1
+     - 288
+   * - east
+     - ``lnk_out_valid``
+     - M6
+     - 137.4
+     - 1
+
+The scan ports are split between the two ends of the north edge, and the LEF
+gives which chain lies at which end. The west and east link pins lie across
+the spine between the two tile rows, whose height is 94.77 to 129.6 µm.
+
+Power
+-----
+
+The block's supply pins are ``VDD`` and ``VSS`` on M9. Each is a set of 19
+vertical straps, 1.6 µm wide, running from 1.07 to 313.48 µm over the height
+of the die at a pitch of 10.8 µm. The SoC connects its supply to these
+straps at the bump array below, which is where the block's static IR-drop
+analysis feeds its grid. Each pad is 16 µm and feeds its strap at three
+points 6 µm apart.
+
+.. table:: Supply straps and bumps on M9
+
+   ====  ====================================  =====================================
+   Rail  Straps (x of the centre, µm)          Bumps (x and y of the pad centres, µm)
+   ====  ====================================  =====================================
+   VDD   15.08 + 10.8 k, k = 0 to 18           x = 15.08 + 43.2 i, i = 0 to 4,
+                                               y = 25.88 + 43.2 j, j = 0 to 6
+   VSS   11.88 + 10.8 k, k = 0 to 18           x = 33.48 + 43.2 i, i = 0 to 4,
+                                               y = 47.48 + 43.2 j, j = 0 to 6
+   ====  ====================================  =====================================
+
+The specification limits the static IR drop to 2% per rail. The block shares
+it out as 0.5% inside a tile and 1.5% in the top's grid, measured from the
+bumps, so the SoC's own drop up to the bumps is outside the block's share. The
+top's analysis draws each tile's power under the testbench's sustained
+workload (7.65 mW at TT) and the specification's estimates for the SRAMs
+(4 mW per 256x128, 2.5 mW per 256x64 and 1.5 mW per 256x32), so its drop is
+an estimate.
+
+Clocks
+------
+
+``core_clk`` (888.89 ps) and ``fab_clk`` (1,666.67 ps) enter on the north edge
+and are asynchronous to each other. The block was closed with 27 ps of setup
+and 8 ps of hold uncertainty on ``core_clk``, 50 ps and 8 ps on ``fab_clk``,
+and 5% of on-chip variation. The top clocks its own registers and the SRAMs at
+about the tiles' internal insertion delay, so the core-clock skew across the
+hierarchy stays within the specification's 100 ps.
+
+The latency that matters to the SoC is the one at the reference registers,
+because every port budget counts from there. The SoC meets the budgets when
+its registers at these ports are clocked at that latency after the same edge
+at the block's clock pin. Any difference comes off the budget or adds to it.
+
+.. table:: Clock arrival after the edge at the block's clock pin, mean of
+   early and late (run 519bff0)
+
+   ==========================================  ==========  ==========
+   Pins                                        SS (ps)     FF (ps)
+   ==========================================  ==========  ==========
+   ``core_clk`` reference register             403.7       241.8
+   ``core_clk`` at the top's 5,794 registers   383 to 422  227 to 256
+   ``core_clk`` at the 9 SRAMs                 410 to 440  245 to 270
+   ``core_clk`` at the 8 tiles' clock pins     229 to 232  137 to 140
+   registers inside a tile, from its pin       197 to 209  108 to 117
+   ``core_clk`` at all 28,635 registers of     409 to 468  241 to 287
+   both levels, late arrival (flat timing)
+   ``fab_clk`` reference register              316.3       185.0
+   ``fab_clk`` at the top's 749 registers      297 to 323  184 to 193
+   ==========================================  ==========  ==========
+
+.. table:: Timing at the ports in ``func`` (run 519bff0)
+
+   =====================  =====  ===============  ===============  =========  =========
+   Ports                  Dir    Latest change    Earliest change  Setup      Hold
+                                 at SS (ps)       at FF (ps)       slack at   slack at
+                                                                   SS (ps)    FF (ps)
+   =====================  =====  ===============  ===============  =========  =========
+   ``ld_ready``           out    705.1            336.3            189.0      103.0
+   ``out_valid``,         out    748.4            319.8            189.6      86.5
+   ``out_last``,
+   ``out_data``
+   ``fault``              out    712.6            355.7            270.4      122.4
+   ``ahb_hreadyout``,     out    594.4            246.5            692.9      65.5
+   ``ahb_hresp``,
+   ``ahb_hrdata``
+   ``lnk_out_*``          out    884.5            272.9            236.9      91.8
+   ``ld_valid``,          in                                       56.3       20.0
+   ``ld_addr``,
+   ``ld_data``
+   ``out_ready``          in                                       155.2      30.1
+   AHB-Lite inputs        in                                       123.4      27.0
+   ``lnk_in_*``           in                                       239.5      8.5
+   =====================  =====  ===============  ===============  =========  =========
+
+The output columns give when each output group changes after the clock edge
+at the block's clock pin, at the slow and the fast corner. The slacks are
+those left inside the block against the budgets of `Port budgets`_. All
+figures come from OpenSTA on the views with the ``func`` set and the SPEF.
+
+Port budgets
+------------
+
+A budget is the part of the clock period that belongs to the SoC outside the
+pin. For an input it is the latest arrival after the reference register's
+clock edge, and for an output it is the time that the SoC needs after the pin
+before its capturing edge. Every port has a hold budget of 0 ps, so inputs
+must hold until the reference register's clock edge and outputs change no
+earlier than that edge. Every budget applies to all the signals of its
+interface, and in ``shift`` every port has 30% of the 10 ns period each way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Signals
+     - Clock
+     - ``func`` (ps)
+     - ``shift`` (ps)
+   * - load port
+     - ``ld_valid``, ``ld_addr[10:0]``, ``ld_data[255:0]`` in,
+       ``ld_ready`` out
+     - core
+     - 400 each way
+     - 3,000
+   * - output stream
+     - ``out_ready`` in, ``out_valid``, ``out_last``, ``out_data[63:0]`` out
+     - core
+     - 356 each way
+     - 3,000
+   * - fault
+     - ``fault`` out
+     - core
+     - 311
+     - 3,000
+   * - AHB-Lite
+     - ``ahb_hsel``, ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``,
+       ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hburst[2:0]``,
+       ``ahb_hprot[3:0]``, ``ahb_hmastlock``, ``ahb_hwdata[31:0]``,
+       ``ahb_hready`` in, ``ahb_hreadyout``, ``ahb_hresp``,
+       ``ahb_hrdata[31:0]`` out
+     - fab
+     - 667 each way
+     - 3,000
+   * - link input
+     - ``lnk_in_valid``, ``lnk_in_data[287:0]``
+     - fab
+     - 917
+     - 3,000
+   * - link output
+     - ``lnk_out_valid``, ``lnk_out_data[287:0]``
+     - fab
+     - 833
+     - 3,000
+   * - scan, core chains
+     - ``scan_in[39:0]``, ``scan_out[39:0]``, ``scan_en``
+     - core
+     - 266.67 (30% of the period)
+     - 3,000
+   * - scan, fabric chains
+     - ``scan_in[41:40]``, ``scan_out[41:40]``, ``scan_en``
+     - fab
+     - 500.00 (30% of the period)
+     - 3,000
+
+The reset pins have no budget. They are asserted asynchronously and meet only
+two-flop synchronizers in both domains, so their paths are bounded by
+888.89 ps and keep no hold check. Every crossing between the clocks passes a
+synchronizer or a handshake and is bounded by 888.89 ps in both modes, with no
+hold check. No path runs combinationally from an AHB-Lite input to an AHB-Lite
+output, and ``ld_ready`` and ``out_valid`` come from registers.
+
+``fault`` follows the last beat of a faulted group by 4 ``core_clk`` cycles
+without back-pressure (the *Hamal-MXU interface* document, section Fault
+output), so a sink must hold a group for that long before it commits it. The
+fabric link repeats its input two ``fab_clk`` cycles later and has no ready.
+
+Resets
+------
+
+``core_rst_n`` and ``fab_rst_n`` are active low and may fall at any time. Each
+is synchronized in both domains, so both clocks must run while either reset
+is low. Each reset must be held low for at least 16 ``core_clk`` cycles and
+at least 8 ``fab_clk`` cycles, as the *Hamal-MXU interface* document,
+section Resets, specifies.
+
+A domain's logic is held in reset at every rising edge of its clock from the
+third after the pin falls to the second after it rises, so a port can still
+complete a transfer in the first two cycles after the pin falls. The tiles
+follow the top two ``core_clk`` cycles later. Either reset can be applied
+alone and in any order. Load beats may be offered in the first cycle after a
+reset ends and are accepted once ``ld_ready`` rises. AHB-Lite transfers may
+also begin then and get OKAY once the slave is out of reset, up to three
+``fab_clk`` cycles after ``fab_rst_n`` rises.
+
+Scan
+----
+
+Scan is full and mux-D. In ``shift`` mode ``scan_en`` is high, both clocks run
+at 100 MHz (10 ns) with the same uncertainties as in ``func``, and each chain
+shifts on the rising edge of its own clock. In ``func`` ``scan_en`` must be
+held low. Each chain holds the flops of one clock domain only, so no lockup
+latch is needed between chains.
+
+The polarity is that of the data at ``scan_out`` against the data shifted in,
+after the chain's length in cycles. The table comes from tracing the chains
+through the final netlists and shifting a pattern through every one of them
+in simulation (``make scan-shift``).
+
+.. table:: Scan chains (run 519bff0)
+
+   ==========================  ========  ===============  ==========  ===============
+   Chains                      Clock     Owner            Flops each  Polarity
+   ==========================  ========  ===============  ==========  ===============
+   4t, 4t + 1, 4t + 2          core_clk  tile t (0 to 7)  714         not inverting
+   4t + 3                      core_clk  tile t (0 to 7)  712         not inverting
+   32 to 38                    core_clk  top              725         inverting
+   39                          core_clk  top              719         inverting
+   40                          fab_clk   top              375         inverting
+   41                          fab_clk   top              374         not inverting
+   ==========================  ========  ===============  ==========  ===============
+
+Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The core domain holds
+28,626 flops in 40 chains and the fabric domain 749 flops in 2 chains.
+
+SRAM macros
+-----------
+
+The kit supplies its SRAMs as views only, a LEF abstract and one typical
+timing view each, with no layout.
+
+.. table:: SRAM instances (run 519bff0)
+
+   ====================  ====================  ============  =================  ===========
+   Instance              Macro                 Size (µm)     Origin (µm)        Orientation
+   ====================  ====================  ============  =================  ===========
+   ``u_wbuf_0.u_macro``  ``fakeram_256x128``   16.72 × 84    10.098, 225.456    N
+   ``u_wbuf_1.u_macro``  ``fakeram_256x128``   16.72 × 84    61.884, 225.456    N
+   ``u_wbuf_2.u_macro``  ``fakeram_256x128``   16.72 × 84    136.728, 225.456   FN
+   ``u_wbuf_3.u_macro``  ``fakeram_256x128``   16.72 × 84    188.514, 225.456   FN
+   ``u_abuf_0.u_macro``  ``fakeram_256x64``    16.72 × 42    80.784, 267.6      FN
+   ``u_abuf_1.u_macro``  ``fakeram_256x64``    16.72 × 42    80.784, 225.456    FN
+   ``u_abuf_2.u_macro``  ``fakeram_256x64``    16.72 × 42    117.882, 267.6     N
+   ``u_abuf_3.u_macro``  ``fakeram_256x64``    16.72 × 42    117.882, 225.456   N
+   ``u_wsum.u_macro``    ``fakeram7_256x32``   8.36 × 42     103.518, 267.6     N
+   ====================  ====================  ============  =================  ===========
+
+Several figures of the block rest on these views and are therefore
+estimates:
+
+* Every timing figure and Liberty arc on a path through an SRAM uses its
+  typical view at every corner. The SRAMs carry a derate of 10% (0.90 early
+  and 1.10 late) in place of the 5% of the other cells to cover that.
+* The IR-drop figures use the specification's SRAM powers.
+* DRC and LVS treat the SRAMs as black boxes. ``mxu.gds`` holds each SRAM as
+  an empty cell under its macro's name, and the SoC must merge the SRAMs' own
+  layouts into those cells before its DRC and LVS.
+* Simulation of the netlist needs a model of each macro. The kit's models OR
+  each write into the old word, so the block is simulated with the project's
+  own models in ``model/sram``, which overwrite on a write and drive X on the
+  read port while the chip enable is low.
+
+Tile abstract
+-------------
+
+The top uses ``mxu_tile`` as a hard macro by its views, as the SoC uses
+``mxu``. The tile is 45.792 × 89.64 µm. Its abstract obstructs M1 to M6 over
+the whole outline, and the top's wires cross it on M7. All 218 signal pins
+lie on the tile's south edge on M5, between 0.8 and 44.8 µm from its west end
+(run 519bff0). The tile's supply pins are 16 ``VDD`` and 16 ``VSS`` straps
+on M6, each 0.288 µm high across 43.63 µm of its width at a pitch of 5.4 µm,
+which the top's grid reaches through M7.
+
+.. table:: Tile instances in ``mxu`` (run 519bff0)
+
+   ================================  =================  ===========
+   Instances                         Origin y (µm)      Orientation
+   ================================  =================  ===========
+   ``u_tile_0`` to ``u_tile_3``      129.6              N
+   ``u_tile_4`` to ``u_tile_7``      5.13               FS
+   ================================  =================  ===========
+
+The four columns start at x = 7.104, 58.896, 110.688 and 162.432 µm, with
+channels of about 6 µm between them. The south row is mirrored so that both
+rows face the spine with their pins.
+
+Each of the tile's timing views is written from its routed layout at one
+corner, without port drivers, since the clock port's driver would otherwise
+enter every arc. The top's synthesis reads the slow view with the tile as a
+black box, and its layout and sign-off read the views of each corner. The
+tile's functional ports have 20% of the core period outside the tile
+(177.78 ps) and its scan ports 30%. The top drives and takes every tile port
+from registers beside the tile's pins, and only ``stall`` reaches logic
+inside the tile before a register. The flat timing checks the stall and
+broadcast paths across both levels with the tiles' routed netlists and
+parasitics.
+
+.. table:: Flat timing across both levels (run 519bff0)
+
+   =================================  ===========  ===========
+   Section                            SS (ps)      FF (ps)
+   =================================  ===========  ===========
+   stall, setup slack (320 paths)     129.2        506.7
+   stall, hold slack                  280.0        136.2
+   broadcast, setup slack (288)       406.9        640.4
+   broadcast, hold slack              134.7        54.5
+   core-clock skew, 28,635 registers  59.2         46.0
+   =================================  ===========  ===========

@@ -1,0 +1,2 @@
+# the load port's valid misspelled
+s/{ld_valid}/{ld_vaild}/g
