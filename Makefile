@@ -47,7 +47,7 @@ top-final: $(TOP)/final.odb $(TOP)/final.gds
 top-gds: $(TOP)/final.gds
 flat-timing: $(TOP)/flat_timing.SS.pass $(TOP)/flat_timing.FF.pass
 test-flat-timing: $(TOP)/flat_timing_stall_cut.fail $(TOP)/flat_timing_broadcast_late.fail $(TOP)/flat_timing_skew_spread.fail \
-	$(TOP)/flat_timing_weight_slow_read.fail
+	$(TOP)/flat_timing_weight_slow_read.fail $(TOP)/flat_timing_sram_hold.fail
 check-floorplan: $(TILE)/floorplan.pass $(TOP)/floorplan.pass
 test-check-floorplan: $(TILE)/floorplan_north_pin.fail $(TILE)/floorplan_slvt_share.fail $(TOP)/floorplan_upright_south_tile.fail \
 	$(TOP)/floorplan_wide_channel.fail $(TOP)/floorplan_macro_power.fail $(TILE)/floorplan_low_utilization.fail \
@@ -225,6 +225,7 @@ FLAT_TIMING_FAILURE_stall_cut = stall setup: no path; stall hold: no path
 FLAT_TIMING_FAILURE_broadcast_late = broadcast setup: slack -[0-9.]* ps
 FLAT_TIMING_FAILURE_skew_spread = skew: core_clk spread [0-9.]* ps over 100 ps
 FLAT_TIMING_FAILURE_weight_slow_read = weight setup: slack -[0-9.]* ps
+FLAT_TIMING_FAILURE_sram_hold = sram hold: slack -[0-9.]* ps
 
 # floorplan and scan targets of each placed level
 %/floorplan.pass: %/5_place.odb $(SOURCE)/flow/check_floorplan.tcl

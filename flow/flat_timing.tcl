@@ -36,7 +36,17 @@ set weight_stages [list \
   "tile-port registers through wt_data to the tiles' weight registers" \
   [list -from [get_cells u_tile_port_*.wt_data*] -through [get_pins u_tile_*/wt_data*]]]
 
-set sections [list stall $stall_stages broadcast $broadcast_stages weight $weight_stages]
+# SRAMs: every register into the macros' inputs, which the clock tree clocks ahead of their launching
+# registers for hold, and the reads of the activation and weight-sum SRAMs, since the weight section
+# times the weight SRAMs' own
+set srams [get_cells -filter "ref_name =~ fakeram*" *]
+set sram_stages [list \
+  "registers to the SRAMs' inputs" \
+  [list -to [get_pins -of_objects $srams -filter "direction == input && name != clk"]] \
+  "activation and weight-sum SRAMs to the registers that take their words" \
+  [list -from [get_cells -filter "ref_name =~ fakeram* && ref_name != fakeram_256x128" *]]]
+
+set sections [list stall $stall_stages broadcast $broadcast_stages weight $weight_stages sram $sram_stages]
 
 # summary lines go to the log and to the report
 set summary {}
@@ -92,11 +102,20 @@ foreach {name stages} $sections {
 
 # core-clock latency over every register of both levels and the SRAMs' clock pins
 set latencies {}
+
+# the SRAMs' clock pins are among the registers' clock pins, so the count shows that none is missing
+set clock_pins [all_registers -clock_pins -clock [get_clocks core_clk]]
 set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*" *] -filter "direction == input && name == clk"]
+set clock_pin_names [lmap pin $clock_pins { get_full_name $pin }]
+foreach pin $sram_clock_pins {
+  if {[get_full_name $pin] ni $clock_pin_names} {
+    lappend failures "skew: [get_full_name $pin] is not among the registers' clock pins"
+  }
+}
 if {[llength $sram_clock_pins] != 9} {
   lappend failures "skew: [llength $sram_clock_pins] SRAM clock pins found, not 9"
 }
-foreach pin [concat [all_registers -clock_pins -clock [get_clocks core_clk]] $sram_clock_pins] {
+foreach pin $clock_pins {
   set arrival [get_property $pin arrival_max_rise]
   if {$arrival ne "" && $arrival ne "INF"} {
     lappend latencies [list $arrival [get_full_name $pin]]
