@@ -101,7 +101,7 @@ $(TILE)/synth.v: $(addprefix $(SOURCE)/,$(TILE_RTL)) $(SOURCE)/constraints/mxu_t
 	mkdir -p $(TILE)/reports
 	$(call synthesize,mxu_tile,$(TILE_RTL),constraints/mxu_tile.sdc)
 
-$(TILE)/1_floorplan.odb: $(TILE)/synth.v $(SOURCE)/flow/mxu_tile.floorplan.tcl $(SOURCE)/flow/read_libraries.tcl
+$(TILE)/1_floorplan.odb: $(TILE)/synth.v $(TILE)/settings $(SOURCE)/flow/mxu_tile.floorplan.tcl $(SOURCE)/flow/read_libraries.tcl
 	$(call layout_step,flow/mxu_tile.floorplan.tcl)
 
 $(TILE)/2_pdn.odb: $(TILE)/1_floorplan.odb $(SOURCE)/flow/mxu_tile.pdn.tcl
@@ -147,6 +147,14 @@ $(TOP)/%: export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_
 $(TOP)/%: export CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_L
 $(TOP)/%: export CTS_MAX_SLEW = 50
 $(TOP)/%: export CTS_MAX_SKEW = 20
+# each SRAM's clock pin 40 ps at SS ahead of the median of its launching registers, on a chain of
+# buffers 35 um apart with up to two more, from the plan's clocking section
+$(TOP)/%: export SRAM_CLOCK_LEAD = 40
+$(TOP)/%: export SRAM_CLOCK_STEP = 35
+$(TOP)/%: export SRAM_CLOCK_EXTRA = 2
+# never earlier than the latest register less the specification's 100 ps spread and 20 ps for routing
+$(TOP)/%: export CLOCK_SPREAD_LIMIT = 100
+$(TOP)/%: export SRAM_CLOCK_MARGIN = 20
 $(TOP)/%: export SETUP_MARGIN = 10
 $(TOP)/%: export HOLD_MARGIN = 5
 $(TOP)/%: export ROUTING_ADJUSTMENT = 0.25
@@ -158,7 +166,7 @@ $(TOP)/synth.v: $(addprefix $(SOURCE)/,$(TOP_RTL)) $(SOURCE)/constraints/mxu.sdc
 	mkdir -p $(TOP)/reports
 	$(call synthesize,mxu,$(TOP_RTL),constraints/mxu.sdc,$(SRAM_LIBS) $(TILE)/mxu_tile.SS.lib,mxu_tile)
 
-$(TOP)/1_floorplan.odb: $(TOP)/synth.v $(SOURCE)/flow/mxu.floorplan.tcl $(SOURCE)/flow/read_libraries.tcl \
+$(TOP)/1_floorplan.odb: $(TOP)/synth.v $(TOP)/settings $(SOURCE)/flow/mxu.floorplan.tcl $(SOURCE)/flow/read_libraries.tcl \
 		$(foreach view,$(SRAM_VIEWS),$(view).SS.lib $(view).TT.lib $(view).FF.lib)
 	$(call layout_step,flow/mxu.floorplan.tcl)
 
@@ -177,9 +185,21 @@ $(TOP)/5_place.odb: $(TOP)/4_global_place.odb $(SOURCE)/flow/detail_place.tcl $(
 # every step's database is kept
 .SECONDARY:
 
+# the settings of a level's layout, rewritten only when one changes, so that a new setting redoes that
+# level's layout from the floorplan
+LAYOUT_SETTINGS = THREADS CORE_UTILIZATION CORE_ASPECT_RATIO PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+	SCAN_CHAINS CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SLEW CTS_MAX_SKEW SRAM_CLOCK_LEAD SRAM_CLOCK_STEP \
+	SRAM_CLOCK_EXTRA CLOCK_SPREAD_LIMIT SRAM_CLOCK_MARGIN SETUP_MARGIN HOLD_MARGIN ROUTING_ADJUSTMENT \
+	SIGNAL_WIRE_LAYERS
+.PHONY: FORCE
+%/settings: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(foreach setting,$(LAYOUT_SETTINGS),"$(setting)=$($(setting))") | cmp -s - $@ \
+		|| printf '%s\n' $(foreach setting,$(LAYOUT_SETTINGS),"$(setting)=$($(setting))") > $@
+
 # clock tree, repair, routing and the final layout of each level
 # several corners in one session where cells are repaired or routed by slack, the slow and the fast
-%/6_1_clock_tree.odb: %/5_place.odb $(SOURCE)/flow/clock_tree.tcl $(SOURCE)/flow/wire_rc.tcl
+%/6_1_clock_tree.odb: %/5_place.odb $(SOURCE)/flow/clock_tree.tcl $(SOURCE)/flow/wire_rc.tcl $(SOURCE)/flow/scan_reorder.tcl
 	$(call layout_step,flow/clock_tree.tcl,placement)
 
 %/6_2_repair.odb: %/6_1_clock_tree.odb $(SOURCE)/flow/repair_timing.tcl $(SOURCE)/flow/repair_settings.tcl
@@ -208,14 +228,14 @@ $(TOP)/final.gds: $(TILE)/final.gds
 # flat timing of both levels at the slow and the fast corner, the tiles by their routed netlists
 # the report beside the log is the one handed off
 $(TOP)/flat_timing.%.pass: $(TOP)/final.odb $(TILE)/final.odb $(SOURCE)/flow/flat_timing.tcl
-	CORNER=$* BLOCK_VIEWS= NETLIST=$(TOP)/final.v TILE_NETLIST=$(TILE)/final.v TILE_SPEF=$(TILE)/final.spef SKEW_LIMIT=100 \
+	CORNER=$* BLOCK_VIEWS= NETLIST=$(TOP)/final.v TILE_NETLIST=$(TILE)/final.v TILE_SPEF=$(TILE)/final.spef SKEW_LIMIT=$(CLOCK_SPREAD_LIMIT) \
 		FLAT_TIMING_REPORT=$(basename $@).rpt $(call layout_step,flow/flat_timing.tcl)
 	grep '^section\|^flat timing' $(basename $@).log
 	touch $@
 
 # each bad set of constraints must fail the flat timing on the section that it breaks, and on no other
 $(TOP)/flat_timing_%.fail: $(TOP)/final.odb $(TILE)/final.odb $(SOURCE)/flow/flat_timing.tcl $(SOURCE)/tests/cases/flat_timing_%.sdc
-	! CORNER=SS BLOCK_VIEWS= NETLIST=$(TOP)/final.v TILE_NETLIST=$(TILE)/final.v TILE_SPEF=$(TILE)/final.spef SKEW_LIMIT=100 \
+	! CORNER=SS BLOCK_VIEWS= NETLIST=$(TOP)/final.v TILE_NETLIST=$(TILE)/final.v TILE_SPEF=$(TILE)/final.spef SKEW_LIMIT=$(CLOCK_SPREAD_LIMIT) \
 		FLAT_TIMING_REPORT=$(basename $@).rpt SDC_FILE=tests/cases/flat_timing_$*.sdc $(call layout_run,flow/flat_timing.tcl)
 	grep -q 'flat timing at SS fails: $(FLAT_TIMING_FAILURE_$*)$$' $(basename $@).log
 	echo 'fails as it must: $(FLAT_TIMING_FAILURE_$*)'

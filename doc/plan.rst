@@ -222,9 +222,66 @@ Clock         func period            shift   Setup / hold  Domain
 The clocks are asynchronous to each other. ``core_clk`` enters at the centre
 of the north edge, drops to the spine's centre on M7 and branches along the
 spine to the eight tiles' clock pins and the top's regions. The top clocks its
-own registers and the SRAMs at the tiles' internal insertion delay, which is
-read from the tiles' timing views, so that skew stays within 100 ps across
-the hierarchy.
+own registers at the tiles' internal insertion delay, which is read from the
+tiles' timing views, so that skew stays within 100 ps across the hierarchy.
+
+SRAM clocks
+~~~~~~~~~~~
+
+The SRAMs are clocked ahead of the registers that launch into their inputs,
+so that those inputs meet the macro's hold from the clock rather than from
+delay cells. At the fast corner an SRAM input holds if
+
+   t\ :sub:`launch` + t\ :sub:`cq` + t\ :sub:`path` ≥ t\ :sub:`SRAM` + t\ :sub:`hold` + u\ :sub:`hold` + m + d
+
+with the macro's hold t\ :sub:`hold` = 50 ps (its typical view serves every
+corner), the hold uncertainty u\ :sub:`hold` = 8 ps, the flow's hold margin
+m = 5 ps, and d, the 5% early and late derates on the part of the two clock
+paths that they do not share, about 10 ps at the fast corner. A scan flop's
+clock to QN is about 32 ps at the fast corner after the early derate, and the
+SRAM port's multiplexer adds at least 10 ps, so an input whose launching
+register shares the SRAM's clock arrival needs about 31 ps more. Most inputs
+have more path than that: the address and chip-enable copies reach their pins
+in about 69 ps at the fast corner.
+
+The lead that the clock tree step builds is the difference of two arrivals,
+and it does not scale with the tree's delay. On the layouts built with it the
+leads at the slow corner were 2 to 3 times those at the fast corner, so a
+31 ps lead at the fast corner would need 70 to 90 ps at the slow one. The
+lead is bounded by the skew budget instead. The SRAMs' clock pins count in
+the core clock's spread across the hierarchy, at most 100 ps at each corner,
+and the slow corner binds:
+
+   spread = (latest register − median launching register) + lead + tap error ≤ 100 ps
+
+The registers of both levels span about 55 ps at the slow corner and the
+median launching register lies about 30 ps before the latest. The step aims
+each SRAM 40 ps at the slow corner ahead of the median arrival of the
+registers that launch into it, and never earlier than the latest register
+less 80 ps, which leaves 20 ps for the steps between the tree's levels and
+for the difference between the placement estimate and the routed clock.
+About 15 ps of lead remain at the fast corner. Together with the path delay
+that is enough for almost every input, and the few on the shortest paths
+keep delay cells.
+
+Setup at the SRAM inputs loses the lead. The longest input path, from the
+load buffer's read pointer to the weight SRAMs' write data, has about 100 ps
+of slack at the slow corner. The read paths gain the lead, since the
+macro's output is launched earlier. The flat timing of both levels reports
+the SRAMs' inputs and reads, and counts their clock pins in the spread.
+
+Each SRAM's clock pin is taken off the clock before the tree is built, or the
+builder would put the macros on a tree of their own. Once the tree stands,
+the step finds the launching registers of each SRAM by a fan-in query, and
+hangs the SRAM's clock pin on a chain of the strongest tree buffer, one every
+35 µm and up to two more, from the tree level whose arrival at the pin comes
+nearest to the target, within the tree's 50 ps slew aim. After legalization
+it measures each SRAM again and stops where one lies more than 90 ps before
+the latest register.
+
+The SRAMs' 10% derate reaches their clock-to-output, not their setup and
+hold checks, which the typical view gives as 50 ps at every corner, so the
+SRAM input margins carry no allowance for the missing corner views.
 
 Each reset pin is active low and can fall at any time. A two-flop synchronizer
 in each domain samples it as data, and the flops behind it have synchronous
@@ -263,7 +320,12 @@ Scan
 Scan is full and mux-D, with the kit's SDFH flop, whose output is inverted.
 Each chain stays in one clock domain and holds at most 1,000 flops, so no
 lockup latch is needed. Chains are stitched by location after the first
-global placement.
+global placement. Once the clock tree stands, each chain keeps its flops and
+ports but visits them leaf net by leaf net, nearest first, so that a flop's
+scan input nearly always comes from a flop on the same clock net. A hop
+between two branches of the tree carries their skew into the shift path's
+hold, and at 100 MHz the shift clock changes nothing of that. A synchronizer's
+first stage never ends a chain.
 
 ==========================  ======================================  ======  ============================
 Chains                      Ports                                   Domain  Flops (estimate, P = 4)
@@ -342,9 +404,11 @@ The SRAM band's macros take 108.7 µm of the 230 µm width. ``u_wbuf_1`` and
 ``u_wbuf_2`` sit at the outer ends of their columns, which leaves about 72 µm
 between them for the two activation stacks, ``u_wsum`` and their registers.
 Each SRAM's pin edge faces a strip of at least 6 µm. A weight SRAM has 138
-data inputs, and about five hold buffers on each, with the 128-bit read
-register and the address copy, need about 210 µm² at 50% density, 2.5 µm of
-an 84 µm strip. The rest of the strip holds the load write registers.
+data inputs. The first plan gave each about five hold buffers, which with the
+128-bit read register and the address copy needed about 210 µm² at 50%
+density, 2.5 µm of an 84 µm strip. With the SRAM clocked ahead (see
+`SRAM clocks`_) the strip holds the read register, the address copy and the
+load write registers.
 
 As built
 ~~~~~~~~
@@ -424,8 +488,9 @@ SRAM to read register                        1       240 + 35 + 27 = 302 ps of 8
                                                      register beside the SRAM
 read register to tile port register          1       about 200 µm of M7 (28 ps unbuffered) within
                                                      683 ps after clock-to-output, setup and derate
-address register to SRAM                     1       50 ps setup behind the copy multiplexer, and about
-                                                     five hold buffers on each input for the 50 ps hold
+address register to SRAM                     1       50 ps setup behind the copy multiplexer, with the
+                                                     SRAM clocked 40 ps ahead for the 50 ps hold (see
+                                                     `SRAM clocks`_)
 broadcast to the eight tiles' inputs         1       84 µm to the outer column's centre, 10.5 µm to the
                                                      end of its pin group and 17.5 µm across half the
                                                      spine give at most 112 µm (18 ps of M4) and a

@@ -8,6 +8,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # SRAMs come off the clock before the tree is built, or the builder puts them on a tree of their own,
 # clocked apart from the registers that they face
 set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
 set hardened {}
 if {[info exists ::env(BLOCK_VIEWS)]} {
   set hardened [lmap stem $::env(BLOCK_VIEWS) { file tail $stem }]
@@ -36,8 +37,7 @@ clock_tree_synthesis \
   -max_skew $::env(CTS_MAX_SKEW) \
   -apply_ndr none
 
-# each SRAM gets the strongest tree buffer of its own, beside the leaf buffer nearest to its clock pin
-# and fed from the same net, so that its 25 fF pin sees the clock with the registers of that leaf
+# the leaf buffers under a net, those that drive registers
 proc leaf_buffers {net} {
   set found {}
   set feeds_register 0
@@ -65,8 +65,124 @@ proc leaf_buffers {net} {
   }
   return $found
 }
-set micron [$block getDbUnitsPerMicron]
+
+# the tree buffers from one buffer up to the root, each with the net at its input
+proc tree_path {buffer} {
+  set path {}
+  set inst $buffer
+  while {$inst ne "NULL" && [regexp {^BUF} [[$inst getMaster] getName]]} {
+    set net [[$inst findITerm A] getNet]
+    lappend path $inst $net
+    set inst "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set inst [$iterm getInst]
+      }
+    }
+  }
+  return $path
+}
+
+# a chain of the strongest tree buffer from a tap net to a clock pin, one every SRAM_CLOCK_STEP um
+set tap_master [[ord::get_db] findMaster [lindex $::env(CTS_BUFFERS) end]]
+proc tap_chain {name iterm tap from extra} {
+  set step [expr {round($::env(SRAM_CLOCK_STEP) * $::micron)}]
+  lassign $from x0 y0
+  lassign [$iterm getAvgXY] found x1 y1
+  set count [expr {max(1, int(ceil((abs($x1 - $x0) + abs($y1 - $y0)) / double($step)))) + $extra}]
+  set cells {}
+  set nets {}
+  set net $tap
+  for {set i 0} {$i < $count} {incr i} {
+    set inst [odb::dbInst_create $::block $::tap_master "clock_tap_${name}_$i"]
+    $inst setLocation [expr {round($x0 + ($x1 - $x0) * $i / double($count))}] [expr {round($y0 + ($y1 - $y0) * $i / double($count))}]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $net
+    set net [odb::dbNet_create $::block "clock_tap_${name}_${i}_net"]
+    $net setSigType CLOCK
+    [$inst findITerm Y] connect $net
+    lappend cells $inst
+    lappend nets $net
+  }
+  $iterm connect $net
+  return [list $cells $nets]
+}
+proc remove_chain {iterm chain} {
+  lassign $chain cells nets
+  $iterm disconnect
+  foreach inst $cells {
+    odb::dbInst_destroy $inst
+  }
+  foreach net $nets {
+    odb::dbNet_destroy $net
+  }
+}
+
+# hangs a clock pin from the level of the tree, above a buffer, whose chain reaches the pin nearest to
+# a target arrival, with the chain's own slews within the tree's aim; up to SRAM_CLOCK_EXTRA more
+# buffers in a chain than its length needs fill the steps between the tree's levels
+proc early_tap {iterm buffer target} {
+  set inst [$iterm getInst]
+  set name [string map {. _ / _ \[ _ \] _} [$inst getName]]
+  set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+  set best ""
+  set best_error 1e18
+  foreach {level net} [tree_path $buffer] {
+    for {set extra 0} {$extra <= $::env(SRAM_CLOCK_EXTRA)} {incr extra} {
+      set chain [tap_chain $name $iterm $net [$level getLocation] $extra]
+      estimate_parasitics -placement
+      set arrival [get_property $pin arrival_max_rise]
+      set slew [get_property $pin slew_max]
+      foreach each [lrange [lindex $chain 0] 1 end] {
+        set slew [expr {max($slew, [get_property [get_pins [$each getName]/A] slew_max])}]
+      }
+      remove_chain $iterm $chain
+      set error [expr {abs($arrival - $target)}]
+      if {$slew <= $::env(CTS_MAX_SLEW) && $error < $best_error} {
+        set best [list $level $net $extra]
+        set best_error $error
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "[$inst getName]: no tap reaches the clock pin within the slew aim"
+  }
+  lassign $best level net extra
+  set chain [tap_chain $name $iterm $net [$level getLocation] $extra]
+  estimate_parasitics -placement
+  set arrival [get_property $pin arrival_max_rise]
+  puts [format "%s clocked from %s by %d buffers at %.1f ps, target %.1f ps" \
+    [$inst getName] [$net getName] [llength [lindex $chain 0]] $arrival $target]
+}
+
+estimate_parasitics -placement
+
+# each SRAM's clock pin is hung on its own chain ahead of the registers that launch into its inputs, by
+# the lead from their median, so that the inputs take the macro's hold from the clock and not from delay
+# cells, but never so early that the SRAM leaves the core clock's spread limit across the hierarchy,
+# counted from the latest register with a margin for the routed clock
+set sram_pins {}
+if {[llength $sram_clocks]} {
+  set latest 0.0
+  foreach pin [all_registers -clock_pins -clock [get_clocks core_clk]] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne "" && $arrival ne "INF"} {
+      set latest [expr {max($latest, $arrival)}]
+    }
+  }
+  set earliest_allowed [expr {$latest - $::env(CLOCK_SPREAD_LIMIT) + $::env(SRAM_CLOCK_MARGIN)}]
+}
 foreach {iterm root} $sram_clocks {
+  set sram [[$iterm getInst] getName]
+  set launch {}
+  foreach start [get_fanin -to [get_pins -filter "direction == input" $sram/*] -startpoints_only -flat] {
+    if {[string match */CLK [get_full_name $start]]} {
+      lappend launch [get_property $start arrival_max_rise]
+    }
+  }
+  set launch [lsort -real $launch]
+  set target [expr {max([lindex $launch [expr {[llength $launch] / 2}]] - $::env(SRAM_CLOCK_LEAD), $earliest_allowed)}]
+
   lassign [$iterm getAvgXY] found x y
   set nearest ""
   set nearest_distance 1e18
@@ -78,23 +194,26 @@ foreach {iterm root} $sram_clocks {
       set nearest_distance $distance
     }
   }
-  set feed [[$nearest findITerm A] getNet]
-  lassign [$nearest getLocation] leaf_x leaf_y
-  $iterm connect $feed
-  set sram [[$iterm getInst] getName]
-  insert_buffer \
-    -buffer_cell [lindex $::env(CTS_BUFFERS) end] \
-    -load_pins [get_pins $sram/[[$iterm getMTerm] getName]] \
-    -location [list [expr {double($leaf_x) / $micron}] [expr {double($leaf_y) / $micron}]] \
-    -buffer_name clock_sram \
-    -net_name clock_sram
-  puts "$sram clocked from [$feed getName], beside [$nearest getName]"
+  early_tap $iterm $nearest $target
+  lappend sram_pins $sram/[[$iterm getMTerm] getName]
 }
+
+# scan chains in the order of the clock's leaf nets
+source flow/scan_reorder.tcl
 
 detailed_placement
 check_placement
 
+# the SRAMs' arrivals once their chains are legal, held to the spread limit
 estimate_parasitics -placement
+foreach pin $sram_pins {
+  set arrival [get_property [get_pins $pin] arrival_max_rise]
+  puts [format "%s at %.1f ps after placement, the latest register at %.1f ps" $pin $arrival $latest]
+  if {$arrival < $earliest_allowed - $::env(SRAM_CLOCK_MARGIN) / 2.0} {
+    error [format "%s at %.1f ps is more than %.0f ps before the latest register" $pin $arrival \
+      [expr {$::env(CLOCK_SPREAD_LIMIT) - $::env(SRAM_CLOCK_MARGIN) / 2.0}]]
+  }
+}
 report_clock_skew
 report_clock_latency
 report_worst_slack -max
