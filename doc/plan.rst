@@ -565,6 +565,17 @@ The analysis fails when a placed macro has no power. The tile's figure comes
 from the testbench's sustained workload run, whose activity also gives the
 tile's IR drop.
 
+The top aims at 1.3% on each rail, so that a 10% growth of the SRAM or tile
+estimates still passes its 1.5% share. Its worst points are single strong
+clock buffers in the SRAM band, where a row beside an SRAM's halo or above
+the SRAMs reaches the grid only through the nearest M5 strap of the core grid
+along its thin M1 and M2 rails. The core's M5 straps therefore stand every
+2.7 µm, so that no cell is more than 1.35 µm of rail from one, and stop 2 µm
+short of each tile, clear of the wires into its pins. The M8 and M9 straps
+are 2 µm wide, since their 0.4 Ω per square carries each bump's current
+sideways to the band, and they keep their centres under the bumps' feed
+points.
+
 Targets
 -------
 

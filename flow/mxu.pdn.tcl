@@ -7,14 +7,16 @@ global_connect
 set_voltage_domain -name Core -power VDD -ground VSS
 
 # rails, the top's own M5 and M6 straps, M7 over everything, and the M8 and M9 mesh that the bumps feed
+# the M5 straps stand every 2.7 um, so that a row beside an SRAM's halo reaches one within 1.35 um of
+# rail; the M8 and M9 straps are 2 um wide about the same centres, under the bumps' feed points
 define_pdn_grid -name top -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.7
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.35
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 2.7
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 5.4
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 10.8
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 10.8
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.2 -pitch 10.8 -offset 10.6
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.2 -pitch 10.8 -offset 10.6
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
@@ -24,7 +26,8 @@ add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # tiles, whose M6 supply pins meet the M7 straps
-define_pdn_grid -name tiles -macro -cells {^mxu_tile$} -halo 0
+# the core's straps stop 2 um short of a tile, clear of the wires that enter its pins
+define_pdn_grid -name tiles -macro -cells {^mxu_tile$} -halo 2
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
 
 # SRAMs, whose M4 rails meet M5 straps of their own, dense enough for the macro's whole current
