@@ -4,8 +4,11 @@ Hamal-MXU design review
 The plan was reviewed against the requirements before design work, by working
 concrete cases through it and recomputing its budgets. Findings R1 to R9 come
 from the first review and R10 to R13 from a second review of the revised
-plan. The plan has been changed as the fix column says, and each finding is
-covered by a testbench run or a flow run.
+plan. R14 to R24 come from a review of the change to the top's clock plan
+(the SRAMs clocked ahead of their launching registers, and the scan chains
+ordered by clock net), made on its first layout before the plan was revised.
+The plan has been changed as the fix column says, and each finding is covered
+by a testbench run or a flow run, or stays open where the fix column says so.
 
 .. list-table::
    :header-rows: 1
@@ -165,3 +168,106 @@ covered by a testbench run or a flow run.
        ERROR.
      - testbench run ``resets`` (an access in each fabric cycle from the
        reset's fall to four cycles after its rise)
+   * - R14
+     - With each SRAM 45 ps ahead of its earliest launching register, the
+       core clock's spread across the hierarchy was 112.5 ps at SS: from
+       ``u_wbuf_3.u_macro/clk`` at 333.8 ps to a register at 446.3 ps. The
+       registers alone spanned 54 ps.
+     - serious
+     - The lead counts from the median launching register (40 ps at SS),
+       and no SRAM is aimed earlier than the latest register less 80 ps.
+     - flat timing of both levels at SS and FF (``make flat-timing``),
+       which counts the SRAMs' clock pins in the spread
+   * - R15
+     - The clock tree step accepted any miss of its target, from −26 to
+       +42 ps, and moved tap buffers up to 19 µm in legalization after it
+       had chosen them, without measuring again. One SRAM ended up clocked
+       after its earliest launching register.
+     - moderate
+     - Chains may take up to two more buffers, which fills the steps between
+       the tree's levels. The step measures every SRAM again after
+       legalization and stops where one lies more than 90 ps before the
+       latest register. A late SRAM only costs delay cells, which hold repair
+       adds, so a late miss is logged and not an error.
+     - the clock tree step's log of each layout, and flat timing
+   * - R16
+     - The plan scaled the lead from the slow to the fast corner by the
+       tree's delay ratio of 1.7. The lead is a difference of two arrivals,
+       and the measured ratios were 2.0 to 3.1, so 45 ps at SS gave about
+       19 ps at FF, not 26. The derivation also paired the earliest launcher
+       with the shortest path, which start at different registers.
+     - moderate
+     - The plan derives the lead from the skew budget as a sum, states the
+       measured ratio, and says that hold is met by the lead with the path
+       delay and a few delay cells.
+     - flat timing (SRAM input hold at FF) and the hold cells counted in
+       the run record of the change
+   * - R17
+     - The new SRAM section of the flat timing timed the weight SRAMs' reads
+       a second time, so the weight section's bad input failed two sections,
+       and the section had no bad input of its own.
+     - moderate
+     - The SRAM section reads only the activation and weight-sum SRAMs. A new
+       bad input holds the SRAM inputs to a 300 ps minimum delay and must
+       fail the SRAM section's hold alone.
+     - ``make test-flat-timing``
+   * - R18
+     - The chain reorder moved the first buffer towards ``scan_out`` to the
+       new last flop without checking that it fed only the scan path. On a
+       copy of the placed tile with such a buffer, a functional pin changed
+       its driver without a message.
+     - moderate
+     - The reorder stops where a buffer or inverter on the way to
+       ``scan_out`` drives any other load. Sign-off's equivalence check
+       proves the final netlists, after the reorder, equal to the RTL.
+     - the equivalence check of each level's sign-off
+   * - R19
+     - The SRAMs' 10% derate reaches their clock-to-output but not their
+       setup and hold checks, which their typical view gives as 50 ps at
+       every corner.
+     - minor
+     - None in the constraints: sign-off asks the derate of the instances'
+       delays, which they carry. The plan says that the SRAM input margins
+       carry no allowance for the missing corner views, and the SRAM
+       figures are marked as estimates.
+     - open, listed in the README
+   * - R20
+     - The plan put each weight read register beside its SRAM. The placer
+       puts many in the spine, behind up to eight repeaters, and the longest
+       SRAM input path starts at the load buffer's read pointer, not at the
+       stall register.
+     - minor
+     - The plan's budget table and floorplan text follow the layout. No
+       region holds the read registers in the band, since every stage of the
+       weight path meets timing with margin.
+     - flat timing's weight section
+   * - R21
+     - Reordered chains end where the walk ends, 125 to 307 µm from their
+       ``scan_out`` ports, against 31 to 162 µm before.
+     - minor
+     - None yet: the shift at 100 MHz has over 300 ps of setup slack, and
+       the longer tails cost no hold cells. Listed as open.
+     - open, listed in the README
+   * - R22
+     - The reorder kept a synchronizer's first stage from the end of a chain
+       by swapping the last two flops only, and two first stages of the
+       fabric clock stand next to each other on one leaf net.
+     - minor
+     - The last flop that is no first stage moves to the end.
+     - the scan trace of both levels (``make scan-shift``), which stops on a
+       chain that ends on a first stage
+   * - R23
+     - The spread counted the SRAMs' clock pins twice, since the timer's
+       registers already hold them.
+     - minor
+     - They are counted once, and the check fails unless all nine are among
+       the registers' clock pins.
+     - flat timing
+   * - R24
+     - The new settings of the clock tree step were no prerequisites of it,
+       so a changed lead left an existing tree standing.
+     - minor
+     - Each level's layout settings are kept in a file that is rewritten
+       only when one of them changes, and each level's floorplan depends on
+       it.
+     - the Makefile
