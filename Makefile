@@ -60,9 +60,9 @@ test:
 # both levels rebuilt from their sources to the final layout, then judged, the tile first, since the
 # top's sign-off reads the tile's
 signoff:
-	rm -rf $(TILE) $(TOP) $(BUILD)/sram
-	$(MAKE) tile-final tile-equiv top-final flat-timing check-floorplan xcheck scan-shift \
-		test-flat-timing test-check-floorplan test-scan-shift
+	rm -rf $(TILE) $(TOP) $(BUILD)/sram $(SCAN)
+	$(MAKE) tile-final tile-equiv top-final
+	$(MAKE) flat-timing check-floorplan xcheck scan-shift test-flat-timing test-check-floorplan test-scan-shift test-handoff
 	tile=0; top=0; \
 	signoff run signoff/mxu_tile.toml -D build=$(BUILD) -j $(THREADS) || tile=$$?; \
 	signoff run signoff/mxu.toml -D build=$(BUILD) -j $(THREADS) || top=$$?; \
