@@ -13,7 +13,7 @@ gds = "$build/mxu/final.gds"
 
 # the tile's power under the sustained workload (test=workload, seed 2) at TT, from the tile's own run
 [power]
-macro_mw.mxu_tile = 7.65
+macro_mw.mxu_tile = 7.62
 
 # the bump array on M9: a staggered array of 16 um pads, 43.2 um apart for each rail and centred on the
 # die, each fed at three points along the strap under its pad
