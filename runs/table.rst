@@ -172,3 +172,88 @@ placed cell area, macros included at the top.
      - 0, 0
      - 2,362, 47,226
      - :doc:`signoff`, :doc:`verification`
+   * - 16
+     - top
+     - clock tree variants, each routed to its final layout
+     - +35 to +64
+     - 0
+     - +5.2 to +8.1
+     - 0
+     - 0
+     - 46,861 to 47,410
+     - :doc:`top_hold_cells`
+   * - 17
+     - tile, top
+     - final, GDS, flat timing; sign-off of slack, clocks, electrical and
+       drop
+     - +39.0, +43.6
+     - 0
+     - +11.2, +6.6
+     - 0, 0
+     - 0, 0
+     - 2,354, 47,047
+     - :doc:`top_hold_cells`, :doc:`top_ir_drop`: spread 112.5 ps at SS,
+       VSS drop 1.74%
+   * - 18
+     - top
+     - final, flat timing, drop
+     - +47.8
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 47,027
+     - :doc:`top_hold_cells`, :doc:`top_ir_drop`: spread 82.9 ps, VSS drop
+       1.65%
+   * - 19
+     - top
+     - final, drop
+     - +45.8
+     - 0
+     - +6.8
+     - 0 (1)
+     - 0
+     - 47,029
+     - :doc:`top_ir_drop`: VSS drop 1.71%
+   * - 20
+     - top
+     - final, drop
+     - +64.6
+     - 0
+     - +5.4
+     - 0 (6)
+     - 0
+     - 46,990
+     - :doc:`top_ir_drop`: VDD 1.23%, VSS 1.18%
+   * - 21
+     - top
+     - final
+     - +58.0
+     - 0
+     - +6.2
+     - 0 (17)
+     - 0
+     - 47,106
+     - :doc:`top_ir_drop`: 5,405 hold cells, left out
+   * - 22
+     - tile, top
+     - sign-off of the working tree of bbcce6e to 53a355b, SIGNOFF PASS at
+       both levels with ``--record``
+     - +39.0, +71.6
+     - 0
+     - +11.2, +4.4
+     - 0, 0 (6)
+     - 0, 0
+     - 2,331, 46,990
+     - :doc:`top_hold_cells`, :doc:`top_ir_drop`, :doc:`flat_timing`
+   * - 23
+     - tile, top
+     - ``make signoff`` and ``make handoff`` on a clean checkout of 4440d4d
+       (release 1.0), SIGNOFF PASS at both levels
+     - +39.0, +71.6
+     - 0
+     - +11.2, +4.4
+     - 0, 0 (6)
+     - 0, 0
+     - 2,331, 46,990
+     - :doc:`release`, :doc:`flat_timing`, :doc:`top_hold_cells`

@@ -1,0 +1,168 @@
+Release run
+===========
+
+Release 1.0 is commit 4440d4d. On a clean clone of it, with ``build/`` a
+link to an empty folder, ``make signoff`` and then ``make handoff`` ran
+once (run 23 of the run table). Both ended with exit 0.
+
+``make signoff`` rebuilt both levels from their sources to GDS and views, ran
+the project's own checks and their bad inputs, and then sign-off of the tile
+and of the top. Every figure equals that of the rehearsal of run 22, which
+was built from the same sources at the same thread count.
+
+Project's own checks
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - equivalence of the placed tile with its sources
+     - EQUIVALENT (exit 0), with ``scan_en`` at 0
+   * - flat timing of both levels at SS and FF
+     - every section met; spread 91.45 ps at SS and 47.99 ps at FF
+       (``runs/flat_timing.rst``)
+   * - floorplan check of both levels
+     - all passed
+   * - four-state check
+     - XCHECK PASS, 489 core and 261 fabric cycles
+   * - scan shift
+     - SCAN SHIFT PASS, 4 tile chains and 42 top chains
+   * - bad inputs (flat timing, floorplan, scan trace and shift, hand-off
+       constraints)
+     - each failed as it must, on its own item
+   * - hand-off constraints read back alone at SS and FF
+     - all four sets pass names and budgets; ``func`` has every endpoint
+       timed, and in ``shift`` the endpoints are left unchecked, since the
+       open timer passes no rising edge through a clock gate whose test
+       enable is held at 1
+
+Sign-off
+--------
+
+Tile::
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   macros       the layout holds no macro
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 9 s
+   PASS  grid         7 of 7 items passed, 16 s
+   PASS  size         2 of 2 items passed, 18 s
+   PASS  structure    6 of 6 items passed, 19 s
+   PASS  design       14 of 14 items passed, 25 s
+   PASS  equiv        5 of 5 items passed, 41 s
+   PASS  parasitics   3 of 3 items passed, 42 s
+   PASS  electrical   13 of 13 items passed, 43 s
+   PASS  slack        30 of 30 items passed, 43 s
+   PASS  corners      11 of 11 items passed, 43 s
+   PASS  crossings    2 of 2 items passed, 52 s
+   PASS  lvs          7 of 7 items passed, 54 s
+   PASS  routing      6 of 6 items passed, 75 s
+   PASS  exceptions   3 of 3 items passed, 186 s
+   PASS  clocks       10 of 10 items passed, 186 s
+   PASS  constrained  19 of 19 items passed, 186 s
+   PASS  sdc          20 of 20 items passed, 186 s
+   PASS  coverage     3 of 3 items passed, 218 s
+   PASS  rtl          6 of 6 items passed, 238 s
+   PASS  bench        10 of 10 items passed, 240 s
+   PASS  power        3 of 3 items passed, 274 s
+   PASS  gatesim      14 of 14 items passed, 295 s
+   PASS  ir           2 of 2 items passed, 297 s
+   PASS  drc          3 of 3 items passed, 311 s
+   PASS  mutants      2 of 2 items passed, 312 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        6 of 6 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS mxu_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+
+Top::
+
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  size         2 of 2 items passed, 21 s
+   PASS  structure    7 of 7 items passed, 23 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  equiv        6 of 6 items passed, 39 s
+   PASS  design       14 of 14 items passed, 43 s
+   PASS  placement    4 of 4 items passed, 44 s
+   PASS  crossings    7 of 7 items passed, 58 s
+   PASS  parasitics   3 of 3 items passed, 101 s
+   PASS  grid         7 of 7 items passed, 105 s
+   PASS  electrical   13 of 13 items passed, 105 s
+   PASS  bench        11 of 11 items passed, 106 s
+   PASS  slack        36 of 36 items passed, 106 s
+   PASS  corners      11 of 11 items passed, 112 s
+   PASS  lvs          7 of 7 items passed, 188 s
+   PASS  power        4 of 4 items passed, 201 s
+   PASS  routing      6 of 6 items passed, 249 s
+   PASS  constrained  19 of 19 items passed, 323 s
+   PASS  clocks       16 of 16 items passed, 323 s
+   PASS  exceptions   3 of 3 items passed, 323 s
+   PASS  sdc          21 of 21 items passed, 324 s
+   PASS  coverage     3 of 3 items passed, 337 s
+   PASS  macros       19 of 19 items passed, 357 s
+   PASS  gatesim      14 of 14 items passed, 374 s
+   PASS  rtl          7 of 7 items passed, 406 s
+   PASS  ir           2 of 2 items passed, 420 s
+   PASS  drc          3 of 3 items passed, 809 s
+   PASS  mutants      2 of 2 items passed, 830 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        10 of 10 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS mxu: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The lock check found no lock to compare in the clean clone, which stands
+apart from the folder that holds it. Run on the project's own checkout,
+``signoff run --only lock`` gives PASS at both levels (2 of 2 items each).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Tile
+     - Top
+   * - setup slack (worst mode and corner)
+     - +38.98 ps
+     - +71.60 ps
+   * - hold slack
+     - +11.18 ps
+     - +4.42 ps
+   * - port skew at SS
+     - 6.9 ps
+     - 34.3 ps (at most 44.4)
+   * - clock-pin slew at TT
+     - 29.4 ps
+     - 34.2 ps (at most 60)
+   * - static drop, VDD and VSS
+     - 0.27%, 0.31% (at most 0.5%)
+     - 1.23%, 1.18% (at most 1.5%)
+   * - power under the workload at TT
+     - 7.62 mW
+     - 134.7 mW (estimate)
+   * - cells (synthesis)
+     - 12,787
+     - 18,763; 121,008 over both levels
+   * - placed cell area, without macros
+     - 2,331 µm²
+     - 5,153 µm²
+
+Hand-off
+--------
+
+``make handoff`` collected into ``build/handoff``: the routed databases and
+DEF, GDS, LEF, Liberty at SS, TT and FF, netlists and SPEF of both levels, the
+four constraint sets, and the flat timing reports at SS and FF.
+
+Not run or not checked
+----------------------
+
+The SRAM figures rest on typical-only views and are estimates, and the SRAMs
+are black boxes in DRC and LVS. Glitch power is left out of the power and
+drop figures. The shift mode's untimed endpoints are not judged in the
+read-back of the hand-off constraints.
