@@ -10,9 +10,10 @@ notes are derived in the *Hamal-MXU plan*. These notes give what the SoC needs
 to place, connect and time the block.
 
 Figures that come from a layout are given in tables whose title names the
-run. The run here is the hand-off build of commit ``519bff0`` (``make
-handoff`` with ``BUILD=build/handoff-test``). The outline, the pin edges and
-the budgets are frozen, and the other figures change with each layout run.
+run. The run here is the release build of commit ``4440d4d`` (run 23), built
+by ``make signoff`` and then ``make handoff`` in a clean checkout. The
+outline, the pin edges and the budgets are frozen, and the other figures
+change with each layout run.
 
 Hand-off views
 --------------
@@ -72,9 +73,10 @@ timed flat or rebuilt, and the SoC normally needs only those of ``mxu``.
      - the project's constraints of each level and mode, applied to the
        final layout (see `Constraint sets`_)
    * - flat timing report
-     - ``flat_timing.SS.*`` and ``flat_timing.FF.*``
-     - the stall and broadcast paths and the core-clock skew across both
-       levels at the slow and the fast corner
+     - ``flat_timing.SS.rpt`` and ``flat_timing.FF.rpt``
+     - the stall, broadcast and weight paths, the SRAMs' inputs and reads,
+       and the core-clock spread across both levels at the slow and the
+       fast corner
      - the routed netlists of both levels with each level's parasitics
 
 The kit has one set of extraction rules for every corner. The flow therefore
@@ -111,7 +113,7 @@ reader and the kit's view rather than of the written sets. A set that lost
 one budget line, or names a port that is not there, is seen to fail the check
 (``make test-handoff``).
 
-.. table:: Read-back of the constraint sets in OpenSTA at SS and FF (run 519bff0)
+.. table:: Read-back of the constraint sets in OpenSTA at SS and FF (run 23)
 
    ======================  ==============================  =====================================
    Set                     Names, budgets, clocks, loops   Endpoints
@@ -122,14 +124,14 @@ one budget line, or names a port that is not there, is seen to fail the check
    ``mxu_tile.shift.sdc``  pass                            unchecked, 5,777 untimed at SS
    ======================  ==============================  =====================================
 
-.. table:: Reference registers of the constraint sets (run 519bff0)
+.. table:: Reference registers of the constraint sets (run 23)
 
    ============  ============  =========================================================
    Level         Clock         Reference register, both modes
    ============  ============  =========================================================
-   ``mxu``       ``core_clk``  ``u_host.u_status.fault_count[11]$_DFF_P_/CLK``
-   ``mxu``       ``fab_clk``   ``u_link.u_stage_2.out_data[165]$_DFF_P_/CLK``
-   ``mxu_tile``  ``core_clk``  ``g_channel[2].u_channel.accumulator[0][7]$_DFF_P_/CLK``
+   ``mxu``       ``core_clk``  ``u_tile_port_5.wt_data[48]$_DFF_P_/CLK``
+   ``mxu``       ``fab_clk``   ``u_link.u_stage_1.out_data[110]$_DFF_P_/CLK``
+   ``mxu_tile``  ``core_clk``  ``u_config.g_channel[6].channel_bias[11]$_DFF_P_/CLK``
    ============  ============  =========================================================
 
 Outline and pins
@@ -147,7 +149,7 @@ table gives the span of each group along its edge, measured from the west end
 for the north edge and from the south end for the side edges. Every pin's
 exact shape is in ``mxu.lef``.
 
-.. list-table:: Pin groups of ``mxu`` (run 519bff0)
+.. list-table:: Pin groups of ``mxu`` (run 23)
    :header-rows: 1
 
    * - Edge
@@ -178,7 +180,7 @@ exact shape is in ``mxu.lef``.
    * - north
      - ``out_valid``, ``out_ready``, ``out_last``, ``out_data``
      - M5, M7
-     - 94.4 to 116.3
+     - 92.9 to 116.4
      - 67
    * - north
      - ``core_clk``
@@ -188,12 +190,12 @@ exact shape is in ``mxu.lef``.
    * - north
      - ``ld_ready``, ``ld_valid``, ``ld_addr``
      - M5, M7
-     - 122.7 to 124.7
+     - 122.7 to 124.8
      - 13
    * - north
      - ``ld_data``
      - M5, M7
-     - 128.8 to 170.0
+     - 128.9 to 170.2
      - 256
    * - north
      - ``scan_in``, ``scan_out``
@@ -203,22 +205,22 @@ exact shape is in ``mxu.lef``.
    * - west
      - ``lnk_in_data``
      - M4, M6
-     - 96.5 to 116.2
+     - 96.7 to 116.7
      - 288
    * - west
      - ``lnk_in_valid``
-     - M6
+     - M4
      - 139.4
      - 1
    * - east
      - ``lnk_out_data``
      - M4, M6
-     - 96.2 to 116.1
+     - 96.4 to 116.6
      - 288
    * - east
      - ``lnk_out_valid``
-     - M6
-     - 137.4
+     - M4
+     - 137.6
      - 1
 
 The scan ports are split between the two ends of the north edge, and the LEF
@@ -229,30 +231,37 @@ Power
 -----
 
 The block's supply pins are ``VDD`` and ``VSS`` on M9. Each is a set of 19
-vertical straps, 1.6 µm wide, running from 1.07 to 313.48 µm over the height
+vertical straps, 2 µm wide, running from 1.07 to 313.48 µm over the height
 of the die at a pitch of 10.8 µm. The SoC connects its supply to these
 straps at the bump array below, which is where the block's static IR-drop
 analysis feeds its grid. Each pad is 16 µm and feeds its strap at three
 points 6 µm apart.
 
-.. table:: Supply straps and bumps on M9
+.. table:: Supply straps and bumps on M9 (run 23)
 
    ====  ====================================  =====================================
    Rail  Straps (x of the centre, µm)          Bumps (x and y of the pad centres, µm)
    ====  ====================================  =====================================
-   VDD   15.08 + 10.8 k, k = 0 to 18           x = 15.08 + 43.2 i, i = 0 to 4,
+   VDD   14.88 + 10.8 k, k = 0 to 18           x = 15.08 + 43.2 i, i = 0 to 4,
                                                y = 25.88 + 43.2 j, j = 0 to 6
-   VSS   11.88 + 10.8 k, k = 0 to 18           x = 33.48 + 43.2 i, i = 0 to 4,
+   VSS   11.68 + 10.8 k, k = 0 to 18           x = 33.48 + 43.2 i, i = 0 to 4,
                                                y = 47.48 + 43.2 j, j = 0 to 6
    ====  ====================================  =====================================
+
+Below the M9 straps lie horizontal M8 straps of the same width and pitch,
+and the mesh reaches the tiles' M6 supply pins and the top's own M5 and M6
+straps through M7. The top's M5 straps stand in pairs every 2.7 µm, so that
+no cell is more than 1.35 µm of rail from one, and they stop 2 µm short of
+each tile, clear of the wires into its pins. The SRAMs' M4 rails are reached
+by M5 straps of their own (see the *Hamal-MXU plan*, section Power).
 
 The specification limits the static IR drop to 2% per rail. The block shares
 it out as 0.5% inside a tile and 1.5% in the top's grid, measured from the
 bumps, so the SoC's own drop up to the bumps is outside the block's share. The
-top's analysis draws each tile's power under the testbench's sustained
-workload (7.65 mW at TT) and the specification's estimates for the SRAMs
-(4 mW per 256x128, 2.5 mW per 256x64 and 1.5 mW per 256x32), so its drop is
-an estimate.
+top's analysis draws each tile's power from the tile's own sign-off run under
+the testbench's sustained workload (7.62 mW at TT) and the specification's
+estimates for the SRAMs (4 mW per 256x128, 2.5 mW per 256x64 and 1.5 mW per
+256x32), so its drop is an estimate.
 
 Clocks
 ------
@@ -260,55 +269,113 @@ Clocks
 ``core_clk`` (888.89 ps) and ``fab_clk`` (1,666.67 ps) enter on the north edge
 and are asynchronous to each other. The block was closed with 27 ps of setup
 and 8 ps of hold uncertainty on ``core_clk``, 50 ps and 8 ps on ``fab_clk``,
-and 5% of on-chip variation. The top clocks its own registers and the SRAMs at
-about the tiles' internal insertion delay, so the core-clock skew across the
-hierarchy stays within the specification's 100 ps.
+and 5% of on-chip variation. The top clocks its own registers at about the
+tiles' internal insertion delay, so the core-clock skew across the hierarchy
+stays within the specification's 100 ps. Each SRAM is clocked ahead of the
+registers that launch into its inputs, by a short chain of clock buffers of
+its own, so that those inputs meet the macro's hold from the clock rather
+than from delay cells. The SRAMs' clock pins count in the spread across the
+hierarchy (see the *Hamal-MXU plan*, section SRAM clocks).
 
 The latency that matters to the SoC is the one at the reference registers,
 because every port budget counts from there. The SoC meets the budgets when
 its registers at these ports are clocked at that latency after the same edge
 at the block's clock pin. Any difference comes off the budget or adds to it.
 
-.. table:: Clock arrival after the edge at the block's clock pin, mean of
-   early and late (run 519bff0)
+.. list-table:: Clock arrival after the edge at the block's clock pin, mean of early and late (run 23)
+   :header-rows: 1
 
-   ==========================================  ==========  ==========
-   Pins                                        SS (ps)     FF (ps)
-   ==========================================  ==========  ==========
-   ``core_clk`` reference register             403.7       241.8
-   ``core_clk`` at the top's 5,794 registers   383 to 422  227 to 256
-   ``core_clk`` at the 9 SRAMs                 410 to 440  245 to 270
-   ``core_clk`` at the 8 tiles' clock pins     229 to 232  137 to 140
-   registers inside a tile, from its pin       197 to 209  108 to 117
-   ``core_clk`` at all 28,635 registers of     409 to 468  241 to 287
-   both levels, late arrival (flat timing)
-   ``fab_clk`` reference register              316.3       185.0
-   ``fab_clk`` at the top's 749 registers      297 to 323  184 to 193
-   ==========================================  ==========  ==========
+   * - Pins
+     - SS (ps)
+     - FF (ps)
+   * - ``core_clk`` reference register
+     - 433.9
+     - 253.6
+   * - ``core_clk`` at the top's 5,794 registers
+     - 418 to 466
+     - 247 to 278
+   * - ``core_clk`` at the 9 SRAMs
+     - 382 to 415
+     - 234 to 250
+   * - ``core_clk`` at the 8 tiles' clock pins
+     - 257 to 268
+     - 154 to 162
+   * - registers inside a tile, from its pin
+     - 197 to 209
+     - 108 to 117
+   * - ``core_clk`` at the 28,626 registers of both levels and the 9 SRAMs, late arrival (flat timing)
+     - 405 to 497
+     - 248 to 296
+   * - ``fab_clk`` reference register
+     - 290.1
+     - 174.7
+   * - ``fab_clk`` at the top's 749 registers
+     - 285 to 303
+     - 166 to 175
 
-.. table:: Timing at the ports in ``func`` (run 519bff0)
+.. list-table:: Timing at the ports in ``func`` (run 23)
+   :header-rows: 1
 
-   =====================  =====  ===============  ===============  =========  =========
-   Ports                  Dir    Latest change    Earliest change  Setup      Hold
-                                 at SS (ps)       at FF (ps)       slack at   slack at
-                                                                   SS (ps)    FF (ps)
-   =====================  =====  ===============  ===============  =========  =========
-   ``ld_ready``           out    705.1            336.3            189.0      103.0
-   ``out_valid``,         out    748.4            319.8            189.6      86.5
-   ``out_last``,
-   ``out_data``
-   ``fault``              out    712.6            355.7            270.4      122.4
-   ``ahb_hreadyout``,     out    594.4            246.5            692.9      65.5
-   ``ahb_hresp``,
-   ``ahb_hrdata``
-   ``lnk_out_*``          out    884.5            272.9            236.9      91.8
-   ``ld_valid``,          in                                       56.3       20.0
-   ``ld_addr``,
-   ``ld_data``
-   ``out_ready``          in                                       155.2      30.1
-   AHB-Lite inputs        in                                       123.4      27.0
-   ``lnk_in_*``           in                                       239.5      8.5
-   =====================  =====  ===============  ===============  =========  =========
+   * - Ports
+     - Dir
+     - Latest change at SS (ps)
+     - Earliest change at FF (ps)
+     - Setup slack at SS (ps)
+     - Hold slack at FF (ps)
+   * - ``ld_ready``
+     - out
+     - 693.2
+     - 336.7
+     - 231.1
+     - 91.2
+   * - ``out_valid``, ``out_last``, ``out_data``
+     - out
+     - 806.3
+     - 356.1
+     - 162.0
+     - 110.5
+   * - ``fault``
+     - out
+     - 807.6
+     - 400.2
+     - 205.8
+     - 154.7
+   * - ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata``
+     - out
+     - 587.0
+     - 236.3
+     - 672.8
+     - 65.2
+   * - ``lnk_out_*``
+     - out
+     - 822.3
+     - 261.6
+     - 271.6
+     - 90.4
+   * - ``ld_valid``, ``ld_addr``, ``ld_data``
+     - in
+     -
+     -
+     - 68.7
+     - 27.9
+   * - ``out_ready``
+     - in
+     -
+     -
+     - 82.8
+     - 38.3
+   * - AHB-Lite inputs
+     - in
+     -
+     -
+     - 187.7
+     - 15.4
+   * - ``lnk_in_*``
+     - in
+     -
+     -
+     - 283.0
+     - 6.2
 
 The output columns give when each output group changes after the clock edge
 at the block's clock pin, at the slow and the fast corner. The slacks are
@@ -419,12 +486,18 @@ shifts on the rising edge of its own clock. In ``func`` ``scan_en`` must be
 held low. Each chain holds the flops of one clock domain only, so no lockup
 latch is needed between chains.
 
+The chains are stitched by location after the first global placement. Once
+the clock tree stands, each chain keeps its flops and ports but visits them
+clock net by clock net, so that a flop's scan input nearly always comes from
+a flop on the same leaf net of the tree and the shift path's hold carries
+little skew (see the *Hamal-MXU plan*, section Scan).
+
 The polarity is that of the data at ``scan_out`` against the data shifted in,
 after the chain's length in cycles. The table comes from tracing the chains
 through the final netlists and shifting a pattern through every one of them
 in simulation (``make scan-shift``).
 
-.. table:: Scan chains (run 519bff0)
+.. table:: Scan chains (run 23)
 
    ==========================  ========  ===============  ==========  ===============
    Chains                      Clock     Owner            Flops each  Polarity
@@ -446,7 +519,7 @@ SRAM macros
 The kit supplies its SRAMs as views only, a LEF abstract and one typical
 timing view each, with no layout.
 
-.. table:: SRAM instances (run 519bff0)
+.. table:: SRAM instances (run 23)
 
    ====================  ====================  ============  =================  ===========
    Instance              Macro                 Size (µm)     Origin (µm)        Orientation
@@ -484,11 +557,11 @@ The top uses ``mxu_tile`` as a hard macro by its views, as the SoC uses
 ``mxu``. The tile is 45.792 × 89.64 µm. Its abstract obstructs M1 to M6 over
 the whole outline, and the top's wires cross it on M7. All 218 signal pins
 lie on the tile's south edge on M5, between 0.8 and 44.8 µm from its west end
-(run 519bff0). The tile's supply pins are 16 ``VDD`` and 16 ``VSS`` straps
+(run 23). The tile's supply pins are 16 ``VDD`` and 16 ``VSS`` straps
 on M6, each 0.288 µm high across 43.63 µm of its width at a pitch of 5.4 µm,
 which the top's grid reaches through M7.
 
-.. table:: Tile instances in ``mxu`` (run 519bff0)
+.. table:: Tile instances in ``mxu`` (run 23)
 
    ================================  =================  ===========
    Instances                         Origin y (µm)      Orientation
@@ -508,18 +581,23 @@ black box, and its layout and sign-off read the views of each corner. The
 tile's functional ports have 20% of the core period outside the tile
 (177.78 ps) and its scan ports 30%. The top drives and takes every tile port
 from registers beside the tile's pins, and only ``stall`` reaches logic
-inside the tile before a register. The flat timing checks the stall and
-broadcast paths across both levels with the tiles' routed netlists and
-parasitics.
+inside the tile before a register. The flat timing checks the stall,
+broadcast and weight paths and the SRAMs' inputs and reads across both
+levels, with the tiles' routed netlists and parasitics. Its spread counts the
+SRAMs' clock pins with every register of both levels.
 
-.. table:: Flat timing across both levels (run 519bff0)
+.. table:: Flat timing across both levels (run 23)
 
-   =================================  ===========  ===========
-   Section                            SS (ps)      FF (ps)
-   =================================  ===========  ===========
-   stall, setup slack (320 paths)     129.2        506.7
-   stall, hold slack                  280.0        136.2
-   broadcast, setup slack (288)       406.9        640.4
-   broadcast, hold slack              134.7        54.5
-   core-clock skew, 28,635 registers  59.2         46.0
-   =================================  ===========  ===========
+   =========================================================  ===========  ===========
+   Section                                                    SS (ps)      FF (ps)
+   =========================================================  ===========  ===========
+   stall, setup slack (320 paths)                             183.2        529.1
+   stall, hold slack                                          293.6        140.0
+   broadcast, setup slack (288)                               384.0        630.5
+   broadcast, hold slack                                      117.8        50.4
+   weight, setup slack (2,048)                                201.2        419.4
+   weight, hold slack                                         45.3         15.7
+   SRAM inputs and reads, setup slack (1,178)                 146.8        441.0
+   SRAM inputs and reads, hold slack                          100.6        17.3
+   core-clock spread, 28,626 registers and 9 SRAM clock pins  91.4         48.0
+   =========================================================  ===========  ===========
