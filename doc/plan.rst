@@ -573,8 +573,8 @@ along its thin M1 and M2 rails. The core's M5 straps therefore stand every
 2.7 µm, so that no cell is more than 1.35 µm of rail from one, and stop 2 µm
 short of each tile, clear of the wires into its pins. The M8 and M9 straps
 are 2 µm wide, since their 0.4 Ω per square carries each bump's current
-sideways to the band, and they keep their centres under the bumps' feed
-points.
+sideways to the band. Their centres moved 0.2 µm west, and the bumps' feed
+points still lie on them.
 
 Targets
 -------

@@ -53,7 +53,7 @@ What stays open
   and they are black boxes in DRC and LVS.
 * The top holds 3,504 hold cells, mostly on the data inputs of the load port
   and the fabric link and on paths between gated branches of its clock tree.
-* The core clock's spread across the hierarchy is 91.5 ps at SS against
+* The core clock's spread across the hierarchy is 91.4 ps at SS against
   100 ps.
 * Reordered scan chains end up to about 300 µm from their ``scan_out``
   ports.

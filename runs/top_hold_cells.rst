@@ -102,7 +102,7 @@ specification's SRAM estimates and on 7.62 mW for each tile (7.65 mW in run
      - +146.8 ps, +17.3 ps
    * - core-clock spread with the SRAM clock pins, SS and FF
      - 59.2 ps, 46.0 ps
-     - 91.5 ps, 48.0 ps
+     - 91.4 ps, 48.0 ps
    * - the top's static drop, VDD and VSS
      - 1.44%, 1.38%
      - 1.23%, 1.18%

@@ -113,8 +113,8 @@ Fix
 ---
 
 The first try widened the M8 and M9 straps from 1.6 to 2 µm (the widest that
-pdngen builds on these layers) about the same centres, under the bumps' feed
-points. It brought the band's median to 0.40% and its 95th percentile to
+pdngen builds on these layers), with their centres 0.2 µm west and the
+bumps' feed points still on them. It brought the band's median to 0.40% and its 95th percentile to
 0.62%, but the worst point moved to another leaf buffer beside a halo
 (run 19)::
 

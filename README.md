@@ -59,7 +59,7 @@ Open points, none of them a sign-off failure:
   the mean arrival that the port budgets count from, and on paths between
   gated branches of the tree that the routed clock makes later than the
   placement estimate (`runs/top_hold_cells.rst`).
-- The core clock's spread across the hierarchy is 91.5 ps at SS with
+- The core clock's spread across the hierarchy is 91.4 ps at SS with
   the SRAMs' clock pins, against 100 ps: the SRAMs' lead for hold is bounded
   by it.
 - Reordered scan chains end where the walk by clock net ends, up to about
@@ -89,7 +89,7 @@ Open points, none of them a sign-off failure:
 | Channels between tiles | at most 10 um | 6.0 um |
 | Layers | M1-M6 in tiles, M1-M7 at the top, M8-M9 power | as planned |
 | SLVT share | at most 25% of cells at each level | 10.1% (tile), 9.5% (top) |
-| Core-clock skew across the hierarchy | within 100 ps | 91.5 ps at SS, 48.0 ps at FF, with the SRAMs' clock pins |
+| Core-clock skew across the hierarchy | within 100 ps | 91.4 ps at SS, 48.0 ps at FF, with the SRAMs' clock pins |
 | Static IR drop | within 2% per rail (0.5% tile, 1.5% top) | tile 0.27% (VDD) and 0.31% (VSS), top 1.23% (VDD) and 1.18% (VSS) |
 | Cells | about 226,000 (estimate) | 121,008 (8 x 12,782 in the tiles and 18,752 of the top's own, buffers and ties aside) |
 | Power under the workload at TT | | tile 7.62 mW, top 134.7 mW (estimate) |
