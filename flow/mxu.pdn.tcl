@@ -8,7 +8,7 @@ set_voltage_domain -name Core -power VDD -ground VSS
 
 # rails, the top's own M5 and M6 straps, M7 over everything, and the M8 and M9 mesh that the bumps feed
 # the M5 straps stand every 2.7 um, so that a row beside an SRAM's halo reaches one within 1.35 um of
-# rail; the M8 and M9 straps are 2 um wide about the same centres, under the bumps' feed points
+# rail; the M8 and M9 straps are 2 um wide, and the bumps' feed points still lie on them
 define_pdn_grid -name top -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
