@@ -382,9 +382,11 @@ up to whole rows (0.27 µm) and sites (0.054 µm). The planning outline of
 
 A tile has about 218 signal pins at P = 4: 64 for weights, 35 for the
 broadcast, 57 for scale and bias writes, 50 for the drain, and clock, reset,
-stall and scan. They sit on M5 at every second track (0.096 µm) in the middle
-21 µm of the south edge, to keep the broadcast short (see `Timing
-budgets`_).
+stall and scan. The first plan put them on M5 at every second track
+(0.096 µm) in the middle 21 µm of the south edge, to keep the broadcast
+short (see `Timing budgets`_). As built they spread over 0.8 to 44.8 µm of
+the edge, the signal pins other than scan over about 35 µm, and the
+broadcast still meets its budget with margin (see the flat timing record).
 
 Die
 ~~~
@@ -452,9 +454,10 @@ On the north edge ``core_clk``, ``core_rst_n``, the ``out_`` ports and
 ``fault`` sit at the centre above the spine's centre, with ``ahb_``,
 ``fab_clk`` and ``fab_rst_n`` west of them. ``ld_`` spreads across the band
 above the SRAMs, and ``scan_`` sits at the two ends. North-edge pins lie on
-M5, over the SRAMs' M1 to M4 obstructions. The link enters on the west edge
-and leaves on the east edge within the spine's 35 µm. Its 289 pins on every
-second M4 track (0.096 µm) take 27.7 µm. The south edge has no pins.
+M5 and M7, over the SRAMs' M1 to M4 obstructions. The link enters on the
+west edge and leaves on the east edge, its data within the spine's 35 µm on
+M4 and M6, and its two valid pins just north of the spine. The south edge
+has no pins.
 
 Timing budgets
 --------------

@@ -32,7 +32,7 @@ the four-state check and the floorplan check, with each of their bad inputs
 failing as it must. `make handoff` on the same checkout builds the hand-off
 views. The figures below come from that run (run 23 of `runs/table.rst`,
 recorded in `runs/release.rst` and `runs/signoff.csv`); later commits change
-only documents and run records. The RTL is frozen at
+only documents, run records and one comment of the grid script. The RTL is frozen at
 commit e8cca17; since then only the RTL's internal assertions returned, which
 synthesis removes, with the netlists unchanged.
 
