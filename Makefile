@@ -6,11 +6,12 @@ TOP_DESIGN ?= design.json
 export PLATFORM_DIR
 
 # a copy of each source in the build folder, written only when its content changes, so that a new
-# checkout of unchanged files redoes no step
+# checkout of unchanged files redoes no step; an unchanged source takes the copy's date, and the check
+# runs under make -n too, so that -n shows only what a real call would redo
 SOURCE = $(BUILD)/source
 $(SOURCE)/%: %
-	@mkdir -p $(@D)
-	@cmp -s $< $@ || cp $< $@
+	+@mkdir -p $(@D)
+	+@cmp -s $< $@ && touch -r $@ $< || cp $< $@
 
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 TILE_RTL = $(call design_files,$(TILE_DESIGN))
@@ -90,6 +91,13 @@ $(TILE)/%: export CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_L
 $(TILE)/%: export CTS_MAX_SLEW = 50
 $(TILE)/%: export CTS_MAX_SKEW = 20
 # hold inside a tile reads a few ps worse in flat timing than alone
+# the tile has no SRAMs and is timed alone, so it sets none of the top's clock-chain values, which
+# it would otherwise inherit when a top target reaches it
+$(TILE)/%: export SRAM_CLOCK_LEAD =
+$(TILE)/%: export SRAM_CLOCK_STEP =
+$(TILE)/%: export SRAM_CLOCK_EXTRA =
+$(TILE)/%: export CLOCK_SPREAD_LIMIT =
+$(TILE)/%: export SRAM_CLOCK_MARGIN =
 $(TILE)/%: export SETUP_MARGIN = 10
 $(TILE)/%: export HOLD_MARGIN = 10
 $(TILE)/%: export ROUTING_ADJUSTMENT = 0.25
@@ -135,6 +143,8 @@ $(TOP)/%: export RESULTS_DIR = $(TOP)
 $(TOP)/%: export REPORTS_DIR = $(TOP)/reports
 $(TOP)/%: export SDC_FILE = constraints/mxu.sdc
 $(TOP)/%: export NETLIST = $(TOP)/synth.v
+$(TOP)/%: export CORE_UTILIZATION =
+$(TOP)/%: export CORE_ASPECT_RATIO =
 $(TOP)/%: export PLACE_DENSITY = 0.60
 $(TOP)/%: export MIN_ROUTING_LAYER = M2
 $(TOP)/%: export MAX_ROUTING_LAYER = M7
@@ -193,8 +203,8 @@ LAYOUT_SETTINGS = THREADS CORE_UTILIZATION CORE_ASPECT_RATIO PLACE_DENSITY MIN_R
 	SIGNAL_WIRE_LAYERS
 .PHONY: FORCE
 %/settings: FORCE
-	@mkdir -p $(@D)
-	@printf '%s\n' $(foreach setting,$(LAYOUT_SETTINGS),"$(setting)=$($(setting))") | cmp -s - $@ \
+	+@mkdir -p $(@D)
+	+@printf '%s\n' $(foreach setting,$(LAYOUT_SETTINGS),"$(setting)=$($(setting))") | cmp -s - $@ \
 		|| printf '%s\n' $(foreach setting,$(LAYOUT_SETTINGS),"$(setting)=$($(setting))") > $@
 
 # clock tree, repair, routing and the final layout of each level
