@@ -17,5 +17,13 @@ if {[file tail $::env(STAGE_SCRIPT)] eq "views.tcl" && $::env(DESIGN_NAME) eq "m
   lappend allowed LPN-0006
 }
 
+# the ECO changes nets of a layout whose parasitics are read from its extraction, and the timer
+# estimates each changed net anew (STA-3192); on the routed layout the placer finds room for some new
+# cells a few rows away from where they are wanted (DPL-9537), which the ECO's timing after routing
+# judges
+if {[file tail $::env(STAGE_SCRIPT)] eq "eco.tcl"} {
+  lappend allowed STA-3192 DPL-9537
+}
+
 check_run -allow $allowed $::env(STAGE_CHECKS)
 source $::env(STAGE_SCRIPT)
