@@ -7,6 +7,9 @@ from the first review and R10 to R13 from a second review of the revised
 plan. R14 to R24 come from a review of the change to the top's clock plan
 (the SRAMs clocked ahead of their launching registers, and the scan chains
 ordered by clock net), made on its first layout before the plan was revised.
+E1 to E5 come from the review of the plan for release 1.1, the checker
+self-test made as an ECO, and F1 to F6 from a review of that change's RTL,
+specification and ECO method before the ECO's layout was run.
 The plan has been changed as the fix column says, and each finding is covered
 by a testbench run or a flow run, or stays open where the fix column says so.
 
@@ -271,3 +274,116 @@ by a testbench run or a flow run, or stays open where the fix column says so.
        only when one of them changes, and each level's floorplan depends on
        it.
      - the Makefile
+   * - E1
+     - One fixed inverted bit cannot find a stuck compare bit. With compare
+       bit 5 stuck at equal, a self-test that inverts another bit faults and
+       the checker is taken as working, and a later real error of 32 differs
+       in bit 5 alone and is missed. One fixed bit covers 1 of 48 compare
+       bits.
+     - serious
+     - ``INJECT_BIT`` (6 bits) selects the inverted bit, so a walk over 48
+       passes tests every compare bit. The ECO's cell goal is 400.
+     - ``inject`` run, walk of ``INJECT_BIT`` over 0 to 47 and one value
+       above, every pass logged with all P pixels
+   * - E2
+     - A start queued behind the self-test pass clears its outcome. With one
+       group, ``FAULTED`` and ``FAULT_COUNT`` are set, the queued start is
+       accepted two cycles after the pass ends and clears both, and the
+       fabric's status copy shows ``FAULTED`` only about one time in five.
+     - serious
+     - The specification says that software reads the outcome before the
+       next ``START``.
+     - ``inject`` run, five orders of a start queued behind a pass, the
+       outcome read while it waits and after its acceptance
+   * - E3
+     - A real error in the first group can cancel the injected bit. A
+       difference of 2^b in pixel 0 of group 0, with b the inverted bit,
+       leaves the pixel equal, and the outcome looks like a broken checker.
+     - serious
+     - The first group of a self-test pass is stated as not checked for real
+       faults. Later groups are checked as usual.
+     - ``inject`` run, a real mismatch planted in group 1 to 3 of a
+       self-test pass, with and without back-pressure
+   * - E4
+     - ``cells_moved`` 0 conflicts with resizing. A gate upsized by repair
+       no longer fits at its origin among locked neighbours, the legalizer
+       shifts it one site, and the frozen check counts a moved cell.
+     - serious
+     - Repair may size and buffer only the new logic. Every released cell
+       and every net that the patch leaves as it was is held, and a released
+       cell that repair shifts goes back to its place before the new cells
+       are legalized.
+     - the ECO's sign-off: frozen check, ``cells_moved`` 0 and
+       ``cells_resized`` 0
+   * - E5
+     - A reset test fixed at one point contradicts the specified reset
+       timing. ``fab_rst_n`` falling one core cycle before the acceptance
+       edge still lets the start be accepted with its injection, so a test
+       that a reset between the write and the accepted start leaves no
+       injection fails a correct design.
+     - serious
+     - Each reset's edge is swept over every cycle of the start transfer.
+       Each ``START`` is accepted once with its own fields or discarded, and
+       no later start inherits them.
+     - ``inject`` run, both reset sweeps of 48 core cycles, each followed by
+       a plain start that must not fault
+   * - F1
+     - The crossing entry of the start snapshot did not list the new
+       snapshot flops, so the 7 new crossings from the fabric to the core
+       clock had no scheme and the crossing check would fail.
+     - minor
+     - The ECO's sign-off configuration lists them as qualified, with their
+       reason.
+     - the ECO's sign-off, crossing check
+   * - F2
+     - The plan timed only the XOR inside the spine. The copied
+       ``INJECT_BIT`` and ``INJECT`` flops sit by the host in the SRAM band,
+       up to about 307 µm from the decoder's loads at the expected-sum
+       register, and an unbuffered wire of that length breaks the slew limit
+       and leaves the setup slack between about -110 and +220 ps.
+     - minor
+     - The ECO repairs the new nets for slew, load and setup, with every
+       released cell and net held. The new flops are placed where their
+       loads and drivers pull them, and the copy lands in the spine.
+     - the ECO's sign-off, slack and electrical checks, and the flat timing
+       of the ECO at SS
+   * - F3
+     - The new snapshot flops take ``ahb_hwdata`` straight from the input
+       buffer, without the 41 ps of write select that the configuration
+       registers have, which leaves about -15 to -22 ps of hold at FF on 7
+       endpoints.
+     - minor
+     - Delay cells go in front of every endpoint of the patch that misses
+       hold by the margin plus 10 ps for routing.
+     - the ECO's sign-off, slack check at FF
+   * - F4
+     - The specification said that a compare bit stuck at equal in one pixel
+       shows as P - 1 pixels, but the pixels of a group go through one
+       48-bit compare in turn. Such a fault gives no pulse and
+       ``FAULT_COUNT`` = 0 in the pass of that bit.
+     - minor
+     - The specification says so.
+     - ``inject`` run, which fails on any bit of the walk that does not
+       fault
+   * - F5
+     - The plan compared every register on random values of every input
+       port, ``scan_en`` included. The routed flops are scan flops and the
+       resynthesized ones are not, so every flop would compare as changed,
+       and a rare value such as a decoder output would match a routed net
+       that is always 0.
+     - minor
+     - The compare takes the functional inputs alone (data, enables, macro
+       inputs, output ports), and a net matches only where its value is
+       informative in the lanes. The equivalence check proves the result.
+     - the patch's report (48 inputs changed, 15 registers new, none
+       removed) and the ECO's sign-off, equivalence check
+   * - F6
+     - The new flops are new sinks of the released clock tree, and a patch
+       cut at the pixel select's output instead of the old input would leave
+       the 49 buffers in front of the expected-sum register without a load,
+       so they would be removed and counted by the frozen check.
+     - minor
+     - The 15 flops are listed as exceptions with their reason, and the XOR
+       goes on each register's old input net, so no released cell is
+       removed.
+     - the ECO's sign-off, frozen check with ``cells_removed`` 0

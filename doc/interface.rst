@@ -274,7 +274,9 @@ An access is answered with ERROR, and has no effect, when:
      - core
      - WO, reads 0
      - 0
-     - bit 0 ``START``: writing 1 requests a pass
+     - bit 0 ``START``: writing 1 requests a pass. Added in release 1.1:
+       bit 1 ``INJECT`` and bits 7:2 ``INJECT_BIT``, taken with ``START``
+       (see `Checker self-test`_)
    * - ``0x008``
      - ``STATUS``
      - core
@@ -347,6 +349,43 @@ next fault or a core reset.
 Register bits outside the listed fields read 0 and ignore writes. Writing 0 to
 ``START`` has no effect. A read in the transfer after a write to the same
 register returns the new value.
+
+Checker self-test
+-----------------
+
+Added in release 1.1. Software tests the checker by passes that must fault
+in a known way. A ``CTRL`` write with ``START`` = 1 and ``INJECT`` = 1 starts
+a self-test pass. ``INJECT`` and ``INJECT_BIT`` are taken with the five
+configuration registers at the start write and belong to that start alone.
+An accepted start copies them into the pass, a start discarded by a reset
+takes them with it, and no later start inherits them. A ``CTRL`` write with
+``START`` = 0, or one answered with ERROR, stores nothing.
+
+In a self-test pass with ``INJECT_BIT`` b from 0 to 47, bit b of the
+predicted sum ``S_p`` of every pixel of the pass's first group (group 0) is
+inverted ahead of the compare. Without a real error every pixel of that group
+then differs from its sum in bit b alone, and the difference goes through the
+same compare as a real one. Group 0 therefore faults with all P pixels: one
+``fault`` pulse at the latency given in `Fault output`_, and once the status
+has reached the fabric side ``FAULTED`` = 1, ``FAULT_COUNT`` = 1 and
+``FAULT_GROUP`` = 0 with P pixels in bits 18:16. The pixels of a group are
+compared one after another on the same 48-bit compare, so a compare bit stuck
+at equal shows as a self-test pass with that bit that does not fault
+(``FAULT_COUNT`` = 0). A walk of b over 0 to 47 tests every compare bit for every pixel.
+``INJECT_BIT`` values 48 to 63 invert no bit, and such a pass is checked as
+one without ``INJECT``.
+
+Group 0 of a self-test pass is not checked for real faults, since a real
+difference of 2^b in a pixel cancels the inverted bit. Every later group of
+the pass is checked as usual, and a real mismatch there is recorded and
+signalled as in any pass. ``out_data`` and every other output are exactly as
+in the same pass without ``INJECT``.
+
+An accepted start clears ``FAULTED`` and ``FAULT_COUNT``, so software reads
+``STATUS``, ``FAULT_COUNT`` and ``FAULT_GROUP`` after a self-test pass ends
+and before it writes the next ``START``. A start written during the self-test
+pass is held as usual, and its acceptance at the end of the pass clears the
+outcome before it may have been read.
 
 Resets
 ------

@@ -618,3 +618,90 @@ PIXELS   Tile cells  Tile cell area (µm²)    Top's own cells
 The flow's synthesis, which keeps every register, gives 12,787 tile cells
 (1,998 µm²) and 18,754 cells of the top's own (29,829 µm² with the nine SRAMs
 and eight tiles as macros). Run records in ``runs/`` give the later counts.
+
+Release 1.1: checker self-test
+------------------------------
+
+Release 1.1 adds the checker self-test of the interface specification
+(section "Checker self-test") as a functional ECO on the routed top of release
+1.0. The tile, the outline, the pins, the power grid and the clock tree stay as
+released, and no cell of 1.0 moves.
+
+Logic
+~~~~~
+
+``INJECT`` and ``INJECT_BIT`` are bits 1 and 7:2 of the ``CTRL`` write data.
+They join the start snapshot, 7 flops behind the snapshot's clock gate, which
+opens only on an accepted ``START`` write, so a write with ``START`` = 0 or an
+ERROR loads nothing. The core copies them with the configuration when it
+accepts the start, into 7 flops behind the copy's clock gate, which a core
+reset clears. A start discarded by a reset never reaches the copy, and the
+next accepted start overwrites it.
+
+The checker holds one more flop, the test-group flag. An accepted start sets
+it to the pass's ``INJECT`` and the release of the queue head clears it, on
+the edge at which the first group's last pixel takes its predicted sum. While
+it is set, a 6-to-48 decoder of ``INJECT_BIT`` selects one bit, which an XOR
+inverts on the input of the expected-sum register as that register is loaded
+from the queue head. The compare, the mismatch count, the fault pulse and the
+fault log are unchanged, so the self-test uses the same path as a real fault
+and the same latency. ``INJECT_BIT`` values 48 to 63 decode to no bit.
+
+The new snapshot flops cross to the core clock exactly as the five
+configuration snapshots do: they are held from the ``START`` write until the
+acknowledge, and the copy loads only when the synchronized request is seen.
+The crossings' entry for the start snapshot lists them with the others.
+
+Scan and timing
+~~~~~~~~~~~~~~~
+
+The 15 new flops are scan flops like every other. The 7 snapshot flops join
+a fabric chain and the 8 core flops a core chain, each beside a flop on the
+same leaf clock net, so no chain crosses a domain and each grows by a few
+flops, well under 1,000. The XOR adds one gate to the path from the queue
+head through the 4-to-1 pixel select into the expected-sum register, a path
+inside the spine. The copied fields are static through a pass but are timed
+in one cycle like every other path, with no exception, and their nets run from
+the host by the SRAM band to the spine, up to about 300 µm, so they are
+buffered by the ECO's repair. The snapshot flops take ``ahb_hwdata`` within
+the AHB-Lite input budget but straight from the input buffer, without the
+write select that the configuration registers have, so they need delay cells
+for hold at the fast corner.
+
+ECO
+~~~
+
+The patched RTL is synthesized with the release's own script. The stage then
+simulates the routed 1.0 netlist and the new netlist on the same random
+values of every register output, input port and macro output, in 8,192 lanes
+at once, and compares the functional inputs of every register, clock gate and
+macro (data and enables, with the scan pins left out, since the routed flops
+are scan flops and the new ones are not) and every output port. Where an input
+differs, or a register is new, the new netlist's fan-in cone is copied into
+the routed database down to nets whose values equal a routed net. A value that
+is 1 or 0 in fewer than 16 lanes matches nothing, so that a rare value such as
+a decoder output cannot take a routed net that is always 0. Where the new input
+equals the old one inverted under a condition that the new netlist forms on a
+net of its own, one XOR on the old input net takes the place of the cone, so
+that every released gate and hold cell of that path stays. For the 48 bits of
+the expected-sum register this is the whole change, and the patch removes no
+released cell.
+
+New flops are scan flops on the leaf clock net and scan enable of the nearest
+released register of their clock, and join its chain just ahead of it, never
+next to a synchronizer's stage. New cells are placed at the mean of the cells
+that they share a net with and legalized with every released cell locked.
+Repair then sizes and buffers the new logic for slew, load and setup, with
+every released cell and every net that the patch left as it was held, and a
+released cell that repair shifts goes back to its place. Delay cells go in
+front of each endpoint of the patch whose hold slack at either corner, on the
+released parasitics and estimates for the changed nets, lies under the margin
+plus 10 ps for routing. The wires of every net whose pins changed are removed,
+those nets are routed globally, and the flow's own steps route them in
+detail, fill and extract.
+
+The sign-off of the ECO holds the ports, pins, outline, placement and clock
+tree of the released top, with the 15 new flops listed as new sinks of the
+tree, and has its own goals of no moved cell and at most 400 added. Its
+equivalence check proves the ECO's netlist equal to the resynthesized RTL,
+which also covers the random matching.
