@@ -18,6 +18,7 @@ TILE_RTL = $(call design_files,$(TILE_DESIGN))
 TOP_RTL = $(call design_files,$(TOP_DESIGN))
 TILE = $(BUILD)/mxu_tile
 TOP = $(BUILD)/mxu
+ECO = $(BUILD)/mxu_inject
 SRAMS = fakeram_256x128 fakeram_256x64 fakeram7_256x32
 SRAM_LIBS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(sram).lib)
 SRAM_LEFS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef)
@@ -58,16 +59,18 @@ test-check-floorplan: $(TILE)/floorplan_north_pin.fail $(TILE)/floorplan_slvt_sh
 test:
 	tests/run.sh
 
-# both levels rebuilt from their sources to the final layout, then judged, the tile first, since the
-# top's sign-off reads the tile's
+# both levels of release 1.0 and the ECO of release 1.1 rebuilt from their sources to the final
+# layout, then judged, the tile first, since the tops' sign-off reads the tile's
 signoff:
-	rm -rf $(TILE) $(TOP) $(BUILD)/sram $(SCAN)
-	$(MAKE) tile-final tile-equiv top-final
-	$(MAKE) flat-timing check-floorplan xcheck scan-shift test-flat-timing test-check-floorplan test-scan-shift test-handoff
-	tile=0; top=0; \
+	rm -rf $(TILE) $(TOP) $(ECO) $(BUILD)/sram $(SCAN)
+	$(MAKE) tile-final tile-equiv top-final eco-final
+	$(MAKE) flat-timing check-floorplan xcheck scan-shift test-flat-timing test-check-floorplan test-scan-shift test-handoff \
+		eco-flat-timing eco-check-floorplan eco-xcheck eco-scan-shift
+	tile=0; top=0; eco=0; \
 	signoff run signoff/mxu_tile.toml -D build=$(BUILD) -j $(THREADS) || tile=$$?; \
 	signoff run signoff/mxu.toml -D build=$(BUILD) -j $(THREADS) || top=$$?; \
-	[ $$tile -eq 0 ] && [ $$top -eq 0 ]
+	signoff run signoff/mxu_inject.toml -D build=$(BUILD) -j $(THREADS) || eco=$$?; \
+	[ $$tile -eq 0 ] && [ $$top -eq 0 ] && [ $$eco -eq 0 ]
 
 # tile
 $(TILE)/%: export DESIGN_NAME = mxu_tile
@@ -319,20 +322,21 @@ $(BUILD)/xcheck/xcheck.pass: $(addprefix $(SOURCE)/,$(TOP_RTL)) $(SOURCE)/tests/
 $(TOP)/mxu.lef: $(TOP)/final.odb $(SOURCE)/flow/views.tcl
 	for corner in SS TT FF; do CORNER=$$corner SDC_PORT_DRIVERS=0 $(call layout_step,flow/views.tcl); done
 
-# hand-off views of both levels, with the flat timing report of the stall and broadcast paths
+# hand-off views of release 1.1: the top after the ECO and the tile of release 1.0, which the ECO left
+# as it was, with the flat timing report of the stall and broadcast paths and a list of what each file is
 HANDOFF = $(BUILD)/handoff
-HANDOFF_SDC = $(foreach mode,func shift,$(TOP)/mxu.$(mode).sdc $(TILE)/mxu_tile.$(mode).sdc)
+HANDOFF_SDC = $(foreach mode,func shift,$(ECO)/mxu.$(mode).sdc $(TILE)/mxu_tile.$(mode).sdc)
 .PHONY: handoff test-handoff
-handoff: $(TOP)/final.odb $(TOP)/final.gds $(TOP)/mxu.lef $(TILE)/final.odb $(TILE)/final.gds $(TILE)/mxu_tile.lef \
-		$(addsuffix .pass,$(HANDOFF_SDC)) $(TOP)/flat_timing.SS.pass $(TOP)/flat_timing.FF.pass
+handoff: $(ECO)/final.odb $(ECO)/final.gds $(ECO)/mxu.lef $(TILE)/final.odb $(TILE)/final.gds $(TILE)/mxu_tile.lef \
+		$(addsuffix .pass,$(HANDOFF_SDC)) $(ECO)/flat_timing.SS.pass $(ECO)/flat_timing.FF.pass
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
-	cp $(TOP)/final.odb $(HANDOFF)/mxu.odb
-	cp $(TOP)/final.def $(HANDOFF)/mxu.def
-	cp $(TOP)/final.gds $(HANDOFF)/mxu.gds
-	cp $(TOP)/mxu.lef $(TOP)/mxu.SS.lib $(TOP)/mxu.TT.lib $(TOP)/mxu.FF.lib $(HANDOFF)/
-	cp $(TOP)/final.v $(HANDOFF)/mxu.v
-	cp $(TOP)/final.spef $(HANDOFF)/mxu.spef
+	cp $(ECO)/final.odb $(HANDOFF)/mxu.odb
+	cp $(ECO)/final.def $(HANDOFF)/mxu.def
+	cp $(ECO)/final.gds $(HANDOFF)/mxu.gds
+	cp $(ECO)/mxu.lef $(ECO)/mxu.SS.lib $(ECO)/mxu.TT.lib $(ECO)/mxu.FF.lib $(HANDOFF)/
+	cp $(ECO)/final.v $(HANDOFF)/mxu.v
+	cp $(ECO)/final.spef $(HANDOFF)/mxu.spef
 	cp $(TILE)/final.odb $(HANDOFF)/mxu_tile.odb
 	cp $(TILE)/final.def $(HANDOFF)/mxu_tile.def
 	cp $(TILE)/final.gds $(HANDOFF)/mxu_tile.gds
@@ -341,9 +345,13 @@ handoff: $(TOP)/final.odb $(TOP)/final.gds $(TOP)/mxu.lef $(TILE)/final.odb $(TI
 	cp $(TILE)/final.spef $(HANDOFF)/mxu_tile.spef
 	cp $(HANDOFF_SDC) $(HANDOFF)/
 	cp $(FLAT_TIMING_REPORTS) $(HANDOFF)/
+	cd $(HANDOFF) && for file in *; do \
+		case $$file in mxu_tile*) release="1.0, unchanged in 1.1";; *) release="1.1, the ECO of the 1.0 top";; esac; \
+		printf '%-24s release %s\n' "$$file" "$$release"; \
+	done > MANIFEST
 
 # the flat timing's own reports where it writes them, else its logs
-FLAT_TIMING_REPORTS = $(or $(wildcard $(TOP)/flat_timing.*.rpt),$(TOP)/flat_timing.SS.log $(TOP)/flat_timing.FF.log)
+FLAT_TIMING_REPORTS = $(or $(wildcard $(ECO)/flat_timing.*.rpt),$(ECO)/flat_timing.SS.log $(ECO)/flat_timing.FF.log)
 
 # the constraints of each mode as written from the final layout, so that they stand alone: budgets as
 # numbers from a named register's clock arrival, and the SRAMs under the kit's own library names
@@ -351,6 +359,9 @@ $(TILE)/mxu_tile.%.sdc: $(TILE)/final.odb $(SOURCE)/flow/handoff_sdc.tcl $(SOURC
 	SIGNOFF_MODE=$* $(call layout_step,flow/handoff_sdc.tcl)
 
 $(TOP)/mxu.%.sdc: $(TOP)/final.odb $(SOURCE)/flow/handoff_sdc.tcl $(SOURCE)/constraints/mxu.sdc
+	SIGNOFF_MODE=$* MACRO_VIEWS= ADDITIONAL_LIBS="$(SRAM_LIBS)" $(call layout_step,flow/handoff_sdc.tcl)
+
+$(ECO)/mxu.%.sdc: $(ECO)/final.odb $(SOURCE)/flow/handoff_sdc.tcl $(SOURCE)/constraints/mxu.sdc
 	SIGNOFF_MODE=$* MACRO_VIEWS= ADDITIONAL_LIBS="$(SRAM_LIBS)" $(call layout_step,flow/handoff_sdc.tcl)
 
 # each one read back in a session of its own with the final netlist, at the slow and the fast corner,
@@ -393,6 +404,14 @@ $(TOP)/mxu_layout.png: $(TOP)/final.def $(SOURCE)/flow/picture.tcl
 
 $(TILE)/mxu_tile_layout.png: $(TILE)/final.def $(SOURCE)/flow/picture.tcl
 	$(call picture,0.12)
+
+# the cells that the ECO of release 1.1 added, highlighted on the area that holds them
+.PHONY: eco-picture
+eco-picture: $(ECO)/mxu_inject_eco.png
+
+$(ECO)/mxu_inject_eco.png: $(ECO)/final.def $(ECO)/final.odb $(SOURCE)/flow/eco_picture.tcl
+	rm -f $@; QT_QPA_PLATFORM=offscreen DEF=$< CELLS=$(ECO)/eco_cells.txt IMAGE=$@ RESOLUTION=0.25 \
+		openroad -gui -no_init -exit flow/eco_picture.tcl > $(basename $@).log 2>&1 && test -s $@ || { tail -20 $(basename $@).log; exit 1; }
 
 # maps of the static drop on both rails from one sign-off run, over the die of the level that it judged
 DROP_RUN ?= build/signoff/mxu
@@ -462,4 +481,139 @@ $(SCAN)/crossed_chains/shift.fail: $(SCAN)/mxu_tile/chains.txt $(SCAN)/cells.v $
 	! $(call simulate_netlist_run,scan_shift_tb,$(@D)/files.f)
 	grep -F 'SCAN SHIFT FAIL: 2 of 4 chains' $(basename $@).log
 	echo 'fails as it must: chains 0 and 1 crossed'
+	touch $@
+
+# release 1.1: the checker self-test, made as an ECO on the routed top of release 1.0, whose sources
+# and scripts stay as they are; the change to the sources is a patch applied to a copy of them
+ECO_PATCH = eco/inject.patch
+bench_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(1))
+ECO_COPIED = $(TOP_RTL) $(call bench_files,$(TOP_DESIGN)) $(TOP_DESIGN)
+ECO_RTL = $(addprefix $(ECO)/src/,$(TOP_RTL))
+.PHONY: eco-source eco-final eco-flat-timing eco-check-floorplan eco-xcheck eco-scan-shift
+eco-source: $(ECO)/design.json
+eco-final: $(ECO)/final.odb $(ECO)/final.gds
+eco-flat-timing: $(ECO)/flat_timing.SS.pass $(ECO)/flat_timing.FF.pass
+eco-check-floorplan: $(ECO)/floorplan.pass
+eco-xcheck: $(ECO)/xcheck/xcheck.pass
+eco-scan-shift: $(SCAN)/mxu_inject/shift.pass
+
+# the patched sources, and a design file that names them from the project's root; a file is written
+# only when its content changes, so that a new testbench redoes no layout
+$(ECO)/design.json: $(addprefix $(SOURCE)/,$(ECO_COPIED) $(ECO_PATCH))
+	rm -rf $(ECO)/patched
+	mkdir -p $(ECO)/patched $(ECO)/src
+	cp --parents $(ECO_COPIED) $(ECO)/patched/
+	patch -s -p1 -d $(ECO)/patched < $(ECO_PATCH)
+	rsync -rc $(ECO)/patched/ $(ECO)/src/
+	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); root = sys.argv[2] + "/"; \
+		design["files"] = [root + name for name in design["files"]]; \
+		design["bench"]["files"] = [root + name for name in design["bench"]["files"]]; \
+		design["model"] = root + design["model"]; json.dump(design, sys.stdout, indent=2)' \
+		$(ECO)/src/$(TOP_DESIGN) $(ECO)/src > $(ECO)/patched/design.rooted.json
+	cmp -s $(ECO)/patched/design.rooted.json $@ || cp $(ECO)/patched/design.rooted.json $@
+	touch $@
+
+$(ECO_RTL): $(ECO)/design.json ;
+
+# the layout settings of the release's top, and the ECO's own
+$(ECO)/%: export DESIGN_NAME = mxu
+$(ECO)/%: export RESULTS_DIR = $(ECO)
+$(ECO)/%: export REPORTS_DIR = $(ECO)/reports
+$(ECO)/%: export SDC_FILE = constraints/mxu.sdc
+$(ECO)/%: export NETLIST = $(ECO)/synth.v
+$(ECO)/%: export CORE_UTILIZATION =
+$(ECO)/%: export CORE_ASPECT_RATIO =
+$(ECO)/%: export PLACE_DENSITY = 0.60
+$(ECO)/%: export MIN_ROUTING_LAYER = M2
+$(ECO)/%: export MAX_ROUTING_LAYER = M7
+$(ECO)/%: export SCAN_CHAINS = core_clk 8 fab_clk 2
+$(ECO)/%: export ADDITIONAL_LEFS = $(SRAM_LEFS) $(TILE)/mxu_tile.lef
+$(ECO)/%: export ADDITIONAL_LIBS =
+$(ECO)/%: export MACRO_VIEWS = $(SRAM_VIEWS)
+$(ECO)/%: export BLOCK_VIEWS = $(TILE)/mxu_tile
+$(ECO)/%: export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+$(ECO)/%: export CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_L
+$(ECO)/%: export CTS_MAX_SLEW = 50
+$(ECO)/%: export CTS_MAX_SKEW = 20
+$(ECO)/%: export SRAM_CLOCK_LEAD = 40
+$(ECO)/%: export SRAM_CLOCK_STEP = 35
+$(ECO)/%: export SRAM_CLOCK_EXTRA = 2
+$(ECO)/%: export CLOCK_SPREAD_LIMIT = 100
+$(ECO)/%: export SRAM_CLOCK_MARGIN = 20
+$(ECO)/%: export SETUP_MARGIN = 10
+$(ECO)/%: export HOLD_MARGIN = 5
+$(ECO)/%: export ROUTING_ADJUSTMENT = 0.25
+$(ECO)/%: export SIGNAL_WIRE_LAYERS = M4 M5
+$(ECO)/%: export GDS_LEFS = $(SRAM_LEFS) $(TILE)/mxu_tile.lef
+$(ECO)/%: export GDS_BLOCKS = $(TILE)/final.gds
+# hold at the patch's endpoints is padded this far past the margin before its nets are routed
+$(ECO)/%: export ECO_HOLD_ROUTING = 10
+
+$(ECO)/settings: FORCE
+	+@mkdir -p $(@D)
+	+@printf '%s\n' $(foreach setting,$(LAYOUT_SETTINGS) ECO_HOLD_ROUTING,"$(setting)=$($(setting))") | cmp -s - $@ \
+		|| printf '%s\n' $(foreach setting,$(LAYOUT_SETTINGS) ECO_HOLD_ROUTING,"$(setting)=$($(setting))") > $@
+
+$(ECO)/synth.v: $(ECO_RTL) $(SOURCE)/constraints/mxu.sdc $(SOURCE)/tools/synth.tcl $(TILE)/mxu_tile.lef
+	mkdir -p $(ECO)/reports
+	$(call synthesize,mxu,$(ECO_RTL),constraints/mxu.sdc,$(SRAM_LIBS) $(TILE)/mxu_tile.SS.lib,mxu_tile)
+
+# what the changed sources add to the routed top, found by simulating both netlists
+ECO_LIBERTY = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*VT_SS_nldm_2*.lib*) $(SRAM_LIBS) $(TILE)/mxu_tile.SS.lib
+$(ECO)/patch.tcl: $(ECO)/synth.v $(TOP)/final.odb $(SOURCE)/flow/eco_patch.py
+	python3 flow/eco_patch.py --old $(TOP)/final.v --new $(ECO)/synth.v --liberty $(ECO_LIBERTY) \
+		$(foreach vt,L R SL,$(foreach size,1 2 3,--scan-twin DFFHQNx$(size)_ASAP7_75t_$(vt) SDFHx$(size)_ASAP7_75t_$(vt))) \
+		--layout-port 'scan_out*' --out $@ --report $(ECO)/patch.rpt > $(ECO)/patch.log 2>&1 || { tail -5 $(ECO)/patch.log; exit 1; }
+	cat $(ECO)/patch.log
+
+# the patch on the routed top, its new cells placed with every released cell held, and the changed nets
+# routed globally; the flow's own steps route, fill and finish it
+$(ECO)/7_global_route.odb: $(ECO)/patch.tcl $(TOP)/final.odb $(ECO)/settings $(SOURCE)/flow/eco.tcl \
+		$(SOURCE)/flow/read_libraries.tcl $(SOURCE)/flow/repair_settings.tcl $(SOURCE)/flow/wire_rc.tcl
+	mkdir -p $(ECO)/reports
+	CORNERS="SS FF" ECO_START=$(TOP)/final.odb ECO_SPEF=$(TOP)/final.spef ECO_PATCH=$(ECO)/patch.tcl \
+		$(call layout_step,flow/eco.tcl,placement)
+	grep '^eco:' $(basename $@).log | grep -v ' ahead of '
+
+$(ECO)/final.gds: $(TILE)/final.gds
+
+# views of the top after the ECO, each corner in a session of its own, without the port drivers
+$(ECO)/mxu.lef: $(ECO)/final.odb $(SOURCE)/flow/views.tcl
+	for corner in SS TT FF; do CORNER=$$corner SDC_PORT_DRIVERS=0 $(call layout_step,flow/views.tcl); done
+
+$(ECO)/flat_timing.%.pass: $(ECO)/final.odb $(TILE)/final.odb $(SOURCE)/flow/flat_timing.tcl
+	CORNER=$* BLOCK_VIEWS= NETLIST=$(ECO)/final.v TILE_NETLIST=$(TILE)/final.v TILE_SPEF=$(TILE)/final.spef SKEW_LIMIT=$(CLOCK_SPREAD_LIMIT) \
+		FLAT_TIMING_REPORT=$(basename $@).rpt $(call layout_step,flow/flat_timing.tcl)
+	grep '^section\|^flat timing' $(basename $@).log
+	touch $@
+
+$(ECO)/floorplan.pass: $(ECO)/final.odb $(SOURCE)/flow/check_floorplan.tcl
+	DEF=$(ECO)/final.def openroad -no_init -exit flow/check_floorplan.tcl > $(ECO)/floorplan.log 2>&1 \
+		|| { grep -E '^(FAIL|floorplan)' $(ECO)/floorplan.log; exit 1; }
+	grep '^floorplan' $(ECO)/floorplan.log
+	touch $@
+
+$(ECO)/xcheck/xcheck.pass: $(ECO_RTL) $(SOURCE)/tests/xcheck/mxu_xcheck_tb.sv
+	mkdir -p $(@D)
+	printf '%s\n' $(ECO_RTL) $(wildcard model/sram/*.sv) $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+		tests/xcheck/mxu_xcheck_tb.sv > $(@D)/files.f
+	$(call simulate_four_state,mxu_xcheck_tb,$(@D)/files.f)
+	grep 'XCHECK PASS' $(basename $@).log
+	touch $@
+
+# scan shift through every chain after the ECO, the new flops included
+$(SCAN)/mxu_inject/final.def: $(ECO)/final.def $(ECO)/final.v
+	mkdir -p $(@D)
+	cp $(ECO)/final.v $(@D)/
+	cp $(ECO)/final.def $@
+
+$(SCAN)/mxu_inject/chains.txt: $(SCAN)/mxu_inject/final.def $(SCAN)/mxu_tile/chains.txt $(SOURCE)/flow/scan_trace.tcl
+	ADDITIONAL_LEFS="$(SRAM_LEFS) $(SCAN)/mxu_tile/mxu_tile.lef" BLOCK_CHAINS="mxu_tile $(SCAN)/mxu_tile/chains.txt" \
+		$(call scan_trace,$<,core_clk 40 fab_clk 2)
+
+$(SCAN)/mxu_inject/shift.pass: $(SCAN)/mxu_inject/chains.txt $(SCAN)/cells.v $(SOURCE)/tests/scan/scan_shift_tb.py $(SOURCE)/tests/scan/clock_gate_cell.sv
+	$(call scan_bench,$(@D)/final.v,mxu,$<)
+	$(call scan_files,$(SCAN_MODELS_mxu) $(@D)/final.v)
+	$(call simulate_netlist,scan_shift_tb,$(@D)/files.f)
+	grep 'SCAN SHIFT PASS' $(basename $@).log
 	touch $@
