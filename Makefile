@@ -490,30 +490,32 @@ bench_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(ope
 ECO_COPIED = $(TOP_RTL) $(call bench_files,$(TOP_DESIGN)) $(TOP_DESIGN)
 ECO_RTL = $(addprefix $(ECO)/src/,$(TOP_RTL))
 .PHONY: eco-source eco-final eco-flat-timing eco-check-floorplan eco-xcheck eco-scan-shift
-eco-source: $(ECO)/design.json
-eco-final: $(ECO)/final.odb $(ECO)/final.gds
+eco-source: $(ECO)/design.json $(addprefix $(ECO)/src/,$(ECO_COPIED))
+eco-final: eco-source $(ECO)/final.odb $(ECO)/final.gds
 eco-flat-timing: $(ECO)/flat_timing.SS.pass $(ECO)/flat_timing.FF.pass
 eco-check-floorplan: $(ECO)/floorplan.pass
 eco-xcheck: $(ECO)/xcheck/xcheck.pass
 eco-scan-shift: $(SCAN)/mxu_inject/shift.pass
 
-# the patched sources, and a design file that names them from the project's root; a file is written
-# only when its content changes, so that a new testbench redoes no layout
+# the patched sources, and a design file that names them from the project's root
 $(ECO)/design.json: $(addprefix $(SOURCE)/,$(ECO_COPIED) $(ECO_PATCH))
 	rm -rf $(ECO)/patched
-	mkdir -p $(ECO)/patched $(ECO)/src
+	mkdir -p $(ECO)/patched
 	cp --parents $(ECO_COPIED) $(ECO)/patched/
 	patch -s -p1 -d $(ECO)/patched < $(ECO_PATCH)
-	rsync -rc $(ECO)/patched/ $(ECO)/src/
 	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); root = sys.argv[2] + "/"; \
 		design["files"] = [root + name for name in design["files"]]; \
 		design["bench"]["files"] = [root + name for name in design["bench"]["files"]]; \
 		design["model"] = root + design["model"]; json.dump(design, sys.stdout, indent=2)' \
-		$(ECO)/src/$(TOP_DESIGN) $(ECO)/src > $(ECO)/patched/design.rooted.json
-	cmp -s $(ECO)/patched/design.rooted.json $@ || cp $(ECO)/patched/design.rooted.json $@
-	touch $@
+		$(ECO)/patched/$(TOP_DESIGN) $(ECO)/src > $@
 
-$(ECO_RTL): $(ECO)/design.json ;
+# each patched source copied where it is read only when its content changes, as the sources are, so
+# that a new testbench redoes no layout
+$(ECO)/patched/%: $(ECO)/design.json ;
+
+$(ECO)/src/%: $(ECO)/patched/%
+	+@mkdir -p $(@D)
+	+@cmp -s $< $@ && touch -r $@ $< || cp $< $@
 
 # the layout settings of the release's top, and the ECO's own
 $(ECO)/%: export DESIGN_NAME = mxu
