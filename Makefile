@@ -345,10 +345,12 @@ handoff: $(ECO)/final.odb $(ECO)/final.gds $(ECO)/mxu.lef $(TILE)/final.odb $(TI
 	cp $(TILE)/final.spef $(HANDOFF)/mxu_tile.spef
 	cp $(HANDOFF_SDC) $(HANDOFF)/
 	cp $(FLAT_TIMING_REPORTS) $(HANDOFF)/
-	cd $(HANDOFF) && for file in *; do \
-		case $$file in mxu_tile*) release="1.0, unchanged in 1.1";; *) release="1.1, the ECO of the 1.0 top";; esac; \
-		printf '%-24s release %s\n' "$$file" "$$release"; \
-	done > MANIFEST
+	for file in $(HANDOFF)/*; do \
+		name=$${file##*/}; \
+		case $$name in mxu_tile*) release="1.0, unchanged in 1.1";; *) release="1.1, the ECO of the 1.0 top";; esac; \
+		printf '%-24s release %s\n' "$$name" "$$release"; \
+	done > $(HANDOFF).manifest
+	mv $(HANDOFF).manifest $(HANDOFF)/MANIFEST
 
 # the flat timing's own reports where it writes them, else its logs
 FLAT_TIMING_REPORTS = $(or $(wildcard $(ECO)/flat_timing.*.rpt),$(ECO)/flat_timing.SS.log $(ECO)/flat_timing.FF.log)

@@ -375,9 +375,12 @@ at equal shows as a self-test pass with that bit that does not fault
 ``INJECT_BIT`` values 48 to 63 invert no bit, and such a pass is checked as
 one without ``INJECT``.
 
-Group 0 of a self-test pass is not checked for real faults, since a real
-difference of 2^b in a pixel cancels the inverted bit. Every later group of
-the pass is checked as usual, and a real mismatch there is recorded and
+A real difference in group 0 of a self-test pass goes through the same
+compare, together with the inverted bit, and a difference in bit b alone
+cancels it. The outcome of group 0 therefore follows from the rule above, but
+it does not report real faults as a checked group does, and group 0 of a
+self-test pass is not counted as checked for real faults. Every later group
+of the pass is checked as usual, and a real mismatch there is recorded and
 signalled as in any pass. ``out_data`` and every other output are exactly as
 in the same pass without ``INJECT``.
 

@@ -13,7 +13,7 @@ index e41cca8..2ab3c90 100644
      "timescale": "1ns/1ps"
    },
 diff --git a/model/mxu_model_pkg.sv b/model/mxu_model_pkg.sv
-index 64edbf6..fafde85 100644
+index 64edbf6..9cafe6d 100644
 --- a/model/mxu_model_pkg.sv
 +++ b/model/mxu_model_pkg.sv
 @@ -7,7 +7,8 @@ package mxu_model_pkg;
@@ -26,7 +26,21 @@ index 64edbf6..fafde85 100644
  
    typedef struct {
      bit window;
-@@ -62,6 +63,8 @@ package mxu_model_pkg;
+@@ -47,6 +48,13 @@ package mxu_model_pkg;
+     return int'(value);
+   endfunction
+ 
++  // bits of the predicted sums that a self-test pass inverts
++  function automatic longint inverted_bits(int group, bit inject, int inject_bit);
++    if (group == 0 && inject && inject_bit < CHECK_BITS)
++      return longint'(1) <<< inject_bit;
++    return 0;
++  endfunction
++
+   // requantizer
+   function automatic void requantize(input longint acc, input longint scale, input longint bias,
+                                      input int shift, output int q, output longint residual);
+@@ -62,6 +70,8 @@ package mxu_model_pkg;
  
    class mxu_result;
      layer_t layer;
@@ -35,16 +49,36 @@ index 64edbf6..fafde85 100644
      int steps;
      int groups;
      bit [63:0] beats [];
-@@ -226,6 +229,8 @@ package mxu_model_pkg;
+@@ -80,6 +90,19 @@ package mxu_model_pkg;
+       return count;
+     endfunction
+ 
++    // mismatched pixels of a group had the pass inverted another bit
++    function int mismatched_with(int group, int other_bit);
++      longint sum;
++      int count;
++      count = 0;
++      for (int p = 0; p < PIXELS; p++) begin
++        sum = predicted[group][p] ^ inverted_bits(group, inject, inject_bit) ^ inverted_bits(group, 1, other_bit);
++        if (sum != checked[group][p])
++          count++;
++      end
++      return count;
++    endfunction
++
+     function int last_faulted_group();
+       int last;
+       last = -1;
+@@ -225,7 +248,7 @@ package mxu_model_pkg;
+         checked = 0;
          for (int o = 0; o < CHANNELS; o++)
            checked += (longint'(result.q[group][o][p]) <<< layer.shift) + result.residual[group][o][p];
-         result.predicted[group][p] = predicted & CHECK_MASK;
-+        if (group == 0 && result.inject && result.inject_bit < CHECK_BITS)
-+          result.predicted[group][p] ^= longint'(1) <<< result.inject_bit;
+-        result.predicted[group][p] = predicted & CHECK_MASK;
++        result.predicted[group][p] = (predicted & CHECK_MASK) ^ inverted_bits(group, result.inject, result.inject_bit);
          result.checked[group][p] = checked & CHECK_MASK;
          if (result.predicted[group][p] != result.checked[group][p])
            result.mismatched[group]++;
-@@ -242,10 +247,13 @@ package mxu_model_pkg;
+@@ -242,10 +265,13 @@ package mxu_model_pkg;
        end
      endfunction
  
@@ -237,7 +271,7 @@ index c50567d..095c681 100644
    end
  
 diff --git a/tb/mxu_tb.sv b/tb/mxu_tb.sv
-index bdb0e30..9e62f4d 100644
+index bdb0e30..2f96cfb 100644
 --- a/tb/mxu_tb.sv
 +++ b/tb/mxu_tb.sv
 @@ -286,9 +286,11 @@ module mxu_tb;
@@ -290,7 +324,7 @@ index bdb0e30..9e62f4d 100644
    // STATUS, FAULT_COUNT and FAULT_GROUP once the last pass has ended
    task automatic check_status();
      poll_register(STATUS, 32'hFFFF_0007, {16'(core.passes_done), 13'd0, expected_faulted, 2'b00}, 40);
-@@ -1562,6 +1571,302 @@ module mxu_tb;
+@@ -1562,6 +1571,358 @@ module mxu_tb;
        fail($sformatf("link beats in %0d out %0d", link.beats_in, link.beats_out));
    endtask
  
@@ -320,6 +354,38 @@ index bdb0e30..9e62f4d 100644
 +    beat.data = {208'(0), 48'(source.bias_sum())};
 +    core.load_queue.push_back(beat);
 +    wait_loads(200);
++  endtask
++
++  // a bias sum off by 2^b, signed so that the pixel's predicted sum differs from its checked sum in bit b alone
++  task automatic aim_bias_sum(layer_source source, layer_t layer, int inject_bit, int pixel);
++    mxu_model model;
++    mxu_result clean;
++    longint error;
++    model = core.live.copy();
++    source.bias_sum_error = 0;
++    model.bias_sum = source.bias_sum();
++    clean = model.compute(layer);
++    error = longint'(1) <<< inject_bit;
++    if ((clean.predicted[0][pixel] >> inject_bit) & 1)
++      error = -error;
++    source.bias_sum_error = error;
++    reload_bias_sum(source);
++  endtask
++
++  // a self-test pass over group 0 with a planted difference of 2^b, which only the inverted bit b cancels
++  task automatic aimed_test(input layer_source source, input layer_t layer, input int inject_bit, input int pixel,
++                            output int mismatched);
++    pass_record record;
++    int other;
++    aim_bias_sum(source, layer, inject_bit, pixel);
++    self_test(layer, 1, inject_bit, record);
++    mismatched = record.result.mismatched[0];
++    if (record.result.predicted[0][pixel] != record.result.checked[0][pixel])
++      fail($sformatf("bench error: bit %0d should cancel the planted difference in pixel %0d", inject_bit, pixel));
++    for (other = 0; other < 64; other++)
++      if (other != inject_bit && record.result.mismatched_with(0, other) == mismatched)
++        fail($sformatf("bench error: the planted difference gives %0d mismatched pixels for bits %0d and %0d",
++                       mismatched, inject_bit, other));
 +  endtask
 +
 +  // a second start written during a pass, with the first pass's outcome read while the second start waits
@@ -466,6 +532,7 @@ index bdb0e30..9e62f4d 100644
 +    pass_record first;
 +    pass_record second;
 +    layer_t walk;
++    layer_t aimed;
 +    layer_t long_layer;
 +    layer_t illegal [2];
 +    int inject_bit;
@@ -474,6 +541,9 @@ index bdb0e30..9e62f4d 100644
 +    int fab_offsets;
 +    int boundary;
 +    int unused;
++    int mismatched;
++    int outcomes [PIXELS + 1];
++    string counts;
 +
 +    // a real mismatch in one pixel of a later group is still logged and signalled, once with back-pressure
 +    for (int i = 0; i < 2; i++) begin
@@ -507,6 +577,26 @@ index bdb0e30..9e62f4d 100644
 +      self_test(walk, 1, inject_bit, record);
 +      expect_outcome(record, b < CHECK_BITS, PIXELS << 16);
 +    end
++
++    // aimed walk, in which only the specified bit leaves fewer than P pixels mismatched
++    aimed = '{window: 0, words: 4, width: 4, height: 1, shift: 22};
++    configure(aimed);
++    foreach (outcomes[i])
++      outcomes[i] = 0;
++    counts = "";
++    for (int b = 0; b < CHECK_BITS; b++) begin
++      source.randomize_image();
++      source.add_image_beats(core.load_queue, 0, aimed.words);
++      wait_loads(200);
++      aimed_test(source, aimed, b, b % PIXELS, mismatched);
++      outcomes[mismatched]++;
++    end
++    source.bias_sum_error = 0;
++    reload_bias_sum(source);
++    configure(walk);
++    foreach (outcomes[i])
++      counts = {counts, $sformatf(" %0d", outcomes[i])};
++    $display("aimed walk: passes with 0 to %0d pixels mismatched:%s", PIXELS, counts);
 +
 +    // the next start without INJECT has no fault
 +    self_test(walk, 1, random_range(0, CHECK_BITS - 1), record);
@@ -593,7 +683,7 @@ index bdb0e30..9e62f4d 100644
    initial begin
      void'($value$plusargs("test=%s", test));
      void'($value$plusargs("seed=%d", seed));
-@@ -1576,6 +1881,7 @@ module mxu_tb;
+@@ -1576,6 +1937,7 @@ module mxu_tb;
        "loads": test_loads();
        "resets": test_resets();
        "link": test_link();

@@ -206,10 +206,6 @@ module = "mxu_link"
 reason = "unchanged since release 1.0"
 
 [[mutants.keep]]
-module = "mxu_link_stage"
-reason = "unchanged since release 1.0"
-
-[[mutants.keep]]
 module = "mxu_load"
 reason = "unchanged since release 1.0"
 
@@ -219,10 +215,6 @@ reason = "unchanged since release 1.0"
 
 [[mutants.keep]]
 module = "mxu_predictor"
-reason = "unchanged since release 1.0"
-
-[[mutants.keep]]
-module = "mxu_reset_sync"
 reason = "unchanged since release 1.0"
 
 [[mutants.keep]]
@@ -258,23 +250,7 @@ module = "mxu_tile"
 reason = "unchanged since release 1.0"
 
 [[mutants.keep]]
-module = "mxu_tile_channel"
-reason = "unchanged since release 1.0"
-
-[[mutants.keep]]
-module = "mxu_tile_config"
-reason = "unchanged since release 1.0"
-
-[[mutants.keep]]
-module = "mxu_tile_drain"
-reason = "unchanged since release 1.0"
-
-[[mutants.keep]]
 module = "mxu_tile_port"
-reason = "unchanged since release 1.0"
-
-[[mutants.keep]]
-module = "mxu_tile_requant"
 reason = "unchanged since release 1.0"
 
 [[mutants.keep]]
