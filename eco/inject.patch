@@ -271,7 +271,7 @@ index c50567d..095c681 100644
    end
  
 diff --git a/tb/mxu_tb.sv b/tb/mxu_tb.sv
-index bdb0e30..2f96cfb 100644
+index bdb0e30..b926a7b 100644
 --- a/tb/mxu_tb.sv
 +++ b/tb/mxu_tb.sv
 @@ -286,9 +286,11 @@ module mxu_tb;
@@ -324,7 +324,7 @@ index bdb0e30..2f96cfb 100644
    // STATUS, FAULT_COUNT and FAULT_GROUP once the last pass has ended
    task automatic check_status();
      poll_register(STATUS, 32'hFFFF_0007, {16'(core.passes_done), 13'd0, expected_faulted, 2'b00}, 40);
-@@ -1562,6 +1571,358 @@ module mxu_tb;
+@@ -1562,6 +1571,496 @@ module mxu_tb;
        fail($sformatf("link beats in %0d out %0d", link.beats_in, link.beats_out));
    endtask
  
@@ -422,7 +422,131 @@ index bdb0e30..2f96cfb 100644
 +    check_status();
 +  endtask
 +
-+  // a reset pin falls after a set delay and is held for the minimum length of both clocks
++  // STATUS read in every transfer from a START write until PASSES has counted each pass started here, a
++  // second start being written once the first pass gives its first beat
++  // the fabric period is 15/8 of the core period, so the number of the edge that samples the write, modulo 8,
++  // sets where the write falls in the core cycle
++  task automatic watched_passes(input layer_t layer, input int count, input bit inject [2], input int inject_bit [2],
++                                input int phase, output pass_record records [2]);
++    transfer_t writes [$];
++    transfer_t transfers [$];
++    int first_beat [2] = '{-1, -1};
++    int ended;
++    int judged;
++    int issued;
++    int written;
++    int counted;
++    int base;
++    int start;
++    int limit;
++    bit stop;
++    bit shown;
++    bit fell;
++    bit behind_write;
++    bit finished;
++    transfer_t transfer;
++    bit [31:0] status;
++    int passes;
++    int latest;
++
++    ended = 0;
++    finished = 0;
++    judged = 0;
++    written = 0;
++    counted = 0;
++    stop = 0;
++    shown = 0;
++    fell = 0;
++    behind_write = 0;
++    while ((ahb.fab_cycle + 2) % 8 != phase)
++      wait_fab(1);
++    base = core.passes_done;
++    start = core.cycle;
++    limit = count * (8 * layer_groups(layer) * GROUP_BEATS * layer_steps(layer) + 4000);
++    records[0] = new_pass(layer, 1, inject[0], inject_bit[0]);
++    writes.push_back(new_transfer(1, CTRL, control_word(1, inject[0], inject_bit[0])));
++    issued = 1;
++
++    fork
++      begin
++        ahb.watch(STATUS, writes, transfers, ended, stop);
++        finished = 1;
++      end
++      while (!finished || judged < ended) begin
++        @(negedge fab_clk);
++        for (int i = 0; i < issued; i++)
++          if (first_beat[i] < 0 && records[i].first_cycle >= 0)
++            first_beat[i] = ahb.fab_cycle;
++
++        // the start behind the first pass
++        if (issued < count && records[0].first_cycle >= 0) begin
++          if (records[0].done())
++            fail($sformatf("bench error: pass %0d ended before the start behind it was written", records[0].number));
++          records[issued] = new_pass(layer, 1, inject[issued], inject_bit[issued]);
++          writes.push_back(new_transfer(1, CTRL, control_word(1, inject[issued], inject_bit[issued])));
++          issued++;
++        end
++
++        // every transfer that has ended, in order
++        while (judged < ended) begin
++          transfer = transfers[judged];
++          judged++;
++          if (transfer.write) begin
++            if (transfer.error)
++              fail($sformatf("START write sampled at fabric edge %0d answered ERROR", transfer.sampled));
++            written++;
++            shown = 0;
++            fell = 0;
++            behind_write = 1;
++            continue;
++          end
++          if (transfer.error) begin
++            fail($sformatf("STATUS read sampled at fabric edge %0d answered ERROR", transfer.sampled));
++            continue;
++          end
++          status = transfer.data;
++          latest = written - 1;
++          passes = int'(16'(status[31:16] - base));
++          if (passes < counted || passes > counted + 1 || passes > written)
++            fail($sformatf("STATUS %h at fabric edge %0d: PASSES counts %0d of %0d starts, %0d before", status,
++                           transfer.sampled, passes, written, counted));
++          counted = passes;
++          if (counted < written && !status[0])
++            fail($sformatf("STATUS %h at fabric edge %0d: BUSY low with %0d of %0d passes ended", status,
++                           transfer.sampled, counted, written));
++
++          // a read shows the accepted pass once PASSES counts every earlier pass and FAULTED, which the acceptance
++          // clears, reads 0, or once PASSES counts the pass itself. The read right behind the write never shows it.
++          if (counted > latest || (counted == latest && !status[2] && !behind_write))
++            shown = 1;
++          if (!status[1]) begin
++            if (!shown)
++              fail($sformatf("STATUS %h at fabric edge %0d: PENDING low before STATUS shows the accepted pass", status,
++                             transfer.sampled));
++            fell = 1;
++          end else if (fell) begin
++            fail($sformatf("STATUS %h at fabric edge %0d: PENDING high again with no START write", status,
++                           transfer.sampled));
++          end else if (first_beat[latest] >= 0 && transfer.sampled > first_beat[latest] + 12) begin
++            fail($sformatf("STATUS %h at fabric edge %0d: PENDING high %0d fabric cycles after the first beat", status,
++                           transfer.sampled, transfer.sampled - first_beat[latest]));
++          end
++          behind_write = 0;
++        end
++
++        if (counted == count)
++          stop = 1;
++        if (!stop && core.cycle - start > limit) begin
++          fail($sformatf("STATUS counted %0d of %0d passes after %0d core cycles", counted, count, limit));
++          stop = 1;
++        end
++      end
++    join
++
++    for (int i = 0; i < issued; i++)
++      wait_pass(records[i]);
++    check_status();
++  endtask
 +  task automatic reset_after(bit core_reset, realtime delay);
 +    #(delay);
 +    if (core_reset) begin
@@ -531,6 +655,7 @@ index bdb0e30..2f96cfb 100644
 +    pass_record record;
 +    pass_record first;
 +    pass_record second;
++    pass_record watched [2];
 +    layer_t walk;
 +    layer_t aimed;
 +    layer_t long_layer;
@@ -563,7 +688,8 @@ index bdb0e30..2f96cfb 100644
 +      expect_outcome(record, 2, 1 << 16 | group);
 +    end
 +
-+    // walk of INJECT_BIT over every compare bit and one value above, a new image each pass
++    // walk of INJECT_BIT over every compare bit and one value above, a new image each pass, STATUS read in every
++    // transfer of the first eight passes, each at another place in the core cycle
 +    source = new_source(0, 4, 16, 2, 22);
 +    load_source(source);
 +    long_layer = source.layer;
@@ -574,7 +700,12 @@ index bdb0e30..2f96cfb 100644
 +      source.randomize_image();
 +      source.add_image_beats(core.load_queue, 0, layer_groups(walk) * walk.words);
 +      wait_loads(200);
-+      self_test(walk, 1, inject_bit, record);
++      if (b < 8) begin
++        watched_passes(walk, 1, '{1, 0}, '{inject_bit, 0}, b, watched);
++        record = watched[0];
++      end else begin
++        self_test(walk, 1, inject_bit, record);
++      end
 +      expect_outcome(record, b < CHECK_BITS, PIXELS << 16);
 +    end
 +
@@ -598,10 +729,17 @@ index bdb0e30..2f96cfb 100644
 +      counts = {counts, $sformatf(" %0d", outcomes[i])};
 +    $display("aimed walk: passes with 0 to %0d pixels mismatched:%s", PIXELS, counts);
 +
-+    // the next start without INJECT has no fault
++    // the next start without INJECT has no fault, and STATUS is read in every transfer of that pass
 +    self_test(walk, 1, random_range(0, CHECK_BITS - 1), record);
-+    self_test(walk, 0, random_range(0, 63), record);
-+    expect_outcome(record, 0, 0);
++    watched_passes(walk, 1, '{0, 0}, '{random_range(0, 63), 0}, random_range(0, 7), watched);
++    expect_outcome(watched[0], 0, 0);
++
++    // and in every transfer across a plain start queued behind a self-test pass, at each place in the core cycle
++    for (int phase = 0; phase < 8; phase++) begin
++      watched_passes(walk, 2, '{1, 0}, '{random_range(0, CHECK_BITS - 1), random_range(0, 63)}, phase, watched);
++      expect_outcome(watched[0], 1, PIXELS << 16);
++      expect_outcome(watched[1], 0, 0);
++    end
 +
 +    // INJECT without START stores nothing, idle or during a pass
 +    expect_write(CTRL, control_word(0, 1, random_range(0, CHECK_BITS - 1)) | reserved_bits(), 0);
@@ -683,7 +821,7 @@ index bdb0e30..2f96cfb 100644
    initial begin
      void'($value$plusargs("test=%s", test));
      void'($value$plusargs("seed=%d", seed));
-@@ -1576,6 +1937,7 @@ module mxu_tb;
+@@ -1576,6 +2075,7 @@ module mxu_tb;
        "loads": test_loads();
        "resets": test_resets();
        "link": test_link();
@@ -691,6 +829,91 @@ index bdb0e30..2f96cfb 100644
        default: fail($sformatf("unknown test %s", test));
      endcase
      wait_core(50);
+diff --git a/tb/mxu_tb_ahb.sv b/tb/mxu_tb_ahb.sv
+index 741cd0b..f22b2d1 100644
+--- a/tb/mxu_tb_ahb.sv
++++ b/tb/mxu_tb_ahb.sv
+@@ -199,6 +199,80 @@ module mxu_tb_ahb
+     end
+   endtask
+ 
++  // a read of one address in every transfer, each queued write going ahead of the next read, until stop is
++  // set and the last data phase has ended
++  task automatic watch(input bit [11:0] read_address, ref transfer_t writes [$], ref transfer_t transfers [$],
++                       ref int ended, ref bit stop);
++    int address_index;
++    int data_index;
++    bit error_cycle;
++    address_index = -1;
++    data_index = -1;
++    error_cycle = 0;
++    forever begin
++      @(negedge fab_clk);
++
++      // response of the data phase in this cycle
++      if (data_index >= 0) begin
++        if (transfers[data_index].write)
++          hwdata = transfers[data_index].data;
++        if (hreadyout === 1'b1 && hresp === 1'b0 && !error_cycle) begin
++          transfers[data_index].error = 0;
++          if (!transfers[data_index].write) begin
++            transfers[data_index].data = hrdata;
++            if ($isunknown(hrdata))
++              fail($sformatf("read of %h returns %h", transfers[data_index].address, hrdata));
++          end
++          ended++;
++        end else if (hreadyout === 1'b0 && hresp === 1'b1 && !error_cycle) begin
++          transfers[data_index].error = 1;
++          error_cycle = 1;
++        end else if (hreadyout === 1'b1 && hresp === 1'b1 && error_cycle) begin
++          error_cycle = 0;
++          ended++;
++        end else begin
++          fail($sformatf("transfer to %h: hreadyout %b hresp %b, error cycle %b", transfers[data_index].address,
++                         hreadyout, hresp, error_cycle));
++          error_cycle = 0;
++          ended++;
++        end
++      end
++
++      // next address phase
++      if (address_index < 0) begin
++        if (writes.size() > 0) begin
++          transfers.push_back(writes.pop_front());
++          address_index = transfers.size() - 1;
++        end else if (!stop) begin
++          transfers.push_back('{write: 0, address: read_address, data: 0, error: 0, sampled: -1});
++          address_index = transfers.size() - 1;
++        end
++        if (address_index >= 0) begin
++          hsel = 1;
++          haddr = transfers[address_index].address;
++          htrans = 2'b10;
++          hwrite = transfers[address_index].write;
++          hsize = 3'd2;
++        end else begin
++          hsel = 0;
++          htrans = 2'b00;
++        end
++      end
++
++      // the edge ahead samples the address phase and ends the data phase when the slave is ready
++      if (hreadyout === 1'b1) begin
++        data_index = address_index;
++        address_index = -1;
++        if (data_index >= 0) begin
++          transfers[data_index].sampled = fab_cycle + 1;
++          accesses++;
++        end else begin
++          break;
++        end
++      end
++    end
++  endtask
++
+   // an idle transfer to the selected slave
+   task automatic idle_selected();
+     @(negedge fab_clk);
 diff --git a/tb/mxu_tb_pkg.sv b/tb/mxu_tb_pkg.sv
 index 738852f..67f40ed 100644
 --- a/tb/mxu_tb_pkg.sv

@@ -227,6 +227,49 @@ for other than SRAM pins:
      - not simulated by sign-off. The same change in every tile, made by
        hand, failed every run with beats offered while no pass was running.
 
+Release 1.1
+-----------
+
+The patch of release 1.1 adds the ``inject`` run (``+test=inject +seed=8``),
+written from the specification's section "Checker self-test". It walks
+``INJECT_BIT`` over 0 to 47 and one value above, runs an aimed walk in which
+group 0 of each pass carries a real error in bit b that the inverted bit
+cancels, queues starts behind self-test passes, plants a real mismatch in a
+later group and sweeps each reset over the start transfer. Some of its passes
+read ``STATUS`` in every transfer from the ``START`` write to the pass's end,
+with the write placed at each of the 8 phases of the fabric clock against the
+core clock. Every earlier run passes on the patched RTL, and the ECO's gate
+check ran all 8 runs on the resynthesized and the final netlist.
+
+The ECO's mutants were drawn twice. The first draw, over all modules, left
+one survivor, and the ECO's configuration then kept the modules that the
+patch does not change out of the draw, so that its 50 mutants fall in
+``mxu``, ``mxu_checker``, ``mxu_host`` and ``mxu_host_start``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Outcome
+   * - ``mxu_host_start.sv``: ``cfg_inject_bit[2]`` stuck at 1 (first draw)
+     - survived the walk, which sees only fault or no fault and the pixel
+       count, since bit b | 4 is below 48 whenever b is. Caught by the aimed
+       walk, in which only bit b cancels the planted error.
+   * - ``mxu_host_start.sv``: the status report's pending flag inverted in
+       the acknowledge's fall (second draw)
+     - survived, since no run read ``STATUS`` in consecutive transfers
+       around an acceptance. Caught by the back-to-back ``STATUS`` reads,
+       which see ``BUSY`` and ``PENDING`` fall before the accepted pass shows,
+       at 11 of the 16 write phases. On the draw's rerun with that check only
+       the mutant below survives.
+   * - ``mxu_checker.sv``: bit 3 of the reset value of ``column_beat``
+       inverted (second draw)
+     - no check can see it. ``column_beat`` loads from the beat counter at
+       every edge without a stall, and the registers that read it load only
+       behind ``column_valid``, which the same reset clears, so the reset
+       value is never read. The stall register is cleared by the same reset.
+       Sign-off's proof did not decide it within its time.
+
 Gate-level runs from all ones
 -----------------------------
 
