@@ -15,12 +15,47 @@ by ``make signoff`` and then ``make handoff`` in a clean checkout. The
 outline, the pin edges and the budgets are frozen, and the other figures
 change with each layout run.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the checker self-test (``CTRL`` bits ``INJECT`` and
+``INJECT_BIT``) by an ECO on the routed top of release 1.0. The outline, the
+pins and their order, the power grid, the clock tree and the tile are those of
+1.0, and every released cell stands where it stood, so the LEF, the pin
+budgets and the power hook-up below hold for 1.1 unchanged. The views of
+``mxu`` in the hand-off of 1.1 are those of the top after the ECO, and the
+tile's are those of 1.0. The figures in the tables below come from run 23
+(release 1.0) unless a table names another run. The ECO moved these:
+
+.. list-table:: Top after the ECO (run 25) against run 23
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - setup slack, func, SS
+     - +71.6 ps
+     - +31.4 ps, on the checker's expected-sum register
+   * - hold slack, func, FF
+     - +4.4 ps
+     - +3.9 ps
+   * - core-clock spread across the hierarchy, SS and FF
+     - 91.45 ps, 47.99 ps
+     - 91.57 ps, 48.04 ps
+   * - static drop, VDD and VSS
+     - 1.229%, 1.176%
+     - 1.230%, 1.178%
+   * - power at TT under the workload
+     - 134.69 mW
+     - 134.72 mW
+
 Hand-off views
 --------------
 
 ``make handoff`` builds both levels from their sources when their layouts are
-missing, reads each constraint set back alone, and collects the views in
-``$(BUILD)/handoff``. The tile's views are included so that the top can be
+missing, then the ECO of release 1.1, reads each constraint set back alone,
+and collects the views in ``$(BUILD)/handoff``, with a ``MANIFEST`` that gives
+the release of each file. The tile's views are included so that the top can be
 timed flat or rebuilt, and the SoC normally needs only those of ``mxu``.
 
 .. list-table::

@@ -1,6 +1,67 @@
-Hamal-MXU release 1.0
-=====================
+Hamal-MXU releases
+==================
 
+Release 1.1
+-----------
+
+Release 1.1 of Hamal-MXU adds the checker
+self-test of the *Hamal-MXU interface* (section "Checker self-test"):
+``CTRL`` bit 1 ``INJECT`` and bits 7:2 ``INJECT_BIT`` start a pass in which
+one bit of every predicted sum of the first group is inverted ahead of the
+compare, so that software can walk the compare's 48 bits in the field. No
+port changes.
+
+The change is an ECO on the routed top of release 1.0. The tile, the
+outline, the pins, the power grid and the clock tree are those of 1.0, and no
+released cell moved, was removed or was resized. The sources of 1.0 stay as
+they are, so ``make`` still rebuilds the 1.0 databases; the RTL, model and
+testbench change is the patch ``eco/inject.patch``, which ``make`` applies to a
+copy. ``make eco-final`` synthesizes the patched RTL, finds the patch by
+simulating the routed and the new netlist, copies it into the routed top,
+places, repairs and routes only the new logic and finishes the layout with
+the flow's own steps. The ECO is signed off as ``mxu_inject``
+(``signoff/mxu_inject.toml``) with the same locked limits, the 1.0 top as its
+frozen start, and goals of no moved cell and at most 400 added.
+
+``make signoff`` rebuilds both levels of 1.0 and the ECO, runs the project's
+own checks on both tops, and signs off ``mxu_tile``, ``mxu`` and
+``mxu_inject``. ``make handoff`` delivers the top after the ECO beside the
+tile of 1.0, with a ``MANIFEST`` that gives each file's release. Sign-off
+of the ECO in the working tree gives SIGNOFF PASS (run 25,
+``runs/eco_inject.rst``).
+
+Changes since release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* ``CTRL`` gains ``INJECT`` and ``INJECT_BIT``. 15 flops (the start
+  snapshot's 7, the core copy's 7 and the checker's test-group flag), a
+  6-to-48 decoder and one XOR on each input of the expected-sum register.
+* The testbench gains the ``inject`` run: a walk of ``INJECT_BIT``, an aimed
+  walk that plants a real error cancelling the inverted bit, starts queued
+  behind self-test passes, a real mismatch in a later group and each reset
+  swept over the start transfer.
+* The ECO added 298 cells (15 flops, 136 gates, 133 repair buffers, 14 delay
+  cells) and rerouted 394 nets. The top's setup slack at SS fell from +71.6 to
+  +31.4 ps, on the expected-sum register; hold, drop and power are as in 1.0
+  (``runs/eco_inject.rst``).
+* The tile's layout settings no longer take the top's values, so ``make
+  signoff`` lays out each level once.
+
+What stays open in release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every open point of release 1.0 below stands, and:
+
+* The injection lies after the queue and the pixel select, so the self-test
+  covers the compare, the count, the fault pulse and the log, but not the
+  predicted sums' storage.
+* 133 buffers carry the copied fields from the host by the SRAM band to the
+  checker in the spine.
+
+Release 1.0
+-----------
+
+Release 1.0 of Hamal-MXU is commit 4440d4d.
 Release 1.0 of Hamal-MXU is commit 4440d4d. It is the INT8 convolution
 engine of the *Hamal-MXU plan* at four pixels per tile, hardened in ASAP7 for
 1.125 GHz at the slow corner: the tile ``mxu_tile``, placed eight times, and
@@ -9,7 +70,7 @@ that commit gives SIGNOFF PASS for both levels, and the project's own checks
 pass (run 23, ``runs/release.rst``).
 
 Contents
---------
+~~~~~~~~
 
 The release holds the sources from which ``make`` rebuilds every result:
 
@@ -32,7 +93,7 @@ from the final layout, and the flat timing report at SS and FF. The
 *Hamal-MXU integration notes* list each view and what it rests on.
 
 Changes since the first sign-off
---------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * The SRAMs are clocked ahead of the registers that launch into their
   inputs, and the scan chains are ordered by clock net after the clock tree.
@@ -46,7 +107,7 @@ Changes since the first sign-off
   broadcast paths, and counts the SRAMs' clock pins in the spread.
 
 What stays open
----------------
+~~~~~~~~~~~~~~~
 
 * The SRAMs have typical-only timing views and no layout. Every figure that
   rests on them is an estimate, their setup and hold checks carry no derate,

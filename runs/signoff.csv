@@ -19,6 +19,26 @@ mxu,synth_cells,18763
 mxu,throughput_margin,0
 mxu,timed_endpoints,31534
 mxu,wire_length_um,444096
+mxu_inject,bench_fault_latency_cycles,6
+mxu_inject,bench_layer_macs_per_cycle,250.77
+mxu_inject,bench_macs_per_cycle,256
+mxu_inject,bench_pixels,4
+mxu_inject,bench_workload_end_ns,8495.1
+mxu_inject,bench_workload_start_ns,1010
+mxu_inject,cell_area_um2,5189.3
+mxu_inject,core_area_um2,66599
+mxu_inject,die_area_um2,67739
+mxu_inject,excepted_endpoints,424
+mxu_inject,exceptions,8
+mxu_inject,hold_slack_ns,0.003878
+mxu_inject,max_delays_ns,0.88889
+mxu_inject,period_ns,0.88889
+mxu_inject,power_mw,134.715
+mxu_inject,setup_slack_ns,0.031436
+mxu_inject,synth_cells,18811
+mxu_inject,throughput_margin,0
+mxu_inject,timed_endpoints,31594
+mxu_inject,wire_length_um,455740
 mxu_tile,bench_fault_latency_cycles,6
 mxu_tile,bench_layer_macs_per_cycle,250.77
 mxu_tile,bench_macs_per_cycle,256

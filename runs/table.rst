@@ -257,3 +257,27 @@ placed cell area, macros included at the top.
      - 0, 0
      - 2,331, 46,990
      - :doc:`release`, :doc:`flat_timing`, :doc:`top_hold_cells`
+   * - 24
+     - top, ECO
+     - release 1.1 ECO on the 1.0 top, new flops placed by their data;
+       sign-off FAIL on clock slew (154 ps at the moved copies), flat timing
+       spread 119.8 ps
+     - +37.6
+     - 0
+     - +3.8
+     - not given (incremental)
+     - 0
+     - 47,023
+     - :doc:`eco_inject`
+   * - 25
+     - top, ECO
+     - new flops beside the registers that share their clock; SIGNOFF PASS
+       for ``mxu_inject`` with ``--record``, the project's checks on the ECO
+       passed
+     - +31.4
+     - 0
+     - +3.9
+     - not given (incremental)
+     - 0
+     - 47,026
+     - :doc:`eco_inject`
