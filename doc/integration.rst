@@ -27,7 +27,7 @@ budgets and the power hook-up below hold for 1.1 unchanged. The views of
 tile's are those of 1.0. The figures in the tables below come from run 23
 (release 1.0) unless a table names another run. The ECO moved these:
 
-.. list-table:: Top after the ECO (run 25) against run 23
+.. list-table:: Top after the ECO (run 26, the release build of ``937af92``) against run 23
    :header-rows: 1
 
    * - Figure

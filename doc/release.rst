@@ -4,7 +4,7 @@ Hamal-MXU releases
 Release 1.1
 -----------
 
-Release 1.1 of Hamal-MXU adds the checker
+Release 1.1 of Hamal-MXU is commit 937af92. It adds the checker
 self-test of the *Hamal-MXU interface* (section "Checker self-test"):
 ``CTRL`` bit 1 ``INJECT`` and bits 7:2 ``INJECT_BIT`` start a pass in which
 one bit of every predicted sum of the first group is inverted ahead of the
@@ -26,9 +26,10 @@ frozen start, and goals of no moved cell and at most 400 added.
 ``make signoff`` rebuilds both levels of 1.0 and the ECO, runs the project's
 own checks on both tops, and signs off ``mxu_tile``, ``mxu`` and
 ``mxu_inject``. ``make handoff`` delivers the top after the ECO beside the
-tile of 1.0, with a ``MANIFEST`` that gives each file's release. Sign-off
-of the ECO in the working tree gives SIGNOFF PASS (run 25,
-``runs/eco_inject.rst``).
+tile of 1.0, with a ``MANIFEST`` that gives each file's release. On a clean
+checkout of that commit placed beside the locked limits, ``make signoff``
+gives SIGNOFF PASS for all three with the lock check run, and the project's
+own checks pass (run 26, ``runs/release.rst``).
 
 Changes since release 1.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~

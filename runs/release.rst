@@ -1,5 +1,112 @@
-Release run
-===========
+Release runs
+============
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 937af92. A clean clone of it was placed beside the
+locked limits, so that the lock check ran rather than being not applicable,
+with ``build/`` a link to an empty folder. ``make signoff`` and then ``make
+handoff`` ran once (run 26 of the run table); both ended with exit 0,
+``make signoff`` after 46 minutes on 8 threads.
+
+``make signoff`` laid out each level once: one synthesis, floorplan and
+routing of the tile, one of the 1.0 top, and one ECO stage, whose patch step
+printed the same patch as in run 25::
+
+   eco patch: 48 changed inputs, 15 new registers, 136 cells copied, 0 removed
+   eco: 151 cells added, 15 of them flops with their own clock and scan, 0 nets removed
+   eco: 90 endpoints of the patch, 14 delay cells
+
+On the built tree, ``make flat-timing`` and then ``make -n tile-final
+top-final`` list no synthesis, layout or GDS step, and neither does ``make -n
+tile-final top-final eco-final``. They print only the content checks of the
+levels' settings and of the patched sources, which run under ``-n`` too.
+
+The project's own checks passed on both tops: flat timing at SS and FF (the
+top after the ECO with every section met and a spread of 91.57 ps at SS and
+48.04 ps at FF), the floorplan check, the four-state check (489 core and 261
+fabric cycles) and the scan shift through all 42 chains of each top, with
+every bad input failing on its own item. Every figure equals that of run 25.
+
+Sign-off: ``SIGNOFF PASS mxu_tile`` (28 passed) and ``SIGNOFF PASS mxu`` (30
+passed), each with the lock check passing, and the top after the ECO::
+
+   PASS  lock         1 of 1 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  size         2 of 2 items passed, 36 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  structure    7 of 7 items passed, 40 s
+   PASS  placement    4 of 4 items passed, 70 s
+   PASS  equiv        6 of 6 items passed, 76 s
+   PASS  crossings    8 of 8 items passed, 85 s
+   PASS  parasitics   3 of 3 items passed, 100 s
+   PASS  grid         7 of 7 items passed, 105 s
+   PASS  electrical   13 of 13 items passed, 107 s
+   PASS  slack        36 of 36 items passed, 109 s
+   PASS  corners      11 of 11 items passed, 118 s
+   PASS  frozen       7 of 7 items passed, 129 s
+   PASS  design       14 of 14 items passed, 136 s
+   PASS  lvs          7 of 7 items passed, 277 s
+   PASS  rtl          7 of 7 items passed, 318 s
+   PASS  coverage     3 of 3 items passed, 322 s
+   PASS  exceptions   3 of 3 items passed, 360 s
+   PASS  clocks       16 of 16 items passed, 360 s
+   PASS  constrained  19 of 19 items passed, 360 s
+   PASS  sdc          21 of 21 items passed, 361 s
+   PASS  bench        12 of 12 items passed, 366 s
+   PASS  routing      6 of 6 items passed, 427 s
+   PASS  power        4 of 4 items passed, 429 s
+   PASS  macros       19 of 19 items passed, 474 s
+   PASS  gatesim      16 of 16 items passed, 494 s
+   PASS  ir           2 of 2 items passed, 554 s
+   PASS  mutants      22 of 22 items passed, 654 s
+   PASS  drc          3 of 3 items passed, 875 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        12 of 12 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS mxu_inject: 31 passed; not applicable: antenna, rebuilt, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Tile
+     - 1.0 top
+     - Top after the ECO
+   * - setup slack (worst mode and corner)
+     - +38.98 ps
+     - +71.60 ps
+     - +31.44 ps
+   * - hold slack
+     - +11.18 ps
+     - +4.42 ps
+     - +3.88 ps
+   * - static drop, VDD and VSS
+     - 0.268%, 0.307%
+     - 1.229%, 1.176%
+     - 1.230%, 1.178%
+   * - power under the workload at TT
+     - 7.62 mW
+     - 134.69 mW
+     - 134.72 mW
+   * - cells, logic of the level and of both levels
+     - 12,782
+     - 18,752, 121,008
+     - 18,800, 121,056
+   * - ECO: added, removed, resized, moved, nets rerouted
+     -
+     -
+     - 298, 0, 0, 0, 394
+
+``make handoff`` delivered the top after the ECO and the tile of 1.0, with a
+``MANIFEST`` that names each file's release. The mutant check of
+``mxu_inject`` left one survivor, the reset value of ``u_checker.column_beat``,
+which is never read (``runs/verification.rst``).
+
+Release 1.0
+-----------
 
 Release 1.0 is commit 4440d4d. On a clean clone of it, with ``build/`` a
 link to an empty folder, ``make signoff`` and then ``make handoff`` ran
@@ -11,7 +118,7 @@ and of the top. Every figure equals that of the rehearsal of run 22, which
 was built from the same sources at the same thread count.
 
 Project's own checks
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -39,7 +146,7 @@ Project's own checks
        enable is held at 1
 
 Sign-off
---------
+~~~~~~~~
 
 Tile::
 
@@ -153,14 +260,14 @@ apart from the folder that holds it. Run on the project's own checkout,
      - 5,153 µm²
 
 Hand-off
---------
+~~~~~~~~
 
 ``make handoff`` collected into ``build/handoff``: the routed databases and
 DEF, GDS, LEF, Liberty at SS, TT and FF, netlists and SPEF of both levels, the
 four constraint sets, and the flat timing reports at SS and FF.
 
 Not run or not checked
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 The SRAM figures rest on typical-only views and are estimates, and the SRAMs
 are black boxes in DRC and LVS. Glitch power is left out of the power and

@@ -281,3 +281,15 @@ placed cell area, macros included at the top.
      - 0
      - 47,026
      - :doc:`eco_inject`
+   * - 26
+     - tile, top, ECO
+     - ``make signoff`` and ``make handoff`` on a clean checkout of 937af92
+       (release 1.1) beside the locked limits, SIGNOFF PASS for
+       ``mxu_tile``, ``mxu`` and ``mxu_inject``
+     - +39.0, +71.6, +31.4
+     - 0
+     - +11.2, +4.4, +3.9
+     - 0, 0 (6), not given
+     - 0, 0, 0
+     - 2,331, 46,990, 47,026
+     - :doc:`release`, :doc:`eco_inject`

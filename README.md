@@ -27,16 +27,18 @@ the review table in `doc/design_review.rst`, the integration notes in
 
 ## Status
 
-Release 1.1 adds the checker self-test
+Release 1.1 is commit 937af92. It adds the checker self-test
 (`CTRL` bits `INJECT` and `INJECT_BIT`, section "Checker self-test" of
 `doc/interface.rst`) as an ECO on the routed top of release 1.0, signed off as
 `mxu_inject`: the tile, outline, pins, grid and clock tree are those of 1.0,
 and no released cell moved, was removed or was resized (298 cells added, 394
-nets rerouted). Its whole sign-off in the working tree, on the layouts of
-release 1.0 rebuilt at the same thread count, gives SIGNOFF PASS for
-`mxu_inject` (run 25, recorded in `runs/signoff.csv`) and for `mxu_tile`,
-and the project's own checks pass on the top after the ECO
-(`runs/eco_inject.rst`).
+nets rerouted). `make signoff` on a clean checkout of that commit, placed
+beside the locked limits so that the lock check ran, gives SIGNOFF PASS for
+`mxu_tile`, `mxu` and `mxu_inject`, and the project's own checks pass on both
+tops with each of their bad inputs failing as it must; `make handoff` on the
+same checkout builds the hand-off views. The figures below come from that run
+(run 26 of `runs/table.rst`, recorded in `runs/release.rst`); later commits
+change only documents and run records.
 
 Release 1.0 is commit 4440d4d (run 23, `runs/release.rst`); its sources and
 scripts are unchanged in 1.1, and `make` still rebuilds its databases.
@@ -89,7 +91,7 @@ Open points, none of them a sign-off failure:
 
 ## Targets and results
 
-Release 1.1: the tile of release 1.0 and the top after the ECO, from run 25.
+Release 1.1: the tile of release 1.0 and the top after the ECO, from run 26.
 
 | Target | Specification | Measured |
 |---|---|---|
