@@ -343,8 +343,11 @@ by a testbench run or a flow run, or stays open where the fix column says so.
        and leaves the setup slack between about -110 and +220 ps.
      - minor
      - The ECO repairs the new nets for slew, load and setup, with every
-       released cell and net held. The new flops are placed where their
-       loads and drivers pull them, and the copy lands in the spine.
+       released cell and net held. The copies stand beside the released
+       configuration copies by the host, on their clock gate's leaf nets, and
+       133 buffers carry the fields to the spine. In run 26 the top's worst
+       setup, +31.4 ps at SS, lies on the pixel select's path into the
+       expected-sum register, not on these nets.
      - the ECO's sign-off, slack and electrical checks, and the flat timing
        of the ECO at SS
    * - F3
