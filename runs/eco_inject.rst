@@ -62,10 +62,10 @@ Run 25: new flops beside the registers that share their clock
 Each new flop now stands beside the nearest register that shares its clock
 and takes that register's leaf net, scan enable and place in the chain, and
 the other new cells are spread again around the flops. The copied fields now
-run from the host to the spine on buffered nets. The ECO stage::
+run from the host to the spine on buffered nets: repair of the new logic put
+133 buffers on 126 nets. The ECO stage::
 
    eco: 151 cells added, 15 of them flops with their own clock and scan, 0 nets removed
-   [INFO RSZ-0038] Inserted 133 buffers in 126 nets.
    eco: 90 endpoints of the patch, 14 delay cells
 
 The whole sign-off of ``mxu_inject``, run with ``--record`` after the tile's
