@@ -18,7 +18,7 @@ TILE_RTL = $(call design_files,$(TILE_DESIGN))
 TOP_RTL = $(call design_files,$(TOP_DESIGN))
 TILE = $(BUILD)/mxu_tile
 TOP = $(BUILD)/mxu
-ECO = $(BUILD)/mxu_inject
+ECO = $(BUILD)/mxu_eco
 SRAMS = fakeram_256x128 fakeram_256x64 fakeram7_256x32
 SRAM_LIBS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(sram).lib)
 SRAM_LEFS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef)
@@ -59,18 +59,16 @@ test-check-floorplan: $(TILE)/floorplan_north_pin.fail $(TILE)/floorplan_slvt_sh
 test:
 	tests/run.sh
 
-# both levels of release 1.0 and the ECO of release 1.1 rebuilt from their sources to the final
-# layout, then judged, the tile first, since the tops' sign-off reads the tile's
+# both levels rebuilt from their sources to the final layout, then judged, the tile first, since the
+# top's sign-off reads the tile's
 signoff:
-	rm -rf $(TILE) $(TOP) $(ECO) $(BUILD)/sram $(SCAN)
-	$(MAKE) tile-final tile-equiv top-final eco-final
-	$(MAKE) flat-timing check-floorplan xcheck scan-shift test-flat-timing test-check-floorplan test-scan-shift test-handoff \
-		eco-flat-timing eco-check-floorplan eco-xcheck eco-scan-shift
-	tile=0; top=0; eco=0; \
+	rm -rf $(TILE) $(TOP) $(BUILD)/sram $(SCAN)
+	$(MAKE) tile-final tile-equiv top-final
+	$(MAKE) flat-timing check-floorplan xcheck scan-shift test-flat-timing test-check-floorplan test-scan-shift test-handoff
+	tile=0; top=0; \
 	signoff run signoff/mxu_tile.toml -D build=$(BUILD) -j $(THREADS) || tile=$$?; \
 	signoff run signoff/mxu.toml -D build=$(BUILD) -j $(THREADS) || top=$$?; \
-	signoff run signoff/mxu_inject.toml -D build=$(BUILD) -j $(THREADS) || eco=$$?; \
-	[ $$tile -eq 0 ] && [ $$top -eq 0 ] && [ $$eco -eq 0 ]
+	[ $$tile -eq 0 ] && [ $$top -eq 0 ]
 
 # tile
 $(TILE)/%: export DESIGN_NAME = mxu_tile
@@ -322,21 +320,21 @@ $(BUILD)/xcheck/xcheck.pass: $(addprefix $(SOURCE)/,$(TOP_RTL)) $(SOURCE)/tests/
 $(TOP)/mxu.lef: $(TOP)/final.odb $(SOURCE)/flow/views.tcl
 	for corner in SS TT FF; do CORNER=$$corner SDC_PORT_DRIVERS=0 $(call layout_step,flow/views.tcl); done
 
-# hand-off views of release 1.1: the top after the ECO and the tile of release 1.0, which the ECO left
-# as it was, with the flat timing report of the stall and broadcast paths and a list of what each file is
+# hand-off views of both levels, with the flat timing report of the stall and broadcast paths and a list
+# of the release that each file comes from
 HANDOFF = $(BUILD)/handoff
-HANDOFF_SDC = $(foreach mode,func shift,$(ECO)/mxu.$(mode).sdc $(TILE)/mxu_tile.$(mode).sdc)
+HANDOFF_SDC = $(foreach mode,func shift,$(TOP)/mxu.$(mode).sdc $(TILE)/mxu_tile.$(mode).sdc)
 .PHONY: handoff test-handoff
-handoff: $(ECO)/final.odb $(ECO)/final.gds $(ECO)/mxu.lef $(TILE)/final.odb $(TILE)/final.gds $(TILE)/mxu_tile.lef \
-		$(addsuffix .pass,$(HANDOFF_SDC)) $(ECO)/flat_timing.SS.pass $(ECO)/flat_timing.FF.pass
+handoff: $(TOP)/final.odb $(TOP)/final.gds $(TOP)/mxu.lef $(TILE)/final.odb $(TILE)/final.gds $(TILE)/mxu_tile.lef \
+		$(addsuffix .pass,$(HANDOFF_SDC)) $(TOP)/flat_timing.SS.pass $(TOP)/flat_timing.FF.pass
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
-	cp $(ECO)/final.odb $(HANDOFF)/mxu.odb
-	cp $(ECO)/final.def $(HANDOFF)/mxu.def
-	cp $(ECO)/final.gds $(HANDOFF)/mxu.gds
-	cp $(ECO)/mxu.lef $(ECO)/mxu.SS.lib $(ECO)/mxu.TT.lib $(ECO)/mxu.FF.lib $(HANDOFF)/
-	cp $(ECO)/final.v $(HANDOFF)/mxu.v
-	cp $(ECO)/final.spef $(HANDOFF)/mxu.spef
+	cp $(TOP)/final.odb $(HANDOFF)/mxu.odb
+	cp $(TOP)/final.def $(HANDOFF)/mxu.def
+	cp $(TOP)/final.gds $(HANDOFF)/mxu.gds
+	cp $(TOP)/mxu.lef $(TOP)/mxu.SS.lib $(TOP)/mxu.TT.lib $(TOP)/mxu.FF.lib $(HANDOFF)/
+	cp $(TOP)/final.v $(HANDOFF)/mxu.v
+	cp $(TOP)/final.spef $(HANDOFF)/mxu.spef
 	cp $(TILE)/final.odb $(HANDOFF)/mxu_tile.odb
 	cp $(TILE)/final.def $(HANDOFF)/mxu_tile.def
 	cp $(TILE)/final.gds $(HANDOFF)/mxu_tile.gds
@@ -347,13 +345,13 @@ handoff: $(ECO)/final.odb $(ECO)/final.gds $(ECO)/mxu.lef $(TILE)/final.odb $(TI
 	cp $(FLAT_TIMING_REPORTS) $(HANDOFF)/
 	for file in $(HANDOFF)/*; do \
 		name=$${file##*/}; \
-		case $$name in mxu_tile*) release="1.0, unchanged in 1.1";; *) release="1.1, the ECO of the 1.0 top";; esac; \
+		case $$name in mxu_tile*) release="1.0, unchanged in 1.1 and 1.2";; *) release="1.2, the top laid out again";; esac; \
 		printf '%-24s release %s\n' "$$name" "$$release"; \
 	done > $(HANDOFF).manifest
 	mv $(HANDOFF).manifest $(HANDOFF)/MANIFEST
 
 # the flat timing's own reports where it writes them, else its logs
-FLAT_TIMING_REPORTS = $(or $(wildcard $(ECO)/flat_timing.*.rpt),$(ECO)/flat_timing.SS.log $(ECO)/flat_timing.FF.log)
+FLAT_TIMING_REPORTS = $(or $(wildcard $(TOP)/flat_timing.*.rpt),$(TOP)/flat_timing.SS.log $(TOP)/flat_timing.FF.log)
 
 # the constraints of each mode as written from the final layout, so that they stand alone: budgets as
 # numbers from a named register's clock arrival, and the SRAMs under the kit's own library names
@@ -407,11 +405,11 @@ $(TOP)/mxu_layout.png: $(TOP)/final.def $(SOURCE)/flow/picture.tcl
 $(TILE)/mxu_tile_layout.png: $(TILE)/final.def $(SOURCE)/flow/picture.tcl
 	$(call picture,0.12)
 
-# the cells that the ECO of release 1.1 added, highlighted on the area that holds them
+# the cells that an ECO added, highlighted on the area that holds them
 .PHONY: eco-picture
-eco-picture: $(ECO)/mxu_inject_eco.png
+eco-picture: $(ECO)/eco_cells.png
 
-$(ECO)/mxu_inject_eco.png: $(ECO)/final.def $(ECO)/final.odb $(SOURCE)/flow/eco_picture.tcl
+$(ECO)/eco_cells.png: $(ECO)/final.def $(ECO)/final.odb $(SOURCE)/flow/eco_picture.tcl
 	rm -f $@; QT_QPA_PLATFORM=offscreen DEF=$< CELLS=$(ECO)/eco_cells.txt IMAGE=$@ RESOLUTION=0.25 \
 		openroad -gui -no_init -exit flow/eco_picture.tcl > $(basename $@).log 2>&1 && test -s $@ || { tail -20 $(basename $@).log; exit 1; }
 
@@ -485,9 +483,9 @@ $(SCAN)/crossed_chains/shift.fail: $(SCAN)/mxu_tile/chains.txt $(SCAN)/cells.v $
 	echo 'fails as it must: chains 0 and 1 crossed'
 	touch $@
 
-# release 1.1: the checker self-test, made as an ECO on the routed top of release 1.0, whose sources
-# and scripts stay as they are; the change to the sources is a patch applied to a copy of them
-ECO_PATCH = eco/inject.patch
+# a functional change made as an ECO on the routed top, whose sources and scripts stay as they are: the
+# change to the sources is a patch (ECO_PATCH) applied to a copy of them
+ECO_PATCH ?=
 bench_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(1))
 ECO_COPIED = $(TOP_RTL) $(call bench_files,$(TOP_DESIGN)) $(TOP_DESIGN)
 ECO_RTL = $(addprefix $(ECO)/src/,$(TOP_RTL))
@@ -497,10 +495,11 @@ eco-final: eco-source $(ECO)/final.odb $(ECO)/final.gds
 eco-flat-timing: $(ECO)/flat_timing.SS.pass $(ECO)/flat_timing.FF.pass
 eco-check-floorplan: $(ECO)/floorplan.pass
 eco-xcheck: $(ECO)/xcheck/xcheck.pass
-eco-scan-shift: $(SCAN)/mxu_inject/shift.pass
+eco-scan-shift: $(SCAN)/mxu_eco/shift.pass
 
 # the patched sources, and a design file that names them from the project's root
 $(ECO)/design.json: $(addprefix $(SOURCE)/,$(ECO_COPIED) $(ECO_PATCH))
+	@test -n "$(ECO_PATCH)" || { echo 'an ECO needs its patch: make ECO_PATCH=FILE ...'; exit 1; }
 	rm -rf $(ECO)/patched
 	mkdir -p $(ECO)/patched
 	cp --parents $(ECO_COPIED) $(ECO)/patched/
@@ -519,7 +518,7 @@ $(ECO)/src/%: $(ECO)/patched/%
 	+@mkdir -p $(@D)
 	+@cmp -s $< $@ && touch -r $@ $< || cp $< $@
 
-# the layout settings of the release's top, and the ECO's own
+# the layout settings of the released top, and the ECO's own
 $(ECO)/%: export DESIGN_NAME = mxu
 $(ECO)/%: export RESULTS_DIR = $(ECO)
 $(ECO)/%: export REPORTS_DIR = $(ECO)/reports
@@ -605,17 +604,17 @@ $(ECO)/xcheck/xcheck.pass: $(ECO_RTL) $(SOURCE)/tests/xcheck/mxu_xcheck_tb.sv
 	grep 'XCHECK PASS' $(basename $@).log
 	touch $@
 
-# scan shift through every chain after the ECO, the new flops included
-$(SCAN)/mxu_inject/final.def: $(ECO)/final.def $(ECO)/final.v
+# scan shift through every chain after the ECO, its new flops included
+$(SCAN)/mxu_eco/final.def: $(ECO)/final.def $(ECO)/final.v
 	mkdir -p $(@D)
 	cp $(ECO)/final.v $(@D)/
 	cp $(ECO)/final.def $@
 
-$(SCAN)/mxu_inject/chains.txt: $(SCAN)/mxu_inject/final.def $(SCAN)/mxu_tile/chains.txt $(SOURCE)/flow/scan_trace.tcl
+$(SCAN)/mxu_eco/chains.txt: $(SCAN)/mxu_eco/final.def $(SCAN)/mxu_tile/chains.txt $(SOURCE)/flow/scan_trace.tcl
 	ADDITIONAL_LEFS="$(SRAM_LEFS) $(SCAN)/mxu_tile/mxu_tile.lef" BLOCK_CHAINS="mxu_tile $(SCAN)/mxu_tile/chains.txt" \
 		$(call scan_trace,$<,core_clk 40 fab_clk 2)
 
-$(SCAN)/mxu_inject/shift.pass: $(SCAN)/mxu_inject/chains.txt $(SCAN)/cells.v $(SOURCE)/tests/scan/scan_shift_tb.py $(SOURCE)/tests/scan/clock_gate_cell.sv
+$(SCAN)/mxu_eco/shift.pass: $(SCAN)/mxu_eco/chains.txt $(SCAN)/cells.v $(SOURCE)/tests/scan/scan_shift_tb.py $(SOURCE)/tests/scan/clock_gate_cell.sv
 	$(call scan_bench,$(@D)/final.v,mxu,$<)
 	$(call scan_files,$(SCAN_MODELS_mxu) $(@D)/final.v)
 	$(call simulate_netlist,scan_shift_tb,$(@D)/files.f)

@@ -78,7 +78,8 @@
       "+test=fault +seed=4",
       "+test=loads +seed=5",
       "+test=resets +seed=6",
-      "+test=link +seed=7"
+      "+test=link +seed=7",
+      "+test=inject +seed=8"
     ],
     "timescale": "1ns/1ps"
   },

@@ -350,7 +350,7 @@ check_placement
 
 report_worst_slack -max
 report_worst_slack -min
-report_checks -path_delay max -through [get_pins u_checker.expected*/D] -format full_clock_expanded > $::env(REPORTS_DIR)/eco.setup.rpt
+report_checks -path_delay max -to $endpoint_pins -format full_clock_expanded > $::env(REPORTS_DIR)/eco.setup.rpt
 report_checks -path_delay min -to $endpoint_pins -group_path_count 40 -format end > $::env(REPORTS_DIR)/eco.hold.rpt
 # the cells that the ECO added, for its record and picture
 set added [open $::env(RESULTS_DIR)/eco_cells.txt w]

@@ -7,7 +7,8 @@ package mxu_model_pkg;
   localparam int DEPTH = 256;
   localparam int ACT_SRAMS = 4;
   localparam int GROUP_BEATS = TILE_CHANNELS * PIXELS;
-  localparam longint CHECK_MASK = (longint'(1) <<< 48) - 1;
+  localparam int CHECK_BITS = 48;
+  localparam longint CHECK_MASK = (longint'(1) <<< CHECK_BITS) - 1;
 
   typedef struct {
     bit window;
@@ -47,6 +48,13 @@ package mxu_model_pkg;
     return int'(value);
   endfunction
 
+  // bits of the predicted sums that a self-test pass inverts
+  function automatic longint inverted_bits(int group, bit inject, int inject_bit);
+    if (group == 0 && inject && inject_bit < CHECK_BITS)
+      return longint'(1) <<< inject_bit;
+    return 0;
+  endfunction
+
   // requantizer
   function automatic void requantize(input longint acc, input longint scale, input longint bias,
                                      input int shift, output int q, output longint residual);
@@ -62,6 +70,8 @@ package mxu_model_pkg;
 
   class mxu_result;
     layer_t layer;
+    bit inject;
+    int inject_bit;
     int steps;
     int groups;
     bit [63:0] beats [];
@@ -77,6 +87,19 @@ package mxu_model_pkg;
       count = 0;
       foreach (faulted[g])
         count += faulted[g];
+      return count;
+    endfunction
+
+    // mismatched pixels of a group had the pass inverted another bit
+    function int mismatched_with(int group, int other_bit);
+      longint sum;
+      int count;
+      count = 0;
+      for (int p = 0; p < PIXELS; p++) begin
+        sum = predicted[group][p] ^ inverted_bits(group, inject, inject_bit) ^ inverted_bits(group, 1, other_bit);
+        if (sum != checked[group][p])
+          count++;
+      end
       return count;
     endfunction
 
@@ -225,7 +248,7 @@ package mxu_model_pkg;
         checked = 0;
         for (int o = 0; o < CHANNELS; o++)
           checked += (longint'(result.q[group][o][p]) <<< layer.shift) + result.residual[group][o][p];
-        result.predicted[group][p] = predicted & CHECK_MASK;
+        result.predicted[group][p] = (predicted & CHECK_MASK) ^ inverted_bits(group, result.inject, result.inject_bit);
         result.checked[group][p] = checked & CHECK_MASK;
         if (result.predicted[group][p] != result.checked[group][p])
           result.mismatched[group]++;
@@ -242,10 +265,13 @@ package mxu_model_pkg;
       end
     endfunction
 
-    function mxu_result compute(layer_t layer);
+    // a self-test pass inverts one bit of every predicted sum of group 0
+    function mxu_result compute(layer_t layer, bit inject = 0, int inject_bit = 0);
       mxu_result result;
       result = new();
       result.layer = layer;
+      result.inject = inject;
+      result.inject_bit = inject_bit;
       result.steps = layer_steps(layer);
       result.groups = layer_groups(layer);
       result.beats = new[result.groups * GROUP_BEATS];

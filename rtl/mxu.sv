@@ -56,6 +56,8 @@ module mxu
   logic [10:0] cfg_width;
   logic [10:0] cfg_height;
   logic [SHIFT_WIDTH-1:0] cfg_shift;
+  logic cfg_inject;
+  logic [5:0] cfg_inject_bit;
 
   // stall replicas
   logic [TILES-1:0] stall_tile;
@@ -203,6 +205,8 @@ module mxu
     .cfg_width         (cfg_width),
     .cfg_height        (cfg_height),
     .cfg_shift         (cfg_shift),
+    .cfg_inject        (cfg_inject),
+    .cfg_inject_bit    (cfg_inject_bit),
     .busy              (busy),
     .pass_done         (pass_done),
     .fault_valid       (fault_valid),
@@ -1088,7 +1092,10 @@ module mxu
     .core_rst_n     (core_rst_sync_n),
     .scan_en        (scan_en),
     .stall          (stall_check),
+    .start          (start),
     .cfg_shift      (cfg_shift),
+    .cfg_inject     (cfg_inject),
+    .cfg_inject_bit (cfg_inject_bit),
     .drain_valid    (drain_valid[0]),
     .drain_q        (drain_q),
     .drain_residual (drain_residual),

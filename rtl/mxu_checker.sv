@@ -5,7 +5,10 @@ module mxu_checker
   input  logic                          core_rst_n,
   input  logic                          scan_en,
   input  logic                          stall,
+  input  logic                          start,
   input  logic [SHIFT_WIDTH-1:0]        cfg_shift,
+  input  logic                          cfg_inject,
+  input  logic [5:0]                    cfg_inject_bit,
   input  logic                          drain_valid,
   input  logic [TILES*ACT_WIDTH-1:0]    drain_q,
   input  logic [TILES*Z_WIDTH-1:0]      drain_residual,
@@ -48,6 +51,8 @@ module mxu_checker
   logic [CHECK_WIDTH-1:0] q_shifted;
   logic signed [RESIDUAL_WIDTH-1:0] residual;
 
+  logic test_group;
+  logic [CHECK_WIDTH-1:0] inject_mask;
   logic expected_clk;
   logic [CHECK_WIDTH-1:0] expected;
   logic [GROUP_WIDTH-1:0] expected_group;
@@ -162,8 +167,26 @@ module mxu_checker
     .gated_clk   (expected_clk)
   );
 
+  // self-test: one bit of every predicted sum of the pass's first group inverted
+  // the first group ends with the release of the queue head, on the edge that takes its last sum
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      test_group <= 1'b0;
+    end else if (start) begin
+      test_group <= cfg_inject;
+    end else if (head_release) begin
+      test_group <= 1'b0;
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < CHECK_WIDTH; b++) begin
+      inject_mask[b] = test_group & (cfg_inject_bit == 6'(b));
+    end
+  end
+
   always_ff @(posedge expected_clk) begin
-    expected <= head_sum[total_beat[BEAT_WIDTH-1:CHANNEL_WIDTH]*CHECK_WIDTH +: CHECK_WIDTH];
+    expected <= head_sum[total_beat[BEAT_WIDTH-1:CHANNEL_WIDTH]*CHECK_WIDTH +: CHECK_WIDTH] ^ inject_mask;
     expected_group <= head_group;
   end
 

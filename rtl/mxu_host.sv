@@ -30,6 +30,8 @@ module mxu_host
   output logic [10:0]               cfg_width,
   output logic [10:0]               cfg_height,
   output logic [SHIFT_WIDTH-1:0]    cfg_shift,
+  output logic                      cfg_inject,
+  output logic [5:0]                cfg_inject_bit,
   input  logic                      busy,
   input  logic                      pass_done,
   input  logic                      fault_valid,
@@ -142,6 +144,8 @@ module mxu_host
     .width                (width),
     .height               (height),
     .shift                (shift),
+    .inject               (ahb_hwdata[1]),
+    .inject_bit           (ahb_hwdata[7:2]),
     .pending              (pending),
     .core_clk             (core_clk),
     .core_rst_n           (core_rst_sync_n),
@@ -153,7 +157,9 @@ module mxu_host
     .cfg_words            (cfg_words),
     .cfg_width            (cfg_width),
     .cfg_height           (cfg_height),
-    .cfg_shift            (cfg_shift)
+    .cfg_shift            (cfg_shift),
+    .cfg_inject           (cfg_inject),
+    .cfg_inject_bit       (cfg_inject_bit)
   );
 
   // status and fault log

@@ -8,6 +8,8 @@ module mxu_host_start (
   input  logic [10:0] width,
   input  logic [10:0] height,
   input  logic [4:0]  shift,
+  input  logic        inject,
+  input  logic [5:0]  inject_bit,
   output logic        pending,
 
   input  logic        core_clk,
@@ -20,7 +22,9 @@ module mxu_host_start (
   output logic [5:0]  cfg_words,
   output logic [10:0] cfg_width,
   output logic [10:0] cfg_height,
-  output logic [4:0]  cfg_shift
+  output logic [4:0]  cfg_shift,
+  output logic        cfg_inject,
+  output logic [5:0]  cfg_inject_bit
 );
 
   logic        request;
@@ -31,6 +35,8 @@ module mxu_host_start (
   logic [10:0] snapshot_width;
   logic [10:0] snapshot_height;
   logic [4:0]  snapshot_shift;
+  logic        snapshot_inject;
+  logic [5:0]  snapshot_inject_bit;
 
   logic        request_seen;
   logic        acknowledge;
@@ -73,6 +79,8 @@ module mxu_host_start (
     snapshot_width <= width;
     snapshot_height <= height;
     snapshot_shift <= shift;
+    snapshot_inject <= inject;
+    snapshot_inject_bit <= inject_bit;
   end
 
   // core side: accept and acknowledge
@@ -118,12 +126,16 @@ module mxu_host_start (
       cfg_width <= 11'd4;
       cfg_height <= 11'd1;
       cfg_shift <= 5'd0;
+      cfg_inject <= 1'b0;
+      cfg_inject_bit <= 6'd0;
     end else begin
       cfg_window <= snapshot_window;
       cfg_words <= snapshot_words;
       cfg_width <= snapshot_width;
       cfg_height <= snapshot_height;
       cfg_shift <= snapshot_shift;
+      cfg_inject <= snapshot_inject;
+      cfg_inject_bit <= snapshot_inject_bit;
     end
   end
 

@@ -155,6 +155,11 @@ reason = "the start snapshot is held from the START write until the acknowledge,
 
 [[crossing]]
 scheme = "qualified"
+from = ["u_host.u_start.snapshot_inject", "u_host.u_start.snapshot_inject_bit"]
+reason = "the self-test fields are part of the start snapshot; like the configuration they are held from the START write until the acknowledge, and the core copies them only when the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
 from = ["u_host.u_status.snapshot"]
 reason = "the status snapshot is held while the request is high, and the fabric copy loads only when the synchronized request is seen"
 

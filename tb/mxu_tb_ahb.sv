@@ -199,6 +199,80 @@ module mxu_tb_ahb
     end
   endtask
 
+  // a read of one address in every transfer, each queued write going ahead of the next read, until stop is
+  // set and the last data phase has ended
+  task automatic watch(input bit [11:0] read_address, ref transfer_t writes [$], ref transfer_t transfers [$],
+                       ref int ended, ref bit stop);
+    int address_index;
+    int data_index;
+    bit error_cycle;
+    address_index = -1;
+    data_index = -1;
+    error_cycle = 0;
+    forever begin
+      @(negedge fab_clk);
+
+      // response of the data phase in this cycle
+      if (data_index >= 0) begin
+        if (transfers[data_index].write)
+          hwdata = transfers[data_index].data;
+        if (hreadyout === 1'b1 && hresp === 1'b0 && !error_cycle) begin
+          transfers[data_index].error = 0;
+          if (!transfers[data_index].write) begin
+            transfers[data_index].data = hrdata;
+            if ($isunknown(hrdata))
+              fail($sformatf("read of %h returns %h", transfers[data_index].address, hrdata));
+          end
+          ended++;
+        end else if (hreadyout === 1'b0 && hresp === 1'b1 && !error_cycle) begin
+          transfers[data_index].error = 1;
+          error_cycle = 1;
+        end else if (hreadyout === 1'b1 && hresp === 1'b1 && error_cycle) begin
+          error_cycle = 0;
+          ended++;
+        end else begin
+          fail($sformatf("transfer to %h: hreadyout %b hresp %b, error cycle %b", transfers[data_index].address,
+                         hreadyout, hresp, error_cycle));
+          error_cycle = 0;
+          ended++;
+        end
+      end
+
+      // next address phase
+      if (address_index < 0) begin
+        if (writes.size() > 0) begin
+          transfers.push_back(writes.pop_front());
+          address_index = transfers.size() - 1;
+        end else if (!stop) begin
+          transfers.push_back('{write: 0, address: read_address, data: 0, error: 0, sampled: -1});
+          address_index = transfers.size() - 1;
+        end
+        if (address_index >= 0) begin
+          hsel = 1;
+          haddr = transfers[address_index].address;
+          htrans = 2'b10;
+          hwrite = transfers[address_index].write;
+          hsize = 3'd2;
+        end else begin
+          hsel = 0;
+          htrans = 2'b00;
+        end
+      end
+
+      // the edge ahead samples the address phase and ends the data phase when the slave is ready
+      if (hreadyout === 1'b1) begin
+        data_index = address_index;
+        address_index = -1;
+        if (data_index >= 0) begin
+          transfers[data_index].sampled = fab_cycle + 1;
+          accesses++;
+        end else begin
+          break;
+        end
+      end
+    end
+  endtask
+
   // an idle transfer to the selected slave
   task automatic idle_selected();
     @(negedge fab_clk);

@@ -28,6 +28,11 @@ package mxu_tb_pkg;
   localparam bit [11:0] CFG_SHIFT = 12'h030;
   localparam bit [31:0] ID_VALUE = 32'h484D_5855;
 
+  // CTRL fields
+  function automatic bit [31:0] control_word(bit start, bit inject, int inject_bit);
+    return {24'(0), 6'(inject_bit), inject, start};
+  endfunction
+
   function automatic int random_range(int low, int high);
     return low + int'($urandom_range(high - low));
   endfunction
@@ -192,6 +197,8 @@ package mxu_tb_pkg;
   class pass_record;
     int number;
     layer_t layer;
+    bit inject;
+    int inject_bit;
     mxu_result result;
     bit optional;
     bit capture;
@@ -212,7 +219,7 @@ package mxu_tb_pkg;
     endfunction
 
     function void commit(mxu_model model);
-      result = model.compute(layer);
+      result = model.compute(layer, inject, inject_bit);
     endfunction
 
     function bit done();

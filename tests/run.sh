@@ -23,10 +23,6 @@ for level in mxu_tile mxu; do
   step "$level: lock, design, bench, mutants, coverage" signoff run signoff/$level.toml --only lock,design,bench,mutants,coverage -j 6 --out build/signoff/$level.bench
 done
 
-# the same for release 1.1, on the patched copy of the sources
-step "mxu_inject: patched sources" make -s eco-source
-step "mxu_inject: lock, design, bench, mutants, coverage" signoff run signoff/mxu_inject.toml --only lock,design,bench,mutants,coverage -j 6 --out build/signoff/mxu_inject.bench
-
 # the tile through placement; each step stops on an unconstrained endpoint, a name that matches
 # nothing, an illegal macro or an unconnected supply
 step "mxu_tile: layout through placement" make -s tile-place
