@@ -18,6 +18,9 @@ layout_run = STAGE_SCRIPT=$(1) STAGE_CHECKS="$(2)" PLATFORM_DIR=$(PLATFORM_DIR) 
 	$(LAYPNR) --no-guess --run-record $(basename $@).record.json -threads $(THREADS) -no_splash -exit \
 	-log $(basename $@).log tools/hooks/stage.tcl > /dev/null
 
+# a script run on a saved layout outside the flow's steps, such as a count of its cells
+layout_script = $(LAYPNR) -no_init -exit $(1)
+
 # one layout step, which stops make where the run fails
 layout_step = $(call layout_run,$(1),$(2)) || { tail -20 $(basename $@).log; exit 1; }
 

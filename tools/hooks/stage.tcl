@@ -25,5 +25,17 @@ if {[file tail $::env(STAGE_SCRIPT)] eq "eco.tcl"} {
   lappend allowed STA-3192 DPL-9537
 }
 
+# hold repair pads only the ends under the step's margin; by default the router's repair also pads ends
+# that meet it, for the wires to come (at the top, 1,837 delay cells for one end under the margin)
+if {[info exists ::env(HOLD_MISSED_ONLY)] && $::env(HOLD_MISSED_ONLY) ne ""} {
+  rename repair_timing ::stage_repair_timing
+  proc repair_timing {args} {
+    if {"-hold" in $args} {
+      lappend args -hold_missed_only
+    }
+    ::stage_repair_timing {*}$args
+  }
+}
+
 check_run -allow $allowed $::env(STAGE_CHECKS)
 source $::env(STAGE_SCRIPT)
