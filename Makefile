@@ -63,12 +63,24 @@ test:
 # top's sign-off reads the tile's
 signoff:
 	rm -rf $(TILE) $(TOP) $(BUILD)/sram $(SCAN)
-	$(MAKE) tile-final tile-equiv top-final
+	$(MAKE) tile-final tile-equiv top-final release-1.1
 	$(MAKE) flat-timing check-floorplan xcheck scan-shift test-flat-timing test-check-floorplan test-scan-shift test-handoff
 	tile=0; top=0; \
 	signoff run signoff/mxu_tile.toml -D build=$(BUILD) -j $(THREADS) || tile=$$?; \
 	signoff run signoff/mxu.toml -D build=$(BUILD) -j $(THREADS) || top=$$?; \
 	[ $$tile -eq 0 ] && [ $$top -eq 0 ]
+
+# release 1.1 built from its commit in a worktree under the build folder: the start of the top's frozen
+# abstract, and the baseline of its cell count
+RELEASE_1_1 = $(BUILD)/release-1.1
+RELEASE_1_1_COMMIT = 937af92e577ed15fd7bebae20791fcdaa7835d71
+.PHONY: release-1.1
+release-1.1: $(RELEASE_1_1)/mxu_inject/final.def
+
+$(RELEASE_1_1)/mxu_inject/final.def:
+	git worktree prune
+	test -d $(RELEASE_1_1)/src || git worktree add --detach $(RELEASE_1_1)/src $(RELEASE_1_1_COMMIT)
+	env -u MAKEFLAGS -u MFLAGS $(MAKE) -C $(RELEASE_1_1)/src BUILD=$(abspath $(RELEASE_1_1)) THREADS=$(THREADS) eco-final
 
 # tile
 $(TILE)/%: export DESIGN_NAME = mxu_tile
@@ -105,6 +117,10 @@ $(TILE)/%: export ROUTING_ADJUSTMENT = 0.25
 $(TILE)/%: export SIGNAL_WIRE_LAYERS =
 $(TILE)/%: export GDS_LEFS =
 $(TILE)/%: export GDS_BLOCKS =
+$(TILE)/%: export PLACE_KEEP_REPAIRS =
+$(TILE)/%: export HOLD_MISSED_ONLY =
+$(TILE)/%: export SPARE_CELLS =
+$(TILE)/%: export PIN_PLACEMENT_DEF =
 
 $(TILE)/synth.v: $(addprefix $(SOURCE)/,$(TILE_RTL)) $(SOURCE)/constraints/mxu_tile.sdc $(SOURCE)/tools/synth.tcl
 	mkdir -p $(TILE)/reports
@@ -166,18 +182,29 @@ $(TOP)/%: export SRAM_CLOCK_EXTRA = 2
 # never earlier than the latest register less the specification's 100 ps spread and 20 ps for routing
 $(TOP)/%: export CLOCK_SPREAD_LIMIT = 100
 $(TOP)/%: export SRAM_CLOCK_MARGIN = 20
-$(TOP)/%: export SETUP_MARGIN = 10
-$(TOP)/%: export HOLD_MARGIN = 5
+$(TOP)/%: export SETUP_MARGIN = 70
+$(TOP)/%: export HOLD_MARGIN = 12
 $(TOP)/%: export ROUTING_ADJUSTMENT = 0.25
 $(TOP)/%: export SIGNAL_WIRE_LAYERS = M4 M5
 $(TOP)/%: export GDS_LEFS = $(SRAM_LEFS) $(TILE)/mxu_tile.lef
 $(TOP)/%: export GDS_BLOCKS = $(TILE)/final.gds
+# the top's own settings, which the tile does not have, so that the tile's settings stay as released
+$(TOP)/settings: LEVEL_SETTINGS = PLACE_KEEP_REPAIRS HOLD_MISSED_ONLY SPARE_CELLS PIN_PLACEMENT_DEF
+# the pins of release 1.1, whose abstract the top keeps
+$(TOP)/%: export PIN_PLACEMENT_DEF = $(RELEASE_1_1)/mxu_inject/final.def
+# placement keeps only the buffering of its later timing pass, made on a spread placement
+$(TOP)/%: export PLACE_KEEP_REPAIRS = 0.2
+# hold repair pads only the ends under its margin, which allows for what routing takes
+$(TOP)/%: export HOLD_MISSED_ONLY = 1
+# spare cells for metal-only changes
+$(TOP)/%: export SPARE_CELLS = 1
 
 $(TOP)/synth.v: $(addprefix $(SOURCE)/,$(TOP_RTL)) $(SOURCE)/constraints/mxu.sdc $(SOURCE)/tools/synth.tcl $(TILE)/mxu_tile.lef
 	mkdir -p $(TOP)/reports
 	$(call synthesize,mxu,$(TOP_RTL),constraints/mxu.sdc,$(SRAM_LIBS) $(TILE)/mxu_tile.SS.lib,mxu_tile)
 
 $(TOP)/1_floorplan.odb: $(TOP)/synth.v $(TOP)/settings $(SOURCE)/flow/mxu.floorplan.tcl $(SOURCE)/flow/read_libraries.tcl \
+		$(RELEASE_1_1)/mxu_inject/final.def \
 		$(foreach view,$(SRAM_VIEWS),$(view).SS.lib $(view).TT.lib $(view).FF.lib)
 	$(call layout_step,flow/mxu.floorplan.tcl)
 
@@ -187,7 +214,7 @@ $(TOP)/2_pdn.odb: $(TOP)/1_floorplan.odb $(SOURCE)/flow/mxu.pdn.tcl
 $(TOP)/3_scan.odb: $(TOP)/2_pdn.odb $(SOURCE)/flow/scan_swap.tcl
 	$(call layout_step,flow/scan_swap.tcl)
 
-$(TOP)/4_global_place.odb: $(TOP)/3_scan.odb $(SOURCE)/flow/global_place.tcl $(SOURCE)/flow/scan_chains.tcl $(SOURCE)/flow/wire_rc.tcl
+$(TOP)/4_global_place.odb: $(TOP)/3_scan.odb $(SOURCE)/flow/global_place.tcl $(SOURCE)/flow/scan_chains.tcl $(SOURCE)/flow/wire_rc.tcl $(SOURCE)/flow/spare_cells.tcl
 	$(call layout_step,flow/global_place.tcl,timed)
 
 $(TOP)/5_place.odb: $(TOP)/4_global_place.odb $(SOURCE)/flow/detail_place.tcl $(SOURCE)/flow/wire_rc.tcl
@@ -205,8 +232,8 @@ LAYOUT_SETTINGS = THREADS CORE_UTILIZATION CORE_ASPECT_RATIO PLACE_DENSITY MIN_R
 .PHONY: FORCE
 %/settings: FORCE
 	+@mkdir -p $(@D)
-	+@printf '%s\n' $(foreach setting,$(LAYOUT_SETTINGS),"$(setting)=$($(setting))") | cmp -s - $@ \
-		|| printf '%s\n' $(foreach setting,$(LAYOUT_SETTINGS),"$(setting)=$($(setting))") > $@
+	+@printf '%s\n' $(foreach setting,$(LAYOUT_SETTINGS) $(LEVEL_SETTINGS),"$(setting)=$($(setting))") | cmp -s - $@ \
+		|| printf '%s\n' $(foreach setting,$(LAYOUT_SETTINGS) $(LEVEL_SETTINGS),"$(setting)=$($(setting))") > $@
 
 # clock tree, repair, routing and the final layout of each level
 # several corners in one session where cells are repaired or routed by slack, the slow and the fast
@@ -391,6 +418,22 @@ $(TOP)/handoff_sdc_%.fail: $(TOP)/mxu.func.sdc $(SOURCE)/flow/check_sdc.tcl $(SO
 HANDOFF_SDC_FAILURE_lost_budget = ports without a budget: fault (max)
 HANDOFF_SDC_FAILURE_broken_name = FAIL  read alone, every name found
 
+# the top's cells by origin, and its own power by group where a sign-off run of it is named
+# (COUNT_POWER_RUN=build/signoff/mxu), beside the same count of release 1.1
+.PHONY: count-cells
+count-cells: $(TOP)/cells.rst $(RELEASE_1_1)/cells.rst
+COUNT_POWER_RUN ?=
+COUNT_POWER_RUN_1_1 ?=
+count_power = $(if $(1),POWER_DIR=$(1)/power REPORT_JSON=$(1)/report.json)
+count_cells = ODB=$(1) SYNTH="$(2)" ECO_CELLS=$(3) $(call count_power,$(4)) OUT=$@ \
+	$(call layout_script,flow/count_cells.tcl) > $(basename $@).log 2>&1 || { tail -5 $(basename $@).log; exit 1; }
+
+$(TOP)/cells.rst: $(TOP)/final.odb $(SOURCE)/flow/count_cells.tcl
+	$(call count_cells,$<,$(TOP)/synth.v,,$(COUNT_POWER_RUN))
+
+$(RELEASE_1_1)/cells.rst: $(RELEASE_1_1)/mxu_inject/final.def $(SOURCE)/flow/count_cells.tcl
+	$(call count_cells,$(RELEASE_1_1)/mxu_inject/final.odb,$(RELEASE_1_1)/mxu/synth.v $(RELEASE_1_1)/mxu_inject/synth.v,$(RELEASE_1_1)/mxu_inject/eco_cells.txt,$(COUNT_POWER_RUN_1_1))
+
 # layout pictures for the documents
 .PHONY: pictures
 pictures: $(TOP)/mxu_layout.png $(TILE)/mxu_tile_layout.png
@@ -543,8 +586,12 @@ $(ECO)/%: export SRAM_CLOCK_STEP = 35
 $(ECO)/%: export SRAM_CLOCK_EXTRA = 2
 $(ECO)/%: export CLOCK_SPREAD_LIMIT = 100
 $(ECO)/%: export SRAM_CLOCK_MARGIN = 20
-$(ECO)/%: export SETUP_MARGIN = 10
-$(ECO)/%: export HOLD_MARGIN = 5
+$(ECO)/%: export SETUP_MARGIN = 70
+$(ECO)/%: export HOLD_MARGIN = 12
+$(ECO)/%: export PLACE_KEEP_REPAIRS = 0.2
+$(ECO)/%: export HOLD_MISSED_ONLY = 1
+$(ECO)/%: export SPARE_CELLS =
+$(ECO)/%: export PIN_PLACEMENT_DEF =
 $(ECO)/%: export ROUTING_ADJUSTMENT = 0.25
 $(ECO)/%: export SIGNAL_WIRE_LAYERS = M4 M5
 $(ECO)/%: export GDS_LEFS = $(SRAM_LEFS) $(TILE)/mxu_tile.lef
@@ -554,8 +601,8 @@ $(ECO)/%: export ECO_HOLD_ROUTING = 10
 
 $(ECO)/settings: FORCE
 	+@mkdir -p $(@D)
-	+@printf '%s\n' $(foreach setting,$(LAYOUT_SETTINGS) ECO_HOLD_ROUTING,"$(setting)=$($(setting))") | cmp -s - $@ \
-		|| printf '%s\n' $(foreach setting,$(LAYOUT_SETTINGS) ECO_HOLD_ROUTING,"$(setting)=$($(setting))") > $@
+	+@printf '%s\n' $(foreach setting,$(LAYOUT_SETTINGS) PLACE_KEEP_REPAIRS HOLD_MISSED_ONLY ECO_HOLD_ROUTING,"$(setting)=$($(setting))") | cmp -s - $@ \
+		|| printf '%s\n' $(foreach setting,$(LAYOUT_SETTINGS) PLACE_KEEP_REPAIRS HOLD_MISSED_ONLY ECO_HOLD_ROUTING,"$(setting)=$($(setting))") > $@
 
 $(ECO)/synth.v: $(ECO_RTL) $(SOURCE)/constraints/mxu.sdc $(SOURCE)/tools/synth.tcl $(TILE)/mxu_tile.lef
 	mkdir -p $(ECO)/reports

@@ -173,3 +173,23 @@ max = 215.36
 figure = "die_height_um"
 min = 314.54
 max = 314.56
+
+# release 1.2 keeps the abstract of release 1.1, so that the block drops into the same slot: its ports,
+# pin shapes, pin order and outline, against the release 1.1 top that make builds from its commit
+[frozen]
+start = "$build/release-1.1/mxu_inject/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+
+# release 1.2 against release 1.1 (setup +31.4 ps at SS, hold +3.9 ps at FF, 134.72 mW at TT under the
+# workload); the cell counts of its targets are the project's own, in the run record
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.060
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.003878
+
+[[goal]]
+figure = "power_mw"
+max = 134.72
