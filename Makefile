@@ -49,8 +49,8 @@ top-final: $(TOP)/final.odb $(TOP)/final.gds
 top-gds: $(TOP)/final.gds
 flat-timing: $(TOP)/flat_timing.SS.pass $(TOP)/flat_timing.FF.pass
 test-flat-timing: $(TOP)/flat_timing_stall_cut.fail $(TOP)/flat_timing_broadcast_late.fail $(TOP)/flat_timing_skew_spread.fail \
-	$(TOP)/flat_timing_weight_slow_read.fail $(TOP)/flat_timing_sram_hold.fail
-check-floorplan: $(TILE)/floorplan.pass $(TOP)/floorplan.pass
+	$(TOP)/flat_timing_weight_slow_read.fail $(TOP)/flat_timing_sram_hold.fail $(TOP)/flat_timing_spread_target.fail
+check-floorplan: $(TILE)/floorplan.pass $(TOP)/floorplan.pass $(TOP)/floorplan_final.pass
 test-check-floorplan: $(TILE)/floorplan_north_pin.fail $(TILE)/floorplan_slvt_share.fail $(TOP)/floorplan_upright_south_tile.fail \
 	$(TOP)/floorplan_wide_channel.fail $(TOP)/floorplan_macro_power.fail $(TILE)/floorplan_low_utilization.fail \
 	$(TILE)/floorplan_square_tile.fail $(TILE)/floorplan_grid_on_m7.fail $(TILE)/floorplan_routing_layer.fail
@@ -64,7 +64,8 @@ test:
 signoff:
 	rm -rf $(TILE) $(TOP) $(BUILD)/sram $(SCAN)
 	$(MAKE) tile-final tile-equiv top-final release-1.1
-	$(MAKE) flat-timing check-floorplan xcheck scan-shift test-flat-timing test-check-floorplan test-scan-shift test-handoff
+	$(MAKE) flat-timing check-floorplan xcheck scan-shift test-flat-timing test-check-floorplan test-scan-shift test-handoff \
+		test-scan-reorder
 	tile=0; top=0; \
 	signoff run signoff/mxu_tile.toml -D build=$(BUILD) -j $(THREADS) || tile=$$?; \
 	signoff run signoff/mxu.toml -D build=$(BUILD) -j $(THREADS) || top=$$?; \
@@ -80,6 +81,7 @@ release-1.1: $(RELEASE_1_1)/mxu_inject/final.def
 $(RELEASE_1_1)/mxu_inject/final.def:
 	git worktree prune
 	test -d $(RELEASE_1_1)/src || git worktree add --detach $(RELEASE_1_1)/src $(RELEASE_1_1_COMMIT)
+	test "$$(git -C $(RELEASE_1_1)/src rev-parse HEAD)" = $(RELEASE_1_1_COMMIT) && git -C $(RELEASE_1_1)/src diff --quiet HEAD
 	env -u MAKEFLAGS -u MFLAGS $(MAKE) -C $(RELEASE_1_1)/src BUILD=$(abspath $(RELEASE_1_1)) THREADS=$(THREADS) eco-final
 
 # tile
@@ -121,6 +123,7 @@ $(TILE)/%: export PLACE_KEEP_REPAIRS =
 $(TILE)/%: export HOLD_MISSED_ONLY =
 $(TILE)/%: export SPARE_CELLS =
 $(TILE)/%: export PIN_PLACEMENT_DEF =
+$(TILE)/%: export ROUTED_HOLD_MARGIN =
 
 $(TILE)/synth.v: $(addprefix $(SOURCE)/,$(TILE_RTL)) $(SOURCE)/constraints/mxu_tile.sdc $(SOURCE)/tools/synth.tcl
 	mkdir -p $(TILE)/reports
@@ -185,11 +188,14 @@ $(TOP)/%: export SRAM_CLOCK_MARGIN = 20
 $(TOP)/%: export SETUP_MARGIN = 70
 $(TOP)/%: export HOLD_MARGIN = 12
 $(TOP)/%: export ROUTING_ADJUSTMENT = 0.25
-$(TOP)/%: export SIGNAL_WIRE_LAYERS = M4 M5
+# signal wires estimated as the M6 and M7 that the long buses of the band, the spine and the link take
+$(TOP)/%: export SIGNAL_WIRE_LAYERS = M6 M7
 $(TOP)/%: export GDS_LEFS = $(SRAM_LEFS) $(TILE)/mxu_tile.lef
 $(TOP)/%: export GDS_BLOCKS = $(TILE)/final.gds
 # the top's own settings, which the tile does not have, so that the tile's settings stay as released
-$(TOP)/settings: LEVEL_SETTINGS = PLACE_KEEP_REPAIRS HOLD_MISSED_ONLY SPARE_CELLS PIN_PLACEMENT_DEF
+$(TOP)/settings: LEVEL_SETTINGS = PLACE_KEEP_REPAIRS HOLD_MISSED_ONLY SPARE_CELLS PIN_PLACEMENT_DEF ROUTED_HOLD_MARGIN
+# hold margin of the routed layout, on sign-off's own extraction
+$(TOP)/%: export ROUTED_HOLD_MARGIN = 4
 # the pins of release 1.1, whose abstract the top keeps
 $(TOP)/%: export PIN_PLACEMENT_DEF = $(RELEASE_1_1)/mxu_inject/final.def
 # placement keeps only the buffering of its later timing pass, made on a spread placement
@@ -219,6 +225,23 @@ $(TOP)/4_global_place.odb: $(TOP)/3_scan.odb $(SOURCE)/flow/global_place.tcl $(S
 
 $(TOP)/5_place.odb: $(TOP)/4_global_place.odb $(SOURCE)/flow/detail_place.tcl $(SOURCE)/flow/wire_rc.tcl
 	$(call layout_step,flow/detail_place.tcl,timed placement power_grid)
+
+# at the top, the routed layout is read once more as sign-off reads it: its own extraction of the routed
+# metal, with the scan inputs timed; the ends still under the hold margin get delay cells, placed with
+# every routed cell held, and only the nets that they split are routed again
+$(TOP)/10_routed.odb: $(TOP)/10_fill.odb $(SOURCE)/flow/final.tcl
+	CORNERS="SS FF" FINAL_OUTPUT=10_routed $(call layout_step,flow/final.tcl,placement routed route_violations setup hold limits)
+
+$(TOP)/routed_signoff/parasitics/FF.spef: $(TOP)/10_routed.odb
+	signoff run signoff/mxu.toml -D build=$(BUILD) -D stage=10_routed --only parasitics --out $(TOP)/routed_signoff \
+		> $(TOP)/routed_signoff.log 2>&1 || { tail -5 $(TOP)/routed_signoff.log; exit 1; }
+
+$(TOP)/11_hold.odb: $(TOP)/10_routed.odb $(TOP)/routed_signoff/parasitics/FF.spef $(SOURCE)/flow/hold_eco.tcl \
+		$(SOURCE)/flow/repair_settings.tcl
+	CORNERS="SS FF" SIGNOFF_PARASITICS=$(TOP)/routed_signoff/parasitics $(call layout_step,flow/hold_eco.tcl,placement routed route_violations)
+
+$(TOP)/final.odb: $(TOP)/11_hold.odb $(SOURCE)/flow/final.tcl
+	CORNERS="SS FF" FINAL_INPUT=11_hold $(call layout_step,flow/final.tcl,placement routed route_violations setup hold limits)
 
 # every step's database is kept
 .SECONDARY:
@@ -263,20 +286,40 @@ LAYOUT_SETTINGS = THREADS CORE_UTILIZATION CORE_ASPECT_RATIO PLACE_DENSITY MIN_R
 
 $(TOP)/final.gds: $(TILE)/final.gds
 
-# flat timing of both levels at the slow and the fast corner, the tiles by their routed netlists
+# sign-off's own extraction of each level's final layout, which the flat timing reads
+%/final_signoff.pass: %/final.odb
+	signoff run signoff/$(notdir $*).toml -D build=$(BUILD) --only parasitics --out $*/final_signoff \
+		> $*/final_signoff.log 2>&1 || { tail -5 $*/final_signoff.log; exit 1; }
+	touch $@
+
+# flat timing of both levels at the slow and the fast corner, the tiles by their routed netlists, on
+# sign-off's extraction of each; the spread across the hierarchy is held to the specification's limit,
+# and to the release's own target of no more than release 1.1's 91.6 ps
 # the report beside the log is the one handed off
-$(TOP)/flat_timing.%.pass: $(TOP)/final.odb $(TILE)/final.odb $(SOURCE)/flow/flat_timing.tcl
-	CORNER=$* BLOCK_VIEWS= NETLIST=$(TOP)/final.v TILE_NETLIST=$(TILE)/final.v TILE_SPEF=$(TILE)/final.spef SKEW_LIMIT=$(CLOCK_SPREAD_LIMIT) \
-		FLAT_TIMING_REPORT=$(basename $@).rpt $(call layout_step,flow/flat_timing.tcl)
+SPREAD_TARGET = 91.6
+flat_timing_run = CORNER=$(1) BLOCK_VIEWS= NETLIST=$(TOP)/final.v TOP_SPEF=$(TOP)/final_signoff/parasitics/$(1).spef \
+	TILE_NETLIST=$(TILE)/final.v TILE_SPEF=$(TILE)/final_signoff/parasitics/$(1).spef SKEW_LIMIT=$(CLOCK_SPREAD_LIMIT) \
+	SPREAD_TARGET=$(2) FLAT_TIMING_REPORT=$(basename $@).rpt
+$(TOP)/flat_timing.%.pass: $(TOP)/final.odb $(TILE)/final.odb $(TOP)/final_signoff.pass $(TILE)/final_signoff.pass \
+		$(SOURCE)/flow/flat_timing.tcl
+	$(call flat_timing_run,$*,$(SPREAD_TARGET)) $(call layout_step,flow/flat_timing.tcl)
 	grep '^section\|^flat timing' $(basename $@).log
 	touch $@
 
 # each bad set of constraints must fail the flat timing on the section that it breaks, and on no other
-$(TOP)/flat_timing_%.fail: $(TOP)/final.odb $(TILE)/final.odb $(SOURCE)/flow/flat_timing.tcl $(SOURCE)/tests/cases/flat_timing_%.sdc
-	! CORNER=SS BLOCK_VIEWS= NETLIST=$(TOP)/final.v TILE_NETLIST=$(TILE)/final.v TILE_SPEF=$(TILE)/final.spef SKEW_LIMIT=$(CLOCK_SPREAD_LIMIT) \
-		FLAT_TIMING_REPORT=$(basename $@).rpt SDC_FILE=tests/cases/flat_timing_$*.sdc $(call layout_run,flow/flat_timing.tcl)
+$(TOP)/flat_timing_%.fail: $(TOP)/final.odb $(TILE)/final.odb $(TOP)/final_signoff.pass $(TILE)/final_signoff.pass \
+		$(SOURCE)/flow/flat_timing.tcl $(SOURCE)/tests/cases/flat_timing_%.sdc
+	! $(call flat_timing_run,SS,$(SPREAD_TARGET)) SDC_FILE=tests/cases/flat_timing_$*.sdc $(call layout_run,flow/flat_timing.tcl)
 	grep -q 'flat timing at SS fails: $(FLAT_TIMING_FAILURE_$*)$$' $(basename $@).log
 	echo 'fails as it must: $(FLAT_TIMING_FAILURE_$*)'
+	touch $@
+
+# a spread target under the layout's spread must fail the flat timing on the spread alone
+$(TOP)/flat_timing_spread_target.fail: $(TOP)/final.odb $(TILE)/final.odb $(TOP)/final_signoff.pass $(TILE)/final_signoff.pass \
+		$(SOURCE)/flow/flat_timing.tcl
+	! $(call flat_timing_run,SS,40) $(call layout_run,flow/flat_timing.tcl)
+	grep -q 'flat timing at SS fails: skew: core_clk spread [0-9.]* ps over the target of 40 ps$$' $(basename $@).log
+	echo 'fails as it must: skew: core_clk spread over the target of 40 ps'
 	touch $@
 
 FLAT_TIMING_FAILURE_stall_cut = stall setup: no path; stall hold: no path
@@ -290,6 +333,13 @@ FLAT_TIMING_FAILURE_sram_hold = sram hold: slack -[0-9.]* ps
 	DEF=$*/5_place.def openroad -no_init -exit flow/check_floorplan.tcl > $*/floorplan.log 2>&1 \
 		|| { grep -E '^(FAIL|floorplan)' $*/floorplan.log; exit 1; }
 	grep '^floorplan' $*/floorplan.log
+	touch $@
+
+# the top's final layout, after the hold repair on the routed layout
+$(TOP)/floorplan_final.pass: $(TOP)/final.odb $(SOURCE)/flow/check_floorplan.tcl
+	DEF=$(TOP)/final.def openroad -no_init -exit flow/check_floorplan.tcl > $(TOP)/floorplan_final.log 2>&1 \
+		|| { grep -E '^(FAIL|floorplan)' $(TOP)/floorplan_final.log; exit 1; }
+	grep '^floorplan' $(TOP)/floorplan_final.log
 	touch $@
 
 # each deliberately bad input must fail the check, on the item that it breaks
@@ -330,6 +380,32 @@ expect_failure = DEF=$*/5_place.def BAD_DEF=$*/$(1).def openroad -no_init -exit 
 
 %/floorplan_upright_south_tile.fail: %/5_place.odb $(SOURCE)/flow/check_floorplan.tcl $(SOURCE)/tests/cases/floorplan_upright_south_tile.tcl
 	$(call expect_failure,floorplan_upright_south_tile,tiles 0 to 3 upright)
+
+# the scan chains' new order keeps each flop's logic loads: on the placed top, a chain's last flop gets
+# a lone buffer and then a buffer that also drives a logic cell, and the reorder must leave that cell on
+# it; copies of the reorder with the old tail search, and with its own check removed as well, must fail
+.PHONY: test-scan-reorder
+test-scan-reorder: $(TOP)/scan_reorder_fork.pass $(TOP)/scan_reorder_fork_old_tail.fail $(TOP)/scan_reorder_fork_unchecked.fail
+
+scan_reorder_case = PLACED_ODB=$(TOP)/5_place.odb REORDER_SCRIPT=$(1) $(call layout_script,tests/cases/scan_reorder_fork.tcl) \
+	> $(basename $@).log 2>&1
+
+$(TOP)/scan_reorder_fork.pass: $(TOP)/5_place.odb $(SOURCE)/flow/scan_reorder.tcl $(SOURCE)/tests/cases/scan_reorder_fork.tcl
+	$(call scan_reorder_case,flow/scan_reorder.tcl) || { tail -3 $(basename $@).log; exit 1; }
+	grep 'scan reorder case passed' $(basename $@).log
+	touch $@
+
+$(TOP)/scan_reorder_fork_%.fail: $(TOP)/5_place.odb $(SOURCE)/flow/scan_reorder.tcl $(SOURCE)/tests/cases/scan_reorder_fork.tcl \
+		$(SOURCE)/tests/cases/scan_reorder_%.sed
+	sed -f tests/cases/scan_reorder_$*.sed flow/scan_reorder.tcl > $(basename $@).tcl
+	! cmp -s flow/scan_reorder.tcl $(basename $@).tcl
+	! $(call scan_reorder_case,$(basename $@).tcl)
+	grep -q -F '$(SCAN_REORDER_FAILURE_$*)' $(basename $@).log
+	echo 'fails as it must: $(SCAN_REORDER_FAILURE_$*)'
+	touch $@
+
+SCAN_REORDER_FAILURE_old_tail = changed when its chain moved
+SCAN_REORDER_FAILURE_unchecked = case_logic no longer hangs on
 
 # no control output unknown after reset, from X in the four-state simulator, with the kit's model of the clock gate
 .PHONY: xcheck
@@ -448,13 +524,21 @@ $(TOP)/mxu_layout.png: $(TOP)/final.def $(SOURCE)/flow/picture.tcl
 $(TILE)/mxu_tile_layout.png: $(TILE)/final.def $(SOURCE)/flow/picture.tcl
 	$(call picture,0.12)
 
-# the cells that an ECO added, highlighted on the area that holds them
-.PHONY: eco-picture
+# listed cells highlighted on the area that holds them: the cells that an ECO added, or the top's spares
+.PHONY: eco-picture spare-picture
 eco-picture: $(ECO)/eco_cells.png
+spare-picture: $(TOP)/mxu_spare_cells.png
+cell_picture = rm -f $@; QT_QPA_PLATFORM=offscreen DEF=$(1) CELLS=$(2) IMAGE=$@ RESOLUTION=$(3) \
+	openroad -gui -no_init -exit flow/eco_picture.tcl > $(basename $@).log 2>&1 && test -s $@ || { tail -20 $(basename $@).log; exit 1; }
 
 $(ECO)/eco_cells.png: $(ECO)/final.def $(ECO)/final.odb $(SOURCE)/flow/eco_picture.tcl
-	rm -f $@; QT_QPA_PLATFORM=offscreen DEF=$< CELLS=$(ECO)/eco_cells.txt IMAGE=$@ RESOLUTION=0.25 \
-		openroad -gui -no_init -exit flow/eco_picture.tcl > $(basename $@).log 2>&1 && test -s $@ || { tail -20 $(basename $@).log; exit 1; }
+	$(call cell_picture,$<,$(ECO)/eco_cells.txt,0.25)
+
+$(TOP)/spare_names.txt: $(TOP)/final.odb
+	awk 'NR > 1 { print $$1 }' $(TOP)/spare_cells.txt > $@
+
+$(TOP)/mxu_spare_cells.png: $(TOP)/final.def $(TOP)/spare_names.txt $(SOURCE)/flow/eco_picture.tcl
+	$(call cell_picture,$<,$(TOP)/spare_names.txt,0.3)
 
 # maps of the static drop on both rails from one sign-off run, over the die of the level that it judged
 DROP_RUN ?= build/signoff/mxu
@@ -592,8 +676,9 @@ $(ECO)/%: export PLACE_KEEP_REPAIRS = 0.2
 $(ECO)/%: export HOLD_MISSED_ONLY = 1
 $(ECO)/%: export SPARE_CELLS =
 $(ECO)/%: export PIN_PLACEMENT_DEF =
+$(ECO)/%: export ROUTED_HOLD_MARGIN =
 $(ECO)/%: export ROUTING_ADJUSTMENT = 0.25
-$(ECO)/%: export SIGNAL_WIRE_LAYERS = M4 M5
+$(ECO)/%: export SIGNAL_WIRE_LAYERS = M6 M7
 $(ECO)/%: export GDS_LEFS = $(SRAM_LEFS) $(TILE)/mxu_tile.lef
 $(ECO)/%: export GDS_BLOCKS = $(TILE)/final.gds
 # hold at the patch's endpoints is padded this far past the margin before its nets are routed

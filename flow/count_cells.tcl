@@ -87,7 +87,8 @@ foreach kind $repair_kinds {
 foreach kind $repair_kinds {
   lappend origins [list eco_buffer $kind] {repair buffers} "ECO $kind"
 }
-lappend origins {spare spare} {spares} {spare} \
+lappend origins {spare spare} {spares} {gates and flops} \
+  {spare tie} {spares} {their tie cells} \
   {tool tie} {ties} {added by the tools} \
   {physical tap} {physical} {taps (TAPCELL)} \
   {physical fill} {physical} {fill (FILLER)} \
@@ -174,6 +175,8 @@ foreach inst [$block getInsts] {
     set origin {hold hold}
   } elseif {$kind ne ""} {
     set origin [list buffer $kind]
+  } elseif {[string match spare_* $name] && [string match TIE* $master]} {
+    set origin {spare tie}
   } elseif {[string match spare_* $name]} {
     set origin {spare spare}
   } elseif {[string match TIE* $master]} {
@@ -637,7 +640,8 @@ proc record {section item measure value} {
 }
 
 set report [list [heading "Cells of [$block getName] by origin" =]]
-lappend report "Layout ``$::env(ODB)``, synthesis [join [lmap netlist $::env(SYNTH) {string cat ``$netlist``}] { and }]."
+lappend report "Written by ``make count-cells`` (``flow/count_cells.tcl``) from the layout ``$::env(ODB)`` and the synthesis\
+[join [lmap netlist $::env(SYNTH) {string cat ``$netlist``}] { and }]."
 if {[dict size $eco_cells] > 0} {
   lappend report "The ECO's cells are those listed in ``$::env(ECO_CELLS)`` ([thousands [dict size $eco_cells]])."
 }
@@ -791,6 +795,20 @@ and the SRAMs [format %.3f $group_mw(sram)] mW ([format %.3f $liberty_sram_mw] m
 [format %.3f $stated_mw(sram)] mW stated for the [llength $srams] SRAMs).\n" \
     [list_table {Group mW "% of total"} $rows]
   lappend report [list_table {Check Groups "Run's figure" Verdict} $check_lines]
+}
+
+# the spare cells, by name, cell and place
+set rows {}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && ![string match TIE* [[$inst getMaster] getName]]} {
+    lassign [$inst getLocation] x y
+    lappend rows [list ``[$inst getName]`` [[$inst getMaster] getName] [format %.3f [expr {$x / $dbu}]] [format %.3f [expr {$y / $dbu}]]]
+  }
+}
+if {[llength $rows] > 0} {
+  lappend report [heading "Spare cells" -] \
+    "Each spare's lower left corner in the layout. Their inputs are tied low and the gates' outputs are open." "" \
+    [list_table {Name Cell "x (µm)" "y (µm)"} [lsort -dictionary -index 0 $rows]]
 }
 
 set file [open $::env(OUT) w]

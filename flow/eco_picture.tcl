@@ -8,7 +8,7 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 }
 read_def $::env(DEF)
 
-# cells and macros only, as in the layout pictures, with the ECO's cells highlighted
+# cells and macros only, as in the layout pictures, with the listed cells highlighted
 gui::set_display_controls Nets/Power visible false
 gui::set_display_controls Nets/Ground visible false
 gui::set_display_controls {Shape Types/Routing/*} visible false
@@ -18,7 +18,7 @@ gui::set_display_controls {Misc/Instances/Names} visible false
 gui::set_display_controls {Misc/Instances/Pins} visible false
 gui::set_display_controls {Misc/Detailed view} visible true
 
-# the released cells faint, so that the new ones stand out
+# the other cells faint, so that the listed ones stand out
 gui::set_display_controls {Instances/StdCells/*} visible false
 
 set block [ord::get_db_block]
@@ -58,5 +58,5 @@ foreach inst [$block getInsts] {
 set margin [expr {10 * $micron}]
 set area [list [expr {($x_min - $margin) / $micron}] [expr {($y_min - $margin) / $micron}] \
   [expr {($x_max + $margin) / $micron}] [expr {($y_max + $margin) / $micron}]]
-puts "eco picture: [llength $names] cells within $area um"
+puts "picture: [llength $names] cells within $area um"
 save_image -area $area -resolution $::env(RESOLUTION) $::env(IMAGE)

@@ -6,7 +6,11 @@ read_verilog $::env(NETLIST)
 link_design $::env(DESIGN_NAME)
 set clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-read_spef $::env(RESULTS_DIR)/final.spef
+set top_spef $::env(RESULTS_DIR)/final.spef
+if {[info exists ::env(TOP_SPEF)] && $::env(TOP_SPEF) ne ""} {
+  set top_spef $::env(TOP_SPEF)
+}
+read_spef $top_spef
 set tiles [get_cells -filter "ref_name == mxu_tile" *]
 foreach tile $tiles {
   read_spef -path [get_full_name $tile] $::env(TILE_SPEF)
@@ -132,6 +136,8 @@ if {[llength $latencies] == 0} {
   note "  earliest [lindex $earliest 1], latest [lindex $latest 1]"
   if {$spread > $::env(SKEW_LIMIT)} {
     lappend failures "skew: core_clk spread [format %.2f $spread] ps over $::env(SKEW_LIMIT) ps"
+  } elseif {[info exists ::env(SPREAD_TARGET)] && $::env(SPREAD_TARGET) ne "" && $spread > $::env(SPREAD_TARGET)} {
+    lappend failures "skew: core_clk spread [format %.2f $spread] ps over the target of $::env(SPREAD_TARGET) ps"
   }
 }
 
@@ -149,7 +155,7 @@ set channel [open $report w]
 puts $channel "Flat timing of $::env(DESIGN_NAME) at $corner"
 puts $channel ""
 puts $channel "netlists     $::env(NETLIST) with [llength $tiles] instances of $::env(TILE_NETLIST)"
-puts $channel "parasitics   $::env(RESULTS_DIR)/final.spef, and $::env(TILE_SPEF) under each tile"
+puts $channel "parasitics   $top_spef, and $::env(TILE_SPEF) under each tile"
 puts $channel "constraints  $::env(SDC_FILE)"
 puts $channel "units        ps, and fF for capacitance"
 puts $channel ""

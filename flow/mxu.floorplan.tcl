@@ -146,6 +146,24 @@ foreach port {out_valid out_last out_data* fault} {
 }
 puts "output registers under the weight sums: [llength [$group getInsts]]"
 
+# the link's stages at one and two thirds of the width, so that no stage drives the rest of the die's
+# width alone; the link has time to spare, so placement would otherwise put both stages anywhere along it
+set spine_bottom [expr {$south_row + $tile_height}]
+set spine_top $north_row
+foreach stage {1 2} {
+  set centre [expr {$die_width * $stage / 3.0}]
+  set region [odb::dbRegion_create $block link_stage_$stage]
+  odb::dbBox_create $region [expr {round(($centre - 6) * $micron)}] [expr {round(($spine_bottom + $halo) * $micron)}] \
+    [expr {round(($centre + 6) * $micron)}] [expr {round(($spine_top - $halo) * $micron)}]
+  set group [odb::dbGroup_create $region link_stage_$stage]
+  foreach inst [$block getInsts] {
+    if {[string match "u_link.u_stage_$stage.*" [$inst getName]]} {
+      $group addInst $inst
+    }
+  }
+  puts "link stage $stage at [format %.1f $centre] um: [llength [$group getInsts]] cells"
+}
+
 # rows clear of the macros, taps and row ends
 cut_rows -halo_width_x $halo -halo_width_y $halo -endcap_master TAPCELL_ASAP7_75t_R
 
@@ -165,8 +183,6 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 
 
 # the link's pins west and east along the spine, all others on the north edge, none on the south edge
-set spine_bottom [expr {$south_row + $tile_height}]
-set spine_top $north_row
 set_io_pin_constraint -pin_names [get_ports lnk_in_*] -region left:[expr {$spine_bottom - 10}]-[expr {$spine_top + 10}]
 set_io_pin_constraint -pin_names [get_ports lnk_out_*] -region right:[expr {$spine_bottom - 10}]-[expr {$spine_top + 10}]
 set_io_pin_constraint -pin_names [get_ports {core_clk core_rst_n out_* fault}] -region top:[expr {$middle - 15}]-[expr {$middle + 15}]
@@ -225,6 +241,9 @@ if {[info exists ::env(PIN_PLACEMENT_DEF)] && $::env(PIN_PLACEMENT_DEF) ne ""} {
     if {[string match "* + SPECIAL *" $pin]} {
       continue
     }
+    if {[llength [regexp -all -inline {\+ LAYER } $pin]] != 1} {
+      error "a pin of several shapes in $::env(PIN_PLACEMENT_DEF): [string range $pin 0 80]"
+    }
     if {![regexp {^- (\S+) .*\+ LAYER (\S+) \( (-?[0-9]+) (-?[0-9]+) \) \( (-?[0-9]+) (-?[0-9]+) \).*\+ PLACED \( (-?[0-9]+) (-?[0-9]+) \) N ;$} \
         [string map {\n " "} $pin] -> name layer x1 y1 x2 y2 x y]} {
       error "pin not understood in $::env(PIN_PLACEMENT_DEF): [string range $pin 0 80]"
@@ -237,6 +256,15 @@ if {[info exists ::env(PIN_PLACEMENT_DEF)] && $::env(PIN_PLACEMENT_DEF) ne ""} {
     odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]
     $bpin setPlacementStatus PLACED
     incr placed
+  }
+  set ports 0
+  foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] ni {POWER GROUND}} {
+      incr ports
+    }
+  }
+  if {$placed != $ports} {
+    error "$placed pins placed as in $::env(PIN_PLACEMENT_DEF), for $ports signal ports"
   }
   puts "pins placed as in $::env(PIN_PLACEMENT_DEF): $placed"
 } else {

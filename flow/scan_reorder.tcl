@@ -28,7 +28,23 @@ proc scan_loads {net} {
 }
 
 # where a chain leaves a flop: the scan_out port itself, or the first buffer or inverter towards it,
-# which moves to the new last flop only if it and the cells after it feed the port alone
+# which moves to the new last flop only if it and the cells after it feed the port alone; where a
+# buffer on the way also drives the flop's own loads, those keep their buffers, and only the port's
+# own buffer moves
+proc port_input {port} {
+  set net [$port getNet]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      if {[llength [$net getITerms]] != 1 || [llength [$net getBTerms]] != 1} {
+        error "[$port getName]: its buffer [$inst getName] drives more than the port"
+      }
+      return [$inst findITerm A]
+    }
+  }
+  error "[$port getName]: a buffer on the way to it drives other loads, and the port has no buffer of its own"
+}
+
 proc tail_load {net port} {
   foreach bterm [$net getBTerms] {
     if {$bterm eq $port} {
@@ -37,17 +53,47 @@ proc tail_load {net port} {
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
-      set output [[$inst findITerm Y] getNet]
-      if {$output ne "NULL" && [tail_load $output $port] ne ""} {
-        if {[llength [$output getITerms]] + [llength [$output getBTerms]] != 2} {
-          error "[$inst getName] on the way to [$port getName] also drives other loads"
-        }
-        return $iterm
-      }
+    if {![$iterm isInputSignal] || ![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+      continue
     }
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL"} {
+      continue
+    }
+    set inner [tail_load $output $port]
+    if {$inner eq ""} {
+      continue
+    }
+    if {[llength [$output getITerms]] + [llength [$output getBTerms]] != 2} {
+      return [port_input $port]
+    }
+    if {[$inner getNet] eq $output} {
+      return $iterm
+    }
+    return $inner
   }
   return ""
+}
+
+# the loads of a flop's output other than scan inputs and ports, through buffers and inverters
+proc functional_loads {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|HB|INV)} $master]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend found {*}[functional_loads $output]
+      }
+    } elseif {!([string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI")} {
+      lappend found "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return [lsort $found]
 }
 
 proc location {inst} {
@@ -136,7 +182,9 @@ foreach {index head order} $chains {
 
   # stitch again: the chain's input net to the first SI, each QN to the next SI, the last QN to scan_out
   set port [$block findBTerm "scan_out\[$index\]"]
-  set tail [tail_load [[[lindex $order end] findITerm QN] getNet] $port]
+  set old_tail [lindex $order end]
+  set tail [tail_load [[$old_tail findITerm QN] getNet] $port]
+  set old_loads [functional_loads [[$old_tail findITerm QN] getNet]]
   set net [$head getNet]
   foreach flop $new_order {
     set scan_input [$flop findITerm SI]
@@ -146,6 +194,9 @@ foreach {index head order} $chains {
   }
   $tail disconnect
   $tail connect $net
+  if {[functional_loads [[$old_tail findITerm QN] getNet]] ne $old_loads} {
+    error "chain $index: the loads of [$old_tail getName] changed when its chain moved"
+  }
 
   set before 0.0
   set after 0.0

@@ -44,7 +44,11 @@ foreach inst [$block getInsts] {
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
 # a place for a spare: inside the core, within one row, and over no macro
+set taken {}
 proc free_place {x y row} {
+  if {[dict exists $::taken $x,$y]} {
+    return 0
+  }
   set right [expr {$x + $::widest}]
   set top [expr {$y + $::row_height}]
   if {$x < [$::core xMin] || $right > [$::core xMax] || $y < [$::core yMin] || $top > [$::core yMax]} {
@@ -130,6 +134,9 @@ foreach {cluster module flops} $clusters {
       [llength $places] [expr {double($reach) / $micron}] $module $needed]
   }
   set places [lrange [lsort -real -index 3 $places] 0 [expr {$needed - 1}]]
+  foreach place $places {
+    dict set taken [lindex $place 0],[lindex $place 1] 1
+  }
   set walk {}
   set rows_seen 0
   foreach y [lsort -integer -unique [lmap place $places { lindex $place 1 }]] {

@@ -2,14 +2,16 @@ include = "signoff/mxu.limits.toml"
 design = "design.json"
 patience = 4
 
-# the build folder, which a run of the flow elsewhere names by -D build=FOLDER
+# the build folder, which a run of the flow elsewhere names by -D build=FOLDER, and the layout's stage,
+# which the flow names by -D stage=10_routed for the extraction that its last hold repair reads
 [vars]
 build = "build"
+stage = "final"
 
 [files]
 synth = "$build/mxu/synth.v"
-def = "$build/mxu/final.def"
-gds = "$build/mxu/final.gds"
+def = "$build/mxu/$stage.def"
+gds = "$build/mxu/$stage.gds"
 
 # the tile's power under the sustained workload (test=workload, seed 2) at TT, from the tile's own run
 [power]

@@ -30,6 +30,7 @@ step "mxu_tile: placed netlist equals the sources" make -s tile-equiv
 
 # the top on the tile's views
 step "mxu: layout through placement" make -s top-place
+step "mxu: scan reorder keeps each flop's logic loads, and fails on its bad copies" make -s test-scan-reorder
 
 # constraints and taps of each placed level
 for level in mxu_tile mxu; do

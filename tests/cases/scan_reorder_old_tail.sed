@@ -1,0 +1,1 @@
+s/^    if {\[\$inner getNet\] eq \$output} {$/    if {1} {/
