@@ -9,7 +9,10 @@ plan. R14 to R24 come from a review of the change to the top's clock plan
 ordered by clock net), made on its first layout before the plan was revised.
 E1 to E5 come from the review of the plan for release 1.1, the checker
 self-test made as an ECO, and F1 to F6 from a review of that change's RTL,
-specification and ECO method before the ECO's layout was run.
+specification and ECO method before the ECO's layout was run. G1 to G5 come
+from the review of the plan for release 1.2, the top laid out again, and H1
+to H7 from a review of its clock budget, spare cells, pin copy and flow
+changes, made on its first full layout (run 39) before the release run.
 The plan has been changed as the fix column says, and each finding is covered
 by a testbench run or a flow run, or stays open where the fix column says so.
 
@@ -390,3 +393,115 @@ by a testbench run or a flow run, or stays open where the fix column says so.
        goes on each register's old input net, so no released cell is
        removed.
      - the ECO's sign-off, frozen check with ``cells_removed`` 0
+   * - G1
+     - Re-clocking the load port's entry registers moves the SRAMs. The 540
+       entry registers launch into all nine SRAMs and set their lead; at
+       91.45 ps of spread, moving them 23 ps earlier takes the spread to
+       about 114 ps or cuts the SRAMs' lead from 40 to about 17 ps.
+     - serious
+     - One budget in the plan (section "Clock budget") for the port
+       registers' arrival, the SRAMs' lead and the spread together. The
+       entry registers stay at the tree's balance, and the hold cell target
+       is reached by hold repair that pads only the ends under its margin.
+     - flat timing at SS and FF on sign-off's extraction, with the spread
+       held to 91.6 ps (``flat_timing_spread_target`` fails as it must);
+       hold cells counted by what they serve, SRAM inputs apart
+       (``runs/top_respin.rst``)
+   * - G2
+     - A second register stage on the self-test fields beside the checker
+       would load at N + 1 while the test flag samples ``INJECT`` at N + 1,
+       so after a core reset a self-test pass would not fault and the next
+       plain pass would.
+     - serious
+     - No stage is added: the fields keep their one copy at acceptance,
+       which placement now puts by its loads.
+     - the locked ``inject`` run on the folded RTL and on the netlists of
+       both levels (sign-off's ``bench`` and ``gatesim``)
+   * - G3
+     - Folding the patch breaks the landing: ``make eco-source`` would apply
+       it a second time, and the lock fails until the folded testbench
+       lands.
+     - serious
+     - The fold lands in one commit with the removal of the patch, its
+       targets, its sign-off configuration and its landing checks. The ECO
+       rules stay and take a later change's patch as ``ECO_PATCH``.
+     - ``make test`` on that commit (3fc4e60), lock included: 9 passed,
+       0 failed
+   * - G4
+     - The frozen abstract check had no start that make could build.
+     - serious
+     - ``make release-1.1`` builds release 1.1 from its commit in a worktree
+       under the build folder, and checks that the worktree holds that
+       commit unchanged; the top takes its pins from that layout.
+     - ``signoff run signoff/mxu.toml --only frozen``, and the frozen check
+       of the release run on a fresh full clone
+   * - G5
+     - The cell targets had no count of release 1.1.
+     - moderate
+     - ``flow/count_cells.tcl`` (``make count-cells``) counts both
+       releases' tops by origin, with the top's own power by group.
+     - ``runs/cells_release_1.1.rst`` and ``runs/cells_release_1.2.rst``;
+       the count stops on an unknown cell, a netlist that is not the
+       layout's, or power groups that do not add up, each seen on a bad
+       input
+   * - H1
+     - Hold at FF failed sign-off on two scan inputs (−1.8 and −0.1 ps),
+       on a chain's step from the column registers' gated tree to the read
+       registers'. Both had 17 and 20 ps at global routing, over the 12 ps
+       margin, and the flow's own extraction still gave them 16 and 17 ps;
+       sign-off's extraction reads the capture clock 19 ps later.
+     - serious
+     - A last hold repair reads sign-off's own extraction of the routed top
+       and pads the ends under 4 ps, routing only the nets that it splits.
+       The flat timing reads sign-off's extraction of both levels.
+     - sign-off of the release run: hold +9.3 ps at FF
+   * - H2
+     - The scan reorder's new tail search let an outer buffer's own input
+       win over the fork found below it, so with one lone buffer ahead of a
+       buffer that also feeds the flop's logic, the logic would move to the
+       chain's new last flop.
+     - serious
+     - The search keeps the fork's answer, the port's own buffer must drive
+       the port alone, and the reorder stops where a flop's logic loads
+       change.
+     - ``make test-scan-reorder``: the case passes, and copies with the old
+       search and without the check fail as they must
+   * - H3
+     - Nothing held the spread to 91.6 ps, and the tree step's 90 ps bound
+       uses the latest register before legalization; on sign-off's
+       extraction the spread is 72.3 ps, not the flow's 65.2 ps.
+     - moderate
+     - The flat timing reads sign-off's extraction and fails above the
+       release's target of 91.6 ps as well as the limit of 100 ps.
+     - ``make flat-timing``, ``flat_timing_spread_target`` fails as it
+       must
+   * - H4
+     - The tree step's legalization moves the SRAMs' clock arrival after the
+       tap is chosen, so the lead at SS lies between 19 and 47 ps, not
+       40 ps.
+     - minor
+     - Not changed: the SRAMs' input hold is met with one delay cell, and
+       the run record gives the lead as built.
+     - flat timing, SRAM hold at FF
+   * - H5
+     - The spare cells' list gave their places before legalization, and the
+       place search did not skip places that an earlier cluster took.
+     - minor
+     - ``make count-cells`` lists each spare's place in the final layout, and
+       the search skips places already taken.
+     - ``runs/cells_release_1.2.rst``
+   * - H6
+     - The pin copy would leave a port that the DEF lacks without a pin, and
+       keep one shape of a pin of several; the start build reused a worktree
+       at any commit.
+     - minor
+     - The floorplan stops on a pin of several shapes or a count that
+       differs from the signal ports, and the start build checks the
+       worktree's commit.
+     - the frozen check of the release run
+   * - H7
+     - The top's chains change length and polarity, so the SoC's test
+       patterns change, although the slot does not.
+     - minor
+     - The integration notes give the new chains and say so.
+     - ``make scan-shift`` on the release run

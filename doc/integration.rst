@@ -10,8 +10,10 @@ notes are derived in the *Hamal-MXU plan*. These notes give what the SoC needs
 to place, connect and time the block.
 
 Figures that come from a layout are given in tables whose title names the
-run. The run here is the release build of commit ``4440d4d`` (run 23), built
-by ``make signoff`` and then ``make handoff`` in a clean checkout. The
+run. Unless a table names another, the run is the release build of release
+1.0, commit ``4440d4d`` (run 23), built by ``make signoff`` and then ``make
+handoff`` in a clean checkout; the sections on releases 1.1 and 1.2 give what
+later releases changed. The
 outline, the pin edges and the budgets are frozen, and the other figures
 change with each layout run.
 
@@ -48,6 +50,87 @@ tile's are those of 1.0. The figures in the tables below come from run 23
    * - power at TT under the workload
      - 134.69 mW
      - 134.72 mW
+
+Release 1.2
+-----------
+
+Release 1.2 lays the top out again from its sources, with the self-test of
+release 1.1 in them. For the SoC the abstract is unchanged: the outline, the
+pins with their layers, shapes and places, and their order are those of 1.1,
+which sign-off's frozen check compares against release 1.1 built from its
+commit. The tile, its views and its power are those of 1.0. The power grid,
+the bumps and the port budgets are unchanged. The top's timing views, its
+netlist, its power, its scan chains and its spare cells are new. The views of
+``mxu`` in the hand-off of 1.2 are those of the new layout.
+
+.. list-table:: Top of release 1.2 (run 41) against release 1.1 (run 26)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+   * - setup slack, worst of every mode and corner
+     - +31.4 ps
+     - +102.3 ps
+   * - hold slack, worst of every mode and corner
+     - +3.9 ps
+     - +9.3 ps
+   * - core-clock spread across the hierarchy, SS and FF
+     - 91.57 ps, 48.04 ps
+     - 72.25 ps, 47.44 ps, on sign-off's extraction
+   * - static drop, VDD and VSS
+     - 1.230%, 1.178%
+     - 1.121%, 1.225%
+   * - power at TT under the workload
+     - 134.72 mW
+     - 134.55 mW
+
+The top's scan chains keep their ports and clocks, but not their lengths or
+polarities, so the SoC's test patterns for the top's chains are made anew:
+
+.. table:: The top's own scan chains (run 41)
+
+   ==========  ========  ==========  ===============
+   Chains      Clock     Flops each  Polarity
+   ==========  ========  ==========  ===============
+   32 to 38    core_clk  730         not inverting
+   39          core_clk  724         not inverting
+   40, 41      fab_clk   382         not inverting
+   ==========  ========  ==========  ===============
+
+The tiles' chains 0 to 31 are as in the table of section Scan.
+
+Spare cells
+~~~~~~~~~~~
+
+The top holds 248 spare cells for metal-only changes, in four clusters
+beside the logic most likely to change. Each cluster holds 16 inverters
+(``INVx1``), 10 NAND2 and 10 NOR2 (``NAND2x1``, ``NOR2x1``), 8 XOR2
+(``XOR2x1``), 8 AO22 (``AO22x1``, the kit's nearest to a 2:1 mux, with a
+spare inverter for the select's complement) and 10 scan flops (``SDFHx1``,
+some sized up by repair), all RVT, and 11 tie cells (``TIELOx1``), one for
+every six spares.
+
+.. table:: Spare clusters (run 41)
+
+   ==========  ===========================  =====================================
+   Cluster     Beside                       Flops
+   ==========  ===========================  =====================================
+   checker     ``u_checker``, in the spine  10 on ``core_clk``
+   host        ``u_host``, in the band      8 on ``fab_clk``, 2 on ``core_clk``
+   seq         ``u_seq``, in the band       10 on ``core_clk``
+   out         ``u_out``, in the spine      10 on ``core_clk``
+   ==========  ===========================  =====================================
+
+Each spare is named ``spare_<cluster>_<kind>_<n>``. Gate inputs and flop data
+inputs are tied low, and gate outputs are open; the gates and their tie nets
+are held against repair (dont_touch), which a metal-only change must lift on
+the cells that it uses. Each spare flop is on a leaf net of its clock's tree,
+takes ``scan_en``, and already sits in its clock's scan chain, so a flop put
+into use keeps its chain: only its data input is taken off the tie. The name,
+cell and place of every spare in the final layout are listed in
+``runs/cells_release_1.2.rst`` (written by ``make count-cells``), and the
+picture ``doc/figures/mxu_spare_cells.png`` draws them.
 
 Hand-off views
 --------------

@@ -705,3 +705,99 @@ tree of the released top, with the 15 new flops listed as new sinks of the
 tree, and has its own goals of no moved cell and at most 400 added. Its
 equivalence check proves the ECO's netlist equal to the resynthesized RTL,
 which also covers the random matching.
+
+Release 1.2: top respin
+-----------------------
+
+Release 1.2 lays the top out again from its sources, with the self-test of
+release 1.1 in its RTL, model and testbench. The tile is that of release 1.0,
+with the same sources, settings and layout. The top keeps the abstract of
+release 1.1 (ports, pin shapes, pin order and outline), so the block drops
+into the same slot: its floorplan takes every signal pin's layer, shape and
+place from the release 1.1 layout, which make builds from that release's
+commit in a worktree of the build folder. Tile and SRAM places, the power
+grid and the bumps are unchanged.
+
+Clock budget
+~~~~~~~~~~~~
+
+Three figures are tied together at the top: the arrival of the registers that
+take the input ports, the SRAMs' lead, and the core clock's spread across the
+hierarchy. Every input port has a minimum delay of 0 from the mean register
+arrival, taken with the early derate, and the register that takes it is timed
+with the late derate. At the fast corner the two derates alone part by about
+0.1 × 255 ps, so a port register clocked at the mean needs about 20 ps of
+path delay, one delay cell, unless it is clocked ahead of the mean. The load
+port's 540 entry registers are also the launching registers of all nine
+SRAMs, whose clock pins the tree step hangs 40 ps at the slow corner ahead of
+the median launching register. Moving the entry registers E ps earlier
+therefore moves the SRAMs by E as well, and
+
+   spread = (latest register − median launching register) + lead + tap error + E
+
+On the layout of the release (flat timing at SS on the flow's own
+extraction) the registers of both levels arrive between 415.8 and 451.8 ps,
+the entry registers at 434.0 ps, the mean of the top's registers, and the
+SRAMs between 386.6 and 414.4 ps. The first term is 17.8 ps, the earliest
+SRAM's lead 47.1 ps, and the spread 65.2 ps. On sign-off's extraction, which
+reads some clock leaves slower, the spread is 72.3 ps. Against release 1.1's
+91.6 ps that leaves about 19 ps at SS, which is E = 19 ps at the slow corner
+and about 11 ps at the fast one, short of the 20 ps that the port hold
+needs. The tree step already stops an SRAM
+that would lie more than 90 ps before the latest register, and the spread
+limit of the specification is 100 ps.
+
+The budget is therefore spent as follows:
+
+===============================  ==========================================
+Item                             Release 1.2
+===============================  ==========================================
+port registers                   at the tree's balance (E = 0); each input
+                                 port bit pays its hold with delay cells
+SRAM lead                        40 ps at SS from the median launching
+                                 register, as in 1.0 and 1.1
+spread across the hierarchy      no more than 91.6 ps at SS, which the flat
+                                 timing holds on sign-off's extraction beside
+                                 the specification's 100 ps
+hold margin of the flow          12 ps, padded only at ends under it
+===============================  ==========================================
+
+Clocking the entry registers early would save most of the port delay cells
+(about 1,100 of the 1.2 layout's hold cells end at the entry registers), but
+the SRAMs' lead or the spread would pay for it. Release 1.2 keeps the lead
+and the spread and lowers the hold cells elsewhere: the flow's hold repair
+pads only the ends whose slack is under its margin, and no longer the ends
+that meet it.
+
+Layout
+~~~~~~
+
+The settings that the tile does not share are kept apart from the tile's, so
+the tile's settings file stays as released. The top's signal wires are
+estimated as M6 and M7, the layers of the long buses between the SRAM band
+and the spine and of the link. The link's stages stand at one and two thirds
+of the width, as the floorplan above plans them. Placement keeps only the
+buffering of its later timing pass, made on a spread placement. Setup repair
+aims at 70 ps at the slow corner, and hold repair at 12 ps at both corners,
+padding only the ends under that margin. Once routed, the top is extracted by
+sign-off's own extractor, and a last hold repair pads the ends under 4 ps on
+those parasitics, with every routed cell held and only the nets that it splits
+routed again, since the flow's own extraction reads some clock leaves up to
+19 ps faster than sign-off's.
+
+Spare cells
+~~~~~~~~~~~
+
+About 1% of the top's own cells are spares for metal-only changes, in four
+clusters beside the logic most likely to change: the checker, the host, the
+sequencer and the output stream. Each cluster is placed by a query of its
+module's placed cells (their median place) and holds 16 inverters, 10 NAND2,
+10 NOR2, 8 XOR2, 8 AO22 (the kit has no 2:1 mux; an AO22 with a spare
+inverter serves as one) and 10 scan flops, with one tie cell for every six
+spares. Gate inputs and flop data are tied low and gate outputs are open.
+The gates and ties are held against repair. The flops are not: they take their
+clock's net, so that the tree builder clocks them, and the scan enable, so
+that the chains stitch them like every other flop. A spare flop put into use
+already sits in its clock's scan chain. The checker, sequencer and output
+clusters hold core-clock flops; the host's holds 8 fabric-clock flops and 2
+core-clock flops. The integration notes list the spares' names and places.

@@ -1,6 +1,60 @@
 Hamal-MXU releases
 ==================
 
+Release 1.2
+-----------
+
+Release 1.2 of Hamal-MXU lays the top out again
+from its sources, with the checker self-test of release 1.1 folded into the
+RTL, the model and the testbench, and gives the top spare cells for
+metal-only changes. The function, the ports and the abstract are those of
+release 1.1: the outline, the pins with their layers, shapes and places, and
+their order are unchanged, and sign-off's frozen check compares them with
+release 1.1 built from its commit. The tile is that of release 1.0.
+
+``make signoff`` rebuilds the tile, release 1.1 (from its commit, in a
+worktree under the build folder) and the top, runs the project's own checks
+with their bad inputs, and signs off ``mxu_tile`` and ``mxu``. ``make
+handoff`` delivers the top of 1.2 beside the tile of 1.0, with a
+``MANIFEST`` that gives each file's release. On a clean checkout of that
+commit placed beside the locked limits, ``make signoff`` gives SIGNOFF PASS
+for both levels with the lock check run, and the project's own checks pass
+(``runs/release.rst``). The figures below come from run 41, the sign-off of
+the same layout with ``--record``.
+
+Changes since release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The self-test is in the sources; the release 1.1 patch, its make targets
+  and its sign-off configuration are gone. The ECO rules stay for a later
+  change and take its patch as ``ECO_PATCH``.
+* The top is laid out again: hold repair pads only the ends under its
+  margin, setup repair aims at 70 ps, placement keeps only its later timing
+  pass's buffering, the signal wires are estimated as M6 and M7, the link's
+  stages stand at one and two thirds of the width, and a last hold repair
+  reads sign-off's own extraction of the routed top.
+* Against release 1.1: hold cells 3,518 to 1,680, repair buffers 12,826 to
+  10,133, setup at SS +31.4 to +102.3 ps, hold at FF +3.9 to +9.3 ps, spread
+  91.6 to 72.3 ps, power 134.72 to 134.55 mW (``runs/top_respin.rst``).
+* 248 spare cells (inverters, NAND2, NOR2, XOR2, AO22 and scan flops of both
+  clocks) beside the checker, the host, the sequencer and the output stream.
+* The top's scan chains change length and polarity.
+* The flat timing reads sign-off's extraction of both levels and holds the
+  spread to 91.6 ps as well as to the specification's 100 ps.
+* ``make count-cells`` counts the top's cells by origin beside release 1.1's.
+
+What stays open in release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The repair buffers fell by 21%, not by the third that the release aimed at
+  (``signoff/pending``).
+* The load port's input bits each pay their hold with a delay cell, since
+  their registers are clocked at the tree's balance.
+* The SRAMs' lead after the clock tree step lies between 19 and 47 ps at SS.
+* Sign-off counts each SRAM's power twice, in both releases' figures.
+* Every other open point of releases 1.0 and 1.1 below stands, except the
+  self-test fields' repair buffers and the ECO's thin setup slack.
+
 Release 1.1
 -----------
 
@@ -62,7 +116,6 @@ Every open point of release 1.0 below stands, and:
 Release 1.0
 -----------
 
-Release 1.0 of Hamal-MXU is commit 4440d4d.
 Release 1.0 of Hamal-MXU is commit 4440d4d. It is the INT8 convolution
 engine of the *Hamal-MXU plan* at four pixels per tile, hardened in ASAP7 for
 1.125 GHz at the slow corner: the tile ``mxu_tile``, placed eight times, and

@@ -293,3 +293,153 @@ placed cell area, macros included at the top.
      - 0, 0, 0
      - 2,331, 46,990, 47,026
      - :doc:`release`, :doc:`eco_inject`
+   * - 27
+     - top
+     - the folded sources on the flow of release 1.1; final
+     - +67.2
+     - 0
+     - +6.1
+     - not read
+     - 0
+     - 46,784
+     - :doc:`top_respin`
+   * - 28
+     - top
+     - placement keeps none of its buffering; stopped at global routing on setup
+     - −7.9
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - :doc:`top_respin`
+   * - 29
+     - top
+     - the link's stages at thirds; final
+     - +52.3
+     - 0
+     - +5.0
+     - not read
+     - 0
+     - 46,958
+     - :doc:`top_respin`
+   * - 30
+     - top
+     - the load port's and the link's entry registers clocked 30 ps early; final
+     - +43.4
+     - 0
+     - +7.6
+     - not read
+     - 0
+     - 46,828
+     - :doc:`top_respin`
+   * - 31
+     - top
+     - hold margin 2 ps at global routing; final
+     - +66.8
+     - 0
+     - +6.8
+     - not read
+     - 0
+     - 46,776
+     - :doc:`top_respin`
+   * - 32
+     - top
+     - hold repair pads only the ends under its 5 ps margin; final
+     - +48.4
+     - 0
+     - +0.4
+     - not read
+     - 0
+     - 46,641
+     - :doc:`top_respin`
+   * - 33
+     - top
+     - as run 32, 10 ps margin; final
+     - +46.0
+     - 0
+     - +4.4
+     - not read
+     - 0
+     - 46,660
+     - :doc:`top_respin`
+   * - 34
+     - top
+     - as run 33, setup repair aims at 70 ps; final; sign-off slack only
+     - +100.2
+     - 0
+     - +3.5
+     - not read
+     - 0
+     - 46,667
+     - :doc:`top_respin`
+   * - 35
+     - top
+     - placement keeps only its later timing pass's buffering; final
+     - +75.5
+     - 0
+     - +3.2
+     - not read
+     - 0
+     - not read
+     - :doc:`top_respin`
+   * - 36
+     - top, tile
+     - pins copied from release 1.1, spare cells, hold margins 15, 14 and 12 ps; final; a clean checkout of 8281eb9 gave SIGNOFF PASS for the tile and stopped on the top's pending list
+     - +44.5, +34.7, +84.9
+     - 0
+     - +10.2, +7.9, +5.9
+     - not read
+     - 0
+     - 46,773 (12 ps)
+     - :doc:`top_respin`
+   * - 37
+     - top
+     - signal wires estimated as M6 and M7; final
+     - +76.8
+     - 0
+     - +9.2
+     - not read
+     - 0
+     - 46,492
+     - :doc:`top_respin`
+   * - 38
+     - top
+     - signal wires estimated as M7; final, with the scan reorder's tail search extended
+     - +103.7
+     - 0
+     - +5.9
+     - not read
+     - 0
+     - 46,462
+     - :doc:`top_respin`
+   * - 39
+     - top
+     - M6 and M7 with the link's stages at thirds; sign-off FAIL on hold at FF (two scan inputs), levels and record
+     - +102.3
+     - 0
+     - −1.8
+     - not read
+     - 0
+     - 46,483
+     - :doc:`top_respin`
+   * - 40
+     - top
+     - repair priced for area, slack given to area, all buffer sizes, a fanout limit of 40; final
+     - +80.7 to +100.7
+     - 0
+     - +2.8 to +9.0
+     - not read
+     - 0
+     - about 46,500
+     - :doc:`top_respin`
+   * - 41
+     - top
+     - run 39 with a last hold repair on sign-off's extraction; sign-off slack, then every check with ``--record``
+     - +102.3
+     - 0
+     - +9.3
+     - not read
+     - 0
+     - 46,483
+     - :doc:`top_respin`
