@@ -63,7 +63,7 @@ the bumps and the port budgets are unchanged. The top's timing views, its
 netlist, its power, its scan chains and its spare cells are new. The views of
 ``mxu`` in the hand-off of 1.2 are those of the new layout.
 
-.. list-table:: Top of release 1.2 (run 41) against release 1.1 (run 26)
+.. list-table:: Top of release 1.2 (run 42, the release build of ``39baf6c``) against release 1.1 (run 26)
    :header-rows: 1
 
    * - Figure
@@ -88,7 +88,7 @@ netlist, its power, its scan chains and its spare cells are new. The views of
 The top's scan chains keep their ports and clocks, but not their lengths or
 polarities, so the SoC's test patterns for the top's chains are made anew:
 
-.. table:: The top's own scan chains (run 41)
+.. table:: The top's own scan chains (run 42)
 
    ==========  ========  ==========  ===============
    Chains      Clock     Flops each  Polarity
@@ -111,7 +111,7 @@ spare inverter for the select's complement) and 10 scan flops (``SDFHx1``,
 some sized up by repair), all RVT, and 11 tie cells (``TIELOx1``), one for
 every six spares.
 
-.. table:: Spare clusters (run 41)
+.. table:: Spare clusters (run 42)
 
    ==========  ===========================  =====================================
    Cluster     Beside                       Flops

@@ -4,7 +4,7 @@ Hamal-MXU releases
 Release 1.2
 -----------
 
-Release 1.2 of Hamal-MXU lays the top out again
+Release 1.2 of Hamal-MXU is commit 39baf6c. It lays the top out again
 from its sources, with the checker self-test of release 1.1 folded into the
 RTL, the model and the testbench, and gives the top spare cells for
 metal-only changes. The function, the ports and the abstract are those of
@@ -19,8 +19,7 @@ handoff`` delivers the top of 1.2 beside the tile of 1.0, with a
 ``MANIFEST`` that gives each file's release. On a clean checkout of that
 commit placed beside the locked limits, ``make signoff`` gives SIGNOFF PASS
 for both levels with the lock check run, and the project's own checks pass
-(``runs/release.rst``). The figures below come from run 41, the sign-off of
-the same layout with ``--record``.
+(run 42, ``runs/release.rst``).
 
 Changes since release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~

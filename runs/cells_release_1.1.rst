@@ -1,7 +1,7 @@
 Cells of mxu by origin
 ======================
 
-Layout ``build/release-1.1/mxu_inject/final.odb``, synthesis ``build/release-1.1/mxu/synth.v`` and ``build/release-1.1/mxu_inject/synth.v``.
+Written by ``make count-cells`` (``flow/count_cells.tcl``) from the layout ``build/release-1.1/mxu_inject/final.odb`` and the synthesis ``build/release-1.1/mxu/synth.v`` and ``build/release-1.1/mxu_inject/synth.v``.
 The ECO's cells are those listed in ``build/release-1.1/mxu_inject/eco_cells.txt`` (298).
 
 Cells by origin
@@ -99,7 +99,11 @@ Cells by origin
      - 133
      - 15.1
    * - spares
-     - spare
+     - gates and flops
+     - 0
+     - 0.0
+   * - spares
+     - their tie cells
      - 0
      - 0.0
    * - ties

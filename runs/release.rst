@@ -1,6 +1,78 @@
 Release runs
 ============
 
+Release 1.2
+-----------
+
+Release 1.2 is commit 39baf6c. A clean clone of it was placed beside the
+locked limits, so that the lock check ran, with ``build/`` a link to an empty
+folder. ``make signoff`` and then ``make handoff`` ran once (run 42 of the run
+table); both ended with exit 0, ``make signoff`` after 33 minutes on 8
+threads.
+
+``make signoff`` built release 1.1 from its commit in a worktree of the build
+folder, then the tile and the top once each. The tile's final DEF is byte for
+byte that of the release 1.1 worktree's tile, which is release 1.0's. The
+top's last hold repair, on sign-off's extraction of the routed top, found
+two ends under its margin::
+
+   worst slack min -1.84
+   hold cells added after routing: 2, nets routed again: 73
+
+On the built tree ``make -n tile-final top-final flat-timing`` lists no
+synthesis, layout, GDS or sign-off step.
+
+The project's own checks passed: flat timing at SS and FF on sign-off's
+extraction of both levels (every section met, spread 72.25 ps at SS and
+47.44 ps at FF), the floorplan check of both placed levels and of the final
+top, the four-state check (489 core and 261 fabric cycles), the scan shift
+through all 4 tile chains and all 42 top chains, and the scan reorder's case,
+with every bad input failing on its own item, the new spread target's and
+the reorder's two bad copies included.
+
+Sign-off: ``SIGNOFF PASS mxu_tile`` (28 passed) and, for the top::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  size         2 of 2 items passed, 34 s
+   PASS  structure    7 of 7 items passed, 38 s
+   PASS  design       14 of 14 items passed, 87 s
+   PASS  grid         7 of 7 items passed, 93 s
+   PASS  equiv        6 of 6 items passed, 94 s
+   PASS  placement    4 of 4 items passed, 105 s
+   PASS  parasitics   3 of 3 items passed, 105 s
+   PASS  electrical   13 of 13 items passed, 108 s
+   PASS  slack        36 of 36 items passed, 111 s
+   PASS  corners      11 of 11 items passed, 114 s
+   PASS  crossings    8 of 8 items passed, 124 s
+   PASS  frozen       4 of 4 items passed, 133 s
+   PASS  bench        12 of 12 items passed, 195 s
+   PASS  routing      6 of 6 items passed, 237 s
+   PASS  lvs          7 of 7 items passed, 285 s
+   PASS  macros       19 of 19 items passed, 308 s
+   PASS  rtl          7 of 7 items passed, 352 s
+   PASS  coverage     3 of 3 items passed, 355 s
+   PASS  exceptions   3 of 3 items passed, 449 s
+   PASS  clocks       16 of 16 items passed, 449 s
+   PASS  constrained  19 of 19 items passed, 449 s
+   PASS  sdc          21 of 21 items passed, 450 s
+   PASS  power        4 of 4 items passed, 524 s
+   PASS  gatesim      16 of 16 items passed, 563 s
+   PASS  ir           2 of 2 items passed, 627 s
+   PASS  mutants      2 of 2 items passed, 1004 s
+   PASS  drc          3 of 3 items passed, 1018 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        13 of 13 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS mxu: 31 passed; not applicable: antenna, rebuilt, faults
+
+The frozen check found 0 changes in ports, pins, pin order and outline
+against release 1.1, and the goals read setup +102.31 ps (at least +60), hold
++9.27 ps (at least +3.88) and power 134.55 mW (at most 134.72). The drop is
+1.12% on VDD and 1.23% on VSS. Every figure equals that of run 41. ``make
+handoff`` wrote the views with a ``MANIFEST`` naming release 1.2 for the top's
+files and release 1.0 for the tile's; ``make count-cells`` on the same tree
+wrote ``runs/cells_release_1.1.rst`` and ``runs/cells_release_1.2.rst``.
+
 Release 1.1
 -----------
 

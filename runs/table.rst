@@ -443,3 +443,15 @@ placed cell area, macros included at the top.
      - 0
      - 46,483
      - :doc:`top_respin`
+   * - 42
+     - tile, top
+     - ``make signoff`` and ``make handoff`` on a clean checkout of 39baf6c
+       (release 1.2) beside the locked limits, SIGNOFF PASS for
+       ``mxu_tile`` and ``mxu``
+     - +39.0, +102.3
+     - 0
+     - +11.2, +9.3
+     - 0, not read
+     - 0, 0
+     - 2,331, 46,483
+     - :doc:`release`, :doc:`top_respin`

@@ -214,9 +214,9 @@ own settings moved the count (run 40). The target stays in
 Before and after
 ----------------
 
-Release 1.1 is run 26 (its sign-off and this count), release 1.2 run 41 (the
-sign-off of the layout that the release builds, with ``--record``), each
-counted with the power of its own sign-off.
+Release 1.1 is run 26 (its sign-off and this count), release 1.2 the release
+run (run 42, ``runs/release.rst``), whose figures equal run 41's, each counted
+with the power of its own sign-off.
 
 .. list-table::
    :header-rows: 1

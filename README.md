@@ -28,17 +28,19 @@ the review table in `doc/design_review.rst`, the integration notes in
 
 ## Status
 
-Release 1.2 lays the top out again from its sources, with the checker
+Release 1.2 is commit 39baf6c. It lays the top out again from its sources, with the checker
 self-test of release 1.1 folded into the RTL, the model and the testbench.
 The tile is release 1.0's (same sources, settings and database), and the top
 keeps the abstract of release 1.1 (ports, pin shapes, pin order and outline),
 checked by sign-off's frozen check against release 1.1 built from its commit.
-The top has 248 spare cells for metal-only changes. The figures below come
-from run 41 of `runs/table.rst`: `make signoff`'s steps on this tree, the
-project's own checks with each bad input failing as it must, SIGNOFF PASS for
-`mxu_tile` (28 passed) and `mxu` (30 passed, its goals and the frozen check
-included), the top's figures written with `--record`. The release run of a
-clean checkout is recorded in `runs/release.rst`.
+The top has 248 spare cells for metal-only changes. `make signoff` on a clean
+checkout of that commit, placed beside the locked limits so that the lock
+check ran, gives SIGNOFF PASS for `mxu_tile` (28 passed) and `mxu` (31
+passed, its goals, record and frozen check included), and the project's own
+checks pass with each bad input failing as it must; `make handoff` on the same
+checkout builds the hand-off views. The figures below come from that run (run
+42 of `runs/table.rst`, recorded in `runs/release.rst`); later commits change
+only documents and run records.
 
 Releases 1.0 (commit 4440d4d) and 1.1 (commit 937af92) stay buildable from
 their commits: check either out and run `make signoff`. `make release-1.1`
@@ -95,7 +97,7 @@ Open points, none of them a sign-off failure:
 ## Targets and results
 
 Release 1.2: the tile of release 1.0 and the top laid out again, from
-run 41. The release's own targets against release 1.1 are in
+run 42. The release's own targets against release 1.1 are in
 `runs/top_respin.rst`.
 
 | Target | Specification | Measured |
@@ -142,7 +144,7 @@ Other targets:
 | `make count-cells` | the top's cells by origin beside release 1.1's, with the top's own power by group where `COUNT_POWER_RUN` names a sign-off run |
 | `make signoff` | both levels and the release 1.1 start rebuilt from a clean checkout, the project's own checks and their bad inputs, then sign-off of the tile and the top |
 | `make handoff` | the top of 1.2 and the tile of 1.0: databases, GDS, LEF, Liberty, netlists, SPEF, constraints per mode, the flat timing report and a manifest, in `build/handoff/` |
-| `make eco-final ECO_PATCH=FILE` | a later functional change as an ECO on the routed top, as release 1.1 was made |
+| `make eco-final ECO_PATCH=FILE` | a later functional change as an ECO on the routed top, as release 1.1 was made; last run for release 1.1, and a later ECO needs its own sign-off configuration |
 | `make pictures`, `make spare-picture`, `make drop-maps` | the layout pictures, the spare cells' picture and the drop maps of a sign-off run |
 
 Every result is built under `build/`, which is never committed. A step is
