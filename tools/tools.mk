@@ -27,6 +27,10 @@ layout_step = $(call layout_run,$(1),$(2)) || { tail -20 $(basename $@).log; exi
 # equivalence of a layout's netlist with the sources: $(1) top, $(2) sources, $(3) netlist
 equivalence = tools/equivalence.sh $(1) "$(2)" $(3) $(@D)
 
+# the registers whose next state differs between a netlist and changed sources, by proof: $(1) top,
+# $(2) sources, $(3) netlist, $(4) the list to write
+difference = tools/difference.sh $(1) "$(2)" $(3) $(4)
+
 # four-state simulation of testbench $(1) on the file list $(2)
 simulate_four_state = $(POPPY) sim -f $(2) --top $(1) > $(basename $@).log 2>&1 || { tail -20 $(basename $@).log; exit 1; }
 

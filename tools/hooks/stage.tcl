@@ -37,5 +37,21 @@ if {[info exists ::env(HOLD_MISSED_ONLY)] && $::env(HOLD_MISSED_ONLY) ne ""} {
   }
 }
 
+# the metal-only change's routing held every other wire as special wiring, against which the detailed
+# router checks no corner or end-of-line spacing; before the routed layout is saved, laypnr's
+# finish_route mends the few markers that this leaves, on the layers that the step set, and any marker
+# left stops the step
+if {[file tail $::env(STAGE_SCRIPT)] eq "eco_read.tcl"} {
+  rename write_db ::stage_write_db
+  proc write_db {args} {
+    set markers [finish_route -verbose]
+    puts "eco: routing markers left after the mend: $markers"
+    if {$markers != 0} {
+      error "eco: $markers routing markers left"
+    }
+    ::stage_write_db {*}$args
+  }
+}
+
 check_run -allow $allowed $::env(STAGE_CHECKS)
 source $::env(STAGE_SCRIPT)

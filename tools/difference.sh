@@ -1,0 +1,42 @@
+#!/bin/bash
+# the registers whose next state differs between a netlist and changed sources, by proof: top, sources,
+# netlist, list to write; a proof that finds no difference, or leaves a point undecided, stops it
+set -euo pipefail
+top=$1
+sources=$2
+netlist=$3
+list=$4
+work=$(dirname "$list")/difference
+
+mkdir -p "$work"
+status=0
+"$(dirname "$0")/equivalence.sh" "$top" "$sources" "$netlist" "$work" > "$work.log" 2>&1 || status=$?
+report="$work/equivalence/report.json"
+if [ $status -eq 0 ]; then
+  echo "difference: the proof finds the netlist equal to the changed sources, so the change is empty"
+  exit 1
+fi
+python3 - "$report" "$list" <<'PYTHON'
+import json, sys
+report = json.load(open(sys.argv[1]))
+if report["verdict"] != "NOT-EQUIVALENT":
+    sys.exit(f"difference: the proof ended {report['verdict']}: {report.get('why', '')}")
+diagnosis = report.get("diagnosis") or {}
+def count(key):
+    value = diagnosis.get(key)
+    if value is None:
+        sys.exit(f"difference: the proof's report has no {key}")
+    return len(value) if isinstance(value, list) else value
+if count("undecided") or count("unmatched") or count("open"):
+    sys.exit(f"difference: points left undecided, unmatched or open: {diagnosis}")
+points = []
+for item in diagnosis.get("failing", []):
+    name, _, kind = item["candidate"].rpartition(":")
+    if kind != "data":
+        sys.exit(f"difference: a point that is not a register's next state: {item['candidate']}")
+    points.append(name)
+if not points or len(points) != diagnosis.get("failing_found"):
+    sys.exit(f"difference: {len(points)} points listed of {diagnosis.get('failing_found')} found")
+open(sys.argv[2], "w").write("\n".join(sorted(points)) + "\n")
+print(f"difference: {len(points)} registers differ: " + ", ".join(sorted(points)))
+PYTHON
