@@ -19,6 +19,7 @@ TOP_RTL = $(call design_files,$(TOP_DESIGN))
 TILE = $(BUILD)/mxu_tile
 TOP = $(BUILD)/mxu
 ECO = $(BUILD)/mxu_eco
+VERSION = $(BUILD)/mxu_version
 SRAMS = fakeram_256x128 fakeram_256x64 fakeram7_256x32
 SRAM_LIBS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(sram).lib)
 SRAM_LEFS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef)
@@ -59,17 +60,20 @@ test-check-floorplan: $(TILE)/floorplan_north_pin.fail $(TILE)/floorplan_slvt_sh
 test:
 	tests/run.sh
 
-# both levels rebuilt from their sources to the final layout, then judged, the tile first, since the
-# top's sign-off reads the tile's
+# both levels rebuilt from their sources to the final layout, the release 1.2 top changed in metal for
+# release 1.3, then all three judged, the tile first, since the tops' sign-off reads the tile's
 signoff:
-	rm -rf $(TILE) $(TOP) $(BUILD)/sram $(SCAN)
+	rm -rf $(TILE) $(TOP) $(VERSION) $(BUILD)/sram $(SCAN)
 	$(MAKE) tile-final tile-equiv top-final release-1.1
+	$(MAKE) version-final
 	$(MAKE) flat-timing check-floorplan xcheck scan-shift test-flat-timing test-check-floorplan test-scan-shift test-handoff \
-		test-scan-reorder
-	tile=0; top=0; \
+		test-scan-reorder version-flat-timing version-check-floorplan version-xcheck version-scan-shift test-version \
+		$(VERSION)/changes.txt
+	tile=0; top=0; version=0; \
 	signoff run signoff/mxu_tile.toml -D build=$(BUILD) -j $(THREADS) || tile=$$?; \
 	signoff run signoff/mxu.toml -D build=$(BUILD) -j $(THREADS) || top=$$?; \
-	[ $$tile -eq 0 ] && [ $$top -eq 0 ]
+	signoff run signoff/mxu_version.toml -D build=$(BUILD) -j $(THREADS) || version=$$?; \
+	[ $$tile -eq 0 ] && [ $$top -eq 0 ] && [ $$version -eq 0 ]
 
 # release 1.1 built from its commit in a worktree under the build folder: the start of the top's frozen
 # abstract, and the baseline of its cell count
@@ -423,21 +427,21 @@ $(BUILD)/xcheck/xcheck.pass: $(addprefix $(SOURCE)/,$(TOP_RTL)) $(SOURCE)/tests/
 $(TOP)/mxu.lef: $(TOP)/final.odb $(SOURCE)/flow/views.tcl
 	for corner in SS TT FF; do CORNER=$$corner SDC_PORT_DRIVERS=0 $(call layout_step,flow/views.tcl); done
 
-# hand-off views of both levels, with the flat timing report of the stall and broadcast paths and a list
-# of the release that each file comes from
+# hand-off views of both levels, the top as release 1.3 made it, with the flat timing report of the stall
+# and broadcast paths and a list of the release that each file comes from
 HANDOFF = $(BUILD)/handoff
-HANDOFF_SDC = $(foreach mode,func shift,$(TOP)/mxu.$(mode).sdc $(TILE)/mxu_tile.$(mode).sdc)
+HANDOFF_SDC = $(foreach mode,func shift,$(VERSION)/mxu.$(mode).sdc $(TILE)/mxu_tile.$(mode).sdc)
 .PHONY: handoff test-handoff
-handoff: $(TOP)/final.odb $(TOP)/final.gds $(TOP)/mxu.lef $(TILE)/final.odb $(TILE)/final.gds $(TILE)/mxu_tile.lef \
-		$(addsuffix .pass,$(HANDOFF_SDC)) $(TOP)/flat_timing.SS.pass $(TOP)/flat_timing.FF.pass
+handoff: $(VERSION)/final.odb $(VERSION)/final.gds $(VERSION)/mxu.lef $(TILE)/final.odb $(TILE)/final.gds $(TILE)/mxu_tile.lef \
+		$(addsuffix .pass,$(HANDOFF_SDC)) $(VERSION)/flat_timing.SS.pass $(VERSION)/flat_timing.FF.pass
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
-	cp $(TOP)/final.odb $(HANDOFF)/mxu.odb
-	cp $(TOP)/final.def $(HANDOFF)/mxu.def
-	cp $(TOP)/final.gds $(HANDOFF)/mxu.gds
-	cp $(TOP)/mxu.lef $(TOP)/mxu.SS.lib $(TOP)/mxu.TT.lib $(TOP)/mxu.FF.lib $(HANDOFF)/
-	cp $(TOP)/final.v $(HANDOFF)/mxu.v
-	cp $(TOP)/final.spef $(HANDOFF)/mxu.spef
+	cp $(VERSION)/final.odb $(HANDOFF)/mxu.odb
+	cp $(VERSION)/final.def $(HANDOFF)/mxu.def
+	cp $(VERSION)/final.gds $(HANDOFF)/mxu.gds
+	cp $(VERSION)/mxu.lef $(VERSION)/mxu.SS.lib $(VERSION)/mxu.TT.lib $(VERSION)/mxu.FF.lib $(HANDOFF)/
+	cp $(VERSION)/final.v $(HANDOFF)/mxu.v
+	cp $(VERSION)/final.spef $(HANDOFF)/mxu.spef
 	cp $(TILE)/final.odb $(HANDOFF)/mxu_tile.odb
 	cp $(TILE)/final.def $(HANDOFF)/mxu_tile.def
 	cp $(TILE)/final.gds $(HANDOFF)/mxu_tile.gds
@@ -445,10 +449,14 @@ handoff: $(TOP)/final.odb $(TOP)/final.gds $(TOP)/mxu.lef $(TILE)/final.odb $(TI
 	cp $(TILE)/final.v $(HANDOFF)/mxu_tile.v
 	cp $(TILE)/final.spef $(HANDOFF)/mxu_tile.spef
 	cp $(HANDOFF_SDC) $(HANDOFF)/
-	cp $(FLAT_TIMING_REPORTS) $(HANDOFF)/
+	cp $(VERSION)/flat_timing.SS.rpt $(VERSION)/flat_timing.FF.rpt $(HANDOFF)/
 	for file in $(HANDOFF)/*; do \
 		name=$${file##*/}; \
-		case $$name in mxu_tile*) release="1.0, unchanged in 1.1 and 1.2";; *) release="1.2, the top laid out again";; esac; \
+		case $$name in \
+			mxu_tile*) release="1.0, unchanged in 1.1, 1.2 and 1.3";; \
+			mxu.lef) release="1.3, the abstract of 1.1 and 1.2 unchanged";; \
+			*) release="1.3, a metal-only change of 1.2";; \
+		esac; \
 		printf '%-24s release %s\n' "$$name" "$$release"; \
 	done > $(HANDOFF).manifest
 	mv $(HANDOFF).manifest $(HANDOFF)/MANIFEST
@@ -524,11 +532,13 @@ $(TOP)/mxu_layout.png: $(TOP)/final.def $(SOURCE)/flow/picture.tcl
 $(TILE)/mxu_tile_layout.png: $(TILE)/final.def $(SOURCE)/flow/picture.tcl
 	$(call picture,0.12)
 
-# listed cells highlighted on the area that holds them: the cells that an ECO added, or the top's spares
-.PHONY: eco-picture spare-picture
+# listed cells highlighted on the area that holds them: the cells that an ECO added, the top's spares, or
+# the spares that release 1.3 uses with the nets that it routed
+.PHONY: eco-picture spare-picture version-picture
 eco-picture: $(ECO)/eco_cells.png
 spare-picture: $(TOP)/mxu_spare_cells.png
-cell_picture = rm -f $@; QT_QPA_PLATFORM=offscreen DEF=$(1) CELLS=$(2) IMAGE=$@ RESOLUTION=$(3) \
+version-picture: $(VERSION)/mxu_version_change.png
+cell_picture = rm -f $@; QT_QPA_PLATFORM=offscreen DEF=$(1) CELLS=$(2) NETS=$(4) IMAGE=$@ RESOLUTION=$(3) \
 	openroad -gui -no_init -exit flow/eco_picture.tcl > $(basename $@).log 2>&1 && test -s $@ || { tail -20 $(basename $@).log; exit 1; }
 
 $(ECO)/eco_cells.png: $(ECO)/final.def $(ECO)/final.odb $(SOURCE)/flow/eco_picture.tcl
@@ -539,6 +549,13 @@ $(TOP)/spare_names.txt: $(TOP)/final.odb
 
 $(TOP)/mxu_spare_cells.png: $(TOP)/final.def $(TOP)/spare_names.txt $(SOURCE)/flow/eco_picture.tcl
 	$(call cell_picture,$<,$(TOP)/spare_names.txt,0.3)
+
+$(VERSION)/spares_used.txt: $(VERSION)/edits.tcl
+	sed -n 's/^set eco_spares {\(.*\)}$$/\1/p' $< | tr ' ' '\n' > $@
+	test -s $@
+
+$(VERSION)/mxu_version_change.png: $(VERSION)/final.def $(VERSION)/spares_used.txt $(SOURCE)/flow/eco_picture.tcl
+	$(call cell_picture,$<,$(VERSION)/spares_used.txt,0.04,$(VERSION)/eco_nets.txt)
 
 # maps of the static drop on both rails from one sign-off run, over the die of the level that it judged
 DROP_RUN ?= build/signoff/mxu
@@ -624,18 +641,22 @@ eco-check-floorplan: $(ECO)/floorplan.pass
 eco-xcheck: $(ECO)/xcheck/xcheck.pass
 eco-scan-shift: $(SCAN)/mxu_eco/shift.pass
 
-# the patched sources, and a design file that names them from the project's root
-$(ECO)/design.json: $(addprefix $(SOURCE)/,$(ECO_COPIED) $(ECO_PATCH))
-	@test -n "$(ECO_PATCH)" || { echo 'an ECO needs its patch: make ECO_PATCH=FILE ...'; exit 1; }
-	rm -rf $(ECO)/patched
-	mkdir -p $(ECO)/patched
-	cp --parents $(ECO_COPIED) $(ECO)/patched/
-	patch -s -p1 -d $(ECO)/patched < $(ECO_PATCH)
+# the sources patched in folder $(1) by patch $(2), and a design file that names them from the project's root
+define patch_sources
+	rm -rf $(1)/patched
+	mkdir -p $(1)/patched
+	cp --parents $(ECO_COPIED) $(1)/patched/
+	patch -s -p1 -d $(1)/patched < $(2)
 	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); root = sys.argv[2] + "/"; \
 		design["files"] = [root + name for name in design["files"]]; \
 		design["bench"]["files"] = [root + name for name in design["bench"]["files"]]; \
 		design["model"] = root + design["model"]; json.dump(design, sys.stdout, indent=2)' \
-		$(ECO)/patched/$(TOP_DESIGN) $(ECO)/src > $@
+		$(1)/patched/$(TOP_DESIGN) $(1)/src > $@
+endef
+
+$(ECO)/design.json: $(addprefix $(SOURCE)/,$(ECO_COPIED) $(ECO_PATCH))
+	@test -n "$(ECO_PATCH)" || { echo 'an ECO needs its patch: make ECO_PATCH=FILE ...'; exit 1; }
+	$(call patch_sources,$(ECO),$(ECO_PATCH))
 
 # each patched source copied where it is read only when its content changes, as the sources are, so
 # that a new testbench redoes no layout
@@ -751,4 +772,201 @@ $(SCAN)/mxu_eco/shift.pass: $(SCAN)/mxu_eco/chains.txt $(SCAN)/cells.v $(SOURCE)
 	$(call scan_files,$(SCAN_MODELS_mxu) $(@D)/final.v)
 	$(call simulate_netlist,scan_shift_tb,$(@D)/files.f)
 	grep 'SCAN SHIFT PASS' $(basename $@).log
+	touch $@
+
+# release 1.3: the VERSION register, made in metal alone on the spare cells of the routed release 1.2 top,
+# whose sources and scripts stay as they are; the change to the sources is a patch applied to a copy
+VERSION_PATCH = eco/version.patch
+VERSION_RTL = $(addprefix $(VERSION)/src/,$(TOP_RTL))
+VERSION_LEFS = $(CELL_LEFS) $(SRAM_LEFS) $(TILE)/mxu_tile.lef
+.PHONY: version-source version-final version-flat-timing version-check-floorplan version-xcheck version-scan-shift \
+	test-version
+version-source: $(VERSION)/design.json $(addprefix $(VERSION)/src/,$(ECO_COPIED))
+version-final: version-source $(VERSION)/final.odb $(VERSION)/final.gds
+version-flat-timing: $(VERSION)/flat_timing.SS.pass $(VERSION)/flat_timing.FF.pass
+version-check-floorplan: $(VERSION)/floorplan_final.pass
+version-xcheck: $(VERSION)/xcheck/xcheck.pass
+version-scan-shift: $(SCAN)/mxu_version/shift.pass
+
+$(VERSION)/design.json: $(addprefix $(SOURCE)/,$(ECO_COPIED) $(VERSION_PATCH))
+	$(call patch_sources,$(VERSION),$(VERSION_PATCH))
+
+$(VERSION)/patched/%: $(VERSION)/design.json ;
+
+$(VERSION)/src/%: $(VERSION)/patched/%
+	+@mkdir -p $(@D)
+	+@cmp -s $< $@ && touch -r $@ $< || cp $< $@
+
+# the layout settings of the released top
+$(VERSION)/%: export DESIGN_NAME = mxu
+$(VERSION)/%: export RESULTS_DIR = $(VERSION)
+$(VERSION)/%: export REPORTS_DIR = $(VERSION)/reports
+$(VERSION)/%: export SDC_FILE = constraints/mxu.sdc
+$(VERSION)/%: export NETLIST = $(VERSION)/synth.v
+$(VERSION)/%: export MIN_ROUTING_LAYER = M2
+$(VERSION)/%: export MAX_ROUTING_LAYER = M7
+$(VERSION)/%: export ADDITIONAL_LEFS = $(SRAM_LEFS) $(TILE)/mxu_tile.lef
+$(VERSION)/%: export ADDITIONAL_LIBS =
+$(VERSION)/%: export MACRO_VIEWS = $(SRAM_VIEWS)
+$(VERSION)/%: export BLOCK_VIEWS = $(TILE)/mxu_tile
+$(VERSION)/%: export SIGNAL_WIRE_LAYERS = M6 M7
+$(VERSION)/%: export GDS_LEFS = $(SRAM_LEFS) $(TILE)/mxu_tile.lef
+$(VERSION)/%: export GDS_BLOCKS = $(TILE)/final.gds
+$(VERSION)/%: export SCAN_CHAINS = core_clk 8 fab_clk 2
+$(VERSION)/%: export HOLD_MISSED_ONLY =
+$(VERSION)/%: export SPARE_CELLS =
+$(VERSION)/%: export PIN_PLACEMENT_DEF =
+$(VERSION)/%: export CLOCK_SPREAD_LIMIT = 100
+
+# the changed sources synthesized, the reference of the change's equivalence
+$(VERSION)/synth.v: $(VERSION_RTL) $(SOURCE)/constraints/mxu.sdc $(SOURCE)/tools/synth.tcl $(TILE)/mxu_tile.lef
+	mkdir -p $(VERSION)/reports
+	$(call synthesize,mxu,$(VERSION_RTL),constraints/mxu.sdc,$(SRAM_LIBS) $(TILE)/mxu_tile.SS.lib,mxu_tile)
+
+# the registers whose next state the change alters, by proof of the released netlist against the changed
+# sources; an empty difference stops here
+VERSION_PROOF = MACRO_LIBS="$(abspath $(SRAM_LIBS) $(TILE)/mxu_tile.SS.lib)" BLACKBOXES=mxu_tile CLOCKS="core_clk fab_clk" \
+	CONTROL_RULE=off PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS)
+$(VERSION)/difference.txt: $(TOP)/synth.v $(VERSION_RTL)
+	$(VERSION_PROOF) $(call difference,mxu,$(abspath $(VERSION_RTL)),$(abspath $(TOP)/synth.v),$@)
+
+# the difference mapped onto the host cluster's spares, counted by kind against the cluster and by net
+# against the bound, before any edit
+VERSION_LIBERTY = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*VT_SS_nldm_2*.lib*) $(SRAM_LIBS) $(TILE)/mxu_tile.SS.lib
+$(VERSION)/edits.tcl: $(VERSION)/difference.txt $(VERSION)/synth.v $(TOP)/final.odb $(SOURCE)/eco/version.json \
+		$(SOURCE)/flow/eco_spares.py $(SOURCE)/flow/eco_patch.py
+	python3 flow/eco_spares.py --netlist $(TOP)/final.v --new $(VERSION)/synth.v --def $(TOP)/final.def --liberty $(VERSION_LIBERTY) \
+		--change eco/version.json --difference $< --spares $(TOP)/spare_cells.txt --cluster host \
+		--out $@ --report $(VERSION)/mapping.txt > $(VERSION)/mapping.log 2>&1 || { tail -5 $(VERSION)/mapping.log; exit 1; }
+	cat $(VERSION)/mapping.txt
+
+# the edit on the routed release 1.2 top: only connections change, and the changed nets lose their wires
+$(VERSION)/1_edit.odb: $(VERSION)/edits.tcl $(TOP)/final.odb $(SOURCE)/flow/eco_metal.tcl
+	ECO_START=$(TOP)/final.odb ECO_EDITS=$< $(call layout_step,flow/eco_metal.tcl)
+	grep '^eco:' $(basename $@).log
+
+# the edited netlist proved equal to the changed sources before it is routed
+$(VERSION)/equivalence.pass: $(VERSION)/1_edit.odb $(VERSION)/synth.v
+	$(VERSION_PROOF) $(call equivalence,mxu,$(abspath $(VERSION_RTL)),$(abspath $(VERSION)/1_edit.v))
+
+# the changed nets routed with every other wire held, and spliced into the edited layout
+VERSION_BOTTOM_LAYER = M2
+VERSION_TOP_LAYER = M3
+$(VERSION)/2_route.def: $(VERSION)/equivalence.pass $(SOURCE)/flow/eco_route.py
+	mkdir -p $(VERSION)/reports
+	ECO_LEFS="$(VERSION_LEFS)" ECO_DEF=$(VERSION)/1_edit.def ECO_CHANGED_NETS=$(VERSION)/eco_nets.txt \
+		ECO_BOTTOM_LAYER=$(VERSION_BOTTOM_LAYER) ECO_TOP_LAYER=$(VERSION_TOP_LAYER) ECO_THREADS=$(THREADS) \
+		ECO_REPORTS=$(VERSION)/reports ECO_SCRATCH_DEF=$(VERSION)/2_route_scratch.def ECO_ROUTED_DEF=$@ \
+		openroad -python -no_init -exit flow/eco_route.py > $(basename $@).log 2>&1 || { tail -20 $(basename $@).log; exit 1; }
+	grep '^eco route:' $(basename $@).log
+
+$(VERSION)/3_routed.odb: $(VERSION)/2_route.def $(SOURCE)/flow/eco_read.tcl
+	ECO_LEFS="$(VERSION_LEFS)" ECO_ROUTED_DEF=$< ECO_HELD=$(VERSION)/eco_held.txt ECO_BOTTOM_LAYER=$(VERSION_BOTTOM_LAYER) \
+		ECO_TOP_LAYER=$(VERSION_TOP_LAYER) $(call layout_step,flow/eco_read.tcl,placement routed route_violations)
+	grep '^eco:' $(basename $@).log
+
+$(VERSION)/final.odb: $(VERSION)/3_routed.odb $(SOURCE)/flow/final.tcl
+	CORNERS="SS FF" FINAL_INPUT=3_routed $(call layout_step,flow/final.tcl,placement routed route_violations setup hold limits)
+
+$(VERSION)/final.gds: $(TILE)/final.gds
+
+# flat timing of the changed top with the tiles, on sign-off's extraction of each; the tree is release
+# 1.2's, so the spread is held to its 72.3 ps
+VERSION_SPREAD_TARGET = 72.3
+$(VERSION)/flat_timing.%.pass: $(VERSION)/final.odb $(TILE)/final.odb $(VERSION)/final_signoff.pass $(TILE)/final_signoff.pass \
+		$(SOURCE)/flow/flat_timing.tcl
+	CORNER=$* BLOCK_VIEWS= NETLIST=$(VERSION)/final.v TOP_SPEF=$(VERSION)/final_signoff/parasitics/$*.spef \
+		TILE_NETLIST=$(TILE)/final.v TILE_SPEF=$(TILE)/final_signoff/parasitics/$*.spef SKEW_LIMIT=$(CLOCK_SPREAD_LIMIT) \
+		SPREAD_TARGET=$(VERSION_SPREAD_TARGET) FLAT_TIMING_REPORT=$(basename $@).rpt $(call layout_step,flow/flat_timing.tcl)
+	grep '^section\|^flat timing' $(basename $@).log
+	touch $@
+
+$(VERSION)/floorplan_final.pass: $(VERSION)/final.odb $(SOURCE)/flow/check_floorplan.tcl
+	DEF=$(VERSION)/final.def openroad -no_init -exit flow/check_floorplan.tcl > $(VERSION)/floorplan_final.log 2>&1 \
+		|| { grep -E '^(FAIL|floorplan)' $(VERSION)/floorplan_final.log; exit 1; }
+	grep '^floorplan' $(VERSION)/floorplan_final.log
+	touch $@
+
+$(VERSION)/xcheck/xcheck.pass: $(VERSION_RTL) $(SOURCE)/tests/xcheck/mxu_xcheck_tb.sv
+	mkdir -p $(@D)
+	printf '%s\n' $(VERSION_RTL) $(wildcard model/sram/*.sv) $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+		tests/xcheck/mxu_xcheck_tb.sv > $(@D)/files.f
+	$(call simulate_four_state,mxu_xcheck_tb,$(@D)/files.f)
+	grep 'XCHECK PASS' $(basename $@).log
+	touch $@
+
+# scan shift through every chain of the changed top, whose chains are release 1.2's
+$(SCAN)/mxu_version/final.def: $(VERSION)/final.def $(VERSION)/final.v
+	mkdir -p $(@D)
+	cp $(VERSION)/final.v $(@D)/
+	cp $(VERSION)/final.def $@
+
+$(SCAN)/mxu_version/chains.txt: $(SCAN)/mxu_version/final.def $(SCAN)/mxu_tile/chains.txt $(SOURCE)/flow/scan_trace.tcl
+	ADDITIONAL_LEFS="$(SRAM_LEFS) $(SCAN)/mxu_tile/mxu_tile.lef" BLOCK_CHAINS="mxu_tile $(SCAN)/mxu_tile/chains.txt" \
+		$(call scan_trace,$<,core_clk 40 fab_clk 2)
+
+$(SCAN)/mxu_version/shift.pass: $(SCAN)/mxu_version/chains.txt $(SCAN)/cells.v $(SOURCE)/tests/scan/scan_shift_tb.py \
+		$(SOURCE)/tests/scan/clock_gate_cell.sv
+	$(call scan_bench,$(@D)/final.v,mxu,$<)
+	$(call scan_files,$(SCAN_MODELS_mxu) $(@D)/final.v)
+	$(call simulate_netlist,scan_shift_tb,$(@D)/files.f)
+	grep 'SCAN SHIFT PASS' $(basename $@).log
+	touch $@
+
+# the nets and layers that the change touched, against the released layout
+$(VERSION)/changes.txt: $(VERSION)/final.odb $(SOURCE)/flow/eco_changes.py
+	python3 flow/eco_changes.py --start $(TOP)/final.def --final $(VERSION)/final.def --report $@
+
+# views of the changed top, each corner in a session of its own, without the port drivers
+$(VERSION)/mxu.lef: $(VERSION)/final.odb $(SOURCE)/flow/views.tcl
+	for corner in SS TT FF; do CORNER=$$corner SDC_PORT_DRIVERS=0 $(call layout_step,flow/views.tcl); done
+
+$(VERSION)/mxu.%.sdc: $(VERSION)/final.odb $(SOURCE)/flow/handoff_sdc.tcl $(SOURCE)/constraints/mxu.sdc
+	SIGNOFF_MODE=$* MACRO_VIEWS= ADDITIONAL_LIBS="$(SRAM_LIBS)" $(call layout_step,flow/handoff_sdc.tcl)
+
+# the stage's stops, each seen on a bad input: sources without the change give an empty difference, and
+# an edit that adds, removes, moves or resizes a cell is refused
+test-version: $(VERSION)/empty_difference.fail $(foreach kind,added removed moved resized,$(VERSION)/eco_cell_$(kind).fail) \
+	$(VERSION)/keep_share.fail $(VERSION)/route_one_layer.fail $(VERSION)/changes_moved_cell.fail
+
+$(VERSION)/empty_difference.fail: $(TOP)/synth.v $(addprefix $(SOURCE)/,$(TOP_RTL))
+	mkdir -p $(VERSION)/empty
+	! $(VERSION_PROOF) $(call difference,mxu,$(abspath $(TOP_RTL)),$(abspath $(TOP)/synth.v),$(VERSION)/empty/difference.txt) \
+		> $(VERSION)/empty/difference.out 2>&1
+	grep -F 'so the change is empty' $(VERSION)/empty/difference.out
+	touch $@
+
+$(VERSION)/eco_cell_%.fail: $(VERSION)/edits.tcl $(TOP)/final.odb $(SOURCE)/flow/eco_metal.tcl $(SOURCE)/tests/cases/eco_cell_%.tcl
+	mkdir -p $(VERSION)/eco_cell_$*
+	! ECO_START=$(TOP)/final.odb ECO_EDITS=tests/cases/eco_cell_$*.tcl ECO_GOOD_EDITS=$< RESULTS_DIR=$(VERSION)/eco_cell_$* \
+		$(call layout_run,flow/eco_metal.tcl)
+	grep -F 'eco: 1 cells $*' $(basename $@).log
+	touch $@
+
+# a share kept for later changes that the edit cannot leave must stop the mapping
+$(VERSION)/keep_share.fail: $(VERSION)/edits.tcl
+	! python3 flow/eco_spares.py --netlist $(TOP)/final.v --new $(VERSION)/synth.v --def $(TOP)/final.def --liberty $(VERSION_LIBERTY) \
+		--change eco/version.json --difference $(VERSION)/difference.txt --spares $(TOP)/spare_cells.txt --cluster host \
+		--keep-share 0.75 --out $(VERSION)/keep_share.tcl --report $(VERSION)/keep_share.txt > $(basename $@).log 2>&1
+	grep -F 'would leave less than 75% for later changes' $(basename $@).log
+	touch $@
+
+# the changed nets on M2 alone cannot be routed, and the route must say so
+$(VERSION)/route_one_layer.fail: $(VERSION)/equivalence.pass $(SOURCE)/flow/eco_route.py
+	mkdir -p $(VERSION)/route_one_layer
+	! ECO_LEFS="$(VERSION_LEFS)" ECO_DEF=$(VERSION)/1_edit.def ECO_CHANGED_NETS=$(VERSION)/eco_nets.txt \
+		ECO_BOTTOM_LAYER=M2 ECO_TOP_LAYER=M2 ECO_THREADS=$(THREADS) ECO_REPORTS=$(VERSION)/route_one_layer \
+		ECO_SCRATCH_DEF=$(VERSION)/route_one_layer/scratch.def ECO_ROUTED_DEF=$(VERSION)/route_one_layer/routed.def \
+		openroad -python -no_init -exit flow/eco_route.py > $(basename $@).log 2>&1
+	grep -E '^eco route: [0-9]+ (changed nets left unrouted|routing violations,)' $(basename $@).log
+	touch $@
+
+# a layout with one cell moved must fail the comparison with the released layout
+$(VERSION)/changes_moved_cell.fail: $(VERSION)/final.odb $(SOURCE)/flow/eco_changes.py
+	awk '!done && / FIXED \( | PLACED \( / && /spare_host_inv_15 / { sub(/\( [0-9]+ /, "( 0 "); done = 1 } { print }' \
+		$(VERSION)/final.def > $(basename $@).def
+	! cmp -s $(VERSION)/final.def $(basename $@).def
+	! python3 flow/eco_changes.py --start $(TOP)/final.def --final $(basename $@).def --report $(basename $@).txt > $(basename $@).log 2>&1
+	grep -F 'the COMPONENTS section differs' $(basename $@).log
+	rm $(basename $@).def
 	touch $@

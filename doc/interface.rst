@@ -297,6 +297,13 @@ An access is answered with ERROR, and has no effect, when:
      - 0
      - bits 15:0 number of the last faulted group, bits 18:16 number of its
        pixels that mismatched (1 to P)
+   * - ``0x014``
+     - ``VERSION``
+     - fabric
+     - RO
+     - ``0x00000103``
+     - constant, added in release 1.3: bits 15:8 the major and bits 7:0 the
+       minor release number, bits 31:16 read 0 (see `Version`_)
    * - ``0x020``
      - ``CFG_WINDOW``
      - fabric
@@ -389,6 +396,21 @@ An accepted start clears ``FAULTED`` and ``FAULT_COUNT``, so software reads
 and before it writes the next ``START``. A start written during the self-test
 pass is held as usual, and its acceptance at the end of the pass clears the
 outcome before it may have been read.
+
+Version
+-------
+
+Added in release 1.3. ``VERSION`` tells software which release it drives, and
+so whether ``CTRL.INJECT`` exists: release 1.3 reads ``0x00000103`` (major 1,
+minor 3). Like ``ID`` it is on the fabric side and read-only, so a write, a
+size other than a word, an address that is not a multiple of 4 or any access
+during fabric reset answers ERROR, and a read during core reset answers OKAY.
+
+Releases up to 1.2 do not decode ``0x014`` and answer a read there with
+ERROR, which a driver takes as release 1.2 or older. That answer cannot tell
+release 1.0, which has no self-test, from 1.1 or 1.2. A later change made in
+metal alone can set the minor number up to 15 (see the integration notes);
+the major number changes only with a new layout.
 
 Resets
 ------

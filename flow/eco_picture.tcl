@@ -47,6 +47,27 @@ foreach name $names {
   set x_max [expr {max($x_max, [$box xMax])}]
   set y_max [expr {max($y_max, [$box yMax])}]
 }
+
+# nets listed as well, such as those that a metal-only change routed again, with the cells that they join
+if {[info exists ::env(NETS)] && $::env(NETS) ne ""} {
+  set channel [open $::env(NETS)]
+  set net_names [split [string trim [read $channel]] "\n"]
+  close $channel
+  foreach name $net_names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "listed net $name is not in the layout"
+    }
+    gui::highlight_net $name 1
+    foreach iterm [$net getITerms] {
+      set box [[$iterm getInst] getBBox]
+      set x_min [expr {min($x_min, [$box xMin])}]
+      set y_min [expr {min($y_min, [$box yMin])}]
+      set x_max [expr {max($x_max, [$box xMax])}]
+      set y_max [expr {max($y_max, [$box yMax])}]
+    }
+  }
+}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set box [$inst getBBox]

@@ -37,3 +37,23 @@ mxu_tile,setup_slack_ns,0.038978
 mxu_tile,synth_cells,12787
 mxu_tile,timed_endpoints,11604
 mxu_tile,wire_length_um,69756.9
+mxu_version,bench_fault_latency_cycles,6
+mxu_version,bench_layer_macs_per_cycle,250.77
+mxu_version,bench_macs_per_cycle,256
+mxu_version,bench_pixels,4
+mxu_version,bench_workload_end_ns,8496.9
+mxu_version,bench_workload_start_ns,1011.7
+mxu_version,cell_area_um2,4867.1
+mxu_version,core_area_um2,66599
+mxu_version,die_area_um2,67739
+mxu_version,excepted_endpoints,424
+mxu_version,exceptions,8
+mxu_version,hold_slack_ns,0.009269
+mxu_version,max_delays_ns,0.88889
+mxu_version,period_ns,0.88889
+mxu_version,power_mw,134.551
+mxu_version,setup_slack_ns,0.102312
+mxu_version,synth_cells,18843
+mxu_version,throughput_margin,0
+mxu_version,timed_endpoints,31674
+mxu_version,wire_length_um,443503
