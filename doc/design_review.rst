@@ -13,6 +13,10 @@ specification and ECO method before the ECO's layout was run. G1 to G5 come
 from the review of the plan for release 1.2, the top laid out again, and H1
 to H7 from a review of its clock budget, spare cells, pin copy and flow
 changes, made on its first full layout (run 39) before the release run.
+V1 to V3 come from the review of the plan for release 1.3, the version
+register made in metal alone, and W1 to W4 from a review of its difference,
+mapping, held nets and frozen table on the stage's first routed result,
+before that result was taken.
 The plan has been changed as the fix column says, and each finding is covered
 by a testbench run or a flow run, or stays open where the fix column says so.
 
@@ -505,3 +509,83 @@ by a testbench run or a flow run, or stays open where the fix column says so.
      - minor
      - The integration notes give the new chains and say so.
      - ``make scan-shift`` on the release run
+   * - V1
+     - The difference finder of release 1.1 compares the netlists on 8,192
+       random lanes and drops nets seen in fewer than 16; a word read of
+       ``0x014`` occurs in about one pattern in two million, so it would
+       write an empty patch, and its stage adds and removes cells.
+     - serious
+     - The registers that differ come from a proof of release 1.2's
+       synthesized netlist against the changed sources, the read term from
+       the change itself, and half of every lane set that the mapping
+       simulates reads ``VERSION``. The stage stops on an empty difference
+       and on any added, removed, moved or resized cell, and the edited
+       netlist is proved before it is routed.
+     - ``make test-version`` (empty difference, a cell added, removed, moved
+       and resized, each seen to stop); the edit's equivalence proof;
+       sign-off's equivalence of ``mxu_version``; the patched testbench on
+       the ECO's netlist
+   * - V2
+     - One tied spare for every version bit needs 16 sources and 16 merges,
+       beyond the host cluster's 52 gates of the right kinds and near 90
+       changed nets.
+     - serious
+     - Only the minor number's four low bits get a merge gate, an XOR2 whose
+       other input is the read or a tie-low net; the major number is fixed.
+       The cells are counted by kind against the cluster, with at least half
+       of each kind kept, and the nets against the bound of 100.
+     - the mapping's record (1 INV, 5 NAND2, 5 NOR2, 4 XOR2, 1 AO22, 39
+       nets); ``keep_share`` fails as it must; sign-off's frozen goals
+   * - V3
+     - The spares' inputs sit on held tie nets, and the database refuses to
+       connect or disconnect a pin on a held net, so lifting the hold on the
+       spares alone stops the first edit; the AHB port nets are held too.
+     - serious
+     - The hold is lifted for the edit alone on the spares used and on the
+       tie nets that lose or gain a pin, and set back; AHB inputs come from
+       the port buffers' outputs. The routed layout, read back from DEF,
+       takes every hold of release 1.2 again.
+     - the edit's log (16 spares and 6 tie nets lifted and set back; the
+       removed-cell case stops on a held tie net first); 1,361 holds read
+       back; sign-off's port-buffer check on ``mxu_version``
+   * - W1
+     - The held wires were copied into special wiring without their 43,097
+       patches, so the router's zero violations did not hold; reading the
+       result back, laypnr mended markers that moved 9 nets not counted
+       among the 39.
+     - moderate
+     - The patches are copied from the DEF. The router checks no corner or
+       end-of-line spacing against special wiring, so its last pass mends the
+       few markers left, as a step of its own that stops on any marker left,
+       and the comparison with release 1.2 lists every net that changed.
+     - the read-back's log; ``runs/eco_version.rst`` (42 nets, 3 of them
+       neighbours with one added patch each); sign-off's ``nets_rerouted``
+       goal
+   * - W2
+     - M5 and V4 change only because three nets that gain one load each lose
+       their whole old wire, which reached M5.
+     - moderate
+     - Open. Kept old wiring with the new branch routed beside it stopped the
+       router (no path on M2 and M3 through the kept wire); the record gives
+       the masks as built.
+     - ``runs/eco_version.rst``, sign-off's frozen ``layers``
+   * - W3
+     - A later change that sets a minor bit to 0 connects an XOR input to a
+       tie net, which gains a pin and stayed held.
+     - minor
+     - Tie nets that gain a pin are lifted for the edit as well. The
+       integration notes name the four XOR2 cells, the read net and the tie
+       nets.
+     - the mapping's record lists the tie nets that lose or gain a pin
+   * - W4
+     - The testbench of release 1.2 lists ``0x014`` as unmapped and fails on
+       the changed sources; the interface specification had no ``VERSION``
+       row.
+     - minor
+     - The patch takes ``0x014`` out of the unmapped addresses (``0x03C``,
+       ``0x054`` and ``0x414`` join them) and checks ``VERSION``; the
+       specification gives the register.
+     - the patched testbench on the changed sources and the ECO's netlist;
+       its checks seen to fail on the sources without ``VERSION`` and with a
+       wrong value
+

@@ -801,3 +801,78 @@ that the chains stitch them like every other flop. A spare flop put into use
 already sits in its clock's scan chain. The checker, sequencer and output
 clusters hold core-clock flops; the host's holds 8 fabric-clock flops and 2
 core-clock flops. The integration notes list the spares' names and places.
+
+Release 1.3: metal-only ECO
+---------------------------
+
+Release 1.3 adds the read-only register ``VERSION`` at ``0x014`` (see the
+interface specification, section "Version"), so that software can tell which
+release it drives and whether ``CTRL.INJECT`` exists. It is made in metal
+alone on the spare cells of the routed release 1.2 top: no cell is added,
+removed, moved or resized, and the tile, the abstract, the power grid, the
+clock tree and the scan chains are those of release 1.2. The sources and
+scripts of release 1.2 stay as they are, so make rebuilds its top; the RTL and
+testbench change is the patch ``eco/version.patch``, which make applies to a
+copy of the sources.
+
+Difference
+~~~~~~~~~~
+
+A word read of ``VERSION`` that answers OKAY is a transfer to the slave
+(selected, ``htrans[1]``, ready, the slave's own ``hreadyout``) out of
+fabric reset, with ``hsize`` 2, no write and ``haddr[11:0]`` = ``0x014``: 21
+literals of the AHB inputs and two registers. It changes five registers'
+next state, found by a proof of release 1.2's synthesized netlist against the
+changed sources, and each of them is turned over exactly on such a read:
+``hreadyout`` and ``hresp`` answer OKAY instead of ERROR, and ``hrdata`` bits
+0, 1 and 8 read 1 instead of 0. The read occurs in about one random input
+pattern in two million, so it is taken from the change itself
+(``eco/version.json``), and the whole edit is proved against the changed
+sources before it is routed. A stage that finds no difference stops.
+
+Mapping
+~~~~~~~
+
+The read term is built on the host cluster's spares from the nets that are
+already there: the slave's transfer decode, its address and reset decode
+and the pair ``haddr[3:2]`` cover 14 literals, and the port buffers' outputs
+give the other seven, never the port nets themselves, which stay held. Two
+NAND2 and NOR2 layers and an inverter give the read and its complement.
+
+``hreadyout`` and ``hresp`` sit at the end of the fabric clock's longest
+path (about 120 ps of slack at SS before the change), and a gate at their
+inputs would cost it most of that. Both are mended instead on the slave's
+error decode, two gates ahead of the registers, which the read clears by one
+NAND2. ``hrdata[8]`` is mended one gate ahead by an AO22. Each of the minor
+number's four low bits gets an XOR2 at its register's input, whose other
+input is the read for a 1 (bits 0 and 1) or a tie-low net for a 0 (bits 2
+and 3). A later change sets a minor number up to 15 by moving those inputs
+alone; the major number (bit 8) is fixed.
+
+===========  =====  =====  ===========  ====
+Kind         Host   Used   Left         Kept
+===========  =====  =====  ===========  ====
+INV          16     1      15           8
+NAND2        10     5      5            5
+NOR2         10     5      5            5
+XOR2         8      4      4            4
+AO22         8      1      7            4
+tie-low      11     0      11           n/a
+scan flop    10     0      10           n/a
+===========  =====  =====  ===========  ====
+
+At least half of each kind stays for later changes. 39 nets change their
+pins: the 16 new outputs, the reused nets that gain a load, the old inputs of
+the changed registers and the six tie nets that the spares leave, against a
+bound of 100. The hold against repair is lifted for the edit alone on the 16
+spares used and those tie nets, and set back afterwards.
+
+Routing
+~~~~~~~
+
+Only the changed nets are routed, on M2 and M3, with every cell where it was
+and every other wire held as it was. The router's last pass then mends the
+few corner and end-of-line markers that the new wires leave against the
+held ones, and the nets that it moves are listed against release 1.2. The
+changed nets lose their old wires, some of which reached M4 and M5, so
+those masks change as well (see the run record).
