@@ -12,8 +12,8 @@ to place, connect and time the block.
 Figures that come from a layout are given in tables whose title names the
 run. Unless a table names another, the run is the release build of release
 1.0, commit ``4440d4d`` (run 23), built by ``make signoff`` and then ``make
-handoff`` in a clean checkout; the sections on releases 1.1 and 1.2 give what
-later releases changed. The
+handoff`` in a clean checkout; the sections on releases 1.1, 1.2 and 1.3 give
+what later releases changed. The
 outline, the pin edges and the budgets are frozen, and the other figures
 change with each layout run.
 
@@ -132,12 +132,81 @@ cell and place of every spare in the final layout are listed in
 ``runs/cells_release_1.2.rst`` (written by ``make count-cells``), and the
 picture ``doc/figures/mxu_spare_cells.png`` draws them.
 
+Release 1.3
+-----------
+
+Release 1.3 adds the read-only register ``VERSION`` at ``0x014`` (see the
+interface specification) in metal alone, on spare cells of the host cluster
+of release 1.2's top. Every cell of release 1.2 stands where it stood, with
+its size; the outline, the pins and their order, the power grid, the clock
+tree and the scan chains are those of 1.2, so the LEF, the port budgets, the
+power hook-up and the chains of release 1.2 hold unchanged. The tile and its
+views are those of 1.0.
+
+The views of ``mxu`` in the hand-off of 1.3 are those of the changed top:
+its timing views change only on the AHB slave's paths, and its netlist,
+DEF, GDS and SPEF only on the changed nets. Its LEF holds the same pins,
+shapes and obstructions as release 1.2's, listed in another order. The masks that change are M1 to
+M5 and the vias V1 to V4; M6 to M9, V5 to V9 and every base layer are
+unchanged, which sign-off's frozen check compares against release 1.2.
+
+.. list-table:: Top of release 1.3 (run 46, the release build of ``09b5652``) against release 1.2 (run 42)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3
+   * - setup slack, worst of every mode and corner
+     - +102.3 ps
+     - +102.3 ps
+   * - hold slack, worst of every mode and corner
+     - +9.3 ps
+     - +9.3 ps
+   * - core-clock spread across the hierarchy, SS and FF
+     - 72.25 ps, 47.44 ps
+     - 72.25 ps, 47.44 ps
+   * - static drop, VDD and VSS
+     - 1.121%, 1.225%
+     - 1.121%, 1.225%
+   * - power at TT under the workload
+     - 134.55 mW
+     - 134.55 mW
+
+The minor number's four low bits each pass an XOR2 at their register's
+input. Its B input is on the read net ``eco_version_8`` for a 1 and on a
+tie-low net for a 0, so a later metal-only change sets a minor number up to
+15 by moving those inputs alone:
+
+.. table:: Minor number cells (release 1.3 reads minor 3)
+
+   ====  =====================  ========================  =====================================
+   Bit   Cell                   B input now               Register
+   ====  =====================  ========================  =====================================
+   0     ``spare_host_xor_6``   ``eco_version_8`` (1)     ``u_host.u_ahb.ahb_hrdata[0]``
+   1     ``spare_host_xor_5``   ``eco_version_8`` (1)     ``u_host.u_ahb.ahb_hrdata[1]``
+   2     ``spare_host_xor_7``   ``spare_host_tie_7_low``  ``u_host.u_ahb.ahb_hrdata[2]``
+   3     ``spare_host_xor_3``   ``spare_host_tie_3_low``  ``u_host.u_ahb.ahb_hrdata[3]``
+   ====  =====================  ========================  =====================================
+
+Such a change lifts the hold on those cells and on the tie nets that gain
+or lose a pin. The read's complement is on ``eco_version_9``. The major
+number is fixed until the top is laid out again.
+
+The release uses 16 of the host cluster's 66 spare gates: 1 inverter, 5
+NAND2, 5 NOR2, 4 XOR2 and 1 AO22. Left in the host cluster are 15
+inverters, 5 NAND2, 5 NOR2, 4 XOR2, 7 AO22, 11 tie cells and all 10 flops,
+and the checker, sequencer and output clusters are untouched. The spares
+used, their connections and the nets changed are listed in
+``runs/eco_version.rst``, and ``doc/figures/mxu_version_change.png`` draws
+them.
+
 Hand-off views
 --------------
 
 ``make handoff`` builds both levels from their sources when their layouts are
-missing, then the ECO of release 1.1, reads each constraint set back alone,
-and collects the views in ``$(BUILD)/handoff``, with a ``MANIFEST`` that gives
+missing, then the metal-only change of release 1.3 on the top of release 1.2,
+reads each constraint set back alone, and collects the views of the top of
+1.3 and the tile of 1.0 in ``$(BUILD)/handoff``, with a ``MANIFEST`` that gives
 the release of each file. The tile's views are included so that the top can be
 timed flat or rebuilt, and the SoC normally needs only those of ``mxu``.
 

@@ -1,6 +1,56 @@
 Hamal-MXU releases
 ==================
 
+Release 1.3
+-----------
+
+Release 1.3 of Hamal-MXU is commit 09b5652. It adds the read-only register
+``VERSION`` at ``0x014``, which reads ``0x00000103``, so that software can
+tell the release and whether ``CTRL.INJECT`` exists. Releases up to 1.2
+answer ERROR there. Nothing else changes, in any mode.
+
+The change is made in metal alone on the routed top of release 1.2: spare
+cells of the host cluster are connected where they stand, and only the
+changed nets are routed again. No cell is added, removed, moved or resized,
+and the tile, the abstract, the power grid, the clock tree and the scan chains
+are those of 1.2. The sources and scripts of 1.2 stay as they are, so make
+rebuilds its top; the RTL and testbench change is ``eco/version.patch``,
+which make applies to a copy. ``make version-final`` takes the difference by
+proof, maps it onto the spares, edits, proves and routes the top. The change
+is signed off as ``mxu_version`` (``signoff/mxu_version.toml``) with the
+top's locked limits, the 1.2 top as its frozen start, and the release's
+targets as goals.
+
+``make signoff`` rebuilds the tile, the top of release 1.2 (and release 1.1
+from its commit, the start of 1.2's frozen check) and the change, runs the
+project's own checks with their bad inputs, and signs off ``mxu_tile``,
+``mxu`` and ``mxu_version``. ``make handoff`` delivers the top of 1.3 beside
+the tile of 1.0, with a ``MANIFEST`` that gives each file's release. On a
+clean checkout of that commit placed beside the locked limits, ``make
+signoff`` gives SIGNOFF PASS for all three with the lock check run, and the
+project's own checks pass (run 46, ``runs/release.rst``).
+
+Changes since release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* ``VERSION`` at ``0x014``, fabric side, read-only, in the interface
+  specification, and the testbench checks it (reads, writes, sizes,
+  misaligned addresses, fabric and core reset).
+* 16 of the host cluster's spares are used (1 INV, 5 NAND2, 5 NOR2, 4 XOR2,
+  1 AO22). The minor number's four low bits stand on XOR2 cells that a later
+  metal-only change can set by connections alone.
+* 42 nets are routed again, and the masks of M1 to M5 and V1 to V4 change.
+* Against release 1.2 (run 42): setup +102.3 ps and hold +9.3 ps as
+  before, spread 72.25 ps at SS, drop 1.121% and 1.225%, power 134.55 mW (``runs/eco_version.rst``).
+
+What stays open in release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* M4, M5, V3 and V4 change only because the changed nets' old wires are
+  removed and routed again in whole; keeping them stopped the router.
+* An ERROR at ``0x014`` cannot tell release 1.0 from 1.1 or 1.2.
+* Every open point of release 1.2 stands.
+
 Release 1.2
 -----------
 

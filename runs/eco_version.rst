@@ -5,7 +5,8 @@ Release 1.3 adds the read-only register ``VERSION`` (``0x014``, reads
 ``0x00000103``) to the routed top of release 1.2 on the host cluster's spare
 cells. ``make version-final`` runs the stage on the release 1.2 top that make
 builds. Every figure below comes from the build of that stage recorded as run
-45 of the run table, unless a row names another run.
+45 of the run table, unless a row names another run. The release run of
+release 1.3 (run 46, ``runs/release.rst``) rebuilt the same top byte for byte.
 
 Difference
 ----------
@@ -235,7 +236,7 @@ Before and after
 
    * - Figure
      - Release 1.2 (run 42)
-     - Release 1.3 (run 45)
+     - Release 1.3 (runs 45 and 46)
      - Target
    * - cells added, removed, moved, resized
      - n/a

@@ -1,6 +1,69 @@
 Release runs
 ============
 
+Release 1.3
+-----------
+
+Release 1.3 is commit 09b5652. A clean clone of it was placed beside the
+locked limits, so that the lock check ran, with ``build/`` a link to an empty
+folder. ``make signoff`` and then ``make handoff`` ran once (run 46 of the run
+table); both ended with exit 0, ``make signoff`` after 51 minutes on 8
+threads and ``make handoff`` after 1 minute.
+
+``make signoff`` built release 1.1 from its commit in a worktree of the build
+folder, the tile, the top of release 1.2 and the metal-only change of release
+1.3. The tile's final DEF is byte for byte that of run 42, as is the 1.2
+top's, and the 1.3 top's is byte for byte that of run 45. The stage's log::
+
+   nets changed: 39, bound 100
+   eco: hold lifted on 16 spares and 6 tie nets
+   eco: hold set back on 16 spares and 6 tie nets
+   eco: 0 cells added, removed, moved or resized
+   eco: 1 cells left without loads, in place: _23647_
+   eco route: 34466 routed nets held as special wiring, 39 nets to route
+   eco route: 39 nets spliced, 0 vias added
+   eco: routing markers left after the mend: 0
+   nets changed: 42
+   layers changed: M1 M2 M3 M4 M5 V1 V2 V3 V4
+
+The project's own checks passed on both tops: flat timing at SS and FF
+(every section met, spread 72.25 ps and 47.44 ps on both), the floorplan
+check of both placed levels and of both final tops, the four-state check on
+both sources (489 core and 261 fabric cycles), the scan shift through all 4
+tile chains and all 42 chains of each top, and every bad input failing on its
+own item, release 1.3's stops included (an empty difference, a cell added,
+removed, moved or resized, too few spares kept, an unroutable layer range and
+a moved cell in the comparison).
+
+Sign-off: ``SIGNOFF PASS mxu_tile`` (28 passed), ``SIGNOFF PASS mxu`` (31
+passed, its frozen abstract against release 1.1 and its goals included) and,
+for release 1.3::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  equiv        6 of 6 items passed, 78 s
+   PASS  slack        36 of 36 items passed, 95 s
+   PASS  frozen       18 of 18 items passed, 119 s
+   PASS  bench        12 of 12 items passed, 153 s
+   PASS  coverage     3 of 3 items passed, 208 s
+   PASS  routing      6 of 6 items passed, 233 s
+   PASS  lvs          7 of 7 items passed, 238 s
+   PASS  gatesim      16 of 16 items passed, 393 s
+   PASS  ir           2 of 2 items passed, 501 s
+   PASS  mutants      21 of 21 items passed, 586 s
+   PASS  drc          3 of 3 items passed, 780 s
+   PASS  goals        19 of 19 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS mxu_version: 31 passed; not applicable: antenna, rebuilt, faults
+
+Its figures: ``cells_added``, ``cells_removed``, ``cells_moved`` and
+``cells_resized`` 0, ``nets_rerouted`` 42, setup +102.3 ps, hold +9.3 ps,
+power 134.55 mW, drop 1.225%, mutants 96.7% and 95.0% of the control draw,
+lines 99.75% and branches 99.25%.
+
+``make handoff`` wrote the views of the 1.3 top and the 1.0 tile with their
+``MANIFEST``; the 1.3 top's LEF holds the same pins, shapes and obstructions
+as release 1.2's, in another order.
+
 Release 1.2
 -----------
 

@@ -455,3 +455,45 @@ placed cell area, macros included at the top.
      - 0, 0
      - 2,331, 46,483
      - :doc:`release`, :doc:`top_respin`
+   * - 43
+     - top (1.3)
+     - the metal-only stage on run 42's top, the five changed registers merged at their inputs by AO22 and XOR2 spares; flow's final timing
+     - +48.2 (``hresp``, flow's extraction)
+     - 0
+     - +8.2
+     - not read
+     - 0 after the read-back's mend
+     - 46,483
+     - :doc:`eco_version`
+   * - 44
+     - top (1.3)
+     - ``hreadyout`` and ``hresp`` mended on the error decode and ``hrdata[8]`` one gate ahead; routed against held wiring without its patches, read back with 390 markers
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - 390
+     - 46,483
+     - :doc:`eco_version`
+   * - 45
+     - top (1.3)
+     - patches held, the read-back's mend (7 markers, 0 left), ``make version-final``; sign-off of ``mxu_version`` with ``--record``, SIGNOFF PASS
+     - +102.3
+     - 0
+     - +9.3
+     - not read
+     - 0
+     - 46,483
+     - :doc:`eco_version`
+   * - 46
+     - tile, top (1.2), top (1.3)
+     - ``make signoff`` and ``make handoff`` on a clean checkout of 09b5652
+       (release 1.3) beside the locked limits, SIGNOFF PASS for
+       ``mxu_tile``, ``mxu`` and ``mxu_version``
+     - +39.0, +102.3, +102.3
+     - 0
+     - +11.2, +9.3, +9.3
+     - 0, not read, not read
+     - 0, 0, 0
+     - 2,331, 46,483, 46,483
+     - :doc:`release`, :doc:`eco_version`

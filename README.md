@@ -16,10 +16,12 @@ crosses the die.
 The top's final layout from the release build of 1.2, drawn by `make
 pictures` (`flow/picture.tcl`) without the supply mesh and the routing: the
 SRAM band along the north edge, the four north tiles, the spine and the four
-mirrored south tiles. The tile's own picture is
-`doc/figures/mxu_tile_layout.png`, the spare cells are drawn in
-`doc/figures/mxu_spare_cells.png`, and the cells that the ECO of release 1.1
-added to the 1.0 top in `doc/figures/mxu_inject_eco.png`.
+mirrored south tiles. Release 1.3 changes only metal, so its cells stand as
+drawn. The tile's own picture is `doc/figures/mxu_tile_layout.png`, the spare
+cells are drawn in `doc/figures/mxu_spare_cells.png`, the spares and nets that
+release 1.3 uses in `doc/figures/mxu_version_change.png`, and the cells that
+the ECO of release 1.1 added to the 1.0 top in
+`doc/figures/mxu_inject_eco.png`.
 
 The specification is `doc/interface.rst` (ports, registers, load map,
 resets and every case where requests meet), with the plan in `doc/plan.rst`,
@@ -28,40 +30,53 @@ the review table in `doc/design_review.rst`, the integration notes in
 
 ## Status
 
-Release 1.2 is commit 39baf6c. It lays the top out again from its sources, with the checker
-self-test of release 1.1 folded into the RTL, the model and the testbench.
-The tile is release 1.0's (same sources, settings and database), and the top
-keeps the abstract of release 1.1 (ports, pin shapes, pin order and outline),
-checked by sign-off's frozen check against release 1.1 built from its commit.
-The top has 248 spare cells for metal-only changes. `make signoff` on a clean
-checkout of that commit, placed beside the locked limits so that the lock
-check ran, gives SIGNOFF PASS for `mxu_tile` (28 passed) and `mxu` (31
-passed, its goals, record and frozen check included), and the project's own
-checks pass with each bad input failing as it must; `make handoff` on the same
-checkout builds the hand-off views. The figures below come from that run (run
-42 of `runs/table.rst`, recorded in `runs/release.rst`); later commits change
-only documents and run records.
+Release 1.3 is commit 09b5652. It adds the read-only register `VERSION` at
+0x014 (reads 0x0000_0103) in metal alone, on 16 spare cells of the host
+cluster of the routed release 1.2 top: no cell is added, removed, moved or
+resized, and only the 42 changed nets are routed again. The tile is release
+1.0's, and the top's abstract, power grid, clock tree and scan chains are
+release 1.2's. The sources and scripts of 1.2 stay as they are; the RTL and
+testbench change is `eco/version.patch`, which make applies to a copy.
+`make signoff` on a clean checkout of that commit, placed beside the locked
+limits so that the lock check ran, gives SIGNOFF PASS for `mxu_tile`, `mxu`
+(the 1.2 top, the start) and `mxu_version` (the 1.3 top, its frozen check
+against 1.2 and its goals included), and the project's own checks pass with
+each bad input failing as it must; `make handoff` on the same checkout builds
+the hand-off views of 1.3. The figures below come from that run (run 46 of
+`runs/table.rst`, recorded in `runs/release.rst`); later commits change only
+documents and run records.
 
-Releases 1.0 (commit 4440d4d) and 1.1 (commit 937af92) stay buildable from
-their commits: check either out and run `make signoff`. `make release-1.1`
-builds release 1.1 in a worktree under the build folder, as the start of the
-frozen check and the baseline of the cell count.
+Releases 1.0 (commit 4440d4d), 1.1 (commit 937af92) and 1.2 (commit 39baf6c)
+stay buildable from their commits: check one out and run `make signoff`. On
+the current commit `make top-final` still builds the 1.2 top, and `make
+release-1.1` builds release 1.1 in a worktree under the build folder, as the
+start of 1.2's frozen check and the baseline of the cell count.
 
 | Item | State |
 |---|---|
-| RTL of both levels, reference model, testbench (8 runs, the self-test's `inject` run included) | closed: every run passes on the RTL and on the netlists of both levels |
-| Mutants and coverage | closed: all drawn mutants caught at the top; one tile survivor that no check can see (`runs/verification.rst`) |
+| RTL of both levels, reference model, testbench (8 runs, the self-test's `inject` run included) | closed: every run passes on the RTL and on the netlists of both levels, and the patched testbench on the patched RTL and the 1.3 netlist |
+| Mutants and coverage | closed: all drawn mutants caught at the 1.2 top; in 1.3's draw (the changed module, its host and the top) 29 of 30 and 19 of 20, the two survivors on states that no legal bus or pass reaches; one tile survivor that no check can see (`runs/verification.rst`, `runs/eco_version.rst`) |
 | Tile `mxu_tile` from RTL to GDS | closed: SIGNOFF PASS, every check run; the database of release 1.0 |
 | Top `mxu` of release 1.2 on the tile's views | closed: SIGNOFF PASS, every check run, frozen abstract and the release's goals included |
+| Top `mxu_version` of release 1.3, metal only on the 1.2 top | closed: SIGNOFF PASS, every check run, frozen against 1.2 (ports, pins, order, outline, placement, base layers, clock tree, M6 to M9 and V5 to V9) and the release's goals included |
 | Flat timing of both levels on sign-off's extraction: stall, broadcast, weight and SRAM paths, spread across the hierarchy | closed (`make flat-timing`), each bad input failing as it must |
 | Scan shift through all 4 tile chains and all 42 top chains, spare flops included | closed (`make scan-shift`) |
 | No control output unknown after reset (four-state) | closed (`make xcheck`) |
 | Floorplan and scan targets | closed (`make check-floorplan`), each item seen failing on a bad input |
-| Hand-off views of release 1.2 | closed (`make handoff`) |
+| Hand-off views of release 1.3 | closed (`make handoff`) |
+| Release 1.3 targets against release 1.2 | closed: no cell changed, 42 nets rerouted (at most 100), setup, hold, spread, drop and power unchanged; the masks of M1 to M5 and V1 to V4 change (`runs/eco_version.rst`) |
 | Release 1.2 targets against release 1.1 | closed but one: repair buffers 10,133 against at most 8,551 (`signoff/pending`, `runs/top_respin.rst`) |
 
 Open points, none of them a sign-off failure:
 
+- Release 1.3 changes the masks of M4, M5, V3 and V4 although its new wires
+  lie on M2 and M3: every net whose pins change is routed again in whole, and
+  the old wires of some of them reached M4 (four tie nets and seven nets that
+  only gain a load) and M5 (three of the latter). Keeping the old wire of a
+  net that only gains a load and routing just its new branch stopped the
+  router.
+- An ERROR at 0x014 tells a driver that the block is release 1.2 or older,
+  but not whether it is 1.0 (no self-test) or 1.1 and 1.2.
 - The top holds 10,133 repair buffers, 21% fewer than release 1.1's 12,826
   but short of the third fewer that the release aimed at. They lie on the
   long buses of the SRAM band, the spine and the link, about one every 30 to
@@ -96,8 +111,9 @@ Open points, none of them a sign-off failure:
 
 ## Targets and results
 
-Release 1.2: the tile of release 1.0 and the top laid out again, from
-run 42. The release's own targets against release 1.1 are in
+Release 1.3: the tile of release 1.0 and the top of release 1.2 changed in
+metal, from run 46. The release's own targets against release 1.2 are in
+`runs/eco_version.rst`, those of release 1.2 against 1.1 in
 `runs/top_respin.rst`.
 
 | Target | Specification | Measured |
@@ -115,7 +131,7 @@ run 42. The release's own targets against release 1.1 are in
 | Core-clock skew across the hierarchy | within 100 ps | 72.3 ps at SS, 47.4 ps at FF, with the SRAMs' clock pins, on sign-off's extraction |
 | Static IR drop | within 2% per rail (0.5% tile, 1.5% top) | tile 0.27% (VDD) and 0.31% (VSS), top 1.12% (VDD) and 1.23% (VSS) |
 | Cells | about 226,000 (estimate) | 121,056 (8 x 12,782 in the tiles and 18,800 of the top's own logic, buffers, ties and spares aside) |
-| Power under the workload at TT | | tile 7.62 mW, top 134.55 mW (estimate) |
+| Power under the workload at TT | | tile 7.62 mW, top 134.55 mW (estimate), 1.3 and 1.2 alike |
 
 ## Building and testing
 
@@ -123,7 +139,8 @@ The test command is
 
     make test
 
-It runs the testbench with its mutants and coverage at both levels, the
+It runs the testbench with its mutants and coverage at both levels and on
+release 1.3's patched sources, the
 tile's layout through placement with its equivalence proof, the top's
 placement (which builds release 1.1 from its commit for the top's pins), the
 scan reorder's case and its bad copies, the early sign-off of both levels and
@@ -142,10 +159,12 @@ Other targets:
 | `make xcheck` | four-state simulation: no control output unknown after reset |
 | `make scan-shift` | every chain of both levels traced and shifted on the final netlists |
 | `make count-cells` | the top's cells by origin beside release 1.1's, with the top's own power by group where `COUNT_POWER_RUN` names a sign-off run |
-| `make signoff` | both levels and the release 1.1 start rebuilt from a clean checkout, the project's own checks and their bad inputs, then sign-off of the tile and the top |
-| `make handoff` | the top of 1.2 and the tile of 1.0: databases, GDS, LEF, Liberty, netlists, SPEF, constraints per mode, the flat timing report and a manifest, in `build/handoff/` |
-| `make eco-final ECO_PATCH=FILE` | a later functional change as an ECO on the routed top, as release 1.1 was made; last run for release 1.1, and a later ECO needs its own sign-off configuration |
-| `make pictures`, `make spare-picture`, `make drop-maps` | the layout pictures, the spare cells' picture and the drop maps of a sign-off run |
+| `make version-final` | release 1.3 on the routed 1.2 top: the patched sources synthesized, the difference by proof, the mapping onto the spares, the edit, its proof, the routing of the changed nets and the final layout, in `build/mxu_version/` |
+| `make test-version` | the stage's stops on bad inputs: an empty difference, a cell added, removed, moved or resized, too few spares kept, an unroutable layer range and a moved cell in the comparison |
+| `make signoff` | both levels, the release 1.1 start and release 1.3 rebuilt from a clean checkout, the project's own checks and their bad inputs, then sign-off of the tile, the 1.2 top and the 1.3 top |
+| `make handoff` | the top of 1.3 and the tile of 1.0: databases, GDS, LEF, Liberty, netlists, SPEF, constraints per mode, the flat timing report and a manifest, in `build/handoff/` |
+| `make eco-final ECO_PATCH=FILE` | a change that adds cells, as an ECO on the routed top, as release 1.1 was made; last run for release 1.1, and a later ECO needs its own sign-off configuration |
+| `make pictures`, `make spare-picture`, `make version-picture`, `make drop-maps` | the layout pictures, the spare cells' picture, release 1.3's spares and nets, and the drop maps of a sign-off run |
 
 Every result is built under `build/`, which is never committed. A step is
 redone when the content of its sources or the level's settings changes.
@@ -167,7 +186,8 @@ hand-off constraints back and merge the GDS. The flow reads the ASAP7 kit from
 | `model/` | the reference model and the SRAM simulation models |
 | `tb/` | the self-checking top-level testbench |
 | `constraints/` | one SDC per level, with the mode from `SIGNOFF_MODE` |
-| `flow/` | layout scripts by stage, the spare cells, the cell count, the ECO's patch finder and stage, flat timing, the floorplan check and the pictures |
+| `flow/` | layout scripts by stage, the spare cells, the cell count, the ECO's patch finder and stage, the metal-only stage's mapping, edit, routing and comparison, flat timing, the floorplan check and the pictures |
+| `eco/` | release 1.3's patch of the sources and its change description |
 | `tools/` | the tool layer |
 | `signoff/` | sign-off configurations and locked limits |
 | `runs/` | the run table and the records of runs that decided something |
