@@ -19,7 +19,6 @@ TOP_RTL = $(call design_files,$(TOP_DESIGN))
 TILE = $(BUILD)/mxu_tile
 TOP = $(BUILD)/mxu
 ECO = $(BUILD)/mxu_eco
-VERSION = $(BUILD)/mxu_version
 SRAMS = fakeram_256x128 fakeram_256x64 fakeram7_256x32
 SRAM_LIBS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(sram).lib)
 SRAM_LEFS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef)
@@ -60,20 +59,17 @@ test-check-floorplan: $(TILE)/floorplan_north_pin.fail $(TILE)/floorplan_slvt_sh
 test:
 	tests/run.sh
 
-# both levels rebuilt from their sources to the final layout, the release 1.2 top changed in metal for
-# release 1.3, then all three judged, the tile first, since the tops' sign-off reads the tile's
+# both levels rebuilt from their sources to the final layout, then both judged, the tile first, since the
+# top's sign-off reads the tile's views
 signoff:
-	rm -rf $(TILE) $(TOP) $(VERSION) $(BUILD)/sram $(SCAN)
+	rm -rf $(TILE) $(TOP) $(BUILD)/sram $(SCAN)
 	$(MAKE) tile-final tile-equiv top-final release-1.1
-	$(MAKE) version-final
 	$(MAKE) flat-timing check-floorplan xcheck scan-shift test-flat-timing test-check-floorplan test-scan-shift test-handoff \
-		test-scan-reorder version-flat-timing version-check-floorplan version-xcheck version-scan-shift test-version \
-		$(VERSION)/changes.txt
-	tile=0; top=0; version=0; \
+		test-scan-reorder
+	tile=0; top=0; \
 	signoff run signoff/mxu_tile.toml -D build=$(BUILD) -j $(THREADS) || tile=$$?; \
 	signoff run signoff/mxu.toml -D build=$(BUILD) -j $(THREADS) || top=$$?; \
-	signoff run signoff/mxu_version.toml -D build=$(BUILD) -j $(THREADS) || version=$$?; \
-	[ $$tile -eq 0 ] && [ $$top -eq 0 ] && [ $$version -eq 0 ]
+	[ $$tile -eq 0 ] && [ $$top -eq 0 ]
 
 # release 1.1 built from its commit in a worktree under the build folder: the start of the top's frozen
 # abstract, and the baseline of its cell count
@@ -427,21 +423,21 @@ $(BUILD)/xcheck/xcheck.pass: $(addprefix $(SOURCE)/,$(TOP_RTL)) $(SOURCE)/tests/
 $(TOP)/mxu.lef: $(TOP)/final.odb $(SOURCE)/flow/views.tcl
 	for corner in SS TT FF; do CORNER=$$corner SDC_PORT_DRIVERS=0 $(call layout_step,flow/views.tcl); done
 
-# hand-off views of both levels, the top as release 1.3 made it, with the flat timing report of the stall
-# and broadcast paths and a list of the release that each file comes from
+# hand-off views of both levels, the top laid out from its sources, with the flat timing report of the
+# stall and broadcast paths and a list of the release that each file comes from
 HANDOFF = $(BUILD)/handoff
-HANDOFF_SDC = $(foreach mode,func shift,$(VERSION)/mxu.$(mode).sdc $(TILE)/mxu_tile.$(mode).sdc)
+HANDOFF_SDC = $(foreach mode,func shift,$(TOP)/mxu.$(mode).sdc $(TILE)/mxu_tile.$(mode).sdc)
 .PHONY: handoff test-handoff
-handoff: $(VERSION)/final.odb $(VERSION)/final.gds $(VERSION)/mxu.lef $(TILE)/final.odb $(TILE)/final.gds $(TILE)/mxu_tile.lef \
-		$(addsuffix .pass,$(HANDOFF_SDC)) $(VERSION)/flat_timing.SS.pass $(VERSION)/flat_timing.FF.pass
+handoff: $(TOP)/final.odb $(TOP)/final.gds $(TOP)/mxu.lef $(TILE)/final.odb $(TILE)/final.gds $(TILE)/mxu_tile.lef \
+		$(addsuffix .pass,$(HANDOFF_SDC)) $(TOP)/flat_timing.SS.pass $(TOP)/flat_timing.FF.pass
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
-	cp $(VERSION)/final.odb $(HANDOFF)/mxu.odb
-	cp $(VERSION)/final.def $(HANDOFF)/mxu.def
-	cp $(VERSION)/final.gds $(HANDOFF)/mxu.gds
-	cp $(VERSION)/mxu.lef $(VERSION)/mxu.SS.lib $(VERSION)/mxu.TT.lib $(VERSION)/mxu.FF.lib $(HANDOFF)/
-	cp $(VERSION)/final.v $(HANDOFF)/mxu.v
-	cp $(VERSION)/final.spef $(HANDOFF)/mxu.spef
+	cp $(TOP)/final.odb $(HANDOFF)/mxu.odb
+	cp $(TOP)/final.def $(HANDOFF)/mxu.def
+	cp $(TOP)/final.gds $(HANDOFF)/mxu.gds
+	cp $(TOP)/mxu.lef $(TOP)/mxu.SS.lib $(TOP)/mxu.TT.lib $(TOP)/mxu.FF.lib $(HANDOFF)/
+	cp $(TOP)/final.v $(HANDOFF)/mxu.v
+	cp $(TOP)/final.spef $(HANDOFF)/mxu.spef
 	cp $(TILE)/final.odb $(HANDOFF)/mxu_tile.odb
 	cp $(TILE)/final.def $(HANDOFF)/mxu_tile.def
 	cp $(TILE)/final.gds $(HANDOFF)/mxu_tile.gds
@@ -449,13 +445,13 @@ handoff: $(VERSION)/final.odb $(VERSION)/final.gds $(VERSION)/mxu.lef $(TILE)/fi
 	cp $(TILE)/final.v $(HANDOFF)/mxu_tile.v
 	cp $(TILE)/final.spef $(HANDOFF)/mxu_tile.spef
 	cp $(HANDOFF_SDC) $(HANDOFF)/
-	cp $(VERSION)/flat_timing.SS.rpt $(VERSION)/flat_timing.FF.rpt $(HANDOFF)/
+	cp $(TOP)/flat_timing.SS.rpt $(TOP)/flat_timing.FF.rpt $(HANDOFF)/
 	for file in $(HANDOFF)/*; do \
 		name=$${file##*/}; \
 		case $$name in \
 			mxu_tile*) release="1.0, unchanged in 1.1, 1.2 and 1.3";; \
-			mxu.lef) release="1.3, the abstract of 1.1 and 1.2 unchanged";; \
-			*) release="1.3, a metal-only change of 1.2";; \
+			mxu.lef) release="1.3 sources, the abstract of 1.1 and 1.2";; \
+			*) release="1.3 sources, laid out from them";; \
 		esac; \
 		printf '%-24s release %s\n' "$$name" "$$release"; \
 	done > $(HANDOFF).manifest
@@ -533,11 +529,11 @@ $(TILE)/mxu_tile_layout.png: $(TILE)/final.def $(SOURCE)/flow/picture.tcl
 	$(call picture,0.12)
 
 # listed cells highlighted on the area that holds them: the cells that an ECO added, the top's spares, or
-# the spares that release 1.3 uses with the nets that it routed
-.PHONY: eco-picture spare-picture version-picture
+# the spares that a metal-only change uses with the nets that it routed
+.PHONY: eco-picture spare-picture metal-picture
 eco-picture: $(ECO)/eco_cells.png
 spare-picture: $(TOP)/mxu_spare_cells.png
-version-picture: $(VERSION)/mxu_version_change.png
+metal-picture: $(METAL)/mxu_metal_change.png
 cell_picture = rm -f $@; QT_QPA_PLATFORM=offscreen DEF=$(1) CELLS=$(2) NETS=$(4) IMAGE=$@ RESOLUTION=$(3) \
 	openroad -gui -no_init -exit flow/eco_picture.tcl > $(basename $@).log 2>&1 && test -s $@ || { tail -20 $(basename $@).log; exit 1; }
 
@@ -550,12 +546,12 @@ $(TOP)/spare_names.txt: $(TOP)/final.odb
 $(TOP)/mxu_spare_cells.png: $(TOP)/final.def $(TOP)/spare_names.txt $(SOURCE)/flow/eco_picture.tcl
 	$(call cell_picture,$<,$(TOP)/spare_names.txt,0.3)
 
-$(VERSION)/spares_used.txt: $(VERSION)/edits.tcl
+$(METAL)/spares_used.txt: $(METAL)/edits.tcl
 	sed -n 's/^set eco_spares {\(.*\)}$$/\1/p' $< | tr ' ' '\n' > $@
 	test -s $@
 
-$(VERSION)/mxu_version_change.png: $(VERSION)/final.def $(VERSION)/spares_used.txt $(SOURCE)/flow/eco_picture.tcl
-	$(call cell_picture,$<,$(VERSION)/spares_used.txt,0.04,$(VERSION)/eco_nets.txt)
+$(METAL)/mxu_metal_change.png: $(METAL)/final.def $(METAL)/spares_used.txt $(SOURCE)/flow/eco_picture.tcl
+	$(call cell_picture,$<,$(METAL)/spares_used.txt,0.04,$(METAL)/eco_nets.txt)
 
 # maps of the static drop on both rails from one sign-off run, over the die of the level that it judged
 DROP_RUN ?= build/signoff/mxu
@@ -774,138 +770,143 @@ $(SCAN)/mxu_eco/shift.pass: $(SCAN)/mxu_eco/chains.txt $(SCAN)/cells.v $(SOURCE)
 	grep 'SCAN SHIFT PASS' $(basename $@).log
 	touch $@
 
-# release 1.3: the VERSION register, made in metal alone on the spare cells of the routed release 1.2 top,
-# whose sources and scripts stay as they are; the change to the sources is a patch applied to a copy
-VERSION_PATCH = eco/version.patch
-VERSION_RTL = $(addprefix $(VERSION)/src/,$(TOP_RTL))
-VERSION_LEFS = $(CELL_LEFS) $(SRAM_LEFS) $(TILE)/mxu_tile.lef
-.PHONY: version-source version-final version-flat-timing version-check-floorplan version-xcheck version-scan-shift \
-	test-version
-version-source: $(VERSION)/design.json $(addprefix $(VERSION)/src/,$(ECO_COPIED))
-version-final: version-source $(VERSION)/final.odb $(VERSION)/final.gds
-version-flat-timing: $(VERSION)/flat_timing.SS.pass $(VERSION)/flat_timing.FF.pass
-version-check-floorplan: $(VERSION)/floorplan_final.pass
-version-xcheck: $(VERSION)/xcheck/xcheck.pass
-version-scan-shift: $(SCAN)/mxu_version/shift.pass
+# a metal-only change on the spare cells of the routed top, whose sources and scripts stay as they are: the
+# change to the sources is a patch (METAL_PATCH) applied to a copy, and its description (METAL_CHANGE) names
+# the read term and the bits that the change sets, as release 1.3's VERSION register was made on release 1.2
+METAL_PATCH ?=
+METAL_CHANGE ?=
+METAL = $(BUILD)/mxu_metal
+METAL_RTL = $(addprefix $(METAL)/src/,$(TOP_RTL))
+METAL_LEFS = $(CELL_LEFS) $(SRAM_LEFS) $(TILE)/mxu_tile.lef
+.PHONY: metal-source metal-final metal-flat-timing metal-check-floorplan metal-xcheck metal-scan-shift \
+	test-metal
+metal-source: $(METAL)/design.json $(addprefix $(METAL)/src/,$(ECO_COPIED))
+metal-final: metal-source $(METAL)/final.odb $(METAL)/final.gds
+metal-flat-timing: $(METAL)/flat_timing.SS.pass $(METAL)/flat_timing.FF.pass
+metal-check-floorplan: $(METAL)/floorplan_final.pass
+metal-xcheck: $(METAL)/xcheck/xcheck.pass
+metal-scan-shift: $(SCAN)/mxu_metal/shift.pass
 
-$(VERSION)/design.json: $(addprefix $(SOURCE)/,$(ECO_COPIED) $(VERSION_PATCH))
-	$(call patch_sources,$(VERSION),$(VERSION_PATCH))
+$(METAL)/design.json: $(addprefix $(SOURCE)/,$(ECO_COPIED) $(METAL_PATCH) $(METAL_CHANGE))
+	@test -n "$(METAL_PATCH)" && test -n "$(METAL_CHANGE)" \
+		|| { echo 'a metal-only change needs its patch and description: make METAL_PATCH=FILE METAL_CHANGE=FILE ...'; exit 1; }
+	$(call patch_sources,$(METAL),$(METAL_PATCH))
 
-$(VERSION)/patched/%: $(VERSION)/design.json ;
+$(METAL)/patched/%: $(METAL)/design.json ;
 
-$(VERSION)/src/%: $(VERSION)/patched/%
+$(METAL)/src/%: $(METAL)/patched/%
 	+@mkdir -p $(@D)
 	+@cmp -s $< $@ && touch -r $@ $< || cp $< $@
 
 # the layout settings of the released top
-$(VERSION)/%: export DESIGN_NAME = mxu
-$(VERSION)/%: export RESULTS_DIR = $(VERSION)
-$(VERSION)/%: export REPORTS_DIR = $(VERSION)/reports
-$(VERSION)/%: export SDC_FILE = constraints/mxu.sdc
-$(VERSION)/%: export NETLIST = $(VERSION)/synth.v
-$(VERSION)/%: export MIN_ROUTING_LAYER = M2
-$(VERSION)/%: export MAX_ROUTING_LAYER = M7
-$(VERSION)/%: export ADDITIONAL_LEFS = $(SRAM_LEFS) $(TILE)/mxu_tile.lef
-$(VERSION)/%: export ADDITIONAL_LIBS =
-$(VERSION)/%: export MACRO_VIEWS = $(SRAM_VIEWS)
-$(VERSION)/%: export BLOCK_VIEWS = $(TILE)/mxu_tile
-$(VERSION)/%: export SIGNAL_WIRE_LAYERS = M6 M7
-$(VERSION)/%: export GDS_LEFS = $(SRAM_LEFS) $(TILE)/mxu_tile.lef
-$(VERSION)/%: export GDS_BLOCKS = $(TILE)/final.gds
-$(VERSION)/%: export SCAN_CHAINS = core_clk 8 fab_clk 2
-$(VERSION)/%: export HOLD_MISSED_ONLY =
-$(VERSION)/%: export SPARE_CELLS =
-$(VERSION)/%: export PIN_PLACEMENT_DEF =
-$(VERSION)/%: export CLOCK_SPREAD_LIMIT = 100
+$(METAL)/%: export DESIGN_NAME = mxu
+$(METAL)/%: export RESULTS_DIR = $(METAL)
+$(METAL)/%: export REPORTS_DIR = $(METAL)/reports
+$(METAL)/%: export SDC_FILE = constraints/mxu.sdc
+$(METAL)/%: export NETLIST = $(METAL)/synth.v
+$(METAL)/%: export MIN_ROUTING_LAYER = M2
+$(METAL)/%: export MAX_ROUTING_LAYER = M7
+$(METAL)/%: export ADDITIONAL_LEFS = $(SRAM_LEFS) $(TILE)/mxu_tile.lef
+$(METAL)/%: export ADDITIONAL_LIBS =
+$(METAL)/%: export MACRO_VIEWS = $(SRAM_VIEWS)
+$(METAL)/%: export BLOCK_VIEWS = $(TILE)/mxu_tile
+$(METAL)/%: export SIGNAL_WIRE_LAYERS = M6 M7
+$(METAL)/%: export GDS_LEFS = $(SRAM_LEFS) $(TILE)/mxu_tile.lef
+$(METAL)/%: export GDS_BLOCKS = $(TILE)/final.gds
+$(METAL)/%: export SCAN_CHAINS = core_clk 8 fab_clk 2
+$(METAL)/%: export HOLD_MISSED_ONLY =
+$(METAL)/%: export SPARE_CELLS =
+$(METAL)/%: export PIN_PLACEMENT_DEF =
+$(METAL)/%: export CLOCK_SPREAD_LIMIT = 100
 
 # the changed sources synthesized, the reference of the change's equivalence
-$(VERSION)/synth.v: $(VERSION_RTL) $(SOURCE)/constraints/mxu.sdc $(SOURCE)/tools/synth.tcl $(TILE)/mxu_tile.lef
-	mkdir -p $(VERSION)/reports
-	$(call synthesize,mxu,$(VERSION_RTL),constraints/mxu.sdc,$(SRAM_LIBS) $(TILE)/mxu_tile.SS.lib,mxu_tile)
+$(METAL)/synth.v: $(METAL_RTL) $(SOURCE)/constraints/mxu.sdc $(SOURCE)/tools/synth.tcl $(TILE)/mxu_tile.lef
+	mkdir -p $(METAL)/reports
+	$(call synthesize,mxu,$(METAL_RTL),constraints/mxu.sdc,$(SRAM_LIBS) $(TILE)/mxu_tile.SS.lib,mxu_tile)
 
 # the registers whose next state the change alters, by proof of the released netlist against the changed
 # sources; an empty difference stops here
-VERSION_PROOF = MACRO_LIBS="$(abspath $(SRAM_LIBS) $(TILE)/mxu_tile.SS.lib)" BLACKBOXES=mxu_tile CLOCKS="core_clk fab_clk" \
+METAL_PROOF = MACRO_LIBS="$(abspath $(SRAM_LIBS) $(TILE)/mxu_tile.SS.lib)" BLACKBOXES=mxu_tile CLOCKS="core_clk fab_clk" \
 	CONTROL_RULE=off PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS)
-$(VERSION)/difference.txt: $(TOP)/synth.v $(VERSION_RTL)
-	$(VERSION_PROOF) $(call difference,mxu,$(abspath $(VERSION_RTL)),$(abspath $(TOP)/synth.v),$@)
+$(METAL)/difference.txt: $(TOP)/synth.v $(METAL_RTL)
+	$(METAL_PROOF) $(call difference,mxu,$(abspath $(METAL_RTL)),$(abspath $(TOP)/synth.v),$@)
 
 # the difference mapped onto the host cluster's spares, counted by kind against the cluster and by net
 # against the bound, before any edit
-VERSION_LIBERTY = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*VT_SS_nldm_2*.lib*) $(SRAM_LIBS) $(TILE)/mxu_tile.SS.lib
-$(VERSION)/edits.tcl: $(VERSION)/difference.txt $(VERSION)/synth.v $(TOP)/final.odb $(SOURCE)/eco/version.json \
+METAL_LIBERTY = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*VT_SS_nldm_2*.lib*) $(SRAM_LIBS) $(TILE)/mxu_tile.SS.lib
+$(METAL)/edits.tcl: $(METAL)/difference.txt $(METAL)/synth.v $(TOP)/final.odb $(SOURCE)/$(METAL_CHANGE) \
 		$(SOURCE)/flow/eco_spares.py $(SOURCE)/flow/eco_patch.py
-	python3 flow/eco_spares.py --netlist $(TOP)/final.v --new $(VERSION)/synth.v --def $(TOP)/final.def --liberty $(VERSION_LIBERTY) \
-		--change eco/version.json --difference $< --spares $(TOP)/spare_cells.txt --cluster host \
-		--out $@ --report $(VERSION)/mapping.txt > $(VERSION)/mapping.log 2>&1 || { tail -5 $(VERSION)/mapping.log; exit 1; }
-	cat $(VERSION)/mapping.txt
+	python3 flow/eco_spares.py --netlist $(TOP)/final.v --new $(METAL)/synth.v --def $(TOP)/final.def --liberty $(METAL_LIBERTY) \
+		--change $(METAL_CHANGE) --difference $< --spares $(TOP)/spare_cells.txt --cluster host \
+		--out $@ --report $(METAL)/mapping.txt > $(METAL)/mapping.log 2>&1 || { tail -5 $(METAL)/mapping.log; exit 1; }
+	cat $(METAL)/mapping.txt
 
-# the edit on the routed release 1.2 top: only connections change, and the changed nets lose their wires
-$(VERSION)/1_edit.odb: $(VERSION)/edits.tcl $(TOP)/final.odb $(SOURCE)/flow/eco_metal.tcl
+# the edit on the routed top: only connections change, and the changed nets lose their wires
+$(METAL)/1_edit.odb: $(METAL)/edits.tcl $(TOP)/final.odb $(SOURCE)/flow/eco_metal.tcl
 	ECO_START=$(TOP)/final.odb ECO_EDITS=$< $(call layout_step,flow/eco_metal.tcl)
 	grep '^eco:' $(basename $@).log
 
 # the edited netlist proved equal to the changed sources before it is routed
-$(VERSION)/equivalence.pass: $(VERSION)/1_edit.odb $(VERSION)/synth.v
-	$(VERSION_PROOF) $(call equivalence,mxu,$(abspath $(VERSION_RTL)),$(abspath $(VERSION)/1_edit.v))
+$(METAL)/equivalence.pass: $(METAL)/1_edit.odb $(METAL)/synth.v
+	$(METAL_PROOF) $(call equivalence,mxu,$(abspath $(METAL_RTL)),$(abspath $(METAL)/1_edit.v))
 
 # the changed nets routed with every other wire held, and spliced into the edited layout
-VERSION_BOTTOM_LAYER = M2
-VERSION_TOP_LAYER = M3
-$(VERSION)/2_route.def: $(VERSION)/equivalence.pass $(SOURCE)/flow/eco_route.py
-	mkdir -p $(VERSION)/reports
-	ECO_LEFS="$(VERSION_LEFS)" ECO_DEF=$(VERSION)/1_edit.def ECO_CHANGED_NETS=$(VERSION)/eco_nets.txt \
-		ECO_BOTTOM_LAYER=$(VERSION_BOTTOM_LAYER) ECO_TOP_LAYER=$(VERSION_TOP_LAYER) ECO_THREADS=$(THREADS) \
-		ECO_REPORTS=$(VERSION)/reports ECO_SCRATCH_DEF=$(VERSION)/2_route_scratch.def ECO_ROUTED_DEF=$@ \
+METAL_BOTTOM_LAYER = M2
+METAL_TOP_LAYER = M3
+$(METAL)/2_route.def: $(METAL)/equivalence.pass $(SOURCE)/flow/eco_route.py
+	mkdir -p $(METAL)/reports
+	ECO_LEFS="$(METAL_LEFS)" ECO_DEF=$(METAL)/1_edit.def ECO_CHANGED_NETS=$(METAL)/eco_nets.txt \
+		ECO_BOTTOM_LAYER=$(METAL_BOTTOM_LAYER) ECO_TOP_LAYER=$(METAL_TOP_LAYER) ECO_THREADS=$(THREADS) \
+		ECO_REPORTS=$(METAL)/reports ECO_SCRATCH_DEF=$(METAL)/2_route_scratch.def ECO_ROUTED_DEF=$@ \
 		openroad -python -no_init -exit flow/eco_route.py > $(basename $@).log 2>&1 || { tail -20 $(basename $@).log; exit 1; }
 	grep '^eco route:' $(basename $@).log
 
-$(VERSION)/3_routed.odb: $(VERSION)/2_route.def $(SOURCE)/flow/eco_read.tcl
-	ECO_LEFS="$(VERSION_LEFS)" ECO_ROUTED_DEF=$< ECO_HELD=$(VERSION)/eco_held.txt ECO_BOTTOM_LAYER=$(VERSION_BOTTOM_LAYER) \
-		ECO_TOP_LAYER=$(VERSION_TOP_LAYER) $(call layout_step,flow/eco_read.tcl,placement routed route_violations)
+$(METAL)/3_routed.odb: $(METAL)/2_route.def $(SOURCE)/flow/eco_read.tcl
+	ECO_LEFS="$(METAL_LEFS)" ECO_ROUTED_DEF=$< ECO_HELD=$(METAL)/eco_held.txt ECO_BOTTOM_LAYER=$(METAL_BOTTOM_LAYER) \
+		ECO_TOP_LAYER=$(METAL_TOP_LAYER) $(call layout_step,flow/eco_read.tcl,placement routed route_violations)
 	grep '^eco:' $(basename $@).log
 
-$(VERSION)/final.odb: $(VERSION)/3_routed.odb $(SOURCE)/flow/final.tcl
+$(METAL)/final.odb: $(METAL)/3_routed.odb $(SOURCE)/flow/final.tcl
 	CORNERS="SS FF" FINAL_INPUT=3_routed $(call layout_step,flow/final.tcl,placement routed route_violations setup hold limits)
 
-$(VERSION)/final.gds: $(TILE)/final.gds
+$(METAL)/final.gds: $(TILE)/final.gds
 
-# flat timing of the changed top with the tiles, on sign-off's extraction of each; the tree is release
-# 1.2's, so the spread is held to its 72.3 ps
-VERSION_SPREAD_TARGET = 72.3
-$(VERSION)/flat_timing.%.pass: $(VERSION)/final.odb $(TILE)/final.odb $(VERSION)/final_signoff.pass $(TILE)/final_signoff.pass \
+# flat timing of the changed top with the tiles, on sign-off's extraction of each; the tree is the
+# released top's, so the spread is held to the released top's target
+METAL_SPREAD_TARGET = $(SPREAD_TARGET)
+$(METAL)/flat_timing.%.pass: $(METAL)/final.odb $(TILE)/final.odb $(METAL)/final_signoff.pass $(TILE)/final_signoff.pass \
 		$(SOURCE)/flow/flat_timing.tcl
-	CORNER=$* BLOCK_VIEWS= NETLIST=$(VERSION)/final.v TOP_SPEF=$(VERSION)/final_signoff/parasitics/$*.spef \
+	CORNER=$* BLOCK_VIEWS= NETLIST=$(METAL)/final.v TOP_SPEF=$(METAL)/final_signoff/parasitics/$*.spef \
 		TILE_NETLIST=$(TILE)/final.v TILE_SPEF=$(TILE)/final_signoff/parasitics/$*.spef SKEW_LIMIT=$(CLOCK_SPREAD_LIMIT) \
-		SPREAD_TARGET=$(VERSION_SPREAD_TARGET) FLAT_TIMING_REPORT=$(basename $@).rpt $(call layout_step,flow/flat_timing.tcl)
+		SPREAD_TARGET=$(METAL_SPREAD_TARGET) FLAT_TIMING_REPORT=$(basename $@).rpt $(call layout_step,flow/flat_timing.tcl)
 	grep '^section\|^flat timing' $(basename $@).log
 	touch $@
 
-$(VERSION)/floorplan_final.pass: $(VERSION)/final.odb $(SOURCE)/flow/check_floorplan.tcl
-	DEF=$(VERSION)/final.def openroad -no_init -exit flow/check_floorplan.tcl > $(VERSION)/floorplan_final.log 2>&1 \
-		|| { grep -E '^(FAIL|floorplan)' $(VERSION)/floorplan_final.log; exit 1; }
-	grep '^floorplan' $(VERSION)/floorplan_final.log
+$(METAL)/floorplan_final.pass: $(METAL)/final.odb $(SOURCE)/flow/check_floorplan.tcl
+	DEF=$(METAL)/final.def openroad -no_init -exit flow/check_floorplan.tcl > $(METAL)/floorplan_final.log 2>&1 \
+		|| { grep -E '^(FAIL|floorplan)' $(METAL)/floorplan_final.log; exit 1; }
+	grep '^floorplan' $(METAL)/floorplan_final.log
 	touch $@
 
-$(VERSION)/xcheck/xcheck.pass: $(VERSION_RTL) $(SOURCE)/tests/xcheck/mxu_xcheck_tb.sv
+$(METAL)/xcheck/xcheck.pass: $(METAL_RTL) $(SOURCE)/tests/xcheck/mxu_xcheck_tb.sv
 	mkdir -p $(@D)
-	printf '%s\n' $(VERSION_RTL) $(wildcard model/sram/*.sv) $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	printf '%s\n' $(METAL_RTL) $(wildcard model/sram/*.sv) $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
 		tests/xcheck/mxu_xcheck_tb.sv > $(@D)/files.f
 	$(call simulate_four_state,mxu_xcheck_tb,$(@D)/files.f)
 	grep 'XCHECK PASS' $(basename $@).log
 	touch $@
 
-# scan shift through every chain of the changed top, whose chains are release 1.2's
-$(SCAN)/mxu_version/final.def: $(VERSION)/final.def $(VERSION)/final.v
+# scan shift through every chain of the changed top, whose chains are the released top's
+$(SCAN)/mxu_metal/final.def: $(METAL)/final.def $(METAL)/final.v
 	mkdir -p $(@D)
-	cp $(VERSION)/final.v $(@D)/
-	cp $(VERSION)/final.def $@
+	cp $(METAL)/final.v $(@D)/
+	cp $(METAL)/final.def $@
 
-$(SCAN)/mxu_version/chains.txt: $(SCAN)/mxu_version/final.def $(SCAN)/mxu_tile/chains.txt $(SOURCE)/flow/scan_trace.tcl
+$(SCAN)/mxu_metal/chains.txt: $(SCAN)/mxu_metal/final.def $(SCAN)/mxu_tile/chains.txt $(SOURCE)/flow/scan_trace.tcl
 	ADDITIONAL_LEFS="$(SRAM_LEFS) $(SCAN)/mxu_tile/mxu_tile.lef" BLOCK_CHAINS="mxu_tile $(SCAN)/mxu_tile/chains.txt" \
 		$(call scan_trace,$<,core_clk 40 fab_clk 2)
 
-$(SCAN)/mxu_version/shift.pass: $(SCAN)/mxu_version/chains.txt $(SCAN)/cells.v $(SOURCE)/tests/scan/scan_shift_tb.py \
+$(SCAN)/mxu_metal/shift.pass: $(SCAN)/mxu_metal/chains.txt $(SCAN)/cells.v $(SOURCE)/tests/scan/scan_shift_tb.py \
 		$(SOURCE)/tests/scan/clock_gate_cell.sv
 	$(call scan_bench,$(@D)/final.v,mxu,$<)
 	$(call scan_files,$(SCAN_MODELS_mxu) $(@D)/final.v)
@@ -914,58 +915,58 @@ $(SCAN)/mxu_version/shift.pass: $(SCAN)/mxu_version/chains.txt $(SCAN)/cells.v $
 	touch $@
 
 # the nets and layers that the change touched, against the released layout
-$(VERSION)/changes.txt: $(VERSION)/final.odb $(SOURCE)/flow/eco_changes.py
-	python3 flow/eco_changes.py --start $(TOP)/final.def --final $(VERSION)/final.def --report $@
+$(METAL)/changes.txt: $(METAL)/final.odb $(SOURCE)/flow/eco_changes.py
+	python3 flow/eco_changes.py --start $(TOP)/final.def --final $(METAL)/final.def --report $@
 
 # views of the changed top, each corner in a session of its own, without the port drivers
-$(VERSION)/mxu.lef: $(VERSION)/final.odb $(SOURCE)/flow/views.tcl
+$(METAL)/mxu.lef: $(METAL)/final.odb $(SOURCE)/flow/views.tcl
 	for corner in SS TT FF; do CORNER=$$corner SDC_PORT_DRIVERS=0 $(call layout_step,flow/views.tcl); done
 
-$(VERSION)/mxu.%.sdc: $(VERSION)/final.odb $(SOURCE)/flow/handoff_sdc.tcl $(SOURCE)/constraints/mxu.sdc
+$(METAL)/mxu.%.sdc: $(METAL)/final.odb $(SOURCE)/flow/handoff_sdc.tcl $(SOURCE)/constraints/mxu.sdc
 	SIGNOFF_MODE=$* MACRO_VIEWS= ADDITIONAL_LIBS="$(SRAM_LIBS)" $(call layout_step,flow/handoff_sdc.tcl)
 
 # the stage's stops, each seen on a bad input: sources without the change give an empty difference, and
 # an edit that adds, removes, moves or resizes a cell is refused
-test-version: $(VERSION)/empty_difference.fail $(foreach kind,added removed moved resized,$(VERSION)/eco_cell_$(kind).fail) \
-	$(VERSION)/keep_share.fail $(VERSION)/route_one_layer.fail $(VERSION)/changes_moved_cell.fail
+test-metal: $(METAL)/empty_difference.fail $(foreach kind,added removed moved resized,$(METAL)/eco_cell_$(kind).fail) \
+	$(METAL)/keep_share.fail $(METAL)/route_one_layer.fail $(METAL)/changes_moved_cell.fail
 
-$(VERSION)/empty_difference.fail: $(TOP)/synth.v $(addprefix $(SOURCE)/,$(TOP_RTL))
-	mkdir -p $(VERSION)/empty
-	! $(VERSION_PROOF) $(call difference,mxu,$(abspath $(TOP_RTL)),$(abspath $(TOP)/synth.v),$(VERSION)/empty/difference.txt) \
-		> $(VERSION)/empty/difference.out 2>&1
-	grep -F 'so the change is empty' $(VERSION)/empty/difference.out
+$(METAL)/empty_difference.fail: $(TOP)/synth.v $(addprefix $(SOURCE)/,$(TOP_RTL))
+	mkdir -p $(METAL)/empty
+	! $(METAL_PROOF) $(call difference,mxu,$(abspath $(TOP_RTL)),$(abspath $(TOP)/synth.v),$(METAL)/empty/difference.txt) \
+		> $(METAL)/empty/difference.out 2>&1
+	grep -F 'so the change is empty' $(METAL)/empty/difference.out
 	touch $@
 
-$(VERSION)/eco_cell_%.fail: $(VERSION)/edits.tcl $(TOP)/final.odb $(SOURCE)/flow/eco_metal.tcl $(SOURCE)/tests/cases/eco_cell_%.tcl
-	mkdir -p $(VERSION)/eco_cell_$*
-	! ECO_START=$(TOP)/final.odb ECO_EDITS=tests/cases/eco_cell_$*.tcl ECO_GOOD_EDITS=$< RESULTS_DIR=$(VERSION)/eco_cell_$* \
+$(METAL)/eco_cell_%.fail: $(METAL)/edits.tcl $(TOP)/final.odb $(SOURCE)/flow/eco_metal.tcl $(SOURCE)/tests/cases/eco_cell_%.tcl
+	mkdir -p $(METAL)/eco_cell_$*
+	! ECO_START=$(TOP)/final.odb ECO_EDITS=tests/cases/eco_cell_$*.tcl ECO_GOOD_EDITS=$< RESULTS_DIR=$(METAL)/eco_cell_$* \
 		$(call layout_run,flow/eco_metal.tcl)
 	grep -F 'eco: 1 cells $*' $(basename $@).log
 	touch $@
 
 # a share kept for later changes that the edit cannot leave must stop the mapping
-$(VERSION)/keep_share.fail: $(VERSION)/edits.tcl
-	! python3 flow/eco_spares.py --netlist $(TOP)/final.v --new $(VERSION)/synth.v --def $(TOP)/final.def --liberty $(VERSION_LIBERTY) \
-		--change eco/version.json --difference $(VERSION)/difference.txt --spares $(TOP)/spare_cells.txt --cluster host \
-		--keep-share 0.75 --out $(VERSION)/keep_share.tcl --report $(VERSION)/keep_share.txt > $(basename $@).log 2>&1
+$(METAL)/keep_share.fail: $(METAL)/edits.tcl
+	! python3 flow/eco_spares.py --netlist $(TOP)/final.v --new $(METAL)/synth.v --def $(TOP)/final.def --liberty $(METAL_LIBERTY) \
+		--change $(METAL_CHANGE) --difference $(METAL)/difference.txt --spares $(TOP)/spare_cells.txt --cluster host \
+		--keep-share 0.75 --out $(METAL)/keep_share.tcl --report $(METAL)/keep_share.txt > $(basename $@).log 2>&1
 	grep -F 'would leave less than 75% for later changes' $(basename $@).log
 	touch $@
 
 # the changed nets on M2 alone cannot be routed, and the route must say so
-$(VERSION)/route_one_layer.fail: $(VERSION)/equivalence.pass $(SOURCE)/flow/eco_route.py
-	mkdir -p $(VERSION)/route_one_layer
-	! ECO_LEFS="$(VERSION_LEFS)" ECO_DEF=$(VERSION)/1_edit.def ECO_CHANGED_NETS=$(VERSION)/eco_nets.txt \
-		ECO_BOTTOM_LAYER=M2 ECO_TOP_LAYER=M2 ECO_THREADS=$(THREADS) ECO_REPORTS=$(VERSION)/route_one_layer \
-		ECO_SCRATCH_DEF=$(VERSION)/route_one_layer/scratch.def ECO_ROUTED_DEF=$(VERSION)/route_one_layer/routed.def \
+$(METAL)/route_one_layer.fail: $(METAL)/equivalence.pass $(SOURCE)/flow/eco_route.py
+	mkdir -p $(METAL)/route_one_layer
+	! ECO_LEFS="$(METAL_LEFS)" ECO_DEF=$(METAL)/1_edit.def ECO_CHANGED_NETS=$(METAL)/eco_nets.txt \
+		ECO_BOTTOM_LAYER=M2 ECO_TOP_LAYER=M2 ECO_THREADS=$(THREADS) ECO_REPORTS=$(METAL)/route_one_layer \
+		ECO_SCRATCH_DEF=$(METAL)/route_one_layer/scratch.def ECO_ROUTED_DEF=$(METAL)/route_one_layer/routed.def \
 		openroad -python -no_init -exit flow/eco_route.py > $(basename $@).log 2>&1
 	grep -E '^eco route: [0-9]+ (changed nets left unrouted|routing violations,)' $(basename $@).log
 	touch $@
 
 # a layout with one cell moved must fail the comparison with the released layout
-$(VERSION)/changes_moved_cell.fail: $(VERSION)/final.odb $(SOURCE)/flow/eco_changes.py
+$(METAL)/changes_moved_cell.fail: $(METAL)/final.odb $(SOURCE)/flow/eco_changes.py
 	awk '!done && / FIXED \( | PLACED \( / && /spare_host_inv_15 / { sub(/\( [0-9]+ /, "( 0 "); done = 1 } { print }' \
-		$(VERSION)/final.def > $(basename $@).def
-	! cmp -s $(VERSION)/final.def $(basename $@).def
+		$(METAL)/final.def > $(basename $@).def
+	! cmp -s $(METAL)/final.def $(basename $@).def
 	! python3 flow/eco_changes.py --start $(TOP)/final.def --final $(basename $@).def --report $(basename $@).txt > $(basename $@).log 2>&1
 	grep -F 'the COMPONENTS section differs' $(basename $@).log
 	rm $(basename $@).def

@@ -34,6 +34,7 @@ module mxu_host_ahb
 );
 
   localparam logic [31:0] ID_VALUE = 32'h484D_5855;
+  localparam logic [31:0] VERSION_VALUE = 32'h0000_0103;
 
   // register index, address bits 5:2
   localparam logic [3:0] INDEX_ID = 4'd0;
@@ -41,6 +42,7 @@ module mxu_host_ahb
   localparam logic [3:0] INDEX_STATUS = 4'd2;
   localparam logic [3:0] INDEX_FAULT_COUNT = 4'd3;
   localparam logic [3:0] INDEX_FAULT_GROUP = 4'd4;
+  localparam logic [3:0] INDEX_VERSION = 4'd5;
   localparam logic [3:0] INDEX_WINDOW = 4'd8;
   localparam logic [3:0] INDEX_WORDS = 4'd9;
   localparam logic [3:0] INDEX_WIDTH = 4'd10;
@@ -62,8 +64,8 @@ module mxu_host_ahb
   // address decode
   assign index = ahb_haddr[5:2];
   assign core_side = (index >= INDEX_CTRL) & (index <= INDEX_FAULT_GROUP);
-  assign fabric_side = (index == INDEX_ID) | ((index >= INDEX_WINDOW) & (index <= INDEX_SHIFT));
-  assign read_only = (index == INDEX_ID) | ((index >= INDEX_STATUS) & (index <= INDEX_FAULT_GROUP));
+  assign fabric_side = (index == INDEX_ID) | (index == INDEX_VERSION) | ((index >= INDEX_WINDOW) & (index <= INDEX_SHIFT));
+  assign read_only = (index == INDEX_ID) | (index == INDEX_VERSION) | ((index >= INDEX_STATUS) & (index <= INDEX_FAULT_GROUP));
   assign mapped = (ahb_haddr[AHB_ADDR_WIDTH-1:6] == '0) & (ahb_haddr[1:0] == 2'b00) & (core_side | fabric_side);
 
   // a new transfer is taken only at the end of a data phase of this slave
@@ -88,6 +90,7 @@ module mxu_host_ahb
       INDEX_STATUS:      read_word = status_word;
       INDEX_FAULT_COUNT: read_word = fault_count_word;
       INDEX_FAULT_GROUP: read_word = fault_group_word;
+      INDEX_VERSION:     read_word = VERSION_VALUE;
       INDEX_WINDOW:      read_word = window_word;
       INDEX_WORDS:       read_word = words_word;
       INDEX_WIDTH:       read_word = width_word;

@@ -21,12 +21,14 @@ package mxu_tb_pkg;
   localparam bit [11:0] STATUS = 12'h008;
   localparam bit [11:0] FAULT_COUNT = 12'h00C;
   localparam bit [11:0] FAULT_GROUP = 12'h010;
+  localparam bit [11:0] VERSION = 12'h014;
   localparam bit [11:0] CFG_WINDOW = 12'h020;
   localparam bit [11:0] CFG_WORDS = 12'h024;
   localparam bit [11:0] CFG_WIDTH = 12'h028;
   localparam bit [11:0] CFG_HEIGHT = 12'h02C;
   localparam bit [11:0] CFG_SHIFT = 12'h030;
   localparam bit [31:0] ID_VALUE = 32'h484D_5855;
+  localparam bit [31:0] VERSION_VALUE = 32'h0000_0103;
 
   // CTRL fields
   function automatic bit [31:0] control_word(bit start, bit inject, int inject_bit);

@@ -23,10 +23,6 @@ for level in mxu_tile mxu; do
   step "$level: lock, design, bench, mutants, coverage" signoff run signoff/$level.toml --only lock,design,bench,mutants,coverage -j 6 --out build/signoff/$level.bench
 done
 
-# release 1.3's patched sources, with mutants drawn in the module that the patch changes
-step "mxu_version: patched sources" make -s version-source
-step "mxu_version: lock, design, bench, mutants, coverage" signoff run signoff/mxu_version.toml --only lock,design,bench,mutants,coverage -j 6 --out build/signoff/mxu_version.bench
-
 # the tile through placement; each step stops on an unconstrained endpoint, a name that matches
 # nothing, an illegal macro or an unconnected supply
 step "mxu_tile: layout through placement" make -s tile-place
