@@ -16,8 +16,9 @@ $(SOURCE)/%: %
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 TILE_RTL = $(call design_files,$(TILE_DESIGN))
 TOP_RTL = $(call design_files,$(TOP_DESIGN))
-TILE = $(BUILD)/mxu_tile
-TOP = $(BUILD)/mxu
+# the levels of the 1.2 GHz grade, each in a folder of its level's name
+TILE = $(BUILD)/mxu_tile_1200
+TOP = $(BUILD)/mxu_1200
 ECO = $(BUILD)/mxu_eco
 SRAMS = fakeram_256x128 fakeram_256x64 fakeram7_256x32
 SRAM_LIBS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(sram).lib)
@@ -59,20 +60,21 @@ test-check-floorplan: $(TILE)/floorplan_north_pin.fail $(TILE)/floorplan_slvt_sh
 test:
 	tests/run.sh
 
-# both levels rebuilt from their sources to the final layout, then both judged, the tile first, since the
-# top's sign-off reads the tile's views
+# both levels of the grade rebuilt from their sources to the final layout, with the release 1.1 top whose
+# abstract the top keeps, the project's own checks and their bad inputs, then both judged, the tile first,
+# since the top's sign-off reads the tile's views
 signoff:
 	rm -rf $(TILE) $(TOP) $(BUILD)/sram $(SCAN)
 	$(MAKE) tile-final tile-equiv top-final release-1.1
-	$(MAKE) flat-timing check-floorplan xcheck scan-shift test-flat-timing test-check-floorplan test-scan-shift test-handoff \
-		test-scan-reorder
+	$(MAKE) flat-timing check-floorplan xcheck scan-shift test-flat-timing test-check-floorplan test-scan-shift \
+		test-handoff test-scan-reorder
 	tile=0; top=0; \
-	signoff run signoff/mxu_tile.toml -D build=$(BUILD) -j $(THREADS) || tile=$$?; \
-	signoff run signoff/mxu.toml -D build=$(BUILD) -j $(THREADS) || top=$$?; \
+	signoff run signoff/mxu_tile_1200.toml -D build=$(BUILD) -j $(THREADS) || tile=$$?; \
+	signoff run signoff/mxu_1200.toml -D build=$(BUILD) -j $(THREADS) || top=$$?; \
 	[ $$tile -eq 0 ] && [ $$top -eq 0 ]
 
 # release 1.1 built from its commit in a worktree under the build folder: the start of the top's frozen
-# abstract, and the baseline of its cell count
+# abstract, which releases 1.2 and 1.3 kept, and the pins that the top's floorplan takes
 RELEASE_1_1 = $(BUILD)/release-1.1
 RELEASE_1_1_COMMIT = 937af92e577ed15fd7bebae20791fcdaa7835d71
 .PHONY: release-1.1
@@ -90,8 +92,12 @@ $(TILE)/%: export RESULTS_DIR = $(TILE)
 $(TILE)/%: export REPORTS_DIR = $(TILE)/reports
 $(TILE)/%: export SDC_FILE = constraints/mxu_tile.sdc
 $(TILE)/%: export NETLIST = $(TILE)/synth.v
-$(TILE)/%: export CORE_UTILIZATION = 58
-$(TILE)/%: export CORE_ASPECT_RATIO = 2.0
+# the outline of the 1.125 GHz grade as a fixed input (45.79 x 89.64 um), so that the top keeps its
+# floorplan; it was sized at 58% utilization and 1:2 from release 1.0's synthesis
+$(TILE)/%: export CORE_UTILIZATION =
+$(TILE)/%: export CORE_ASPECT_RATIO =
+$(TILE)/%: export DIE_AREA = 0 0 45.792 89.64
+$(TILE)/%: export CORE_AREA = 1.08 1.08 44.712 88.56
 $(TILE)/%: export PLACE_DENSITY = 0.65
 $(TILE)/%: export MIN_ROUTING_LAYER = M2
 $(TILE)/%: export MAX_ROUTING_LAYER = M6
@@ -122,6 +128,7 @@ $(TILE)/%: export GDS_BLOCKS =
 $(TILE)/%: export PLACE_KEEP_REPAIRS =
 $(TILE)/%: export HOLD_MISSED_ONLY =
 $(TILE)/%: export SPARE_CELLS =
+$(TILE)/%: export SPARE_CENTRES =
 $(TILE)/%: export PIN_PLACEMENT_DEF =
 $(TILE)/%: export ROUTED_HOLD_MARGIN =
 
@@ -144,6 +151,16 @@ $(TILE)/4_global_place.odb: $(TILE)/3_scan.odb $(SOURCE)/flow/global_place.tcl $
 $(TILE)/5_place.odb: $(TILE)/4_global_place.odb $(SOURCE)/flow/detail_place.tcl $(SOURCE)/flow/wire_rc.tcl
 	$(call layout_step,flow/detail_place.tcl,timed placement power_grid)
 
+# the tile's worst setup slack at the slow corner by the logic in front of each endpoint, on sign-off's
+# extraction of the routed tile
+.PHONY: path-groups
+path-groups: $(TILE)/path_groups.txt
+
+$(TILE)/path_groups.txt: $(TILE)/final_signoff.pass $(SOURCE)/flow/path_groups.tcl
+	CORNER=SS NETLIST=$(TILE)/final.v SPEF=$(TILE)/final_signoff/parasitics/SS.spef OUT=$@ \
+		$(call layout_script,flow/path_groups.tcl) > $(basename $@).log 2>&1 || { tail -5 $(basename $@).log; exit 1; }
+	cat $@
+
 # views of the routed tile, each corner in a session of its own, without the port drivers
 $(TILE)/mxu_tile.lef: $(TILE)/final.odb $(SOURCE)/flow/views.tcl
 	for corner in SS TT FF; do CORNER=$$corner SDC_PORT_DRIVERS=0 $(call layout_step,flow/views.tcl); done
@@ -165,6 +182,8 @@ $(TOP)/%: export SDC_FILE = constraints/mxu.sdc
 $(TOP)/%: export NETLIST = $(TOP)/synth.v
 $(TOP)/%: export CORE_UTILIZATION =
 $(TOP)/%: export CORE_ASPECT_RATIO =
+$(TOP)/%: export DIE_AREA =
+$(TOP)/%: export CORE_AREA =
 $(TOP)/%: export PLACE_DENSITY = 0.60
 $(TOP)/%: export MIN_ROUTING_LAYER = M2
 $(TOP)/%: export MAX_ROUTING_LAYER = M7
@@ -193,7 +212,7 @@ $(TOP)/%: export SIGNAL_WIRE_LAYERS = M6 M7
 $(TOP)/%: export GDS_LEFS = $(SRAM_LEFS) $(TILE)/mxu_tile.lef
 $(TOP)/%: export GDS_BLOCKS = $(TILE)/final.gds
 # the top's own settings, which the tile does not have, so that the tile's settings stay as released
-$(TOP)/settings: LEVEL_SETTINGS = PLACE_KEEP_REPAIRS HOLD_MISSED_ONLY SPARE_CELLS PIN_PLACEMENT_DEF ROUTED_HOLD_MARGIN
+$(TOP)/settings: LEVEL_SETTINGS = PLACE_KEEP_REPAIRS HOLD_MISSED_ONLY SPARE_CELLS SPARE_CENTRES PIN_PLACEMENT_DEF ROUTED_HOLD_MARGIN
 # hold margin of the routed layout, on sign-off's own extraction
 $(TOP)/%: export ROUTED_HOLD_MARGIN = 4
 # the pins of release 1.1, whose abstract the top keeps
@@ -202,8 +221,10 @@ $(TOP)/%: export PIN_PLACEMENT_DEF = $(RELEASE_1_1)/mxu_inject/final.def
 $(TOP)/%: export PLACE_KEEP_REPAIRS = 0.2
 # hold repair pads only the ends under its margin, which allows for what routing takes
 $(TOP)/%: export HOLD_MISSED_ONLY = 1
-# spare cells for metal-only changes
+# spare cells for metal-only changes, each cluster centred where release 1.2's placement put it (its
+# global placement's log, run 42)
 $(TOP)/%: export SPARE_CELLS = 1
+$(TOP)/%: export SPARE_CENTRES = checker {109.7 107.1} host {47.8 296.2} seq {52.5 280.6} out {104.7 226.8}
 
 $(TOP)/synth.v: $(addprefix $(SOURCE)/,$(TOP_RTL)) $(SOURCE)/constraints/mxu.sdc $(SOURCE)/tools/synth.tcl $(TILE)/mxu_tile.lef
 	mkdir -p $(TOP)/reports
@@ -248,7 +269,7 @@ $(TOP)/final.odb: $(TOP)/11_hold.odb $(SOURCE)/flow/final.tcl
 
 # the settings of a level's layout, rewritten only when one changes, so that a new setting redoes that
 # level's layout from the floorplan
-LAYOUT_SETTINGS = THREADS CORE_UTILIZATION CORE_ASPECT_RATIO PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+LAYOUT_SETTINGS = THREADS CORE_UTILIZATION CORE_ASPECT_RATIO DIE_AREA CORE_AREA PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
 	SCAN_CHAINS CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SLEW CTS_MAX_SKEW SRAM_CLOCK_LEAD SRAM_CLOCK_STEP \
 	SRAM_CLOCK_EXTRA CLOCK_SPREAD_LIMIT SRAM_CLOCK_MARGIN SETUP_MARGIN HOLD_MARGIN ROUTING_ADJUSTMENT \
 	SIGNAL_WIRE_LAYERS
@@ -293,10 +314,10 @@ $(TOP)/final.gds: $(TILE)/final.gds
 	touch $@
 
 # flat timing of both levels at the slow and the fast corner, the tiles by their routed netlists, on
-# sign-off's extraction of each; the spread across the hierarchy is held to the specification's limit,
-# and to the release's own target of no more than release 1.1's 91.6 ps
+# sign-off's extraction of each; the spread across the hierarchy is held to the specification's 100 ps,
+# which is also the grade's target
 # the report beside the log is the one handed off
-SPREAD_TARGET = 91.6
+SPREAD_TARGET = 100
 flat_timing_run = CORNER=$(1) BLOCK_VIEWS= NETLIST=$(TOP)/final.v TOP_SPEF=$(TOP)/final_signoff/parasitics/$(1).spef \
 	TILE_NETLIST=$(TILE)/final.v TILE_SPEF=$(TILE)/final_signoff/parasitics/$(1).spef SKEW_LIMIT=$(CLOCK_SPREAD_LIMIT) \
 	SPREAD_TARGET=$(2) FLAT_TIMING_REPORT=$(basename $@).rpt
@@ -423,8 +444,8 @@ $(BUILD)/xcheck/xcheck.pass: $(addprefix $(SOURCE)/,$(TOP_RTL)) $(SOURCE)/tests/
 $(TOP)/mxu.lef: $(TOP)/final.odb $(SOURCE)/flow/views.tcl
 	for corner in SS TT FF; do CORNER=$$corner SDC_PORT_DRIVERS=0 $(call layout_step,flow/views.tcl); done
 
-# hand-off views of both levels, the top laid out from its sources, with the flat timing report of the
-# stall and broadcast paths and a list of the release that each file comes from
+# hand-off views of both levels of the grade, with the flat timing report of the stall and broadcast paths
+# and a list of the grade and release that each file comes from
 HANDOFF = $(BUILD)/handoff
 HANDOFF_SDC = $(foreach mode,func shift,$(TOP)/mxu.$(mode).sdc $(TILE)/mxu_tile.$(mode).sdc)
 .PHONY: handoff test-handoff
@@ -449,9 +470,9 @@ handoff: $(TOP)/final.odb $(TOP)/final.gds $(TOP)/mxu.lef $(TILE)/final.odb $(TI
 	for file in $(HANDOFF)/*; do \
 		name=$${file##*/}; \
 		case $$name in \
-			mxu_tile*) release="1.0, unchanged in 1.1, 1.2 and 1.3";; \
-			mxu.lef) release="1.3 sources, the abstract of 1.1 and 1.2";; \
-			*) release="1.3 sources, laid out from them";; \
+			mxu.lef) release="1.3 at 1.2 GHz, the abstract of releases 1.1 to 1.3 unchanged";; \
+			mxu_tile*) release="1.3 at 1.2 GHz, level mxu_tile_1200";; \
+			*) release="1.3 at 1.2 GHz, level mxu_1200";; \
 		esac; \
 		printf '%-24s release %s\n' "$$name" "$$release"; \
 	done > $(HANDOFF).manifest
@@ -499,9 +520,11 @@ HANDOFF_SDC_FAILURE_lost_budget = ports without a budget: fault (max)
 HANDOFF_SDC_FAILURE_broken_name = FAIL  read alone, every name found
 
 # the top's cells by origin, and its own power by group where a sign-off run of it is named
-# (COUNT_POWER_RUN=build/signoff/mxu), beside the same count of release 1.1
-.PHONY: count-cells
-count-cells: $(TOP)/cells.rst $(RELEASE_1_1)/cells.rst
+# (COUNT_POWER_RUN=build/signoff/mxu_1200); the same count of release 1.1 (count-cells-1.1) and the one
+# recorded for release 1.2 stand beside it
+.PHONY: count-cells count-cells-1.1
+count-cells: $(TOP)/cells.rst
+count-cells-1.1: $(RELEASE_1_1)/cells.rst
 COUNT_POWER_RUN ?=
 COUNT_POWER_RUN_1_1 ?=
 count_power = $(if $(1),POWER_DIR=$(1)/power REPORT_JSON=$(1)/report.json)

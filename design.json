@@ -37,8 +37,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 0.88889,
-      "target_ns": 0.88889
+      "period_ns": 0.83333,
+      "target_ns": 0.83333
     },
     {
       "port": "fab_clk",

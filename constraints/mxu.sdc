@@ -1,3 +1,6 @@
+# the grade's functional core period (1.2 GHz), from which every figure that follows the core period is taken
+set functional_core_period 833.33
+
 set mode func
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
@@ -8,7 +11,7 @@ if {$mode eq "shift"} {
   set core_period 10000.0
   set fab_period 10000.0
 } else {
-  set core_period 888.89
+  set core_period $functional_core_period
   set fab_period 1666.67
 }
 create_clock -name core_clk -period $core_period [get_ports core_clk]
@@ -132,7 +135,7 @@ set_input_delay {*}$fab -min 0 -add_delay [get_ports scan_en]
 # the clocks are asynchronous, and every crossing passes a synchronizer or a handshake whose data
 # settles before its synchronized control
 # each crossing is bounded by the functional core period in both modes and keeps no hold check
-set crossing 888.89
+set crossing $functional_core_period
 set_max_delay -ignore_clock_latency $crossing -from [get_clocks core_clk] -to [get_clocks fab_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]
 set_max_delay -ignore_clock_latency $crossing -from [get_clocks fab_clk] -to [get_clocks core_clk]

@@ -1,3 +1,6 @@
+# the grade's functional core period (1.2 GHz), from which every figure that follows the core period is taken
+set functional_core_period 833.33
+
 set mode func
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
@@ -7,7 +10,7 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 if {$mode eq "shift"} {
   set core_period 10000.0
 } else {
-  set core_period 888.89
+  set core_period $functional_core_period
 }
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 27 [get_clocks core_clk]

@@ -27,7 +27,7 @@ west edge and leaves on the east edge. No port is on the south edge.
      - in
      - 1
      -
-     - core clock, 1.125 GHz
+     - core clock, 1.125 GHz or 1.2 GHz by speed grade
    * - ``fab_clk``
      - in
      - 1
@@ -411,6 +411,12 @@ ERROR, which a driver takes as release 1.2 or older. That answer cannot tell
 release 1.0, which has no self-test, from 1.1 or 1.2. A later change made in
 metal alone can set the minor number up to 15 (see the integration notes);
 the major number changes only with a new layout.
+
+``VERSION`` numbers the programming model, not the speed grade. Release 1.3
+reads ``0x00000103`` in the 1.125 GHz grade and in the 1.2 GHz grade alike,
+since the grade changes no register, field or cycle count at the ports. The
+grades are told apart by their hard macro and hand-off views (see the
+integration notes).
 
 Resets
 ------

@@ -876,3 +876,81 @@ few corner and end-of-line markers that the new wires leave against the
 held ones, and the nets that it moves are listed against release 1.2. The
 changed nets lose their old wires, some of which reached M4 and M5, so
 those masks change as well (see the run record).
+
+Speed grade 1.2 GHz
+-------------------
+
+The 1.2 GHz grade is release 1.3's function laid out again at both levels
+for a core clock of 833.33 ps at SS, 0.63 V and 100 °C, in the same slot of
+the SoC as release 1.3. Its levels are ``mxu_tile_1200`` and ``mxu_1200``,
+built from the modules ``mxu_tile`` and ``mxu`` with release 1.3's
+``VERSION`` register in the sources. The fabric clock, the 10 ns shift
+clocks, the clock uncertainties, the port budgets in picoseconds and every
+other limit are those of the 1.125 GHz grade. The SRAMs' power for the drop
+analysis scales with the clock (4.27, 2.67 and 1.60 mW). Releases 1.0 to 1.3
+at 1.125 GHz are built from their own commits.
+
+Each constraints file sets the functional core period once
+(``functional_core_period``). The tiles' outside share, the scan budgets and
+the crossings' bound follow from it; the budgets of the top's ports do not.
+
+Budgets at 833.33 ps
+~~~~~~~~~~~~~~~~~~~~
+
+The figures of `Timing budgets`_ are used again. Every top path loses
+55.6 ps against the 1.125 GHz grade, since the port budgets keep their
+values in picoseconds.
+
+===========================================  ======  ==================================================
+Path                                         Cycles  Budget and derivation
+===========================================  ======  ==================================================
+``out_ready`` to the farthest stall replica  1       833.33 − 356 input delay − 27 − 35 setup = 415 ps,
+                                                     395 ps after derate, for about 292 µm. Unbuffered
+                                                     M7 of that length adds 60 ps.
+stall replica to the tiles' clock gates      1       833.33 − 27 − 110 − 65 setup − 50 for the clock
+                                                     gates' earlier clock = 581 ps, 553 ps after
+                                                     derate. The top's part fits the 167 ps share, and
+                                                     the tile keeps about 485 ps for its buffer tree.
+SRAM to read register                        1       240 + 35 + 27 = 302 ps of 833.33, with the read
+                                                     register beside the SRAM
+read register to tile port register          1       about 200 µm of M7 (28 ps unbuffered) within
+                                                     627 ps after clock-to-output, setup and derate
+address register to SRAM                     1       50 ps setup behind the copy multiplexer, with the
+                                                     SRAM clocked 40 ps ahead for the 50 ps hold
+load port inputs to the entry registers      1       400 ps outside, leaving 833.33 − 400 − 27 − 35
+                                                     = 371 ps for the input buffer and wire to the
+                                                     entry registers at the SRAM band
+broadcast to the eight tiles' inputs         1       at most 112 µm (18 ps of M4) and a fanout of 8,
+                                                     within about 604 ps after clock-to-output, the
+                                                     tile's pin-to-register delay and setup, and
+                                                     derate
+link input, stage to stage, output           1 each  on the fabric clock, unchanged: 664, 1,471 and
+                                                     673 ps for about 77 µm each
+clock crossings                              —       bounded by 833.33 ps, the functional core period
+MAC multiply, accumulate                     1 each  the clock-setting paths of the tile
+===========================================  ======  ==================================================
+
+The tile's constraints give the outside 20% of 833.33 ps (166.7 ps) at every
+functional port and 30% (250 ps) at the scan ports. The tile keeps
+833.33 − 166.7 − 27 = 640 ps from an input pin to its register and from its
+output register to a pin, and ``stall`` keeps 583 ps to the clock gates'
+enables after their 57 ps setup.
+
+Floorplan and abstract
+~~~~~~~~~~~~~~~~~~~~~~
+
+The tile takes the 1.125 GHz grade's outline (45.79 x 89.64 µm) as a fixed
+input. That outline was sized at 58% from release 1.0's synthesis. The
+grade's synthesis reads the faster clock and grows, so sizing the tile from
+it would widen the top by about 4 µm and miss the die area. The grade keeps
+its standard-cell area within 5% of release 1.0's 2,330.6 µm² in the same
+outline, with threshold swaps ahead of upsizing. Utilization is reported as
+measured. The tile's pin order is kept.
+
+The top keeps the abstract of releases 1.1 to 1.3 (ports, pin shapes, pin
+order and outline). Its floorplan takes every signal pin from the release 1.1
+top, which make builds from that release's commit, and sign-off's frozen
+check compares the grade's top with it. The tiles, SRAMs, grid and bumps stay
+where the 1.125 GHz grade put them. Placement, clock trees, scan chains and
+spare cells are laid out again, and each spare cluster is centred where
+release 1.2's placement put it.

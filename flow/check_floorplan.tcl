@@ -143,11 +143,12 @@ if {$level eq "mxu_tile"} {
 
 if {$level eq "mxu_tile"} {
 
-  # tile: upright, twice as tall as wide, 58% used by the synthesized cells
+  # tile: upright, twice as tall as wide, in the outline that release 1.0 sized at 58%
   set aspect [expr {$core_height / $core_width}]
   set utilization [expr {100.0 * $cell_area / ($core_width * $core_height)}]
   check {$aspect >= 1.9 && $aspect <= 2.1} "core [format %.2f $core_width] x [format %.2f $core_height] um, aspect [format %.2f $aspect], upright about 1:2"
-  check {$::env(CORE_UTILIZATION) == 58} "outline sized for 58% (setting $::env(CORE_UTILIZATION))"
+  check {abs($die_width - 45.792) < 0.001 && abs($die_height - 89.64) < 0.001} \
+    "die [format %.3f $die_width] x [format %.3f $die_height] um, the outline of the 1.125 GHz grade"
   check {$utilization >= 58 && $utilization <= 68} "placed utilization [format %.1f $utilization]%, from 58% plus at most 10 points of taps and repair"
   check {[llength $macros] == 0} "no macros in the tile"
 

@@ -22,18 +22,27 @@ foreach inst [$block getInsts] {
 set micron [$block getDbUnitsPerMicron]
 set area [expr {double($area) / $micron / $micron}]
 
-# upright outline at the planned utilization and aspect
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set aspect $::env(CORE_ASPECT_RATIO)
-set site [[lindex [$db getLibs] 0] findSite asap7sc7p5t]
-set site_width [expr {double([$site getWidth]) / $micron}]
-set row_height [expr {double([$site getHeight]) / $micron}]
-set core_width [expr {sqrt($area / $utilization / $aspect)}]
-set sites [expr {int(ceil($core_width / $site_width))}]
-set rows [expr {2 * int(ceil($aspect * $core_width / $row_height / 2))}]
-initialize_floorplan -site asap7sc7p5t -rows $rows -sites $sites -core_space 1.08
+# the outline given as a fixed input (die and core in um), or else sized upright at the planned
+# utilization and aspect
+set db_site [[lindex [$db getLibs] 0] findSite asap7sc7p5t]
+if {[info exists ::env(CORE_AREA)] && $::env(CORE_AREA) ne ""} {
+  initialize_floorplan -site asap7sc7p5t -die_area $::env(DIE_AREA) -core_area $::env(CORE_AREA)
+} else {
+  set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
+  set aspect $::env(CORE_ASPECT_RATIO)
+  set site_width [expr {double([$db_site getWidth]) / $micron}]
+  set row_height [expr {double([$db_site getHeight]) / $micron}]
+  set core_width [expr {sqrt($area / $utilization / $aspect)}]
+  set sites [expr {int(ceil($core_width / $site_width))}]
+  set rows [expr {2 * int(ceil($aspect * $core_width / $row_height / 2))}]
+  initialize_floorplan -site asap7sc7p5t -rows $rows -sites $sites -core_space 1.08
+}
 source $platform/openRoad/make_tracks.tcl
-puts "cell area [format %.1f $area] um2 in [format %.2f [expr {$sites * $site_width}]] x [format %.2f [expr {$rows * $row_height}]] um of core"
+set core [$block getCoreArea]
+set core_width [expr {double([$core dx]) / $micron}]
+set core_height [expr {double([$core dy]) / $micron}]
+puts "cell area [format %.1f $area] um2 in [format %.2f $core_width] x [format %.2f $core_height] um of core,\
+  [format %.1f [expr {100.0 * $area / $core_width / $core_height}]]% utilization"
 
 # taps and row ends
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R

@@ -70,21 +70,27 @@ set table [open $::env(RESULTS_DIR)/spare_cells.txt w]
 puts $table "name cell cluster x y"
 foreach {cluster module flops} $clusters {
 
-  # the cluster's centre: the median of the module's placed cells
-  set x_centres {}
-  set y_centres {}
-  foreach inst [$block getInsts] {
-    if {[string match "$module.*" [$inst getName]] && [$inst isPlaced] && ![[$inst getMaster] isBlock]} {
-      set box [$inst getBBox]
-      lappend x_centres [expr {([$box xMin] + [$box xMax]) / 2}]
-      lappend y_centres [expr {([$box yMin] + [$box yMax]) / 2}]
+  # the cluster's centre: a given place (um), or the median of the module's placed cells
+  if {[info exists ::env(SPARE_CENTRES)] && [dict exists $::env(SPARE_CENTRES) $cluster]} {
+    lassign [dict get $::env(SPARE_CENTRES) $cluster] centre_x centre_y
+    set centre_x [expr {round($centre_x * $micron)}]
+    set centre_y [expr {round($centre_y * $micron)}]
+  } else {
+    set x_centres {}
+    set y_centres {}
+    foreach inst [$block getInsts] {
+      if {[string match "$module.*" [$inst getName]] && [$inst isPlaced] && ![[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend x_centres [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend y_centres [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
     }
+    if {[llength $x_centres] == 0} {
+      error "spare cells: $module has no placed cells to put the $cluster cluster beside"
+    }
+    set centre_x [lindex [lsort -integer $x_centres] [expr {[llength $x_centres] / 2}]]
+    set centre_y [lindex [lsort -integer $y_centres] [expr {[llength $y_centres] / 2}]]
   }
-  if {[llength $x_centres] == 0} {
-    error "spare cells: $module has no placed cells to put the $cluster cluster beside"
-  }
-  set centre_x [lindex [lsort -integer $x_centres] [expr {[llength $x_centres] / 2}]]
-  set centre_y [lindex [lsort -integer $y_centres] [expr {[llength $y_centres] / 2}]]
 
   # the spares in turn by kind, so that each tie's group holds a mix
   set kinds {}

@@ -19,21 +19,21 @@ step() {
 }
 
 # sources, lock, testbench, its mutants and coverage at each level
-for level in mxu_tile mxu; do
+for level in mxu_tile_1200 mxu_1200; do
   step "$level: lock, design, bench, mutants, coverage" signoff run signoff/$level.toml --only lock,design,bench,mutants,coverage -j 6 --out build/signoff/$level.bench
 done
 
 # the tile through placement; each step stops on an unconstrained endpoint, a name that matches
 # nothing, an illegal macro or an unconnected supply
-step "mxu_tile: layout through placement" make -s tile-place
-step "mxu_tile: placed netlist equals the sources" make -s tile-equiv
+step "mxu_tile_1200: layout through placement" make -s tile-place
+step "mxu_tile_1200: placed netlist equals the sources" make -s tile-equiv
 
 # the top on the tile's views
-step "mxu: layout through placement" make -s top-place
-step "mxu: scan reorder keeps each flop's logic loads, and fails on its bad copies" make -s test-scan-reorder
+step "mxu_1200: layout through placement" make -s top-place
+step "mxu_1200: scan reorder keeps each flop's logic loads, and fails on its bad copies" make -s test-scan-reorder
 
 # constraints and taps of each placed level
-for level in mxu_tile mxu; do
+for level in mxu_tile_1200 mxu_1200; do
   step "$level: early sign-off" signoff run signoff/$level.toml --early build/$level/5_place.def
 done
 

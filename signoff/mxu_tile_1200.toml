@@ -1,4 +1,4 @@
-include = "signoff/mxu_tile.limits.toml"
+include = "signoff/mxu_tile_1200.limits.toml"
 design = "designs/mxu_tile.json"
 
 # the build folder, which a run of the flow elsewhere names by -D build=FOLDER
@@ -6,9 +6,9 @@ design = "designs/mxu_tile.json"
 build = "build"
 
 [files]
-synth = "$build/mxu_tile/synth.v"
-def = "$build/mxu_tile/final.def"
-gds = "$build/mxu_tile/final.gds"
+synth = "$build/mxu_tile_1200/synth.v"
+def = "$build/mxu_tile_1200/final.def"
+gds = "$build/mxu_tile_1200/final.gds"
 
 [[mode]]
 name = "func"
@@ -48,7 +48,7 @@ ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched after synthesis"
 
-# outline frozen with the RTL
+# the outline of the 1.125 GHz grade, a fixed input of the layout
 [[goal]]
 figure = "die_width_um"
 min = 45.79
@@ -58,3 +58,13 @@ max = 45.80
 figure = "die_height_um"
 min = 89.63
 max = 89.65
+
+# the grade's standard-cell area within 5% of release 1.0's 2,330.6 um2 in the same outline
+[[goal]]
+figure = "cell_area_um2"
+max = 2447.1
+
+# energy per core cycle at most 5% above release 1.3's 119.6 pJ: the tile's share at 1.2 GHz
+[[goal]]
+figure = "power_mw"
+max = 8.53

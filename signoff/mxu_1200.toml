@@ -1,4 +1,4 @@
-include = "signoff/mxu.limits.toml"
+include = "signoff/mxu_1200.limits.toml"
 design = "design.json"
 patience = 4
 
@@ -9,13 +9,13 @@ build = "build"
 stage = "final"
 
 [files]
-synth = "$build/mxu/synth.v"
-def = "$build/mxu/$stage.def"
-gds = "$build/mxu/$stage.gds"
+synth = "$build/mxu_1200/synth.v"
+def = "$build/mxu_1200/$stage.def"
+gds = "$build/mxu_1200/$stage.gds"
 
-# the tile's power under the sustained workload (test=workload, seed 2) at TT, from the tile's own run
+# the grade's tile power under the sustained workload (test=workload, seed 2) at TT, from the tile's own run
 [power]
-macro_mw.mxu_tile = 7.62
+macro_mw.mxu_tile = 8.33
 
 # the bump array on M9: a staggered array of 16 um pads, 43.2 um apart for each rail and centred on the
 # die, each fed at three points along the strap under its pad
@@ -116,9 +116,9 @@ model = ["model/sram/fakeram7_256x32.sv"]
 
 [[macro]]
 name = "mxu_tile"
-lef = "$build/mxu_tile/mxu_tile.lef"
-gds = "$build/mxu_tile/final.gds"
-lib = { slow = "$build/mxu_tile/mxu_tile.SS.lib", typical = "$build/mxu_tile/mxu_tile.TT.lib", fast = "$build/mxu_tile/mxu_tile.FF.lib" }
+lef = "$build/mxu_tile_1200/mxu_tile.lef"
+gds = "$build/mxu_tile_1200/final.gds"
+lib = { slow = "$build/mxu_tile_1200/mxu_tile.SS.lib", typical = "$build/mxu_tile_1200/mxu_tile.TT.lib", fast = "$build/mxu_tile_1200/mxu_tile.FF.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -165,7 +165,7 @@ scheme = "qualified"
 from = ["u_host.u_status.snapshot"]
 reason = "the status snapshot is held while the request is high, and the fabric copy loads only when the synchronized request is seen"
 
-# die frozen with the RTL
+# the outline of the 1.125 GHz grade, so that the block drops into the same slot
 [[goal]]
 figure = "die_width_um"
 min = 215.34
@@ -176,22 +176,13 @@ figure = "die_height_um"
 min = 314.54
 max = 314.56
 
-# release 1.2 keeps the abstract of release 1.1, so that the block drops into the same slot: its ports,
-# pin shapes, pin order and outline, against the release 1.1 top that make builds from its commit
+# the abstract of releases 1.1 to 1.3 (ports, pin shapes, pin order and outline), against the release 1.1
+# top that make builds from its commit
 [frozen]
 start = "$build/release-1.1/mxu_inject/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 
-# release 1.2 against release 1.1 (setup +31.4 ps at SS, hold +3.9 ps at FF, 134.72 mW at TT under the
-# workload); the cell counts of its targets are the project's own, in the run record
-[[goal]]
-figure = "setup_slack_ns"
-min = 0.060
-
-[[goal]]
-figure = "hold_slack_ns"
-min = 0.003878
-
+# energy per core cycle at most 5% above release 1.3's 119.6 pJ, so at most 150.7 mW at 1.2 GHz
 [[goal]]
 figure = "power_mw"
-max = 134.72
+max = 150.7
