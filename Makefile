@@ -54,7 +54,8 @@ test-flat-timing: $(TOP)/flat_timing_stall_cut.fail $(TOP)/flat_timing_broadcast
 check-floorplan: $(TILE)/floorplan.pass $(TOP)/floorplan.pass $(TOP)/floorplan_final.pass
 test-check-floorplan: $(TILE)/floorplan_north_pin.fail $(TILE)/floorplan_slvt_share.fail $(TOP)/floorplan_upright_south_tile.fail \
 	$(TOP)/floorplan_wide_channel.fail $(TOP)/floorplan_macro_power.fail $(TILE)/floorplan_low_utilization.fail \
-	$(TILE)/floorplan_square_tile.fail $(TILE)/floorplan_grid_on_m7.fail $(TILE)/floorplan_routing_layer.fail
+	$(TILE)/floorplan_square_tile.fail $(TILE)/floorplan_grid_on_m7.fail $(TILE)/floorplan_routing_layer.fail \
+	$(TILE)/floorplan_wide_tile.fail
 
 # the landing checks
 test:
@@ -74,17 +75,25 @@ signoff:
 	[ $$tile -eq 0 ] && [ $$top -eq 0 ]
 
 # release 1.1 built from its commit in a worktree under the build folder: the start of the top's frozen
-# abstract, which releases 1.2 and 1.3 kept, and the pins that the top's floorplan takes
+# abstract, which releases 1.2 and 1.3 kept, and the pins that the top's floorplan takes; its tile is
+# release 1.0's, unchanged up to 1.3, whose pins the grade's tile takes
 RELEASE_1_1 = $(BUILD)/release-1.1
 RELEASE_1_1_COMMIT = 937af92e577ed15fd7bebae20791fcdaa7835d71
 .PHONY: release-1.1
 release-1.1: $(RELEASE_1_1)/mxu_inject/final.def
 
-$(RELEASE_1_1)/mxu_inject/final.def:
+define release_1_1_make
 	git worktree prune
 	test -d $(RELEASE_1_1)/src || git worktree add --detach $(RELEASE_1_1)/src $(RELEASE_1_1_COMMIT)
 	test "$$(git -C $(RELEASE_1_1)/src rev-parse HEAD)" = $(RELEASE_1_1_COMMIT) && git -C $(RELEASE_1_1)/src diff --quiet HEAD
-	env -u MAKEFLAGS -u MFLAGS $(MAKE) -C $(RELEASE_1_1)/src BUILD=$(abspath $(RELEASE_1_1)) THREADS=$(THREADS) eco-final
+	env -u MAKEFLAGS -u MFLAGS $(MAKE) -C $(RELEASE_1_1)/src BUILD=$(abspath $(RELEASE_1_1)) THREADS=$(THREADS) $(1)
+endef
+
+$(RELEASE_1_1)/mxu_inject/final.def:
+	$(call release_1_1_make,eco-final)
+
+$(RELEASE_1_1)/mxu_tile/final.def:
+	$(call release_1_1_make,tile-final)
 
 # tile
 $(TILE)/%: export DESIGN_NAME = mxu_tile
@@ -129,14 +138,17 @@ $(TILE)/%: export PLACE_KEEP_REPAIRS =
 $(TILE)/%: export HOLD_MISSED_ONLY =
 $(TILE)/%: export SPARE_CELLS =
 $(TILE)/%: export SPARE_CENTRES =
-$(TILE)/%: export PIN_PLACEMENT_DEF =
+# the pins of the released tile, whose order the grade keeps
+$(TILE)/%: export PIN_PLACEMENT_DEF = $(RELEASE_1_1)/mxu_tile/final.def
+$(TILE)/settings: LEVEL_SETTINGS = PIN_PLACEMENT_DEF
 $(TILE)/%: export ROUTED_HOLD_MARGIN =
 
 $(TILE)/synth.v: $(addprefix $(SOURCE)/,$(TILE_RTL)) $(SOURCE)/constraints/mxu_tile.sdc $(SOURCE)/tools/synth.tcl
 	mkdir -p $(TILE)/reports
 	$(call synthesize,mxu_tile,$(TILE_RTL),constraints/mxu_tile.sdc)
 
-$(TILE)/1_floorplan.odb: $(TILE)/synth.v $(TILE)/settings $(SOURCE)/flow/mxu_tile.floorplan.tcl $(SOURCE)/flow/read_libraries.tcl
+$(TILE)/1_floorplan.odb: $(TILE)/synth.v $(TILE)/settings $(SOURCE)/flow/mxu_tile.floorplan.tcl $(SOURCE)/flow/read_libraries.tcl \
+		$(SOURCE)/flow/released_pins.tcl $(RELEASE_1_1)/mxu_tile/final.def
 	$(call layout_step,flow/mxu_tile.floorplan.tcl)
 
 $(TILE)/2_pdn.odb: $(TILE)/1_floorplan.odb $(SOURCE)/flow/mxu_tile.pdn.tcl
@@ -204,7 +216,9 @@ $(TOP)/%: export SRAM_CLOCK_EXTRA = 2
 # never earlier than the latest register less the specification's 100 ps spread and 20 ps for routing
 $(TOP)/%: export CLOCK_SPREAD_LIMIT = 100
 $(TOP)/%: export SRAM_CLOCK_MARGIN = 20
-$(TOP)/%: export SETUP_MARGIN = 70
+# repair aims at 25 ps at SS: the load port's 400 ps budget leaves its entry registers about 47 ps at
+# best, so a higher aim would only add buffers
+$(TOP)/%: export SETUP_MARGIN = 25
 $(TOP)/%: export HOLD_MARGIN = 12
 $(TOP)/%: export ROUTING_ADJUSTMENT = 0.25
 # signal wires estimated as the M6 and M7 that the long buses of the band, the spine and the link take
@@ -231,6 +245,7 @@ $(TOP)/synth.v: $(addprefix $(SOURCE)/,$(TOP_RTL)) $(SOURCE)/constraints/mxu.sdc
 	$(call synthesize,mxu,$(TOP_RTL),constraints/mxu.sdc,$(SRAM_LIBS) $(TILE)/mxu_tile.SS.lib,mxu_tile)
 
 $(TOP)/1_floorplan.odb: $(TOP)/synth.v $(TOP)/settings $(SOURCE)/flow/mxu.floorplan.tcl $(SOURCE)/flow/read_libraries.tcl \
+		$(SOURCE)/flow/released_pins.tcl \
 		$(RELEASE_1_1)/mxu_inject/final.def \
 		$(foreach view,$(SRAM_VIEWS),$(view).SS.lib $(view).TT.lib $(view).FF.lib)
 	$(call layout_step,flow/mxu.floorplan.tcl)
@@ -254,7 +269,7 @@ $(TOP)/10_routed.odb: $(TOP)/10_fill.odb $(SOURCE)/flow/final.tcl
 	CORNERS="SS FF" FINAL_OUTPUT=10_routed $(call layout_step,flow/final.tcl,placement routed route_violations setup hold limits)
 
 $(TOP)/routed_signoff/parasitics/FF.spef: $(TOP)/10_routed.odb
-	signoff run signoff/mxu.toml -D build=$(BUILD) -D stage=10_routed --only parasitics --out $(TOP)/routed_signoff \
+	signoff run signoff/mxu_1200.toml -D build=$(BUILD) -D stage=10_routed --only parasitics --out $(TOP)/routed_signoff \
 		> $(TOP)/routed_signoff.log 2>&1 || { tail -5 $(TOP)/routed_signoff.log; exit 1; }
 
 $(TOP)/11_hold.odb: $(TOP)/10_routed.odb $(TOP)/routed_signoff/parasitics/FF.spef $(SOURCE)/flow/hold_eco.tcl \
@@ -380,6 +395,9 @@ expect_failure = DEF=$*/5_place.def BAD_DEF=$*/$(1).def openroad -no_init -exit 
 %/floorplan_square_tile.fail: %/5_place.odb $(SOURCE)/flow/check_floorplan.tcl $(SOURCE)/tests/cases/floorplan_square_tile.tcl
 	$(call expect_failure,floorplan_square_tile,core)
 
+%/floorplan_wide_tile.fail: %/5_place.odb $(SOURCE)/flow/check_floorplan.tcl $(SOURCE)/tests/cases/floorplan_wide_tile.tcl
+	$(call expect_failure,floorplan_wide_tile,die)
+
 %/floorplan_grid_on_m7.fail: %/5_place.odb $(SOURCE)/flow/check_floorplan.tcl $(SOURCE)/tests/cases/floorplan_grid_on_m7.tcl
 	$(call expect_failure,floorplan_grid_on_m7,grid on M1)
 
@@ -388,7 +406,7 @@ expect_failure = DEF=$*/5_place.def BAD_DEF=$*/$(1).def openroad -no_init -exit 
 
 # a configuration that gives the tiles no power must fail the check
 %/floorplan_macro_power.fail: %/5_place.odb $(SOURCE)/flow/check_floorplan.tcl $(SOURCE)/tests/cases/macro_power_missing.toml
-	DEF=$*/5_place.def POWER_CONFIGS="signoff/mxu.limits.toml tests/cases/macro_power_missing.toml" \
+	DEF=$*/5_place.def POWER_CONFIGS="signoff/mxu_1200.limits.toml tests/cases/macro_power_missing.toml" \
 		openroad -no_init -exit flow/check_floorplan.tcl > $*/floorplan_macro_power.log 2>&1 \
 		&& exit 1; grep -q -F 'FAIL  every placed macro has a power' $*/floorplan_macro_power.log \
 		&& echo 'fails as it must: every placed macro has a power' && touch $@
@@ -577,7 +595,7 @@ $(METAL)/mxu_metal_change.png: $(METAL)/final.def $(METAL)/spares_used.txt $(SOU
 	$(call cell_picture,$<,$(METAL)/spares_used.txt,0.04,$(METAL)/eco_nets.txt)
 
 # maps of the static drop on both rails from one sign-off run, over the die of the level that it judged
-DROP_RUN ?= build/signoff/mxu
+DROP_RUN ?= build/signoff/mxu_1200
 DROP_DEF ?= $(TOP)/final.def
 DROP_MAPS = $(BUILD)/drop_maps/$(notdir $(DROP_RUN))
 .PHONY: drop-maps

@@ -219,6 +219,9 @@ Clock         func period            shift   Setup / hold  Domain
                                                            registers, fabric link
 ============  =====================  ======  ============  ==============================
 
+The 1.2 GHz grade runs ``core_clk`` at 833.33 ps and keeps every other figure
+of this table (see `Speed grade 1.2 GHz`_).
+
 The clocks are asynchronous to each other. ``core_clk`` enters at the centre
 of the north edge, drops to the spine's centre on M7 and branches along the
 spine to the eight tiles' clock pins and the top's regions. The top clocks its
@@ -297,7 +300,7 @@ neither lose nor invent a start. The longest path that a reset must clear is
 the other domain's synchronizer, up to three ``fab_clk`` edges (5.0 ns),
 followed by one edge in reset (1.7 ns). The *Hamal-MXU interface* document,
 section Resets, requires each reset to last at least 16 ``core_clk`` cycles
-and at least 8 ``fab_clk`` cycles. Together these mean at least 14.2 ns,
+and at least 8 ``fab_clk`` cycles. Together these mean at least 14.2 ns (13.3 ns in the 1.2 GHz grade),
 about twice what the synchronizers need.
 
 A start write takes a copy of the five configuration registers on the fabric
@@ -585,7 +588,7 @@ Targets
 ============================================  ==============================================
 Target                                        Value
 ============================================  ==============================================
-core clock at SS, 0.63 V, 100 °C              1.125 GHz
+core clock at SS, 0.63 V, 100 °C              1.125 GHz, and 1.2 GHz in the second grade
 throughput                                    at least 64P MACs per cycle
 ``fault`` after a group's last drained value  at most 7 cycles without back-pressure
 tile outline                                  rectangle, aspect about 1:2, 58% utilization
@@ -897,9 +900,12 @@ the crossings' bound follow from it; the budgets of the top's ports do not.
 Budgets at 833.33 ps
 ~~~~~~~~~~~~~~~~~~~~
 
-The figures of `Timing budgets`_ are used again. Every top path loses
-55.6 ps against the 1.125 GHz grade, since the port budgets keep their
-values in picoseconds.
+The figures of `Timing budgets`_ are used again. A core-clock path of the
+top that ends or starts at a port with a budget, or that has the whole
+cycle, loses 55.6 ps against the 1.125 GHz grade, since the port budgets
+keep their values in picoseconds. A scan port loses 38.9 ps, since its 30%
+share shrinks with the period, and a path inside a tile from or to its pins
+loses 44.4 ps. The fabric clock's paths lose nothing.
 
 ===========================================  ======  ==================================================
 Path                                         Cycles  Budget and derivation
@@ -909,19 +915,20 @@ Path                                         Cycles  Budget and derivation
                                                      M7 of that length adds 60 ps.
 stall replica to the tiles' clock gates      1       833.33 − 27 − 110 − 65 setup − 50 for the clock
                                                      gates' earlier clock = 581 ps, 553 ps after
-                                                     derate. The top's part fits the 167 ps share, and
-                                                     the tile keeps about 485 ps for its buffer tree.
+                                                     derate. The tile's own share, 80% of the period
+                                                     less the same terms, leaves about 500 ps after
+                                                     derate for its buffer tree.
 SRAM to read register                        1       240 + 35 + 27 = 302 ps of 833.33, with the read
                                                      register beside the SRAM
 read register to tile port register          1       about 200 µm of M7 (28 ps unbuffered) within
-                                                     627 ps after clock-to-output, setup and derate
+                                                     630 ps after clock-to-output, setup and derate
 address register to SRAM                     1       50 ps setup behind the copy multiplexer, with the
                                                      SRAM clocked 40 ps ahead for the 50 ps hold
 load port inputs to the entry registers      1       400 ps outside, leaving 833.33 − 400 − 27 − 35
                                                      = 371 ps for the input buffer and wire to the
                                                      entry registers at the SRAM band
 broadcast to the eight tiles' inputs         1       at most 112 µm (18 ps of M4) and a fanout of 8,
-                                                     within about 604 ps after clock-to-output, the
+                                                     within about 607 ps after clock-to-output, the
                                                      tile's pin-to-register delay and setup, and
                                                      derate
 link input, stage to stage, output           1 each  on the fabric clock, unchanged: 664, 1,471 and
@@ -933,8 +940,18 @@ MAC multiply, accumulate                     1 each  the clock-setting paths of 
 The tile's constraints give the outside 20% of 833.33 ps (166.7 ps) at every
 functional port and 30% (250 ps) at the scan ports. The tile keeps
 833.33 − 166.7 − 27 = 640 ps from an input pin to its register and from its
-output register to a pin, and ``stall`` keeps 583 ps to the clock gates'
-enables after their 57 ps setup.
+output register to a pin, and ``stall`` keeps about 500 ps to the clock
+gates' enables (see *Tile port budgets*). The top spends about 150 ps outside
+a tile input, so the share leaves 16.7 ps of margin where the 1.125 GHz grade
+left 28 ps. The share is kept at 20% all the same, because it bounds the
+tile's own paths as well. The stall path is judged whole by the flat timing,
+since the top's part of it measured 247 ps in release 1.3 (the replica for
+tile 4 stands about 167 µm from that tile's pin), over its 167 ps share.
+
+The top's drop scales with its power. Release 1.3 dropped 1.23% at
+134.55 mW, and the grade's tiles (8.33 mW each against 7.62) and SRAMs
+(6.7% more) bring the top to about 145 mW, so about 1.32% is expected
+against the top's 1.5%. The 1.125 GHz grade's aim of 1.3% is not kept.
 
 Floorplan and abstract
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -944,8 +961,11 @@ input. That outline was sized at 58% from release 1.0's synthesis. The
 grade's synthesis reads the faster clock and grows, so sizing the tile from
 it would widen the top by about 4 µm and miss the die area. The grade keeps
 its standard-cell area within 5% of release 1.0's 2,330.6 µm² in the same
-outline, with threshold swaps ahead of upsizing. Utilization is reported as
-measured. The tile's pin order is kept.
+outline, with threshold swaps ahead of upsizing, which allows up to 64.1%
+of the core. Utilization is reported as measured. The tile keeps release
+1.0's pins: its floorplan reads every signal pin's layer, shape and place
+from the release 1.0 tile that the release 1.1 build holds, and sign-off's
+frozen check compares the grade's tile with it.
 
 The top keeps the abstract of releases 1.1 to 1.3 (ports, pin shapes, pin
 order and outline). Its floorplan takes every signal pin from the release 1.1

@@ -187,7 +187,7 @@ if {$level eq "mxu_tile"} {
   check {[llength $illegal] == 0} "macros inside the core, on the grid, fixed and apart[expr {[llength $illegal] ? ": [lrange $illegal 0 4]" : ""}]"
 
   # every placed macro draws its power in the drop analysis, the tiles' included
-  set configs {signoff/mxu.limits.toml signoff/mxu.toml}
+  set configs {signoff/mxu_1200.limits.toml signoff/mxu_1200.toml}
   if {[info exists ::env(POWER_CONFIGS)]} {
     set configs $::env(POWER_CONFIGS)
   }

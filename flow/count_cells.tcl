@@ -538,7 +538,7 @@ if {$power_run} {
 
   # the sign-off adds each macro's stated power to what its Liberty gives, and the tiles' Liberty gives none
   set repository [file dirname [file dirname [file normalize [info script]]]]
-  set configuration [list $repository/signoff/mxu.toml $repository/signoff/mxu.limits.toml]
+  set configuration [list $repository/signoff/mxu_1200.toml $repository/signoff/mxu_1200.limits.toml]
   if {[info exists ::env(SIGNOFF_CONFIG)] && $::env(SIGNOFF_CONFIG) ne ""} {
     set configuration $::env(SIGNOFF_CONFIG)
   }

@@ -22,21 +22,8 @@ foreach inst [$block getInsts] {
 set micron [$block getDbUnitsPerMicron]
 set area [expr {double($area) / $micron / $micron}]
 
-# the outline given as a fixed input (die and core in um), or else sized upright at the planned
-# utilization and aspect
-set db_site [[lindex [$db getLibs] 0] findSite asap7sc7p5t]
-if {[info exists ::env(CORE_AREA)] && $::env(CORE_AREA) ne ""} {
-  initialize_floorplan -site asap7sc7p5t -die_area $::env(DIE_AREA) -core_area $::env(CORE_AREA)
-} else {
-  set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-  set aspect $::env(CORE_ASPECT_RATIO)
-  set site_width [expr {double([$db_site getWidth]) / $micron}]
-  set row_height [expr {double([$db_site getHeight]) / $micron}]
-  set core_width [expr {sqrt($area / $utilization / $aspect)}]
-  set sites [expr {int(ceil($core_width / $site_width))}]
-  set rows [expr {2 * int(ceil($aspect * $core_width / $row_height / 2))}]
-  initialize_floorplan -site asap7sc7p5t -rows $rows -sites $sites -core_space 1.08
-}
+# the outline given as a fixed input (die and core in um)
+initialize_floorplan -site asap7sc7p5t -die_area $::env(DIE_AREA) -core_area $::env(CORE_AREA)
 source $platform/openRoad/make_tracks.tcl
 set core [$block getCoreArea]
 set core_width [expr {double([$core dx]) / $micron}]
@@ -59,6 +46,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set ports [get_ports [list "scan_in\[$chain\]" "scan_out\[$chain\]"]]
   set_io_pin_constraint -pin_names $ports -region bottom:[expr {$chain * $width / $chains}]-[expr {($chain + 1) * $width / $chains}]
 }
-place_pins -hor_layers M4 -ver_layers M5 -exclude left:* -exclude right:* -exclude top:*
+# a released tile keeps its pin order, each signal pin's layer, shape and place read from its DEF
+if {[info exists ::env(PIN_PLACEMENT_DEF)] && $::env(PIN_PLACEMENT_DEF) ne ""} {
+  source flow/released_pins.tcl
+} else {
+  place_pins -hor_layers M4 -ver_layers M5 -exclude left:* -exclude right:* -exclude top:*
+}
 
 write_db $::env(RESULTS_DIR)/1_floorplan.odb

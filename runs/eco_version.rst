@@ -178,7 +178,7 @@ Timing of the changed paths
 ---------------------------
 
 On sign-off's extraction, fabric clock, the worst path into each register
-(laypnr, both releases read alike):
+(the router's timer, both releases read alike):
 
 .. list-table::
    :header-rows: 1

@@ -48,6 +48,12 @@ ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched after synthesis"
 
+# the abstract of release 1.0's tile, unchanged up to release 1.3 (ports, pin shapes, pin order and
+# outline), against the release 1.1 tile that make builds from its commit
+[frozen]
+start = "$build/release-1.1/mxu_tile/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+
 # the outline of the 1.125 GHz grade, a fixed input of the layout
 [[goal]]
 figure = "die_width_um"
