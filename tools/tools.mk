@@ -40,3 +40,16 @@ simulate_netlist_run = $(POPPY) sim -f $(2) --top $(1) --threads 4 --build-threa
 
 # one that stops make where the run fails
 simulate_netlist = $(call simulate_netlist_run,$(1),$(2)) || { tail -20 $(basename $@).log; exit 1; }
+
+# runs of testbench $(1) on the file list $(2) from one compile, one for each line "NAME +PLUSARG ..." of $(3), from X
+# and without delays; each leaves its output in $(4)/NAME.log and its exit code in $(4)/NAME.status, the simulator's
+# own log is $(4)/simulator.log, and the exit code is 0 only if every run's is
+simulate_runs = rm -rf $(4) && mkdir -p $(4) && cut -d ' ' -f 2- $(3) > $(4)/plusargs.txt && \
+	( $(POPPY) batch --plain -f $(2) --top $(1) --lanes $(4)/plusargs.txt --out $(4)/simulator -j 4 --threads 1 \
+		--timeout 600 --timescale 1ns/1ps -nospecify > $(4)/simulator.log 2>&1; status=$$?; row=0; \
+	while read -r name plusargs; do \
+		mkdir -p $$(dirname $(4)/$$name); \
+		cat $(4)/simulator/rows/$$row/stdout $(4)/simulator/rows/$$row/stderr > $(4)/$$name.log 2> /dev/null; \
+		sed -n "s/^$$row V EXIT status=//p" $(4)/simulator/records.txt > $(4)/$$name.status 2> /dev/null; \
+		row=$$((row + 1)); \
+	done < $(3); exit $$status )
