@@ -65,10 +65,10 @@ test:
 # abstract the top keeps, the project's own checks and their bad inputs, then both judged, the tile first,
 # since the top's sign-off reads the tile's views
 signoff:
-	rm -rf $(TILE) $(TOP) $(BUILD)/sram $(SCAN)
+	rm -rf $(TILE) $(TOP) $(BUILD)/sram $(SCAN) $(BUILD)/ratios
 	$(MAKE) tile-final tile-equiv top-final release-1.1
-	$(MAKE) flat-timing check-floorplan xcheck scan-shift test-flat-timing test-check-floorplan test-scan-shift \
-		test-handoff test-scan-reorder
+	$(MAKE) flat-timing check-floorplan check-grid xcheck scan-shift crossing-ratios test-flat-timing test-check-floorplan \
+		test-check-grid test-scan-shift test-handoff test-scan-reorder test-crossing-ratios
 	tile=0; top=0; \
 	signoff run signoff/mxu_tile_1200.toml -D build=$(BUILD) -j $(THREADS) || tile=$$?; \
 	signoff run signoff/mxu_1200.toml -D build=$(BUILD) -j $(THREADS) || top=$$?; \
@@ -419,6 +419,36 @@ expect_failure = DEF=$*/5_place.def BAD_DEF=$*/$(1).def openroad -no_init -exit 
 
 %/floorplan_upright_south_tile.fail: %/5_place.odb $(SOURCE)/flow/check_floorplan.tcl $(SOURCE)/tests/cases/floorplan_upright_south_tile.tcl
 	$(call expect_failure,floorplan_upright_south_tile,tiles 0 to 3 upright)
+
+# the supply pins and the whole power grid of each level against the released layout that make builds
+# from release 1.1's commit (its tile is release 1.0's): the grade keeps the grid and the bumps
+GRID_COMPARE = python3 flow/grid_compare.py
+.PHONY: check-grid test-check-grid
+check-grid: $(TILE)/grid.pass $(TOP)/grid.pass
+test-check-grid: $(TOP)/grid_moved_strap.fail
+
+$(TILE)/grid.pass: $(TILE)/final.odb $(RELEASE_1_1)/mxu_tile/final.def $(SOURCE)/flow/grid_compare.py
+	$(GRID_COMPARE) --start $(RELEASE_1_1)/mxu_tile/final.def --final $(TILE)/final.def --layers M1 M2 M3 M4 M5 M6 \
+		> $(basename $@).log 2>&1 || { cat $(basename $@).log; exit 1; }
+	cat $(basename $@).log
+	touch $@
+
+$(TOP)/grid.pass: $(TOP)/final.odb $(RELEASE_1_1)/mxu_inject/final.def $(SOURCE)/flow/grid_compare.py
+	$(GRID_COMPARE) --start $(RELEASE_1_1)/mxu_inject/final.def --final $(TOP)/final.def --layers M1 M2 M3 M4 M5 M6 M7 M8 M9 \
+		> $(basename $@).log 2>&1 || { cat $(basename $@).log; exit 1; }
+	cat $(basename $@).log
+	touch $@
+
+# a copy of the top whose first M9 strap stands one track to the east must fail the comparison
+$(TOP)/grid_moved_strap.fail: $(TOP)/final.odb $(SOURCE)/flow/grid_compare.py
+	awk '!done && $$1 == "NEW" && $$2 == "M9" && $$11 == "(" { $$8 += 80; $$12 += 80; done = 1 } { print }' \
+		$(TOP)/final.def > $(basename $@).def
+	! cmp -s $(TOP)/final.def $(basename $@).def
+	! $(GRID_COMPARE) --start $(TOP)/final.def --final $(basename $@).def --layers M9 > $(basename $@).log 2>&1
+	grep -E '^FAIL  (VDD|VSS) on M9: 1 segments lost, 1 gained$$' $(basename $@).log
+	echo 'fails as it must: one M9 strap moved'
+	rm $(basename $@).def
+	touch $@
 
 # the scan chains' new order keeps each flop's logic loads: on the placed top, a chain's last flop gets
 # a lone buffer and then a buffer that also drives a logic cell, and the reorder must leave that cell on
@@ -1012,3 +1042,6 @@ $(METAL)/changes_moved_cell.fail: $(METAL)/final.odb $(SOURCE)/flow/eco_changes.
 	grep -F 'the COMPONENTS section differs' $(basename $@).log
 	rm $(basename $@).def
 	touch $@
+
+# the bench at other ratios of the clocks, which reads the names above
+include tests/ratios.mk
