@@ -19,6 +19,26 @@ mxu,synth_cells,18811
 mxu,throughput_margin,0
 mxu,timed_endpoints,31674
 mxu,wire_length_um,443073
+mxu_1200,bench_fault_latency_cycles,6
+mxu_1200,bench_layer_macs_per_cycle,250.77
+mxu_1200,bench_macs_per_cycle,256
+mxu_1200,bench_pixels,4
+mxu_1200,bench_workload_end_ns,7967.5
+mxu_1200,bench_workload_start_ns,950
+mxu_1200,cell_area_um2,4888.24
+mxu_1200,core_area_um2,66599
+mxu_1200,die_area_um2,67739
+mxu_1200,excepted_endpoints,424
+mxu_1200,exceptions,8
+mxu_1200,hold_slack_ns,0.00419
+mxu_1200,max_delays_ns,0.83333
+mxu_1200,period_ns,0.83333
+mxu_1200,power_mw,146.163
+mxu_1200,setup_slack_ns,0.041944
+mxu_1200,synth_cells,19093
+mxu_1200,throughput_margin,0
+mxu_1200,timed_endpoints,31674
+mxu_1200,wire_length_um,444333
 mxu_tile,bench_fault_latency_cycles,6
 mxu_tile,bench_layer_macs_per_cycle,250.77
 mxu_tile,bench_macs_per_cycle,256
@@ -37,6 +57,24 @@ mxu_tile,setup_slack_ns,0.038978
 mxu_tile,synth_cells,12787
 mxu_tile,timed_endpoints,11604
 mxu_tile,wire_length_um,69756.9
+mxu_tile_1200,bench_fault_latency_cycles,6
+mxu_tile_1200,bench_layer_macs_per_cycle,250.77
+mxu_tile_1200,bench_macs_per_cycle,256
+mxu_tile_1200,bench_pixels,4
+mxu_tile_1200,bench_workload_end_ns,7967.5
+mxu_tile_1200,bench_workload_start_ns,950
+mxu_tile_1200,cell_area_um2,2390.81
+mxu_tile_1200,core_area_um2,3816.93
+mxu_tile_1200,die_area_um2,4104.79
+mxu_tile_1200,excepted_endpoints,0
+mxu_tile_1200,exceptions,2
+mxu_tile_1200,hold_slack_ns,0.010265
+mxu_tile_1200,period_ns,0.83333
+mxu_tile_1200,power_mw,8.49251
+mxu_tile_1200,setup_slack_ns,0.034398
+mxu_tile_1200,synth_cells,13544
+mxu_tile_1200,timed_endpoints,11604
+mxu_tile_1200,wire_length_um,74159
 mxu_version,bench_fault_latency_cycles,6
 mxu_version,bench_layer_macs_per_cycle,250.77
 mxu_version,bench_macs_per_cycle,256

@@ -15,7 +15,7 @@ gds = "$build/mxu_1200/$stage.gds"
 
 # the grade's tile power under the sustained workload (test=workload, seed 2) at TT, from the tile's own run
 [power]
-macro_mw.mxu_tile = 8.33
+macro_mw.mxu_tile = 8.49
 
 # the bump array on M9: a staggered array of 16 um pads, 43.2 um apart for each rail and centred on the
 # die, each fed at three points along the strap under its pad
