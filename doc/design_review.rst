@@ -16,7 +16,10 @@ changes, made on its first full layout (run 39) before the release run.
 V1 to V3 come from the review of the plan for release 1.3, the version
 register made in metal alone, and W1 to W4 from a review of its difference,
 mapping, held nets and frozen table on the stage's first routed result,
-before that result was taken.
+before that result was taken. S1 to S3 come from the review of the plan for
+the 1.2 GHz grade, and P1 to P10 from a review of the grade's constraints,
+budget table, limits and level settings, made after the grade's first tile
+layout and before the first layout of its top.
 The plan has been changed as the fix column says, and each finding is covered
 by a testbench run or a flow run, or stays open where the fix column says so.
 
@@ -551,7 +554,7 @@ by a testbench run or a flow run, or stays open where the fix column says so.
    * - W1
      - The held wires were copied into special wiring without their 43,097
        patches, so the router's zero violations did not hold; reading the
-       result back, laypnr mended markers that moved 9 nets not counted
+       result back, the router mended markers that moved 9 nets not counted
        among the 39.
      - moderate
      - The patches are copied from the DEF. The router checks no corner or
@@ -588,4 +591,108 @@ by a testbench run or a flow run, or stays open where the fix column says so.
      - the patched testbench on the changed sources and the ECO's netlist;
        its checks seen to fail on the sources without ``VERSION`` and with a
        wrong value
-
+   * - S1
+     - Port budgets scaled with the period are easier than the
+       specification's: 45%, 40.05% and 34.99% of 833.33 ps give ``ld_``,
+       ``out_`` and ``fault`` 375.0, 333.8 and 291.6 ps against 400, 356 and
+       311 ps, and ``out_ready`` would arrive 22 ps later than the block was
+       closed for.
+     - serious
+     - The grade's limits and the top's constraints keep the port budgets in
+       picoseconds; only the figures that follow the core period are taken
+       from it.
+     - sign-off's timing of ``mxu_1200`` against the locked budgets; the
+       flat timing's stall section
+   * - S2
+     - At 833.33 ps the fabric clock is two core periods, so the bench's
+       crossing runs walk through almost no phases and lose their cover of
+       the start and status handshakes while still passing.
+     - serious
+     - The project's test also runs the locked bench on the grade's RTL and
+       netlist at 888.89 ps (15/8) and 784.31 ps (17/8).
+     - ``make crossing-ratios`` (32 runs on the sources and netlists, all
+       pass) and ``make test-crossing-ratios`` (three handshake mutants in
+       the sources and in the netlist, each failing at the ratios named; the
+       slowed status crossing passes at 833.33 ps and fails at both), in
+       ``make test`` and the release run
+   * - S3
+     - Sized from the grade's synthesis at 58%, the tile would grow to about
+       46.9 x 91.6 µm, miss its die area and widen the top by about 4 µm.
+     - serious
+     - The tile takes the 1.125 GHz grade's outline as a fixed input; its
+       cell area stays within 5% of release 1.0's.
+     - sign-off's die-area and cell-area goals of ``mxu_tile_1200``;
+       ``floorplan_wide_tile`` fails as it must
+   * - P1
+     - Four places still named the 1.125 GHz top's configuration, which main
+       no longer has: the extraction before the top's last hold repair, the
+       floorplan check's macro powers, the cell count and the drop maps, so
+       ``make top-final`` and the landing's floorplan check would stop.
+     - serious
+     - Each names ``mxu_1200`` and its limits.
+     - ``make test`` on a clean clone; ``make signoff``
+   * - P2
+     - No target ran the bench at the ratios of S2, and no handshake mutant
+       had to fail.
+     - serious
+     - As S2.
+     - as S2
+   * - P3
+     - The stall budget was given as 485 and 583 ps; by the plan's own method
+       it is about 500 ps. The top's part measured 247 ps in release 1.3,
+       over its 167 ps share (tile 4's replica stands about 167 µm from its
+       pin).
+     - minor
+     - One derived figure, and the stall path judged whole by the flat
+       timing.
+     - the flat timing's stall section at SS and FF
+   * - P4
+     - 627 and 604 ps in the table should be 630 and 607 ps, and "every top
+       path loses 55.6 ps" does not hold for fabric, scan or tile-port
+       paths.
+     - minor
+     - Figures and sentence corrected.
+     - sign-off's timing of ``mxu_1200``
+   * - P5
+     - The tile's pins were placed again: 212 of 220 moved, by 12.2 µm on
+       average, in an order as good as random.
+     - minor
+     - The tile's floorplan reads every signal pin from release 1.0's tile
+       (built in the release 1.1 worktree), and sign-off's frozen check
+       compares ports, pins, pin order and outline with it.
+     - sign-off's frozen check of ``mxu_tile_1200``
+   * - P6
+     - The tiles' 20% share follows the period, but what it pays for does
+       not: the outside margin falls from 28 to 16.7 ps; the tile port
+       budgets still gave 888.89 ps figures.
+     - minor
+     - The share stays at 20% and the margin is stated; the budgets are
+       given at 833.33 ps.
+     - sign-off's timing of ``mxu_tile_1200``; the flat timing
+   * - P7
+     - The top's repair aimed at release 1.2's 70 ps, which the load port
+       cannot reach at 833.33 ps (about +47 ps at best), so repair would add
+       buffers and power for nothing.
+     - note
+     - The aim is 25 ps, with its reason in the settings.
+     - the top's cells by origin in the run record
+   * - P8
+     - "Utilization at most about 61%" contradicts the area goal, which
+       allows 64.1%.
+     - note
+     - Stated as the area goal allows.
+     - sign-off's cell-area goal
+   * - P9
+     - The top's drop aim of 1.3% was not derived again; about 1.32% is
+       expected.
+     - note
+     - Derived again; the locked 1.5% stands.
+     - sign-off's drop of ``mxu_1200``
+   * - P10
+     - Loose ends: the reset minimum, the clock and target tables at
+       1.125 GHz only, no record row for the grade's levels, a dead branch
+       in the tile's floorplan and no bad input for the new die check.
+     - note
+     - Documents mended, the branch removed, record rows written by the
+       release run, and a bad input added.
+     - ``floorplan_wide_tile`` fails as it must; sign-off's record check

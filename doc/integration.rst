@@ -2,7 +2,8 @@ Hamal-MXU integration notes
 ===========================
 
 Hamal-MXU is delivered as one hard macro ``mxu`` in ASAP7, closed for
-1.125 GHz at the slow corner (SS, 0.63 V, 100 °C). It holds eight instances of
+1.125 GHz at the slow corner (SS, 0.63 V, 100 °C), and in a second speed
+grade for 1.2 GHz. It holds eight instances of
 the hardened tile ``mxu_tile`` and nine SRAMs, and its die is 215.352 ×
 314.55 µm. The behaviour at its ports and registers is specified in the
 *Hamal-MXU interface* document, and the floorplan and budgets behind these
@@ -199,6 +200,103 @@ and the checker, sequencer and output clusters are untouched. The spares
 used, their connections and the nets changed are listed in
 ``runs/eco_version.rst``, and ``doc/figures/mxu_version_change.png`` draws
 them.
+
+Speed grade 1.2 GHz
+-------------------
+
+Release 1.3 at 1.2 GHz is release 1.3's function laid out again at both
+levels for a ``core_clk`` of 833.33 ps at SS, as a second hard macro for the
+same slot. ``VERSION`` reads ``0x00000103`` in both grades, and the grade is
+told apart by its macro's views and the hand-off's ``MANIFEST``. The fabric
+clock, the port budgets in picoseconds, the resets and the modes are those of
+`Port budgets`_ and `Clocks`_, with the core period at 833.33 ps.
+
+For the SoC the abstract is unchanged: the outline, the pins with their
+layers, shapes and places, and their order are those of releases 1.1 to
+1.3, which sign-off's frozen check compares against release 1.1 built from
+its commit. The supply pins, the power grid and the bumps are those of
+release 1.1 as well, which ``make check-grid`` compares segment by segment.
+The tile keeps release 1.0's outline and pins. Everything else is new: both
+levels' netlists, timing views, SPEF and power, the clock trees, the scan
+chains and the spare cells.
+
+.. list-table:: Release 1.3 at 1.2 GHz (run 51) against release 1.3 at 1.125 GHz (run 46)
+   :header-rows: 1
+
+   * - Figure
+     - 1.125 GHz
+     - 1.2 GHz
+   * - setup slack, worst of every mode and corner, tile and top
+     - +39.0 ps, +102.3 ps
+     - +34.4 ps, +41.9 ps
+   * - hold slack, worst of every mode and corner, tile and top
+     - +11.2 ps, +9.3 ps
+     - +10.3 ps, +4.2 ps
+   * - core-clock spread across the hierarchy, SS and FF
+     - 72.25 ps, 47.44 ps
+     - 68.75 ps, 43.13 ps
+   * - static drop at the top, VDD and VSS
+     - 1.121%, 1.225%
+     - 1.19%, 1.27%
+   * - power at TT under the workload, tile and top
+     - 7.62 mW, 134.55 mW
+     - 8.49 mW, 146.16 mW
+
+.. list-table:: Clock arrival after the edge at the block's clock pin, mean of early and late (run 51)
+   :header-rows: 1
+
+   * - Pins
+     - SS (ps)
+     - FF (ps)
+   * - ``core_clk`` reference register (``u_tile_port_5.cfg_scale[12]``)
+     - 377.8
+     - 229.6
+   * - ``core_clk`` at the top's 5,834 registers
+     - 346 to 403
+     - 211 to 247
+   * - ``core_clk`` at the 9 SRAMs
+     - 342 to 365
+     - 207 to 221
+   * - ``core_clk`` at the 8 tiles' clock pins
+     - 188 to 197
+     - 118 to 127
+   * - registers inside a tile, from its pin (the tile's mean)
+     - 210.1
+     - 116.7
+   * - ``fab_clk`` reference register (``u_link.u_stage_1.out_data[1]``)
+     - 296.9
+     - 174.3
+   * - ``fab_clk`` at the top's 764 registers
+     - 282 to 301
+     - 165 to 178
+
+The core clock's tree is shorter than release 1.3's: the top's registers
+arrive at 346 to 403 ps at SS against 393 to 434 ps in release 1.3, and the
+tiles' clock pins at 188 to 197 ps against 234 to 238 ps. The SoC's
+registers at the ports are clocked at the grade's reference latency to keep
+the budgets, which names another reference register than release 1.3's.
+
+The scan chains keep their ports, clocks, lengths and polarity (every chain
+not inverting), but their order of flops is new in both levels, so the SoC's
+test patterns are made anew. The tile's chains hold 714, 714, 714 and 712
+flops, and the top's own chains 32 to 38 hold 730, chain 39 724 and chains
+40 and 41 382 each (run 51).
+
+The 248 spare cells stand in release 1.2's four clusters, each centred where
+release 1.2 put it, with the kinds, names and ties of section Spare cells.
+All of them are unused. ``VERSION`` is synthesized from the sources in this
+grade, so the minor number's XOR2 cells of release 1.3 do not exist here;
+a metal-only change of the grade maps its difference onto these spares with
+``make METAL_PATCH=FILE METAL_CHANGE=FILE metal-final``. The name, cell and
+place of every spare are listed by ``make count-cells``.
+
+The hand-off of the grade (``make handoff``) delivers ``mxu`` and
+``mxu_tile`` of the grade, with databases, GDS, LEF, Liberty at SS, TT and
+FF, netlists, SPEF, constraints per mode and the flat timing reports. The
+views of release 1.3 at 1.125 GHz are built from its commit: ``git checkout
+09b5652``, then ``make signoff`` and ``make handoff`` in a clean checkout
+(about an hour on 8 threads), which deliver the top of 1.3 and the tile of
+1.0 in ``build/handoff``.
 
 Hand-off views
 --------------

@@ -497,3 +497,59 @@ placed cell area, macros included at the top.
      - 0, 0, 0
      - 2,331, 46,483, 46,483
      - :doc:`release`, :doc:`eco_version`
+   * - 47
+     - tile (1.2 GHz)
+     - synthesis at 833.33 ps, the 1.125 GHz grade's outline as a fixed
+       input, pins placed by the flow; final, sign-off with every check
+       passed but the record
+     - +32.8
+     - 0
+     - +10.4
+     - 0 (13)
+     - 0
+     - 2,381
+     - :doc:`grade_1200`
+   * - 48
+     - top (1.2 GHz)
+     - on run 47's tile, repair aiming at 70 ps; stopped at global routing
+     - +22.9 (flow's, ``out_ready`` to the skid buffer's clock gate)
+     - 0
+     - +12.0
+     - not read
+     - not run
+     - not read
+     - :doc:`grade_1200`
+   * - 49
+     - tile (1.2 GHz)
+     - release 1.0's pins kept; final, sign-off with ``--record``, SIGNOFF
+       PASS
+     - +34.4
+     - 0
+     - +10.3
+     - 0 (1)
+     - 0
+     - 2,391
+     - :doc:`grade_1200`
+   * - 50
+     - top (1.2 GHz)
+     - on run 49's tile, repair aiming at 25 ps; final after the last hold
+       repair on sign-off's extraction; sign-off reading the tiles at run
+       47's power, every check passed but ``levels`` and the record
+     - +41.9
+     - 0
+     - +4.2
+     - 0 (52)
+     - 0
+     - 46,505
+     - :doc:`grade_1200`
+   * - 51
+     - top (1.2 GHz)
+     - run 50's layout signed off with the tiles at run 49's 8.49 mW and
+       ``--record``, SIGNOFF PASS
+     - +41.9
+     - 0
+     - +4.2
+     - 0 (52)
+     - 0
+     - 46,505
+     - :doc:`grade_1200`

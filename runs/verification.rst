@@ -317,3 +317,10 @@ Not run
   ``PASSES`` wrap.
 - Scan is tested only by ``make scan-shift``, which has no cell delays.
 - The assertions are checked only in simulation. None is proved.
+- The bench has no direct check of the status handshake's latency. A status
+  acknowledge synchronizer lengthened to seven flops breaks the
+  specification's 12 fabric cycles and passes every run at 833.33, 888.89 and
+  784.31 ps, as does the start acceptance without its ``core_handshake_rst_n``
+  term, which keeps the copy from loading at the first edge of a fabric
+  reset. Both were found while choosing the handshake mutants of the 1.2 GHz
+  grade (``runs/grade_1200.rst``); the bench is locked, so they stay listed.
