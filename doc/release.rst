@@ -1,6 +1,84 @@
 Hamal-MXU releases
 ==================
 
+Release 1.3 at 1.2 GHz
+----------------------
+
+Release 1.3 at 1.2 GHz is commit 04a069b. It is release 1.3's
+function, ``VERSION`` included, laid out again at both levels for a core
+clock of 833.33 ps at SS, 0.63 V and 100 °C, as a second speed grade that
+drops into the slot of release 1.3. The levels are ``mxu_tile_1200`` and
+``mxu_1200``, built from the modules ``mxu_tile`` and ``mxu`` and signed off
+by ``signoff/mxu_tile_1200.toml`` and ``signoff/mxu_1200.toml`` with their
+locked limits. ``VERSION`` reads ``0x00000103`` in both grades.
+
+``make signoff`` builds both levels of the grade and release 1.1 from its
+commit (the start of the top's frozen abstract, and the tile's pins), runs
+the project's own checks with their bad inputs, and signs off both levels.
+``make handoff`` delivers the grade's views with a ``MANIFEST`` that names
+the grade and release. The 1.125 GHz releases are built from their commits:
+1.0 (``4440d4d``), 1.1 (``937af92``), 1.2 (``39baf6c``) and 1.3
+(``09b5652``), each by ``make signoff`` and ``make handoff`` in a clean
+checkout. On a clean checkout of 04a069b placed beside the locked limits,
+``make signoff`` gives SIGNOFF PASS for both levels with the lock check run,
+and the project's own checks pass; ``make handoff`` then delivers the views
+(run 52, ``runs/release.rst``).
+
+Changes since release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Release 1.3's patch is folded into the RTL and testbench, and the
+  testbench so folded is locked; the metal-only stage stays for a later
+  change, with a patch of its own as input.
+* Each constraints file takes the core period from one variable; the tiles'
+  20% share, the scan budgets and the crossings' bound follow it, and the
+  top's port budgets keep their picoseconds.
+* The tile keeps the 1.125 GHz grade's outline and release 1.0's pins as
+  fixed inputs; synthesis at 833.33 ps closes it without sizing or threshold
+  swaps beyond the flow's own repair, useful skew or RTL changes.
+* The top keeps the abstract, grid and bumps of releases 1.1 to 1.3, and its
+  spare clusters stand where release 1.2 put them.
+* ``make test`` also runs the locked bench at 888.89 ps and 784.31 ps, so
+  that the crossing runs keep their phase walk.
+
+Figures against the grade's targets (``runs/grade_1200.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Measured
+   * - setup at SS and hold at FF in every mode and corner
+     - tile +34.4 and +10.3 ps, top +41.9 and +4.2 ps
+   * - core-clock spread within 100 ps, SRAM clock pins included
+     - 68.75 ps at SS, 43.13 ps at FF
+   * - SLVT at most 25% of each level's cells
+     - tile 8.0%, top 10.1%
+   * - drop within 0.5% (tile) and 1.5% (top) per rail
+     - tile 0.26% and 0.28%, top 1.19% and 1.27%
+   * - energy per core cycle at most 5% above 119.6 pJ
+     - top 146.16 mW (121.8 pJ, +1.8%), tile 8.49 mW (7.08 pJ, +4.5%)
+   * - tile cell area within 5% of release 1.0's
+     - 2,390.8 µm², +2.6%
+   * - the top's cells by origin beside release 1.2's
+     - 32,346 against 31,839; only the hold cells grow by more than 10%
+       (1,680 to 2,171), explained in the run record
+
+What stays open at 1.2 GHz
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The top's hold margin at FF is 4.2 ps, and the tile's power is 8.49 mW
+  against its bound of 8.53 mW.
+* The hold cells grow from 1,680 to 2,171, since the grade's tree clocks the
+  weight read registers ahead of the spine registers at FF.
+* The bench has no direct check of the status handshake's 12-cycle latency,
+  and two handshake mutants pass at every clock ratio.
+* W2 stays open: release 1.3's metal-only change altered the masks of M4, M5,
+  V3 and V4 by routing its changed nets again in whole. The grade is laid
+  out from its sources and makes no metal-only change, but the stage that a
+  later change would use still routes a changed net in whole.
+* Every other open point of release 1.3 stands.
+
 Release 1.3
 -----------
 

@@ -81,9 +81,9 @@ faster adder trees: 13,544 cells and 2,056.7 µm² where release 1.3 had
 12,787 and 1,998.4 µm² (+2.9% of area), and it expects to meet 833 ps with
 3 ps to spare before layout. With the flow's repair aiming at 10 ps, the
 first layout (run 47) met every group with 32.6 ps or more, the requantizer's
-24 x 8 partial product now setting the period. No sizing, threshold swap,
-useful skew or RTL change was needed, and SLVT fell from 10.1% to 8.0% of the
-tile's cells.
+24 x 8 partial product now setting the period. No sizing or threshold swap
+beyond the flow's own repair, no useful skew and no RTL change was needed,
+and SLVT fell from 10.1% to 8.0% of the tile's cells.
 
 Attempts
 --------

@@ -1,6 +1,56 @@
 Release runs
 ============
 
+Release 1.3 at 1.2 GHz
+----------------------
+
+Release 1.3 at 1.2 GHz is commit 04a069b. A clean clone of it was placed
+beside the locked limits, so that the lock check ran, with ``build/`` a link
+to an empty folder. ``make signoff`` and then ``make handoff`` ran once (run
+52 of the run table); both ended with exit 0, together after 32 minutes on 8
+threads.
+
+``make signoff`` built release 1.1 from its commit in a worktree of the build
+folder (its tile gives the grade's tile its pins, its top the top's pins and
+the frozen start), then the grade's tile and top once each. Both final DEFs
+are byte for byte those of runs 49 and 50. The project's own checks passed:
+flat timing at SS and FF (every section met, spread 68.75 ps and 43.13 ps),
+the floorplan check of both placed levels and of the final top, the grid of
+both levels against release 1.1's, the four-state check (489 core and 261
+fabric cycles), the scan shift through all 4 tile chains and all 42 top
+chains, the bench's 32 runs at 888.89 and 784.31 ps on the sources and
+netlists, and every bad input failing on its own item, the three handshake
+mutants at their ratios and the moved M9 strap included.
+
+Sign-off: ``SIGNOFF PASS mxu_tile_1200`` (29 passed, its frozen pins and
+record included) and, for the top::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  equiv        6 of 6 items passed, 86 s
+   PASS  slack        36 of 36 items passed, 99 s
+   PASS  frozen       4 of 4 items passed, 113 s
+   PASS  bench        12 of 12 items passed, 170 s
+   PASS  lvs          7 of 7 items passed, 247 s
+   PASS  gatesim      16 of 16 items passed, 434 s
+   PASS  ir           2 of 2 items passed, 502 s
+   PASS  drc          3 of 3 items passed, 864 s
+   PASS  mutants      2 of 2 items passed, 890 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        11 of 11 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS mxu_1200: 31 passed; not applicable: antenna, rebuilt, faults
+
+Its figures: setup +41.9 ps, hold +4.2 ps, power 146.16 mW, drop 1.27%,
+cell area 4,888.2 µm², mutants 100% (100% of the control draw), lines 99.75%
+and branches 99.25%. The tile's: setup +34.4 ps, hold +10.3 ps, 8.49 mW,
+drop 0.28%, 2,390.8 µm², mutants 100% (95% of the control draw), lines and
+branches 100%.
+
+``make handoff`` wrote the grade's views of both levels with their
+``MANIFEST``, which names each file's release and level (``release 1.3 at
+1.2 GHz, level mxu_1200``, and for ``mxu.lef`` the abstract of releases 1.1
+to 1.3 unchanged).
+
 Release 1.3
 -----------
 

@@ -553,3 +553,15 @@ placed cell area, macros included at the top.
      - 0
      - 46,505
      - :doc:`grade_1200`
+   * - 52
+     - tile, top (1.2 GHz)
+     - ``make signoff`` and ``make handoff`` on a clean checkout of 04a069b
+       (release 1.3 at 1.2 GHz) beside the locked limits, SIGNOFF PASS for
+       ``mxu_tile_1200`` and ``mxu_1200``
+     - +34.4, +41.9
+     - 0
+     - +10.3, +4.2
+     - 0 (1), 0 (52)
+     - 0, 0
+     - 2,391, 46,505
+     - :doc:`release`, :doc:`grade_1200`

@@ -36,10 +36,15 @@ both levels for a core clock of 833.33 ps at SS, in the slot of release 1.3.
 Its levels are `mxu_tile_1200` and `mxu_1200` (`signoff/mxu_tile_1200.toml`,
 `signoff/mxu_1200.toml`, each with its locked limits). The tile keeps the
 1.125 GHz grade's outline and release 1.0's pins; the top keeps the abstract,
-the grid and the bumps of releases 1.1 to 1.3. On the layouts of runs 49 to
-51, made in a working build from the sources of this commit, sign-off gives
-SIGNOFF PASS for both levels with the lock compared, and the project's own
-checks pass with each bad input failing as it must.
+the grid and the bumps of releases 1.1 to 1.3. Release 1.3 at 1.2 GHz is
+commit 04a069b. `make signoff` on a clean checkout of it, placed beside the
+locked limits so that the lock check ran, gives SIGNOFF PASS for
+`mxu_tile_1200` and `mxu_1200`, and the project's own checks pass with each
+bad input failing as it must; `make handoff` on the same checkout delivers
+the grade's views. The figures below come from that run (run 52 of
+`runs/table.rst`, recorded in `runs/release.rst`), whose layouts are byte for
+byte those of runs 49 and 50; later commits change only documents and run
+records.
 
 The 1.125 GHz grade stays buildable from its commits: releases 1.0 (commit
 4440d4d), 1.1 (937af92), 1.2 (39baf6c) and 1.3 (09b5652). Check one out in a
@@ -103,7 +108,7 @@ Open points, none of them a sign-off failure:
 
 ## Targets and results
 
-Release 1.3 at 1.2 GHz, from runs 49 to 51 of `runs/table.rst`. Release 1.3's figures at 1.125 GHz
+Release 1.3 at 1.2 GHz, from run 52 of `runs/table.rst` (commit 04a069b). Release 1.3's figures at 1.125 GHz
 (run 46) stand beside them in `runs/grade_1200.rst`.
 
 | Target | Specification | Measured |
