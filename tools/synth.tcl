@@ -36,10 +36,24 @@ set_thread_count $threads
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
 # room for what placement and the tree lose
-set_timing_derate -late 1.10 -cell_delay
-set_timing_derate -late 1.10 -net_delay
+set derate 1.10
+if {[info exists ::env(SYNTH_DERATE)] && $::env(SYNTH_DERATE) ne ""} {
+  set derate $::env(SYNTH_DERATE)
+}
+set_timing_derate -late $derate -cell_delay
+set_timing_derate -late $derate -net_delay
 
-synthesize -stages $out/stages
+set options {}
+if {[info exists ::env(SYNTH_ACTIVITY)] && $::env(SYNTH_ACTIVITY) ne ""} {
+  read_activity -scope $::env(SYNTH_ACTIVITY_SCOPE) $::env(SYNTH_ACTIVITY)
+}
+# a weight of power would also turn enables into clock gates of the library, outside the design's own
+# gate cell and with the test enable left open; every gate stays an instance of the sources
+if {[info exists ::env(SYNTH_POWER)] && $::env(SYNTH_POWER) ne ""} {
+  set_clock_gating -off
+  lappend options -power $::env(SYNTH_POWER)
+}
+synthesize -stages $out/stages {*}$options
 report_results
 report_cell_usage > $out/cells.rpt
 report_checks -path_count 5 > $out/paths.rpt

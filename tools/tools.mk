@@ -53,3 +53,15 @@ simulate_runs = rm -rf $(4) && mkdir -p $(4) && cut -d ' ' -f 2- $(3) > $(4)/plu
 		sed -n "s/^$$row V EXIT status=//p" $(4)/simulator/records.txt > $(4)/$$name.status 2> /dev/null; \
 		row=$$((row + 1)); \
 	done < $(3); exit $$status )
+
+# a run of the testbench tops $(1) on the file list $(2) with the plusargs $(3), from X, with its exit code; with the
+# SDF file $(4) on instance $(5), else without delays; where $(7) is named, the activity of instance $(5) from time
+# $(6) ns is written to it, the start given as a count of 1 ps ticks
+simulate_activity = $(POPPY) sim -f $(2) $(addprefix --top ,$(1)) --threads 2 --build-threads 2 --timescale 1ns/1ps \
+	$(if $(4),-sdf typ:$(5)=$(4) -sdf_port_wires,-nospecify) \
+	$(if $(7),--activity $(7) --activity-scope $(5) --activity-from $$(awk -v time=$(6) 'BEGIN { printf "%d", time * 1000 }')) \
+	$(3) > $(basename $@).log 2>&1
+
+# a run of testbench $(1) on the file list $(2) beside a second top $(3) that dumps what it names, with plusargs $(4)
+simulate_dump = $(POPPY) sim -f $(2) --top $(1) --top $(3) --timescale 1ns/1ps $(4) > $(basename $@).log 2>&1 \
+	|| { tail -20 $(basename $@).log; exit 1; }

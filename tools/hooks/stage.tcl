@@ -53,5 +53,22 @@ if {[file tail $::env(STAGE_SCRIPT)] eq "eco_read.tcl"} {
   }
 }
 
+# placement and repair price the power of the workload at the tile's ports, glitches included, and give
+# slack beyond the repair's aim for power and area; both settings end with the session, so each step
+# sets them again once its constraints are read
+# before the chains are stitched the scan inputs have no driver and read 0 (STA-1475), which the test's
+# activity may take, since the scan enable holds them out of every path
+if {[info exists ::env(POWER_TEST_VCD)] && $::env(POWER_TEST_VCD) ne ""} {
+  if {[file tail $::env(STAGE_SCRIPT)] eq "global_place.tcl"} {
+    lappend allowed STA-1475
+  }
+  rename read_sdc ::stage_read_sdc
+  proc read_sdc {args} {
+    ::stage_read_sdc {*}$args
+    set_power_test -input_vcd $::env(POWER_TEST_VCD) -scope $::env(POWER_TEST_SCOPE)
+    set_opt_config -spend_slack 1
+  }
+}
+
 check_run -allow $allowed $::env(STAGE_CHECKS)
 source $::env(STAGE_SCRIPT)
