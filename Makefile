@@ -14,6 +14,7 @@ $(SOURCE)/%: %
 	+@cmp -s $< $@ && touch -r $@ $< || cp $< $@
 
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+bench_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(1))
 TILE_RTL = $(call design_files,$(TILE_DESIGN))
 TOP_RTL = $(call design_files,$(TOP_DESIGN))
 # the levels of the 1.2 GHz grade, each in a folder of its level's name
@@ -61,17 +62,21 @@ test-check-floorplan: $(TILE)/floorplan_north_pin.fail $(TILE)/floorplan_slvt_sh
 test:
 	tests/run.sh
 
-# both levels of the grade rebuilt from their sources to the final layout, with the release 1.1 top whose
-# abstract the top keeps, the project's own checks and their bad inputs, then both judged, the tile first,
-# since the top's sign-off reads the tile's views
+# both levels of the revision rebuilt from their sources to the final layout, the top on the views of the
+# grade's tile (built from its commit), with the release 1.1 top whose abstract the top keeps, the project's
+# own checks and their bad inputs, then both judged, the tile first, since the top's sign-off reads the
+# tile's views and power, and the tile's power broken down from its run
 signoff:
-	rm -rf $(TILE) $(TOP) $(BUILD)/sram $(SCAN) $(BUILD)/ratios
-	$(MAKE) tile-final tile-equiv top-final release-1.1
-	$(MAKE) flat-timing check-floorplan check-grid xcheck scan-shift crossing-ratios test-flat-timing test-check-floorplan \
-		test-check-grid test-scan-shift test-handoff test-scan-reorder test-crossing-ratios
+	rm -rf $(TILE) $(TOP) $(BUILD)/sram $(SCAN) $(BUILD)/ratios $(BUILD)/power
+	$(MAKE) tile-final tile-equiv check-clock-gates grade-tile top-final release-1.1
+	$(MAKE) check-insertion $(TILE)/clock_gates_final.pass flat-timing check-floorplan check-grid xcheck scan-shift \
+		crossing-ratios test-check-insertion \
+		test-check-clock-gates test-flat-timing test-check-floorplan test-check-grid test-scan-shift test-handoff \
+		test-scan-reorder test-crossing-ratios
 	tile=0; top=0; \
-	signoff run signoff/mxu_tile_1200.toml -D build=$(BUILD) -j $(THREADS) || tile=$$?; \
-	signoff run signoff/mxu_1200.toml -D build=$(BUILD) -j $(THREADS) || top=$$?; \
+	signoff run signoff/mxu_tile_1200.toml -D build=$(BUILD) -j $(THREADS) --out $(BUILD)/signoff/mxu_tile_1200 || tile=$$?; \
+	$(MAKE) power-breakdown test-power-breakdown tile-toggles test-tile-toggles || tile=$$?; \
+	signoff run signoff/mxu_1200.toml -D build=$(BUILD) -j $(THREADS) --out $(BUILD)/signoff/mxu_1200 || top=$$?; \
 	[ $$tile -eq 0 ] && [ $$top -eq 0 ]
 
 # release 1.1 built from its commit in a worktree under the build folder: the start of the top's frozen
@@ -94,6 +99,30 @@ $(RELEASE_1_1)/mxu_inject/final.def:
 
 $(RELEASE_1_1)/mxu_tile/final.def:
 	$(call release_1_1_make,tile-final)
+
+# the workload at the first tile's ports, by which synthesis and the tile's placement and repairs price
+# power: the locked bench on the sources (test=workload, seed 2, at 833.33 ps), 2 us from 2 us on
+POWER_TEST = $(BUILD)/power/tile_ports.vcd
+POWER_TEST_FILES = $(TOP_RTL) $(wildcard model/sram/*.sv) tests/scan/clock_gate_cell.sv $(call bench_files,$(TOP_DESIGN)) \
+	tests/power/tile_ports_dump.sv
+$(POWER_TEST): $(addprefix $(SOURCE)/,$(POWER_TEST_FILES))
+	mkdir -p $(@D)
+	printf '%s\n' $(POWER_TEST_FILES) > $(@D)/tile_ports.f
+	$(call simulate_dump,mxu_tb,$(@D)/tile_ports.f,tile_ports_dump,+test=workload +seed=2 +period_ns=0.83333 +dump_file=$@)
+	grep -q 'BENCH PASS' $(basename $@).log
+
+# the first tile's register groups through the workload's passes (the bench's window, 950 to 7,967.5 ns):
+# the cycles in which each group's clock runs and those in which its word changes
+REGISTER_ACTIVITY_FILES = $(filter-out tests/power/tile_ports_dump.sv,$(POWER_TEST_FILES)) tests/power/tile_register_activity.sv
+.PHONY: register-activity
+register-activity: $(BUILD)/power/register_activity.txt
+$(BUILD)/power/register_activity.txt: $(addprefix $(SOURCE)/,$(REGISTER_ACTIVITY_FILES))
+	mkdir -p $(@D)
+	printf '%s\n' $(REGISTER_ACTIVITY_FILES) > $(@D)/register_activity.f
+	$(call simulate_dump,mxu_tb,$(@D)/register_activity.f,tile_register_activity,+test=workload +seed=2 +period_ns=0.83333 \
+		+activity_file=$@ +from_ns=950 +to_ns=7967.5)
+	grep -q 'BENCH PASS' $(basename $@).log
+	cat $@
 
 # tile
 $(TILE)/%: export DESIGN_NAME = mxu_tile
@@ -140,14 +169,69 @@ $(TILE)/%: export SPARE_CELLS =
 $(TILE)/%: export SPARE_CENTRES =
 # the pins of the released tile, whose order the grade keeps
 $(TILE)/%: export PIN_PLACEMENT_DEF = $(RELEASE_1_1)/mxu_tile/final.def
-$(TILE)/settings: LEVEL_SETTINGS = PIN_PLACEMENT_DEF
+$(TILE)/settings: LEVEL_SETTINGS = PIN_PLACEMENT_DEF SYNTH_DERATE SYNTH_POWER CLOCK_LEAF_CELLS CLOCK_BALANCE_PULL \
+	CLOCK_BALANCE_SLEW RECOVER_MARGIN CLOCK_TRIM_TOLERANCE CLOCK_TRIM_ROOT_TOLERANCE CLOCK_TRIM_FIRST_CELLS CLOCK_TRIM_ROOT_CELLS \
+	CLOCK_TRIM_CELLS
 $(TILE)/%: export ROUTED_HOLD_MARGIN =
+# synthesis prices power at the workload's activity beside period and area, with a late derate of 6%:
+# the grade's released tile met every path group by 33.6 ps or more at sign-off where synthesis aimed at
+# 3 ps under a 10% derate (make path-groups, run 49), and the revision's target is 15 ps
+$(TILE)/%: export SYNTH_DERATE = 1.06
+$(TILE)/%: export SYNTH_POWER = 1
+$(TILE)/%: export SYNTH_ACTIVITY = $(POWER_TEST)
+$(TILE)/%: export SYNTH_ACTIVITY_SCOPE = mxu_tb/dut/u_tile_0
+# placement and repairs price the same workload's power, glitches included, and give slack beyond their
+# aim for power and area
+$(TILE)/%: export POWER_TEST_VCD = $(POWER_TEST)
+$(TILE)/%: export POWER_TEST_SCOPE = mxu_tb/dut/u_tile_0
+# the tree's leaf buffers sized for their load and its balance, from the tree's own cells, the smaller
+# buffers and the delay cells
+$(TILE)/%: export CLOCK_LEAF_CELLS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L \
+	BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L \
+	HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+$(TILE)/%: export CLOCK_BALANCE_PULL = 4
+# the routed tree's balance may slow its edges to 60 ps at SS, about 42 ps at TT against sign-off's 60 ps
+$(TILE)/%: export CLOCK_BALANCE_SLEW = 60
+# threshold recovery after global routing keeps this much setup slack on the routes' estimate, which
+# sign-off's extraction has read 10 to 15 ps better
+$(TILE)/%: export RECOVER_MARGIN = 20
 
-$(TILE)/synth.v: $(addprefix $(SOURCE)/,$(TILE_RTL)) $(SOURCE)/constraints/mxu_tile.sdc $(SOURCE)/tools/synth.tcl
+$(TILE)/7_recover.odb: $(TILE)/7_global_route.odb $(SOURCE)/flow/recover_power.tcl $(SOURCE)/flow/repair_settings.tcl
+	CORNERS="SS FF" $(call layout_step,flow/recover_power.tcl,placement setup hold limits)
+
+$(TILE)/8_detail_route.odb: $(TILE)/7_recover.odb $(SOURCE)/flow/detail_route.tcl
+	CORNERS="SS FF" ROUTE_INPUT=7_recover $(call layout_step,flow/detail_route.tcl,routed route_violations)
+
+# the routed tree's mean insertion delay brought back to the released tile's, to which the top is balanced,
+# and the tree balanced again on its extraction, then hold repaired; measured as the reference was, without
+# the port drivers
+$(TILE)/%: export CLOCK_LATENCY_REFERENCE = runs/tile_insertion_run49.txt
+$(TILE)/%: export CLOCK_TRIM_TOLERANCE = 2.5
+$(TILE)/%: export CLOCK_TRIM_ROOT_TOLERANCE = 4
+# the mean is brought back by the root's loads first, all to one cell, which keeps the root's answer to the
+# slew at the clock pin, then by the root, then by one buffer ahead of it
+$(TILE)/%: export CLOCK_TRIM_FIRST_CELLS = BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
+	BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L BUFx10_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+$(TILE)/%: export CLOCK_TRIM_ROOT_CELLS = BUFx6f_ASAP7_75t_L BUFx6f_ASAP7_75t_R BUFx6f_ASAP7_75t_SL \
+	BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_R BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_L BUFx10_ASAP7_75t_R \
+	BUFx10_ASAP7_75t_SL BUFx12_ASAP7_75t_R BUFx12_ASAP7_75t_SL BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_R \
+	BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_R BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_L \
+	BUFx24_ASAP7_75t_R BUFx24_ASAP7_75t_SL
+$(TILE)/%: export CLOCK_TRIM_CELLS = BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_R \
+	BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_L HB1xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R \
+	HB4xp67_ASAP7_75t_R
+
+$(TILE)/10_trim.odb: $(TILE)/10_fill.odb $(SOURCE)/flow/clock_trim.tcl $(SOURCE)/flow/repair_settings.tcl $(SOURCE)/runs/tile_insertion_run49.txt
+	CORNERS="SS FF" SDC_PORT_DRIVERS=0 $(call layout_step,flow/clock_trim.tcl,placement routed route_violations)
+
+$(TILE)/final.odb: $(TILE)/10_trim.odb $(SOURCE)/flow/final.tcl
+	CORNERS="SS FF" FINAL_INPUT=10_trim $(call layout_step,flow/final.tcl,placement routed route_violations setup hold limits)
+
+$(TILE)/synth.v: $(addprefix $(SOURCE)/,$(TILE_RTL)) $(SOURCE)/constraints/mxu_tile.sdc $(SOURCE)/tools/synth.tcl $(POWER_TEST)
 	mkdir -p $(TILE)/reports
 	$(call synthesize,mxu_tile,$(TILE_RTL),constraints/mxu_tile.sdc)
 
-$(TILE)/1_floorplan.odb: $(TILE)/synth.v $(TILE)/settings $(SOURCE)/flow/mxu_tile.floorplan.tcl $(SOURCE)/flow/read_libraries.tcl \
+$(TILE)/1_floorplan.odb: $(TILE)/synth.v $(TILE)/settings $(POWER_TEST) $(SOURCE)/flow/mxu_tile.floorplan.tcl $(SOURCE)/flow/read_libraries.tcl \
 		$(SOURCE)/flow/released_pins.tcl $(RELEASE_1_1)/mxu_tile/final.def
 	$(call layout_step,flow/mxu_tile.floorplan.tcl)
 
@@ -177,6 +261,30 @@ $(TILE)/path_groups.txt: $(TILE)/final_signoff.pass $(SOURCE)/flow/path_groups.t
 $(TILE)/mxu_tile.lef: $(TILE)/final.odb $(SOURCE)/flow/views.tcl
 	for corner in SS TT FF; do CORNER=$$corner SDC_PORT_DRIVERS=0 $(call layout_step,flow/views.tcl); done
 
+# synthesis infers no clock gates: every gate cell of the tile's netlist is the one inside an instance of
+# the design's own gate, whose test enable is the scan enable, and a netlist with a gate of another name fails
+clock_gate_check = awk '$$1 ~ /^ICG/ { gates++; if ($$2 !~ /[.]u_icg$$/) { print "clock gate check fails: " $$2 " is no instance of the design'"'"'s gate"; bad++ } } \
+	END { if (!gates) { print "clock gate check fails: no clock gates"; exit 1 } if (bad) exit 1; print "clock gate check: " gates " gates, each inside the design'"'"'s gate" }' $(1)
+.PHONY: check-clock-gates test-check-clock-gates
+check-clock-gates: $(TILE)/clock_gates.pass
+test-check-clock-gates: $(TILE)/clock_gates_inferred.fail
+
+$(TILE)/clock_gates.pass: $(TILE)/synth.v
+	$(call clock_gate_check,$<)
+	touch $@
+
+# and layout copies none
+$(TILE)/clock_gates_final.pass: $(TILE)/final.odb
+	$(call clock_gate_check,$(TILE)/final.v)
+	touch $@
+
+$(TILE)/clock_gates_inferred.fail: $(TILE)/synth.v
+	awk '!done && $$1 ~ /^ICG/ { $$2 = "clockgate$$_1"; done = 1 } { print }' $< > $(basename $@).v
+	! $(call clock_gate_check,$(basename $@).v) > $(basename $@).log
+	grep -x 'clock gate check fails: clockgate[$$]_1 is no instance of the design.s gate' $(basename $@).log
+	echo 'fails as it must: a clock gate that synthesis put in'
+	touch $@
+
 $(TILE)/equivalence.pass: $(TILE)/5_place.odb
 	$(call equivalence,mxu_tile,$(TILE_RTL),$(TILE)/5_place.v)
 
@@ -186,8 +294,31 @@ $(BUILD)/sram/%.lib: $(SRAM_LIBS)
 	mkdir -p $(@D)
 	sed '1s/^library(\(.*\))/library(\1_$(subst .,,$(suffix $*)))/' $(PLATFORM_DIR)/lib/NLDM/$(basename $*).lib > $@
 
+# the grade's tile (run 49) built from the grade's release commit in a worktree under the build folder,
+# sharing release 1.1's build: the top is laid out on its views, as released, and then takes the revised
+# tile's layout, views and power, whose insertion delay make holds to this one's
+RELEASE_1_3_1200 = $(BUILD)/release-1.3-1200
+RELEASE_1_3_1200_COMMIT = 04a069b52ef09c353d046a52a990878b80374e4e
+GRADE_TILE = $(RELEASE_1_3_1200)/mxu_tile_1200
+.PHONY: grade-tile
+grade-tile: $(GRADE_TILE)/mxu_tile.lef
+
+$(GRADE_TILE)/mxu_tile.lef: $(RELEASE_1_1)/mxu_tile/final.def
+	git worktree prune
+	test -d $(RELEASE_1_3_1200)/src || git worktree add --detach $(RELEASE_1_3_1200)/src $(RELEASE_1_3_1200_COMMIT)
+	test "$$(git -C $(RELEASE_1_3_1200)/src rev-parse HEAD)" = $(RELEASE_1_3_1200_COMMIT) && git -C $(RELEASE_1_3_1200)/src diff --quiet HEAD
+	ln -sfn $(abspath $(RELEASE_1_1)) $(RELEASE_1_3_1200)/release-1.1
+	env -u MAKEFLAGS -u MFLAGS $(MAKE) -C $(RELEASE_1_3_1200)/src BUILD=$(abspath $(RELEASE_1_3_1200)) THREADS=$(THREADS) tile-final
+
 # top, with the tile as a hard macro by its views
 $(TOP)/%: export DESIGN_NAME = mxu
+$(TOP)/%: export SYNTH_DERATE =
+$(TOP)/%: export SYNTH_POWER =
+$(TOP)/%: export SYNTH_ACTIVITY =
+$(TOP)/%: export POWER_TEST_VCD =
+$(TOP)/%: export CLOCK_LEAF_CELLS =
+$(TOP)/%: export CLOCK_BALANCE_PULL =
+$(TOP)/%: export CLOCK_BALANCE_SLEW =
 $(TOP)/%: export RESULTS_DIR = $(TOP)
 $(TOP)/%: export REPORTS_DIR = $(TOP)/reports
 $(TOP)/%: export SDC_FILE = constraints/mxu.sdc
@@ -200,10 +331,10 @@ $(TOP)/%: export PLACE_DENSITY = 0.60
 $(TOP)/%: export MIN_ROUTING_LAYER = M2
 $(TOP)/%: export MAX_ROUTING_LAYER = M7
 $(TOP)/%: export SCAN_CHAINS = core_clk 8 fab_clk 2
-$(TOP)/%: export ADDITIONAL_LEFS = $(SRAM_LEFS) $(TILE)/mxu_tile.lef
+$(TOP)/%: export ADDITIONAL_LEFS = $(SRAM_LEFS) $(GRADE_TILE)/mxu_tile.lef
 $(TOP)/%: export ADDITIONAL_LIBS =
 $(TOP)/%: export MACRO_VIEWS = $(SRAM_VIEWS)
-$(TOP)/%: export BLOCK_VIEWS = $(TILE)/mxu_tile
+$(TOP)/%: export BLOCK_VIEWS = $(GRADE_TILE)/mxu_tile
 $(TOP)/%: export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 $(TOP)/%: export CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_L
 $(TOP)/%: export CTS_MAX_SLEW = 50
@@ -240,9 +371,9 @@ $(TOP)/%: export HOLD_MISSED_ONLY = 1
 $(TOP)/%: export SPARE_CELLS = 1
 $(TOP)/%: export SPARE_CENTRES = checker {109.7 107.1} host {47.8 296.2} seq {52.5 280.6} out {104.7 226.8}
 
-$(TOP)/synth.v: $(addprefix $(SOURCE)/,$(TOP_RTL)) $(SOURCE)/constraints/mxu.sdc $(SOURCE)/tools/synth.tcl $(TILE)/mxu_tile.lef
+$(TOP)/synth.v: $(addprefix $(SOURCE)/,$(TOP_RTL)) $(SOURCE)/constraints/mxu.sdc $(SOURCE)/tools/synth.tcl $(GRADE_TILE)/mxu_tile.lef
 	mkdir -p $(TOP)/reports
-	$(call synthesize,mxu,$(TOP_RTL),constraints/mxu.sdc,$(SRAM_LIBS) $(TILE)/mxu_tile.SS.lib,mxu_tile)
+	$(call synthesize,mxu,$(TOP_RTL),constraints/mxu.sdc,$(SRAM_LIBS) $(GRADE_TILE)/mxu_tile.SS.lib,mxu_tile)
 
 $(TOP)/1_floorplan.odb: $(TOP)/synth.v $(TOP)/settings $(SOURCE)/flow/mxu.floorplan.tcl $(SOURCE)/flow/read_libraries.tcl \
 		$(SOURCE)/flow/released_pins.tcl \
@@ -450,6 +581,85 @@ $(TOP)/grid_moved_strap.fail: $(TOP)/final.odb $(SOURCE)/flow/grid_compare.py
 	rm $(basename $@).def
 	touch $@
 
+# the tile's clock insertion delay to its registers, early and late, at the slow and the fast corner, from
+# its views, against run 49's: the top's tree, SRAM taps and tile-port registers are balanced to it, and
+# neither level's sign-off sees it move
+INSERTION_REFERENCE = runs/tile_insertion_run49.txt
+# the figures of the layout in folder $(1) at corner $(2), written to folder $(3)
+insertion_delay = CORNER=$(2) SDC_PORT_DRIVERS=0 RESULTS_DIR=$(1) OUT=$(3)/insertion.$(2).txt \
+	$(call layout_script,flow/insertion_delay.tcl) > $(3)/insertion.$(2).log 2>&1 || { tail -1 $(3)/insertion.$(2).log; exit 1; }
+# the timing view's clock-tree rows are judged up to the slew that the top's tree gives the tiles' clock
+# pins, at most 43.7 ps at SS and 25.7 ps at FF on sign-off's extraction of the grade's top (run 50)
+INSERTION_SLEWS = SS=44 FF=26
+insertion_compare = python3 flow/insertion_compare.py --reference $(INSERTION_REFERENCE) --slew $(INSERTION_SLEWS) \
+	--measured $(1)/insertion.SS.txt $(1)/insertion.FF.txt > $(2) 2>&1
+.PHONY: check-insertion test-check-insertion
+check-insertion: $(TILE)/insertion.pass
+test-check-insertion: $(TILE)/insertion_shifted_tree.fail
+
+$(TILE)/insertion.%.txt: $(TILE)/final.odb $(TILE)/mxu_tile.lef $(SOURCE)/flow/insertion_delay.tcl
+	$(call insertion_delay,$(TILE),$*,$(TILE))
+
+$(TILE)/insertion.pass: $(TILE)/insertion.SS.txt $(TILE)/insertion.FF.txt $(SOURCE)/flow/insertion_compare.py \
+		$(SOURCE)/$(INSERTION_REFERENCE)
+	$(call insertion_compare,$(TILE),$(basename $@).log) || { grep '^insertion delay' $(basename $@).log; exit 1; }
+	grep '^insertion delay' $(basename $@).log
+	touch $@
+
+# a copy of the tile with one more buffer between the clock port and the root of its tree, taken through
+# the views and the same measurement, must fail on the first figure, the late mean at SS
+$(TILE)/insertion_shifted_tree.fail: $(TILE)/final.odb $(SOURCE)/tests/cases/insertion_shifted_tree.tcl $(SOURCE)/flow/views.tcl \
+		$(SOURCE)/flow/insertion_delay.tcl $(SOURCE)/flow/insertion_compare.py $(SOURCE)/$(INSERTION_REFERENCE)
+	rm -rf $(basename $@)
+	mkdir -p $(basename $@)
+	GOOD_ODB=$(TILE)/final.odb BAD_ODB=$(basename $@)/final.odb $(call layout_script,tests/cases/insertion_shifted_tree.tcl) \
+		> $(basename $@)/case.log 2>&1 || { tail -1 $(basename $@)/case.log; exit 1; }
+	grep '^shifted tree:' $(basename $@)/case.log
+	for corner in SS FF; do CORNER=$$corner SDC_PORT_DRIVERS=0 RESULTS_DIR=$(basename $@) $(call layout_step,flow/views.tcl); done
+	for corner in SS FF; do $(call insertion_delay,$(basename $@),$$corner,$(basename $@)); done
+	! $(call insertion_compare,$(basename $@),$(basename $@)/compare.log)
+	grep -E '^insertion delay fails: SS registers late mean [0-9.]+ ps against [0-9.]+ ps in the reference, \+[0-9.]+ ps ' \
+		$(basename $@)/compare.log
+	echo 'fails as it must: one more buffer ahead of the root of the tree'
+	touch $@
+
+# the tile's power by kind, class, unit and register group from a sign-off run of it, and each instance's class
+# and unit beside it, by which toggle counts are grouped
+SIGNOFF_RUN ?= $(BUILD)/signoff/mxu_tile_1200
+POWER_BREAKDOWN = python3 flow/power_breakdown.py --lefs $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+.PHONY: power-breakdown test-power-breakdown
+power-breakdown: $(TILE)/power_breakdown.rst
+test-power-breakdown: $(TILE)/power_breakdown_dropped_line.fail
+
+$(TILE)/power_breakdown.rst: $(SIGNOFF_RUN)/report.json $(SOURCE)/flow/power_breakdown.py
+	mkdir -p $(@D)
+	$(POWER_BREAKDOWN) --run $(SIGNOFF_RUN) --out $@ --instances-out $(@D)/power_instances.tsv
+
+# a copy of the run whose instance table lost the line of its largest cell, a clock buffer, must fail on a sum
+$(TILE)/power_breakdown_dropped_line.fail: $(SIGNOFF_RUN)/report.json $(SOURCE)/flow/power_breakdown.py
+	rm -rf $(basename $@)
+	mkdir -p $(basename $@)/power
+	ln -s $(abspath $(SIGNOFF_RUN))/report.json $(abspath $(SIGNOFF_RUN))/activity $(abspath $(SIGNOFF_RUN))/layout $(basename $@)
+	awk -F '\t' 'NR == FNR { if (FNR > 1 && (FNR == 2 || $$6 + 0 > largest + 0)) { largest = $$6; name = $$1 } next } \
+		$$1 != name' $(SIGNOFF_RUN)/power/instances.tsv $(SIGNOFF_RUN)/power/instances.tsv > $(basename $@)/power/instances.tsv
+	! cmp -s $(SIGNOFF_RUN)/power/instances.tsv $(basename $@)/power/instances.tsv
+	! $(POWER_BREAKDOWN) --run $(basename $@) --out $(basename $@).rst > $(basename $@).log 2>&1
+	grep -E '^power breakdown: the [a-z ]+ row sums to [0-9.]+ mW, report.json.s [a-z_]+ is [0-9.]+ \(limit 0\.5%\)$$' $(basename $@).log
+	echo 'fails as it must: the instance table without its largest cell'
+	rm -r $(basename $@)
+	touch $@
+
+# the reference written anew from the layout folder of run 49's tile, which make does not build
+INSERTION_RUN ?=
+.PHONY: insertion-reference
+insertion-reference:
+	@test -n "$(INSERTION_RUN)" || { echo 'the reference needs the layout folder of run 49: make INSERTION_RUN=DIR ...'; exit 1; }
+	mkdir -p $(BUILD)/insertion_run49
+	for corner in SS FF; do SDC_FILE=constraints/mxu_tile.sdc DESIGN_NAME=mxu_tile \
+		$(call insertion_delay,$(INSERTION_RUN),$$corner,$(BUILD)/insertion_run49); done
+	python3 flow/insertion_compare.py --write $(INSERTION_REFERENCE) --measured $(BUILD)/insertion_run49/insertion.SS.txt \
+		$(BUILD)/insertion_run49/insertion.FF.txt --source "run 49's tile, the grade's released tile"
+
 # the scan chains' new order keeps each flop's logic loads: on the placed top, a chain's last flop gets
 # a lone buffer and then a buffer that also drives a logic cell, and the reorder must leave that cell on
 # it; copies of the reorder with the old tail search, and with its own check removed as well, must fail
@@ -489,8 +699,9 @@ $(BUILD)/xcheck/xcheck.pass: $(addprefix $(SOURCE)/,$(TOP_RTL)) $(SOURCE)/tests/
 	touch $@
 
 # views of the routed top, each corner in a session of its own, without the port drivers
-$(TOP)/mxu.lef: $(TOP)/final.odb $(SOURCE)/flow/views.tcl
-	for corner in SS TT FF; do CORNER=$$corner SDC_PORT_DRIVERS=0 $(call layout_step,flow/views.tcl); done
+# the top's views read the revised tile's
+$(TOP)/mxu.lef: $(TOP)/final.odb $(TILE)/mxu_tile.lef $(SOURCE)/flow/views.tcl
+	for corner in SS TT FF; do CORNER=$$corner BLOCK_VIEWS=$(TILE)/mxu_tile SDC_PORT_DRIVERS=0 $(call layout_step,flow/views.tcl); done
 
 # hand-off views of both levels of the grade, with the flat timing report of the stall and broadcast paths
 # and a list of the grade and release that each file comes from
@@ -518,9 +729,10 @@ handoff: $(TOP)/final.odb $(TOP)/final.gds $(TOP)/mxu.lef $(TILE)/final.odb $(TI
 	for file in $(HANDOFF)/*; do \
 		name=$${file##*/}; \
 		case $$name in \
-			mxu.lef) release="1.3 at 1.2 GHz, the abstract of releases 1.1 to 1.3 unchanged";; \
-			mxu_tile*) release="1.3 at 1.2 GHz, level mxu_tile_1200";; \
-			*) release="1.3 at 1.2 GHz, level mxu_1200";; \
+			mxu.lef) release="1.3.1 at 1.2 GHz, the abstract of releases 1.1 to 1.3 unchanged";; \
+			mxu_tile*) release="1.3.1 at 1.2 GHz, level mxu_tile_1200, the tile laid out again for power";; \
+			mxu.odb|mxu.def|mxu.v|mxu.spef) release="1.3.1 at 1.2 GHz, level mxu_1200, the layout of 1.3 at 1.2 GHz";; \
+			*) release="1.3.1 at 1.2 GHz, level mxu_1200";; \
 		esac; \
 		printf '%-24s release %s\n' "$$name" "$$release"; \
 	done > $(HANDOFF).manifest
@@ -534,8 +746,8 @@ FLAT_TIMING_REPORTS = $(or $(wildcard $(TOP)/flat_timing.*.rpt),$(TOP)/flat_timi
 $(TILE)/mxu_tile.%.sdc: $(TILE)/final.odb $(SOURCE)/flow/handoff_sdc.tcl $(SOURCE)/constraints/mxu_tile.sdc
 	SIGNOFF_MODE=$* $(call layout_step,flow/handoff_sdc.tcl)
 
-$(TOP)/mxu.%.sdc: $(TOP)/final.odb $(SOURCE)/flow/handoff_sdc.tcl $(SOURCE)/constraints/mxu.sdc
-	SIGNOFF_MODE=$* MACRO_VIEWS= ADDITIONAL_LIBS="$(SRAM_LIBS)" $(call layout_step,flow/handoff_sdc.tcl)
+$(TOP)/mxu.%.sdc: $(TOP)/final.odb $(TILE)/mxu_tile.lef $(SOURCE)/flow/handoff_sdc.tcl $(SOURCE)/constraints/mxu.sdc
+	SIGNOFF_MODE=$* BLOCK_VIEWS=$(TILE)/mxu_tile MACRO_VIEWS= ADDITIONAL_LIBS="$(SRAM_LIBS)" $(call layout_step,flow/handoff_sdc.tcl)
 
 $(ECO)/mxu.%.sdc: $(ECO)/final.odb $(SOURCE)/flow/handoff_sdc.tcl $(SOURCE)/constraints/mxu.sdc
 	SIGNOFF_MODE=$* MACRO_VIEWS= ADDITIONAL_LIBS="$(SRAM_LIBS)" $(call layout_step,flow/handoff_sdc.tcl)
@@ -697,7 +909,6 @@ $(SCAN)/crossed_chains/shift.fail: $(SCAN)/mxu_tile/chains.txt $(SCAN)/cells.v $
 # a functional change made as an ECO on the routed top, whose sources and scripts stay as they are: the
 # change to the sources is a patch (ECO_PATCH) applied to a copy of them
 ECO_PATCH ?=
-bench_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(1))
 ECO_COPIED = $(TOP_RTL) $(call bench_files,$(TOP_DESIGN)) $(TOP_DESIGN)
 ECO_RTL = $(addprefix $(ECO)/src/,$(TOP_RTL))
 .PHONY: eco-source eco-final eco-flat-timing eco-check-floorplan eco-xcheck eco-scan-shift
@@ -1045,3 +1256,125 @@ $(METAL)/changes_moved_cell.fail: $(METAL)/final.odb $(SOURCE)/flow/eco_changes.
 
 # the bench at other ratios of the clocks, which reads the names above
 include tests/ratios.mk
+
+# transitions of the routed tile's cells by unit over a stretch of the workload, with the typical corner's delays
+# and without them, on the ports that the tile saw in the top's testbench; the parasitics are those of a sign-off
+# run of the tile (SIGNOFF_RUN), else (SIGNOFF_RUN=) the flow's own extraction, and the units are those of the power
+# breakdown of that run, else the summary's own grouping
+TOGGLES = $(TILE)/toggles
+TOGGLE_SPEF = $(if $(SIGNOFF_RUN),$(SIGNOFF_RUN)/parasitics/TT.spef,$(TILE)/views.TT.spef)
+TOGGLE_BREAKDOWN = $(if $(SIGNOFF_RUN),$(TILE)/power_breakdown.rst)
+TOGGLE_UNITS = $(if $(SIGNOFF_RUN),$(TILE)/power_instances.tsv)
+# 4,000 cycles from cycle 2,000, where the workload's passes run back to back
+TOGGLE_FROM = 2000
+TOGGLE_CYCLES = 4000
+# the top's port registers are clocked with the tile's registers and reach its pins about 65 ps later at TT, their
+# clock-to-output of about 54 ps and the inverter behind them
+TOGGLE_PORT_DELAY = 0.065
+# the workload run as sign-off runs it, at the first clock's period
+TOGGLE_WORKLOAD := $(shell python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+	print(next(run for run in design["bench"]["plusargs"] if "workload" in run), "+period_ns=%s" % design["clocks"][0]["period_ns"])' \
+	$(TOP_DESIGN))
+TOGGLE_PERIOD = $(patsubst +period_ns=%,%,$(filter +period_ns=%,$(TOGGLE_WORKLOAD)))
+TOGGLE_RTL_FILES = $(TOP_RTL) $(wildcard model/sram/*.sv) tests/scan/clock_gate_cell.sv $(call bench_files,$(TOP_DESIGN)) \
+	tests/power/mxu_tile_port_recorder.sv
+TOGGLE_KIT_MODELS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
+TOGGLE_LIBS = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*VT_TT_nldm_2*.lib*)
+
+.PHONY: tile-toggles test-tile-toggles
+tile-toggles: $(TILE)/toggles.rst
+test-tile-toggles: $(TOGGLES)/changed_output.fail $(TOGGLES)/missing_nets.fail $(TOGGLES)/missing_wire.fail
+
+# the tile's ports at every core edge of the workload, on the sources
+$(TOGGLES)/tile_ports.txt: $(addprefix $(SOURCE)/,$(TOGGLE_RTL_FILES))
+	mkdir -p $(@D)
+	printf '%s\n' $(TOGGLE_RTL_FILES) > $(@D)/sources.f
+	$(call simulate_activity,mxu_tb mxu_tile_port_recorder,$(@D)/sources.f,$(TOGGLE_WORKLOAD) +tile_ports=$@.part) \
+		|| { tail -5 $(basename $@).log; exit 1; }
+	grep -q -x 'BENCH PASS' $(basename $@).log && ! grep -q 'BENCH FAIL' $(basename $@).log
+	mv $@.part $@
+
+# the routed tile's delays at the typical corner, at which power is judged
+$(TOGGLES)/tt.sdf: $(TILE)/final.odb $(TOGGLE_SPEF) $(SOURCE)/flow/write_sdf.tcl $(SOURCE)/flow/read_libraries.tcl \
+		$(SOURCE)/constraints/mxu_tile.sdc
+	mkdir -p $(@D)
+	CORNER=TT ODB=$(TILE)/final.odb SPEF=$(TOGGLE_SPEF) SDF=$@ $(call layout_script,flow/write_sdf.tcl) \
+		> $(basename $@).log 2>&1 || { tail -5 $(basename $@).log; exit 1; }
+	grep '^mean clock arrival' $(basename $@).log
+
+# the flow's extraction of the routed tile, which its views write
+$(TILE)/views.TT.spef: $(TILE)/mxu_tile.lef ;
+
+# the kit's cell models name the regular threshold alone, so those of the other two are derived from them
+$(TOGGLES)/cells.f: $(TOGGLE_KIT_MODELS)
+	test -n '$^'
+	rm -rf $(TOGGLES)/cells
+	mkdir -p $(TOGGLES)/cells
+	for model in $^; do \
+		for threshold in L:LVT SL:SLVT; do \
+			sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$${threshold%:*}/g" $$model \
+				> $(TOGGLES)/cells/$$(basename $$model | sed "s/_RVT_/_$${threshold#*:}_/"); \
+		done; \
+	done
+	printf '%s\n' $^ $(TOGGLES)/cells/*.v > $@
+
+$(TOGGLES)/replay.f: $(TOGGLES)/cells.f $(TILE)/final.v $(SOURCE)/rtl/mxu_pkg.sv $(SOURCE)/tests/power/mxu_tile_replay_tb.sv
+	cat $< > $@
+	printf '%s\n' rtl/mxu_pkg.sv $(TILE)/final.v tests/power/mxu_tile_replay_tb.sv >> $@
+
+# the recording $(1) replayed on the routed netlist through the stretch, with the SDF file $(2) or without delays,
+# its activity from the stretch's first edge written to $(3); the inputs change when the top's port registers,
+# clocked at the tile's mean clock arrival, reach its pins
+toggle_replay = input_ns=$$(awk '/^mean clock arrival/ { printf "%.4f", $$(NF - 1) / 1000 + $(TOGGLE_PORT_DELAY) }' \
+		$(TOGGLES)/tt.log); \
+	from_ns=$$(awk 'BEGIN { printf "%.4f", ($(TOGGLE_FROM) + 0.5) * $(TOGGLE_PERIOD) - 0.005 }'); \
+	test -n "$$input_ns" || { echo '$(TOGGLES)/tt.log: no mean clock arrival'; exit 1; }; \
+	$(call simulate_activity,mxu_tile_replay_tb,$(TOGGLES)/replay.f,$(call toggle_plusargs,$(1)),$(2),mxu_tile_replay_tb.u_tile,$$from_ns,$(3))
+toggle_plusargs = +tile_ports=$(1) +edges=$$(($(TOGGLE_FROM) + $(TOGGLE_CYCLES))) +period_ns=$(TOGGLE_PERIOD) +input_ns=$$input_ns
+
+$(TOGGLES)/%.saif: $(TOGGLES)/replay.f $(TOGGLES)/tile_ports.txt $(TOGGLES)/tt.sdf
+	$(call toggle_replay,$(TOGGLES)/tile_ports.txt,$(if $(filter delayed,$*),$(TOGGLES)/tt.sdf),$@.part) \
+		|| { tail -3 $(basename $@).log; exit 1; }
+	grep 'REPLAY PASS' $(basename $@).log
+	mv $@.part $@
+
+toggle_summary = python3 tests/power/toggle_summary.py --netlist $(TILE)/final.v --liberty $(TOGGLE_LIBS) \
+	--spef $(or $(3),$(TOGGLE_SPEF)) --delayed $(TOGGLES)/delayed.saif --zero $(1) --cycles $(TOGGLE_CYCLES) \
+	--period-ns $(TOGGLE_PERIOD) $(if $(TOGGLE_UNITS),--units $(TOGGLE_UNITS)) --out $(2)
+
+$(TILE)/toggles.rst: $(TOGGLES)/delayed.saif $(TOGGLES)/zero.saif $(TOGGLE_BREAKDOWN) $(SOURCE)/tests/power/toggle_summary.py
+	$(call toggle_summary,$(TOGGLES)/zero.saif,$@)
+	cat $@
+
+# a recording whose first valid drain output is changed must fail the replay at that edge
+$(TOGGLES)/changed_output.fail: $(TOGGLES)/replay.f $(TOGGLES)/tile_ports.txt $(TOGGLES)/tt.sdf
+	awk '!done && $$15 == "1" { $$17 = ($$17 == "00" ? "01" : "00"); done = 1 } { print }' $(TOGGLES)/tile_ports.txt \
+		> $(basename $@).txt
+	! cmp -s $(TOGGLES)/tile_ports.txt $(basename $@).txt
+	! { $(call toggle_replay,$(basename $@).txt,,); }
+	grep -E "^REPLAY FAIL edge $$(awk '$$15 == "1" { print NR - 2; exit }' $(basename $@).txt): netlist " $(basename $@).log
+	echo 'fails as it must: the first valid drain output changed'
+	touch $@
+
+# an activity file without the nets of the tile's output ports must fail the summary on exactly those
+$(TOGGLES)/missing_nets.fail: $(TOGGLES)/delayed.saif $(TOGGLES)/zero.saif $(TOGGLE_BREAKDOWN) \
+		$(SOURCE)/tests/power/toggle_summary.py
+	sed '/^(drn_/d' $(TOGGLES)/zero.saif > $(basename $@).saif
+	! cmp -s $(TOGGLES)/zero.saif $(basename $@).saif
+	! $(call toggle_summary,$(basename $@).saif,$(basename $@).rst) > $(basename $@).log 2>&1
+	grep -E '^toggle summary: 50 output nets have no activity in both files, 50 of them in ' $(basename $@).log
+	echo 'fails as it must: the output ports'"'"' nets missing'
+	touch $@
+
+# parasitics without the wires of one loaded net, the hundredth of the file, must fail the summary on that net; a net
+# that drives nothing has no wire and counts its load alone
+$(TOGGLES)/missing_wire.fail: $(TOGGLES)/delayed.saif $(TOGGLES)/zero.saif $(TOGGLE_BREAKDOWN) $(TOGGLE_SPEF) \
+		$(SOURCE)/tests/power/toggle_summary.py
+	awk '/^\*D_NET/ { count++ } count == 100 && !done { skip = 1 } skip && /^\*END/ { skip = 0; done = 1; next } !skip { print }' \
+		$(TOGGLE_SPEF) > $(basename $@).spef
+	! cmp -s $(TOGGLE_SPEF) $(basename $@).spef
+	! $(call toggle_summary,$(TOGGLES)/zero.saif,$(basename $@).rst,$(basename $@).spef) > $(basename $@).log 2>&1
+	grep -E '^toggle summary: net [^ ]+ of [^ ]+ is not in ' $(basename $@).log
+	echo 'fails as it must: a loaded net without its wires'
+	rm $(basename $@).spef
+	touch $@

@@ -198,6 +198,106 @@ foreach {iterm root} $sram_clocks {
   lappend sram_pins $sram/[[$iterm getMTerm] getName]
 }
 
+# the tree's buffers sized for their load and to its balance, from the leaves up: each takes, of the
+# tree's cells, the one that clocks the registers below it nearest to the tree's latest register without
+# passing it, within the slew aim at the pins it drives; the builder sizes for the balance of its first
+# try, which leaves most buffers a size or two above their load and some branches early
+if {[info exists ::env(CLOCK_LEAF_CELLS)] && $::env(CLOCK_LEAF_CELLS) ne ""} {
+  set tree_cells [lmap cell $::env(CLOCK_LEAF_CELLS) { [ord::get_db] findMaster $cell }]
+
+  # the driver of a net, and the registers' clock pins below a net, through buffers and clock gates
+  proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        return [$iterm getInst]
+      }
+    }
+    return ""
+  }
+  proc registers_below {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match clkbuf* [$inst getName]] || [string match ICG* $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend found {*}[registers_below [$output getNet]]
+          }
+        }
+      } elseif {[[$inst getMaster] isSequential]} {
+        lappend found [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+    return $found
+  }
+
+  estimate_parasitics -placement
+  set latest 0.0
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+  }
+
+  # every buffer of the tree but its root, the deepest first
+  set buffers {}
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]]} {
+      continue
+    }
+    set depth 0
+    set driver [net_driver [[$inst findITerm A] getNet]]
+    while {$driver ne ""} {
+      incr depth
+      set input [$driver findITerm A]
+      if {$input eq "NULL"} {
+        set input [$driver findITerm CLK]
+      }
+      set driver [net_driver [$input getNet]]
+    }
+    if {$depth > 0} {
+      lappend buffers [list $depth $inst]
+    }
+  }
+  set resized 0
+  foreach entry [lsort -integer -decreasing -index 0 $buffers] {
+    set inst [lindex $entry 1]
+    set output [[$inst findITerm Y] getNet]
+    set loads [get_pins -of_objects [get_nets [$output getName]] -filter "direction == input"]
+    set registers [registers_below $output]
+    if {[llength $registers] == 0} {
+      continue
+    }
+    set original [$inst getMaster]
+    set best $original
+    set best_arrival -1.0
+    foreach master [concat [list $original] $tree_cells] {
+      $inst swapMaster $master
+      estimate_parasitics -placement
+      set slew 0.0
+      foreach pin $loads {
+        set slew [expr {max($slew, [get_property $pin slew_max])}]
+      }
+      set arrival 0.0
+      foreach pin $registers {
+        set arrival [expr {max($arrival, [get_property $pin arrival_max_rise])}]
+      }
+      if {$slew <= $::env(CTS_MAX_SLEW) && $arrival <= $latest && $arrival > $best_arrival} {
+        set best $master
+        set best_arrival $arrival
+      }
+    }
+    $inst swapMaster $best
+    if {$best ne $original} {
+      incr resized
+    }
+  }
+  estimate_parasitics -placement
+  puts "clock tree: $resized of [llength $buffers] buffers take another cell, the latest register at [format %.1f $latest] ps"
+}
+
 # scan chains in the order of the clock's leaf nets
 source flow/scan_reorder.tcl
 

@@ -1,5 +1,9 @@
 source flow/read_libraries.tcl
-read_db $::env(RESULTS_DIR)/7_global_route.odb
+set input 7_global_route
+if {[info exists ::env(ROUTE_INPUT)] && $::env(ROUTE_INPUT) ne ""} {
+  set input $::env(ROUTE_INPUT)
+}
+read_db $::env(RESULTS_DIR)/$input.odb
 set clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source flow/wire_rc.tcl

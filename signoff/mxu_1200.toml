@@ -13,9 +13,9 @@ synth = "$build/mxu_1200/synth.v"
 def = "$build/mxu_1200/$stage.def"
 gds = "$build/mxu_1200/$stage.gds"
 
-# the grade's tile power under the sustained workload (test=workload, seed 2) at TT, from the tile's own run
+# each tile counts with the power of its own signed-off run on the same layout (test=workload, seed 2, at
+# TT), which sign-off reads from the tile's report; the levels check holds that run to the same GDS
 [power]
-macro_mw.mxu_tile = 8.49
 
 # the bump array on M9: a staggered array of 16 um pads, 43.2 um apart for each rail and centred on the
 # die, each fed at three points along the strap under its pad
@@ -116,6 +116,7 @@ model = ["model/sram/fakeram7_256x32.sv"]
 
 [[macro]]
 name = "mxu_tile"
+report = "$build/signoff/mxu_tile_1200/report.json"
 lef = "$build/mxu_tile_1200/mxu_tile.lef"
 gds = "$build/mxu_tile_1200/final.gds"
 lib = { slow = "$build/mxu_tile_1200/mxu_tile.SS.lib", typical = "$build/mxu_tile_1200/mxu_tile.TT.lib", fast = "$build/mxu_tile_1200/mxu_tile.FF.lib" }
@@ -182,7 +183,12 @@ max = 314.56
 start = "$build/release-1.1/mxu_inject/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 
-# energy per core cycle at most 5% above release 1.3's 119.6 pJ, so at most 150.7 mW at 1.2 GHz
+# release 1.3.1 at 1.2 GHz: the eight tiles' recovered power brings the top to at most 142.8 mW
 [[goal]]
 figure = "power_mw"
-max = 150.7
+max = 142.8
+
+# setup at SS with 2% of the period in hand, the record's tolerance
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.015

@@ -65,12 +65,18 @@ figure = "die_height_um"
 min = 89.63
 max = 89.65
 
-# the grade's standard-cell area within 5% of release 1.0's 2,330.6 um2 in the same outline
+# release 1.3.1 at 1.2 GHz: the standard-cell area of the grade's released tile (run 49) at most
 [[goal]]
 figure = "cell_area_um2"
-max = 2447.1
+max = 2390.8
 
-# energy per core cycle at most 5% above release 1.3's 119.6 pJ: the tile's share at 1.2 GHz
+# and 5% less power than its 8.49 mW, so that the energy per core cycle (at most 6.72 pJ) falls below
+# release 1.3's 6.77 pJ at 1.125 GHz
 [[goal]]
 figure = "power_mw"
-max = 8.53
+max = 8.07
+
+# setup at SS with 2% of the period in hand, the record's tolerance
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.015

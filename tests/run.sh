@@ -27,6 +27,7 @@ done
 # nothing, an illegal macro or an unconnected supply
 step "mxu_tile_1200: layout through placement" make -s tile-place
 step "mxu_tile_1200: placed netlist equals the sources" make -s tile-equiv
+step "mxu_tile_1200: synthesis puts in no clock gates, and a netlist with one fails" make -s check-clock-gates test-check-clock-gates
 
 # the top on the tile's views
 step "mxu_1200: layout through placement" make -s top-place
