@@ -787,7 +787,7 @@ count-cells: $(TOP)/cells.rst
 count-cells-1.1: $(RELEASE_1_1)/cells.rst
 COUNT_POWER_RUN ?=
 COUNT_POWER_RUN_1_1 ?=
-count_power = $(if $(1),POWER_DIR=$(1)/power REPORT_JSON=$(1)/report.json)
+count_power = $(if $(1),POWER_DIR=$(1)/power REPORT_JSON=$(1)/report.json TILE_REPORT_JSON=$(BUILD)/signoff/mxu_tile_1200/report.json)
 count_cells = ODB=$(1) SYNTH="$(2)" ECO_CELLS=$(3) $(call count_power,$(4)) OUT=$@ \
 	$(call layout_script,flow/count_cells.tcl) > $(basename $@).log 2>&1 || { tail -5 $(basename $@).log; exit 1; }
 
@@ -1342,9 +1342,21 @@ toggle_summary = python3 tests/power/toggle_summary.py --netlist $(TILE)/final.v
 	--spef $(or $(3),$(TOGGLE_SPEF)) --delayed $(TOGGLES)/delayed.saif --zero $(1) --cycles $(TOGGLE_CYCLES) \
 	--period-ns $(TOGGLE_PERIOD) $(if $(TOGGLE_UNITS),--units $(TOGGLE_UNITS)) --out $(2)
 
-$(TILE)/toggles.rst: $(TOGGLES)/delayed.saif $(TOGGLES)/zero.saif $(TOGGLE_BREAKDOWN) $(SOURCE)/tests/power/toggle_summary.py
+$(TILE)/toggles.rst: $(TOGGLES)/delayed.saif $(TOGGLES)/zero.saif $(TOGGLE_BREAKDOWN) $(SOURCE)/tests/power/toggle_summary.py \
+		$(TOGGLES)/power.txt
 	$(call toggle_summary,$(TOGGLES)/zero.saif,$@)
-	cat $@
+	cat $@ $(TOGGLES)/power.txt
+
+# the power that each replay's activity gives at the typical corner, on the sign-off run's layout, extraction
+# and port loads, so that glitches count in the one with delays
+$(TOGGLES)/power.%.txt: $(TOGGLES)/%.saif $(SIGNOFF_RUN)/report.json $(SOURCE)/tests/power/saif_activity.py $(SOURCE)/flow/toggle_power.tcl
+	python3 tests/power/saif_activity.py $< $(TOGGLES)/activity.$*.tcl
+	SIGNOFF_RUN=$(SIGNOFF_RUN) ACTIVITY=$(TOGGLES)/activity.$*.tcl openroad -threads 2 -no_init -exit flow/toggle_power.tcl \
+		> $(basename $@).log 2>&1 || { tail -3 $(basename $@).log; exit 1; }
+	awk '$$1 == "Total" { print "$*", $$5 * 1e3, "mW"; found = 1 } END { if (!found) exit 1 }' $(basename $@).log > $@
+
+$(TOGGLES)/power.txt: $(TOGGLES)/power.delayed.txt $(TOGGLES)/power.zero.txt
+	awk '{ printf "power over the stretch at TT, %s: %.3f mW\n", $$1 == "delayed" ? "with delays" : "without delays", $$2 }' $^ > $@
 
 # a recording whose first valid drain output is changed must fail the replay at that edge
 $(TOGGLES)/changed_output.fail: $(TOGGLES)/replay.f $(TOGGLES)/tile_ports.txt $(TOGGLES)/tt.sdf

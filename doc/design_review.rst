@@ -19,7 +19,10 @@ mapping, held nets and frozen table on the stage's first routed result,
 before that result was taken. S1 to S3 come from the review of the plan for
 the 1.2 GHz grade, and P1 to P10 from a review of the grade's constraints,
 budget table, limits and level settings, made after the grade's first tile
-layout and before the first layout of its top.
+layout and before the first layout of its top. L1 to L5 come from the review
+of the plan for release 1.3.1 at 1.2 GHz, the tile's power recovery, and N1
+to N10 from a review of the breakdown, the budget, the flow changes and the
+first recovered tile, made before the top was signed off on it.
 The plan has been changed as the fix column says, and each finding is covered
 by a testbench run or a flow run, or stays open where the fix column says so.
 
@@ -696,3 +699,130 @@ by a testbench run or a flow run, or stays open where the fix column says so.
      - Documents mended, the branch removed, record rows written by the
        release run, and a bad input added.
      - ``floorplan_wide_tile`` fails as it must; sign-off's record check
+   * - L1
+     - Sign-off counts no glitches, so a slower or unevenly timed mapping
+       can read as a saving while it switches more.
+     - serious
+     - Each change in the multiplier, accumulator and requantizer groups is
+       also measured by a delay-annotated simulation of the tile's routed
+       netlist over 4,000 cycles of the workload (``make tile-toggles``),
+       before and after, on the units' transitions and switched load; a
+       gain is claimed only where both measures show it.
+     - the toggle tables of run 49 and run 53 and of each lever's pair of
+       runs in the run record
+   * - L2
+     - A new enable gives no clock gate, or synthesis puts in one of its
+       own outside ``mxu_clock_gate`` with its test enable open.
+     - serious
+     - No RTL change (no group qualifies). Synthesis with a power weight
+       would put in clock gates of the library, so clock gating is turned
+       off with it. Every gate cell of the synthesized and the final
+       netlist must sit inside an instance of the design's gate.
+     - ``make check-clock-gates`` on both netlists, with a netlist holding
+       one other gate that fails; scan shift through every chain; the
+       locked ``stall`` run on the sources and netlists
+   * - L3
+     - The tile's tree may move while the top keeps a tree balanced to the
+       old one, and neither level's sign-off sees it.
+     - serious
+     - The routed tile's tree is balanced again on its extraction and its
+       mean insertion delay brought back to run 49's. ``make
+       check-insertion`` holds the mean and spread of the registers' early
+       and late arrivals at SS and FF, and the timing view's clock-tree
+       rows up to the slew that the top gives the tiles' clock pins, within
+       5 ps of run 49's, before the top is signed off.
+     - ``check-insertion``; a copy with one more buffer ahead of the root
+       fails; flat timing of both levels at SS and FF
+   * - L4
+     - A 10% target would rest on levers that the RTL has already used.
+     - serious
+     - The target is 8.07 mW, and the plan's budget gives each lever its
+       share from the breakdown.
+     - sign-off's ``power_mw`` goals of both levels; each lever's gain in
+       the run record
+   * - L5
+     - The top's power used a typed tile figure that no run ties to the
+       tile's GDS.
+     - serious
+     - The typed figure is gone: sign-off reads each tile's power from the
+       tile's own signed-off run, named by the macro's report, and its
+       levels check holds that run to the same GDS and RTL. The project
+       does not test sign-off's own checks, so no bad input is made for
+       this one.
+     - the power note and the levels check of the top's sign-off
+   * - N1
+     - The insertion check passed while the tile's weight and input
+       registers came 4.4 to 5.0 ps later at FF, more than the 4.2 ps by
+       which the flat weight path held; the clock gates moved by up to
+       19 ps and are not judged.
+     - serious
+     - Flat timing of the top with the revised tile at SS and FF, in
+       ``make signoff`` ahead of the top's sign-off. The 4.2 ps path runs
+       between two of the top's registers and is unchanged; the paths from
+       the tile-port registers into the tiles' weight registers hold by
+       59.4 ps at FF (50.8 ps in the grade).
+     - ``make flat-timing``
+   * - N2
+     - The toggle summary stopped on an adder output that drives nothing,
+       which has no extracted wire, so ``make signoff`` would fail.
+     - serious
+     - A net without loads counts its pins' load alone; a loaded net
+       missing from the parasitics still fails.
+     - ``test-tile-toggles``: parasitics without one loaded net fail
+   * - N3
+     - Sign-off's goals still held the grade's bounds (8.53 mW, 2,447.1 µm²,
+       150.7 mW) and no setup margin.
+     - serious
+     - Goals of 8.07 mW, 2,390.8 µm² and 15 ps of setup for the tile, and
+       142.8 mW and 15 ps for the top. The top's own share has no figure
+       of sign-off's, so it is taken from ``make count-cells``.
+     - sign-off's goals check
+   * - N4
+     - The glitch measure covered the tile as a whole, not each change.
+     - moderate
+     - Each lever is also measured on its own, by a run without it, with
+       both measures.
+     - the lever table of the run record
+   * - N5
+     - The plan's breakdown table added up to 10.87 mW, since its rows
+       overlapped.
+     - moderate
+     - One partition by unit that adds up to 8.49 mW, with the clock
+       network, repair buffers and SLVT cells given beside it.
+     - the plan
+   * - N6
+     - The reading that no RTL change pays rested on per-bit shares, and
+       the shift register's case was misstated.
+     - moderate
+     - Word-level shares of the first tile's register groups through the
+       workload's passes (``make register-activity``). They show the
+       accumulators' upper bytes clocking while they hold, whose gate
+       would need the adder's carry ahead of the gate's clock; the plan
+       says why neither that nor the shift register is changed.
+     - the plan and the run record
+   * - N7
+     - The threshold recovery judged each move at its own cell, and moves
+       along one path added up to 1.9 ps under its margin.
+     - moderate
+     - After the moves, the worst paths give their moved cells back until
+       every end keeps the margin.
+     - the recovery step's log line; sign-off's setup goal
+   * - N8
+     - The breakdown needed sign-off's cell count, which a run of some
+       checks alone lacks.
+     - minor
+     - Without it the cells are held to the netlist alone, and the output
+       says so.
+     - the lever runs' breakdowns
+   * - N9
+     - The clock-gate check read the synthesized netlist alone.
+     - minor
+     - It also reads the final netlist.
+     - ``make signoff``
+   * - N10
+     - Loose ends: a comment naming an 8% derate beside a setting of 6%, a
+       loop that ran once, the cover of L5, and a sign-off folder that did
+       not follow the build folder.
+     - minor
+     - Mended; the top names the tile's report under the build folder.
+     - reading

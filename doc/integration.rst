@@ -298,6 +298,60 @@ views of release 1.3 at 1.125 GHz are built from its commit: ``git checkout
 (about an hour on 8 threads), which deliver the top of 1.3 and the tile of
 1.0 in ``build/handoff``.
 
+Release 1.3.1 at 1.2 GHz
+------------------------
+
+Release 1.3.1 at 1.2 GHz is the 1.2 GHz grade with its tile laid out again
+for less power. The function, the programming model (``VERSION`` reads
+``0x00000103``), the ports, the clocks and the modes are those of release 1.3
+at 1.2 GHz, and so are the top's abstract, grid, bumps and layout: the top's
+database, DEF, netlist and SPEF are byte for byte the grade's. What changes
+for the integrator is the tile inside it and every view that reads the tile.
+
+.. list-table:: Release 1.3.1 against release 1.3 at 1.2 GHz
+   :header-rows: 1
+
+   * - Item
+     - 1.3 at 1.2 GHz
+     - 1.3.1 at 1.2 GHz
+   * - ``mxu`` abstract (LEF), pins, grid, bumps
+     - releases 1.1 to 1.3
+     - unchanged
+   * - ``mxu`` timing views
+     - written with the grade's tile
+     - written anew with the revised tile's views
+   * - ``mxu`` GDS
+     - the grade's tile inside
+     - the revised tile inside, the top's own shapes unchanged
+   * - power at TT under the workload
+     - 146.16 mW (121.8 pJ per core cycle)
+     - 139.22 mW (116.0 pJ)
+   * - static drop, VDD and VSS
+     - 1.19%, 1.27%
+     - 1.19%, 1.27%
+   * - core-clock spread across the hierarchy, SS and FF
+     - 68.75 ps, 43.13 ps
+     - 68.75 ps, 43.13 ps
+   * - worst setup at SS and hold at FF of the top
+     - +41.9 ps, +4.2 ps
+     - +32.5 ps (a tile scan output in the functional mode), +4.2 ps
+
+The tile's clock insertion delay is held within 5 ps of the grade's tile, so
+the top's tree, SRAM taps and tile-port registers keep their balance; the
+clock arrivals of the table above stand, with the registers inside a tile at
+215.0 ps from its pin at SS and 116.9 ps at FF (210.1 and 116.7 ps in the
+grade). The tile's timing view states a minimum period of 816.8 ps at its
+clock pin, which the top's sign-off holds against 833.33 ps. The SoC's
+constraints, port budgets and reference registers do not change.
+
+The hand-off (``make handoff``) delivers ``mxu`` and ``mxu_tile`` of the
+revision, and its ``MANIFEST`` names each file's release: ``mxu.odb``,
+``mxu.def``, ``mxu.v`` and ``mxu.spef`` as the layout of 1.3 at 1.2 GHz, and
+the tile's files as laid out again for power. Release 1.3 at 1.2 GHz is built
+from its commit: ``git checkout 04a069b``, then ``make signoff`` and ``make
+handoff`` in a clean checkout beside the locked limits (about 35 minutes on 8
+threads).
+
 Hand-off views
 --------------
 

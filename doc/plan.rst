@@ -974,3 +974,87 @@ check compares the grade's top with it. The tiles, SRAMs, grid and bumps stay
 where the 1.125 GHz grade put them. Placement, clock trees, scan chains and
 spare cells are laid out again, and each spare cluster is centred where
 release 1.2's placement put it.
+
+Release 1.3.1 at 1.2 GHz: power recovery in the tile
+----------------------------------------------------
+
+Release 1.3.1 at 1.2 GHz lays the tile out again for less power, with the
+function, programming model, levels, outline, pins and grid of the grade.
+``VERSION`` reads 0x0000_0103 as before; the revision is told apart by its
+tile's layout and hand-off views. The top keeps the grade's layout. It is
+laid out on the views of the grade's tile (run 49), which make builds from
+the grade's release commit, and then reads the revised tile's layout, views
+and power. The tile's power is that of sign-off's workload (``test=workload``,
+seed 2) at TT and 833.33 ps, at the first tile of the top's testbench.
+
+Where the tile's power goes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The breakdown of run 49 (``make power-breakdown``, the tables in the run
+record) divides its 8.49 mW by unit as follows. Each unit holds its
+registers, the logic in front of them and the clock buffers below their
+gates.
+
+=====================================  ========  ======================================================
+Unit                                   mW        Of which
+=====================================  ========  ======================================================
+multipliers with product registers     4.32      2.78 logic (0.74 of it repair buffers), 1.20 registers
+accumulators                           3.11      1.30 adders, which also feed the shadow registers, 1.30
+                                                 registers, 0.50 clock buffers
+input and weight registers             0.39
+requantizer, drain, configuration      0.26
+shadow registers                       0.13      their inputs follow the sums in every cycle
+clock tree above the gates             0.19
+ports, reset, flags and scan           0.11
+total                                  8.49
+=====================================  ========  ======================================================
+
+Across the units, the clock network (206 buffers, 75 of them BUFx12 and 110
+BUFx8, and 40 gates) draws 1.18 mW, the 720 repair buffers 0.80 mW and the
+1,194 cells at SLVT 1.07 mW.
+
+A register group's clock runs in the cycles in which its gate opens, and its
+word changes in some of them (``make register-activity``, the first tile
+through the workload's passes, 8,421 cycles). The array's input, product and
+accumulator banks clock in 97.3% of the cycles and take a new word in every
+one of them. Only two groups clock while they hold. The control flags
+(24 bits, 0.08 mW) clock in every cycle and change in 1.6% of them, since
+they carry the pipeline's bubbles, so a gate for them would have to open on
+every valid flag. The shift register (5 bits, 0.02 mW) takes ``cfg_shift``
+in every cycle, as the interface gives it no strobe. Within the
+accumulators, one word's upper byte changes in 6.9% of its clocked cycles,
+so a gate of its own would save up to about 0.3 mW. Its enable, the carry out
+of the lower 16 bits against the product's sign, comes late in the adder,
+and a clock gate is clocked about 100 ps ahead of its registers, which the
+accumulator group's 47 ps of slack cannot give. The revision therefore
+changes no RTL, and the levers are the mapping, the sizing and thresholds,
+and the clock tree.
+
+Budget
+~~~~~~
+
+The target is 8.07 mW, 0.42 mW below run 49.
+
+=====================================  =========  ===================================================
+Lever                                  Expected   Basis
+=====================================  =========  ===================================================
+mapping for power at the workload's    0.25 mW    about 6% of the array's 4.1 mW of logic and its
+activity, at the slack of the groups              repair buffers, where the groups keep 33 ps or more
+placement and repair priced for the    0.10 mW    the repair buffers' 0.8 mW and the arithmetic's
+workload's power                                  sizes
+threshold recovery after global        0.07 mW    a third of the SLVT and LVT logic one threshold
+routing                                           slower, 15% less internal power each
+leaf buffers sized for their load      0.05 mW    a size step on a fifth of the 163 leaves, within
+                                                  the tree's balance
+RTL gating                             0          no group qualifies
+total                                  0.47 mW    against the 0.42 mW needed
+=====================================  =========  ===================================================
+
+The mapping's late derate follows the path groups of run 49: every group
+met 833.33 ps by 33.6 ps or more at sign-off where synthesis had aimed at
+3 ps under a 10% derate, and the revision's setup target is 15 ps. The
+tile's clock insertion delay to its registers stays within 5 ps of run 49's
+in mean and spread at SS and FF, since the top's tree, SRAM taps and
+tile-port registers are balanced to it (`Clock budget`_). A layout whose
+tree comes out earlier or later is brought back by the root buffer's size
+and threshold, or by one buffer ahead of the root, on the routed tile.

@@ -1,6 +1,68 @@
 Hamal-MXU releases
 ==================
 
+Release 1.3.1 at 1.2 GHz
+------------------------
+
+Release 1.3.1 at 1.2 GHz is release 1.3 at 1.2 GHz
+with its tile laid out again for less power, in the same slot and with the
+same function, programming model, levels, outline, pins and grid.
+``VERSION`` still reads ``0x00000103``; the revision is told apart by its
+tile's layout and the hand-off's views and ``MANIFEST``. The top keeps the
+grade's layout, laid out on the views of the grade's tile, which make builds
+from the grade's release commit, and takes the revised tile's GDS, views and
+power. Release 1.3 at 1.2 GHz stays buildable from its commit, 04a069b.
+
+Changes since release 1.3 at 1.2 GHz
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The tile's synthesis prices power at the activity of the workload at the
+  first tile's ports, with a late derate of 6% in place of 10%, read from
+  the grade's path groups; it puts in no clock gates of its own.
+* Placement and repair price the same workload's power and give slack
+  beyond their aim for power and area; a threshold recovery after global
+  routing moves logic off the critical paths to slower thresholds and keeps
+  20 ps of setup on the routes' estimate.
+* The tile's clock tree is sized for its load and balanced again on the
+  routed tile's extraction, and its mean insertion delay is brought back to
+  the grade's tile, which ``make check-insertion`` holds within 5 ps before
+  the top is signed off.
+* The top reads each tile's power from the tile's own signed-off run, not
+  from a typed figure.
+* New checks and measures with their bad inputs: the power breakdown, the
+  register groups' activity, the delay-annotated toggle count, the
+  insertion delay and the clock-gate check.
+
+Figures against the revision's targets (``runs/power_recovery.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Measured
+   * - tile power at TT under the workload at most 8.07 mW
+     - 7.62 mW (6.35 pJ per core cycle), 10.3% below 8.49 mW
+   * - top power at most 142.8 mW, its own share at most 18.33 mW
+     - 139.22 mW (116.0 pJ), own share 18.33 mW
+   * - setup at SS at least +15 ps, hold at FF met
+     - tile +21.6 and +11.2 ps, top +32.5 and +4.2 ps
+   * - core-clock spread within 100 ps, SRAM clock pins included
+     - 68.75 ps at SS, 43.13 ps at FF
+   * - tile insertion delay within 5 ps of run 49's
+     - largest difference +3.99 ps (FF spread)
+   * - SLVT at most 25% of each level's cells
+     - tile 7.4%, top 10.1%
+   * - drop within 0.5% (tile) and 1.5% (top) per rail
+     - tile 0.30% and 0.35%, top 1.19% and 1.27%
+   * - tile standard-cell area at most 2,390.8 µm²
+     - 2,337.3 µm²
+
+``make signoff`` builds the revised tile, the grade's tile from its commit,
+the top on the grade's tile and release 1.1 from its commit, runs the
+project's own checks with their bad inputs, signs off the tile, breaks its
+power down and counts its toggles, and signs off the top. ``make handoff``
+delivers the revision's views with a ``MANIFEST`` that names the revision.
+
 Release 1.3 at 1.2 GHz
 ----------------------
 

@@ -191,12 +191,24 @@ if {$level eq "mxu_tile"} {
   if {[info exists ::env(POWER_CONFIGS)]} {
     set configs $::env(POWER_CONFIGS)
   }
+  # a stated power, or a hardened block whose own sign-off run the configuration names
   set powered {}
   foreach config $configs {
     set stream [open $config]
+    set section ""
+    set name ""
     foreach line [split [read $stream] "\n"] {
+      if {[regexp {^\s*\[\[?([A-Za-z0-9_.]+)\]} $line -> section]} {
+        set name ""
+      }
       if {[regexp {^\s*macro_mw\.([A-Za-z0-9_]+)\s*=} $line -> master]} {
         lappend powered $master
+      }
+      if {$section eq "macro" && [regexp {^\s*name\s*=\s*"([^"]+)"} $line -> name]} {
+        continue
+      }
+      if {$section eq "macro" && $name ne "" && [regexp {^\s*report\s*=} $line]} {
+        lappend powered $name
       }
     }
     close $stream

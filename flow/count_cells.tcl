@@ -552,6 +552,17 @@ if {$power_run} {
     }
     close $file
   }
+  # a tile without a stated power counts with its own signed-off run's, as sign-off reads it
+  if {![dict exists $macro_mw $tile_master] && [info exists ::env(TILE_REPORT_JSON)] && $::env(TILE_REPORT_JSON) ne ""} {
+    set file [open $::env(TILE_REPORT_JSON)]
+    set text [read $file]
+    close $file
+    if {![regexp {"power_mw"\s*:\s*([0-9.eE+-]+)} $text -> milliwatts]} {
+      error "$::env(TILE_REPORT_JSON) has no figure power_mw"
+    }
+    dict set macro_mw $tile_master $milliwatts
+    set tile_from_run 1
+  }
   foreach {group macros} [list tile $tiles sram $srams] {
     set stated_mw($group) 0.0
     foreach inst $macros {
@@ -784,12 +795,16 @@ if {$power_run} {
   set stated_text {}
   foreach key [lsort [array names stated_each]] {
     lassign [split $key ,] group master
-    lappend stated_text "$stated_each($key) mW for each $master"
+    if {[info exists tile_from_run] && $master eq $tile_master} {
+      lappend stated_text "[format %.3f $stated_each($key)] mW for each $master, from its own sign-off run"
+    } else {
+      lappend stated_text "$stated_each($key) mW for each $master"
+    }
   }
   lappend report [heading "Power by group" -] \
     "Power at the run's corner under its workload, from ``$power_table`` and ``$::env(REPORT_JSON)``\
 ([format %.3f $total_figure] mW in all). The sign-off adds the power that its configuration states for\
-each macro ([join $stated_text {, }]) to what the Liberty views give. So the tiles count\
+each macro, or a hardened block's own run gives, ([join $stated_text {, }]) to what the Liberty views give. So the tiles count\
 [format %.3f $group_mw(tile)] mW ([llength $tiles] tiles, [format %.3f $liberty_tile_mw] mW from their views),\
 and the SRAMs [format %.3f $group_mw(sram)] mW ([format %.3f $liberty_sram_mw] mW from their views and\
 [format %.3f $stated_mw(sram)] mW stated for the [llength $srams] SRAMs).\n" \

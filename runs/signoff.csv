@@ -33,8 +33,8 @@ mxu_1200,exceptions,8
 mxu_1200,hold_slack_ns,0.00419
 mxu_1200,max_delays_ns,0.83333
 mxu_1200,period_ns,0.83333
-mxu_1200,power_mw,146.163
-mxu_1200,setup_slack_ns,0.041944
+mxu_1200,power_mw,139.217
+mxu_1200,setup_slack_ns,0.03252
 mxu_1200,synth_cells,19093
 mxu_1200,throughput_margin,0
 mxu_1200,timed_endpoints,31674
@@ -63,18 +63,18 @@ mxu_tile_1200,bench_macs_per_cycle,256
 mxu_tile_1200,bench_pixels,4
 mxu_tile_1200,bench_workload_end_ns,7967.5
 mxu_tile_1200,bench_workload_start_ns,950
-mxu_tile_1200,cell_area_um2,2390.81
+mxu_tile_1200,cell_area_um2,2337.32
 mxu_tile_1200,core_area_um2,3816.93
 mxu_tile_1200,die_area_um2,4104.79
 mxu_tile_1200,excepted_endpoints,0
 mxu_tile_1200,exceptions,2
-mxu_tile_1200,hold_slack_ns,0.010265
+mxu_tile_1200,hold_slack_ns,0.011238
 mxu_tile_1200,period_ns,0.83333
-mxu_tile_1200,power_mw,8.49251
-mxu_tile_1200,setup_slack_ns,0.034398
-mxu_tile_1200,synth_cells,13544
+mxu_tile_1200,power_mw,7.62199
+mxu_tile_1200,setup_slack_ns,0.0216
+mxu_tile_1200,synth_cells,13062
 mxu_tile_1200,timed_endpoints,11604
-mxu_tile_1200,wire_length_um,74159
+mxu_tile_1200,wire_length_um,68613.7
 mxu_version,bench_fault_latency_cycles,6
 mxu_version,bench_layer_macs_per_cycle,250.77
 mxu_version,bench_macs_per_cycle,256

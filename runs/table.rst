@@ -565,3 +565,26 @@ placed cell area, macros included at the top.
      - 0, 0
      - 2,391, 46,505
      - :doc:`release`, :doc:`grade_1200`
+   * - 53
+     - tile (1.2 GHz, release 1.3.1)
+     - final, GDS, views; synthesis and layout priced for the workload's
+       power, threshold recovery, the tree balanced and brought back to run
+       49's insertion delay; SIGNOFF PASS, recorded
+     - +21.6
+     - 0
+     - +11.2
+     - 0 (7)
+     - 0
+     - 2,337
+     - :doc:`power_recovery`
+   * - 54
+     - top (1.2 GHz, release 1.3.1)
+     - run 50's layout, rebuilt byte for byte on run 49's views, with run
+       53's tile inside; SIGNOFF PASS, recorded
+     - +32.5
+     - 0
+     - +4.2
+     - 0 (52)
+     - 0
+     - 46,505
+     - :doc:`power_recovery`

@@ -14,14 +14,16 @@ crosses the die.
 
 <img src="doc/figures/mxu_1200_layout.png" alt="Top layout of the 1.2 GHz grade" width="420">
 
-The top's final layout of the 1.2 GHz grade (run 50 of `runs/table.rst`),
-drawn by `make pictures` (`flow/picture.tcl`) without the supply mesh and the
-routing: the SRAM band along the north edge, the four north tiles, the spine
-and the four mirrored south tiles. The tile's own picture is
-`doc/figures/mxu_tile_1200_layout.png`. The pictures of the 1.125 GHz
-releases are `doc/figures/mxu_layout.png` and `mxu_tile_layout.png` (release
-1.2), `mxu_spare_cells.png`, `mxu_version_change.png` (release 1.3) and
-`mxu_inject_eco.png` (release 1.1).
+The top's final layout of the 1.2 GHz grade (run 50 of `runs/table.rst`, kept
+byte for byte in release 1.3.1 at 1.2 GHz), drawn by `make pictures`
+(`flow/picture.tcl`) without the supply mesh and the routing: the SRAM band
+along the north edge, the four north tiles, the spine and the four mirrored
+south tiles. The revised tile's picture is
+`doc/figures/mxu_tile_1200_recovered_layout.png` (run 53), the grade's
+`doc/figures/mxu_tile_1200_layout.png` (run 49). The pictures of the
+1.125 GHz releases are `doc/figures/mxu_layout.png` and `mxu_tile_layout.png`
+(release 1.2), `mxu_spare_cells.png`, `mxu_version_change.png` (release 1.3)
+and `mxu_inject_eco.png` (release 1.1).
 
 The specification is `doc/interface.rst` (ports, registers, load map,
 resets and every case where requests meet), with the plan in `doc/plan.rst`,
@@ -30,54 +32,66 @@ the review table in `doc/design_review.rst`, the integration notes in
 
 ## Status
 
-The current commit builds the 1.2 GHz speed grade, release 1.3 at 1.2 GHz:
-release 1.3's function, `VERSION` (0x0000_0103) included, laid out again at
-both levels for a core clock of 833.33 ps at SS, in the slot of release 1.3.
-Its levels are `mxu_tile_1200` and `mxu_1200` (`signoff/mxu_tile_1200.toml`,
-`signoff/mxu_1200.toml`, each with its locked limits). The tile keeps the
-1.125 GHz grade's outline and release 1.0's pins; the top keeps the abstract,
-the grid and the bumps of releases 1.1 to 1.3. Release 1.3 at 1.2 GHz is
-commit 04a069b. `make signoff` on a clean checkout of it, placed beside the
-locked limits so that the lock check ran, gives SIGNOFF PASS for
-`mxu_tile_1200` and `mxu_1200`, and the project's own checks pass with each
-bad input failing as it must; `make handoff` on the same checkout delivers
-the grade's views. The figures below come from that run (run 52 of
-`runs/table.rst`, recorded in `runs/release.rst`), whose layouts are byte for
-byte those of runs 49 and 50; later commits change only documents and run
-records.
+The current commit builds release 1.3.1 at 1.2 GHz: the 1.2 GHz grade
+(release 1.3 at 1.2 GHz) with its tile laid out again for less power, in the
+same slot and with the same function, `VERSION` (0x0000_0103), levels,
+outline, pins and grid. The levels are `mxu_tile_1200` and `mxu_1200`
+(`signoff/mxu_tile_1200.toml`, `signoff/mxu_1200.toml`, each with its locked
+limits). The top keeps the grade's layout: make lays it out on the views of
+the grade's tile, which it builds from the grade's release commit (04a069b),
+and then gives it the revised tile's GDS, views and power. On this commit's
+build, sign-off gives SIGNOFF PASS for `mxu_tile_1200` (run 53) and
+`mxu_1200` (run 54), with the lock check, and
+the project's own checks passing, each bad input failing as it must. The
+figures below come from runs 53 and 54 of `runs/table.rst`
+(`runs/power_recovery.rst`); the release run from a clean checkout follows in
+`runs/release.rst`.
 
-The 1.125 GHz grade stays buildable from its commits: releases 1.0 (commit
-4440d4d), 1.1 (937af92), 1.2 (39baf6c) and 1.3 (09b5652). Check one out in a
-clean checkout and run `make signoff` and `make handoff`. On the current
-commit `make release-1.1` builds release 1.1 in a worktree under the build
-folder, as the start of the top's frozen check and the source of the top's
-and the tile's pins.
+Release 1.3 at 1.2 GHz stays buildable from commit 04a069b, and the
+1.125 GHz releases from theirs: 1.0 (4440d4d), 1.1 (937af92), 1.2 (39baf6c)
+and 1.3 (09b5652). Check one out in a clean checkout and run `make signoff`
+and `make handoff`. On the current commit `make release-1.1` builds release
+1.1 in a worktree under the build folder, as the start of the top's frozen
+check and the source of the top's and the tile's pins, and `make grade-tile`
+builds the grade's tile.
 
 | Item | State |
 |---|---|
-| RTL of both levels (release 1.3's `VERSION` folded in), reference model, locked testbench (8 runs) | closed: every run passes on the RTL and on the netlists of both levels, at 833.33 ps and at 888.89 and 784.31 ps (`make crossing-ratios`) |
-| Mutants and coverage | closed: every drawn mutant caught at both levels; three handshake mutants fail at the other ratios, one of which passes at 833.33 ps (`make test-crossing-ratios`); one tile survivor that no check can see (`runs/verification.rst`) |
-| Tile `mxu_tile_1200` from RTL to GDS | closed: SIGNOFF PASS, every check run, frozen pins against release 1.0's tile and the grade's goals included |
-| Top `mxu_1200` on the grade's tile views | closed: SIGNOFF PASS, every check run, frozen abstract against release 1.1 and the grade's goals included |
+| RTL of both levels, reference model, locked testbench (8 runs) | closed, unchanged in this revision: every run passes on the RTL and on the netlists of both levels, at 833.33 ps and at 888.89 and 784.31 ps (`make crossing-ratios`) |
+| Mutants and coverage | closed: every drawn mutant caught at both levels; no module changed, so none was drawn anew; three handshake mutants fail at the other ratios, one of which passes at 833.33 ps; one tile survivor that no check can see (`runs/verification.rst`) |
+| Tile `mxu_tile_1200`, laid out again for power | closed: SIGNOFF PASS (run 53), every check run, frozen pins against release 1.0's tile, goals of 8.07 mW, 2,390.8 um2 and 15 ps of setup included |
+| Top `mxu_1200` on the revised tile | closed: SIGNOFF PASS (run 54), every check run, frozen abstract against release 1.1, the tile's power read from its own run, goals of 142.8 mW and 15 ps of setup included |
+| Tile's insertion delay within 5 ps of the grade's tile, at SS and FF | closed (`make check-insertion`), a shifted tree failing as it must |
+| No clock gate put in by synthesis or layout | closed (`make check-clock-gates`), a netlist with one failing as it must |
+| Power breakdown, register activity and delay-annotated toggle count | closed (`make power-breakdown`, `register-activity`, `tile-toggles`), each check's bad input failing as it must; both measures of power fall in every changed unit and for the tile (10.249 against 11.545 mW over the replayed stretch with delays) |
 | Flat timing of both levels on sign-off's extraction: stall, broadcast, weight and SRAM paths, spread across the hierarchy | closed (`make flat-timing`), each bad input failing as it must |
 | Supply pins and power grid of both levels against release 1.1's | closed (`make check-grid`), a moved strap failing as it must |
 | Scan shift through all 4 tile chains and all 42 top chains | closed (`make scan-shift`) |
 | No control output unknown after reset (four-state) | closed (`make xcheck`) |
 | Floorplan and scan targets | closed (`make check-floorplan`), each item seen failing on a bad input |
-| Hand-off views of the grade | closed (`make handoff`) |
-| Targets of the grade | closed (`runs/grade_1200.rst`); the top's cells by origin grow by 1.6%, the hold cells by 29% with their cause given |
+| Hand-off views of the revision | closed (`make handoff`) |
+| Targets of the revision | closed (`runs/power_recovery.rst`) |
 
 Open points, none of them a sign-off failure:
 
-- The top's hold margin at FF is 4.2 ps on sign-off's extraction, the aim of
-  its last hold repair, against 9.3 ps in release 1.3; the tile's power is
-  8.49 mW against its bound of 8.53 mW.
-- The hold cells grow from 1,680 to 2,171: the grade's shorter tree clocks
-  the weight read registers 7 ps ahead of the spine registers at FF, so the
-  spine registers need delay cells (446 against 103).
+- The workload's power test in the tile's placement and repair saves
+  0.052 mW by sign-off but costs 0.138 mW once glitches count, so its gain is
+  not claimed; it stays, since the tile missed the setup goal without it.
+- The accumulators' upper bytes clock while they hold (one word's upper byte
+  changes in 6.9% of its clocked cycles); a gate of their own would save up
+  to about 0.3 mW but needs the adder's carry ahead of the gate's clock and
+  an RTL change, which this revision does not make.
+- The tile's setup margin fell from 34.4 to 21.6 ps and its worst clock slew
+  rose from 27.1 to 43.7 ps at TT (limit 60 ps); the tile's insertion delay
+  is within 4.0 ps of the grade's, against a bound of 5 ps.
+- The top's own share of power (18.33 mW) has no figure of sign-off's, so it
+  is taken from `make count-cells` rather than a goal.
+- The top's hold margin at FF is 4.2 ps on sign-off's extraction, as in the
+  grade, between two of the top's own registers.
 - The 20% tile-port share leaves 16.7 ps outside a tile input at 833.33 ps,
   and the stall path's top part exceeds its share; the flat timing judges the
-  stall path whole (+201.8 ps at SS).
+  stall path whole (+162.7 ps at SS, 39 ps less than the grade, since the
+  revised tile clocks its gates earlier).
 - The bench has no direct check of the status handshake's 12-cycle latency:
   two handshake mutants pass at every ratio (`runs/verification.rst`).
 - The top holds 9,884 repair buffers on the long buses of the SRAM band, the
@@ -108,25 +122,27 @@ Open points, none of them a sign-off failure:
 
 ## Targets and results
 
-Release 1.3 at 1.2 GHz, from run 52 of `runs/table.rst` (commit 04a069b). Release 1.3's figures at 1.125 GHz
-(run 46) stand beside them in `runs/grade_1200.rst`.
+Release 1.3.1 at 1.2 GHz, from runs 53 (tile) and 54 (top) of `runs/table.rst`. The grade's figures (run 52)
+stand beside them in `runs/power_recovery.rst`.
 
 | Target | Specification | Measured |
 |---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 833.33 ps (1.2 GHz) | met: setup +34.4 ps (tile), +41.9 ps (top); hold +10.3 ps, +4.2 ps |
+| Core clock at SS, 0.63 V, 100 C | 833.33 ps (1.2 GHz), setup at least +15 ps | met: setup +21.6 ps (tile), +32.5 ps (top); hold +11.2 ps, +4.2 ps |
 | Fabric clock | 1,666.67 ps (600 MHz) | met, in the same runs |
 | Throughput | at least 64 MACs per cycle per pixel | 256 MACs per cycle at 4 pixels; 250.8 over four passes with streamed activations |
 | Pixels per tile | 3 or 4 | 4 |
 | Fault after a group's last output | at most 7 cycles | 6, self-test passes included |
-| Tile outline | release 1.3's, 45.79 x 89.64 um | as released; cell area 2,390.8 um2 (+2.6% on release 1.0's, at most 5%), 63.3% of the core |
-| Top arrangement | two rows of four tiles, spine, SRAMs north | as in release 1.3, spine 34.8 um |
+| Tile power at TT under the workload | at most 8.07 mW (6.72 pJ per core cycle) | 7.62 mW (6.35 pJ), 10.3% below the grade's 8.49 mW |
+| Top power at TT under the workload | at most 142.8 mW, own share at most 18.33 mW | 139.22 mW (116.0 pJ), own share 18.33 mW |
+| Tile outline and cell area | release 1.3's, 45.79 x 89.64 um; area at most the grade's 2,390.8 um2 | as released; 2,337.3 um2, 61.9% of the core |
+| Tile insertion delay | within 5 ps of the grade's tile, mean and spread at SS and FF | within 4.0 ps |
+| Top arrangement | two rows of four tiles, spine, SRAMs north | the grade's layout, spine 34.8 um |
 | Channels between tiles | at most 10 um | 6.0 um |
 | Layers | M1-M6 in tiles, M1-M7 at the top, M8-M9 power | as planned |
-| SLVT share | at most 25% of cells at each level | 8.0% (tile), 10.1% (top) |
+| SLVT share | at most 25% of cells at each level | 7.4% (tile), 10.1% (top) |
 | Core-clock skew across the hierarchy | within 100 ps | 68.75 ps at SS, 43.13 ps at FF, with the SRAMs' clock pins, on sign-off's extraction |
-| Static IR drop | within 2% per rail (0.5% tile, 1.5% top) | tile 0.26% (VDD) and 0.28% (VSS), top 1.19% (VDD) and 1.27% (VSS) |
-| Energy per core cycle at TT under the workload | at most 5% above release 1.3's 119.6 pJ | top 146.16 mW (121.8 pJ, +1.8%), tile 8.49 mW (7.08 pJ, at most 8.53 mW) |
-| Cells | about 226,000 (estimate) | 13,544 synthesized in each tile and 32,346 of the top's own (`runs/cells_grade_1200.rst`) |
+| Static IR drop | within 2% per rail (0.5% tile, 1.5% top) | tile 0.30% (VDD) and 0.35% (VSS), top 1.19% (VDD) and 1.27% (VSS) |
+| Cells | about 226,000 (estimate) | 13,062 synthesized in each tile and 32,346 of the top's own (`runs/cells_release_1_3_1.rst`) |
 
 ## Building and testing
 
@@ -135,21 +151,23 @@ The test command is
     make test
 
 It runs the testbench with its mutants and coverage at both levels of the
-grade, the tile's layout through placement with its equivalence proof, the
-top's placement (which builds release 1.1 from its commit for the pins), the
+grade, the tile's layout through placement with its equivalence proof and
+the check that synthesis put in no clock gates (with its bad input), the
+top's placement (which builds release 1.1 and the grade's tile from their
+commits, for the pins and the tile's views), the
 scan reorder's case and its bad copies, the bench at 15/8 and 17/8 of the
 fabric clock on the sources and the netlists with its handshake mutants, the
 early sign-off of both levels and the floorplan check with its bad inputs.
 `.ci/run` installs what it needs and calls it. The checkout needs the history
-back to release 1.1 (commit 937af92), since make builds that release in a
-worktree.
+back to release 1.1 (commit 937af92), since make builds that release and
+the grade's tile (commit 04a069b) in worktrees.
 
 Other targets:
 
 | Target | Result |
 |---|---|
 | `make tile-place`, `make top-place` | synthesis, floorplan, power grid, scan, spare cells and placement of a level |
-| `make tile-final`, `make top-final` | clock tree, routing, the top's last hold repair on sign-off's extraction, fill, GDS, netlist and views |
+| `make tile-final`, `make top-final` | clock tree, routing, the tile's threshold recovery and its tree balanced and brought back to the grade's insertion delay, the top's last hold repair on sign-off's extraction, fill, GDS, netlist and views; the top is laid out on the grade's tile |
 | `make release-1.1` | release 1.1 built from its commit in a worktree under `build/release-1.1` |
 | `make flat-timing` | flat timing of both levels at the slow and fast corners on sign-off's extraction, with a report for hand-off |
 | `make check-grid` | the supply pins and power grid of both levels against release 1.1's |
@@ -158,8 +176,11 @@ Other targets:
 | `make xcheck` | four-state simulation: no control output unknown after reset |
 | `make scan-shift` | every chain of both levels traced and shifted on the final netlists |
 | `make count-cells` | the top's cells by origin, with its own power by group where `COUNT_POWER_RUN` names a sign-off run |
-| `make signoff` | both levels of the grade and the release 1.1 start rebuilt from a clean checkout, the project's own checks and their bad inputs, then sign-off of the tile and the top |
-| `make handoff` | the grade's top and tile: databases, GDS, LEF, Liberty, netlists, SPEF, constraints per mode, the flat timing report and a manifest, in `build/handoff/` |
+| `make grade-tile` | the grade's tile (run 49) built from commit 04a069b in a worktree under `build/release-1.3-1200` |
+| `make check-insertion`, `make check-clock-gates` | the tile's insertion delay against the grade's tile, and no clock gate of synthesis's or layout's own, each with its bad input (`test-...`) |
+| `make power-breakdown`, `make register-activity`, `make tile-toggles` | the tile's power by kind, class, unit and register group from its sign-off run; the first tile's register groups through the workload; the tile's transitions by unit with and without delays |
+| `make signoff` | both levels of the revision, the grade's tile and the release 1.1 start rebuilt from a clean checkout, the project's own checks and their bad inputs, then sign-off of the tile, its power breakdown and toggle count, and sign-off of the top |
+| `make handoff` | the revision's top and tile: databases, GDS, LEF, Liberty, netlists, SPEF, constraints per mode, the flat timing report and a manifest, in `build/handoff/` |
 | `make metal-final METAL_PATCH=FILE METAL_CHANGE=FILE`, `make test-metal` | a metal-only change on the spares of the routed top, as release 1.3 was made, and the stage's stops on bad inputs; a later change needs its own sign-off configuration |
 | `make eco-final ECO_PATCH=FILE` | a change that adds cells, as an ECO on the routed top, as release 1.1 was made |
 | `make pictures`, `make spare-picture`, `make drop-maps` | the layout pictures, the spare cells' picture and the drop maps of a sign-off run |
@@ -184,9 +205,9 @@ hand-off constraints back and merge the GDS. The flow reads the ASAP7 kit from
 | `model/` | the reference model and the SRAM simulation models |
 | `tb/` | the self-checking top-level testbench |
 | `constraints/` | one SDC per level, with the mode from `SIGNOFF_MODE` and the core period from one variable |
-| `flow/` | layout scripts by stage, the spare cells, the cell count, the ECO's patch finder and stage, the metal-only stage's mapping, edit, routing and comparison, flat timing, the floorplan check and the pictures |
+| `flow/` | layout scripts by stage (the tile's threshold recovery and clock trim among them), the spare cells, the cell count, the power breakdown, the insertion-delay measure and comparison, the SDF for the toggle count, the ECO's patch finder and stage, the metal-only stage's mapping, edit, routing and comparison, flat timing, the floorplan check and the pictures |
 | `tools/` | the tool layer |
 | `signoff/` | sign-off configurations and locked limits |
 | `runs/` | the run table and the records of runs that decided something |
-| `tests/` | the landing checks, the bench's runs at other clock ratios and the project's own test inputs |
+| `tests/` | the landing checks, the bench's runs at other clock ratios, the power measures' benches and summary (`tests/power/`) and the project's own test inputs |
 | `doc/` | specification, plan, review table, integration notes and release notes |
