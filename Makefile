@@ -399,7 +399,9 @@ $(TOP)/5_place.odb: $(TOP)/4_global_place.odb $(SOURCE)/flow/detail_place.tcl $(
 $(TOP)/10_routed.odb: $(TOP)/10_fill.odb $(SOURCE)/flow/final.tcl
 	CORNERS="SS FF" FINAL_OUTPUT=10_routed $(call layout_step,flow/final.tcl,placement routed route_violations setup hold limits)
 
-$(TOP)/routed_signoff/parasitics/FF.spef: $(TOP)/10_routed.odb
+# sign-off reads the views of the tile that its configuration names, the revised tile's, whose abstract is the
+# grade tile's
+$(TOP)/routed_signoff/parasitics/FF.spef: $(TOP)/10_routed.odb $(TILE)/mxu_tile.lef
 	signoff run signoff/mxu_1200.toml -D build=$(BUILD) -D stage=10_routed --only parasitics --out $(TOP)/routed_signoff \
 		> $(TOP)/routed_signoff.log 2>&1 || { tail -5 $(TOP)/routed_signoff.log; exit 1; }
 
@@ -458,6 +460,7 @@ $(TOP)/final.gds: $(TILE)/final.gds
 	signoff run signoff/$(notdir $*).toml -D build=$(BUILD) --only parasitics --out $*/final_signoff \
 		> $*/final_signoff.log 2>&1 || { tail -5 $*/final_signoff.log; exit 1; }
 	touch $@
+$(TOP)/final_signoff.pass: $(TILE)/mxu_tile.lef
 
 # flat timing of both levels at the slow and the fast corner, the tiles by their routed netlists, on
 # sign-off's extraction of each; the spread across the hierarchy is held to the specification's 100 ps,
