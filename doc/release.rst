@@ -4,7 +4,7 @@ Hamal-MXU releases
 Release 1.3.1 at 1.2 GHz
 ------------------------
 
-Release 1.3.1 at 1.2 GHz is release 1.3 at 1.2 GHz
+Release 1.3.1 at 1.2 GHz is commit 0e1811f. It is release 1.3 at 1.2 GHz
 with its tile laid out again for less power, in the same slot and with the
 same function, programming model, levels, outline, pins and grid.
 ``VERSION`` still reads ``0x00000103``; the revision is told apart by its
@@ -62,6 +62,10 @@ the top on the grade's tile and release 1.1 from its commit, runs the
 project's own checks with their bad inputs, signs off the tile, breaks its
 power down and counts its toggles, and signs off the top. ``make handoff``
 delivers the revision's views with a ``MANIFEST`` that names the revision.
+On a clean checkout of 0e1811f placed beside the locked limits, ``make
+signoff`` gives SIGNOFF PASS for both levels with the lock check run, and
+the project's own checks pass; ``make handoff`` then delivers the views
+(run 55, ``runs/release.rst``).
 
 Release 1.3 at 1.2 GHz
 ----------------------

@@ -356,7 +356,10 @@ and the rows of the requantizer and configuration along the south edge,
 whose right end has no pins (the cells there stand at 35% to 57% of the
 area, against about 60% in the array). Run 49 had the same at its south
 rows and a gap between the multipliers' clusters 36 to 45 µm up. The outline
-and pins are fixed inputs, so the floorplan is kept.
+and pins are fixed inputs, so the floorplan is kept. The revised tile's picture
+is ``doc/figures/mxu_tile_1200_recovered_layout.png`` (``make pictures``, run
+53); the top's is the grade's, ``doc/figures/mxu_1200_layout.png``, since its
+DEF is the same.
 
 The top
 -------

@@ -1,6 +1,59 @@
 Release runs
 ============
 
+Release 1.3.1 at 1.2 GHz
+------------------------
+
+Release 1.3.1 at 1.2 GHz is commit 0e1811f. A clean clone of it was placed
+beside the locked limits, so that the lock check ran, with ``build/`` a link
+to an empty folder. ``make signoff`` and then ``make handoff`` ran once (run
+55 of the run table); both ended with exit 0, together after 41 minutes on 8
+threads.
+
+``make signoff`` built release 1.1 from its commit, the grade's tile from
+commit 04a069b in a worktree of the build folder, the revised tile and the
+top on the grade's tile's views. The tile's final DEF is byte for byte run
+53's, and the top's is run 50's and run 52's. The project's own checks
+passed: the insertion delay within 5 ps of run 49's (30 figures, the largest
++3.991 ps), no clock gate of synthesis's or layout's own in the tile's
+netlists, flat timing at SS and FF (every section met, spread 68.75 ps and
+43.13 ps), the floorplan check of both placed levels and of the final top,
+the grid of both levels against release 1.1's, the four-state check, the
+scan shift through all 4 tile chains and all 42 top chains, the bench's 32
+runs at 888.89 and 784.31 ps on the sources and netlists, the power
+breakdown, the toggle count of 4,000 cycles with and without delays, and
+every bad input failing on its own item (the shifted clock tree, the netlist
+with a gate of its own, the instance table without its largest cell, the
+recording with a changed output, the activity and the parasitics with nets
+missing, among them).
+
+Sign-off: ``SIGNOFF PASS mxu_tile_1200`` (29 passed, its frozen pins, goals
+and record included) and, for the top::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  equiv        6 of 6 items passed, 86 s
+   PASS  slack        36 of 36 items passed, 103 s
+   PASS  frozen       4 of 4 items passed, 120 s
+   PASS  bench        12 of 12 items passed, 305 s
+   PASS  power        4 of 4 items passed, 486 s
+           note: each mxu_tile counts with the 7.622 mW of its own run
+   PASS  ir           2 of 2 items passed, 664 s
+   PASS  drc          3 of 3 items passed, 904 s
+   PASS  mutants      2 of 2 items passed, 919 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        12 of 12 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS mxu_1200: 31 passed; not applicable: antenna, rebuilt, faults
+
+Its figures: setup +32.5 ps, hold +4.2 ps, power 139.22 mW, drop 1.27%, cell
+area 4,888.2 µm². The tile's: setup +21.6 ps, hold +11.2 ps, 7.622 mW, drop
+0.35%, 2,337.3 µm². Both equal those of runs 53 and 54.
+
+``make handoff`` wrote the revision's views of both levels with their
+``MANIFEST``, which names each file ``release 1.3.1 at 1.2 GHz`` with its
+level, the top's database, DEF, netlist and SPEF as the layout of 1.3 at
+1.2 GHz and the tile's files as laid out again for power.
+
 Release 1.3 at 1.2 GHz
 ----------------------
 

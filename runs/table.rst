@@ -588,3 +588,15 @@ placed cell area, macros included at the top.
      - 0
      - 46,505
      - :doc:`power_recovery`
+   * - 55
+     - tile, top (1.2 GHz, release 1.3.1)
+     - ``make signoff`` and ``make handoff`` on a clean checkout of 0e1811f
+       (release 1.3.1 at 1.2 GHz) beside the locked limits, SIGNOFF PASS for
+       ``mxu_tile_1200`` and ``mxu_1200``
+     - +21.6, +32.5
+     - 0
+     - +11.2, +4.2
+     - 0 (7), 0 (52)
+     - 0, 0
+     - 2,337, 46,505
+     - :doc:`release`, :doc:`power_recovery`

@@ -39,13 +39,15 @@ outline, pins and grid. The levels are `mxu_tile_1200` and `mxu_1200`
 (`signoff/mxu_tile_1200.toml`, `signoff/mxu_1200.toml`, each with its locked
 limits). The top keeps the grade's layout: make lays it out on the views of
 the grade's tile, which it builds from the grade's release commit (04a069b),
-and then gives it the revised tile's GDS, views and power. On this commit's
-build, sign-off gives SIGNOFF PASS for `mxu_tile_1200` (run 53) and
-`mxu_1200` (run 54), with the lock check, and
-the project's own checks passing, each bad input failing as it must. The
-figures below come from runs 53 and 54 of `runs/table.rst`
-(`runs/power_recovery.rst`); the release run from a clean checkout follows in
-`runs/release.rst`.
+and then gives it the revised tile's GDS, views and power. Release 1.3.1 at
+1.2 GHz is commit 0e1811f. `make signoff` on a clean checkout of it, placed
+beside the locked limits so that the lock check ran, gives SIGNOFF PASS for
+`mxu_tile_1200` and `mxu_1200`, and the project's own checks pass with each
+bad input failing as it must; `make handoff` on the same checkout delivers
+the revision's views. The figures below come from that run (run 55 of
+`runs/table.rst`, recorded in `runs/release.rst`), whose tile and top DEFs
+are byte for byte those of runs 53 and 50; later commits change only
+documents and run records.
 
 Release 1.3 at 1.2 GHz stays buildable from commit 04a069b, and the
 1.125 GHz releases from theirs: 1.0 (4440d4d), 1.1 (937af92), 1.2 (39baf6c)
@@ -122,7 +124,7 @@ Open points, none of them a sign-off failure:
 
 ## Targets and results
 
-Release 1.3.1 at 1.2 GHz, from runs 53 (tile) and 54 (top) of `runs/table.rst`. The grade's figures (run 52)
+Release 1.3.1 at 1.2 GHz, from run 55 of `runs/table.rst` (commit 0e1811f), whose figures equal those of runs 53 (tile) and 54 (top). The grade's figures (run 52)
 stand beside them in `runs/power_recovery.rst`.
 
 | Target | Specification | Measured |
