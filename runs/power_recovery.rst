@@ -7,8 +7,9 @@ layout: it is laid out on the views of the grade's released tile (run 49),
 which make builds from the grade's release commit, and its final DEF and
 netlist come out byte for byte those of the grade's release run (run 52).
 It then takes the revised tile's GDS, views and power. The grade's figures
-are those of run 52. The revised tile is run 53 and the top's sign-off on it
-run 54.
+are those of run 52. The revised tile is run 53, the top's sign-off on it
+run 54, and the release run on a clean checkout of commit 0e1811f run 55,
+whose figures equal those of runs 53 and 54.
 
 Where the power went
 --------------------
