@@ -802,7 +802,8 @@ by a testbench run or a flow run, or stays open where the fix column says so.
      - the plan and the run record
    * - N7
      - The threshold recovery judged each move at its own cell, and moves
-       along one path added up to 1.9 ps under its margin.
+       along one path took the worst slack from 21.5 to 19.6 ps on the
+       routes' estimate, under its margin of 20 ps.
      - moderate
      - After the moves, the worst paths give their moved cells back until
        every end keeps the margin.
