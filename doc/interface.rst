@@ -357,6 +357,87 @@ Register bits outside the listed fields read 0 and ignore writes. Writing 0 to
 ``START`` has no effect. A read in the transfer after a write to the same
 register returns the new value.
 
+Status transfer
+---------------
+
+``STATUS``, ``FAULT_COUNT`` and ``FAULT_GROUP`` are read from fabric-side
+copies of core-side registers. A four-phase handshake carries them: the core
+takes a snapshot of its registers and raises a request, the fabric side loads
+all three copies at one ``fab_clk`` edge and acknowledges, and once the
+acknowledge has been withdrawn the core takes the next snapshot. A reset of
+either side clears the request and the acknowledge but never the snapshot, so
+a copy loaded while a reset is being synchronized shows a snapshot taken
+before it.
+
+``BUSY`` reads the copy's busy flag or ``PENDING``. ``PENDING`` is set by the
+START write and held until the core withdraws its acknowledge of the start,
+which it does only after a status transfer has carried the accepted pass to
+the copies and been acknowledged. ``PENDING`` therefore never reads low before
+``STATUS`` shows the accepted pass, and ``BUSY`` has no gap at the acceptance.
+
+Each core-side change is made at a ``core_clk`` edge that follows from a port
+event. In the table, edge n after an event is the n-th rising ``core_clk``
+edge after it, the START write ends at the ``fab_clk`` edge that samples its
+data phase, and a beat, a load beat or ``fault`` is seen at the ``core_clk``
+edge that samples it high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Core edge of the change
+     - Change
+   * - acceptance of a start
+     - edge A (see below)
+     - the start is no longer pending; at edge A+1 ``FAULTED`` and
+       ``FAULT_COUNT`` clear and the core-side busy flag rises
+   * - last beat of a pass (``out_last`` of its last group taken)
+     - edge 6 after the beat
+     - the core-side busy flag falls and ``PASSES`` counts the pass
+   * - ``fault`` pulse
+     - the edge that samples ``fault`` high
+     - ``FAULTED`` is set, ``FAULT_COUNT`` counts the group and
+       ``FAULT_GROUP`` takes its number and pixel count
+   * - ``core_rst_n`` falls
+     - edge 3 after the fall
+     - every core-side field clears (see `Resets`_)
+
+A pending start is accepted at the first edge A at which all of these hold:
+
+* A is edge 3 or later after the ``fab_clk`` edge that ends the START write,
+* A is edge 6 or later after the last beat of the pass before it, so that a
+  start held behind a pass with no load beat waiting is accepted at the edge
+  at which the core-side busy flag falls,
+* the load buffer was emptied at an earlier edge. While no pass is busy, a
+  load beat is written at the edge after the one that accepted it, one beat
+  each edge. During a pass only activation beats are written, and the other
+  beats that wait are written one each edge from edge 6 after the last beat
+  of the pass. A beat accepted at the edge A of an acceptance waits for the
+  pass. A beat accepted while no pass is busy therefore moves A to edge 2
+  after it at least, and a start waits while beats keep arriving,
+* neither reset holds the start handshake.
+
+A read is sampled at the ``fab_clk`` edge that samples its address phase and
+returns the fabric-side registers as they are after that edge. For a change
+made at core edge E, a read sampled at the twelfth ``fab_clk`` edge after E,
+or later, returns the new value or a later one, and a read sampled at or
+before E returns an earlier value. The same holds for ``PENDING`` with E the
+edge of the acceptance. A read therefore returns, in each field, a value that
+the core side held at some time within the 12 ``fab_clk`` cycles before it,
+and a value held for less than that may never be shown.
+
+A reset of either side stops the transfer. A change made while either half of
+the handshake is held, or not yet shown when it began, is shown from the
+twelfth ``fab_clk`` edge after both halves have left reset. A fabric reset
+keeps the copies and clears ``PENDING``, so until the next transfer after it
+``BUSY`` may read low for a pass accepted before the reset. A core reset
+clears the copies with the core-side fields, so the first read answered OKAY
+after it returns the cleared values.
+
+The edge counts in this document assume that an edge of the other clock, or
+a reset pin's change, does not coincide with the counted edge. Where it does,
+a synchronizer may resolve either way and the count may be one higher.
+
 Checker self-test
 -----------------
 
@@ -459,7 +540,8 @@ reset.
 
 A reset of one domain alone neither loses nor invents a start: a start is
 accepted once, or is discarded by a reset, and only a write of ``START``
-creates one. Load-port beats and AHB-Lite transfers may begin in the first
+creates one. A START write whose data phase ends at an edge at which either
+reset holds the fabric half of the start handshake creates no start. Load-port beats and AHB-Lite transfers may begin in the first
 cycle after either reset ends. A load beat is accepted once ``ld_ready``
 rises, and an AHB-Lite transfer gets OKAY once the slave is out of reset.
 
@@ -488,15 +570,20 @@ Concurrent requests
      - written before the pass's first read
    * - start written during a pass
      - held pending, accepted when the pass ends
-   * - start written while one is pending
+   * - start written while one is pending, or in the transfer right behind
+       another START write
      - ERROR, ignored
+   * - configuration write right ahead of a START write
+     - the START write is judged, and the pass copies, with the new value
    * - configuration write while a start is pending or a pass runs
      - takes effect at the next start write
    * - ``out_ready`` low in any cycle of a group
      - pipeline frozen, no value changed
    * - AHB-Lite access during core reset
      - fabric-side registers as usual, core-side ERROR
-   * - AHB-Lite access during fabric reset or its synchronizer delay
+   * - AHB-Lite access whose address phase is sampled from the third
+       ``fab_clk`` edge after ``fab_rst_n`` falls to the second after it
+       rises
      - ERROR
    * - load beat during core reset
      - not accepted (``ld_ready`` low)
