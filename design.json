@@ -66,6 +66,7 @@
       "tb/mxu_tb_ahb.sv",
       "tb/mxu_tb_core.sv",
       "tb/mxu_tb_link.sv",
+      "tb/mxu_tb_status.sv",
       "tb/mxu_tb.sv"
     ],
     "inc": [],
@@ -79,7 +80,8 @@
       "+test=loads +seed=5",
       "+test=resets +seed=6",
       "+test=link +seed=7",
-      "+test=inject +seed=8"
+      "+test=inject +seed=8",
+      "+test=crossings +seed=9"
     ],
     "timescale": "1ns/1ps"
   },

@@ -57,6 +57,7 @@
       "tb/mxu_tb_ahb.sv",
       "tb/mxu_tb_core.sv",
       "tb/mxu_tb_link.sv",
+      "tb/mxu_tb_status.sv",
       "tb/mxu_tb.sv"
     ],
     "inc": [],
@@ -69,7 +70,8 @@
       "+test=fault +seed=4",
       "+test=loads +seed=5",
       "+test=resets +seed=6",
-      "+test=link +seed=7"
+      "+test=link +seed=7",
+      "+test=crossings +seed=9 +sweep=short"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_tile_0"

@@ -55,6 +55,138 @@ package mxu_model_pkg;
     return 0;
   endfunction
 
+  // status transfer, as edges counted from the port events
+  localparam int STATUS_LATENCY = 12;
+  localparam int START_EDGES = 3;
+  localparam int PASS_END_EDGES = 6;
+  localparam int RESET_FIRST_EDGE = 3;
+  localparam int RESET_LAST_EDGE = 2;
+
+  // core edge at which the pass ends, from the edge that took its last beat
+  function automatic int pass_end_edge(int last_beat_edge);
+    return last_beat_edge + PASS_END_EDGES;
+  endfunction
+
+  // core edge of the fault log's change, from the edge that sampled fault high
+  function automatic int fault_edge(int sampled_edge);
+    return sampled_edge;
+  endfunction
+
+  // first edge of either clock held by a reset, from the count of that clock's edges up to the pin's fall
+  function automatic int reset_first_edge(int edges_at_fall);
+    return edges_at_fall + RESET_FIRST_EDGE;
+  endfunction
+
+  // last edge held, from the count up to the pin's rise
+  function automatic int reset_last_edge(int edges_at_rise);
+    return edges_at_rise + RESET_LAST_EDGE;
+  endfunction
+
+  // a core reset clears the core-side fields at the first edge that it holds
+  function automatic int core_reset_edge(int edges_at_fall);
+    return reset_first_edge(edges_at_fall);
+  endfunction
+
+  // earliest acceptance, from the count of core edges up to the fabric edge that ends the START write
+  function automatic int start_ready_edge(int edges_at_write);
+    return edges_at_write + START_EDGES;
+  endfunction
+
+  // earliest write of a load beat: the edge after its acceptance and after the beat ahead of it, and for a
+  // beat other than an activation word the edge after a busy pass ends
+  function automatic int load_write_edge(int accept_edge, int previous_write_edge, bit activation, int busy_until);
+    int edge_number;
+    edge_number = accept_edge + 1;
+    if (previous_write_edge + 1 > edge_number)
+      edge_number = previous_write_edge + 1;
+    if (!activation && busy_until + 1 > edge_number)
+      edge_number = busy_until + 1;
+    return edge_number;
+  endfunction
+
+  function automatic bit load_activation(bit [10:0] address);
+    return address >= 11'h200 && address < 11'h300;
+  endfunction
+
+  // a pending start is accepted at the first edge that meets all four conditions
+  function automatic bit start_accepted(int edge_number, int ready_edge, int pass_end, int last_write_edge, bit held);
+    return edge_number >= ready_edge && edge_number >= pass_end && edge_number > last_write_edge && !held;
+  endfunction
+
+  // fabric edge from which a read shows a change, from the count of fabric edges up to the change's core edge
+  function automatic int shown_edge(int fab_edges_at_change);
+    return fab_edges_at_change + STATUS_LATENCY;
+  endfunction
+
+  // a read sampled at or before the change's edge shows an earlier value
+  function automatic bit read_before(realtime sampled, realtime change);
+    return sampled <= change;
+  endfunction
+
+  // core-side fields as the status transfer copies them
+  typedef struct {
+    bit busy;
+    bit faulted;
+    bit [15:0] passes;
+    bit [15:0] fault_count;
+    bit [18:0] fault_group;
+    int accepted;
+  } core_status_t;
+
+  localparam int FIELD_BUSY = 0;
+  localparam int FIELD_PENDING = 1;
+  localparam int FIELD_FAULTED = 2;
+  localparam int FIELD_PASSES = 3;
+  localparam int FIELD_FAULT_COUNT = 4;
+  localparam int FIELD_FAULT_GROUP = 5;
+  localparam int STATUS_FIELDS = 6;
+
+  // changes at the events of the table of status transfer
+  function automatic core_status_t status_accept(core_status_t state);
+    core_status_t next;
+    next = state;
+    next.busy = 1;
+    next.faulted = 0;
+    next.fault_count = 0;
+    next.accepted++;
+    return next;
+  endfunction
+
+  function automatic core_status_t status_pass_end(core_status_t state);
+    core_status_t next;
+    next = state;
+    next.busy = 0;
+    next.passes++;
+    return next;
+  endfunction
+
+  function automatic core_status_t status_fault(core_status_t state, bit [18:0] group_word);
+    core_status_t next;
+    next = state;
+    next.faulted = 1;
+    next.fault_count++;
+    next.fault_group = group_word;
+    return next;
+  endfunction
+
+  function automatic core_status_t status_reset();
+    core_status_t next;
+    next = '{default: 0};
+    return next;
+  endfunction
+
+  // fields that differ between two states
+  function automatic bit field_changed(core_status_t previous, core_status_t next, int field);
+    case (field)
+      FIELD_BUSY: return previous.busy != next.busy;
+      FIELD_FAULTED: return previous.faulted != next.faulted;
+      FIELD_PASSES: return previous.passes != next.passes;
+      FIELD_FAULT_COUNT: return previous.fault_count != next.fault_count;
+      FIELD_FAULT_GROUP: return previous.fault_group != next.fault_group;
+      default: return 0;
+    endcase
+  endfunction
+
   // requantizer
   function automatic void requantize(input longint acc, input longint scale, input longint bias,
                                      input int shift, output int q, output longint residual);

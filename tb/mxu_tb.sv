@@ -71,6 +71,8 @@ module mxu_tb;
   logic scan_en = 0;
   logic [41:0] scan_in = '0;
   logic [41:0] scan_out;
+  logic last_beat;
+  int fault_word;
 
   // the only slave on the bus
   assign ahb_hready = ahb_hreadyout;
@@ -122,7 +124,34 @@ module mxu_tb;
     .out_ready  (out_ready),
     .out_last   (out_last),
     .out_data   (out_data),
-    .fault      (fault)
+    .fault      (fault),
+    .last_beat  (last_beat),
+    .fault_word (fault_word)
+  );
+
+  mxu_tb_status status (
+    .core_clk   (core_clk),
+    .fab_clk    (fab_clk),
+    .core_rst_n (core_rst_n),
+    .fab_rst_n  (fab_rst_n),
+    .ld_valid   (ld_valid),
+    .ld_ready   (ld_ready),
+    .ld_addr    (ld_addr),
+    .out_valid  (out_valid),
+    .out_ready  (out_ready),
+    .fault      (fault),
+    .hsel       (ahb_hsel),
+    .haddr      (ahb_haddr),
+    .htrans     (ahb_htrans),
+    .hwrite     (ahb_hwrite),
+    .hsize      (ahb_hsize),
+    .hwdata     (ahb_hwdata),
+    .hready     (ahb_hready),
+    .hreadyout  (ahb_hreadyout),
+    .hresp      (ahb_hresp),
+    .hrdata     (ahb_hrdata),
+    .last_beat  (last_beat),
+    .fault_word (fault_word)
   );
 
   mxu_tb_ahb ahb (
@@ -186,7 +215,7 @@ module mxu_tb;
   end
 
   function automatic int total_errors();
-    return errors + core.errors + ahb.errors + link.errors;
+    return errors + core.errors + ahb.errors + link.errors + status.errors;
   endfunction
 
   function automatic void fail(string message);
@@ -195,9 +224,10 @@ module mxu_tb;
   endfunction
 
   task automatic finish();
+    status.report();
     if (total_errors() == 0) begin
-      $display("core cycles %0d, beats %0d, load beats %0d, link beats %0d, ahb accesses %0d",
-               core.cycle, core.beats_taken, core.loads_accepted, link.beats_out, ahb.accesses);
+      $display("core cycles %0d, beats %0d, load beats %0d, link beats %0d, ahb accesses %0d, background reads %0d",
+               core.cycle, core.beats_taken, core.loads_accepted, link.beats_out, ahb.accesses, ahb.background_reads);
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL %0d errors", total_errors());
@@ -212,6 +242,14 @@ module mxu_tb;
 
   task automatic wait_fab(int cycles);
     repeat (cycles) @(negedge fab_clk);
+  endtask
+
+  // background reads off the bus for a sweep that times its own transfers
+  task automatic quiet_bus(output bit was);
+    was = ahb.background;
+    ahb.background = 0;
+    while (ahb.background_owns)
+      @(negedge fab_clk);
   endtask
 
   // registers
@@ -408,6 +446,8 @@ module mxu_tb;
     bit [31:0] data;
     bit error;
     int first;
+    bit background;
+    quiet_bus(background);
     first = ahb.fab_cycle;
     forever begin
       read_register(address, data, error);
@@ -415,9 +455,11 @@ module mxu_tb;
         break;
       if (ahb.address_cycle - first > error_cycles) begin
         fail($sformatf("read of %h still ERROR %0d fabric cycles after reset", address, ahb.address_cycle - first));
+        ahb.background = background;
         return;
       end
     end
+    ahb.background = background;
     if ((data & mask) !== (value & mask))
       fail($sformatf("read of %h after reset: %h, expected %h under mask %h", address, data, value, mask));
   endtask
@@ -850,7 +892,9 @@ module mxu_tb;
     string pin;
     bit covered;
     int variants;
+    bit background;
     pin = core_reset ? "core_rst_n" : "fab_rst_n";
+    quiet_bus(background);
     foreach (stream_seen[w, k, o])
       stream_seen[w][k][o] = 0;
     covered = 0;
@@ -867,14 +911,17 @@ module mxu_tb;
     if (!covered)
       fail($sformatf("bench error: streams around %s left a cycle without a write or read: %p", pin, stream_seen));
     $display("streams around %s: %0d", pin, variants);
+    ahb.background = background;
   endtask
 
   // random configuration writes until a pass has given some beats
   task automatic scramble_until(pass_record record, int beats);
     int start;
     start = core.cycle;
-    while (record.taken < beats && core.cycle - start < 8 * beats * layer_steps(record.layer) + 4000)
+    while (record.taken < beats && core.cycle - start < 8 * beats * layer_steps(record.layer) + 4000) begin
       expect_write(CONFIGURATION[$urandom_range(4)], $urandom(), 0);
+      wait_fab(4);
+    end
     if (record.taken < beats)
       fail($sformatf("pass %0d: %0d beats taken, waited for %0d", record.number, record.taken, beats));
   endtask
@@ -1421,6 +1468,7 @@ module mxu_tb;
     int ran = 0;
     int refused = 0;
     bit error;
+    bit background;
 
     link_mode = 1;
 
@@ -1445,7 +1493,9 @@ module mxu_tb;
 
     // core-side registers refuse during a longer core reset, fabric-side ones answer
     configured_width = source.layer.width;
+    quiet_bus(background);
     core_reset_checks(80);
+    ahb.background = background;
     access_after_reset(STATUS, 32'hFFFF_0007, 32'h0, 20);
     wait_core(300);
     run_pass(new_source(0, 4, 8, 2, 22), 1);
@@ -1461,6 +1511,7 @@ module mxu_tb;
     expect_write(CTRL, 32'h1, 0);
     expect_read(STATUS, 32'h3, 32'h3);
     source.add_image_beats(core.load_queue, 0, 8);
+    quiet_bus(background);
     fork
       pulse_resets(0, 1, 0, FAB_RESET_CYCLES);
       begin
@@ -1473,6 +1524,7 @@ module mxu_tb;
         access_after_reset(CFG_WIDTH, 32'h7FF, 32'h4, 3);
       end
     join
+    ahb.background = background;
     check_configuration_reset();
     wait_pass(record);
     wait_core(300);
@@ -1497,6 +1549,7 @@ module mxu_tb;
     wait_core(300);
 
     // core reset in each fabric cycle of a start handshake
+    quiet_bus(background);
     source = new_source(0, 4, 4, 1, 22);
     for (int d = 0; d < 10; d++) begin
       load_source(source);
@@ -1535,12 +1588,14 @@ module mxu_tb;
         wait_core(300);
       end else if (core.passes.size() == 1 && core.passes[0] == record) begin
         void'(core.passes.pop_front());
+        status.settle(0);
       end else begin
         fail("bench error: unexpected pass queue");
       end
       check_status();
     end
     $display("fabric reset in a start handshake: %0d of 10 passes ran", ran);
+    ahb.background = background;
 
     // a fabric reset around the end of a pass loses or repeats no status change, and VERSION is read from the
     // first cycle after it
@@ -1853,8 +1908,10 @@ module mxu_tb;
     int ran;
     int run_length;
     string pin;
+    bit background;
 
     pin = core_reset ? "core_rst_n" : "fab_rst_n";
+    quiet_bus(background);
     refused = 0;
     discarded = 0;
     ran = 0;
@@ -1900,6 +1957,7 @@ module mxu_tb;
           expect_outcome(record, 1, PIXELS << 16);
         end else if (core.passes.size() == 1 && core.passes[0] == record) begin
           void'(core.passes.pop_front());
+          status.settle(0);
           discarded += !error;
           run_length = 0;
           last_discarded = offsets;
@@ -1920,6 +1978,7 @@ module mxu_tb;
                      offsets));
     $display("%s in a self-test start: %0d offsets, %0d starts refused, %0d discarded, %0d ran, last discarded at %0d",
              pin, offsets, refused, discarded, ran, last_discarded);
+    ahb.background = background;
   endtask
 
   task automatic test_inject();
@@ -2091,12 +2150,271 @@ module mxu_tb;
                      core_offsets, boundary));
   endtask
 
+  // resets across the start and status transfers
+
+  int crossing_traffic = 0;
+
+  function automatic layer_t random_small_layer();
+    layer_t layer;
+    layer.window = $urandom_range(3) == 0;
+    layer.words = layer.window ? 1 : random_range(4, 6);
+    layer.width = 4 * random_range(1, 2);
+    layer.height = random_range(1, 2);
+    layer.shift = random_range(16, 24);
+    return layer;
+  endfunction
+
+  // activation words above every image of these layers, so that their write cycle changes no result
+  task automatic load_traffic();
+    load_beat_t beat;
+    while (crossing_traffic) begin
+      if (core.load_queue.size() < 2) begin
+        beat.address = 11'h280 + 11'($urandom_range(127));
+        beat.data = {8{$urandom()}};
+        core.load_queue.push_back(beat);
+      end
+      wait_core(1);
+    end
+  endtask
+
+  // kind 0 is core_rst_n alone, 1 fab_rst_n alone and 2 both, each at its minimum length
+  task automatic crossing_reset(int kind);
+    if (kind != 1) begin
+      core_rst_n = 0;
+      core_fall = $realtime;
+    end
+    if (kind != 0) begin
+      fab_rst_n = 0;
+      fab_fall = $realtime;
+    end
+    hold_low(CORE_RESET_CYCLES, FAB_RESET_CYCLES);
+    #0.01;
+    if (kind != 1) begin
+      core_rst_n = 1;
+      core_rise = $realtime;
+    end
+    if (kind != 0) begin
+      fab_rst_n = 1;
+      fab_rise = $realtime;
+    end
+  endtask
+
+  // the reset falls in the given cycle of one clock after a reference edge, at a random point of it
+  task automatic crossing_pulse(int kind, bit core_unit, int offset, realtime reference);
+    realtime fall;
+    fall = reference + (offset + $urandom_range(1, 999) * 0.001) * (core_unit ? period_ns : FAB_PERIOD_NS);
+    if (fall > $realtime)
+      #(fall - $realtime);
+    crossing_reset(kind);
+  endtask
+
+  // first accesses after the reset: AHB-Lite on both sides and a load beat
+  task automatic crossing_recover(int kind);
+    int accepted;
+    accepted = core.loads_accepted;
+    fork
+      if (kind != 1) begin
+        after_core_reset();
+        access_after_reset(STATUS, 32'hFFFF_0007, 32'h0, 20);
+      end else begin
+        access_after_reset(CFG_WIDTH, 32'h7FF, 32'h4, 3);
+      end
+
+      // the beat offered through the reset is taken once ld_ready rises
+      if (kind != 1) begin
+        for (int i = 0; i < 20 && core.loads_accepted == accepted; i++)
+          wait_core(1);
+        if (core.loads_accepted == accepted)
+          fail("no load beat accepted within 20 cycles of a core reset");
+      end
+    join
+  endtask
+
+  task automatic crossing_drain();
+    pass_record record;
+    while (core.passes.size() > 0) begin
+      record = core.passes[0];
+      wait_pass(record);
+      if (!record.done())
+        break;
+    end
+    check_status();
+  endtask
+
+  // a reset in one cycle of a start transfer, the start written idle or during a pass
+  task automatic crossing_start(input int kind, input bit core_unit, input int offset, ref int counts [4]);
+    pass_record earlier;
+    pass_record record;
+    layer_t layer;
+    bit error;
+    int episode;
+    bit predicted;
+    bit known;
+    realtime reference;
+
+    earlier = null;
+    if ($urandom_range(3) == 0) begin
+      layer = random_small_layer();
+      configure(layer);
+      start_pass(layer, 1, earlier);
+      wait_core(random_range(20, 120));
+    end
+    layer = random_small_layer();
+    configure(layer);
+    record = new_pass(layer, 1);
+    write_register(CTRL, 32'h1, error);
+    if (error) begin
+      fail("START write answered ERROR before the reset");
+      void'(core.passes.pop_back());
+      return;
+    end
+    @(posedge fab_clk);
+    #0.001;
+    episode = status.episodes.size() - 1;
+    reference = status.episodes[episode].written_time;
+    crossing_pulse(kind, core_unit, offset, reference);
+    crossing_recover(kind);
+    if (kind != 1) begin
+      counts[0]++;
+      check_status();
+      return;
+    end
+
+    // a fabric reset alone: the model's acceptance edge says whether the pass runs
+    if (earlier != null)
+      wait_pass(earlier);
+    known = !status.episodes[episode].uncertain;
+    predicted = status.episodes[episode].accepted;
+    for (int i = 0; i < 600 && record.first_cycle < 0; i++)
+      wait_core(1);
+    if (record.first_cycle >= 0) begin
+      counts[1]++;
+      if (known && !predicted)
+        fail($sformatf("a start discarded by fab_rst_n at %0d %s cycles after its write ran", offset,
+                       core_unit ? "core" : "fabric"));
+      wait_pass(record);
+    end else begin
+      counts[2]++;
+      if (known && predicted)
+        fail($sformatf("a start accepted before fab_rst_n at %0d %s cycles after its write never ran", offset,
+                       core_unit ? "core" : "fabric"));
+      if (core.passes.size() == 1 && core.passes[0] == record)
+        void'(core.passes.pop_front());
+      status.settle(0);
+    end
+    counts[3] += !known;
+    crossing_drain();
+  endtask
+
+  // a reset in one cycle of a status transfer, from a pass end or a fault pulse
+  task automatic crossing_status(input int kind, input bit core_unit, input int offset, input bit fault_trigger,
+                                 ref int counts [4]);
+    pass_record record;
+    layer_t layer;
+    realtime reference;
+    bit found;
+    int last;
+
+    layer = random_small_layer();
+    configure(layer);
+    start_pass(layer, 1, record);
+    found = 0;
+    last = -1;
+    while (!found && last < 12) begin
+      @(negedge core_clk);
+      if (fault_trigger)
+        found = fault === 1'b1;
+      else
+        found = record.done();
+      if (record.done())
+        last++;
+    end
+    if (!found) begin
+      counts[3]++;
+      wait_pass(record);
+      check_status();
+      return;
+    end
+
+    // the change is made at the edge that samples the pulse, or 6 edges after the one that takes the last beat
+    @(posedge core_clk);
+    if (!fault_trigger)
+      repeat (6) @(posedge core_clk);
+    reference = $realtime;
+    crossing_pulse(kind, core_unit, offset, reference);
+    crossing_recover(kind);
+    counts[kind == 1 ? 1 : 0]++;
+    if (kind == 1)
+      wait_pass(record);
+    check_status();
+  endtask
+
+  task automatic test_crossings();
+    string sweep;
+    string kinds [3] = '{"core_rst_n", "fab_rst_n", "both"};
+    string transfers [3] = '{"start", "pass end", "fault"};
+    int spans [2][3] = '{'{16, 14, 14}, '{32, 28, 28}};
+    int counts [4];
+    int offsets [$];
+    layer_source source;
+
+    sweep = "full";
+    void'($value$plusargs("sweep=%s", sweep));
+
+    // weights for every step of these layers, images and weight sums left random so that groups fault at random
+    source = new_source(1, 1, 8, 2, 20);
+    load_source(source);
+    source = new_source(0, 6, 8, 2, 20);
+    load_source(source);
+    for (int k = 0; k < 72; k++) begin
+      core.load_queue.push_back('{address: 11'h300 + 11'(k), data: {8{$urandom()}}});
+    end
+    wait_loads(400);
+
+    crossing_traffic = 1;
+    fork
+      load_traffic();
+    join_none
+    core.load_rate = 60;
+    core.ready_mode = 2;
+    core.ready_percent = 75;
+
+    for (int transfer = 0; transfer < 3; transfer++)
+      for (int kind = 0; kind < 3; kind++)
+        for (int unit = 0; unit < 2; unit++) begin
+          offsets.delete();
+          for (int o = 0; o < spans[unit][transfer]; o++)
+            if (sweep != "short" || o == 0 || o == spans[unit][transfer] / 2 || o == spans[unit][transfer] - 1)
+              offsets.push_back(o);
+          foreach (counts[i])
+            counts[i] = 0;
+          foreach (offsets[i])
+            if (transfer == 0)
+              crossing_start(kind, unit, offsets[i], counts);
+            else
+              crossing_status(kind, unit, offsets[i], transfer == 2, counts);
+          if (transfer == 0)
+            $display("crossings %s in each %s cycle of a start transfer: %0d cases, %0d ended by a core reset, %0d ran, %0d discarded, %0d not predicted",
+                     kinds[kind], unit ? "core" : "fabric", offsets.size(), counts[0], counts[1], counts[2], counts[3]);
+          else
+            $display("crossings %s in each %s cycle of a status transfer from a %s: %0d cases, %0d with a core reset, %0d with a fabric reset alone, %0d without the event",
+                     kinds[kind], unit ? "core" : "fabric", transfers[transfer], offsets.size(), counts[0], counts[1],
+                     counts[3]);
+        end
+
+    crossing_traffic = 0;
+    core.ready_mode = 0;
+    core.load_rate = 100;
+    wait_loads(200);
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     $display("test %s seed %0d core period %0.5f ns", test, seed, period_ns);
     first_reset();
+    ahb.background = 1;
     case (test)
       "normal": test_normal();
       "workload": test_workload();
@@ -2106,6 +2424,7 @@ module mxu_tb;
       "resets": test_resets();
       "link": test_link();
       "inject": test_inject();
+      "crossings": test_crossings();
       default: fail($sformatf("unknown test %s", test));
     endcase
     wait_core(50);

@@ -29,6 +29,13 @@ module mxu_tb_ahb
   logic [33:0] sampled;
   int fab_cycle = 0;
 
+  // reads of the status registers whenever no task holds the bus
+  bit background = 0;
+  bit background_owns = 0;
+  bit address_taken = 0;
+  int claims = 0;
+  int background_reads = 0;
+
   initial begin
     hsel = 0;
     haddr = '0;
@@ -51,6 +58,7 @@ module mxu_tb_ahb
     fab_cycle++;
     if (hsel === 1'b1 && htrans[1] === 1'b1 && hready === 1'b1)
       address_time = $realtime;
+    address_taken = hsel === 1'b1 && htrans[1] === 1'b1 && hready === 1'b1;
     if (data_phase && hreadyout !== 1'b1)
       data_phase = 1;
     else
@@ -70,9 +78,54 @@ module mxu_tb_ahb
       fail($sformatf("hreadyout %b hresp %b outside a transfer", hreadyout, hresp));
   end
 
+  // a task waits for the background reads to leave the bus, the last data phase included
+  task automatic claim();
+    claims++;
+    while (background_owns)
+      @(negedge fab_clk);
+  endtask
+
+  function automatic void release_bus();
+    claims--;
+  endfunction
+
+  // one read a cycle, each address phase held while the data phase ahead of it is stretched
+  task automatic background_reads_loop();
+    bit [11:0] order [3] = '{STATUS, FAULT_COUNT, FAULT_GROUP};
+    int turn;
+    bit driving;
+    turn = 0;
+    driving = 0;
+    forever begin
+      @(negedge fab_clk);
+      if (driving && !address_taken)
+        continue;
+      driving = 0;
+      if (background && claims == 0) begin
+        background_owns = 1;
+        driving = 1;
+        hsel = 1;
+        haddr = order[turn];
+        htrans = 2'b10;
+        hwrite = 0;
+        hsize = 3'd2;
+        turn = (turn + 1) % 3;
+        background_reads++;
+      end else if (background_owns) begin
+        hsel = 0;
+        htrans = 2'b00;
+        if (!data_phase)
+          background_owns = 0;
+      end
+    end
+  endtask
+
+  initial background_reads_loop();
+
   // single transfer from the next falling edge
   task automatic access(input bit write, input bit [11:0] address, input bit [2:0] size,
                         input bit [31:0] write_data, output bit [31:0] read_data, output bit error);
+    claim();
     @(negedge fab_clk);
     hsel = 1;
     haddr = address;
@@ -106,11 +159,13 @@ module mxu_tb_ahb
     end
     if (!write && !error && $isunknown(read_data))
       fail($sformatf("read of %h returns %h", address, read_data));
+    release_bus();
   endtask
 
   // a write and a read in consecutive address phases
   task automatic write_then_read(input bit [11:0] write_address, input bit [31:0] write_data,
                                  input bit [11:0] read_address, output bit [31:0] read_data);
+    claim();
     @(negedge fab_clk);
     hsel = 1;
     haddr = write_address;
@@ -131,6 +186,7 @@ module mxu_tb_ahb
       fail($sformatf("pipelined read of %h: hreadyout %b hresp %b", read_address, hreadyout, hresp));
     read_data = hrdata;
     accesses += 2;
+    release_bus();
   endtask
 
   // back-to-back transfers, each address phase held while the slave stretches the data phase before it
@@ -143,6 +199,7 @@ module mxu_tb_ahb
     address_index = -1;
     data_index = -1;
     error_cycle = 0;
+    claim();
     forever begin
       @(negedge fab_clk);
 
@@ -197,6 +254,7 @@ module mxu_tb_ahb
         end
       end
     end
+    release_bus();
   endtask
 
   // a read of one address in every transfer, each queued write going ahead of the next read, until stop is
@@ -209,6 +267,7 @@ module mxu_tb_ahb
     address_index = -1;
     data_index = -1;
     error_cycle = 0;
+    claim();
     forever begin
       @(negedge fab_clk);
 
@@ -271,10 +330,12 @@ module mxu_tb_ahb
         end
       end
     end
+    release_bus();
   endtask
 
   // an idle transfer to the selected slave
   task automatic idle_selected();
+    claim();
     @(negedge fab_clk);
     hsel = 1;
     htrans = 2'b00;
@@ -285,6 +346,7 @@ module mxu_tb_ahb
     hwdata = 32'h1;
     if (hreadyout !== 1'b1 || hresp !== 1'b0)
       fail($sformatf("idle transfer: hreadyout %b hresp %b", hreadyout, hresp));
+    release_bus();
   endtask
 
 endmodule

@@ -12,7 +12,9 @@ module mxu_tb_core
   output logic         out_ready,
   input  logic         out_last,
   input  logic [63:0]  out_data,
-  input  logic         fault
+  input  logic         fault,
+  output logic         last_beat,
+  output int           fault_word
 );
 
   timeunit 1ns;
@@ -32,6 +34,7 @@ module mxu_tb_core
     int start;
     int position;
     int stalls;
+    int word;
     bit consumed;
   } fault_window_t;
 
@@ -98,6 +101,8 @@ module mxu_tb_core
     ld_addr = '0;
     ld_data = '0;
     out_ready = 0;
+    last_beat = 0;
+    fault_word = -1;
     live = new();
     foreach (pin[i])
       pin[i] = 0;
@@ -187,6 +192,7 @@ module mxu_tb_core
       window.start = cycle;
       window.position = -4;
       window.stalls = stall_cycles;
+    window.word = group | record.result.mismatched[group] << 16;
       window.consumed = 0;
       windows.push_back(window);
     end
@@ -210,6 +216,7 @@ module mxu_tb_core
     end
     record.taken++;
     if (record.done()) begin
+      last_beat = 1;
       record.last_cycle = cycle;
       passes_done++;
       void'(passes.pop_front());
@@ -227,6 +234,7 @@ module mxu_tb_core
       for (int i = 0; i < windows.size(); i++)
         if (!matched && !windows[i].consumed && windows[i].position == 0) begin
           windows[i].consumed = 1;
+          fault_word = windows[i].word;
           matched = 1;
           if (stall_cycles == windows[i].stalls) begin
             latency = cycle - windows[i].start + 2;
@@ -275,6 +283,8 @@ module mxu_tb_core
 
     sampled_ready = ld_ready;
     sampled_valid = out_valid;
+    last_beat = 0;
+    fault_word = -1;
 
     // pin history, index 0 is this cycle
     for (int i = HISTORY - 1; i > 0; i--)

@@ -1,0 +1,671 @@
+module mxu_tb_status
+  import mxu_model_pkg::*;
+  import mxu_tb_pkg::*;
+(
+  input  logic        core_clk,
+  input  logic        fab_clk,
+  input  logic        core_rst_n,
+  input  logic        fab_rst_n,
+  input  logic        ld_valid,
+  input  logic        ld_ready,
+  input  logic [10:0] ld_addr,
+  input  logic        out_valid,
+  input  logic        out_ready,
+  input  logic        fault,
+  input  logic        hsel,
+  input  logic [11:0] haddr,
+  input  logic [1:0]  htrans,
+  input  logic        hwrite,
+  input  logic [2:0]  hsize,
+  input  logic [31:0] hwdata,
+  input  logic        hready,
+  input  logic        hreadyout,
+  input  logic        hresp,
+  input  logic [31:0] hrdata,
+  input  logic        last_beat,
+  input  int          fault_word
+);
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam real FAB_PERIOD_NS = 1.66667;
+  localparam int NEVER = 32'h7FFF_FFFF;
+
+  // a core-side state and the edges that bound its showing
+  typedef struct {
+    realtime changed;
+    int deadline;
+    core_status_t state;
+    bit cleared;
+    bit extended;
+    bit measured [STATUS_FIELDS];
+  } entry_t;
+
+  // one START write answered OKAY
+  typedef struct {
+    int written;
+    realtime written_time;
+    int ready_edge;
+    bit accepted;
+    bit uncertain;
+    realtime accept_early;
+    realtime accept_late;
+    bit late_known;
+    int accept_number;
+    int cleared;
+    bit reset_since;
+    bit seen_low;
+    bit missed;
+  } episode_t;
+
+  typedef struct {
+    int accepted;
+    bit activation;
+  } buffered_t;
+
+  // a reset pulse as counts of each clock's edges
+  typedef struct {
+    bit core_pin;
+    int core_first;
+    int core_last;
+    int fab_first;
+    int fab_last;
+    realtime fall;
+  } pulse_t;
+
+  int errors = 0;
+  int misses = 0;
+  int reads_checked = 0;
+  bit blind = 0;
+  int blind_cases = 0;
+
+  int core_edge = 0;
+  int fab_edge = 0;
+  realtime core_times [$];
+  realtime fab_times [$];
+
+  entry_t history [$];
+  int floor_index = 0;
+  int register_floor [3] = '{0, 0, 0};
+  int last_read [3] = '{0, 0, 0};
+  bit status_bracketed = 0;
+  episode_t episodes [$];
+  pulse_t pulses [$];
+
+  // passes as the core runs them
+  bit running = 0;
+  bit running_unknown = 0;
+  int running_end = NEVER;
+  int pending_end = NEVER;
+  int busy_from = NEVER;
+  int accept_entry = -1;
+
+  // load buffer, at the earliest and the latest write edges
+  buffered_t early_queue [$];
+  buffered_t late_queue [$];
+  int early_written = 0;
+  int late_written = 0;
+  bit late_uncertain = 0;
+
+  // AHB-Lite bus as the slave sees it
+  bit data_phase = 0;
+  bit phase_write;
+  bit [11:0] phase_address;
+  bit [2:0] phase_size;
+  int phase_sampled;
+
+  // largest latency of each field in fabric cycles
+  real latency [STATUS_FIELDS];
+  int latency_samples [STATUS_FIELDS];
+  string field_names [STATUS_FIELDS] = '{"busy", "pending", "faulted", "passes", "fault_count", "fault_group"};
+
+  initial begin
+    entry_t first;
+    first.changed = 0;
+    first.deadline = 0;
+    first.state = status_reset();
+    first.cleared = 1;
+    first.extended = 0;
+    foreach (first.measured[f])
+      first.measured[f] = 1;
+    history.push_back(first);
+    foreach (latency[f]) begin
+      latency[f] = 0;
+      latency_samples[f] = 0;
+    end
+  end
+
+  function automatic void fail(string message);
+    errors++;
+    $display("BENCH FAIL %t status: %s", $realtime, message);
+  endfunction
+
+  // edges of a clock up to a time, the edge at that time included
+  function automatic int edges_upto(ref realtime times [$], input realtime moment);
+    int low;
+    int high;
+    int middle;
+    low = 0;
+    high = times.size();
+    while (low < high) begin
+      middle = (low + high) / 2;
+      if (times[middle] <= moment)
+        low = middle + 1;
+      else
+        high = middle;
+    end
+    return low;
+  endfunction
+
+  function automatic int fab_upto(realtime moment);
+    return edges_upto(fab_times, moment);
+  endfunction
+
+  function automatic int core_upto(realtime moment);
+    return edges_upto(core_times, moment);
+  endfunction
+
+  function automatic bit core_held(int edge_number);
+    foreach (pulses[i])
+      if (edge_number >= pulses[i].core_first && edge_number <= pulses[i].core_last)
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic bit core_pin_held(int edge_number);
+    foreach (pulses[i])
+      if (pulses[i].core_pin && edge_number >= pulses[i].core_first && edge_number <= pulses[i].core_last)
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic bit fab_held(int edge_number, bit core_pin);
+    foreach (pulses[i])
+      if (pulses[i].core_pin == core_pin && edge_number >= pulses[i].fab_first && edge_number <= pulses[i].fab_last)
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic realtime core_period();
+    if (core_times.size() < 2)
+      return 1.0;
+    return core_times[core_times.size() - 1] - core_times[core_times.size() - 2];
+  endfunction
+
+  // the latest change, merged with one made at the same edge
+  function automatic void change(core_status_t state, realtime late_edge, bit cleared = 0);
+    entry_t entry;
+    core_status_t previous;
+    int deadline;
+    previous = history[history.size() - 1].state;
+    deadline = shown_edge(fab_upto(late_edge));
+    if (history[history.size() - 1].changed == $realtime) begin
+      history[history.size() - 1].state = state;
+      history[history.size() - 1].cleared |= cleared;
+      if (deadline > history[history.size() - 1].deadline)
+        history[history.size() - 1].deadline = deadline;
+      return;
+    end
+    entry.changed = $realtime;
+    entry.deadline = deadline;
+    entry.state = state;
+    entry.cleared = cleared;
+    entry.extended = 0;
+    foreach (entry.measured[f])
+      entry.measured[f] = !field_changed(previous, state, f);
+    history.push_back(entry);
+  endfunction
+
+  function automatic core_status_t latest();
+    return history[history.size() - 1].state;
+  endfunction
+
+  // a start whose fate the ports can't tell stops the checks of the fields it moves
+  function automatic void lose_track(string reason);
+    if (!blind)
+      blind_cases++;
+    blind = 1;
+    $display("status: start outcome not predicted (%s), status reads unchecked until the next core reset", reason);
+  endfunction
+
+  // bench knowledge of a start that the ports could not settle
+  function automatic void settle(bit ran);
+    running_unknown = 0;
+    running = ran;
+    running_end = NEVER;
+    busy_from = 0;
+  endfunction
+
+  // core side
+
+  function automatic void core_events();
+    core_status_t state;
+    int last_early;
+    int last_late;
+    buffered_t beat;
+    episode_t episode;
+    bit held;
+    int open;
+
+    held = core_pin_held(core_edge);
+
+    // core reset clears every core-side field, the pending start, the pass and the load buffer
+    foreach (pulses[i])
+      if (pulses[i].core_pin && core_edge == pulses[i].core_first) begin
+        change(status_reset(), $realtime, 1);
+        running = 0;
+        running_unknown = 0;
+        running_end = NEVER;
+        pending_end = NEVER;
+        early_queue.delete();
+        late_queue.delete();
+        late_uncertain = 0;
+        blind = 0;
+      end
+
+    // a held handshake discards the start that it has not accepted
+    open = episodes.size() - 1;
+    if (open >= 0 && !episodes[open].accepted && episodes[open].cleared == NEVER)
+      foreach (pulses[i])
+        if (core_edge == pulses[i].core_first) begin
+          episodes[open].cleared = pulses[i].fab_first;
+          episodes[open].reset_since = 1;
+        end
+    if (open >= 0 && episodes[open].accepted && !episodes[open].late_known)
+      foreach (pulses[i])
+        if (core_edge == pulses[i].core_first) begin
+          lose_track("acceptance edge within a reset's reach");
+          episodes[open].uncertain = 1;
+        end
+
+    if (held)
+      return;
+
+    // pass end
+    if (core_edge == pending_end) begin
+      change(status_pass_end(latest()), $realtime);
+      pending_end = NEVER;
+    end
+
+    // acceptance, with the buffer as it stood before this edge
+    if (open >= 0 && !episodes[open].accepted && episodes[open].cleared == NEVER && !running_unknown) begin
+      last_early = early_queue.size() > 0 ? NEVER : early_written;
+      last_late = late_queue.size() > 0 ? NEVER : late_written;
+      if (start_accepted(core_edge, episodes[open].ready_edge, running ? running_end : 0, last_early,
+                         core_held(core_edge))) begin
+        episodes[open].accepted = 1;
+        episodes[open].accept_early = $realtime;
+        episodes[open].accept_number = latest().accepted + 1;
+        running = 1;
+        running_end = NEVER;
+        busy_from = core_edge;
+      end
+    end
+    if (open >= 0 && episodes[open].accepted && !episodes[open].late_known && !episodes[open].uncertain) begin
+      last_late = late_queue.size() > 0 ? NEVER : late_written;
+      if (core_edge > last_late) begin
+        episodes[open].late_known = 1;
+        episodes[open].accept_late = $realtime + (late_uncertain ? 4 : 0) * core_period();
+        late_uncertain = 0;
+        if (accept_entry >= 0 && shown_edge(fab_upto(episodes[open].accept_late + core_period()))
+                                 > history[accept_entry].deadline)
+          history[accept_entry].deadline = shown_edge(fab_upto(episodes[open].accept_late + core_period()));
+      end
+    end
+    if (running && busy_from == core_edge - 1 && !running_unknown) begin
+      change(status_accept(latest()), $realtime);
+      accept_entry = history.size() - 1;
+    end
+
+    // load buffer writes, one beat an edge, other beats than activation words held while a pass is busy
+    if (early_queue.size() > 0 && early_queue[0].accepted < core_edge
+        && (early_queue[0].activation || !running || core_edge < busy_from || core_edge >= running_end)) begin
+      void'(early_queue.pop_front());
+      early_written = core_edge;
+    end
+    if (late_queue.size() > 0 && late_queue[0].accepted < core_edge
+        && (late_queue[0].activation || !running || core_edge < busy_from || core_edge - 1 >= running_end)) begin
+      if (late_queue[0].activation && running && core_edge >= busy_from)
+        late_uncertain = 1;
+      void'(late_queue.pop_front());
+      late_written = core_edge;
+    end
+    if (ld_valid === 1'b1 && ld_ready === 1'b1) begin
+      beat.accepted = core_edge;
+      beat.activation = load_activation(ld_addr);
+      early_queue.push_back(beat);
+      late_queue.push_back(beat);
+    end
+
+    // output beats and faults
+    if (out_valid === 1'b1 && out_ready === 1'b1 && last_beat) begin
+      pending_end = pass_end_edge(core_edge);
+      running_end = pending_end;
+    end
+    if (fault === 1'b1) begin
+      change(status_fault(latest(), fault_word < 0 ? 19'h7FFFF : 19'(fault_word)), $realtime);
+    end
+
+    // a start that the ports could not settle ran once its pass offers a beat
+    if (running_unknown && out_valid === 1'b1)
+      settle(1);
+    if (running && core_edge == running_end)
+      running = 0;
+  endfunction
+
+  always @(posedge core_clk) begin
+    core_edge++;
+    core_times.push_back($realtime);
+    core_events();
+  end
+
+  // reset pins
+
+  always @(negedge core_rst_n) pin_fall(1);
+  always @(negedge fab_rst_n) pin_fall(0);
+  always @(posedge core_rst_n) pin_rise(1);
+  always @(posedge fab_rst_n) pin_rise(0);
+
+  function automatic void pin_fall(bit core_pin);
+    pulse_t pulse;
+    if ($realtime == 0)
+      return;
+    pulse.core_pin = core_pin;
+    pulse.fall = $realtime;
+    pulse.core_first = reset_first_edge(core_upto($realtime));
+    pulse.fab_first = reset_first_edge(fab_upto($realtime));
+    pulse.core_last = NEVER;
+    pulse.fab_last = NEVER;
+    pulses.push_back(pulse);
+    foreach (episodes[i])
+      episodes[i].reset_since = 1;
+  endfunction
+
+  // changes not yet shown when the pin fell are shown 12 fabric edges after both halves leave reset
+  function automatic void pin_rise(bit core_pin);
+    realtime released;
+    int deadline;
+    if ($realtime == 0)
+      return;
+    for (int i = pulses.size() - 1; i >= 0; i--)
+      if (pulses[i].core_pin == core_pin && pulses[i].core_last == NEVER) begin
+        pulses[i].core_last = reset_last_edge(core_upto($realtime));
+        pulses[i].fab_last = reset_last_edge(fab_upto($realtime));
+        fork
+          release_later(i);
+        join_none
+        break;
+      end
+  endfunction
+
+  task automatic release_later(int index);
+    int deadline;
+    int first_read;
+    wait (core_edge >= pulses[index].core_last && fab_edge >= pulses[index].fab_last);
+    deadline = shown_edge(fab_upto($realtime > fab_times[pulses[index].fab_last - 1] ? $realtime
+                                                                                   : fab_times[pulses[index].fab_last - 1]));
+    first_read = pulses[index].fab_last + 1;
+    for (int j = history.size() - 1; j > 0; j--) begin
+      if (history[j].changed < pulses[index].fall && history[j].deadline <= fab_upto(pulses[index].fall))
+        break;
+      if (pulses[index].core_pin && history[j].changed >= pulses[index].fall && history[j].cleared)
+        history[j].deadline = first_read;
+      else if (history[j].deadline < deadline) begin
+        history[j].deadline = deadline;
+        history[j].extended = 1;
+      end
+    end
+  endtask
+
+  // fabric side
+
+  function automatic bit core_address(bit [11:0] address);
+    return address >= CTRL && address <= FAULT_GROUP;
+  endfunction
+
+  always @(posedge fab_clk) begin
+    fab_edge++;
+    fab_times.push_back($realtime);
+
+    // data phase that ends at this edge
+    if (data_phase && hreadyout === 1'b1) begin
+      transfer_end(hresp === 1'b1);
+      data_phase = 0;
+    end
+
+    // address phase
+    if (!data_phase && hsel === 1'b1 && htrans[1] === 1'b1 && hready === 1'b1) begin
+      data_phase = 1;
+      phase_write = hwrite === 1'b1;
+      phase_address = haddr;
+      phase_size = hsize;
+      phase_sampled = fab_edge;
+    end
+  end
+
+  function automatic void transfer_end(bit error);
+    episode_t episode;
+    bit expect_error;
+
+    // ERROR in a reset's window
+    expect_error = fab_held(phase_sampled, 0) || (core_address(phase_address) && fab_held(phase_sampled, 1));
+    if (expect_error && !error)
+      fail($sformatf("%s %h sampled at fabric edge %0d answered OKAY in reset", phase_write ? "write to" : "read of",
+                     phase_address, phase_sampled));
+    if (!expect_error && error && !phase_write && phase_size == 3'd2
+        && (phase_address == STATUS || phase_address == FAULT_COUNT || phase_address == FAULT_GROUP))
+      fail($sformatf("read of %h sampled at fabric edge %0d answered ERROR out of reset", phase_address, phase_sampled));
+    if (error)
+      return;
+
+    // a START write ends at this edge
+    if (phase_write && phase_address == CTRL && phase_size == 3'd2 && hwdata[0] === 1'b1) begin
+      episode.written = fab_edge;
+      episode.written_time = $realtime;
+      episode.ready_edge = start_ready_edge(core_upto($realtime));
+      episode.accepted = 0;
+      episode.uncertain = 0;
+      episode.late_known = 0;
+      episode.cleared = NEVER;
+      episode.reset_since = 0;
+      episode.seen_low = 0;
+      episode.missed = 0;
+      if (fab_held(fab_edge, 0) || fab_held(fab_edge, 1)) begin
+        episode.uncertain = 1;
+        lose_track("START write ending in a reset");
+        running_unknown = 1;
+      end
+
+      // a held core half never sees a start written before its fabric half clears it
+      foreach (pulses[i])
+        if (pulses[i].core_first <= core_edge + 1 && pulses[i].fab_first > fab_edge && pulses[i].fab_first < episode.cleared)
+          episode.cleared = pulses[i].fab_first;
+      episodes.push_back(episode);
+    end
+
+    if (!phase_write && phase_size == 3'd2 && phase_address inside {STATUS, FAULT_COUNT, FAULT_GROUP})
+      check_read(phase_address, phase_sampled, fab_times[phase_sampled - 1], hrdata);
+  endfunction
+
+  // the read against every state that the copy may hold
+  function automatic void check_read(bit [11:0] address, int sampled, realtime moment, bit [31:0] data);
+    int register;
+    int low;
+    int high;
+    int shown;
+    int stale;
+    bit pending;
+    bit pending_known;
+    int needed;
+    bit match;
+    bit bracketed;
+    core_status_t state;
+
+    reads_checked++;
+    register = (address - STATUS) / 4;
+    bracketed = sampled - last_read[register] <= 4;
+    status_bracketed = bracketed && register == 0;
+    last_read[register] = sampled;
+    if (address == STATUS && data[15:3] != 0 || address == FAULT_COUNT && data[31:16] != 0
+        || address == FAULT_GROUP && data[31:19] != 0)
+      fail($sformatf("read of %h at fabric edge %0d: %h sets a bit outside its fields", address, sampled, data));
+
+    // states the read may show
+    if (blind)
+      return;
+    low = floor_index;
+    high = 0;
+    foreach (history[j]) begin
+      if (history[j].changed >= moment)
+        break;
+      high = j;
+      if (history[j].deadline <= sampled && j > low)
+        low = j;
+    end
+
+    // PENDING
+    needed = 0;
+    pending = data[1];
+    pending_known = 0;
+    if (address == STATUS)
+      check_pending(sampled, moment, pending, needed);
+
+    shown = -1;
+    stale = -1;
+    for (int j = 0; j <= high; j++) begin
+      state = history[j].state;
+      case (register)
+        0: match = state.passes == data[31:16] && (blind || (state.faulted == data[2] && (state.busy | pending) == data[0]
+                                                   && state.accepted >= needed));
+        1: match = blind || state.fault_count == data[15:0];
+        default: match = state.fault_group == data[18:0] || state.fault_group == '1;
+      endcase
+      if (match && j < low)
+        stale = j;
+      if (match && j >= low && shown < 0)
+        shown = j;
+    end
+    if (shown < 0) begin
+      if (stale >= 0)
+        fail($sformatf("read of %h sampled at fabric edge %0d: %h, a value the core side held before %0.1f ns, %0.1f fabric cycles earlier",
+                       address, sampled, data, history[stale + 1].changed,
+                       (moment - history[stale + 1].changed) / FAB_PERIOD_NS));
+      else
+        fail($sformatf("read of %h sampled at fabric edge %0d: %h, which the core side has not held from edge %0d on (%s)",
+                       address, sampled, data, sampled, describe(low, high)));
+      return;
+    end
+    if (blind)
+      return;
+    floor_index = shown;
+
+    // latency of each field that this register shows
+    for (int j = register_floor[register] + 1; j <= shown; j++)
+      foreach (history[j].measured[f])
+        if (!history[j].measured[f] && register_field(register, f)) begin
+          history[j].measured[f] = 1;
+          if (bracketed && !history[j].extended && !changed_between(j, shown, f))
+            measure(f, (moment - history[j].changed) / FAB_PERIOD_NS);
+        end
+    if (shown > register_floor[register])
+      register_floor[register] = shown;
+  endfunction
+
+  // a change overtaken by another of the same field before the read was never shown
+  function automatic bit changed_between(int first, int last, int field);
+    for (int j = first + 1; j <= last; j++)
+      if (field_changed(history[j - 1].state, history[j].state, field))
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic bit register_field(int register, int field);
+    case (register)
+      0: return field == FIELD_BUSY || field == FIELD_FAULTED || field == FIELD_PASSES;
+      1: return field == FIELD_FAULT_COUNT;
+      default: return field == FIELD_FAULT_GROUP;
+    endcase
+  endfunction
+
+  function automatic void measure(int field, real cycles);
+    latency_samples[field]++;
+    if (cycles > latency[field])
+      latency[field] = cycles;
+  endfunction
+
+  function automatic string describe(int low, int high);
+    string text;
+    text = "";
+    for (int j = low; j <= high; j++)
+      text = {text, $sformatf(" [%0.1f ns busy %b faulted %b passes %0d count %0d group %h]", history[j].changed,
+                              history[j].state.busy, history[j].state.faulted, history[j].state.passes,
+                              history[j].state.fault_count, history[j].state.fault_group)};
+    return text;
+  endfunction
+
+  // PENDING from the latest START write sampled before the read
+  function automatic void check_pending(int sampled, realtime moment, bit pending, output int needed);
+    int index;
+    int deadline;
+    real cycles;
+    needed = 0;
+    index = -1;
+    foreach (episodes[i])
+      if (episodes[i].written <= sampled)
+        index = i;
+    if (index < 0 || blind || episodes[index].uncertain) begin
+      if (index < 0 && pending)
+        fail($sformatf("STATUS read at fabric edge %0d: PENDING high with no START written", sampled));
+      return;
+    end
+
+    // cleared by a reset
+    if (episodes[index].cleared <= sampled) begin
+      if (pending)
+        fail($sformatf("STATUS read at fabric edge %0d: PENDING high after a reset discarded the start", sampled));
+      return;
+    end
+
+    // open until the acceptance edge
+    if (!episodes[index].accepted || moment <= episodes[index].accept_early) begin
+      if (!pending)
+        fail($sformatf("STATUS read at fabric edge %0d: PENDING low before the start written at edge %0d was accepted",
+                       sampled, episodes[index].written));
+      return;
+    end
+
+    // low within 12 fabric cycles of the acceptance, and once STATUS shows the accepted pass
+    deadline = episodes[index].late_known ? shown_edge(fab_upto(episodes[index].accept_late)) : NEVER;
+    if (pending) begin
+      if (episodes[index].seen_low)
+        fail($sformatf("STATUS read at fabric edge %0d: PENDING high again with no START written", sampled));
+      else if (deadline != NEVER && sampled >= deadline + STATUS_LATENCY)
+        fail($sformatf("STATUS read at fabric edge %0d: PENDING still high %0.1f fabric cycles after the acceptance",
+                       sampled, (moment - episodes[index].accept_early) / FAB_PERIOD_NS));
+      else if (sampled >= deadline && !episodes[index].missed) begin
+        episodes[index].missed = 1;
+        misses++;
+      end
+      return;
+    end
+    if (!episodes[index].seen_low) begin
+      episodes[index].seen_low = 1;
+      cycles = (moment - episodes[index].accept_early) / FAB_PERIOD_NS;
+      if (status_bracketed && !episodes[index].reset_since)
+        measure(FIELD_PENDING, cycles);
+      if (episodes[index].missed)
+        $display("BENCH MISS pending latency %0.1f fabric cycles, acceptance at %0.3f ns, first low read at %0.3f ns",
+                 cycles, episodes[index].accept_early, moment);
+    end
+    if (!episodes[index].reset_since)
+      needed = episodes[index].accept_number;
+  endfunction
+
+  function automatic void report();
+    foreach (latency[f])
+      $display("FIGURE status_latency_%s_fab_cycles %0.1f", field_names[f], latency[f]);
+    $display("status reads checked %0d, pending misses %0d, unpredicted starts %0d", reads_checked, misses, blind_cases);
+  endfunction
+
+endmodule
