@@ -386,10 +386,13 @@ Project's own checks
 Sign-off
 ~~~~~~~~
 
+No locked limits were placed beside this checkout, so the lock check of both
+levels was not applicable and compared nothing. Its line is left out of the
+excerpts below.
+
 Tile::
 
    N/A   frozen       the configuration freezes nothing
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   macros       the layout holds no macro
    N/A   antenna      the kit has no antenna rules
@@ -426,7 +429,6 @@ Tile::
 
 Top::
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    N/A   frozen       the configuration freezes nothing
    N/A   rebuilt      no [[rebuilt]] view is listed
    PASS  size         2 of 2 items passed, 21 s
