@@ -381,6 +381,22 @@ module mxu_tb;
     poll_register(FAULT_GROUP, 32'h0007_FFFF, 32'(expected_fault_group), 10);
   endtask
 
+  // a START write answered OKAY against the status model's outcome for it
+  function automatic void check_start_outcome(int episode, bit ran, string where);
+    if (episode >= status.episodes.size()) begin
+      fail($sformatf("bench error: %s: the status model saw no START write", where));
+      return;
+    end
+    if (status.episodes[episode].uncertain)
+      return;
+    if (status.episodes[episode].accepted && !ran)
+      fail($sformatf("%s: a start that the core accepted before the reset never ran", where));
+    if (!status.episodes[episode].accepted && ran)
+      fail($sformatf("%s: a start %s ran", where,
+                     status.episodes[episode].cleared == status.episodes[episode].written ? "written in a reset"
+                                                                                        : "discarded by a reset"));
+  endfunction
+
   task automatic run_pass(layer_source source, input bit load);
     pass_record record;
     if (load)
@@ -1467,6 +1483,7 @@ module mxu_tb;
     int released;
     int ran = 0;
     int refused = 0;
+    int episode;
     bit error;
     bit background;
 
@@ -1573,6 +1590,7 @@ module mxu_tb;
     for (int d = 0; d < 10; d++) begin
       configure(source.layer);
       record = new_pass(source.layer, 1);
+      episode = status.episodes.size();
       fork
         write_register(CTRL, 32'h1, error);
         begin
@@ -1582,6 +1600,8 @@ module mxu_tb;
       join
       for (int i = 0; i < 600 && record.first_cycle < 0; i++)
         wait_core(1);
+      if (!error)
+        check_start_outcome(episode, record.first_cycle >= 0, $sformatf("fab_rst_n %0d fabric cycles into a start", d));
       if (record.first_cycle >= 0) begin
         ran++;
         wait_pass(record);
@@ -1907,6 +1927,7 @@ module mxu_tb;
     int discarded;
     int ran;
     int run_length;
+    int episode;
     string pin;
     bit background;
 
@@ -1926,6 +1947,7 @@ module mxu_tb;
 
       // the address phase is sampled 3.5 fabric cycles after this edge
       @(negedge fab_clk);
+      episode = status.episodes.size();
       fork
         begin
           wait_fab(2);
@@ -1948,6 +1970,8 @@ module mxu_tb;
         access_after_reset(CFG_WIDTH, 32'h7FF, 32'h4, 3);
         for (int i = 0; i < 400 && record.first_cycle < 0; i++)
           wait_core(1);
+        if (!error)
+          check_start_outcome(episode, record.first_cycle >= 0, $sformatf("%s at offset %0d", pin, offsets));
         if (record.first_cycle >= 0) begin
           if (error)
             fail($sformatf("a self-test start answered ERROR ran, %s fell at offset %0d", pin, offsets));

@@ -31,6 +31,7 @@ module mxu_tb_status
 
   localparam real FAB_PERIOD_NS = 1.66667;
   localparam int NEVER = 32'h7FFF_FFFF;
+  localparam realtime UNKNOWN = 1.0e12;
 
   // a core-side state and the edges that bound its showing
   typedef struct {
@@ -39,7 +40,9 @@ module mxu_tb_status
     core_status_t state;
     bit cleared;
     bit extended;
-    bit measured [STATUS_FIELDS];
+    bit moved [STATUS_FIELDS];
+    realtime latest;
+    realtime older_until;
   } entry_t;
 
   // one START write answered OKAY
@@ -57,6 +60,8 @@ module mxu_tb_status
     bit reset_since;
     bit seen_low;
     bit missed;
+    realtime high_until;
+    int entry;
   } episode_t;
 
   typedef struct {
@@ -79,6 +84,7 @@ module mxu_tb_status
   int reads_checked = 0;
   bit blind = 0;
   int blind_cases = 0;
+  int void_starts = 0;
 
   int core_edge = 0;
   int fab_edge = 0;
@@ -87,15 +93,15 @@ module mxu_tb_status
 
   entry_t history [$];
   int floor_index = 0;
-  int register_floor [3] = '{0, 0, 0};
-  int last_read [3] = '{0, 0, 0};
+  int last_status_read = 0;
   bit status_bracketed = 0;
+  int last_informed = 0;
+  realtime reads_since = 0;
   episode_t episodes [$];
   pulse_t pulses [$];
 
   // passes as the core runs them
   bit running = 0;
-  bit running_unknown = 0;
   int running_end = NEVER;
   int pending_end = NEVER;
   int busy_from = NEVER;
@@ -115,8 +121,9 @@ module mxu_tb_status
   bit [2:0] phase_size;
   int phase_sampled;
 
-  // largest latency of each field in fabric cycles
+  // largest latency of each field in fabric cycles, and the least that the reads allow for it
   real latency [STATUS_FIELDS];
+  real latency_floor [STATUS_FIELDS];
   int latency_samples [STATUS_FIELDS];
   string field_names [STATUS_FIELDS] = '{"busy", "pending", "faulted", "passes", "fault_count", "fault_group"};
 
@@ -127,11 +134,14 @@ module mxu_tb_status
     first.state = status_reset();
     first.cleared = 1;
     first.extended = 0;
-    foreach (first.measured[f])
-      first.measured[f] = 1;
+    foreach (first.moved[f])
+      first.moved[f] = 0;
+    first.latest = 0;
+    first.older_until = 0;
     history.push_back(first);
     foreach (latency[f]) begin
       latency[f] = 0;
+      latency_floor[f] = 0;
       latency_samples[f] = 0;
     end
   end
@@ -200,11 +210,14 @@ module mxu_tb_status
     int deadline;
     previous = history[history.size() - 1].state;
     deadline = shown_edge(fab_upto(late_edge));
-    if (history[history.size() - 1].changed == $realtime) begin
+    if (history[history.size() - 1].changed == $realtime && history.size() > 1) begin
+      previous = history[history.size() - 2].state;
       history[history.size() - 1].state = state;
       history[history.size() - 1].cleared |= cleared;
       if (deadline > history[history.size() - 1].deadline)
         history[history.size() - 1].deadline = deadline;
+      for (int f = 0; f < STATUS_FIELDS; f++)
+        history[history.size() - 1].moved[f] = field_changed(previous, state, f);
       return;
     end
     entry.changed = $realtime;
@@ -212,8 +225,10 @@ module mxu_tb_status
     entry.state = state;
     entry.cleared = cleared;
     entry.extended = 0;
-    foreach (entry.measured[f])
-      entry.measured[f] = !field_changed(previous, state, f);
+    foreach (entry.moved[f])
+      entry.moved[f] = field_changed(previous, state, f);
+    entry.latest = $realtime;
+    entry.older_until = $realtime;
     history.push_back(entry);
   endfunction
 
@@ -231,7 +246,6 @@ module mxu_tb_status
 
   // bench knowledge of a start that the ports could not settle
   function automatic void settle(bit ran);
-    running_unknown = 0;
     running = ran;
     running_end = NEVER;
     busy_from = 0;
@@ -255,7 +269,6 @@ module mxu_tb_status
       if (pulses[i].core_pin && core_edge == pulses[i].core_first) begin
         change(status_reset(), $realtime, 1);
         running = 0;
-        running_unknown = 0;
         running_end = NEVER;
         pending_end = NEVER;
         early_queue.delete();
@@ -272,10 +285,13 @@ module mxu_tb_status
           episodes[open].cleared = pulses[i].fab_first;
           episodes[open].reset_since = 1;
         end
-    if (open >= 0 && episodes[open].accepted && !episodes[open].late_known)
+
+    // a fabric reset alone within the bounds of the acceptance edge may have discarded the start or not, while
+    // a core reset ends the pass either way
+    if (open >= 0 && episodes[open].accepted && !episodes[open].late_known && !held)
       foreach (pulses[i])
         if (core_edge == pulses[i].core_first) begin
-          lose_track("acceptance edge within a reset's reach");
+          lose_track("fabric reset between the earliest and the latest acceptance edge");
           episodes[open].uncertain = 1;
         end
 
@@ -289,7 +305,7 @@ module mxu_tb_status
     end
 
     // acceptance, with the buffer as it stood before this edge
-    if (open >= 0 && !episodes[open].accepted && episodes[open].cleared == NEVER && !running_unknown) begin
+    if (open >= 0 && !episodes[open].accepted && episodes[open].cleared == NEVER) begin
       last_early = early_queue.size() > 0 ? NEVER : early_written;
       last_late = late_queue.size() > 0 ? NEVER : late_written;
       if (start_accepted(core_edge, episodes[open].ready_edge, running ? running_end : 0, last_early,
@@ -311,11 +327,20 @@ module mxu_tb_status
         if (accept_entry >= 0 && shown_edge(fab_upto(episodes[open].accept_late + core_period()))
                                  > history[accept_entry].deadline)
           history[accept_entry].deadline = shown_edge(fab_upto(episodes[open].accept_late + core_period()));
+        if (episodes[open].entry >= 0)
+          history[episodes[open].entry].latest = episodes[open].accept_late + core_period();
       end
     end
-    if (running && busy_from == core_edge - 1 && !running_unknown) begin
+    if (running && busy_from == core_edge - 1) begin
       change(status_accept(latest()), $realtime);
       accept_entry = history.size() - 1;
+      if (open >= 0 && episodes[open].accepted && episodes[open].entry < 0) begin
+        episodes[open].entry = accept_entry;
+        if (!episodes[open].late_known)
+          history[accept_entry].latest = UNKNOWN;
+        else if (episodes[open].accept_late + core_period() > $realtime)
+          history[accept_entry].latest = episodes[open].accept_late + core_period();
+      end
     end
 
     // load buffer writes, one beat an edge, other beats than activation words held while a pass is busy
@@ -347,9 +372,6 @@ module mxu_tb_status
       change(status_fault(latest(), fault_word < 0 ? 19'h7FFFF : 19'(fault_word)), $realtime);
     end
 
-    // a start that the ports could not settle ran once its pass offers a beat
-    if (running_unknown && out_valid === 1'b1)
-      settle(1);
     if (running && core_edge == running_end)
       running = 0;
   endfunction
@@ -471,10 +493,14 @@ module mxu_tb_status
       episode.reset_since = 0;
       episode.seen_low = 0;
       episode.missed = 0;
+      episode.high_until = 0;
+      episode.entry = -1;
+
+      // a write that ends in a reset's hold of the fabric half creates no start, so PENDING reads low
       if (fab_held(fab_edge, 0) || fab_held(fab_edge, 1)) begin
-        episode.uncertain = 1;
-        lose_track("START write ending in a reset");
-        running_unknown = 1;
+        episode.cleared = fab_edge;
+        episode.reset_since = 1;
+        void_starts++;
       end
 
       // a held core half never sees a start written before its fabric half clears it
@@ -494,19 +520,20 @@ module mxu_tb_status
     int low;
     int high;
     int shown;
+    int newest;
     int stale;
     bit pending;
     bit pending_known;
     int needed;
     bit match;
-    bit bracketed;
     core_status_t state;
 
     reads_checked++;
     register = (address - STATUS) / 4;
-    bracketed = sampled - last_read[register] <= 4;
-    status_bracketed = bracketed && register == 0;
-    last_read[register] = sampled;
+    if (register == 0) begin
+      status_bracketed = sampled - last_status_read <= 4;
+      last_status_read = sampled;
+    end
     if (address == STATUS && data[15:3] != 0 || address == FAULT_COUNT && data[31:16] != 0
         || address == FAULT_GROUP && data[31:19] != 0)
       fail($sformatf("read of %h at fabric edge %0d: %h sets a bit outside its fields", address, sampled, data));
@@ -532,6 +559,7 @@ module mxu_tb_status
       check_pending(sampled, moment, pending, needed);
 
     shown = -1;
+    newest = -1;
     stale = -1;
     for (int j = 0; j <= high; j++) begin
       state = history[j].state;
@@ -545,6 +573,8 @@ module mxu_tb_status
         stale = j;
       if (match && j >= low && shown < 0)
         shown = j;
+      if (match && j >= low)
+        newest = j;
     end
     if (shown < 0) begin
       if (stale >= 0)
@@ -556,42 +586,36 @@ module mxu_tb_status
                        address, sampled, data, sampled, describe(low, high)));
       return;
     end
-    if (blind)
-      return;
+
+    // the copies are loaded together, so a read of any of them bounds the snapshot that all three hold
+    if (sampled - last_informed > 2)
+      reads_since = moment;
+    last_informed = sampled;
+    for (int j = newest + 1; j <= high; j++)
+      history[j].older_until = moment;
+    for (int j = floor_index + 1; j <= shown; j++)
+      measure_change(j, moment);
     floor_index = shown;
-
-    // latency of each field that this register shows
-    for (int j = register_floor[register] + 1; j <= shown; j++)
-      foreach (history[j].measured[f])
-        if (!history[j].measured[f] && register_field(register, f)) begin
-          history[j].measured[f] = 1;
-          if (bracketed && !history[j].extended && !changed_between(j, shown, f))
-            measure(f, (moment - history[j].changed) / FAB_PERIOD_NS);
-        end
-    if (shown > register_floor[register])
-      register_floor[register] = shown;
   endfunction
 
-  // a change overtaken by another of the same field before the read was never shown
-  function automatic bit changed_between(int first, int last, int field);
-    for (int j = first + 1; j <= last; j++)
-      if (field_changed(history[j - 1].state, history[j].state, field))
-        return 1;
-    return 0;
+  // a change's latency runs from its core edge to the first read of any of the three copies that proves a later snapshot
+  function automatic void measure_change(int index, realtime moment);
+    realtime earliest;
+    if (history[index].extended || history[index].cleared || reads_since > history[index].older_until)
+      return;
+    earliest = fab_times[fab_upto(history[index].older_until)];
+    foreach (history[index].moved[f])
+      if (history[index].moved[f])
+        measure(f, (moment - history[index].changed) / FAB_PERIOD_NS,
+                (earliest - history[index].latest) / FAB_PERIOD_NS);
   endfunction
 
-  function automatic bit register_field(int register, int field);
-    case (register)
-      0: return field == FIELD_BUSY || field == FIELD_FAULTED || field == FIELD_PASSES;
-      1: return field == FIELD_FAULT_COUNT;
-      default: return field == FIELD_FAULT_GROUP;
-    endcase
-  endfunction
-
-  function automatic void measure(int field, real cycles);
+  function automatic void measure(int field, real cycles, real least);
     latency_samples[field]++;
     if (cycles > latency[field])
       latency[field] = cycles;
+    if (least > latency_floor[field])
+      latency_floor[field] = least;
   endfunction
 
   function automatic string describe(int low, int high);
@@ -638,6 +662,7 @@ module mxu_tb_status
     // low within 12 fabric cycles of the acceptance, and once STATUS shows the accepted pass
     deadline = episodes[index].late_known ? shown_edge(fab_upto(episodes[index].accept_late)) : NEVER;
     if (pending) begin
+      episodes[index].high_until = moment;
       if (episodes[index].seen_low)
         fail($sformatf("STATUS read at fabric edge %0d: PENDING high again with no START written", sampled));
       else if (deadline != NEVER && sampled >= deadline + STATUS_LATENCY)
@@ -653,7 +678,7 @@ module mxu_tb_status
       episodes[index].seen_low = 1;
       cycles = (moment - episodes[index].accept_early) / FAB_PERIOD_NS;
       if (status_bracketed && !episodes[index].reset_since)
-        measure(FIELD_PENDING, cycles);
+        measure(FIELD_PENDING, cycles, episodes[index].late_known ? pending_floor(episodes[index]) : 0);
       if (episodes[index].missed)
         $display("BENCH MISS pending latency %0.1f fabric cycles, acceptance at %0.3f ns, first low read at %0.3f ns",
                  cycles, episodes[index].accept_early, moment);
@@ -662,10 +687,23 @@ module mxu_tb_status
       needed = episodes[index].accept_number;
   endfunction
 
+  // PENDING fell after the acceptance and after the last read that showed it high
+  function automatic real pending_floor(episode_t episode);
+    realtime after;
+    after = episode.high_until > episode.accept_late ? episode.high_until : episode.accept_late;
+    if (fab_upto(after) >= fab_times.size())
+      return 0;
+    return (fab_times[fab_upto(after)] - episode.accept_late) / FAB_PERIOD_NS;
+  endfunction
+
   function automatic void report();
     foreach (latency[f])
       $display("FIGURE status_latency_%s_fab_cycles %0.1f", field_names[f], latency[f]);
-    $display("status reads checked %0d, pending misses %0d, unpredicted starts %0d", reads_checked, misses, blind_cases);
+    foreach (latency[f])
+      $display("status latency %s: %0d changes timed, the largest between %0.1f and %0.1f fabric cycles", field_names[f],
+               latency_samples[f], latency_floor[f], latency[f]);
+    $display("status reads checked %0d, pending misses %0d, unpredicted starts %0d, START writes ending in a reset %0d",
+             reads_checked, misses, blind_cases, void_starts);
   endfunction
 
 endmodule
