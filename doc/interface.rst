@@ -534,7 +534,9 @@ reset.
        accepted. A running pass continues with its own copy. The AHB-Lite
        slave answers ERROR to every selected address phase sampled from the
        third ``fab_clk`` edge after ``fab_rst_n`` falls to the second after it
-       rises, and no write answered OKAY is lost.
+       rises. A write answered OKAY takes effect, except where its data phase
+       ends at the first edge held by a reset, which overtakes it: the
+       register keeps its reset value, and a START write creates no start.
        Outside a transfer it drives ``ahb_hreadyout`` high and
        ``ahb_hresp`` low.
 
