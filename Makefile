@@ -65,19 +65,21 @@ test:
 # both levels of the revision rebuilt from their sources to the final layout, the top on the views of the
 # grade's tile (built from its commit), with the release 1.1 top whose abstract the top keeps, the project's
 # own checks and their bad inputs, then both judged, the tile first, since the top's sign-off reads the
-# tile's views and power, and the tile's power broken down from its run
+# tile's views and power, and the tile's power broken down from its run; the status latency last, since it
+# fails on a miss that stands in signoff/pending
 signoff:
-	rm -rf $(TILE) $(TOP) $(BUILD)/sram $(SCAN) $(BUILD)/ratios $(BUILD)/power
+	rm -rf $(TILE) $(TOP) $(BUILD)/sram $(SCAN) $(BUILD)/ratios $(BUILD)/power $(BUILD)/proofs
 	$(MAKE) tile-final tile-equiv check-clock-gates grade-tile top-final release-1.1
 	$(MAKE) check-insertion $(TILE)/clock_gates_final.pass flat-timing check-floorplan check-grid xcheck scan-shift \
-		crossing-ratios test-check-insertion \
+		crossing-ratios crossing-ratios-final proofs test-check-insertion \
 		test-check-clock-gates test-flat-timing test-check-floorplan test-check-grid test-scan-shift test-handoff \
-		test-scan-reorder test-crossing-ratios
-	tile=0; top=0; \
+		test-scan-reorder test-crossing-ratios test-status-latency test-proofs
+	tile=0; top=0; latency=0; \
 	signoff run signoff/mxu_tile_1200.toml -D build=$(BUILD) -j $(THREADS) --out $(BUILD)/signoff/mxu_tile_1200 || tile=$$?; \
 	$(MAKE) power-breakdown test-power-breakdown tile-toggles test-tile-toggles || tile=$$?; \
 	signoff run signoff/mxu_1200.toml -D build=$(BUILD) -j $(THREADS) --out $(BUILD)/signoff/mxu_1200 || top=$$?; \
-	[ $$tile -eq 0 ] && [ $$top -eq 0 ]
+	$(MAKE) status-latency || latency=$$?; \
+	[ $$tile -eq 0 ] && [ $$top -eq 0 ] && [ $$latency -eq 0 ]
 
 # release 1.1 built from its commit in a worktree under the build folder: the start of the top's frozen
 # abstract, which releases 1.2 and 1.3 kept, and the pins that the top's floorplan takes; its tile is
@@ -101,24 +103,35 @@ $(RELEASE_1_1)/mxu_tile/final.def:
 	$(call release_1_1_make,tile-final)
 
 # the workload at the first tile's ports, by which synthesis and the tile's placement and repairs price
-# power: the locked bench on the sources (test=workload, seed 2, at 833.33 ps), 2 us from 2 us on
-POWER_TEST = $(BUILD)/power/tile_ports.vcd
-POWER_TEST_FILES = $(TOP_RTL) $(wildcard model/sram/*.sv) tests/scan/clock_gate_cell.sv $(call bench_files,$(TOP_DESIGN)) \
-	tests/power/tile_ports_dump.sv
-$(POWER_TEST): $(addprefix $(SOURCE)/,$(POWER_TEST_FILES))
+# power: the bench of release 1.3.1 at 1.2 GHz on the sources (test=workload, seed 2, at 833.33 ps), 2 us
+# from 2 us on; the bench is taken from that release's commit, so that a later change of the bench moves
+# no cell of the tile
+POWER_BENCH_COMMIT = 0e1811fbd503670e58204eb3c8f1b1d5fa6993be
+POWER_BENCH = $(BUILD)/power/bench
+POWER_BENCH_FILES = $(addprefix $(POWER_BENCH)/,model/mxu_model_pkg.sv tb/mxu_tb_pkg.sv tb/mxu_tb_ahb.sv tb/mxu_tb_core.sv \
+	tb/mxu_tb_link.sv tb/mxu_tb.sv)
+$(POWER_BENCH)/%:
 	mkdir -p $(@D)
-	printf '%s\n' $(POWER_TEST_FILES) > $(@D)/tile_ports.f
+	git show $(POWER_BENCH_COMMIT):$* > $@.part
+	mv $@.part $@
+
+WORKLOAD_SOURCES = $(TOP_RTL) $(wildcard model/sram/*.sv) tests/scan/clock_gate_cell.sv
+
+POWER_TEST = $(BUILD)/power/tile_ports.vcd
+$(POWER_TEST): $(addprefix $(SOURCE)/,$(WORKLOAD_SOURCES) tests/power/tile_ports_dump.sv) $(POWER_BENCH_FILES)
+	mkdir -p $(@D)
+	printf '%s\n' $(WORKLOAD_SOURCES) $(POWER_BENCH_FILES) tests/power/tile_ports_dump.sv > $(@D)/tile_ports.f
 	$(call simulate_dump,mxu_tb,$(@D)/tile_ports.f,tile_ports_dump,+test=workload +seed=2 +period_ns=0.83333 +dump_file=$@)
 	grep -q 'BENCH PASS' $(basename $@).log
 
 # the first tile's register groups through the workload's passes (the bench's window, 950 to 7,967.5 ns):
 # the cycles in which each group's clock runs and those in which its word changes
-REGISTER_ACTIVITY_FILES = $(filter-out tests/power/tile_ports_dump.sv,$(POWER_TEST_FILES)) tests/power/tile_register_activity.sv
 .PHONY: register-activity
 register-activity: $(BUILD)/power/register_activity.txt
-$(BUILD)/power/register_activity.txt: $(addprefix $(SOURCE)/,$(REGISTER_ACTIVITY_FILES))
+$(BUILD)/power/register_activity.txt: $(addprefix $(SOURCE)/,$(WORKLOAD_SOURCES) tests/power/tile_register_activity.sv) \
+		$(POWER_BENCH_FILES)
 	mkdir -p $(@D)
-	printf '%s\n' $(REGISTER_ACTIVITY_FILES) > $(@D)/register_activity.f
+	printf '%s\n' $(WORKLOAD_SOURCES) $(POWER_BENCH_FILES) tests/power/tile_register_activity.sv > $(@D)/register_activity.f
 	$(call simulate_dump,mxu_tb,$(@D)/register_activity.f,tile_register_activity,+test=workload +seed=2 +period_ns=0.83333 \
 		+activity_file=$@ +from_ns=950 +to_ns=7967.5)
 	grep -q 'BENCH PASS' $(basename $@).log
@@ -1279,8 +1292,7 @@ TOGGLE_WORKLOAD := $(shell python3 -c 'import json, sys; design = json.load(open
 	print(next(run for run in design["bench"]["plusargs"] if "workload" in run), "+period_ns=%s" % design["clocks"][0]["period_ns"])' \
 	$(TOP_DESIGN))
 TOGGLE_PERIOD = $(patsubst +period_ns=%,%,$(filter +period_ns=%,$(TOGGLE_WORKLOAD)))
-TOGGLE_RTL_FILES = $(TOP_RTL) $(wildcard model/sram/*.sv) tests/scan/clock_gate_cell.sv $(call bench_files,$(TOP_DESIGN)) \
-	tests/power/mxu_tile_port_recorder.sv
+TOGGLE_RTL_FILES = $(WORKLOAD_SOURCES) tests/power/mxu_tile_port_recorder.sv
 TOGGLE_KIT_MODELS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
 TOGGLE_LIBS = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*VT_TT_nldm_2*.lib*)
 
@@ -1289,9 +1301,9 @@ tile-toggles: $(TILE)/toggles.rst
 test-tile-toggles: $(TOGGLES)/changed_output.fail $(TOGGLES)/missing_nets.fail $(TOGGLES)/missing_wire.fail
 
 # the tile's ports at every core edge of the workload, on the sources
-$(TOGGLES)/tile_ports.txt: $(addprefix $(SOURCE)/,$(TOGGLE_RTL_FILES))
+$(TOGGLES)/tile_ports.txt: $(addprefix $(SOURCE)/,$(TOGGLE_RTL_FILES)) $(POWER_BENCH_FILES)
 	mkdir -p $(@D)
-	printf '%s\n' $(TOGGLE_RTL_FILES) > $(@D)/sources.f
+	printf '%s\n' $(TOGGLE_RTL_FILES) $(POWER_BENCH_FILES) > $(@D)/sources.f
 	$(call simulate_activity,mxu_tb mxu_tile_port_recorder,$(@D)/sources.f,$(TOGGLE_WORKLOAD) +tile_ports=$@.part) \
 		|| { tail -5 $(basename $@).log; exit 1; }
 	grep -q -x 'BENCH PASS' $(basename $@).log && ! grep -q 'BENCH FAIL' $(basename $@).log

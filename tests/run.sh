@@ -34,9 +34,11 @@ step "mxu_1200: layout through placement" make -s top-place
 step "mxu_1200: scan reorder keeps each flop's logic loads, and fails on its bad copies" make -s test-scan-reorder
 
 # the bench at 888.89 and 784.31 ps (15/8 and 17/8 of the fabric clock) on the sources and the synthesized
-# netlists, where the grade's own period walks the crossings through almost no phases, and its handshake mutants
+# netlists, where the grade's own period walks the crossings through almost no phases, the status latency
+# summary on its good and bad input, and the handshake mutants on the sources at all three periods
 step "crossing ratios: bench on the sources and netlists at 15/8 and 17/8" make -s crossing-ratios
-step "crossing ratios: handshake mutants fail at 15/8 and 17/8" make -s test-crossing-ratios
+step "crossing ratios: status latency summary passes a clean run and fails one without figures" make -s test-status-latency
+step "crossing ratios: handshake mutants fail at their periods" make -s test-crossing-ratios
 
 # constraints and taps of each placed level
 for level in mxu_tile_1200 mxu_1200; do

@@ -1,0 +1,1 @@
+bind mxu_checker column_beat_unread u_column_beat_unread (.*);

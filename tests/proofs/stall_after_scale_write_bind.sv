@@ -1,0 +1,1 @@
+bind mxu stall_after_scale_write u_stall_after_scale_write (.*);
