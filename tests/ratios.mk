@@ -15,8 +15,9 @@ RATIO_RUNS := $(shell $(bench_runs) | cut -d ' ' -f 1)
 
 RATIO_BENCH_FILES := $(call bench_files,$(TOP_DESIGN))
 RATIO_MODELS := $(wildcard model/sram/*.sv) tests/scan/clock_gate_cell.sv
-# on the sources, a check bound to the start handshake that no netlist keeps the names for
-RATIO_RTL_FILES := $(TOP_RTL) $(RATIO_MODELS) $(RATIO_BENCH_FILES) tests/checks/start_copy_check.sv
+# on the sources, checks bound to the start and status handshakes, whose names no netlist keeps
+RATIO_RTL_FILES := $(TOP_RTL) $(RATIO_MODELS) $(RATIO_BENCH_FILES) tests/checks/start_copy_check.sv \
+	tests/checks/status_handshake_check.sv
 
 # the tile is a black box in the top's netlist, and the bench's model reads the sources' package
 RATIO_NETLIST_FILES := $(SCAN)/cells.v $(RATIO_MODELS) $(filter %_pkg.sv,$(TOP_RTL)) $(TILE)/synth.v $(TOP)/synth.v \
@@ -142,10 +143,13 @@ RATIO_MUTANT_RUNS_ratio_status_crossing_slow = test_normal.seed_1 test_inject.se
 RATIO_FAILS_ratio_status_crossing_slow = 2_1 15_8 17_8
 RATIO_FAILURE_ratio_status_crossing_slow = status: read of 0[01][08c] .*a value the core side held before
 
-# only at 17/8 can the status request fall for two core cycles, less than a fabric cycle
+# only at 17/8 can the status request fall for two core cycles, less than a fabric cycle, so that the bench sees the
+# handshake fail; at every period the check bound to the status handshake sees the core's acknowledge fall while the
+# fabric side still holds it
 RATIO_SOURCE_ratio_status_acknowledge_pulse = rtl/mxu_host_status.sv
-RATIO_FAILS_ratio_status_acknowledge_pulse = 17_8
-RATIO_FAILURE_ratio_status_acknowledge_pulse = .
+RATIO_MUTANT_RUNS_ratio_status_acknowledge_pulse = test_normal.seed_1 test_inject.seed_8
+RATIO_FAILS_ratio_status_acknowledge_pulse = 2_1 15_8 17_8
+RATIO_FAILURE_LINE_ratio_status_acknowledge_pulse = status_handshake_check.sv:[0-9]+: .*assertion failed
 
 RATIO_SOURCE_status_acknowledge_seven = rtl/mxu_host_status.sv
 RATIO_MUTANT_RUNS_status_acknowledge_seven = test_normal.seed_1 test_workload.seed_2 test_inject.seed_8
@@ -168,8 +172,8 @@ RATIO_MUTANT_RUNS_ratio_netlist_status_crossing_slow = $(RATIO_MUTANT_RUNS_ratio
 RATIO_FAILS_ratio_netlist_status_crossing_slow = 15_8 17_8
 RATIO_FAILURE_ratio_netlist_status_crossing_slow = $(RATIO_FAILURE_ratio_status_crossing_slow)
 
-RATIO_FAILS_ratio_netlist_status_acknowledge_pulse = $(RATIO_FAILS_ratio_status_acknowledge_pulse)
-RATIO_FAILURE_ratio_netlist_status_acknowledge_pulse = $(RATIO_FAILURE_ratio_status_acknowledge_pulse)
+RATIO_FAILS_ratio_netlist_status_acknowledge_pulse = 17_8
+RATIO_FAILURE_ratio_netlist_status_acknowledge_pulse = .
 
 # the mutant's copy in place of its original in the level's list, which must change
 define ratio_mutant_files
