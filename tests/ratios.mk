@@ -118,7 +118,8 @@ $(RATIOS)/status_latency_no_figure.fail: $(SOURCE)/tests/status_latency.py $(RAT
 	mkdir -p $(dir $(basename $@)/$(STATUS_LATENCY_CLEAN))
 	grep -v '^FIGURE status_latency' $(RATIOS)/$(STATUS_LATENCY_CLEAN) > $(basename $@)/$(STATUS_LATENCY_CLEAN)
 	! python3 tests/status_latency.py $(basename $@)/$(STATUS_LATENCY_CLEAN) > $(basename $@).log
-	grep 'no status latency figure' $(basename $@).log
+	grep -q 'no status latency figure' $(basename $@).log
+	echo 'the summary fails a run without figures, as it must'
 	touch $@
 
 # handshake mutants, each a copy of one source or of the top's netlist edited by its case, on which the self-test
