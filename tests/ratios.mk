@@ -16,8 +16,8 @@ RATIO_RUNS := $(shell $(bench_runs) | cut -d ' ' -f 1)
 RATIO_BENCH_FILES := $(call bench_files,$(TOP_DESIGN))
 RATIO_MODELS := $(wildcard model/sram/*.sv) tests/scan/clock_gate_cell.sv
 # on the sources, checks bound to the start and status handshakes, whose names no netlist keeps
-RATIO_RTL_FILES := $(TOP_RTL) $(RATIO_MODELS) $(RATIO_BENCH_FILES) tests/checks/start_copy_check.sv \
-	tests/checks/status_handshake_check.sv
+RATIO_RTL_FILES := $(TOP_RTL) $(RATIO_MODELS) $(RATIO_BENCH_FILES) tb/mxu_tb_start_copy.sv \
+	tb/mxu_tb_status_handshake.sv
 
 # the tile is a black box in the top's netlist, and the bench's model reads the sources' package
 RATIO_NETLIST_FILES := $(SCAN)/cells.v $(RATIO_MODELS) $(filter %_pkg.sv,$(TOP_RTL)) $(TILE)/synth.v $(TOP)/synth.v \
@@ -150,7 +150,7 @@ RATIO_FAILURE_ratio_status_crossing_slow = status: read of 0[01][08c] .*a value 
 RATIO_SOURCE_ratio_status_acknowledge_pulse = rtl/mxu_host_status.sv
 RATIO_MUTANT_RUNS_ratio_status_acknowledge_pulse = test_normal.seed_1 test_inject.seed_8
 RATIO_FAILS_ratio_status_acknowledge_pulse = 2_1 15_8 17_8
-RATIO_FAILURE_LINE_ratio_status_acknowledge_pulse = status_handshake_check.sv:[0-9]+: .*assertion failed
+RATIO_FAILURE_LINE_ratio_status_acknowledge_pulse = mxu_tb_status_handshake.sv:[0-9]+: .*assertion failed
 
 RATIO_SOURCE_status_acknowledge_seven = rtl/mxu_host_status.sv
 RATIO_MUTANT_RUNS_status_acknowledge_seven = test_normal.seed_1 test_workload.seed_2 test_inject.seed_8
@@ -162,7 +162,7 @@ RATIO_FAILURE_status_acknowledge_seven = status: read of 0[01][08c] .*a value th
 RATIO_SOURCE_start_accept_reset = rtl/mxu_host_start.sv
 RATIO_MUTANT_RUNS_start_accept_reset = test_resets.seed_6 test_inject.seed_8 test_crossings.seed_9
 RATIO_FAILS_start_accept_reset = 2_1 15_8 17_8
-RATIO_FAILURE_LINE_start_accept_reset = start_copy_check.sv:[0-9]+: .*assertion failed
+RATIO_FAILURE_LINE_start_accept_reset = mxu_tb_start_copy.sv:[0-9]+: .*assertion failed
 
 # the same changes in the top's netlist
 RATIO_MUTANT_RUNS_ratio_netlist_start_acknowledge_pulse = $(RATIO_MUTANT_RUNS_ratio_start_acknowledge_pulse)

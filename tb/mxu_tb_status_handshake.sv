@@ -1,4 +1,4 @@
-module status_handshake_check (
+module mxu_tb_status_handshake (
   input logic core_clk,
   input logic core_handshake_rst_n,
   input logic fab_handshake_rst_n,
@@ -22,4 +22,4 @@ module status_handshake_check (
 
 endmodule
 
-bind mxu_host_status status_handshake_check u_status_handshake_check (.*);
+bind mxu_host_status mxu_tb_status_handshake u_status_handshake (.*);

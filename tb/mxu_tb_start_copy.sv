@@ -1,4 +1,4 @@
-module start_copy_check (
+module mxu_tb_start_copy (
   input logic        core_clk,
   input logic        core_rst_n,
   input logic        start,
@@ -29,4 +29,4 @@ module start_copy_check (
 
 endmodule
 
-bind mxu_host_start start_copy_check u_start_copy_check (.*);
+bind mxu_host_start mxu_tb_start_copy u_start_copy (.*);
