@@ -2201,8 +2201,24 @@ module mxu_tb;
     end
   endtask
 
+  // a reset pin changes at least 20 ps away from every rising edge of both clocks, since at a shared instant the
+  // simulator's order of events, not the design, decides which edge sees it
+  function automatic bit near_edge(realtime moment, realtime period);
+    realtime phase;
+    phase = moment - period / 2.0;
+    phase = phase - $floor(phase / period) * period;
+    return phase < 0.02 || period - phase < 0.02;
+  endfunction
+
+  function automatic realtime clear_of_edges(realtime moment);
+    while (near_edge(moment, period_ns) || near_edge(moment, FAB_PERIOD_NS))
+      moment += 0.005;
+    return moment;
+  endfunction
+
   // kind 0 is core_rst_n alone, 1 fab_rst_n alone and 2 both, each at its minimum length
   task automatic crossing_reset(int kind);
+    realtime rise;
     if (kind != 1) begin
       core_rst_n = 0;
       core_fall = $realtime;
@@ -2212,7 +2228,8 @@ module mxu_tb;
       fab_fall = $realtime;
     end
     hold_low(CORE_RESET_CYCLES, FAB_RESET_CYCLES);
-    #0.01;
+    rise = clear_of_edges($realtime + 0.01);
+    #(rise - $realtime);
     if (kind != 1) begin
       core_rst_n = 1;
       core_rise = $realtime;
@@ -2226,7 +2243,8 @@ module mxu_tb;
   // the reset falls in the given cycle of one clock after a reference edge, at a random point of it
   task automatic crossing_pulse(int kind, bit core_unit, int offset, realtime reference);
     realtime fall;
-    fall = reference + (offset + $urandom_range(1, 999) * 0.001) * (core_unit ? period_ns : FAB_PERIOD_NS);
+    fall = reference + (offset + $urandom_range(25, 940) * 0.001) * (core_unit ? period_ns : FAB_PERIOD_NS);
+    fall = clear_of_edges(fall);
     if (fall > $realtime)
       #(fall - $realtime);
     crossing_reset(kind);

@@ -322,10 +322,13 @@ module mxu_tb_core
         && (out_valid !== 1'b1 || out_data !== previous_data || out_last !== previous_last))
       fail($sformatf("beat %h changed to valid %b data %h before it was taken", previous_data, out_valid, out_data));
 
+    // three low samples of the pin may already hold the core at this edge, so a pulse that the reset takes is
+    // not missed
     if (judged && !pin_low(2, 4)) begin
       if (out_valid === 1'b1 && !stall_register)
         first_appearance();
-      check_fault();
+      if (!pin_low(0, 2))
+        check_fault();
     end
 
     // out_ready for this cycle

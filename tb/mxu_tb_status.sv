@@ -87,6 +87,8 @@ module mxu_tb_status
   int void_starts = 0;
 
   int core_edge = 0;
+  bit core_reset_seen = 0;
+  int first_release = NEVER;
   int fab_edge = 0;
   realtime core_times [$];
   realtime fab_times [$];
@@ -376,10 +378,18 @@ module mxu_tb_status
       running = 0;
   endfunction
 
+  // the start state is left open until the first core reset ends, so port events before it are not history
   always @(posedge core_clk) begin
     core_edge++;
     core_times.push_back($realtime);
-    core_events();
+    if (core_rst_n === 1'b0) begin
+      core_reset_seen = 1;
+    end else if (core_reset_seen && first_release == NEVER) begin
+      first_release = reset_last_edge(core_edge - 1);
+    end
+    if (core_edge > first_release) begin
+      core_events();
+    end
   end
 
   // reset pins
