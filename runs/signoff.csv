@@ -23,8 +23,14 @@ mxu_1200,bench_fault_latency_cycles,6
 mxu_1200,bench_layer_macs_per_cycle,250.77
 mxu_1200,bench_macs_per_cycle,256
 mxu_1200,bench_pixels,4
-mxu_1200,bench_workload_end_ns,7967.5
-mxu_1200,bench_workload_start_ns,950
+mxu_1200,bench_status_latency_busy_fab_cycles,11.8
+mxu_1200,bench_status_latency_fault_count_fab_cycles,0
+mxu_1200,bench_status_latency_fault_group_fab_cycles,0
+mxu_1200,bench_status_latency_faulted_fab_cycles,0
+mxu_1200,bench_status_latency_passes_fab_cycles,9.3
+mxu_1200,bench_status_latency_pending_fab_cycles,12.3
+mxu_1200,bench_workload_end_ns,7970.8
+mxu_1200,bench_workload_start_ns,953.3
 mxu_1200,cell_area_um2,4888.24
 mxu_1200,core_area_um2,66599
 mxu_1200,die_area_um2,67739
@@ -61,8 +67,14 @@ mxu_tile_1200,bench_fault_latency_cycles,6
 mxu_tile_1200,bench_layer_macs_per_cycle,250.77
 mxu_tile_1200,bench_macs_per_cycle,256
 mxu_tile_1200,bench_pixels,4
-mxu_tile_1200,bench_workload_end_ns,7967.5
-mxu_tile_1200,bench_workload_start_ns,950
+mxu_tile_1200,bench_status_latency_busy_fab_cycles,11.8
+mxu_tile_1200,bench_status_latency_fault_count_fab_cycles,0
+mxu_tile_1200,bench_status_latency_fault_group_fab_cycles,0
+mxu_tile_1200,bench_status_latency_faulted_fab_cycles,0
+mxu_tile_1200,bench_status_latency_passes_fab_cycles,9.3
+mxu_tile_1200,bench_status_latency_pending_fab_cycles,12.3
+mxu_tile_1200,bench_workload_end_ns,7970.8
+mxu_tile_1200,bench_workload_start_ns,953.3
 mxu_tile_1200,cell_area_um2,2337.32
 mxu_tile_1200,core_area_um2,3816.93
 mxu_tile_1200,die_area_um2,4104.79
