@@ -22,7 +22,11 @@ budget table, limits and level settings, made after the grade's first tile
 layout and before the first layout of its top. L1 to L5 come from the review
 of the plan for release 1.3.1 at 1.2 GHz, the tile's power recovery, and N1
 to N10 from a review of the breakdown, the budget, the flow changes and the
-first recovered tile, made before the top was signed off on it.
+first recovered tile, made before the top was signed off on it. T1 and T2
+are the two handshake faults that the testbench of release 1.3.1 at 1.2 GHz
+left unseen, and U1 to U15 come from the review of the plan for the
+testbench revision and of the specification's new section on the status
+transfer, made before the revised bench was signed off.
 The plan has been changed as the fix column says, and each finding is covered
 by a testbench run or a flow run, or stays open where the fix column says so.
 
@@ -827,3 +831,133 @@ by a testbench run or a flow run, or stays open where the fix column says so.
      - minor
      - Mended; the top names the tile's report under the build folder.
      - reading
+   * - T1
+     - The status acknowledge's synchronizer lengthened to seven flops shows
+       core-side changes in the fabric copy after the twelfth fabric edge,
+       against the specification's 12 cycles, and passed every run of the
+       bench at all three periods, since no run timed the transfer.
+     - major
+     - The specification gives each change's core edge from a port event
+       and the read rule. The bench checks every read of ``STATUS``,
+       ``FAULT_COUNT`` and ``FAULT_GROUP`` against the core-side history,
+       with back-to-back reads around each change.
+     - ``make test-crossing-ratios`` (``status_acknowledge_seven`` at all
+       three periods); the ``FIGURE status_latency_*`` lines of every run
+   * - T2
+     - The start acceptance without its reset term loads the pass's copy
+       at the first core edge of a fabric reset, and passed every run.
+     - moderate
+     - No port shows it, since every acceptance loads the copy again and
+       only a running pass reads it. A check bound to the start handshake
+       on the sources asserts that the copy changes only at an acceptance
+       or in reset.
+     - ``make test-crossing-ratios`` (``start_accept_reset`` at all three
+       periods)
+   * - U1
+     - The new section said ``PENDING`` falls at the acknowledge of the
+       start, which would let ``BUSY`` read 0 between the acceptance and
+       the copy that shows the accepted pass.
+     - major
+     - Stated as the design works: ``PENDING`` is held until the core
+       withdraws its acknowledge, which follows the transfer that carries
+       the accepted pass. The 12-cycle rule still applies to ``PENDING``
+       from the acceptance, and the design misses it (see the pending
+       list).
+     - the bench's ``PENDING`` checks; ``make status-latency``
+   * - U2
+     - A reset while a copy is in flight: whether the copy may take a
+       cleared snapshot was not stated.
+     - major
+     - Stated: a reset clears the request and acknowledge, never the
+       snapshot.
+     - ``crossings`` run, status transfer cases
+   * - U3
+     - The acceptance mutant changes no port, so no outcome check of the
+       bench can catch it; at 833.33 ps the clocks' phase barely moves.
+     - major
+     - A proof shows the mutant's bus responses, start pulses and copy
+       equal to the sources' while a pass may read the copy. It is caught
+       by a check bound to the start handshake on the sources, and the
+       status acknowledge pulse, which changes no port at 833.33 and
+       888.89 ps, by one bound to the status handshake. The sweep also runs
+       at 888.89 and 784.31 ps, where the phase walks.
+     - ``make proofs``, ``make test-crossing-ratios``
+   * - U4
+     - A pass accepted just before a fabric reset reads idle after it
+       until the copy is renewed.
+     - moderate
+     - Stated in the section on the status transfer; the bench allows it.
+     - ``crossings`` run
+   * - U5
+     - Two ``CTRL`` writes back to back, and a configuration write right
+       ahead of ``START``, had no stated outcome.
+     - major
+     - Stated in the concurrent requests: the second START write is
+       answered ERROR, and the START write is judged and copies with the
+       new configuration.
+     - ``normal`` run (a configuration write right ahead of ``START``);
+       a START write right behind another is not run
+   * - U6
+     - The acceptance edge was not exact with load beats waiting.
+     - moderate
+     - Stated: waiting beats are written one each edge from edge 6 after
+       the pass's last beat, and a start waits while beats keep arriving.
+       Activation beats written during a pass are not seen at the ports,
+       so the bench bounds the edge there.
+     - bench status checks
+   * - U7
+     - Coinciding edges of the two clocks make edge counts races.
+     - moderate
+     - Stated that the counts assume no coincidence and may be one higher
+       where a synchronizer resolves the other way.
+     - reading
+   * - U8
+     - "During fabric reset or its synchronizer delay" disagreed with the
+       edges of the section on resets.
+     - moderate
+     - Restated in those edges.
+     - ``resets`` run
+   * - U9
+     - A value held for less than 12 cycles may never show, and three
+       registers cannot each be read in every cycle.
+     - moderate
+     - Stated: such a value may never be shown, and the three copies load
+       at one edge.
+     - bench status checks
+   * - U10
+     - The fault pulse under back-pressure: the two points between which
+       stall cycles delay it were read two ways.
+     - moderate
+     - None in this revision. The fault and stall runs check the pulse as
+       the bench reads the rule, and pass.
+     - ``fault`` and ``stall`` runs
+   * - U11
+     - One reset alone from a random start state has no defined outcome.
+     - moderate
+     - The crossings run starts from both resets, then traffic, then the
+       reset under test.
+     - ``crossings`` run
+   * - U12
+     - The sweep's time in CI was not shown to hold.
+     - moderate
+     - Measured; the tile's configuration runs the short sweep.
+     - CI time in the run record
+   * - U13
+     - Registers held from the third edge seemed to contradict the second
+       cycle of an ERROR at that edge.
+     - minor
+     - None: the response flops have no reset, and the reset runs check
+       every cycle around each pin.
+     - ``resets`` run
+   * - U14
+     - A write answered OKAY whose data phase ends at the first held edge
+       is lost.
+     - minor
+     - A START write there creates no start, which is now stated; a
+       configuration write there is replaced by the reset value.
+     - ``inject`` and ``crossings`` runs
+   * - U15
+     - The fabric link's first beat after a reset was read two ways.
+     - minor
+     - None in this revision; the ``link`` run checks it as specified.
+     - ``link`` run

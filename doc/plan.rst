@@ -1058,3 +1058,43 @@ in mean and spread at SS and FF, since the top's tree, SRAM taps and
 tile-port registers are balanced to it (`Clock budget`_). A layout whose
 tree comes out earlier or later is brought back by the root buffer's size
 and threshold, or by one buffer ahead of the root, on the routed tile.
+
+Testbench revision on release 1.3.1 at 1.2 GHz
+----------------------------------------------
+
+The revision strengthens the testbench and changes nothing in the design: the
+RTL, both layouts and the hand-off views are those of release 1.3.1 at
+1.2 GHz. The power test by which the tile's synthesis and placement price
+power is taken from that release's bench, so a changed bench moves no cell.
+
+The specification's section on the status transfer gives the core edge of
+each change that the transfer carries, from a port event, and the rule that a
+read sampled at the twelfth fabric edge after a change shows it. The bench
+rebuilds the core-side history from the ports and holds every read of
+``STATUS``, ``FAULT_COUNT`` and ``FAULT_GROUP`` to it, in every run, with
+the three registers read back to back whenever the bus is free. A ninth run,
+``crossings``, asserts each reset alone and both together, at their minimum
+lengths, in each fabric cycle and each core cycle of a start transfer and of
+a status transfer, with load and output traffic.
+
+=====================================  ================================================================
+Where                                  What runs
+=====================================  ================================================================
+sign-off's bench and gate-level runs   the nine runs at 833.33 ps, on the sources and on the
+                                       synthesized and final netlists of each level (the tile's
+                                       configuration runs the short sweep of ``crossings``)
+``make crossing-ratios`` (CI)          the nine runs at 888.89 and 784.31 ps on the sources and on
+                                       the synthesized netlists of both levels
+``make test-crossing-ratios`` (CI)     five handshake mutants on the sources at all three periods,
+                                       three of them also in the top's netlist at the periods where
+                                       the bench sees them
+``make crossing-ratios-final``,        the nine runs on the final netlists at 888.89 and 784.31 ps,
+``make status-latency`` (sign-off)     the sources at 833.33 ps, and the latency summary of them all
+``make proofs`` (sign-off)             the two handshake and checker proofs and their bad inputs
+=====================================  ================================================================
+
+Two mutants change no port in simulation: the start acceptance without its
+reset term at every period, and the status acknowledge taken from the copy's
+one-cycle enable at 833.33 and 888.89 ps. Checks bound to the start and
+status handshakes in the sources' runs catch both. They have no netlist
+counterpart, since synthesis keeps none of the names that they read.

@@ -1,6 +1,21 @@
 Hamal-MXU releases
 ==================
 
+Testbench revision on release 1.3.1 at 1.2 GHz
+----------------------------------------------
+
+The revision is commit 18a47ae. It changes the testbench, the
+specification's text and the checks, not the design: its RTL, layouts and
+hand-off views are those of release 1.3.1 at 1.2 GHz (commit 0e1811f), and
+``VERSION`` reads ``0x00000103``. The specification now gives the core edge of each change
+that the status transfer carries and the rule for reading it, and the bench
+checks every status read against it in every run, with a ninth run that
+sweeps the resets over the start and status transfers. Sign-off passes at
+both levels with the new bench. The new checks find one miss of the design:
+``PENDING`` falls up to 16.9 fabric cycles after the acceptance of a start,
+against the specification's 12. It stands in ``signoff/pending``, and its fix
+is a later change of the RTL.
+
 Release 1.3.1 at 1.2 GHz
 ------------------------
 

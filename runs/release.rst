@@ -1,6 +1,61 @@
 Release runs
 ============
 
+Testbench revision on release 1.3.1 at 1.2 GHz
+----------------------------------------------
+
+The testbench revision is commit 18a47ae. A clean clone of it was placed
+beside the locked limits, so that the lock check ran, with ``build/`` a link
+to an empty folder, and ``make signoff`` and then ``make handoff`` ran once
+on 8 threads (run 56 of the run table). ``make signoff`` took 50.5 minutes
+and ended with exit 2, since ``make status-latency``, the last step, fails on
+the listed miss below. Every other step passed. ``make handoff`` ended with
+exit 0 after 1.4 minutes.
+
+Both levels were rebuilt from their sources. The tile's and the top's final
+DEF, netlists, databases, views, SPEF, constraints, flat timing reports and
+``MANIFEST`` are byte for byte those of run 55. The two GDS files differ from
+run 55's only in the date fields of the library and cell headers, which the
+writer stamps at each run; a comparison with those fields cleared found the
+files equal, and the same comparison found a copy with one flipped bit
+different. The power test that prices the tile's synthesis and placement
+came from release 1.3.1's bench and was byte for byte run 55's.
+
+Sign-off: ``SIGNOFF PASS mxu_tile_1200`` (29 passed) and
+``SIGNOFF PASS mxu_1200`` (31 passed), the lock check passing at both
+levels. The top's checks that read the testbench::
+
+   PASS  coverage     3 of 3 items passed, 188 s
+   PASS  bench        13 of 13 items passed, 354 s
+   PASS  gatesim      18 of 18 items passed, 521 s
+   PASS  mutants      2 of 2 items passed, 998 s
+   PASS  record       28 of 28 items passed, 0 s
+   SIGNOFF PASS mxu_1200: 31 passed; not applicable: antenna, rebuilt, faults
+
+The tile's bench, gate-level runs, mutants and coverage also passed (100% of
+the lines and branches, 100% of the mutants and 95% of the control mutants,
+with the same survivor as before). Setup +21.6 and +32.5 ps, hold +11.2 and
++4.2 ps, and drop, area and spread as in run 55. The power moves with the
+workload's window, which the back-to-back status reads shift by 3.3 ns:
+7.613 mW for the tile (7.622 in run 55) and 139.15 mW for the top (139.22).
+
+The project's own checks passed with each bad input failing as it must,
+among them the nine runs at 888.89 and 784.31 ps on the sources and on the
+synthesized and final netlists of both levels, the five handshake mutants
+at all three periods (20 periods caught), the proofs (``column_beat_unread``
+at once, ``start_accept_reset`` in 4 minutes 17 seconds) and their bad
+inputs. ``make status-latency`` then failed, as it must while the design
+misses the specification's 12 fabric cycles for ``PENDING``::
+
+   largest busy: 12.0 fabric cycles
+   largest pending: 18.3 fabric cycles
+   largest faulted: 12.0 fabric cycles
+   largest passes: 12.0 fabric cycles
+   largest fault_count: 12.0 fabric cycles
+   largest fault_group: 12.0 fabric cycles
+   PENDING misses of 12 fabric cycles: 863, largest 26.0
+   STATUS LATENCY FAIL
+
 Release 1.3.1 at 1.2 GHz
 ------------------------
 

@@ -600,3 +600,16 @@ placed cell area, macros included at the top.
      - 0, 0
      - 2,337, 46,505
      - :doc:`release`, :doc:`power_recovery`
+   * - 56
+     - tile, top (1.2 GHz, release 1.3.1, testbench revision)
+     - ``make signoff`` and ``make handoff`` on a clean checkout of 18a47ae
+       beside the locked limits, SIGNOFF PASS for ``mxu_tile_1200`` and
+       ``mxu_1200`` with the revised testbench; ``make status-latency``
+       fails on the listed ``PENDING`` miss
+     - +21.6, +32.5
+     - 0
+     - +11.2, +4.2
+     - 0 (7), 0 (52)
+     - 0, 0
+     - 2,337, 46,505
+     - :doc:`release`, :doc:`verification`

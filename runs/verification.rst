@@ -310,6 +310,257 @@ Without the wait, the same RTL failed ``start_when_idle`` from all ones in
 the ``normal`` and ``workload`` runs, and ``skid_only_in_stall`` from one of
 the three random starts of the four-state simulator.
 
+Testbench revision on release 1.3.1 at 1.2 GHz
+----------------------------------------------
+
+The revision adds a status checker to every run and a ninth run,
+``crossings`` (``+test=crossings +seed=9``), and changes no RTL. The tile's
+configuration runs ``crossings`` with ``+sweep=short``, three cycles of each
+family, to keep the tile's sign-off short.
+
+Status transfer
+~~~~~~~~~~~~~~~
+
+``tb/mxu_tb_status.sv`` watches the ports only. From the START writes on
+the bus, the load beats accepted, the last beat of each pass, the ``fault``
+pulses and the reset pins it rebuilds the history of the core-side fields
+that the status transfer carries, with the edges of the specification's
+section on the status transfer, which the model states once. Every read of
+``STATUS``, ``FAULT_COUNT`` and ``FAULT_GROUP`` in every run is held to that
+history. A value older than the twelfth fabric edge after a change, a value
+that the core side had not yet made, a ``BUSY`` other than the copy's busy
+flag or ``PENDING``, and a ``PENDING`` that falls before ``STATUS`` shows the
+accepted pass fail the run. Whenever no task holds the bus, the AHB-Lite
+driver reads the three registers in turn, one transfer each fabric cycle, so
+that each change is bracketed by reads. A START write whose data phase ends
+at an edge held by a reset is predicted to create no start, and the ``inject``
+and ``resets`` runs also check that a start the model discards never runs.
+
+``PENDING`` falls later than 12 fabric edges after the acceptance in every
+run that queues starts, because the core withdraws its acknowledge only after
+a status transfer has carried the accepted pass. The checker prints each such
+fall as a ``BENCH MISS`` line and counts it without failing the run, so that
+sign-off's mutants, coverage and gate-level runs still judge the rest. ``make
+status-latency`` reads those lines and fails, and the miss stands in
+``signoff/pending``.
+
+The largest latency of each field over the nine runs, in fabric cycles, is
+the time from the change's core edge to the first read of any of the three
+registers that proves the copy holds it (``make status-latency``, the
+release run below). ``PENDING`` is not part of the copies, so its figure
+comes from ``STATUS`` reads alone and can lie up to two cycles high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - 833.33 ps, sources
+     - 888.89 ps, sources and final netlists
+     - 784.31 ps, sources and final netlists
+   * - ``BUSY``, ``PASSES``
+     - 12.0, 12.0
+     - 12.0, 11.9
+     - 12.0, 12.0
+   * - ``FAULTED``, ``FAULT_COUNT``, ``FAULT_GROUP``
+     - 12.0, 12.0, 12.0
+     - 11.9, 11.9, 11.9
+     - 12.0, 12.0, 12.0
+   * - ``PENDING``, from ``STATUS`` reads alone
+     - 17.5
+     - 18.3
+     - 17.5
+   * - ``PENDING`` misses of 12 fabric cycles
+     - 181
+     - 156
+     - 185
+
+No field of the copies was shown later than the twelfth fabric edge, and the
+sources and the final netlists gave the same figures at each period. In the
+runs other than ``crossings`` the acceptance edge follows from the ports,
+and ``PENDING`` fell up to 16.9 fabric cycles after it. In ``crossings``,
+where load traffic bounds the acceptance edge instead, the misses counted
+from its earliest bound reach 26.0 cycles.
+
+Resets across the handshakes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``crossings`` starts from both resets, then gives each case a random legal
+configuration over random memory contents, a random point in a pass or
+idle, activation beats on the load port to words that no pass reads, and
+random back-pressure on the output stream. It then asserts one reset pin,
+the other or both, at the minimum lengths, at a random instant in each fabric
+cycle and in each core cycle of a start transfer (16 fabric or 32 core
+cycles from the end of the START write, written idle or during a pass) and
+of a status transfer (14 fabric or 28 core cycles from a pass end or from a
+``fault`` pulse). After each reset it checks the first access, a waiting
+load beat within 20 cycles of a core reset, and the status reads. The start
+cases of a fabric reset alone are predicted by the model, run or discarded,
+and checked against what the ports show.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Start transfer, fabric and core cycles
+     - Outcome at 833.33 / 888.89 / 784.31 ps
+     - Status transfer from a pass end and from a fault
+   * - ``core_rst_n``
+     - 16 and 32
+     - every case ended by the core reset
+     - 14 and 28 each
+   * - ``fab_rst_n``
+     - 16 and 32
+     - of the 16 and 32 cases, 14 and 25 ran and the rest were discarded
+       at 833.33 ps, 12 and 27 at 888.89 ps, 12 and 25 at 784.31 ps, as
+       the model predicted each
+     - 14 and 28 each
+   * - both
+     - 16 and 32
+     - every case ended by the core reset
+     - 14 and 28 each
+
+That is 396 cases at each period, none of them unpredicted, on the sources
+and on the netlists.
+
+Mutants
+~~~~~~~
+
+The hand mutants are sed scripts in ``tests/cases/``, each on one source,
+and ``make test-crossing-ratios`` in CI runs each at the periods named with
+the runs named, and passes when one run at each period fails with the given
+line. The sources' runs carry two checks bound to the handshakes
+(``tb/mxu_tb_start_copy.sv``, ``tb/mxu_tb_status_handshake.sv``): the pass's copy changes only at an acceptance or in
+reset, and the core sees the status acknowledge fall only once the fabric
+side has withdrawn it. Both pass in every run on the unchanged sources.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - 833.33 ps
+     - 888.89 ps
+     - 784.31 ps
+   * - ``status_acknowledge_seven``: the status acknowledge synchronizer
+       seven flops long
+     - bench, ``normal`` and ``inject``
+     - bench, all three runs
+     - bench, ``workload`` and ``inject``
+   * - ``ratio_status_crossing_slow``: the status crossing two fabric and
+       five core stages slower
+     - bench, ``normal`` and ``inject``
+     - bench, ``normal`` and ``inject``
+     - bench, ``normal`` and ``inject``
+   * - ``ratio_start_acknowledge_pulse``: the start acknowledge fed to the
+       fabric as the one-cycle accept
+     - bench, ``normal`` and ``inject``
+     - bench, ``normal`` and ``inject``
+     - bench, ``normal`` and ``inject``
+   * - ``ratio_status_acknowledge_pulse``: the status acknowledge taken from
+       the copy's one-cycle enable
+     - status handshake check
+     - status handshake check
+     - status handshake check and bench
+   * - ``start_accept_reset``: the start acceptance without its
+       ``core_handshake_rst_n`` term
+     - copy check, ``resets`` and ``inject``
+     - copy check, ``resets``
+     - copy check, ``inject`` and ``crossings``
+
+The bench's failures are status reads against the history (a value held
+before a change 11.2 to 14.0 fabric cycles earlier for the two slowed
+crossings, a value the core side had not held for the start acknowledge
+pulse). Before this revision the first two of these passed at every period,
+the third and fourth passed at 833.33 ps, and the fourth also at 888.89 ps.
+At 833.33 and 888.89 ps the status acknowledge pulse changes no port in any of
+the nine runs, since the status request then stays low for longer than a
+fabric cycle. The start acceptance mutant changes no port at any period (see
+the proof below). The same changes in the top's synthesized netlist fail the
+bench at 888.89 and 784.31 ps, the acknowledge pulse at 784.31 ps alone.
+
+Sign-off's drawn mutants and coverage, from ``signoff run ... --only
+lock,design,bench,mutants,coverage`` at each level:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Tile before
+     - Tile after
+     - Top before
+     - Top after
+   * - mutants caught, of all and of control
+     - 100%, 95%
+     - 100%, 95%
+     - 100%, 100%
+     - 100%, 100%
+   * - survivors
+     - 1
+     - 1 (the same)
+     - 0
+     - 0
+   * - lines, branches covered
+     - 100%, 100%
+     - 100%, 100%
+     - 99.75%, 99.25%
+     - 99.75%, 99.25%
+   * - mutants check's time in CI
+     - 98 s
+     - 113 s
+     - 312 s
+     - 313 s
+
+Proofs
+~~~~~~
+
+``make proofs`` runs two proofs on the sources with abc pdr, and ``make
+test-proofs`` shows each failing on a bad input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Proof
+     - Outcome
+     - Bad input
+   * - ``column_beat_unread``: from a reset in functional mode, the
+       checker's total bank, the only reader of ``column_beat``, is not
+       enabled while ``column_beat`` holds its reset value
+     - proved in under a second. The mutant of that reset value is
+       therefore equivalent outside scan, and no longer listed as unseen
+     - ``column_valid`` without its reset: fails at step 1
+   * - ``start_accept_reset``: a miter of the host with and without the
+       acceptance's reset term, both clocks free, from reset: the bus
+       responses and start pulses are equal in every cycle, and the pass's
+       copy from each start pulse until ``start_ready`` is next high
+     - proved in 4 min 17 s (run 56). That a pass reads the copy only
+       inside that window is read from the sequencer, not proved
+     - the start acknowledge pulse mutant in place of this one: fails at
+       step 17 in 32 s
+   * - ``stall_after_scale_write``: ``no_stall_after_scale_write`` on the
+       top's sources with the SRAMs and the fabric side cut free, which
+       would show the tile's survivor equivalent
+     - undecided: four formulations ran 15 to 23 minutes each without an
+       answer. It needs an invariant over the groups in flight from the
+       sequencer through the tiles to the checker. ``make
+       proof-stall-after-scale-write`` stands outside the sign-off run, and
+       the survivor stays listed
+     - a scale beat written during a pass: fails at step 113 in 71 s
+
+What stays unseen
+~~~~~~~~~~~~~~~~~
+
+- ``PENDING`` misses the specification's 12 fabric cycles (above). It is a
+  listed miss of the design.
+- While activation beats are written during a pass, their edges depend on
+  the feeders' reads, which no port shows, so the checker bounds the
+  acceptance edge there instead of knowing it.
+- The bench never makes a clock edge coincide with the other clock's edge or
+  with a reset pin's change, so the specification's rule for that case is
+  not run. At 833.33 ps the two clocks keep almost the same phase through a
+  run, which the other two periods walk.
+- The checks bound to the handshakes, and so the two mutants that only they
+  catch, run on the sources alone.
+- A START write in the transfer right behind another START write is not run.
+
 Not run
 -------
 
@@ -317,10 +568,5 @@ Not run
   ``PASSES`` wrap.
 - Scan is tested only by ``make scan-shift``, which has no cell delays.
 - The assertions are checked only in simulation. None is proved.
-- The bench has no direct check of the status handshake's latency. A status
-  acknowledge synchronizer lengthened to seven flops breaks the
-  specification's 12 fabric cycles and passes every run at 833.33, 888.89 and
-  784.31 ps, as does the start acceptance without its ``core_handshake_rst_n``
-  term, which keeps the copy from loading at the first edge of a fabric
-  reset. Both were found while choosing the handshake mutants of the 1.2 GHz
-  grade (``runs/grade_1200.rst``); the bench is locked, so they stay listed.
+- The assertions bound to the start and status handshakes run only on the
+  sources, since synthesis keeps none of the names that they read.

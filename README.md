@@ -32,22 +32,31 @@ the review table in `doc/design_review.rst`, the integration notes in
 
 ## Status
 
-The current commit builds release 1.3.1 at 1.2 GHz: the 1.2 GHz grade
-(release 1.3 at 1.2 GHz) with its tile laid out again for less power, in the
-same slot and with the same function, `VERSION` (0x0000_0103), levels,
-outline, pins and grid. The levels are `mxu_tile_1200` and `mxu_1200`
-(`signoff/mxu_tile_1200.toml`, `signoff/mxu_1200.toml`, each with its locked
-limits). The top keeps the grade's layout: make lays it out on the views of
-the grade's tile, which it builds from the grade's release commit (04a069b),
-and then gives it the revised tile's GDS, views and power. Release 1.3.1 at
-1.2 GHz is commit 0e1811f. `make signoff` on a clean checkout of it, placed
-beside the locked limits so that the lock check ran, gives SIGNOFF PASS for
-`mxu_tile_1200` and `mxu_1200`, and the project's own checks pass with each
-bad input failing as it must; `make handoff` on the same checkout delivers
-the revision's views. The figures below come from that run (run 55 of
-`runs/table.rst`, recorded in `runs/release.rst`), whose tile and top DEFs
-are byte for byte those of runs 53 and 50; later commits change only
-documents and run records.
+The current commit is the testbench revision on release 1.3.1 at 1.2 GHz.
+Its design is release 1.3.1 at 1.2 GHz (commit 0e1811f): the 1.2 GHz grade
+with its tile laid out again for less power, in the same slot and with the
+same function, `VERSION` (0x0000_0103), levels, outline, pins and grid. The
+levels are `mxu_tile_1200` and `mxu_1200` (`signoff/mxu_tile_1200.toml`,
+`signoff/mxu_1200.toml`, each with its locked limits). The top keeps the
+grade's layout: make lays it out on the views of the grade's tile, which it
+builds from the grade's release commit (04a069b), and then gives it the
+revised tile's GDS, views and power.
+
+The revision changes the testbench and the checks, and adds to the
+specification the core edge of each change that the status transfer carries
+and the rule by which the fabric side shows it (`doc/interface.rst`, Status
+transfer). It is commit 18a47ae. `make signoff` on a clean checkout of it,
+placed beside the locked limits so that the lock check ran, gives SIGNOFF
+PASS for `mxu_tile_1200` and `mxu_1200` with the new testbench, and every
+project check passes with each bad input failing as it must, except
+`make status-latency`: the bench finds that `PENDING` falls up to 16.9 fabric
+cycles after a start's acceptance, against the specification's 12. That
+miss of the design stands in `signoff/pending`, so the design is signed off
+by the sign-off command but not against every figure of the specification.
+`make handoff` on the same checkout delivers views byte for byte those of
+release 1.3.1 at 1.2 GHz (the GDS apart from its date fields). The figures
+below come from that run (run 56 of `runs/table.rst`, recorded in
+`runs/release.rst`); later commits change only documents and run records.
 
 Release 1.3 at 1.2 GHz stays buildable from commit 04a069b, and the
 1.125 GHz releases from theirs: 1.0 (4440d4d), 1.1 (937af92), 1.2 (39baf6c)
@@ -59,10 +68,12 @@ builds the grade's tile.
 
 | Item | State |
 |---|---|
-| RTL of both levels, reference model, locked testbench (8 runs) | closed, unchanged in this revision: every run passes on the RTL and on the netlists of both levels, at 833.33 ps and at 888.89 and 784.31 ps (`make crossing-ratios`) |
-| Mutants and coverage | closed: every drawn mutant caught at both levels; no module changed, so none was drawn anew; three handshake mutants fail at the other ratios, one of which passes at 833.33 ps; one tile survivor that no check can see (`runs/verification.rst`) |
-| Tile `mxu_tile_1200`, laid out again for power | closed: SIGNOFF PASS (run 53), every check run, frozen pins against release 1.0's tile, goals of 8.07 mW, 2,390.8 um2 and 15 ps of setup included |
-| Top `mxu_1200` on the revised tile | closed: SIGNOFF PASS (run 54), every check run, frozen abstract against release 1.1, the tile's power read from its own run, goals of 142.8 mW and 15 ps of setup included |
+| RTL of both levels and reference model | closed, unchanged in this revision |
+| Testbench (9 runs) with the status checker and the resets across the handshakes | closed: every run passes on the RTL and on the synthesized and final netlists of both levels at 833.33 ps (sign-off), at 888.89 and 784.31 ps (`make crossing-ratios`, `make crossing-ratios-final`) |
+| Status transfer within 12 fabric cycles | open: the copies of `STATUS`, `FAULT_COUNT` and `FAULT_GROUP` within 12.0; `PENDING` up to 16.9 after the acceptance (`make status-latency`, `signoff/pending`) |
+| Mutants, coverage and proofs | closed: every drawn mutant caught at both levels and coverage unchanged; the five handshake mutants caught on the sources at all three periods (`make test-crossing-ratios`); the checker's `column_beat` mutant proved unseen and the acceptance mutant proved equal at the bus (`make proofs`); one tile survivor, whose proof stayed undecided (`runs/verification.rst`) |
+| Tile `mxu_tile_1200`, laid out again for power | closed: SIGNOFF PASS (run 56, as in run 53), every check run, frozen pins against release 1.0's tile, goals of 8.07 mW, 2,390.8 um2 and 15 ps of setup included |
+| Top `mxu_1200` on the revised tile | closed: SIGNOFF PASS (run 56, as in run 54), every check run, frozen abstract against release 1.1, the tile's power read from its own run, goals of 142.8 mW and 15 ps of setup included |
 | Tile's insertion delay within 5 ps of the grade's tile, at SS and FF | closed (`make check-insertion`), a shifted tree failing as it must |
 | No clock gate put in by synthesis or layout | closed (`make check-clock-gates`), a netlist with one failing as it must |
 | Power breakdown, register activity and delay-annotated toggle count | closed (`make power-breakdown`, `register-activity`, `tile-toggles`), each check's bad input failing as it must; both measures of power fall in every changed unit and for the tile (10.249 against 11.545 mW over the replayed stretch with delays) |
@@ -74,8 +85,22 @@ builds the grade's tile.
 | Hand-off views of the revision | closed (`make handoff`) |
 | Targets of the revision | closed (`runs/power_recovery.rst`) |
 
-Open points, none of them a sign-off failure:
+Open points, none of them a failure of the sign-off command:
 
+- `PENDING` falls up to 16.9 fabric cycles after a start's acceptance,
+  against the specification's 12, because the core withdraws its
+  acknowledge only after a status transfer has carried the accepted pass.
+  The bench reports each such fall without failing its run, so that
+  sign-off's mutants, coverage and gate-level runs still judge the rest, and
+  `make status-latency` fails on them. The fix is a later change of the RTL.
+- The proof of `no_stall_after_scale_write` on the top's sources, which would
+  show the tile's survivor equivalent, was not decided in 23 minutes.
+- Two handshake mutants change no port in simulation and are caught only by
+  checks bound to the handshakes in the sources' runs, which no netlist run
+  has.
+- While activation beats are written during a pass, the acceptance edge is
+  bounded rather than known, and the bench never makes edges of the two
+  clocks coincide, so the specification's rule for that case is not run.
 - The workload's power test in the tile's placement and repair saves
   0.052 mW by sign-off but costs 0.138 mW once glitches count, so its gain is
   not claimed; it stays, since the tile missed the setup goal without it.
@@ -94,8 +119,6 @@ Open points, none of them a sign-off failure:
   and the stall path's top part exceeds its share; the flat timing judges the
   stall path whole (+162.7 ps at SS, 39 ps less than the grade, since the
   revised tile clocks its gates earlier).
-- The bench has no direct check of the status handshake's 12-cycle latency:
-  two handshake mutants pass at every ratio (`runs/verification.rst`).
 - The top holds 9,884 repair buffers on the long buses of the SRAM band, the
   spine and the link, short of release 1.2's target of a third fewer than
   release 1.1's 12,826.
@@ -113,7 +136,7 @@ Open points, none of them a sign-off failure:
   untimed endpoints, since the open timer passes no rising edge through a
   clock gate whose test enable is held at 1.
 - One mutant of the tile survives (the stall term of the scale and bias write
-  enable), and no check can see it (`runs/verification.rst`).
+  enable), and no check can see it; its proof is undecided (above).
 - The self-test's injection lies after the queue and the pixel select, so it
   covers the compare, the count, the pulse and the log, not the predicted
   sums' storage.
@@ -124,7 +147,7 @@ Open points, none of them a sign-off failure:
 
 ## Targets and results
 
-Release 1.3.1 at 1.2 GHz, from run 55 of `runs/table.rst` (commit 0e1811f), whose figures equal those of runs 53 (tile) and 54 (top). The grade's figures (run 52)
+The testbench revision on release 1.3.1 at 1.2 GHz, from run 56 of `runs/table.rst` (commit 18a47ae), whose layout figures equal those of runs 53 (tile) and 54 (top). The grade's figures (run 52)
 stand beside them in `runs/power_recovery.rst`.
 
 | Target | Specification | Measured |
@@ -134,8 +157,9 @@ stand beside them in `runs/power_recovery.rst`.
 | Throughput | at least 64 MACs per cycle per pixel | 256 MACs per cycle at 4 pixels; 250.8 over four passes with streamed activations |
 | Pixels per tile | 3 or 4 | 4 |
 | Fault after a group's last output | at most 7 cycles | 6, self-test passes included |
-| Tile power at TT under the workload | at most 8.07 mW (6.72 pJ per core cycle) | 7.62 mW (6.35 pJ), 10.3% below the grade's 8.49 mW |
-| Top power at TT under the workload | at most 142.8 mW, own share at most 18.33 mW | 139.22 mW (116.0 pJ), own share 18.33 mW |
+| Core-side change shown on the fabric side | within 12 fabric cycles | copies of `STATUS`, `FAULT_COUNT` and `FAULT_GROUP` within 12.0 (the bench's first read that proves it); `PENDING` up to 16.9 after the acceptance: missed |
+| Tile power at TT under the workload | at most 8.07 mW (6.72 pJ per core cycle) | 7.61 mW (6.34 pJ), 10.3% below the grade's 8.49 mW |
+| Top power at TT under the workload | at most 142.8 mW, own share at most 18.33 mW | 139.15 mW (116.0 pJ), own share 18.33 mW |
 | Tile outline and cell area | release 1.3's, 45.79 x 89.64 um; area at most the grade's 2,390.8 um2 | as released; 2,337.3 um2, 61.9% of the core |
 | Tile insertion delay | within 5 ps of the grade's tile, mean and spread at SS and FF | within 4.0 ps |
 | Top arrangement | two rows of four tiles, spine, SRAMs north | the grade's layout, spine 34.8 um |
@@ -158,8 +182,12 @@ the check that synthesis put in no clock gates (with its bad input), the
 top's placement (which builds release 1.1 and the grade's tile from their
 commits, for the pins and the tile's views), the
 scan reorder's case and its bad copies, the bench at 15/8 and 17/8 of the
-fabric clock on the sources and the netlists with its handshake mutants, the
-early sign-off of both levels and the floorplan check with its bad inputs.
+fabric clock on the sources and the synthesized netlists, the status latency
+summary on its good and bad input, the five handshake mutants on the sources
+at all three periods, the early sign-off of both levels and the floorplan
+check with its bad inputs. The bench's runs on the final netlists at 15/8 and
+17/8, the status latency summary of all runs and the proofs run only in
+`make signoff`.
 `.ci/run` installs what it needs and calls it. The checkout needs the history
 back to release 1.1 (commit 937af92), since make builds that release and
 the grade's tile (commit 04a069b) in worktrees.
@@ -173,7 +201,9 @@ Other targets:
 | `make release-1.1` | release 1.1 built from its commit in a worktree under `build/release-1.1` |
 | `make flat-timing` | flat timing of both levels at the slow and fast corners on sign-off's extraction, with a report for hand-off |
 | `make check-grid` | the supply pins and power grid of both levels against release 1.1's |
-| `make crossing-ratios`, `make test-crossing-ratios` | the locked bench at 888.89 and 784.31 ps on the sources and netlists, and its handshake mutants |
+| `make crossing-ratios`, `make crossing-ratios-final`, `make test-crossing-ratios` | the bench at 888.89 and 784.31 ps on the sources and the synthesized or final netlists, and the handshake mutants at all three periods |
+| `make status-latency`, `make test-status-latency` | the largest status latency of every field over the bench's runs at the three periods, failing on each miss of 12 fabric cycles, and the summary's good and bad input |
+| `make proofs`, `make test-proofs`, `make proof-stall-after-scale-write` | the proofs on the sources and their bad inputs; the last is undecided and stands outside `make signoff` |
 | `make path-groups` | the tile's endpoints grouped by the logic in front of them, with each group's worst setup slack |
 | `make xcheck` | four-state simulation: no control output unknown after reset |
 | `make scan-shift` | every chain of both levels traced and shifted on the final netlists |
@@ -181,7 +211,7 @@ Other targets:
 | `make grade-tile` | the grade's tile (run 49) built from commit 04a069b in a worktree under `build/release-1.3-1200` |
 | `make check-insertion`, `make check-clock-gates` | the tile's insertion delay against the grade's tile, and no clock gate of synthesis's or layout's own, each with its bad input (`test-...`) |
 | `make power-breakdown`, `make register-activity`, `make tile-toggles` | the tile's power by kind, class, unit and register group from its sign-off run; the first tile's register groups through the workload; the tile's transitions by unit with and without delays |
-| `make signoff` | both levels of the revision, the grade's tile and the release 1.1 start rebuilt from a clean checkout, the project's own checks and their bad inputs, then sign-off of the tile, its power breakdown and toggle count, and sign-off of the top |
+| `make signoff` | both levels of the revision, the grade's tile and the release 1.1 start rebuilt from a clean checkout, the project's own checks and their bad inputs, then sign-off of the tile, its power breakdown and toggle count, sign-off of the top and the status latency summary |
 | `make handoff` | the revision's top and tile: databases, GDS, LEF, Liberty, netlists, SPEF, constraints per mode, the flat timing report and a manifest, in `build/handoff/` |
 | `make metal-final METAL_PATCH=FILE METAL_CHANGE=FILE`, `make test-metal` | a metal-only change on the spares of the routed top, as release 1.3 was made, and the stage's stops on bad inputs; a later change needs its own sign-off configuration |
 | `make eco-final ECO_PATCH=FILE` | a change that adds cells, as an ECO on the routed top, as release 1.1 was made |
@@ -205,11 +235,11 @@ hand-off constraints back and merge the GDS. The flow reads the ASAP7 kit from
 |---|---|
 | `rtl/` | the RTL, one module per file |
 | `model/` | the reference model and the SRAM simulation models |
-| `tb/` | the self-checking top-level testbench |
+| `tb/` | the self-checking top-level testbench, its status checker and the checks bound to the handshakes |
 | `constraints/` | one SDC per level, with the mode from `SIGNOFF_MODE` and the core period from one variable |
 | `flow/` | layout scripts by stage (the tile's threshold recovery and clock trim among them), the spare cells, the cell count, the power breakdown, the insertion-delay measure and comparison, the SDF for the toggle count, the ECO's patch finder and stage, the metal-only stage's mapping, edit, routing and comparison, flat timing, the floorplan check and the pictures |
 | `tools/` | the tool layer |
 | `signoff/` | sign-off configurations and locked limits |
 | `runs/` | the run table and the records of runs that decided something |
-| `tests/` | the landing checks, the bench's runs at other clock ratios, the power measures' benches and summary (`tests/power/`) and the project's own test inputs |
+| `tests/` | the landing checks, the bench's runs at other clock ratios and the status latency summary, the proofs (`tests/proofs/`), the power measures' benches and summary (`tests/power/`) and the project's own test inputs |
 | `doc/` | specification, plan, review table, integration notes and release notes |
