@@ -20,7 +20,7 @@ step() {
 
 # sources, lock, testbench, its mutants and coverage at each level
 for level in mxu_tile_1200 mxu_1200; do
-  step "$level: lock, design, bench, mutants, coverage" signoff run signoff/$level.toml --only lock,design,bench,mutants,coverage -j 6 --out build/signoff/$level.bench
+  step "$level: lock, design, bench, mutants, coverage" signoff run signoff/$level.toml --only lock,design,bench,mutants,coverage -j 12 --out build/signoff/$level.bench
 done
 
 # the tile through placement; each step stops on an unconstrained endpoint, a name that matches
