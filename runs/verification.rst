@@ -35,9 +35,10 @@ at each level, after the internal assertions returned.
      - 100%, 95%
      - 100%, 100%
 
-CI runs these checks at both levels with ``-j 6``. They took 1.9 minutes for
-the tile and 5.7 minutes for the top. The coverage check ran beside the
-others and took about a minute at each level.
+CI runs these checks at both levels with ``-j 12``. With the testbench
+revision's bench the mutants took 75 s for the tile and 254 s for the top, and
+the coverage check, beside them, about a minute at each level (commit
+5fdb574).
 
 Internal assertions
 -------------------
@@ -504,10 +505,10 @@ lock,design,bench,mutants,coverage`` at each level:
      - 99.75%, 99.25%
      - 99.75%, 99.25%
    * - mutants check's time in CI
-     - 98 s
-     - 113 s
-     - 312 s
-     - 313 s
+     - 98 s (6 jobs)
+     - 75 s (12 jobs)
+     - 312 s (6 jobs)
+     - 254 s (12 jobs)
 
 Proofs
 ~~~~~~
@@ -544,6 +545,19 @@ test-proofs`` shows each failing on a bad input.
        proof-stall-after-scale-write`` stands outside the sign-off run, and
        the survivor stays listed
      - a scale beat written during a pass: fails at step 113 in 71 s
+
+CI
+~~
+
+The landing check (``make test``, 14 steps) took 19 min 36 s on a clean clone
+of commit 63585ca, with the testbench step on 6 jobs as before, and 21 min 15 s
+on a clean clone of 353e652 after the bench's fixes for the gate-level runs,
+over the aim of 20 minutes. With that step on 12 jobs it took 18 min 52 s on a
+clean clone of 5fdb574, 14 passed and 0 failed. CI runs the full
+``crossings`` sweep in the top's sign-off bench and at 888.89 and 784.31 ps on
+the sources and synthesized netlists, and the short sweep in the tile's
+configuration. The final netlists at those periods, the sources at 833.33 ps
+for the latency summary, and the proofs run only in ``make signoff``.
 
 What stays unseen
 ~~~~~~~~~~~~~~~~~

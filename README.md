@@ -56,7 +56,8 @@ by the sign-off command but not against every figure of the specification.
 `make handoff` on the same checkout delivers views byte for byte those of
 release 1.3.1 at 1.2 GHz (the GDS apart from its date fields). The figures
 below come from that run (run 56 of `runs/table.rst`, recorded in
-`runs/release.rst`); later commits change only documents and run records.
+`runs/release.rst`); later commits change only documents, run records and the
+number of jobs of the landing check's testbench step.
 
 Release 1.3 at 1.2 GHz stays buildable from commit 04a069b, and the
 1.125 GHz releases from theirs: 1.0 (4440d4d), 1.1 (937af92), 1.2 (39baf6c)
