@@ -96,9 +96,10 @@ Open points, none of them a failure of the sign-off command:
   `make status-latency` fails on them. The fix is a later change of the RTL.
 - The proof of `no_stall_after_scale_write` on the top's sources, which would
   show the tile's survivor equivalent, was not decided in 23 minutes.
-- Two handshake mutants change no port in simulation and are caught only by
-  checks bound to the handshakes in the sources' runs, which no netlist run
-  has.
+- Two handshake mutants change no port in simulation (the start acceptance
+  without its reset term at every period, the status acknowledge pulse at
+  833.33 and 888.89 ps), and are caught there only by checks bound to the
+  handshakes in the sources' runs, which no netlist run has.
 - While activation beats are written during a pass, the acceptance edge is
   bounded rather than known, and the bench never makes edges of the two
   clocks coincide, so the specification's rule for that case is not run.
