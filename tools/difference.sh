@@ -16,9 +16,10 @@ if [ $status -eq 0 ]; then
   echo "difference: the proof finds the netlist equal to the changed sources, so the change is empty"
   exit 1
 fi
-python3 - "$report" "$list" <<'PYTHON'
-import json, sys
+python3 - "$report" "$list" "$work/equivalence/in/reference.v" <<'PYTHON'
+import json, re, sys
 report = json.load(open(sys.argv[1]))
+reference = open(sys.argv[3]).read()
 if report["verdict"] != "NOT-EQUIVALENT":
     sys.exit(f"difference: the proof ended {report['verdict']}: {report.get('why', '')}")
 diagnosis = report.get("diagnosis") or {}
@@ -27,8 +28,19 @@ def count(key):
     if value is None:
         sys.exit(f"difference: the proof's report has no {key}")
     return len(value) if isinstance(value, list) else value
-if count("undecided") or count("unmatched") or count("open"):
-    sys.exit(f"difference: points left undecided, unmatched or open: {diagnosis}")
+# registers of the sources alone are new state, named by the reference's output net; any other register
+# without a partner stops it
+new = []
+for item in diagnosis.get("unmatched") or []:
+    if item.get("design") != "golden" or item.get("cause") != "no partner":
+        sys.exit(f"difference: a register without a partner that the change cannot add: {item}")
+    cell = re.escape(item["register"].split("[")[0])
+    found = re.search(r"\)\s*" + cell + r"\s*\((?:(?!\);).)*?\.Q\(\\?([^ )]+)\s*\)", reference, re.S)
+    if not found:
+        sys.exit(f"difference: no output net of the new register {item['register']} in the reference")
+    new.append(found.group(1))
+if count("undecided") or count("open"):
+    sys.exit(f"difference: points left undecided or open: {diagnosis}")
 points = []
 for item in diagnosis.get("failing", []):
     name, _, kind = item["candidate"].rpartition(":")
@@ -37,6 +49,11 @@ for item in diagnosis.get("failing", []):
     points.append(name)
 if not points or len(points) != diagnosis.get("failing_found"):
     sys.exit(f"difference: {len(points)} points listed of {diagnosis.get('failing_found')} found")
-open(sys.argv[2], "w").write("\n".join(sorted(points)) + "\n")
+lines = sorted(points) + [f"new {name}" for name in sorted(new)]
+open(sys.argv[2], "w").write("\n".join(lines) + "\n")
 print(f"difference: {len(points)} registers differ: " + ", ".join(sorted(points)))
+if new:
+    print(f"difference: {len(new)} new registers: " + ", ".join(sorted(new)))
+    for note in diagnosis.get("notes") or []:
+        print(f"difference: {note}, to be proved on the edited netlist")
 PYTHON
