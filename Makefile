@@ -21,6 +21,7 @@ TOP_RTL = $(call design_files,$(TOP_DESIGN))
 TILE = $(BUILD)/mxu_tile_1200
 TOP = $(BUILD)/mxu_1200
 ECO = $(BUILD)/mxu_eco
+METAL = $(BUILD)/mxu_metal
 SRAMS = fakeram_256x128 fakeram_256x64 fakeram7_256x32
 SRAM_LIBS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(sram).lib)
 SRAM_LEFS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef)
@@ -62,24 +63,30 @@ test-check-floorplan: $(TILE)/floorplan_north_pin.fail $(TILE)/floorplan_slvt_sh
 test:
 	tests/run.sh
 
-# both levels of the revision rebuilt from their sources to the final layout, the top on the views of the
-# grade's tile (built from its commit), with the release 1.1 top whose abstract the top keeps, the project's
-# own checks and their bad inputs, then both judged, the tile first, since the top's sign-off reads the
-# tile's views and power, and the tile's power broken down from its run; the status latency last, since it
-# fails on a miss that stands in signoff/pending
+# release 1.3.2 at 1.2 GHz: both levels of release 1.3.1 rebuilt from their sources to the final layout, the top
+# on the views of the grade's tile (built from its commit), with the release 1.1 top whose abstract the top keeps,
+# then the metal-only change on the routed top; the project's own checks and their bad inputs, among them the
+# release's status latency summary, which must fail on its PENDING misses, and the change's, which must pass;
+# then all three judged, the tile first, since both tops' sign-off reads the tile's views and power, and the
+# tile's power broken down from its run
 signoff:
-	rm -rf $(TILE) $(TOP) $(BUILD)/sram $(SCAN) $(BUILD)/ratios $(BUILD)/power $(BUILD)/proofs
+	rm -rf $(TILE) $(TOP) $(METAL) $(BUILD)/sram $(SCAN) $(BUILD)/ratios $(BUILD)/power $(BUILD)/proofs
 	$(MAKE) tile-final tile-equiv check-clock-gates grade-tile top-final release-1.1
+	$(MAKE) metal-final
 	$(MAKE) check-insertion $(TILE)/clock_gates_final.pass flat-timing check-floorplan check-grid xcheck scan-shift \
 		crossing-ratios crossing-ratios-final proofs test-check-insertion \
 		test-check-clock-gates test-flat-timing test-check-floorplan test-check-grid test-scan-shift test-handoff \
-		test-scan-reorder test-crossing-ratios test-status-latency test-proofs
-	tile=0; top=0; latency=0; \
+		test-scan-reorder test-crossing-ratios test-status-latency test-proofs \
+		metal-flat-timing metal-check-floorplan metal-xcheck metal-scan-shift metal-changes test-metal \
+		pending-ratios status-latency-pending test-status-latency-pending test-pending-mutants pending-proofs \
+		test-pending-proofs metal-slack
+	tile=0; top=0; pending=0; \
 	signoff run signoff/mxu_tile_1200.toml -D build=$(BUILD) -j $(THREADS) --out $(BUILD)/signoff/mxu_tile_1200 || tile=$$?; \
 	$(MAKE) power-breakdown test-power-breakdown tile-toggles test-tile-toggles || tile=$$?; \
 	signoff run signoff/mxu_1200.toml -D build=$(BUILD) -j $(THREADS) --out $(BUILD)/signoff/mxu_1200 || top=$$?; \
-	$(MAKE) status-latency || latency=$$?; \
-	[ $$tile -eq 0 ] && [ $$top -eq 0 ] && [ $$latency -eq 0 ]
+	signoff run signoff/mxu_1200_pending.toml -D build=$(BUILD) -j $(THREADS) --out $(BUILD)/signoff/mxu_1200_pending \
+		|| pending=$$?; \
+	[ $$tile -eq 0 ] && [ $$top -eq 0 ] && [ $$pending -eq 0 ]
 
 # release 1.1 built from its commit in a worktree under the build folder: the start of the top's frozen
 # abstract, which releases 1.2 and 1.3 kept, and the pins that the top's floorplan takes; its tile is
@@ -719,21 +726,23 @@ $(BUILD)/xcheck/xcheck.pass: $(addprefix $(SOURCE)/,$(TOP_RTL)) $(SOURCE)/tests/
 $(TOP)/mxu.lef: $(TOP)/final.odb $(TILE)/mxu_tile.lef $(SOURCE)/flow/views.tcl
 	for corner in SS TT FF; do CORNER=$$corner BLOCK_VIEWS=$(TILE)/mxu_tile SDC_PORT_DRIVERS=0 $(call layout_step,flow/views.tcl); done
 
-# hand-off views of both levels of the grade, with the flat timing report of the stall and broadcast paths
-# and a list of the grade and release that each file comes from
+# hand-off views of release 1.3.2 at 1.2 GHz: the metal-only change's top with its flat timing report of the
+# stall and broadcast paths, its abstract, which must be release 1.3.1's, and the tile of release 1.3.1, with a
+# list of the release that each file comes from
 HANDOFF = $(BUILD)/handoff
-HANDOFF_SDC = $(foreach mode,func shift,$(TOP)/mxu.$(mode).sdc $(TILE)/mxu_tile.$(mode).sdc)
+HANDOFF_SDC = $(foreach mode,func shift,$(METAL)/mxu.$(mode).sdc $(TILE)/mxu_tile.$(mode).sdc)
 .PHONY: handoff test-handoff
-handoff: $(TOP)/final.odb $(TOP)/final.gds $(TOP)/mxu.lef $(TILE)/final.odb $(TILE)/final.gds $(TILE)/mxu_tile.lef \
-		$(addsuffix .pass,$(HANDOFF_SDC)) $(TOP)/flat_timing.SS.pass $(TOP)/flat_timing.FF.pass
+handoff: $(METAL)/final.odb $(METAL)/final.gds $(METAL)/mxu.lef $(TOP)/mxu.lef $(TILE)/final.odb $(TILE)/final.gds \
+		$(TILE)/mxu_tile.lef $(addsuffix .pass,$(HANDOFF_SDC)) $(METAL)/flat_timing.SS.pass $(METAL)/flat_timing.FF.pass
+	cmp $(TOP)/mxu.lef $(METAL)/mxu.lef
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
-	cp $(TOP)/final.odb $(HANDOFF)/mxu.odb
-	cp $(TOP)/final.def $(HANDOFF)/mxu.def
-	cp $(TOP)/final.gds $(HANDOFF)/mxu.gds
-	cp $(TOP)/mxu.lef $(TOP)/mxu.SS.lib $(TOP)/mxu.TT.lib $(TOP)/mxu.FF.lib $(HANDOFF)/
-	cp $(TOP)/final.v $(HANDOFF)/mxu.v
-	cp $(TOP)/final.spef $(HANDOFF)/mxu.spef
+	cp $(METAL)/final.odb $(HANDOFF)/mxu.odb
+	cp $(METAL)/final.def $(HANDOFF)/mxu.def
+	cp $(METAL)/final.gds $(HANDOFF)/mxu.gds
+	cp $(METAL)/mxu.lef $(METAL)/mxu.SS.lib $(METAL)/mxu.TT.lib $(METAL)/mxu.FF.lib $(HANDOFF)/
+	cp $(METAL)/final.v $(HANDOFF)/mxu.v
+	cp $(METAL)/final.spef $(HANDOFF)/mxu.spef
 	cp $(TILE)/final.odb $(HANDOFF)/mxu_tile.odb
 	cp $(TILE)/final.def $(HANDOFF)/mxu_tile.def
 	cp $(TILE)/final.gds $(HANDOFF)/mxu_tile.gds
@@ -741,14 +750,13 @@ handoff: $(TOP)/final.odb $(TOP)/final.gds $(TOP)/mxu.lef $(TILE)/final.odb $(TI
 	cp $(TILE)/final.v $(HANDOFF)/mxu_tile.v
 	cp $(TILE)/final.spef $(HANDOFF)/mxu_tile.spef
 	cp $(HANDOFF_SDC) $(HANDOFF)/
-	cp $(TOP)/flat_timing.SS.rpt $(TOP)/flat_timing.FF.rpt $(HANDOFF)/
+	cp $(METAL)/flat_timing.SS.rpt $(METAL)/flat_timing.FF.rpt $(HANDOFF)/
 	for file in $(HANDOFF)/*; do \
 		name=$${file##*/}; \
 		case $$name in \
-			mxu.lef) release="1.3.1 at 1.2 GHz, the abstract of releases 1.1 to 1.3 unchanged";; \
-			mxu_tile*) release="1.3.1 at 1.2 GHz, level mxu_tile_1200, the tile laid out again for power";; \
-			mxu.odb|mxu.def|mxu.v|mxu.spef) release="1.3.1 at 1.2 GHz, level mxu_1200, the layout of 1.3 at 1.2 GHz";; \
-			*) release="1.3.1 at 1.2 GHz, level mxu_1200";; \
+			mxu.lef) release="1.3.2 at 1.2 GHz, equal to 1.3.1's, the abstract of releases 1.1 to 1.3 unchanged";; \
+			mxu_tile*) release="1.3.1 at 1.2 GHz, level mxu_tile_1200, unchanged in 1.3.2";; \
+			*) release="1.3.2 at 1.2 GHz, level mxu_1200_pending, the metal-only change on the layout of 1.3.1";; \
 		esac; \
 		printf '%-24s release %s\n' "$$name" "$$release"; \
 	done > $(HANDOFF).manifest
@@ -1070,16 +1078,17 @@ $(SCAN)/mxu_eco/shift.pass: $(SCAN)/mxu_eco/chains.txt $(SCAN)/cells.v $(SOURCE)
 
 # a metal-only change on the spare cells of the routed top, whose sources and scripts stay as they are: the
 # change to the sources is a patch (METAL_PATCH) applied to a copy, and its description (METAL_CHANGE) names
-# the read term and the bits that the change sets, as release 1.3's VERSION register was made on release 1.2
-METAL_PATCH ?=
-METAL_CHANGE ?=
-METAL = $(BUILD)/mxu_metal
+# the gates and flops that the change puts on the spares and the nets that they join; release 1.3.2 at 1.2 GHz
+# makes PENDING fall with the status copy that shows the accepted pass
+METAL_PATCH ?= eco/pending.patch
+METAL_CHANGE ?= eco/pending.json
 METAL_RTL = $(addprefix $(METAL)/src/,$(TOP_RTL))
 METAL_LEFS = $(CELL_LEFS) $(SRAM_LEFS) $(TILE)/mxu_tile.lef
 .PHONY: metal-source metal-final metal-flat-timing metal-check-floorplan metal-xcheck metal-scan-shift \
-	test-metal
+	metal-changes test-metal
+metal-changes: $(METAL)/changes.txt
 metal-source: $(METAL)/design.json $(addprefix $(METAL)/src/,$(ECO_COPIED))
-metal-final: metal-source $(METAL)/final.odb $(METAL)/final.gds
+metal-final: metal-source $(METAL)/final.odb $(METAL)/final.gds $(METAL)/final/equivalence_netlists.pass
 metal-flat-timing: $(METAL)/flat_timing.SS.pass $(METAL)/flat_timing.FF.pass
 metal-check-floorplan: $(METAL)/floorplan_final.pass
 metal-xcheck: $(METAL)/xcheck/xcheck.pass
@@ -1104,10 +1113,11 @@ $(METAL)/%: export SDC_FILE = constraints/mxu.sdc
 $(METAL)/%: export NETLIST = $(METAL)/synth.v
 $(METAL)/%: export MIN_ROUTING_LAYER = M2
 $(METAL)/%: export MAX_ROUTING_LAYER = M7
-$(METAL)/%: export ADDITIONAL_LEFS = $(SRAM_LEFS) $(TILE)/mxu_tile.lef
+# the flow times the released top on the grade tile's views, as its own stages did; sign-off reads the tile's
+$(METAL)/%: export ADDITIONAL_LEFS = $(SRAM_LEFS) $(GRADE_TILE)/mxu_tile.lef
 $(METAL)/%: export ADDITIONAL_LIBS =
 $(METAL)/%: export MACRO_VIEWS = $(SRAM_VIEWS)
-$(METAL)/%: export BLOCK_VIEWS = $(TILE)/mxu_tile
+$(METAL)/%: export BLOCK_VIEWS = $(GRADE_TILE)/mxu_tile
 $(METAL)/%: export SIGNAL_WIRE_LAYERS = M6 M7
 $(METAL)/%: export GDS_LEFS = $(SRAM_LEFS) $(TILE)/mxu_tile.lef
 $(METAL)/%: export GDS_BLOCKS = $(TILE)/final.gds
@@ -1132,11 +1142,12 @@ $(METAL)/difference.txt: $(TOP)/synth.v $(METAL_RTL)
 # the difference mapped onto the host cluster's spares, counted by kind against the cluster and by net
 # against the bound, before any edit
 METAL_LIBERTY = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*VT_SS_nldm_2*.lib*) $(SRAM_LIBS) $(TILE)/mxu_tile.SS.lib
-$(METAL)/edits.tcl: $(METAL)/difference.txt $(METAL)/synth.v $(TOP)/final.odb $(SOURCE)/$(METAL_CHANGE) \
-		$(SOURCE)/flow/eco_spares.py $(SOURCE)/flow/eco_patch.py
-	python3 flow/eco_spares.py --netlist $(TOP)/final.v --new $(METAL)/synth.v --def $(TOP)/final.def --liberty $(METAL_LIBERTY) \
+$(METAL)/edits.tcl: $(METAL)/difference.txt $(TOP)/final.odb $(SOURCE)/$(METAL_CHANGE) \
+		$(SOURCE)/flow/eco_gates.py $(SOURCE)/flow/eco_patch.py
+	python3 flow/eco_gates.py --netlist $(TOP)/final.v --def $(TOP)/final.def --liberty $(METAL_LIBERTY) \
 		--change $(METAL_CHANGE) --difference $< --spares $(TOP)/spare_cells.txt --cluster host \
-		--out $@ --report $(METAL)/mapping.txt > $(METAL)/mapping.log 2>&1 || { tail -5 $(METAL)/mapping.log; exit 1; }
+		--out $@ --report $(METAL)/mapping.txt --register-map $(METAL)/register_map.txt \
+		> $(METAL)/mapping.log 2>&1 || { tail -5 $(METAL)/mapping.log; exit 1; }
 	cat $(METAL)/mapping.txt
 
 # the edit on the routed top: only connections change, and the changed nets lose their wires
@@ -1144,19 +1155,42 @@ $(METAL)/1_edit.odb: $(METAL)/edits.tcl $(TOP)/final.odb $(SOURCE)/flow/eco_meta
 	ECO_START=$(TOP)/final.odb ECO_EDITS=$< $(call layout_step,flow/eco_metal.tcl)
 	grep '^eco:' $(basename $@).log
 
-# the edited netlist proved equal to the changed sources before it is routed
-$(METAL)/equivalence.pass: $(METAL)/1_edit.odb $(METAL)/synth.v
-	$(METAL_PROOF) $(call equivalence,mxu,$(abspath $(METAL_RTL)),$(abspath $(METAL)/1_edit.v))
+# the edited netlist proved equal to the changed sources before it is routed, in two steps: the changed
+# sources against their synthesis, and the edited netlist against that synthesis register by register, each
+# spare flop used named as the register that it holds
+$(METAL)/equivalence.pass: $(METAL)/synth.v $(METAL_RTL)
+	$(METAL_PROOF) $(call equivalence,mxu,$(abspath $(METAL_RTL)),$(abspath $(METAL)/synth.v))
+
+$(METAL)/edit/equivalence_netlists.pass: $(METAL)/1_edit.odb $(METAL)/equivalence.pass $(SOURCE)/tools/equivalence_netlists.sh
+	mkdir -p $(@D)
+	$(METAL_PROOF) tools/equivalence_netlists.sh mxu $(METAL)/synth.v $(METAL)/1_edit.v $(METAL)/register_map.txt $(@D)
+
+# the routed netlist, which the hand-off carries, proved the same way
+$(METAL)/final/equivalence_netlists.pass: $(METAL)/final.odb $(METAL)/equivalence.pass $(SOURCE)/tools/equivalence_netlists.sh
+	mkdir -p $(@D)
+	$(METAL_PROOF) tools/equivalence_netlists.sh mxu $(METAL)/synth.v $(METAL)/final.v $(METAL)/register_map.txt $(@D)
 
 # the changed nets routed with every other wire held, and spliced into the edited layout
 METAL_BOTTOM_LAYER = M2
 METAL_TOP_LAYER = M3
-$(METAL)/2_route.def: $(METAL)/equivalence.pass $(SOURCE)/flow/eco_route.py
+# a held net that the new wiring cannot pass is released to the router in the next run, at most two such runs
+METAL_ROUTE_RUNS = 3
+$(METAL)/2_route.def: $(METAL)/edit/equivalence_netlists.pass $(SOURCE)/flow/eco_route.py
 	mkdir -p $(METAL)/reports
-	ECO_LEFS="$(METAL_LEFS)" ECO_DEF=$(METAL)/1_edit.def ECO_CHANGED_NETS=$(METAL)/eco_nets.txt \
-		ECO_BOTTOM_LAYER=$(METAL_BOTTOM_LAYER) ECO_TOP_LAYER=$(METAL_TOP_LAYER) ECO_THREADS=$(THREADS) \
-		ECO_REPORTS=$(METAL)/reports ECO_SCRATCH_DEF=$(METAL)/2_route_scratch.def ECO_ROUTED_DEF=$@ \
-		openroad -python -no_init -exit flow/eco_route.py > $(basename $@).log 2>&1 || { tail -20 $(basename $@).log; exit 1; }
+	: > $(METAL)/released_nets.txt
+	for run in $$(seq $(METAL_ROUTE_RUNS)); do \
+		rm -f $(METAL)/reports/eco_route.neighbours.txt; \
+		ECO_LEFS="$(METAL_LEFS)" ECO_DEF=$(METAL)/1_edit.def ECO_CHANGED_NETS=$(METAL)/eco_nets.txt \
+			ECO_RELEASED_NETS=$(METAL)/released_nets.txt ECO_BOTTOM_LAYER=$(METAL_BOTTOM_LAYER) \
+			ECO_TOP_LAYER=$(METAL_TOP_LAYER) ECO_THREADS=$(THREADS) ECO_REPORTS=$(METAL)/reports \
+			ECO_SCRATCH_DEF=$(METAL)/2_route_scratch.def ECO_ROUTED_DEF=$@ \
+			openroad -python -no_init -exit flow/eco_route.py > $(basename $@).$$run.log 2>&1 \
+			&& { cp $(basename $@).$$run.log $(basename $@).log; break; }; \
+		grep '^eco route:' $(basename $@).$$run.log; \
+		test -s $(METAL)/reports/eco_route.neighbours.txt && test $$run -lt $(METAL_ROUTE_RUNS) \
+			|| { tail -20 $(basename $@).$$run.log; exit 1; }; \
+		cat $(METAL)/reports/eco_route.neighbours.txt >> $(METAL)/released_nets.txt; \
+	done
 	grep '^eco route:' $(basename $@).log
 
 $(METAL)/3_routed.odb: $(METAL)/2_route.def $(SOURCE)/flow/eco_read.tcl
@@ -1169,16 +1203,34 @@ $(METAL)/final.odb: $(METAL)/3_routed.odb $(SOURCE)/flow/final.tcl
 
 $(METAL)/final.gds: $(TILE)/final.gds
 
+# sign-off's own extraction of the changed top, under its own configuration
+$(METAL)/final_signoff.pass: $(METAL)/final.odb $(TILE)/mxu_tile.lef
+	signoff run signoff/mxu_1200_pending.toml -D build=$(BUILD) --only parasitics --out $(METAL)/final_signoff \
+		> $(METAL)/final_signoff.log 2>&1 || { tail -5 $(METAL)/final_signoff.log; exit 1; }
+	touch $@
+
 # flat timing of the changed top with the tiles, on sign-off's extraction of each; the tree is the
-# released top's, so the spread is held to the released top's target
-METAL_SPREAD_TARGET = $(SPREAD_TARGET)
+# released top's, so the spread may differ from release 1.3.1's (run 56: 68.75 ps at SS, 43.13 ps at FF)
+# by 1 ps at most
+METAL_SPREAD_TARGET_SS = 69.75
+METAL_SPREAD_TARGET_FF = 44.13
 $(METAL)/flat_timing.%.pass: $(METAL)/final.odb $(TILE)/final.odb $(METAL)/final_signoff.pass $(TILE)/final_signoff.pass \
 		$(SOURCE)/flow/flat_timing.tcl
 	CORNER=$* BLOCK_VIEWS= NETLIST=$(METAL)/final.v TOP_SPEF=$(METAL)/final_signoff/parasitics/$*.spef \
 		TILE_NETLIST=$(TILE)/final.v TILE_SPEF=$(TILE)/final_signoff/parasitics/$*.spef SKEW_LIMIT=$(CLOCK_SPREAD_LIMIT) \
-		SPREAD_TARGET=$(METAL_SPREAD_TARGET) FLAT_TIMING_REPORT=$(basename $@).rpt $(call layout_step,flow/flat_timing.tcl)
+		SPREAD_TARGET=$(METAL_SPREAD_TARGET_$*) FLAT_TIMING_REPORT=$(basename $@).rpt $(call layout_step,flow/flat_timing.tcl)
 	grep '^section\|^flat timing' $(basename $@).log
 	touch $@
+
+# the slack of every path through a cell that the change uses or rewires, at each corner on sign-off's extraction
+.PHONY: metal-slack
+metal-slack: $(METAL)/eco_slack.SS.txt $(METAL)/eco_slack.FF.txt
+$(METAL)/eco_slack.%.txt: $(METAL)/final.odb $(METAL)/final_signoff.pass $(TILE)/final_signoff.pass $(SOURCE)/flow/eco_slack.tcl
+	CORNER=$* BLOCK_VIEWS= NETLIST=$(METAL)/final.v TOP_SPEF=$(METAL)/final_signoff/parasitics/$*.spef \
+		TILE_NETLIST=$(TILE)/final.v TILE_SPEF=$(TILE)/final_signoff/parasitics/$*.spef ECO_EDITS=$(METAL)/edits.tcl \
+		ECO_SLACK_REPORT=$@.part $(call layout_step,flow/eco_slack.tcl)
+	mv $@.part $@
+	grep '^eco slack' $(basename $@).log
 
 $(METAL)/floorplan_final.pass: $(METAL)/final.odb $(SOURCE)/flow/check_floorplan.tcl
 	DEF=$(METAL)/final.def openroad -no_init -exit flow/check_floorplan.tcl > $(METAL)/floorplan_final.log 2>&1 \
@@ -1217,16 +1269,38 @@ $(METAL)/changes.txt: $(METAL)/final.odb $(SOURCE)/flow/eco_changes.py
 	python3 flow/eco_changes.py --start $(TOP)/final.def --final $(METAL)/final.def --report $@
 
 # views of the changed top, each corner in a session of its own, without the port drivers
-$(METAL)/mxu.lef: $(METAL)/final.odb $(SOURCE)/flow/views.tcl
-	for corner in SS TT FF; do CORNER=$$corner SDC_PORT_DRIVERS=0 $(call layout_step,flow/views.tcl); done
+$(METAL)/mxu.lef: $(METAL)/final.odb $(TILE)/mxu_tile.lef $(SOURCE)/flow/views.tcl
+	for corner in SS TT FF; do CORNER=$$corner BLOCK_VIEWS=$(TILE)/mxu_tile SDC_PORT_DRIVERS=0 $(call layout_step,flow/views.tcl); done
 
-$(METAL)/mxu.%.sdc: $(METAL)/final.odb $(SOURCE)/flow/handoff_sdc.tcl $(SOURCE)/constraints/mxu.sdc
-	SIGNOFF_MODE=$* MACRO_VIEWS= ADDITIONAL_LIBS="$(SRAM_LIBS)" $(call layout_step,flow/handoff_sdc.tcl)
+$(METAL)/mxu.%.sdc: $(METAL)/final.odb $(TILE)/mxu_tile.lef $(SOURCE)/flow/handoff_sdc.tcl $(SOURCE)/constraints/mxu.sdc
+	SIGNOFF_MODE=$* BLOCK_VIEWS=$(TILE)/mxu_tile MACRO_VIEWS= ADDITIONAL_LIBS="$(SRAM_LIBS)" $(call layout_step,flow/handoff_sdc.tcl)
 
 # the stage's stops, each seen on a bad input: sources without the change give an empty difference, and
 # an edit that adds, removes, moves or resizes a cell is refused
 test-metal: $(METAL)/empty_difference.fail $(foreach kind,added removed moved resized,$(METAL)/eco_cell_$(kind).fail) \
-	$(METAL)/keep_share.fail $(METAL)/route_one_layer.fail $(METAL)/changes_moved_cell.fail
+	$(METAL)/keep_share.fail $(METAL)/change_without_flop.fail $(METAL)/route_one_layer.fail \
+	$(METAL)/changes_moved_cell.fail $(METAL)/loop_without_inverter.fail
+
+# a description that leaves out a register which the proof finds new must stop the mapping
+$(METAL)/change_without_flop.fail: $(METAL)/edits.tcl
+	python3 -c 'import json, sys; change = json.load(open(sys.argv[1])); change["flops"] = change["flops"][1:]; \
+		json.dump(change, open(sys.argv[2], "w"))' $(METAL_CHANGE) $(basename $@).json
+	! python3 flow/eco_gates.py --netlist $(TOP)/final.v --def $(TOP)/final.def --liberty $(METAL_LIBERTY) \
+		--change $(basename $@).json --difference $(METAL)/difference.txt --spares $(TOP)/spare_cells.txt --cluster host \
+		--out $(basename $@).tcl --report $(basename $@).txt --register-map $(basename $@).map > $(basename $@).log 2>&1
+	grep -F "new registers" $(basename $@).log
+	touch $@
+
+# a hold loop on a spare flop without its inverter turns the bit over every cycle, and the proof must fail it
+$(METAL)/loop_without_inverter.fail: $(METAL)/edit/equivalence_netlists.pass
+	mkdir -p $(basename $@)
+	sed 's/\.D(eco_snapshot_report_next)/.D(eco_snapshot_report_hold_n)/' $(METAL)/1_edit.v > $(basename $@)/1_edit.v
+	! cmp -s $(METAL)/1_edit.v $(basename $@)/1_edit.v
+	! $(METAL_PROOF) tools/equivalence_netlists.sh mxu $(METAL)/synth.v $(basename $@)/1_edit.v $(METAL)/register_map.txt \
+		$(basename $@) > $(basename $@).log 2>&1
+	grep -E 'NOT-EQUIVALENT|Verdict: NOT' $(basename $@).log
+	echo 'fails as it must: the snapshot mark held without the inverter in its loop'
+	touch $@
 
 $(METAL)/empty_difference.fail: $(TOP)/synth.v $(addprefix $(SOURCE)/,$(TOP_RTL))
 	mkdir -p $(METAL)/empty
@@ -1244,14 +1318,15 @@ $(METAL)/eco_cell_%.fail: $(METAL)/edits.tcl $(TOP)/final.odb $(SOURCE)/flow/eco
 
 # a share kept for later changes that the edit cannot leave must stop the mapping
 $(METAL)/keep_share.fail: $(METAL)/edits.tcl
-	! python3 flow/eco_spares.py --netlist $(TOP)/final.v --new $(METAL)/synth.v --def $(TOP)/final.def --liberty $(METAL_LIBERTY) \
+	! python3 flow/eco_gates.py --netlist $(TOP)/final.v --def $(TOP)/final.def --liberty $(METAL_LIBERTY) \
 		--change $(METAL_CHANGE) --difference $(METAL)/difference.txt --spares $(TOP)/spare_cells.txt --cluster host \
-		--keep-share 0.75 --out $(METAL)/keep_share.tcl --report $(METAL)/keep_share.txt > $(basename $@).log 2>&1
+		--keep-share 0.75 --out $(METAL)/keep_share.tcl --report $(METAL)/keep_share.txt \
+		--register-map $(METAL)/keep_share_map.txt > $(basename $@).log 2>&1
 	grep -F 'would leave less than 75% for later changes' $(basename $@).log
 	touch $@
 
 # the changed nets on M2 alone cannot be routed, and the route must say so
-$(METAL)/route_one_layer.fail: $(METAL)/equivalence.pass $(SOURCE)/flow/eco_route.py
+$(METAL)/route_one_layer.fail: $(METAL)/1_edit.odb $(SOURCE)/flow/eco_route.py
 	mkdir -p $(METAL)/route_one_layer
 	! ECO_LEFS="$(METAL_LEFS)" ECO_DEF=$(METAL)/1_edit.def ECO_CHANGED_NETS=$(METAL)/eco_nets.txt \
 		ECO_BOTTOM_LAYER=M2 ECO_TOP_LAYER=M2 ECO_THREADS=$(THREADS) ECO_REPORTS=$(METAL)/route_one_layer \
@@ -1272,6 +1347,7 @@ $(METAL)/changes_moved_cell.fail: $(METAL)/final.odb $(SOURCE)/flow/eco_changes.
 
 # the bench at other ratios of the clocks, which reads the names above
 include tests/ratios.mk
+include tests/pending.mk
 
 # transitions of the routed tile's cells by unit over a stretch of the workload, with the typical corner's delays
 # and without them, on the ports that the tile saw in the top's testbench; the parasitics are those of a sign-off

@@ -370,10 +370,27 @@ a copy loaded while a reset is being synchronized shows a snapshot taken
 before it.
 
 ``BUSY`` reads the copy's busy flag or ``PENDING``. ``PENDING`` is set by the
-START write and held until the core withdraws its acknowledge of the start,
-which it does only after a status transfer has carried the accepted pass to
-the copies and been acknowledged. ``PENDING`` therefore never reads low before
-``STATUS`` shows the accepted pass, and ``BUSY`` has no gap at the acceptance.
+START write. The start is carried by a second four-phase handshake: the core
+acknowledges the request as it accepts the start and withdraws the
+acknowledge once the request has fallen. Each snapshot carries a mark, the
+core's report flag as the snapshot edge samples it. The flag rises at edge
+A+1 of an acceptance, with the accepted pass's fields, and falls once the
+transfer of a marked snapshot has been acknowledged, so the first snapshot
+taken at edge A+2 or later is marked and a snapshot of edge A+1, which still
+shows the pass before it, is not. ``PENDING`` falls at the ``fab_clk`` edge
+at which the copies load the first marked snapshot, or at the edge after
+which the fabric half of the start handshake is idle (its request and the
+acknowledge as it sees it both low), whichever is later. ``PENDING``
+therefore never reads low before ``STATUS`` shows the accepted pass, ``BUSY``
+has no gap at the acceptance, and a ``CTRL`` write that ``PENDING`` no longer
+refuses meets an idle start handshake.
+
+Release 1.3.2 changes this rule. Up to release 1.3.1 the core withdrew its
+acknowledge only after a status transfer had carried the accepted pass, and
+``PENDING`` fell once that withdrawal had crossed back: a whole status round
+trip and a synchronizer after the copies, up to 16.9 ``fab_clk`` cycles
+after edge A against the read rule's 12. ``PENDING`` now waits for the
+marked copy alone.
 
 Each core-side change is made at a ``core_clk`` edge that follows from a port
 event. In the table, edge n after an event is the n-th rising ``core_clk``
@@ -421,8 +438,14 @@ A read is sampled at the ``fab_clk`` edge that samples its address phase and
 returns the fabric-side registers as they are after that edge. For a change
 made at core edge E, a read sampled at the twelfth ``fab_clk`` edge after E,
 or later, returns the new value or a later one, and a read sampled at or
-before E returns an earlier value. The same holds for ``PENDING`` with E the
-edge of the acceptance. A read therefore returns, in each field, a value that
+before E returns an earlier value. The same holds for ``PENDING`` with E
+the edge A+1 after the acceptance, at which the fields that it waits for
+change: ``PENDING`` falls with the first copy that shows them. Up to release
+1.3.1 this document counted ``PENDING`` from edge A. A ``PENDING`` that waits
+for the copy of the accepted pass cannot meet that: the marked copy is the
+first that shows the changes of edge A+1, which the rule places up to the
+twelfth ``fab_clk`` edge after A+1, and where a ``fab_clk`` edge falls between
+A and A+1 that is the thirteenth after A. A read therefore returns, in each field, a value that
 the core side held at some time within the 12 ``fab_clk`` cycles before it,
 and a value held for less than that may never be shown.
 
@@ -432,7 +455,11 @@ twelfth ``fab_clk`` edge after both halves have left reset. A fabric reset
 keeps the copies and clears ``PENDING``, so until the next transfer after it
 ``BUSY`` may read low for a pass accepted before the reset. A core reset
 clears the copies with the core-side fields, so the first read answered OKAY
-after it returns the cleared values.
+after it returns the cleared values. Either reset also clears the fabric
+side's wait for a marked copy, with the start handshake, so ``PENDING``
+reads low from the edge at which the reset holds the fabric half of the
+handshake, also where a core reset came between an acceptance and the marked
+copy and cleared the report flag.
 
 The edge counts in this document assume that an edge of the other clock, or
 a reset pin's change, does not coincide with the counted edge. Where it does,
@@ -497,7 +524,9 @@ the major number changes only with a new layout.
 reads ``0x00000103`` in the 1.125 GHz grade and in the 1.2 GHz grade alike,
 since the grade changes no register, field or cycle count at the ports. The
 grades are told apart by their hard macro and hand-off views (see the
-integration notes).
+integration notes). Release 1.3.2 also reads ``0x00000103``: it changes only
+when ``PENDING`` falls (see `Status transfer`_), and no register, field or
+rule that software uses.
 
 Resets
 ------
@@ -508,7 +537,8 @@ cycles and at least 8 ``fab_clk`` cycles. A domain's registers are held in
 reset at every rising edge of its clock from the third after the pin falls to
 the second after the pin rises. The other domain's logic that follows the
 reset is held at the same edges of its own clock. Either reset clears both halves of the start handshake and of the
-status handshake. In this section "during" a reset means while the logic is in
+status handshake, the core's report flag and the fabric side's wait for the
+copy that shows an accepted pass, and so ``PENDING``. In this section "during" a reset means while the logic is in
 reset.
 
 .. list-table::
@@ -575,6 +605,9 @@ Concurrent requests
    * - start written while one is pending, or in the transfer right behind
        another START write
      - ERROR, ignored
+   * - start written in the first transfer after a read shows ``PENDING``
+       low
+     - accepted once: the start handshake is idle by then
    * - configuration write right ahead of a START write
      - the START write is judged, and the pass copies, with the new value
    * - configuration write while a start is pending or a pass runs

@@ -24,21 +24,30 @@ foreach net [$block getNets] {
   dict set start_pins [$net getName] [net_pins $net]
 }
 
-# the edit: spares used, the tie nets that they leave, and each pin's new net
+# the edit: spares used, the tie nets that they leave, and each pin's new net; a spare's input that the
+# edit connects must be on one of those tie nets, and an output that it connects must drive nothing, while
+# a spare flop keeps its clock, scan pins and output net
 source $::env(ECO_EDITS)
 foreach name $eco_spares {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
+  if {[$block findInst $name] eq "NULL"} {
     error "eco: no spare $name"
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {[$iterm isInputSignal] && ($net eq "NULL" || [$net getName] ni $eco_tie_nets && ![string match spare_* [$net getName]])} {
-      error "eco: spare $name is in use already, on [$iterm getMTerm] [expr {$net eq "NULL" ? "" : [$net getName]}]"
-    }
-    if {[$iterm isOutputSignal] && $net ne "NULL"} {
-      error "eco: spare $name drives [$net getName] already"
-    }
+}
+foreach edit $eco_edits {
+  lassign $edit inst_name pin net_name
+  if {$inst_name ni $eco_spares} {
+    continue
+  }
+  set iterm [[$block findInst $inst_name] findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "eco: no pin $inst_name/$pin"
+  }
+  set net [$iterm getNet]
+  if {[$iterm isInputSignal] && ($net eq "NULL" || [$net getName] ni $eco_tie_nets)} {
+    error "eco: spare $inst_name is in use already, on $pin [expr {$net eq "NULL" ? "" : [$net getName]}]"
+  }
+  if {[$iterm isOutputSignal] && $net ne "NULL"} {
+    error "eco: spare $inst_name drives [$net getName] already"
   }
 }
 

@@ -14,6 +14,10 @@ environment = os.environ
 changed = set(open(environment["ECO_CHANGED_NETS"]).read().split())
 if not changed:
     fail("no changed nets")
+# held nets that an earlier run found in the way, routed again with the changed ones
+released = set()
+if environment.get("ECO_RELEASED_NETS") and os.path.exists(environment["ECO_RELEASED_NETS"]):
+    released = set(open(environment["ECO_RELEASED_NETS"]).read().split()) - changed
 
 tech = Tech()
 for lef in environment["ECO_LEFS"].split():
@@ -66,6 +70,16 @@ technology = design.getTech().getDB().getTech()
 
 # every other net becomes special, a routed one, its wires special wires of the same shapes, so that the router
 # takes them as fixed and routes the changed nets alone around them
+for name in sorted(released):
+    net = block.findNet(name)
+    if net is None:
+        fail(f"released net {name} not in the layout")
+    if net.getWire() is not None:
+        odb.dbWire_destroy(net.getWire())
+changed |= released
+if released:
+    print(f"eco route: {len(released)} held nets released to the router: {' '.join(sorted(released))}")
+
 held = 0
 for net in block.getNets():
     name = net.getName()
@@ -112,6 +126,8 @@ threads = environment["ECO_THREADS"]
 reports = environment["ECO_REPORTS"]
 design.evalTclString(f"set_thread_count {threads}")
 design.evalTclString(f"set_routing_layers -signal {bottom}-{top}")
+
+
 design.evalTclString(f"global_route -guide_file {reports}/eco_route.guide -congestion_report_file {reports}/eco_route.congestion.rpt")
 design.evalTclString(f"detailed_route -output_drc {reports}/eco_route.drc.rpt -verbose 1")
 
@@ -119,12 +135,17 @@ unrouted = [name for name in sorted(changed) if block.findNet(name).getWire() is
             and len(block.findNet(name).getITerms()) + len(block.findNet(name).getBTerms()) > 1]
 if unrouted:
     fail(f"{len(unrouted)} changed nets left unrouted: {unrouted[:10]}")
-violations = 0
+sources = []
 if os.path.exists(f"{reports}/eco_route.drc.rpt"):
-    violations = sum(1 for line in open(f"{reports}/eco_route.drc.rpt") if line.startswith("violation type"))
-print(f"eco route: {violations} routing violations against the held wiring")
-if violations:
-    fail(f"{violations} routing violations, in {reports}/eco_route.drc.rpt")
+    sources = [line.split()[1:] for line in open(f"{reports}/eco_route.drc.rpt") if line.strip().startswith("srcs:")]
+print(f"eco route: {len(sources)} routing violations against the held wiring")
+
+# the held nets that the changed wiring meets are written out, so that a next run can release them to the router
+if sources:
+    neighbours = {item[4:] for items in sources for item in items if item.startswith("net:")} - changed
+    with open(f"{reports}/eco_route.neighbours.txt", "w") as handle:
+        handle.write("".join(f"{name}\n" for name in sorted(neighbours)))
+    fail(f"{len(sources)} routing violations, in {reports}/eco_route.drc.rpt, beside {len(neighbours)} held nets")
 scratch = environment["ECO_SCRATCH_DEF"]
 design.evalTclString(f"write_def {scratch}")
 

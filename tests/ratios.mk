@@ -8,9 +8,11 @@ RATIO_PERIOD_15_8 = 0.88889
 RATIO_PERIOD_17_8 = 0.78431
 RATIO_BENCH := $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' $(TOP_DESIGN))
 
-# every run of the bench by a name made of its plusargs (test_normal.seed_1), one line "NAME PLUSARGS" each
-bench_runs = python3 -c 'import json, sys; [print(arguments.replace("+", "").replace("=", "_").replace(" ", "."), arguments) \
-	for arguments in json.load(open(sys.argv[1]))["bench"]["plusargs"]]' $(TOP_DESIGN)
+# every run of the bench of design file $(1) by a name made of its plusargs (test_normal.seed_1), one line
+# "NAME PLUSARGS" each
+design_runs = python3 -c 'import json, sys; [print(arguments.replace("+", "").replace("=", "_").replace(" ", "."), arguments) \
+	for arguments in json.load(open(sys.argv[1]))["bench"]["plusargs"]]' $(1)
+bench_runs = $(call design_runs,$(TOP_DESIGN))
 RATIO_RUNS := $(shell $(bench_runs) | cut -d ' ' -f 1)
 
 RATIO_BENCH_FILES := $(call bench_files,$(TOP_DESIGN))

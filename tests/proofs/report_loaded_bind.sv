@@ -1,0 +1,1 @@
+bind mxu_host_status report_loaded_check u_report_loaded_check (.*);

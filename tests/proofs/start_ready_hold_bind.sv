@@ -1,0 +1,1 @@
+bind mxu_seq start_ready_hold u_start_ready_hold (.*);
