@@ -26,7 +26,11 @@ first recovered tile, made before the top was signed off on it. T1 and T2
 are the two handshake faults that the testbench of release 1.3.1 at 1.2 GHz
 left unseen, and U1 to U15 come from the review of the plan for the
 testbench revision and of the specification's new section on the status
-transfer, made before the revised bench was signed off.
+transfer, made before the revised bench was signed off. K1 to K5 come from the
+review of the plan for release 1.3.2 at 1.2 GHz, ``PENDING`` within the
+status transfer made in metal alone, and J1 to J6 from a review of its patch,
+its change description and the first mapping, made before the first edit of
+the routed top, and of the first routed result.
 The plan has been changed as the fix column says, and each finding is covered
 by a testbench run or a flow run, or stays open where the fix column says so.
 
@@ -961,3 +965,106 @@ by a testbench run or a flow run, or stays open where the fix column says so.
      - minor
      - None in this revision; the ``link`` run checks it as specified.
      - ``link`` run
+   * - K1
+     - ``PENDING`` counted from the acceptance edge A cannot meet 12 fabric
+       cycles at 888.89 ps, and a snapshot taken at A+1 still shows the
+       pass before it, so that flagging it would drop ``PENDING`` over
+       stale ``FAULTED`` and ``FAULT_COUNT``.
+     - serious
+     - The mark is ``report_pending`` as the snapshot edge samples it, so
+       the first snapshot of edge A+2 or later carries it. ``PENDING`` is
+       a change of edge A+1 in the read rule, and the interface
+       specification says why.
+     - the patched bench's status checker at the three periods, with the
+       ``pending`` run's directed case at 888.89 ps (START data phase
+       ending 2.89 core periods before A, ``PENDING`` low at the twelfth
+       fabric edge after A+1, 11.92 cycles); ``make status-latency-pending``
+   * - K2
+     - A hold mux on a spare flop's inverted output turns the bit over
+       every cycle.
+     - serious
+     - Each hold loop has an inverter: the mark's AO22 drives its flop
+       through ``spare_host_inv_2``, and the wait's loop runs through a
+       NOR2, an inverter, a NAND2 and the AO22, which keep its polarity.
+     - the register-by-register proof of the edited and the final netlist;
+       ``loop_without_inverter`` (the mark's flop fed from the AO22
+       directly) fails it; the patched bench on the final netlist
+   * - K3
+     - New bits behind the snapshot and copy clock gates would
+       resynthesize onto gated leaves that the spares cannot match.
+     - serious
+     - The patch writes the mark and the wait as enable registers on the
+       free-running clocks. The proof names each spare flop used as the
+       register that it holds.
+     - sign-off's ``equiv`` of ``mxu_1200_pending``; the project's proof
+       of the edited and the final netlist against the patched sources'
+       synthesis
+   * - K4
+     - A placement fallback could not pass a frozen table that keeps
+       placement, base layers and the clock tree.
+     - serious
+     - The change fits the spares, so no fallback was taken.
+     - the metal-only frozen table of ``mxu_1200_pending``
+   * - K5
+     - The cluster's counts were misstated, flops must be counted by clock,
+       and a wait that only a fabric reset clears would hold ``PENDING``
+       after a core reset.
+     - minor
+     - Counted by kind and clock before the edit (one of the two core
+       flops used). The wait is cleared by ``fab_handshake_rst_n``.
+     - the mapping's count in the run record; the ``crossings`` run's
+       reset cases between the acceptance and the marked copy
+   * - J1
+     - With the four-phase start handshake ``report_pending`` has no reader
+       in the start module, and the acknowledge's gate of the release
+       (an AO221) takes it on one pin of an AND term whose other pin is the
+       inverted synchronized request.
+     - moderate
+     - The pin moves to the inverted request, so the term reads the request
+       alone and no spare is spent on the acknowledge.
+     - the proofs above; the patched bench on the final netlist
+   * - J2
+     - The mark must not be reset, since a reset of one side could change
+       it under a copy in flight, as the snapshot itself would.
+     - moderate
+     - The mark has no reset, like the snapshot, and the fabric side reads
+       it only through the copy's qualifier, which either reset clears.
+     - sign-off's ``crossings`` (the mark listed as qualified); the
+       four-state run on the patched sources
+   * - J3
+     - The first mapping took four of its inputs from nets that run on M4
+       to M6 (the snapshot gate's and copy gate's enables, the start
+       write and ``PENDING``'s AND), so that rerouting them would change
+       those masks too.
+     - moderate
+     - The mapping takes the same logic from nets on M1 to M3: the
+       snapshot enable is built again from its two inputs, the start write
+       is taken inverted, and the wait joins ``PENDING`` at the AND's
+       inverted start-write input instead of behind its output. Only the
+       status acknowledge, on M1 to M4, remains.
+     - the frozen table's layer items of ``mxu_1200_pending``
+   * - J4
+     - The edited netlist derives from the released synthesis, so the patched
+       synthesis' stages guide no proof of it against the patched sources,
+       and that proof found no relation between the registers.
+     - moderate
+     - The proof is made in two steps: the patched sources against their
+       synthesis, and the edited netlist against that synthesis register by
+       register.
+     - ``make metal-final`` (both proofs); ``loop_without_inverter``
+   * - J5
+     - The route of the changed nets met one held neighbour at a driver pin
+       (a spacing fault on M2 against ``_20091_``).
+     - minor
+     - A held net that the changed wiring cannot pass is released to the
+       router in a second run, and listed among the rerouted nets.
+     - ``2_route.1.log`` and ``2_route.log`` of the stage; the frozen
+       table's rerouted nets
+   * - J6
+     - The flow's final timing of the change read the tile's release views,
+       while the released top's own stages were timed on the grade tile's,
+       and so missed a scan output by 10.7 ps that the released top meets.
+     - minor
+     - The change's stages read the same views as the released top's;
+       sign-off reads the tile's own views as before.
+     - the stage's final timing (+36.1 ps, as the released top's)

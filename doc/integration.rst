@@ -352,6 +352,70 @@ from its commit: ``git checkout 04a069b``, then ``make signoff`` and ``make
 handoff`` in a clean checkout beside the locked limits (about 35 minutes on 8
 threads).
 
+Release 1.3.2 at 1.2 GHz
+------------------------
+
+Release 1.3.2 at 1.2 GHz changes when ``PENDING`` falls, and nothing else
+that software or the SoC sees. ``PENDING`` now falls with the first status
+copy that shows an accepted pass, within 12 fabric cycles of the core edge
+after the acceptance, instead of after a second status round trip (up to
+16.9 cycles in 1.3.1). ``BUSY`` still has no gap, a ``CTRL`` write that
+``PENDING`` no longer refuses meets an idle start handshake, and either reset
+clears ``PENDING``. ``VERSION`` still reads ``0x00000103``, since no
+register, field or rule that software uses changes; a driver that polls
+``PENDING`` before writing the next ``START`` simply sees it fall sooner.
+
+The change is made in metal alone on the routed top of release 1.3.1 at
+1.2 GHz. Every cell stands where it stood, with its size; the outline, the
+pins and their order, the power grid, the clock tree, the SRAM taps and the
+scan chains are 1.3.1's, so the LEF (compared byte for byte by ``make
+handoff``), the port budgets, the power hook-up and the chains of release
+1.3.1 hold unchanged. Two spare flops that already sat in chains now hold
+state, ``spare_host_flop_3`` in a core-clock chain and ``spare_host_flop_4`` in
+a fabric-clock chain, with their scan paths as before: every chain keeps its
+ports, clock, length and polarity (32 to 38: 730 flops, 39: 724, 40 and 41:
+382), which ``make metal-scan-shift`` traces and shifts. The masks that change
+are M1 to M4 and the vias V1 to V3; M5 to M9, V4 to V9 and every base layer
+are 1.3.1's, which sign-off's frozen check compares. The tile and its views
+are release 1.3.1's.
+
+.. list-table:: Top of release 1.3.2 (run 58) against release 1.3.1 at 1.2 GHz (run 56)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3.1
+     - Release 1.3.2
+   * - setup slack, worst of every mode and corner
+     - +32.5 ps
+     - +32.5 ps
+   * - hold slack, worst of every mode and corner
+     - +4.2 ps
+     - +4.2 ps
+   * - core-clock spread across the hierarchy, SS and FF
+     - 68.75 ps, 43.13 ps
+     - 68.75 ps, 43.13 ps
+   * - static drop, worst rail
+     - 1.27%
+     - 1.27%
+   * - power at TT under the workload
+     - 139.15 mW
+     - 139.15 mW
+
+The change uses 13 of the host cluster's 73 spares: 3 inverters, 3 NAND2,
+2 NOR2, 3 AO22, one core-clock and one fabric-clock flop. Left in the host
+cluster are 13 inverters, 7 NAND2, 8 NOR2, all 8 XOR2, 5 AO22, 11 tie
+cells, one core-clock and seven fabric-clock flops, and the checker,
+sequencer and output clusters are untouched. The spares used, their
+connections and the nets changed are listed in ``runs/eco_pending.rst``, and
+``doc/figures/mxu_pending_change.png`` draws them.
+
+The hand-off of 1.3.2 (``make handoff``) delivers the changed top's database,
+DEF, GDS, netlist, SPEF, timing views, constraints per mode and flat timing
+reports, with release 1.3.1's LEF and tile views unchanged. Its ``MANIFEST``
+names each file's release. Release 1.3.1 at 1.2 GHz is still built on the
+current commit, as the start of the change (``make top-final``), and its
+views by ``make`` on its own commit, 0e1811f.
+
 Hand-off views
 --------------
 

@@ -1098,3 +1098,57 @@ reset term at every period, and the status acknowledge taken from the copy's
 one-cycle enable at 833.33 and 888.89 ps. Checks bound to the start and
 status handshakes in the sources' runs catch both. They have no netlist
 counterpart, since synthesis keeps none of the names that they read.
+
+Release 1.3.2 at 1.2 GHz: ``PENDING`` within the status transfer
+------------------------------------------------------------------
+
+The revised bench found one miss of the specification: ``PENDING`` fell up to
+16.9 fabric cycles after a start's acceptance, against the 12 within which
+every core-side change must reach the fabric side. The core withdrew its
+acknowledge of a start only after a status transfer had carried the accepted
+pass, and the fabric side held ``PENDING`` until that withdrawal had crossed
+back. Release 1.3.2 makes the start handshake a plain four-phase handshake
+and holds ``PENDING`` on the fabric side until the status copy that shows the
+accepted pass. Nothing else changes: the tile, the levels, the programming
+model and ``VERSION`` (0x0000_0103) are release 1.3.1's.
+
+The copy that shows the pass is marked in the snapshot. The accepted pass's
+fields change at core edge A+1, with ``report_pending``, so the mark is
+``report_pending`` as the snapshot edge samples it: a snapshot of edge A+1
+still shows the pass before it and is not marked. ``PENDING`` is therefore a
+change of edge A+1 in the read rule, like the fields that it waits for. The
+fabric side's wait is cleared by ``fab_handshake_rst_n``, so either reset
+clears it, and ``PENDING`` never falls while the start handshake holds a
+request or an acknowledge, which keeps a ``START`` written right after it
+from being lost.
+
+The change is made in metal alone on the host cluster's spares of the routed
+release 1.3.1 top, as release 1.3's ``VERSION`` was made on release 1.2. The
+sources, scripts and testbench of 1.3.1 stay as they are, so make rebuilds
+its top, and the RTL, model and bench change is the patch
+``eco/pending.patch``. The patch writes the mark and the wait as enable
+registers on the free-running clocks, so that the patched synthesis maps the
+same hold muxes as the spares, each with the inverter that ``SDFHx1``'s
+inverted output needs. The stage takes the change from its description
+(``eco/pending.json``: two flops and eleven gates on named nets), checks it
+against a proof of the released synthesis against the patched sources,
+counts it against the cluster by kind and the flops by clock, keeping half of
+each, edits the routed top, proves the edited netlist, and routes only the
+changed nets. If the spares could not make the change, it would become a
+placement change with its own frozen table; they can.
+
+=====================================  ================================================================
+Where                                  What runs
+=====================================  ================================================================
+``make metal-final``                   the stage, its two proofs and the proof of its routed netlist
+``make test-metal``                    the stage's stops, each on a bad input
+``make pending-ratios``                the patched bench, with its ``pending`` run, at 833.33, 888.89
+                                       and 784.31 ps on the patched sources and the change's final
+                                       netlist; ``pending-ratios-rtl`` in CI
+``make status-latency-pending``        the latency summary of those runs, which must show no miss;
+``make test-status-latency-pending``   release 1.3.1's, which must fail on its ``PENDING`` misses
+``make test-pending-mutants`` (CI)     release 1.3.1's sources (the old ``PENDING`` term) and the
+                                       handshake mutants under the patched bench at their periods
+sign-off (``mxu_1200_pending``)        every check on the changed top, against the frozen release
+                                       1.3.1 top and the locked limits of ``mxu_1200``
+=====================================  ================================================================

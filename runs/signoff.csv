@@ -45,6 +45,32 @@ mxu_1200,synth_cells,19093
 mxu_1200,throughput_margin,0
 mxu_1200,timed_endpoints,31674
 mxu_1200,wire_length_um,444333
+mxu_1200_pending,bench_fault_latency_cycles,6
+mxu_1200_pending,bench_layer_macs_per_cycle,250.77
+mxu_1200_pending,bench_macs_per_cycle,256
+mxu_1200_pending,bench_pixels,4
+mxu_1200_pending,bench_status_latency_busy_fab_cycles,10.3
+mxu_1200_pending,bench_status_latency_fault_count_fab_cycles,0
+mxu_1200_pending,bench_status_latency_fault_group_fab_cycles,0
+mxu_1200_pending,bench_status_latency_faulted_fab_cycles,0
+mxu_1200_pending,bench_status_latency_passes_fab_cycles,10.3
+mxu_1200_pending,bench_status_latency_pending_fab_cycles,6.3
+mxu_1200_pending,bench_workload_end_ns,7970.8
+mxu_1200_pending,bench_workload_start_ns,953.3
+mxu_1200_pending,cell_area_um2,4888.24
+mxu_1200_pending,core_area_um2,66599
+mxu_1200_pending,die_area_um2,67739
+mxu_1200_pending,excepted_endpoints,428
+mxu_1200_pending,exceptions,8
+mxu_1200_pending,hold_slack_ns,0.00419
+mxu_1200_pending,max_delays_ns,0.83333
+mxu_1200_pending,period_ns,0.83333
+mxu_1200_pending,power_mw,139.152
+mxu_1200_pending,setup_slack_ns,0.03252
+mxu_1200_pending,synth_cells,19040
+mxu_1200_pending,throughput_margin,0
+mxu_1200_pending,timed_endpoints,31678
+mxu_1200_pending,wire_length_um,444457
 mxu_tile,bench_fault_latency_cycles,6
 mxu_tile,bench_layer_macs_per_cycle,250.77
 mxu_tile,bench_macs_per_cycle,256

@@ -613,3 +613,29 @@ placed cell area, macros included at the top.
      - 0, 0
      - 2,337, 46,505
      - :doc:`release`, :doc:`verification`
+   * - 57
+     - top (1.2 GHz, release 1.3.2, first mapping)
+     - the metal-only stage on the top of run 56: edit, proofs, route and
+       final step; sign-off of ``mxu_1200_pending`` failed on the frozen
+       layers V4 to M6 (four inputs taken from nets on M4 to M6) and the
+       flow's final timing missed a tile's scan output by 10.7 ps on the
+       tile's release views
+     - -10.7 (flow)
+     - -13.5 (flow)
+     - +0.6 (flow)
+     - 
+     - 0
+     - 46,505
+     - :doc:`eco_pending`
+   * - 58
+     - top (1.2 GHz, release 1.3.2)
+     - the metal-only stage with the second mapping, on the top of run 56:
+       SIGNOFF PASS for ``mxu_1200_pending`` (recorded with ``--record``),
+       0 cells added, removed, moved or resized, 26 nets rerouted
+     - +32.5
+     - 0
+     - +4.2
+     - 
+     - 0
+     - 46,505
+     - :doc:`eco_pending`

@@ -575,6 +575,146 @@ What stays unseen
   catch, run on the sources alone.
 - A START write in the transfer right behind another START write is not run.
 
+Release 1.3.2 at 1.2 GHz
+------------------------
+
+The patch of release 1.3.2 changes the bench with the design
+(``eco/pending.patch``); the repository's ``tb/`` stays the bench of the
+revision, which still builds and judges release 1.3.1. The patched bench was
+written from the specification by a member who did not read the RTL.
+
+- ``PENDING`` later than the read rule is a failure of its run
+  (``BENCH FAIL ... PENDING still high N fabric edges after edge A+1``), no
+  longer a printed miss, counted from edge A+1. The model states the rule
+  once (``accept_fields_edge``, ``pending_low_edge``, ``pending_reset_edge``),
+  and a read that shows ``PENDING`` once either reset holds the start
+  handshake fails too.
+- A tenth run, ``pending`` (``+test=pending +seed=10``), sweeps the START
+  write over 8 fabric-cycle delays and 8 core-clock phases, then in steps of
+  1/32 of a core period around the latest fall (70 cases), each from a
+  fabric reset so that it repeats exactly, and repeats the worst case twice
+  as the directed case. Each directed case writes a second ``START``, with
+  its own width and shift, in the first transfer after a read shows
+  ``PENDING`` low, which must run exactly once, checked at the output port.
+  The workload run writes each of its starts that way too.
+- The ``crossings`` run adds each reset alone and both, falling in each of
+  the ten fabric cycles after edge A+1, with ``STATUS`` read in every
+  transfer; the first read answered OKAY after the reset must show
+  ``PENDING`` low. No case was unpredicted, and 2 to 6 of the 10 per kind
+  had ``PENDING`` still high when the reset came, that is between the
+  acceptance and the marked copy.
+
+.. list-table:: Directed case of the ``pending`` run (the project's simulator and sign-off's agree at 833.33 ps)
+   :header-rows: 1
+
+   * - Period
+     - START write ends before A
+     - ``PENDING`` low at
+     - From A+1
+     - From A
+   * - 888.89 ps
+     - 2.890 core periods
+     - 12th fabric edge after A+1 (13th after A)
+     - 11.92 cycles
+     - 12.46 cycles
+   * - 833.33 ps
+     - 2.016 core periods
+     - 12th fabric edge after A+1
+     - 11.49 cycles
+     - 11.99 cycles
+   * - 784.31 ps
+     - 2.141 core periods
+     - 12th fabric edge after A+1
+     - 11.52 cycles
+     - 11.99 cycles
+
+The case at 888.89 ps is the one of review finding K1: counted from A it would
+miss the 12 cycles, and from A+1 it meets them, as the copies of the same
+case do (``FAULTED`` clear at 11.92 cycles from A+1).
+
+.. list-table:: Where the patched bench runs
+   :header-rows: 1
+
+   * - Where
+     - What runs
+   * - sign-off of ``mxu_1200_pending``
+     - the ten runs at 833.33 ps on the patched sources and on the patched
+       synthesis and the change's final netlist, mutants drawn in the
+       changed modules, coverage
+   * - ``make pending-ratios-rtl`` (CI)
+     - the ten runs at all three periods on the patched sources, with the
+       checks bound to the handshakes and to the snapshot
+   * - ``make pending-ratios-final``
+     - the ten runs at all three periods on the change's final netlist
+   * - ``make status-latency-pending``
+     - the latency summary of those 60 runs, which must show no miss
+   * - ``make test-status-latency-pending``
+     - the summary of release 1.3.1's runs, which must fail on its
+       ``PENDING`` misses alone (863, largest 26.0 from the earliest bound)
+   * - ``make test-pending-mutants`` (CI)
+     - the old ``PENDING`` term and six handshake mutants, each failing at
+       its periods
+   * - ``make pending-proofs`` (CI)
+     - three proofs on the patched sources, each with a bad input
+
+The old ``PENDING`` term is release 1.3.1's own RTL under the patched bench.
+It fails 6 to 8 of the ten runs at each period (``PENDING still high 13
+fabric edges after edge A+1``), the ``pending`` run at all three. Under the
+patched bench the start acknowledge taken from the one-cycle accept fails
+differently from before: with the four-phase handshake ``PENDING`` waits for
+an acknowledge that has already fallen, and stays high.
+
+Drawn mutants of the change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off draws the change's mutants in ``mxu_host_start``, ``mxu_host_status``,
+``mxu_host`` and the top's own logic (``mutants.keep`` holds every other
+module). 28 of 30 are caught (93.3%, at least 85) and 18 of 20 control
+mutants (90%, at least 70). Sign-off's figure counts four survivors, since it
+runs only the bench and on netlists too; each has a cover of the project's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Observable
+     - Cover
+   * - 95, ``snapshot_load`` inverted
+     - inside the crossing only: the snapshot and its mark change while the
+       request is high, and every run passes with it, since a fresher copy
+       is within the rule in a run without delays
+     - ``tb/mxu_tb_snapshot_hold.sv``, added by the patch and bound in the
+       sources' runs, asserts that the snapshot and its mark hold at each
+       core edge at which the request was high; the hand mutant
+       ``snapshot_load_inverted`` fails it at all three periods
+   * - 94, the clear term of ``report_pending`` inverted
+     - no: the flag then changes only between the edges that read it
+     - ``report_loaded.sby`` proves that a start never arrives while the
+       last snapshot's mark is loaded and that the mutant's flag equals the
+       real one at every snapshot edge, for fabric-to-core ratios from 15/8
+       to 17/8 at every phase and resets of the minimum lengths (72 s); it
+       rests on ``start_ready_hold.sby``, which proves from the sequencer
+       that ``start_ready`` stays low for 36 edges after a start (11 s)
+   * - 9, ``head_group[15]`` stuck at 0 at the checker, and 11,
+       ``fault_count[14]`` stuck at 0
+     - no: a logged group number is at most 264 and a pass's fault count at
+       most 269
+     - ``group_bound.sby`` (k-induction, depth 32, 46 s), for every legal
+       configuration; it assumes no stall while the sequencer prepares a
+       pass, and that the checker takes each pixel's sum only from a valid
+       queue head, which the RTL's ``release_needs_head`` asserts for the
+       last pixel of each group and which a scratch run checked for every
+       pixel (20,373 reads over the 30 runs of the sources), not proved
+
+Each proof's bad input fails it: the start pulse held high (``report_loaded``,
+a counterexample at step 71), ``start_ready`` taken from the registered busy
+(step 2), and a group counted while a stall holds the last sum (step 28).
+A miter of the original host against the mutant stayed undecided after two
+formulations (over 12 and 13 minutes), and was replaced by the proof above.
+The group proof's assumption that no stall comes while a pass is prepared is
+not stated by the interface specification; in legal use the output stream is
+empty by then.
+
 Not run
 -------
 
