@@ -1,6 +1,90 @@
 Hamal-MXU releases
 ==================
 
+Release 1.3.2 at 1.2 GHz
+------------------------
+
+Release 1.3.2 at 1.2 GHz makes ``PENDING`` fall with
+the first status copy that shows an accepted pass, so that it meets the
+status transfer's 12 fabric cycles, counted from the core edge after the
+acceptance, at which the fields that it waits for change. Nothing else
+changes: the tile, the levels, the programming model and the top's abstract
+are release 1.3.1's, and ``VERSION`` still reads ``0x00000103``, since no
+register, field or rule that software uses changes. The change is made in
+metal alone, on the host cluster's spare cells of the routed release 1.3.1
+top, so every cell stands where it stood and only M1 to M4 and the vias V1
+to V3 change.
+
+Changes since release 1.3.1 at 1.2 GHz
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The start handshake is a plain four-phase handshake, and a fabric-side
+  wait, cleared by either reset, holds ``PENDING`` until the copy marked as
+  showing the accepted pass (interface specification, Status transfer).
+* The sources, scripts and testbench of release 1.3.1 stay as they are, and
+  make rebuilds its top; the RTL, model and bench change is
+  ``eco/pending.patch``, and the change on the spares is
+  ``eco/pending.json``. ``make metal-final`` takes the routed 1.3.1 top to
+  the change's, and ``signoff/mxu_1200_pending.toml`` signs it off against
+  the frozen 1.3.1 top and ``mxu_1200``'s locked limits.
+* The patched bench fails a run on a late ``PENDING``, has a tenth run,
+  ``pending``, and adds reset cases between the acceptance and the marked
+  copy. The old term and the handshake mutants fail under it at all three
+  periods; a check bound to the snapshot and three proofs cover the drawn
+  mutants that no run sees.
+* The hand-off (``make handoff``) delivers the changed top's views with
+  release 1.3.1's LEF and tile, each file named with its release in
+  ``MANIFEST``.
+
+Figures against the release's targets (run 58, ``runs/eco_pending.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Measured
+   * - ``PENDING`` within 12.0 fabric cycles of edge A+1 at 833.33, 888.89
+       and 784.31 ps, with the directed case at 888.89 ps
+     - largest 11.9 over 60 runs of the sources and the final netlist;
+       directed case 11.92 from A+1 (12.46 from A)
+   * - the copies' latency no worse than 12.0
+     - 12.0
+   * - cells added, removed, moved and resized
+     - 0, 0, 0, 0
+   * - masks changed as few as the routing allows, never M8, M9 or their vias
+     - M1 to M4 and V1 to V3
+   * - nets rerouted at most 100, listed
+     - 26 (``runs/eco_pending.rst``)
+   * - setup at SS and hold at FF within 2 ps of +32.5 ps and +4.2 ps
+     - +32.5 ps, +4.2 ps; the changed paths +231.6 ps and +46.9 ps
+   * - core-clock spread within 1 ps of 68.75 ps (SS) and 43.13 ps (FF)
+     - 68.75 ps, 43.13 ps
+   * - drop within 0.01 points of 1.19% and 1.27%
+     - 1.19%, 1.27%
+   * - power at TT at most 142.8 mW
+     - 139.15 mW
+   * - SIGNOFF PASS for ``mxu_tile_1200``, ``mxu_1200`` and
+       ``mxu_1200_pending``, ``make signoff`` exiting 0
+     - SIGNOFF PASS for ``mxu_1200_pending`` in run 58, on the tile and
+       top of run 56, which passed both; the clean-checkout run of the
+       release commit is recorded in ``runs/release.rst``
+
+What stays open in release 1.3.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every open point of release 1.3.1 at 1.2 GHz stands but the ``PENDING``
+miss, which ``signoff/pending`` no longer lists, and:
+
+* Sign-off's mutant figure counts four survivors of the change's draw, whose
+  covers are a bound check and three proofs of the project's, and the group
+  proof rests on a premise checked in simulation, not proved
+  (``runs/verification.rst``).
+* The stage routes the changed nets on M2 and M3 alone, and reroutes each
+  changed net whole, so M4 and V3 change where a changed net ran there.
+* A direct proof of the edited netlist against the patched sources finds no
+  relation between the registers; the proof goes through the patched
+  sources' synthesis instead (``tools/README.rst``).
+
 Testbench revision on release 1.3.1 at 1.2 GHz
 ----------------------------------------------
 

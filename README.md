@@ -18,7 +18,9 @@ The top's final layout of the 1.2 GHz grade (run 50 of `runs/table.rst`, kept
 byte for byte in release 1.3.1 at 1.2 GHz), drawn by `make pictures`
 (`flow/picture.tcl`) without the supply mesh and the routing: the SRAM band
 along the north edge, the four north tiles, the spine and the four mirrored
-south tiles. The revised tile's picture is
+south tiles; release 1.3.2 changes only the metal of 26 nets in the host
+cluster, drawn in `doc/figures/mxu_pending_change.png` (run 58). The revised
+tile's picture is
 `doc/figures/mxu_tile_1200_recovered_layout.png` (run 53), the grade's
 `doc/figures/mxu_tile_1200_layout.png` (run 49). The pictures of the
 1.125 GHz releases are `doc/figures/mxu_layout.png` and `mxu_tile_layout.png`
@@ -32,68 +34,61 @@ the review table in `doc/design_review.rst`, the integration notes in
 
 ## Status
 
-The current commit is the testbench revision on release 1.3.1 at 1.2 GHz.
-Its design is release 1.3.1 at 1.2 GHz (commit 0e1811f): the 1.2 GHz grade
-with its tile laid out again for less power, in the same slot and with the
-same function, `VERSION` (0x0000_0103), levels, outline, pins and grid. The
-levels are `mxu_tile_1200` and `mxu_1200` (`signoff/mxu_tile_1200.toml`,
-`signoff/mxu_1200.toml`, each with its locked limits). The top keeps the
-grade's layout: make lays it out on the views of the grade's tile, which it
-builds from the grade's release commit (04a069b), and then gives it the
-revised tile's GDS, views and power.
+The current commit is release 1.3.2 at 1.2 GHz. It makes `PENDING` fall with
+the first status copy that shows an accepted pass, within the status
+transfer's 12 fabric cycles, and changes nothing else: the tile, the levels'
+names, the programming model (`VERSION` reads 0x0000_0103), the outline, the
+pins and the grid are those of release 1.3.1 at 1.2 GHz. The change is made
+in metal alone on the host cluster's spare cells of the routed release 1.3.1
+top (`runs/eco_pending.rst`). The sources, scripts and testbench of release
+1.3.1 stay as they are, so make rebuilds that top, and the RTL, model and
+bench change is the patch `eco/pending.patch`, which make applies to a copy.
+The levels are `mxu_tile_1200` (the tile of 1.3.1), `mxu_1200` (the release
+1.3.1 top, the change's start) and `mxu_1200_pending` (the changed top), each
+with its configuration in `signoff/`; the last includes `mxu_1200`'s locked
+limits and holds the changed top to the frozen 1.3.1 top.
 
-The revision changes the testbench and the checks, and adds to the
-specification the core edge of each change that the status transfer carries
-and the rule by which the fabric side shows it (`doc/interface.rst`, Status
-transfer). It is commit 18a47ae. `make signoff` on a clean checkout of it,
-placed beside the locked limits so that the lock check ran, gives SIGNOFF
-PASS for `mxu_tile_1200` and `mxu_1200` with the new testbench, and every
-project check passes with each bad input failing as it must, except
-`make status-latency`: the bench finds that `PENDING` falls up to 16.9 fabric
-cycles after a start's acceptance, against the specification's 12. That
-miss of the design stands in `signoff/pending`, so the design is signed off
-by the sign-off command but not against every figure of the specification.
-`make handoff` on the same checkout delivers views byte for byte those of
-release 1.3.1 at 1.2 GHz (the GDS apart from its date fields). The figures
-below come from that run (run 56 of `runs/table.rst`, recorded in
-`runs/release.rst`); later commits change only documents, run records and the
-number of jobs of the landing check's testbench step.
+The figures below come from run 58 of `runs/table.rst`, the stage's build on
+the tile and the release 1.3.1 top of run 56 (commit 18a47ae's clean-checkout
+run), which gave SIGNOFF PASS for `mxu_1200_pending` with the lock compared;
+that run's tile and top passed as `mxu_tile_1200` and `mxu_1200`. The
+clean-checkout run of the release commit is recorded in `runs/release.rst`.
 
-Release 1.3 at 1.2 GHz stays buildable from commit 04a069b, and the
-1.125 GHz releases from theirs: 1.0 (4440d4d), 1.1 (937af92), 1.2 (39baf6c)
-and 1.3 (09b5652). Check one out in a clean checkout and run `make signoff`
-and `make handoff`. On the current commit `make release-1.1` builds release
-1.1 in a worktree under the build folder, as the start of the top's frozen
-check and the source of the top's and the tile's pins, and `make grade-tile`
-builds the grade's tile.
+Release 1.3.1 at 1.2 GHz is built on this commit as the change's start (`make
+top-final`), and its testbench revision is commit 18a47ae. Release 1.3 at
+1.2 GHz stays buildable from commit 04a069b, and the 1.125 GHz releases from
+theirs: 1.0 (4440d4d), 1.1 (937af92), 1.2 (39baf6c) and 1.3 (09b5652). Check
+one out in a clean checkout and run `make signoff` and `make handoff`. On the
+current commit `make release-1.1` builds release 1.1 in a worktree under the
+build folder, as the start of the top's frozen abstract and the source of the
+top's and the tile's pins, and `make grade-tile` builds the grade's tile.
 
 | Item | State |
 |---|---|
-| RTL of both levels and reference model | closed, unchanged in this revision |
-| Testbench (9 runs) with the status checker and the resets across the handshakes | closed: every run passes on the RTL and on the synthesized and final netlists of both levels at 833.33 ps (sign-off), at 888.89 and 784.31 ps (`make crossing-ratios`, `make crossing-ratios-final`) |
-| Status transfer within 12 fabric cycles | open: the copies of `STATUS`, `FAULT_COUNT` and `FAULT_GROUP` within 12.0; `PENDING` up to 16.9 after the acceptance (`make status-latency`, `signoff/pending`) |
-| Mutants, coverage and proofs | closed: every drawn mutant caught at both levels and coverage unchanged; the five handshake mutants caught on the sources at all three periods (`make test-crossing-ratios`); the checker's `column_beat` mutant proved unseen and the acceptance mutant proved equal at the bus (`make proofs`); one tile survivor, whose proof stayed undecided (`runs/verification.rst`) |
-| Tile `mxu_tile_1200`, laid out again for power | closed: SIGNOFF PASS (run 56, as in run 53), every check run, frozen pins against release 1.0's tile, goals of 8.07 mW, 2,390.8 um2 and 15 ps of setup included |
-| Top `mxu_1200` on the revised tile | closed: SIGNOFF PASS (run 56, as in run 54), every check run, frozen abstract against release 1.1, the tile's power read from its own run, goals of 142.8 mW and 15 ps of setup included |
-| Tile's insertion delay within 5 ps of the grade's tile, at SS and FF | closed (`make check-insertion`), a shifted tree failing as it must |
-| No clock gate put in by synthesis or layout | closed (`make check-clock-gates`), a netlist with one failing as it must |
-| Power breakdown, register activity and delay-annotated toggle count | closed (`make power-breakdown`, `register-activity`, `tile-toggles`), each check's bad input failing as it must; both measures of power fall in every changed unit and for the tile (10.249 against 11.545 mW over the replayed stretch with delays) |
-| Flat timing of both levels on sign-off's extraction: stall, broadcast, weight and SRAM paths, spread across the hierarchy | closed (`make flat-timing`), each bad input failing as it must |
-| Supply pins and power grid of both levels against release 1.1's | closed (`make check-grid`), a moved strap failing as it must |
-| Scan shift through all 4 tile chains and all 42 top chains | closed (`make scan-shift`) |
-| No control output unknown after reset (four-state) | closed (`make xcheck`) |
-| Floorplan and scan targets | closed (`make check-floorplan`), each item seen failing on a bad input |
-| Hand-off views of the revision | closed (`make handoff`) |
-| Targets of the revision | closed (`runs/power_recovery.rst`) |
+| RTL of both levels and reference model | closed: release 1.3.1's, with the patch of release 1.3.2 for the host's start handshake and status mark |
+| `PENDING` within 12 fabric cycles of the core edge after the acceptance | closed: largest 11.9 over the patched bench's 60 runs of the sources and the final netlist at 833.33, 888.89 and 784.31 ps, directed case 11.92 at 888.89 ps (`make status-latency-pending`); release 1.3.1's own runs fail the summary, as they must |
+| Testbench (10 runs in the patch; the repository's `tb/` is the revision's) | closed: every run passes on the patched sources and the changed top's netlists at 833.33 ps (sign-off) and at all three periods (`make pending-ratios`) |
+| Mutants, coverage and proofs | closed: the old `PENDING` term and six handshake mutants fail under the patched bench at all three periods (`make test-pending-mutants`); 28 of 30 drawn mutants caught by sign-off's bench, the survivors covered by a bound check and three proofs (`make pending-proofs`); coverage 99.75% of lines, 99.26% of branches |
+| Tile `mxu_tile_1200` | closed: SIGNOFF PASS, release 1.3.1's tile |
+| Top `mxu_1200` of release 1.3.1 | closed: SIGNOFF PASS, the change's start |
+| Changed top `mxu_1200_pending` | closed: SIGNOFF PASS, no cell added, removed, moved or resized, 26 nets rerouted on M1 to M4 and V1 to V3, setup +32.5 ps and hold +4.2 ps as before |
+| Proof of the change | closed: the patched sources against their synthesis, and the edited and the final netlist against that synthesis register by register (`make metal-final`), a hold loop without its inverter failing as it must |
+| The stage's stops on bad inputs | closed (`make test-metal`): an empty difference, a cell added, removed, moved or resized, a share of a kind not kept, a register left out of the description, a route on one layer, a moved cell in the comparison |
+| Flat timing, scan shift through every chain, four-state run and floorplan check of the changed top | closed (`make metal-flat-timing`, `metal-scan-shift`, `metal-xcheck`, `metal-check-floorplan`) |
+| Hand-off views of release 1.3.2 | closed (`make handoff`) |
 
 Open points, none of them a failure of the sign-off command:
 
-- `PENDING` falls up to 16.9 fabric cycles after a start's acceptance,
-  against the specification's 12, because the core withdraws its
-  acknowledge only after a status transfer has carried the accepted pass.
-  The bench reports each such fall without failing its run, so that
-  sign-off's mutants, coverage and gate-level runs still judge the rest, and
-  `make status-latency` fails on them. The fix is a later change of the RTL.
+- Sign-off's mutant figure of the changed top counts four survivors of the
+  draw in the changed modules; one is caught by the check bound to the
+  snapshot, which only the sources' runs have, and three are shown
+  equivalent by proofs, one of which rests on a premise that is checked in
+  simulation only (`runs/verification.rst`).
+- The metal-only stage reroutes each changed net whole on M2 and M3, so M4
+  and V3 change where a changed net or tie net ran on M4.
+- The repository's `tb/` is the locked bench of the revision, which under
+  release 1.3.1's sources still prints the old `PENDING` misses
+  (`make status-latency`); the patched bench is the release's.
 - The proof of `no_stall_after_scale_write` on the top's sources, which would
   show the tile's survivor equivalent, was not decided in 23 minutes.
 - Two handshake mutants change no port in simulation (the start acceptance
@@ -149,8 +144,9 @@ Open points, none of them a failure of the sign-off command:
 
 ## Targets and results
 
-The testbench revision on release 1.3.1 at 1.2 GHz, from run 56 of `runs/table.rst` (commit 18a47ae), whose layout figures equal those of runs 53 (tile) and 54 (top). The grade's figures (run 52)
-stand beside them in `runs/power_recovery.rst`.
+Release 1.3.2 at 1.2 GHz, from run 58 of `runs/table.rst` (the changed top) and run 56 (the tile and the release 1.3.1 top). The tile's figures and
+the top's power and layout figures equal release 1.3.1's (run 56); the
+release's own targets stand in `doc/release.rst` and `runs/eco_pending.rst`.
 
 | Target | Specification | Measured |
 |---|---|---|
@@ -159,7 +155,7 @@ stand beside them in `runs/power_recovery.rst`.
 | Throughput | at least 64 MACs per cycle per pixel | 256 MACs per cycle at 4 pixels; 250.8 over four passes with streamed activations |
 | Pixels per tile | 3 or 4 | 4 |
 | Fault after a group's last output | at most 7 cycles | 6, self-test passes included |
-| Core-side change shown on the fabric side | within 12 fabric cycles | copies of `STATUS`, `FAULT_COUNT` and `FAULT_GROUP` within 12.0 (the bench's first read that proves it); `PENDING` up to 16.9 after the acceptance: missed |
+| Core-side change shown on the fabric side | within 12 fabric cycles | copies of `STATUS`, `FAULT_COUNT` and `FAULT_GROUP` within 12.0 (the bench's first read that proves it); `PENDING` within 11.9 of the core edge after the acceptance |
 | Tile power at TT under the workload | at most 8.07 mW (6.72 pJ per core cycle) | 7.61 mW (6.34 pJ), 10.3% below the grade's 8.49 mW |
 | Top power at TT under the workload | at most 142.8 mW, own share at most 18.33 mW | 139.15 mW (116.0 pJ), own share 18.33 mW |
 | Tile outline and cell area | release 1.3's, 45.79 x 89.64 um; area at most the grade's 2,390.8 um2 | as released; 2,337.3 um2, 61.9% of the core |
@@ -179,7 +175,9 @@ The test command is
     make test
 
 It runs the testbench with its mutants and coverage at both levels of the
-grade, the tile's layout through placement with its equivalence proof and
+grade and on the patched sources of release 1.3.2, the patched bench at all
+three periods with the old `PENDING` term, the handshake mutants and the
+proofs of the change's equivalent mutants, the tile's layout through placement with its equivalence proof and
 the check that synthesis put in no clock gates (with its bad input), the
 top's placement (which builds release 1.1 and the grade's tile from their
 commits, for the pins and the tile's views), the
@@ -188,8 +186,9 @@ fabric clock on the sources and the synthesized netlists, the status latency
 summary on its good and bad input, the five handshake mutants on the sources
 at all three periods, the early sign-off of both levels and the floorplan
 check with its bad inputs. The bench's runs on the final netlists at 15/8 and
-17/8, the status latency summary of all runs and the proofs run only in
-`make signoff`.
+17/8, the status latency summary of all runs, the proofs of release 1.3.1
+and the metal-only change itself run only in `make signoff`. Independent
+steps run side by side, each printing its log when it ends.
 `.ci/run` installs what it needs and calls it. The checkout needs the history
 back to release 1.1 (commit 937af92), since make builds that release and
 the grade's tile (commit 04a069b) in worktrees.
@@ -213,9 +212,11 @@ Other targets:
 | `make grade-tile` | the grade's tile (run 49) built from commit 04a069b in a worktree under `build/release-1.3-1200` |
 | `make check-insertion`, `make check-clock-gates` | the tile's insertion delay against the grade's tile, and no clock gate of synthesis's or layout's own, each with its bad input (`test-...`) |
 | `make power-breakdown`, `make register-activity`, `make tile-toggles` | the tile's power by kind, class, unit and register group from its sign-off run; the first tile's register groups through the workload; the tile's transitions by unit with and without delays |
-| `make signoff` | both levels of the revision, the grade's tile and the release 1.1 start rebuilt from a clean checkout, the project's own checks and their bad inputs, then sign-off of the tile, its power breakdown and toggle count, sign-off of the top and the status latency summary |
-| `make handoff` | the revision's top and tile: databases, GDS, LEF, Liberty, netlists, SPEF, constraints per mode, the flat timing report and a manifest, in `build/handoff/` |
-| `make metal-final METAL_PATCH=FILE METAL_CHANGE=FILE`, `make test-metal` | a metal-only change on the spares of the routed top, as release 1.3 was made, and the stage's stops on bad inputs; a later change needs its own sign-off configuration |
+| `make signoff` | the tile, the release 1.3.1 top, the grade's tile, the release 1.1 start and the change of release 1.3.2 rebuilt from a clean checkout, the project's own checks and their bad inputs, then sign-off of the tile, its power breakdown and toggle count, of the 1.3.1 top and of the changed top |
+| `make handoff` | release 1.3.2's top and tile: databases, GDS, LEF, Liberty, netlists, SPEF, constraints per mode, the flat timing report and a manifest naming each file's release, in `build/handoff/` |
+| `make metal-final`, `make test-metal` | the metal-only change of release 1.3.2 (`METAL_PATCH`, `METAL_CHANGE`) on the spares of the routed 1.3.1 top, with its proofs, and the stage's stops on bad inputs |
+| `make metal-flat-timing`, `metal-scan-shift`, `metal-xcheck`, `metal-check-floorplan`, `metal-changes`, `metal-slack`, `metal-picture` | the changed top's flat timing, scan shift, four-state run and floorplan check, its nets and layers against release 1.3.1, the changed paths' slacks, and its picture |
+| `make pending-ratios`, `status-latency-pending`, `test-status-latency-pending`, `test-pending-mutants`, `pending-proofs` | the patched bench at all three periods on the patched sources and the changed top, its latency summary (and release 1.3.1's, which must fail), the mutants under it, and the proofs of the equivalent drawn mutants |
 | `make eco-final ECO_PATCH=FILE` | a change that adds cells, as an ECO on the routed top, as release 1.1 was made |
 | `make pictures`, `make spare-picture`, `make drop-maps` | the layout pictures, the spare cells' picture and the drop maps of a sign-off run |
 
@@ -243,5 +244,6 @@ hand-off constraints back and merge the GDS. The flow reads the ASAP7 kit from
 | `tools/` | the tool layer |
 | `signoff/` | sign-off configurations and locked limits |
 | `runs/` | the run table and the records of runs that decided something |
-| `tests/` | the landing checks, the bench's runs at other clock ratios and the status latency summary, the proofs (`tests/proofs/`), the power measures' benches and summary (`tests/power/`) and the project's own test inputs |
+| `eco/` | the patch of release 1.3.2 to the sources, model and bench, and the change's description on the spares |
+| `tests/` | the landing checks, the bench's runs at other clock ratios and the status latency summary, the patched bench's runs and mutants (`tests/pending.mk`), the proofs (`tests/proofs/`), the power measures' benches and summary (`tests/power/`) and the project's own test inputs |
 | `doc/` | specification, plan, review table, integration notes and release notes |
