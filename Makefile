@@ -727,20 +727,20 @@ $(TOP)/mxu.lef: $(TOP)/final.odb $(TILE)/mxu_tile.lef $(SOURCE)/flow/views.tcl
 	for corner in SS TT FF; do CORNER=$$corner BLOCK_VIEWS=$(TILE)/mxu_tile SDC_PORT_DRIVERS=0 $(call layout_step,flow/views.tcl); done
 
 # hand-off views of release 1.3.2 at 1.2 GHz: the metal-only change's top with its flat timing report of the
-# stall and broadcast paths, its abstract, which must be release 1.3.1's, and the tile of release 1.3.1, with a
-# list of the release that each file comes from
+# stall and broadcast paths, release 1.3.1's abstract, which the changed top's must equal, and the tile of
+# release 1.3.1, with a list of the release that each file comes from
 HANDOFF = $(BUILD)/handoff
 HANDOFF_SDC = $(foreach mode,func shift,$(METAL)/mxu.$(mode).sdc $(TILE)/mxu_tile.$(mode).sdc)
 .PHONY: handoff test-handoff
 handoff: $(METAL)/final.odb $(METAL)/final.gds $(METAL)/mxu.lef $(TOP)/mxu.lef $(TILE)/final.odb $(TILE)/final.gds \
-		$(TILE)/mxu_tile.lef $(addsuffix .pass,$(HANDOFF_SDC)) $(METAL)/flat_timing.SS.pass $(METAL)/flat_timing.FF.pass
-	cmp $(TOP)/mxu.lef $(METAL)/mxu.lef
+		$(TILE)/mxu_tile.lef $(addsuffix .pass,$(HANDOFF_SDC)) $(METAL)/flat_timing.SS.pass $(METAL)/flat_timing.FF.pass \
+		$(METAL)/abstract.pass
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	cp $(METAL)/final.odb $(HANDOFF)/mxu.odb
 	cp $(METAL)/final.def $(HANDOFF)/mxu.def
 	cp $(METAL)/final.gds $(HANDOFF)/mxu.gds
-	cp $(METAL)/mxu.lef $(METAL)/mxu.SS.lib $(METAL)/mxu.TT.lib $(METAL)/mxu.FF.lib $(HANDOFF)/
+	cp $(TOP)/mxu.lef $(METAL)/mxu.SS.lib $(METAL)/mxu.TT.lib $(METAL)/mxu.FF.lib $(HANDOFF)/
 	cp $(METAL)/final.v $(HANDOFF)/mxu.v
 	cp $(METAL)/final.spef $(HANDOFF)/mxu.spef
 	cp $(TILE)/final.odb $(HANDOFF)/mxu_tile.odb
@@ -754,13 +754,27 @@ handoff: $(METAL)/final.odb $(METAL)/final.gds $(METAL)/mxu.lef $(TOP)/mxu.lef $
 	for file in $(HANDOFF)/*; do \
 		name=$${file##*/}; \
 		case $$name in \
-			mxu.lef) release="1.3.2 at 1.2 GHz, equal to 1.3.1's, the abstract of releases 1.1 to 1.3 unchanged";; \
+			mxu.lef) release="1.3.1 at 1.2 GHz, unchanged in 1.3.2 (the changed top's abstract holds the same pins, shapes and obstructions), the abstract of releases 1.1 to 1.3";; \
 			mxu_tile*) release="1.3.1 at 1.2 GHz, level mxu_tile_1200, unchanged in 1.3.2";; \
 			*) release="1.3.2 at 1.2 GHz, level mxu_1200_pending, the metal-only change on the layout of 1.3.1";; \
 		esac; \
 		printf '%-24s release %s\n' "$$name" "$$release"; \
 	done > $(HANDOFF).manifest
 	mv $(HANDOFF).manifest $(HANDOFF)/MANIFEST
+
+# the changed top's abstract holds release 1.3.1's pins, shapes and obstructions, which the writer may list in
+# another order; one with a pin's shape moved must fail the comparison
+$(METAL)/abstract.pass: $(METAL)/mxu.lef $(TOP)/mxu.lef $(SOURCE)/flow/lef_compare.py
+	python3 flow/lef_compare.py $(TOP)/mxu.lef $(METAL)/mxu.lef > $(basename $@).log || { cat $(basename $@).log; exit 1; }
+	cat $(basename $@).log
+	touch $@
+
+$(METAL)/abstract_moved_pin.fail: $(METAL)/mxu.lef $(TOP)/mxu.lef $(SOURCE)/flow/lef_compare.py
+	awk '!done && /RECT/ && ++count == 100 { sub(/RECT  /, "RECT  1"); done = 1 } { print }' $(METAL)/mxu.lef > $(basename $@).lef
+	! cmp -s $(METAL)/mxu.lef $(basename $@).lef
+	! python3 flow/lef_compare.py $(TOP)/mxu.lef $(basename $@).lef > $(basename $@).log 2>&1
+	grep -E '^lef compare: 1 differences: pin ' $(basename $@).log
+	touch $@
 
 # the flat timing's own reports where it writes them, else its logs
 FLAT_TIMING_REPORTS = $(or $(wildcard $(TOP)/flat_timing.*.rpt),$(TOP)/flat_timing.SS.log $(TOP)/flat_timing.FF.log)
@@ -1279,7 +1293,7 @@ $(METAL)/mxu.%.sdc: $(METAL)/final.odb $(TILE)/mxu_tile.lef $(SOURCE)/flow/hando
 # an edit that adds, removes, moves or resizes a cell is refused
 test-metal: $(METAL)/empty_difference.fail $(foreach kind,added removed moved resized,$(METAL)/eco_cell_$(kind).fail) \
 	$(METAL)/keep_share.fail $(METAL)/change_without_flop.fail $(METAL)/route_one_layer.fail \
-	$(METAL)/changes_moved_cell.fail $(METAL)/loop_without_inverter.fail
+	$(METAL)/changes_moved_cell.fail $(METAL)/loop_without_inverter.fail $(METAL)/abstract_moved_pin.fail
 
 # a description that leaves out a register which the proof finds new must stop the mapping
 $(METAL)/change_without_flop.fail: $(METAL)/edits.tcl
