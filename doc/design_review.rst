@@ -1053,13 +1053,14 @@ by a testbench run or a flow run, or stays open where the fix column says so.
        register.
      - ``make metal-final`` (both proofs); ``loop_without_inverter``
    * - J5
-     - The route of the changed nets met one held neighbour at a driver pin
-       (a spacing fault on M2 against ``_20091_``).
+     - The route of the first mapping's changed nets met one held neighbour
+       at a driver pin (a spacing fault on M2 against ``_20091_``, run 57).
      - minor
      - A held net that the changed wiring cannot pass is released to the
-       router in a second run, and listed among the rerouted nets.
-     - ``2_route.1.log`` and ``2_route.log`` of the stage; the frozen
-       table's rerouted nets
+       router in a further run, and counts among the rerouted nets; the
+       second mapping's nets routed in one run.
+     - the stage's route logs (``2_route.1.log``, ``2_route.log``); the
+       frozen table's rerouted nets
    * - J6
      - The flow's final timing of the change read the tile's release views,
        while the released top's own stages were timed on the grade tile's,

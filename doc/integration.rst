@@ -368,8 +368,9 @@ register, field or rule that software uses changes; a driver that polls
 The change is made in metal alone on the routed top of release 1.3.1 at
 1.2 GHz. Every cell stands where it stood, with its size; the outline, the
 pins and their order, the power grid, the clock tree, the SRAM taps and the
-scan chains are 1.3.1's, so the LEF (compared byte for byte by ``make
-handoff``), the port budgets, the power hook-up and the chains of release
+scan chains are 1.3.1's, so the LEF (the changed top's abstract holds
+the same pins, shapes and obstructions, which ``make handoff`` compares, and
+the hand-off carries release 1.3.1's file), the port budgets, the power hook-up and the chains of release
 1.3.1 hold unchanged. Two spare flops that already sat in chains now hold
 state, ``spare_host_flop_3`` in a core-clock chain and ``spare_host_flop_4`` in
 a fabric-clock chain, with their scan paths as before: every chain keeps its

@@ -73,7 +73,7 @@ top's and the tile's pins, and `make grade-tile` builds the grade's tile.
 | Top `mxu_1200` of release 1.3.1 | closed: SIGNOFF PASS, the change's start |
 | Changed top `mxu_1200_pending` | closed: SIGNOFF PASS, no cell added, removed, moved or resized, 26 nets rerouted on M1 to M4 and V1 to V3, setup +32.5 ps and hold +4.2 ps as before |
 | Proof of the change | closed: the patched sources against their synthesis, and the edited and the final netlist against that synthesis register by register (`make metal-final`), a hold loop without its inverter failing as it must |
-| The stage's stops on bad inputs | closed (`make test-metal`): an empty difference, a cell added, removed, moved or resized, a share of a kind not kept, a register left out of the description, a route on one layer, a moved cell in the comparison |
+| The stage's stops on bad inputs | closed (`make test-metal`): an empty difference, a cell added, removed, moved or resized, a share of a kind not kept, a register left out of the description, a route on one layer, a moved cell in the comparison, a hold loop without its inverter, an abstract with a moved pin |
 | Flat timing, scan shift through every chain, four-state run and floorplan check of the changed top | closed (`make metal-flat-timing`, `metal-scan-shift`, `metal-xcheck`, `metal-check-floorplan`) |
 | Hand-off views of release 1.3.2 | closed (`make handoff`) |
 
