@@ -4,7 +4,7 @@ Hamal-MXU releases
 Release 1.3.2 at 1.2 GHz
 ------------------------
 
-Release 1.3.2 at 1.2 GHz makes ``PENDING`` fall with
+Release 1.3.2 at 1.2 GHz is commit 615366b. It makes ``PENDING`` fall with
 the first status copy that shows an accepted pass, so that it meets the
 status transfer's 12 fabric cycles, counted from the core edge after the
 acceptance, at which the fields that it waits for change. Nothing else
@@ -65,12 +65,15 @@ Figures against the release's targets (run 58, ``runs/eco_pending.rst``):
      - 139.15 mW
    * - SIGNOFF PASS for ``mxu_tile_1200``, ``mxu_1200`` and
        ``mxu_1200_pending``, ``make signoff`` exiting 0
-     - SIGNOFF PASS for ``mxu_1200_pending`` in run 58, on the tile and
-       top of run 56, which passed both; the clean-checkout run of the
-       release commit is recorded in ``runs/release.rst``
+     - SIGNOFF PASS for all three in the clean-checkout run of 615366b
+       (run 59, ``runs/release.rst``), ``make signoff`` exit 0, ``make
+       handoff`` exit 0
 
 What stays open in release 1.3.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On a clean checkout of 615366b placed beside the locked limits, ``make
+signoff`` took 77.9 minutes on 8 threads and ``make handoff`` 1.1 minutes.
 
 Every open point of release 1.3.1 at 1.2 GHz stands but the ``PENDING``
 miss, which ``signoff/pending`` no longer lists, and:

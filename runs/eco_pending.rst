@@ -7,7 +7,9 @@ top of release 1.3.1 at 1.2 GHz. ``make metal-final`` runs the stage on the
 release 1.3.1 top that make builds, and ``make signoff`` signs the result off
 as ``mxu_1200_pending``. The figures below come from run 58 of the run table,
 the stage's second mapping on the top of run 56, unless a row names another
-run; run 57 is the first mapping, which this record also describes.
+run; run 57 is the first mapping, which this record also describes. The
+release run of 615366b (run 59, ``runs/release.rst``) rebuilt the same
+changed top byte for byte.
 
 Difference
 ----------
@@ -292,7 +294,9 @@ rows of ``runs/signoff.csv`` (excerpt, in the order of the checks' ends)::
    PASS  goals        19 of 19 items passed, 0 s
    SIGNOFF PASS mxu_1200_pending: 30 passed; not applicable: antenna, rebuilt, faults, record
 
-The frozen check found no change on V0, V4 to V9, M5 to M9 and Pad, and none
+Sign-off's ``equiv`` takes the patched synthesis as its reference and pairs
+the two spare flops with their registers by behaviour; it takes no map, which
+the project's own proof above does. The frozen check found no change on V0, V4 to V9, M5 to M9 and Pad, and none
 in the ports, pins, their order, the outline, the placement, the base layers
 or the clock tree. The drop is 1.186% on VDD and 1.270% on VSS.
 

@@ -1,6 +1,51 @@
 Release runs
 ============
 
+Release 1.3.2 at 1.2 GHz
+------------------------
+
+Release 1.3.2 at 1.2 GHz is commit 615366b. A clean clone of it was placed
+beside the locked limits, so that the lock check ran, with ``build/`` a link
+to an empty folder, and ``make signoff`` and then ``make handoff`` ran once
+on 8 threads (run 59 of the run table). ``make signoff`` rebuilt the tile,
+the release 1.3.1 top, the grade's tile and the release 1.1 start from their
+sources, made the metal-only change on the routed top, ran every project
+check with its bad inputs, and signed off all three configurations. It took
+77.9 minutes (8.6 GB at most) and ended with exit 0. ``make handoff`` ended
+with exit 0 after 1.1 minutes.
+
+Sign-off: ``SIGNOFF PASS mxu_tile_1200`` (29 passed), ``SIGNOFF PASS
+mxu_1200`` (31 passed, the change's start) and ``SIGNOFF PASS
+mxu_1200_pending`` (31 passed), the lock check and the record check passing
+at each. The changed top's checks that compare it with its start and read
+the patched bench::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  frozen       20 of 20 items passed, 109 s
+   PASS  equiv        6 of 6 items passed, 158 s
+   PASS  mutants      20 of 20 items passed, 674 s
+   PASS  goals        19 of 19 items passed, 0 s
+   PASS  record       28 of 28 items passed, 0 s
+   SIGNOFF PASS mxu_1200_pending: 31 passed; not applicable: antenna, rebuilt, faults
+
+The project's checks of the change in the same run, among them::
+
+   STATUS LATENCY PASS                                (make status-latency-pending)
+   PENDING misses of 12 fabric cycles: 863, largest 26.0
+   the summary fails the release on its PENDING misses, as it must
+                                                      (make test-status-latency-pending, release 1.3.1's runs)
+
+The tile's and the 1.3.1 top's final DEF are byte for byte run 56's, and
+the changed top's final DEF, netlist, SPEF, edit and patched synthesis are
+byte for byte those of run 58. Of the hand-off, 23 of 25 files equal the
+working build's of run 58; the two GDS files differ only in the date fields
+of the library and cell headers, which the writer stamps at each run (equal
+with those fields cleared). Figures: setup +32.5 ps, hold +4.2 ps, 26 nets
+rerouted, 0 cells added, removed, moved or resized, drop 1.27% (worst rail),
+139.15 mW, ``PENDING`` at most 11.8 fabric cycles from A+1 in sign-off's
+runs and 11.9 over the 60 runs of ``make pending-ratios``; the tile at
++21.6 ps, +11.2 ps and 7.61 mW, as in run 56.
+
 Testbench revision on release 1.3.1 at 1.2 GHz
 ----------------------------------------------
 

@@ -639,3 +639,15 @@ placed cell area, macros included at the top.
      - 0
      - 46,505
      - :doc:`eco_pending`
+   * - 59
+     - tile, top, changed top (1.2 GHz, release 1.3.2)
+     - ``make signoff`` and ``make handoff`` on a clean checkout of 615366b
+       beside the locked limits, SIGNOFF PASS for ``mxu_tile_1200``,
+       ``mxu_1200`` and ``mxu_1200_pending``, every project check passing
+     - +21.6, +32.5, +32.5
+     - 0
+     - +11.2, +4.2, +4.2
+     - 0 (7), 0 (52), 
+     - 0, 0, 0
+     - 2,337, 46,505, 46,505
+     - :doc:`release`, :doc:`eco_pending`

@@ -48,11 +48,15 @@ The levels are `mxu_tile_1200` (the tile of 1.3.1), `mxu_1200` (the release
 with its configuration in `signoff/`; the last includes `mxu_1200`'s locked
 limits and holds the changed top to the frozen 1.3.1 top.
 
-The figures below come from run 58 of `runs/table.rst`, the stage's build on
-the tile and the release 1.3.1 top of run 56 (commit 18a47ae's clean-checkout
-run), which gave SIGNOFF PASS for `mxu_1200_pending` with the lock compared;
-that run's tile and top passed as `mxu_tile_1200` and `mxu_1200`. The
-clean-checkout run of the release commit is recorded in `runs/release.rst`.
+Release 1.3.2 at 1.2 GHz is commit 615366b. `make signoff` on a clean
+checkout of it, placed beside the locked limits so that the lock check ran,
+rebuilt the tile, the release 1.3.1 top and the change, ran every project
+check with its bad inputs, and gave SIGNOFF PASS for `mxu_tile_1200`,
+`mxu_1200` and `mxu_1200_pending`; it exited 0 after 77.9 minutes on 8
+threads, and `make handoff` exited 0. The figures below come from that run
+(run 59 of `runs/table.rst`, recorded in `runs/release.rst`), whose changed
+top is byte for byte the stage's build of run 58; later commits change only
+documents and run records.
 
 Release 1.3.1 at 1.2 GHz is built on this commit as the change's start (`make
 top-final`), and its testbench revision is commit 18a47ae. Release 1.3 at
@@ -144,7 +148,7 @@ Open points, none of them a failure of the sign-off command:
 
 ## Targets and results
 
-Release 1.3.2 at 1.2 GHz, from run 58 of `runs/table.rst` (the changed top) and run 56 (the tile and the release 1.3.1 top). The tile's figures and
+Release 1.3.2 at 1.2 GHz, from run 59 of `runs/table.rst` (commit 615366b). The tile's figures and
 the top's power and layout figures equal release 1.3.1's (run 56); the
 release's own targets stand in `doc/release.rst` and `runs/eco_pending.rst`.
 
