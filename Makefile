@@ -63,30 +63,22 @@ test-check-floorplan: $(TILE)/floorplan_north_pin.fail $(TILE)/floorplan_slvt_sh
 test:
 	tests/run.sh
 
-# release 1.3.2 at 1.2 GHz: both levels of release 1.3.1 rebuilt from their sources to the final layout, the top
-# on the views of the grade's tile (built from its commit), with the release 1.1 top whose abstract the top keeps,
-# then the metal-only change on the routed top; the project's own checks and their bad inputs, among them the
-# release's status latency summary, which must fail on its PENDING misses, and the change's, which must pass;
-# then all three judged, the tile first, since both tops' sign-off reads the tile's views and power, and the
-# tile's power broken down from its run
+# release 1.3.2 at 1.2 GHz with its change in the sources: both levels rebuilt from their sources to the final
+# layout, the top on the views of the grade's tile (built from its commit), with the release 1.1 top whose abstract
+# the top keeps; the project's own checks and their bad inputs; then both levels judged, the tile first, since the
+# top's sign-off reads the tile's views and power, and the tile's power broken down from its run
 signoff:
 	rm -rf $(TILE) $(TOP) $(METAL) $(BUILD)/sram $(SCAN) $(BUILD)/ratios $(BUILD)/power $(BUILD)/proofs
 	$(MAKE) tile-final tile-equiv check-clock-gates grade-tile top-final release-1.1
-	$(MAKE) metal-final
 	$(MAKE) check-insertion $(TILE)/clock_gates_final.pass flat-timing check-floorplan check-grid xcheck scan-shift \
 		crossing-ratios crossing-ratios-final proofs test-check-insertion \
 		test-check-clock-gates test-flat-timing test-check-floorplan test-check-grid test-scan-shift test-handoff \
-		test-scan-reorder test-crossing-ratios test-status-latency test-proofs \
-		metal-flat-timing metal-check-floorplan metal-xcheck metal-scan-shift metal-changes test-metal \
-		pending-ratios status-latency-pending test-status-latency-pending test-pending-mutants pending-proofs \
-		test-pending-proofs metal-slack
-	tile=0; top=0; pending=0; \
+		test-scan-reorder test-crossing-ratios status-latency test-status-latency test-proofs
+	tile=0; top=0; \
 	signoff run signoff/mxu_tile_1200.toml -D build=$(BUILD) -j $(THREADS) --out $(BUILD)/signoff/mxu_tile_1200 || tile=$$?; \
 	$(MAKE) power-breakdown test-power-breakdown tile-toggles test-tile-toggles || tile=$$?; \
 	signoff run signoff/mxu_1200.toml -D build=$(BUILD) -j $(THREADS) --out $(BUILD)/signoff/mxu_1200 || top=$$?; \
-	signoff run signoff/mxu_1200_pending.toml -D build=$(BUILD) -j $(THREADS) --out $(BUILD)/signoff/mxu_1200_pending \
-		|| pending=$$?; \
-	[ $$tile -eq 0 ] && [ $$top -eq 0 ] && [ $$pending -eq 0 ]
+	[ $$tile -eq 0 ] && [ $$top -eq 0 ]
 
 # release 1.1 built from its commit in a worktree under the build folder: the start of the top's frozen
 # abstract, which releases 1.2 and 1.3 kept, and the pins that the top's floorplan takes; its tile is
@@ -1092,10 +1084,11 @@ $(SCAN)/mxu_eco/shift.pass: $(SCAN)/mxu_eco/chains.txt $(SCAN)/cells.v $(SOURCE)
 
 # a metal-only change on the spare cells of the routed top, whose sources and scripts stay as they are: the
 # change to the sources is a patch (METAL_PATCH) applied to a copy, and its description (METAL_CHANGE) names
-# the gates and flops that the change puts on the spares and the nets that they join; release 1.3.2 at 1.2 GHz
-# makes PENDING fall with the status copy that shows the accepted pass
-METAL_PATCH ?= eco/pending.patch
-METAL_CHANGE ?= eco/pending.json
+# the gates and flops that the change puts on the spares and the nets that they join, and its sign-off
+# configuration (METAL_CONFIG) judges the changed top
+METAL_PATCH ?=
+METAL_CHANGE ?=
+METAL_CONFIG ?=
 METAL_RTL = $(addprefix $(METAL)/src/,$(TOP_RTL))
 METAL_LEFS = $(CELL_LEFS) $(SRAM_LEFS) $(TILE)/mxu_tile.lef
 .PHONY: metal-source metal-final metal-flat-timing metal-check-floorplan metal-xcheck metal-scan-shift \
@@ -1219,7 +1212,8 @@ $(METAL)/final.gds: $(TILE)/final.gds
 
 # sign-off's own extraction of the changed top, under its own configuration
 $(METAL)/final_signoff.pass: $(METAL)/final.odb $(TILE)/mxu_tile.lef
-	signoff run signoff/mxu_1200_pending.toml -D build=$(BUILD) --only parasitics --out $(METAL)/final_signoff \
+	@test -n "$(METAL_CONFIG)" || { echo 'a metal-only change needs its sign-off configuration: make METAL_CONFIG=FILE ...'; exit 1; }
+	signoff run $(METAL_CONFIG) -D build=$(BUILD) --only parasitics --out $(METAL)/final_signoff \
 		> $(METAL)/final_signoff.log 2>&1 || { tail -5 $(METAL)/final_signoff.log; exit 1; }
 	touch $@
 
@@ -1361,7 +1355,6 @@ $(METAL)/changes_moved_cell.fail: $(METAL)/final.odb $(SOURCE)/flow/eco_changes.
 
 # the bench at other ratios of the clocks, which reads the names above
 include tests/ratios.mk
-include tests/pending.mk
 
 # transitions of the routed tile's cells by unit over a stretch of the workload, with the typical corner's delays
 # and without them, on the ports that the tile saw in the top's testbench; the parasitics are those of a sign-off

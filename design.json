@@ -81,7 +81,8 @@
       "+test=resets +seed=6",
       "+test=link +seed=7",
       "+test=inject +seed=8",
-      "+test=crossings +seed=9"
+      "+test=crossings +seed=9",
+      "+test=pending +seed=10"
     ],
     "timescale": "1ns/1ps"
   },

@@ -118,6 +118,23 @@ package mxu_model_pkg;
     return fab_edges_at_change + STATUS_LATENCY;
   endfunction
 
+  // core edge at which an accepted pass's fields change, from its acceptance edge
+  function automatic int accept_fields_edge(int accept_edge);
+    return accept_edge + 1;
+  endfunction
+
+  // PENDING falls with the first copy that shows the accepted pass's fields, so it is bound like them, from the count
+  // of fabric edges up to edge A+1
+  function automatic int pending_low_edge(int fab_edges_at_fields);
+    return shown_edge(fab_edges_at_fields);
+  endfunction
+
+  // either reset clears PENDING from the first fabric edge at which it holds the start handshake, from the count of
+  // fabric edges up to the pin's fall
+  function automatic int pending_reset_edge(int fab_edges_at_fall);
+    return reset_first_edge(fab_edges_at_fall);
+  endfunction
+
   // a read sampled at or before the change's edge shows an earlier value
   function automatic bit read_before(realtime sampled, realtime change);
     return sampled <= change;

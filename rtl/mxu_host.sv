@@ -65,6 +65,7 @@ module mxu_host
 
   logic                   pending;
   logic                   report_pending;
+  logic                   report_copied;
   logic                   status_busy;
   logic                   status_faulted;
   logic [15:0]            status_passes;
@@ -146,12 +147,12 @@ module mxu_host
     .shift                (shift),
     .inject               (ahb_hwdata[1]),
     .inject_bit           (ahb_hwdata[7:2]),
+    .report_copied        (report_copied),
     .pending              (pending),
     .core_clk             (core_clk),
     .core_rst_n           (core_rst_sync_n),
     .core_handshake_rst_n (core_handshake_rst_n),
     .start_ready          (start_ready),
-    .report_pending       (report_pending),
     .start                (start),
     .cfg_window           (cfg_window),
     .cfg_words            (cfg_words),
@@ -175,6 +176,7 @@ module mxu_host
     .fault_group          (fault_group),
     .fault_pixels         (fault_pixels),
     .report_pending       (report_pending),
+    .report_copied        (report_copied),
     .fab_clk              (fab_clk),
     .fab_core_rst_n       (core_rst_in_fab_n),
     .fab_handshake_rst_n  (fab_handshake_rst_n),

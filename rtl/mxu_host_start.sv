@@ -10,13 +10,13 @@ module mxu_host_start (
   input  logic [4:0]  shift,
   input  logic        inject,
   input  logic [5:0]  inject_bit,
+  input  logic        report_copied,
   output logic        pending,
 
   input  logic        core_clk,
   input  logic        core_rst_n,
   input  logic        core_handshake_rst_n,
   input  logic        start_ready,
-  input  logic        report_pending,
   output logic        start,
   output logic        cfg_window,
   output logic [5:0]  cfg_words,
@@ -29,6 +29,7 @@ module mxu_host_start (
 
   logic        request;
   logic        acknowledge_seen;
+  logic        report_wait;
   logic        snapshot_clk;
   logic        snapshot_window;
   logic [5:0]  snapshot_words;
@@ -55,8 +56,21 @@ module mxu_host_start (
     end
   end
 
-  // pending from the start write until the core has acknowledged and reported the accepted pass
-  assign pending = request | acknowledge_seen | start_write;
+  // fabric side: set by the start write, and cleared at the edge at which the status copy first shows
+  // the accepted pass; either reset clears it
+  always_ff @(posedge fab_clk) begin
+    if (!fab_handshake_rst_n) begin
+      report_wait <= 1'b0;
+    end else if (start_write) begin
+      report_wait <= 1'b1;
+    end else if (report_copied) begin
+      report_wait <= 1'b0;
+    end
+  end
+
+  // pending from the start write until the start handshake is idle again on the fabric side and the
+  // status copy shows the accepted pass, whichever is later
+  assign pending = request | acknowledge_seen | start_write | report_wait;
 
   mxu_sync u_acknowledge_sync (
     .clk   (fab_clk),
@@ -94,7 +108,7 @@ module mxu_host_start (
   // the reset term keeps the copy from loading at the first edge of a fabric reset
   assign accept = request_seen & ~acknowledge & start_ready & core_handshake_rst_n;
 
-  // the acknowledge stays high until the status crossing has carried the accepted pass
+  // a four-phase handshake: the acknowledge falls once the request has fallen
   always_ff @(posedge core_clk) begin
     if (!core_handshake_rst_n) begin
       acknowledge <= 1'b0;
@@ -103,7 +117,7 @@ module mxu_host_start (
       start <= accept;
       if (accept) begin
         acknowledge <= 1'b1;
-      end else if (!request_seen && !report_pending) begin
+      end else if (!request_seen) begin
         acknowledge <= 1'b0;
       end
     end

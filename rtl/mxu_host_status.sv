@@ -12,6 +12,7 @@ module mxu_host_status
   input  logic [GROUP_WIDTH-1:0] fault_group,
   input  logic [2:0]             fault_pixels,
   output logic                   report_pending,
+  output logic                   report_copied,
 
   input  logic                   fab_clk,
   input  logic                   fab_core_rst_n,
@@ -46,6 +47,7 @@ module mxu_host_status
   logic                    snapshot_load;
   logic                    snapshot_clk;
   logic [STATUS_WIDTH-1:0] snapshot;
+  logic                    snapshot_report;
 
   logic                    status_request_seen;
   logic                    status_acknowledge;
@@ -172,6 +174,16 @@ module mxu_host_status
     snapshot <= {running | busy, faulted, passes, fault_count, last_group, last_pixels};
   end
 
+  // marks the snapshot that shows an accepted pass: report_pending as the snapshot edge samples it. The
+  // accepted pass's fields change one edge after the acceptance, as report_pending rises, so a snapshot
+  // of that edge still shows the pass before and is not marked. An enable register on the free-running
+  // clock, held with the snapshot and, like it, not reset.
+  always_ff @(posedge core_clk) begin
+    if (snapshot_load) begin
+      snapshot_report <= report_pending;
+    end
+  end
+
   // fabric side of the status handshake
   mxu_sync u_status_request_sync (
     .clk   (fab_clk),
@@ -197,6 +209,9 @@ module mxu_host_status
     .test_enable (scan_en),
     .gated_clk   (copy_clk)
   );
+
+  // the copy that loads at this edge shows the accepted pass
+  assign report_copied = status_request_seen & ~status_acknowledge & fab_handshake_rst_n & snapshot_report;
 
   always_ff @(posedge copy_clk) begin
     if (!fab_core_rst_n) begin

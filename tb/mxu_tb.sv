@@ -38,6 +38,10 @@ module mxu_tb;
   realtime fab_fall = 0;
   realtime fab_rise = 0;
 
+  // the pending sweep moves the core clock against the fabric clock by stretching one low phase, because at a fixed
+  // ratio of the periods a START write meets the core clock at only a few phases
+  realtime core_stretch = 0;
+
   logic core_clk = 0;
   logic fab_clk = 0;
   logic core_rst_n = 0;
@@ -189,6 +193,10 @@ module mxu_tb;
     edge_time = 0;
     forever begin
       edge_time += period_ns / 2.0;
+      if (!core_clk) begin
+        edge_time += core_stretch;
+        core_stretch = 0;
+      end
       #(edge_time - $realtime);
       core_clk = ~core_clk;
     end
@@ -1192,14 +1200,16 @@ module mxu_tb;
     started = $realtime;
     start_pass(layer, 1, records[0]);
 
-    // each group's words take the next image once the group's first beat shows they are read
+    // each group's words take the next image once the group's first beat shows they are read, and each start is
+    // written in the first transfer after a read that shows PENDING low for the start ahead of it
     for (int p = 0; p < 4; p++) begin
-      if (p < 3)
+      if (p < 3) begin
         for (int g = 0; g < groups; g++)
           core.load_hooks.push_back('{pass_number: records[p].number, group: g, whole: 0, source: sources[p + 1]});
+        start_behind_pending(layer, p % 2 == 0, records[p + 1]);
+      end
       wait_taken(records[p], 1);
       if (p < 3) begin
-        start_pass(layer, 0, records[p + 1]);
         while (core.load_hooks.size() > 0 || core.load_queue.size() > 0 || core.offered)
           wait_core(1);
         records[p + 1].commit(core.live.copy());
@@ -1222,6 +1232,298 @@ module mxu_tb;
              4 * macs / (records[3].group_first[groups - 1] - records[0].group_first[0] + steps));
     $display("FIGURE workload_start_ns %0.1f", started);
     $display("FIGURE workload_end_ns %0.1f", records[3].last_cycle * period_ns);
+  endtask
+
+  // START in the first transfer after a read that shows PENDING low
+
+  task automatic start_behind_pending(input layer_t layer, input bit pipelined, output pass_record record);
+    transfer_t writes [$];
+    transfer_t transfers [$];
+    int ended;
+    bit stop;
+    int start_index;
+    stop = 0;
+    ended = 0;
+    ahb.watch_pending(32'h1, pipelined, 1, 0, 1, writes, transfers, ended, stop, start_index);
+    if (start_index < 0 || transfers[start_index].error)
+      fail("START written in the first transfer after a read that shows PENDING low answered ERROR");
+    record = new_pass(layer, 0);
+  endtask
+
+  // PENDING against the acceptance
+
+  typedef struct {
+    bit timed;
+    real write_lead;
+    int fall_edge;
+    int accept_edge;
+    real from_fields;
+    real from_accept;
+    real copy_from_fields;
+  } pending_fall_t;
+
+  // the fall of PENDING behind one START write, from STATUS read in every transfer: edge A from the status model, the
+  // fall at the first read that shows PENDING low, and the copy of the accepted pass at the first read that shows
+  // FAULTED clear, since the pass ahead of it faulted
+  function automatic pending_fall_t pending_fall(int episode, ref transfer_t transfers [$]);
+    pending_fall_t fall;
+    realtime accept;
+    realtime fields;
+    realtime written;
+    realtime moment;
+    int previous;
+    bit faulted_seen;
+    bit copy_seen;
+    fall.timed = 0;
+    fall.copy_from_fields = -1;
+    if (episode >= status.episodes.size() || !status.episodes[episode].accepted || !status.episodes[episode].late_known
+        || status.episodes[episode].late_edge != status.episodes[episode].accept_edge)
+      return fall;
+    accept = status.core_time(status.episodes[episode].accept_edge);
+    fields = status.core_time(accept_fields_edge(status.episodes[episode].accept_edge));
+    written = status.episodes[episode].written_time;
+    fall.write_lead = (accept - written) / period_ns;
+    previous = -1;
+    faulted_seen = 0;
+    copy_seen = 0;
+    foreach (transfers[t]) begin
+      if (transfers[t].write || transfers[t].error || transfers[t].sampled < 1 || transfers[t].address != STATUS)
+        continue;
+      moment = status.fab_times[transfers[t].sampled - 1];
+      if (moment < written)
+        continue;
+      if (moment > accept && transfers[t].data[2])
+        faulted_seen = 1;
+      if (!copy_seen && faulted_seen && !transfers[t].data[2]) begin
+        copy_seen = 1;
+        if (previous == transfers[t].sampled - 1)
+          fall.copy_from_fields = (moment - fields) / FAB_PERIOD_NS;
+      end
+      if (!transfers[t].data[1]) begin
+        if (previous != transfers[t].sampled - 1)
+          return fall;
+        fall.timed = 1;
+        fall.from_fields = (moment - fields) / FAB_PERIOD_NS;
+        fall.from_accept = (moment - accept) / FAB_PERIOD_NS;
+        fall.fall_edge = transfers[t].sampled - status.fab_upto(fields);
+        fall.accept_edge = transfers[t].sampled - status.fab_upto(accept);
+        return fall;
+      end
+      previous = transfers[t].sampled;
+    end
+    return fall;
+  endfunction
+
+  function automatic string describe_fall(pending_fall_t fall);
+    string copy;
+    if (!fall.timed)
+      return "not timed";
+    copy = fall.copy_from_fields < 0 ? "" : $sformatf(", FAULTED clear %0.2f from A+1", fall.copy_from_fields);
+    return $sformatf("START write ending %0.3f core periods before edge A, PENDING low at fabric edge %0d after edge A+1 (%0d after A), %0.2f fabric cycles from A+1 and %0.2f from A%s",
+                     fall.write_lead, fall.fall_edge, fall.accept_edge, fall.from_fields, fall.from_accept, copy);
+  endfunction
+
+  // the core clock moved so that its latest rising edge lies the given time before every eighth fabric edge
+  task automatic move_core_phase(realtime phase);
+    realtime fabric;
+    realtime current;
+    realtime stretch;
+    wait_fab(1);
+    while (ahb.fab_cycle % 8 != 0)
+      wait_fab(1);
+    fabric = status.fab_times[status.fab_times.size() - 1];
+    current = fabric - status.core_times[status.core_upto(fabric) - 1];
+    stretch = current - phase;
+    stretch -= $floor(stretch / period_ns) * period_ns;
+    core_stretch = stretch;
+    wait_core(3);
+  endtask
+
+  // a fabric reset restarts the status transfer, so that a case that starts from one repeats at the same phase and
+  // delay
+  task automatic pending_restart(output int released);
+    realtime moment;
+    while (ahb.fab_cycle % 8 != 0)
+      wait_fab(1);
+    moment = clear_of_edges($realtime + 0.1);
+    #(moment - $realtime);
+    fab_rst_n = 0;
+    fab_fall = $realtime;
+    hold_low(CORE_RESET_CYCLES, FAB_RESET_CYCLES);
+    wait_fab(1);
+    while (ahb.fab_cycle % 8 != 0)
+      wait_fab(1);
+    moment = clear_of_edges($realtime + 0.1);
+    #(moment - $realtime);
+    fab_rst_n = 1;
+    fab_rise = $realtime;
+    released = ahb.fab_cycle;
+  endtask
+
+  // a self-test start after a faulted pass on the configuration that a fabric reset leaves, written a given count of
+  // fabric cycles after that reset with the core clock at a given phase, and, with behind set, a second self-test start
+  // of another configuration in the first transfer after a read that shows PENDING low; every start must run once
+  task automatic pending_case(input layer_t first, input layer_t second, input realtime phase, input int delay,
+                              input bit behind, input bit pipelined, output pending_fall_t fall,
+                              output pending_fall_t later);
+    transfer_t writes [$];
+    transfer_t transfers [$];
+    pass_record records [2];
+    int bits [2];
+    int ended;
+    bit stop;
+    int start_index;
+    int episode;
+    int start;
+    int released;
+    bit background;
+
+    bits[0] = random_range(0, CHECK_BITS - 1);
+    bits[1] = random_range(0, CHECK_BITS - 1);
+    quiet_bus(background);
+    move_core_phase(phase);
+    pending_restart(released);
+    while (ahb.fab_cycle < released + 4 + delay)
+      wait_fab(1);
+
+    // the second configuration is written while the first start is pending
+    episode = status.episodes.size();
+    records[0] = new_pass(first, 1, 1, bits[0]);
+    records[1] = null;
+    writes.push_back(new_transfer(1, CTRL, control_word(1, 1, bits[0])));
+    if (behind) begin
+      writes.push_back(new_transfer(1, CFG_WIDTH, 32'(second.width)));
+      writes.push_back(new_transfer(1, CFG_SHIFT, 32'(second.shift)));
+    end
+    ended = 0;
+    stop = 0;
+    start = core.cycle;
+    fork
+      ahb.watch_pending(control_word(1, 1, bits[1]), pipelined, 0, behind, 0, writes, transfers, ended, stop,
+                        start_index);
+      begin
+        while (!stop) begin
+          @(negedge fab_clk);
+          if (records[1] == null && start_index >= 0 && ended > start_index) begin
+            if (transfers[start_index].error)
+              fail($sformatf("START sampled at fabric edge %0d, in the first transfer after a read that shows PENDING low, answered ERROR",
+                             transfers[start_index].sampled));
+            else
+              records[1] = new_pass(second, 1, 1, bits[1]);
+          end
+          if (behind ? records[1] != null && records[1].done() : records[0].done())
+            stop = 1;
+          if (core.cycle - start > 4000 || core.flushed) begin
+            fail("pending case: a start did not run");
+            stop = 1;
+          end
+        end
+      end
+    join
+
+    wait_pass(records[0]);
+    expect_outcome(records[0], 1, PIXELS << 16);
+    if (records[1] != null) begin
+      wait_pass(records[1]);
+      expect_outcome(records[1], 1, PIXELS << 16);
+    end
+    check_status();
+    ahb.background = background;
+
+    fall = pending_fall(episode, transfers);
+    later = pending_fall(episode + 1, transfers);
+    if (!fall.timed || behind && !later.timed)
+      fail($sformatf("bench error: a fall of PENDING not timed by reads at consecutive edges (%0d, %0d)", fall.timed,
+                     later.timed));
+  endtask
+
+  localparam int PENDING_PHASES = 32;
+
+  // one case of the sweep, kept when its fall of PENDING is the latest from edge A+1
+  task automatic pending_step(input layer_t first, input layer_t second, input int phase, input int delay,
+                              ref int cases, ref pending_fall_t worst, ref int worst_phase, ref int worst_delay,
+                              ref real latest_behind);
+    pending_fall_t fall;
+    pending_fall_t later;
+    pending_case(first, second, (phase + 0.5) * period_ns / PENDING_PHASES, delay, cases % 4 == 3, cases % 8 == 3,
+                 fall, later);
+    cases++;
+    $display("pending sweep phase %0d/%0d delay %0d: %s", phase, PENDING_PHASES, delay, describe_fall(fall));
+    if (fall.timed && (!worst.timed || fall.from_fields > worst.from_fields)) begin
+      worst = fall;
+      worst_phase = phase;
+      worst_delay = delay;
+    end
+    if (later.timed && later.from_fields > latest_behind)
+      latest_behind = later.from_fields;
+  endtask
+
+  // the START write swept over a status transfer's 8 fabric cycles after a fabric reset and the core clock's phase in
+  // eighths of its period, then in 32nds around the latest fall of PENDING from edge A+1, whose case is repeated as
+  // the directed case with a start behind it in the read's data phase and after an idle cycle
+  task automatic test_pending();
+    localparam int DELAYS = 8;
+    int fine [6] = '{-3, -2, -1, 1, 2, 3};
+    layer_source source;
+    layer_t first;
+    layer_t second;
+    pass_record record;
+    pending_fall_t worst;
+    pending_fall_t directed;
+    pending_fall_t later;
+    int worst_phase;
+    int worst_delay;
+    int coarse_phase;
+    int coarse_delay;
+    int cases;
+    real latest_behind;
+
+    // the first start of each case runs on the configuration that the fabric reset leaves
+    source = new_source(0, 4, 8, 1, 22);
+    load_source(source);
+    first = '{window: 0, words: RESET_VALUE[1], width: RESET_VALUE[2], height: RESET_VALUE[3], shift: RESET_VALUE[4]};
+    second = '{window: 0, words: RESET_VALUE[1], width: 8, height: 1, shift: 19};
+    configure(first);
+    self_test(first, 1, random_range(0, CHECK_BITS - 1), record);
+    expect_outcome(record, 1, PIXELS << 16);
+
+    // coarse, then fine around the latest
+    worst.timed = 0;
+    worst_phase = -1;
+    worst_delay = -1;
+    latest_behind = 0;
+    cases = 0;
+    for (int phase = 0; phase < PENDING_PHASES; phase += 4)
+      for (int delay = 0; delay < DELAYS; delay++)
+        pending_step(first, second, phase, delay, cases, worst, worst_phase, worst_delay, latest_behind);
+    if (worst_phase < 0) begin
+      fail("bench error: the sweep timed no fall of PENDING");
+      return;
+    end
+    coarse_phase = worst_phase;
+    coarse_delay = worst_delay;
+    foreach (fine[i])
+      pending_step(first, second, (coarse_phase + fine[i] + PENDING_PHASES) % PENDING_PHASES, coarse_delay, cases,
+                   worst, worst_phase, worst_delay, latest_behind);
+
+    // directed case
+    for (int variant = 0; variant < 2; variant++) begin
+      pending_case(first, second, (worst_phase + 0.5) * period_ns / PENDING_PHASES, worst_delay, 1, variant == 0,
+                   directed, later);
+      $display("pending directed case at phase %0d/%0d delay %0d: %s", worst_phase, PENDING_PHASES, worst_delay,
+               describe_fall(directed));
+      $display("pending directed case, a start written %s: %s",
+               variant == 0 ? "in the data phase of the read that shows PENDING low"
+                            : "after that read and an idle cycle",
+               describe_fall(later));
+      if (!directed.timed || directed.fall_edge != worst.fall_edge || directed.from_fields > worst.from_fields + 0.01
+          || directed.from_fields < worst.from_fields - 0.01)
+        fail($sformatf("bench error: the directed case did not repeat phase %0d delay %0d of the sweep", worst_phase,
+                       worst_delay));
+    end
+    $display("pending sweep: %0d cases, the latest fall at phase %0d/%0d delay %0d, %0.2f fabric cycles from A+1 and %0.2f from A, at fabric edge %0d after A+1; a start behind a pass %0.2f from A+1 at the latest",
+             cases, worst_phase, PENDING_PHASES, worst_delay, worst.from_fields, worst.from_accept, worst.fall_edge,
+             latest_behind);
   endtask
 
   // back-pressure of 1, 2, 3 and 7 cycles at every beat of a group
@@ -2391,6 +2693,91 @@ module mxu_tb;
     check_status();
   endtask
 
+  // a reset in the given fabric cycle after edge A+1 of an acceptance, so that it can come before the copy that shows
+  // the pass, with STATUS read in every transfer from the START write until the reset holds the start handshake
+  task automatic crossing_accept(input int kind, input int offset, ref int counts [4]);
+    pass_record record;
+    layer_t layer;
+    transfer_t writes [$];
+    transfer_t transfers [$];
+    int ended;
+    bit stop;
+    int episode;
+    int pulse;
+    int last;
+    realtime fields;
+    bit background;
+
+    layer = random_small_layer();
+    configure(layer);
+    record = new_pass(layer, 1);
+    episode = status.episodes.size();
+    pulse = status.pulses.size();
+    writes.push_back(new_transfer(1, CTRL, 32'h1));
+    ended = 0;
+    stop = 0;
+    fields = 0;
+    quiet_bus(background);
+    fork
+      ahb.watch(STATUS, writes, transfers, ended, stop);
+      begin
+        for (int i = 0; i < 2000 && !(episode < status.episodes.size() && status.episodes[episode].late_known); i++)
+          @(negedge core_clk);
+        if (episode < status.episodes.size() && status.episodes[episode].late_known) begin
+          while (status.core_edge < accept_fields_edge(status.episodes[episode].late_edge))
+            @(negedge core_clk);
+          fields = status.core_time(accept_fields_edge(status.episodes[episode].late_edge));
+        end
+        if (fields == 0 || fields + (offset + 1) * FAB_PERIOD_NS < $realtime) begin
+          stop = 1;
+        end else begin
+          fork
+            crossing_pulse(kind, 0, offset, fields);
+            begin
+              while (status.pulses.size() <= pulse || ahb.fab_cycle < status.pulses[pulse].fab_first)
+                @(negedge fab_clk);
+              stop = 1;
+            end
+          join
+        end
+      end
+    join
+    ahb.background = background;
+    if (status.pulses.size() <= pulse) begin
+      counts[3]++;
+      wait_pass(record);
+      check_status();
+      return;
+    end
+
+    // the last read before the reset held the start handshake
+    last = -1;
+    foreach (transfers[t])
+      if (!transfers[t].write && !transfers[t].error && transfers[t].sampled < status.pulses[pulse].fab_first
+          && status.fab_times[transfers[t].sampled - 1] > status.episodes[episode].accept_late)
+        last = t;
+    if (last >= 0 && transfers[last].data[1])
+      counts[0]++;
+
+    // the first read answered OKAY after the reset shows PENDING low, and a fabric reset alone leaves the pass running
+    if (kind == 1)
+      access_after_reset(STATUS, 32'h2, 32'h0, 3);
+    crossing_recover(kind);
+    if (status.episodes[episode].uncertain || status.blind)
+      counts[2]++;
+    if (kind == 1) begin
+      for (int i = 0; i < 400 && record.first_cycle < 0; i++)
+        wait_core(1);
+      if (record.first_cycle < 0)
+        fail($sformatf("a start accepted before fab_rst_n at %0d fabric cycles after edge A+1 never ran", offset));
+      else
+        counts[1]++;
+      crossing_drain();
+    end else begin
+      check_status();
+    end
+  endtask
+
   task automatic test_crossings();
     string sweep;
     string kinds [3] = '{"core_rst_n", "fab_rst_n", "both"};
@@ -2444,6 +2831,22 @@ module mxu_tb;
                      counts[3]);
         end
 
+    // each reset in each fabric cycle from edge A+1 of an acceptance to after the copy that shows the pass
+    for (int kind = 0; kind < 3; kind++) begin
+      foreach (counts[i])
+        counts[i] = 0;
+      for (int offset = 0; offset < 10; offset++)
+        crossing_accept(kind, offset, counts);
+      $display("crossings %s in each fabric cycle from edge A+1 of an acceptance: 10 cases, %0d with PENDING high up to the reset, %0d ran, %0d not predicted, %0d with the acceptance found too late",
+               kinds[kind], counts[0], counts[1], counts[2], counts[3]);
+      if (counts[2] != 0 || counts[3] != 0)
+        fail($sformatf("%s after an acceptance: %0d cases not predicted and %0d placed too late", kinds[kind],
+                       counts[2], counts[3]));
+      if (counts[0] == 0)
+        fail($sformatf("bench error: no %s case came between an acceptance and the copy that shows its pass",
+                       kinds[kind]));
+    end
+
     crossing_traffic = 0;
     core.ready_mode = 0;
     core.load_rate = 100;
@@ -2467,6 +2870,7 @@ module mxu_tb;
       "link": test_link();
       "inject": test_inject();
       "crossings": test_crossings();
+      "pending": test_pending();
       default: fail($sformatf("unknown test %s", test));
     endcase
     wait_core(50);

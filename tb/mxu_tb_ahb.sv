@@ -333,6 +333,107 @@ module mxu_tb_ahb
     release_bus();
   endtask
 
+  // a read of STATUS in every transfer, queued transfers going first, and once armed a START write in the first
+  // transfer after a read that shows PENDING low: in that read's data phase, or after one idle cycle as a master that
+  // decides on the sampled data would; with behind set a START write of the queue that ends OKAY arms it, and with
+  // finish set the task ends with the armed START's data phase
+  task automatic watch_pending(input bit [31:0] start_data, input bit pipelined, input bit armed, input bit behind,
+                               input bit finish,
+                               ref transfer_t writes [$], ref transfer_t transfers [$], ref int ended, ref bit stop,
+                               ref int start_index);
+    int address_index;
+    int data_index;
+    bit error_cycle;
+    bit start_next;
+    bit start_done;
+    address_index = -1;
+    data_index = -1;
+    error_cycle = 0;
+    start_next = 0;
+    start_done = 0;
+    start_index = -1;
+    claim();
+    forever begin
+      @(negedge fab_clk);
+
+      // response of the data phase in this cycle
+      if (data_index >= 0) begin
+        if (transfers[data_index].write)
+          hwdata = transfers[data_index].data;
+        if (hreadyout === 1'b1 && hresp === 1'b0 && !error_cycle) begin
+          transfers[data_index].error = 0;
+          if (!transfers[data_index].write) begin
+            transfers[data_index].data = hrdata;
+            if ($isunknown(hrdata))
+              fail($sformatf("read of %h returns %h", transfers[data_index].address, hrdata));
+            if (armed && start_index < 0 && transfers[data_index].address == STATUS && hrdata[1] === 1'b0)
+              start_next = 1;
+          end else if (transfers[data_index].address == CTRL && transfers[data_index].data[0]) begin
+            if (data_index == start_index)
+              start_done = 1;
+            else
+              armed = behind;
+          end
+          ended++;
+        end else if (hreadyout === 1'b0 && hresp === 1'b1 && !error_cycle) begin
+          transfers[data_index].error = 1;
+          error_cycle = 1;
+        end else if (hreadyout === 1'b1 && hresp === 1'b1 && error_cycle) begin
+          error_cycle = 0;
+          if (data_index == start_index)
+            start_done = 1;
+          ended++;
+        end else begin
+          fail($sformatf("transfer to %h: hreadyout %b hresp %b, error cycle %b", transfers[data_index].address,
+                         hreadyout, hresp, error_cycle));
+          error_cycle = 0;
+          ended++;
+        end
+      end
+
+      // next address phase
+      if (address_index < 0) begin
+        if (start_next && (pipelined || data_index < 0 || transfers[data_index].write || error_cycle)) begin
+          transfers.push_back('{write: 1, address: CTRL, data: start_data, error: 0, sampled: -1});
+          address_index = transfers.size() - 1;
+          start_index = address_index;
+          start_next = 0;
+        end else if (start_next) begin
+          address_index = -1;
+        end else if (writes.size() > 0) begin
+          transfers.push_back(writes.pop_front());
+          address_index = transfers.size() - 1;
+        end else if (!stop && !(finish && start_done)) begin
+          transfers.push_back('{write: 0, address: STATUS, data: 0, error: 0, sampled: -1});
+          address_index = transfers.size() - 1;
+        end
+        if (address_index >= 0) begin
+          hsel = 1;
+          haddr = transfers[address_index].address;
+          htrans = 2'b10;
+          hwrite = transfers[address_index].write;
+          hsize = 3'd2;
+        end else begin
+          hsel = 0;
+          htrans = 2'b00;
+        end
+      end
+
+      // the edge ahead samples the address phase and ends the data phase when the slave is ready
+      if (hreadyout === 1'b1) begin
+        data_index = address_index;
+        address_index = -1;
+        if (data_index >= 0) begin
+          transfers[data_index].sampled = fab_cycle + 1;
+          accesses++;
+        end else if (!start_next) begin
+          break;
+        end
+      end
+    end
+    release_bus();
+  endtask
+
   // an idle transfer to the selected slave
   task automatic idle_selected();
     claim();

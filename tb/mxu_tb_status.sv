@@ -54,12 +54,14 @@ module mxu_tb_status
     bit uncertain;
     realtime accept_early;
     realtime accept_late;
+    int accept_edge;
+    int late_edge;
     bit late_known;
     int accept_number;
     int cleared;
+    int reset_low;
     bit reset_since;
     bit seen_low;
-    bit missed;
     realtime high_until;
     int entry;
   } episode_t;
@@ -80,7 +82,7 @@ module mxu_tb_status
   } pulse_t;
 
   int errors = 0;
-  int misses = 0;
+  int pending_untimed = 0;
   int reads_checked = 0;
   bit blind = 0;
   int blind_cases = 0;
@@ -97,6 +99,7 @@ module mxu_tb_status
   int floor_index = 0;
   int last_status_read = 0;
   bit status_bracketed = 0;
+  bit status_adjacent = 0;
   int last_informed = 0;
   realtime reads_since = 0;
   episode_t episodes [$];
@@ -127,6 +130,10 @@ module mxu_tb_status
   real latency [STATUS_FIELDS];
   real latency_floor [STATUS_FIELDS];
   int latency_samples [STATUS_FIELDS];
+
+  // PENDING falls seen between STATUS reads at consecutive edges, which time them exactly
+  real pending_exact = 0;
+  int pending_exact_samples = 0;
   string field_names [STATUS_FIELDS] = '{"busy", "pending", "faulted", "passes", "fault_count", "fault_group"};
 
   initial begin
@@ -314,6 +321,7 @@ module mxu_tb_status
                          core_held(core_edge))) begin
         episodes[open].accepted = 1;
         episodes[open].accept_early = $realtime;
+        episodes[open].accept_edge = core_edge;
         episodes[open].accept_number = latest().accepted + 1;
         running = 1;
         running_end = NEVER;
@@ -325,6 +333,7 @@ module mxu_tb_status
       if (core_edge > last_late) begin
         episodes[open].late_known = 1;
         episodes[open].accept_late = $realtime + (late_uncertain ? 4 : 0) * core_period();
+        episodes[open].late_edge = core_edge + (late_uncertain ? 4 : 0);
         late_uncertain = 0;
         if (accept_entry >= 0 && shown_edge(fab_upto(episodes[open].accept_late + core_period()))
                                  > history[accept_entry].deadline)
@@ -333,7 +342,7 @@ module mxu_tb_status
           history[episodes[open].entry].latest = episodes[open].accept_late + core_period();
       end
     end
-    if (running && busy_from == core_edge - 1) begin
+    if (running && core_edge == accept_fields_edge(busy_from)) begin
       change(status_accept(latest()), $realtime);
       accept_entry = history.size() - 1;
       if (open >= 0 && episodes[open].accepted && episodes[open].entry < 0) begin
@@ -410,8 +419,11 @@ module mxu_tb_status
     pulse.core_last = NEVER;
     pulse.fab_last = NEVER;
     pulses.push_back(pulse);
-    foreach (episodes[i])
+    foreach (episodes[i]) begin
       episodes[i].reset_since = 1;
+      if (pending_reset_edge(fab_upto($realtime)) < episodes[i].reset_low)
+        episodes[i].reset_low = pending_reset_edge(fab_upto($realtime));
+    end
   endfunction
 
   // changes not yet shown when the pin fell are shown 12 fabric edges after both halves leave reset
@@ -499,10 +511,12 @@ module mxu_tb_status
       episode.accepted = 0;
       episode.uncertain = 0;
       episode.late_known = 0;
+      episode.accept_edge = NEVER;
+      episode.late_edge = NEVER;
       episode.cleared = NEVER;
+      episode.reset_low = NEVER;
       episode.reset_since = 0;
       episode.seen_low = 0;
-      episode.missed = 0;
       episode.high_until = 0;
       episode.entry = -1;
 
@@ -517,6 +531,11 @@ module mxu_tb_status
       foreach (pulses[i])
         if (pulses[i].core_first <= core_edge + 1 && pulses[i].fab_first > fab_edge && pulses[i].fab_first < episode.cleared)
           episode.cleared = pulses[i].fab_first;
+
+      // a reset that holds the start handshake after the write clears PENDING whether or not the core accepted
+      foreach (pulses[i])
+        if (pulses[i].fab_first > fab_edge && pulses[i].fab_first < episode.reset_low)
+          episode.reset_low = pulses[i].fab_first;
       episodes.push_back(episode);
     end
 
@@ -542,6 +561,7 @@ module mxu_tb_status
     register = (address - STATUS) / 4;
     if (register == 0) begin
       status_bracketed = sampled - last_status_read <= 4;
+      status_adjacent = sampled - last_status_read == 1;
       last_status_read = sampled;
     end
     if (address == STATUS && data[15:3] != 0 || address == FAULT_COUNT && data[31:16] != 0
@@ -660,6 +680,12 @@ module mxu_tb_status
         fail($sformatf("STATUS read at fabric edge %0d: PENDING high after a reset discarded the start", sampled));
       return;
     end
+    if (episodes[index].reset_low <= sampled) begin
+      if (pending)
+        fail($sformatf("STATUS read at fabric edge %0d: PENDING high, a reset having held the start handshake from edge %0d",
+                       sampled, episodes[index].reset_low));
+      return;
+    end
 
     // open until the acceptance edge
     if (!episodes[index].accepted || moment <= episodes[index].accept_early) begin
@@ -669,51 +695,79 @@ module mxu_tb_status
       return;
     end
 
-    // low within 12 fabric cycles of the acceptance, and once STATUS shows the accepted pass
-    deadline = episodes[index].late_known ? shown_edge(fab_upto(episodes[index].accept_late)) : NEVER;
+    // low from the twelfth fabric edge after edge A+1, and only once STATUS shows the accepted pass
+    deadline = pending_deadline(episodes[index]);
     if (pending) begin
       episodes[index].high_until = moment;
       if (episodes[index].seen_low)
         fail($sformatf("STATUS read at fabric edge %0d: PENDING high again with no START written", sampled));
-      else if (deadline != NEVER && sampled >= deadline + STATUS_LATENCY)
-        fail($sformatf("STATUS read at fabric edge %0d: PENDING still high %0.1f fabric cycles after the acceptance",
-                       sampled, (moment - episodes[index].accept_early) / FAB_PERIOD_NS));
-      else if (sampled >= deadline && !episodes[index].missed) begin
-        episodes[index].missed = 1;
-        misses++;
-      end
+      else if (sampled >= deadline)
+        fail($sformatf("STATUS read at fabric edge %0d: PENDING still high %0d fabric edges after edge A+1 (%0.1f fabric cycles), acceptance at %0.3f ns",
+                       sampled, sampled - fab_upto(core_time(accept_fields_edge(episodes[index].late_edge))),
+                       (moment - core_time(accept_fields_edge(episodes[index].late_edge))) / FAB_PERIOD_NS,
+                       episodes[index].accept_late));
       return;
     end
     if (!episodes[index].seen_low) begin
       episodes[index].seen_low = 1;
-      cycles = (moment - episodes[index].accept_early) / FAB_PERIOD_NS;
-      if (status_bracketed && !episodes[index].reset_since)
-        measure(FIELD_PENDING, cycles, episodes[index].late_known ? pending_floor(episodes[index]) : 0);
-      if (episodes[index].missed)
-        $display("BENCH MISS pending latency %0.1f fabric cycles, acceptance at %0.3f ns, first low read at %0.3f ns",
-                 cycles, episodes[index].accept_early, moment);
+      if (status_bracketed && !episodes[index].reset_since) begin
+        if (episodes[index].late_known && episodes[index].late_edge == episodes[index].accept_edge) begin
+          cycles = (moment - core_time(accept_fields_edge(episodes[index].accept_edge))) / FAB_PERIOD_NS;
+          measure(FIELD_PENDING, cycles, pending_floor(episodes[index]));
+          if (status_adjacent) begin
+            pending_exact_samples++;
+            if (cycles > pending_exact)
+              pending_exact = cycles;
+          end
+        end else begin
+          pending_untimed++;
+        end
+      end
     end
     if (!episodes[index].reset_since)
       needed = episodes[index].accept_number;
   endfunction
 
-  // PENDING fell after the acceptance and after the last read that showed it high
+  // time of a core edge that has been simulated
+  function automatic realtime core_time(int edge_number);
+    if (edge_number < 1 || edge_number > core_times.size())
+      return UNKNOWN;
+    return core_times[edge_number - 1];
+  endfunction
+
+  // fabric edge from which every read shows PENDING low, once the latest acceptance edge has passed
+  function automatic int pending_deadline(episode_t episode);
+    int fields;
+    if (!episode.late_known)
+      return NEVER;
+    fields = accept_fields_edge(episode.late_edge);
+    if (fields > core_times.size())
+      return NEVER;
+    return pending_low_edge(fab_upto(core_times[fields - 1]));
+  endfunction
+
+  // PENDING fell after edge A+1 and after the last read that showed it high
   function automatic real pending_floor(episode_t episode);
+    realtime fields;
     realtime after;
-    after = episode.high_until > episode.accept_late ? episode.high_until : episode.accept_late;
+    fields = core_time(accept_fields_edge(episode.late_edge));
+    after = episode.high_until > fields ? episode.high_until : fields;
     if (fab_upto(after) >= fab_times.size())
       return 0;
-    return (fab_times[fab_upto(after)] - episode.accept_late) / FAB_PERIOD_NS;
+    return (fab_times[fab_upto(after)] - fields) / FAB_PERIOD_NS;
   endfunction
 
   function automatic void report();
     foreach (latency[f])
-      $display("FIGURE status_latency_%s_fab_cycles %0.1f", field_names[f], latency[f]);
+      $display("FIGURE status_latency_%s_fab_cycles %0.1f", field_names[f],
+               f == FIELD_PENDING ? pending_exact : latency[f]);
     foreach (latency[f])
       $display("status latency %s: %0d changes timed, the largest between %0.1f and %0.1f fabric cycles", field_names[f],
                latency_samples[f], latency_floor[f], latency[f]);
-    $display("status reads checked %0d, pending misses %0d, unpredicted starts %0d, START writes ending in a reset %0d",
-             reads_checked, misses, blind_cases, void_starts);
+    $display("status latency pending from edge A+1: %0d falls between STATUS reads at consecutive edges, the largest %0.1f fabric cycles",
+             pending_exact_samples, pending_exact);
+    $display("status reads checked %0d, unpredicted starts %0d, START writes ending in a reset %0d, PENDING falls untimed for an uncertain acceptance %0d",
+             reads_checked, blind_cases, void_starts, pending_untimed);
   endfunction
 
 endmodule

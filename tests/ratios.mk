@@ -1,8 +1,8 @@
-# the locked testbench at two more core periods, on the sources and on the grade's synthesized netlists
+# the locked testbench at three core periods, on the sources and on the synthesized and final netlists
 # at the grade's 833.33 ps the fabric clock (1.66667 ns) is almost exactly two core periods, so the crossing runs walk
 # through almost no phases, which 888.89 ps (a ratio of 15/8) and 784.31 ps (17/8) restore
 RATIOS = $(BUILD)/ratios
-RATIO_NAMES = 15_8 17_8
+RATIO_NAMES = 2_1 15_8 17_8
 RATIO_PERIOD_2_1 = 0.83333
 RATIO_PERIOD_15_8 = 0.88889
 RATIO_PERIOD_17_8 = 0.78431
@@ -17,9 +17,10 @@ RATIO_RUNS := $(shell $(bench_runs) | cut -d ' ' -f 1)
 
 RATIO_BENCH_FILES := $(call bench_files,$(TOP_DESIGN))
 RATIO_MODELS := $(wildcard model/sram/*.sv) tests/scan/clock_gate_cell.sv
-# on the sources, checks bound to the start and status handshakes, whose names no netlist keeps
-RATIO_RTL_FILES := $(TOP_RTL) $(RATIO_MODELS) $(RATIO_BENCH_FILES) tb/mxu_tb_start_copy.sv \
-	tb/mxu_tb_status_handshake.sv
+# on the sources, checks bound to the start and status handshakes and to the status snapshot, whose names no
+# netlist keeps
+RATIO_BOUND_FILES = tb/mxu_tb_start_copy.sv tb/mxu_tb_status_handshake.sv tb/mxu_tb_snapshot_hold.sv
+RATIO_RTL_FILES := $(TOP_RTL) $(RATIO_MODELS) $(RATIO_BENCH_FILES) $(RATIO_BOUND_FILES)
 
 # the tile is a black box in the top's netlist, and the bench's model reads the sources' package
 RATIO_NETLIST_FILES := $(SCAN)/cells.v $(RATIO_MODELS) $(filter %_pkg.sv,$(TOP_RTL)) $(TILE)/synth.v $(TOP)/synth.v \
@@ -27,12 +28,15 @@ RATIO_NETLIST_FILES := $(SCAN)/cells.v $(RATIO_MODELS) $(filter %_pkg.sv,$(TOP_R
 RATIO_FINAL_FILES := $(SCAN)/cells.v $(RATIO_MODELS) $(filter %_pkg.sv,$(TOP_RTL)) $(TILE)/final.v $(TOP)/final.v \
 	$(RATIO_BENCH_FILES)
 
-# the sources and synthesized netlists in CI; the final netlists of both levels, and the sources at the grade's own
-# period, in the sign-off run beside sign-off's own runs at that period
-.PHONY: crossing-ratios crossing-ratios-final status-latency test-crossing-ratios
-crossing-ratios: $(foreach level,rtl netlist,$(foreach ratio,$(RATIO_NAMES),$(foreach run,$(RATIO_RUNS), \
-	$(RATIOS)/$(level)/$(ratio)/$(run).pass)))
-crossing-ratios-final: $(foreach ratio,$(RATIO_NAMES),$(foreach run,$(RATIO_RUNS),$(RATIOS)/final/$(ratio)/$(run).pass))
+# the sources and synthesized netlists in CI, the sources apart, since they need no synthesis; the final netlists of
+# both levels in the sign-off run
+.PHONY: crossing-ratios crossing-ratios-rtl crossing-ratios-netlist crossing-ratios-final status-latency \
+	test-status-latency test-crossing-ratios test-crossing-ratios-rtl test-crossing-ratios-netlist
+crossing-ratios: crossing-ratios-rtl crossing-ratios-netlist
+ratio_passes = $(foreach ratio,$(RATIO_NAMES),$(foreach run,$(RATIO_RUNS),$(RATIOS)/$(1)/$(ratio)/$(run).pass))
+crossing-ratios-rtl: $(call ratio_passes,rtl)
+crossing-ratios-netlist: $(call ratio_passes,netlist)
+crossing-ratios-final: $(call ratio_passes,final)
 
 $(RATIOS)/rtl/files.f: $(addprefix $(SOURCE)/,$(RATIO_RTL_FILES))
 	mkdir -p $(@D)
@@ -48,19 +52,14 @@ $(RATIOS)/final/files.f: $(addprefix $(SOURCE)/,$(filter-out $(SCAN)/% $(TILE)/%
 	mkdir -p $(@D)
 	printf '%s\n' $(RATIO_FINAL_FILES) > $@
 
-# every run at each ratio, as RATIO/NAME; the sources also at the grade's own period for the status latency
+# the runs "NAME PLUSARGS" of $(1) at each ratio of $(2), as RATIO/NAME
+ratio_runs = ( $(foreach ratio,$(2),sed 's|^\([^ ]*\)\(.*\)$$|$(ratio)/\1\2 +period_ns=$(RATIO_PERIOD_$(ratio))|' $(1);) )
+
+# every run of the design file at each ratio, the runs that it adds included without a change here
 $(RATIOS)/%/runs.txt: $(SOURCE)/$(TOP_DESIGN) $(SOURCE)/tests/ratios.mk
 	mkdir -p $(@D)
 	$(bench_runs) > $(@D)/bench_runs.txt
-	( $(foreach ratio,$(RATIO_NAMES),sed 's|^\([^ ]*\)\(.*\)$$|$(ratio)/\1\2 +period_ns=$(RATIO_PERIOD_$(ratio))|' $(@D)/bench_runs.txt;) ) > $@
-
-$(RATIOS)/rtl_2_1/runs.txt: $(SOURCE)/$(TOP_DESIGN) $(SOURCE)/tests/ratios.mk
-	mkdir -p $(@D)
-	$(bench_runs) | sed 's|^\([^ ]*\)\(.*\)$$|2_1/\1\2 +period_ns=$(RATIO_PERIOD_2_1)|' > $@
-
-$(RATIOS)/rtl_2_1/files.f: $(RATIOS)/rtl/files.f
-	mkdir -p $(@D)
-	cp $< $@
+	$(call ratio_runs,$(@D)/bench_runs.txt,$(RATIO_NAMES)) > $@
 
 # one compile of each level for all its runs; a run without an exit code, such as one of a compile that failed,
 # stops here
@@ -90,17 +89,12 @@ $(RATIOS)/final/%.pass: $(RATIOS)/final/runs.done
 	$(call ratio_verdict,$(RATIOS)/final/logs/$*)
 	touch $@
 
-$(RATIOS)/rtl_2_1/%.pass: $(RATIOS)/rtl_2_1/runs.done
-	mkdir -p $(@D)
-	$(call ratio_verdict,$(RATIOS)/rtl_2_1/logs/$*)
-	touch $@
-
-# the status latency at the three periods on the sources and at two on the final netlists: the largest of each
-# field, from the runs' figure lines, and every miss of the specification's 12 fabric cycles, which fails
-# LEVEL/RATIO/NAME's log
+# the status latency of every run of the three levels, LEVEL/RATIO/NAME: the largest of each field, from the runs'
+# figure lines; a run that did not pass, such as one with a PENDING later than the specification's 12 fabric cycles,
+# fails the summary
 ratio_log = $(RATIOS)/$(firstword $(subst /, ,$(1)))/logs/$(patsubst $(firstword $(subst /, ,$(1)))/%,%,$(1)).log
-STATUS_LATENCY_RUNS = $(foreach run,$(RATIO_RUNS),rtl_2_1/2_1/$(run) \
-	$(foreach level,rtl final,$(foreach ratio,$(RATIO_NAMES),$(level)/$(ratio)/$(run))))
+STATUS_LATENCY_RUNS = $(foreach level,rtl netlist final,$(foreach ratio,$(RATIO_NAMES),$(foreach run,$(RATIO_RUNS), \
+	$(level)/$(ratio)/$(run))))
 status-latency: $(RATIOS)/status_latency.txt
 $(RATIOS)/status_latency.txt: $(SOURCE)/tests/status_latency.py $(STATUS_LATENCY_RUNS:%=$(RATIOS)/%.pass)
 	python3 tests/status_latency.py $(foreach run,$(STATUS_LATENCY_RUNS),$(call ratio_log,$(run))) \
@@ -108,10 +102,11 @@ $(RATIOS)/status_latency.txt: $(SOURCE)/tests/status_latency.py $(STATUS_LATENCY
 	mv $@.part $@
 	cat $@
 
-# the latency summary passes a run without a miss, and fails one whose figures are gone
+# the latency summary passes a run without a miss, and fails one whose figures are gone and the runs of the old
+# PENDING term
 STATUS_LATENCY_CLEAN = rtl/logs/17_8/test_workload.seed_2.log
-.PHONY: test-status-latency
-test-status-latency: $(RATIOS)/status_latency_clean.pass $(RATIOS)/status_latency_no_figure.fail
+test-status-latency: $(RATIOS)/status_latency_clean.pass $(RATIOS)/status_latency_no_figure.fail \
+	$(RATIOS)/status_latency_old_term.fail
 $(RATIOS)/status_latency_clean.pass: $(SOURCE)/tests/status_latency.py $(RATIOS)/rtl/17_8/test_workload.seed_2.pass
 	python3 tests/status_latency.py $(RATIOS)/$(STATUS_LATENCY_CLEAN) > $(basename $@).log || { cat $(basename $@).log; exit 1; }
 	touch $@
@@ -124,21 +119,40 @@ $(RATIOS)/status_latency_no_figure.fail: $(SOURCE)/tests/status_latency.py $(RAT
 	echo 'the summary fails a run without figures, as it must'
 	touch $@
 
-# handshake mutants, each a copy of one source or of the top's netlist edited by its case, on which the self-test
-# run must fail at each ratio named with the line given
+# the summary fails the old term's runs on their late PENDING reads, which the bench failed on its PENDING line alone
+OLD_TERM = $(RATIOS)/rtl_mutants/pending_old_term
+old_term_logs = $$(cut -d ' ' -f 1 $(OLD_TERM)/runs.txt | sed 's|.*|$(OLD_TERM)/logs/&.log|')
+$(RATIOS)/status_latency_old_term.fail: $(SOURCE)/tests/status_latency.py $(OLD_TERM)/mutant.fail
+	! python3 tests/status_latency.py $(old_term_logs) > $(basename $@).log
+	grep -E '^PENDING misses of 12 fabric cycles: [1-9]' $(basename $@).log
+	grep -m 3 -E '^FAIL .*: PENDING late, [0-9.]+ fabric cycles' $(basename $@).log
+	! grep '^FAIL ' $(basename $@).log | grep -v -E ': the run did not end in BENCH PASS$$|: PENDING late, |: status latency of pending [0-9.]+ fabric cycles, over 12$$|^FAIL and [0-9]+ more$$'
+	! grep -h '^BENCH FAIL' $(old_term_logs) | grep -v -E '$(PENDING_FAILURE)|^BENCH FAIL [0-9]+ errors$$'
+	! grep -h 'assertion failed' $(old_term_logs)
+	echo 'the summary fails the runs of the old PENDING term, as it must'
+	touch $@
+
+# handshake mutants, each a copy of sources or of the top's netlist edited by its case, on which the bench must fail
+# at each ratio named with the line given; RATIO_MUTANT_RUN unless the mutant names its runs
 RATIO_MUTANT_RUN = test_inject.seed_8
 RATIO_RTL_MUTANTS = ratio_start_acknowledge_pulse ratio_status_crossing_slow ratio_status_acknowledge_pulse \
-	status_acknowledge_seven start_accept_reset
+	status_acknowledge_seven start_accept_reset snapshot_load_inverted pending_old_term
 RATIO_NETLIST_MUTANTS = ratio_netlist_start_acknowledge_pulse ratio_netlist_status_crossing_slow \
 	ratio_netlist_status_acknowledge_pulse
 
-test-crossing-ratios: $(foreach mutant,$(RATIO_RTL_MUTANTS),$(RATIOS)/rtl_mutants/$(mutant)/mutant.fail) \
-	$(foreach mutant,$(RATIO_NETLIST_MUTANTS),$(RATIOS)/netlist_mutants/$(mutant)/mutant.fail)
+test-crossing-ratios: test-crossing-ratios-rtl test-crossing-ratios-netlist
+test-crossing-ratios-rtl: $(foreach mutant,$(RATIO_RTL_MUTANTS),$(RATIOS)/rtl_mutants/$(mutant)/mutant.fail)
+test-crossing-ratios-netlist: $(foreach mutant,$(RATIO_NETLIST_MUTANTS),$(RATIOS)/netlist_mutants/$(mutant)/mutant.fail)
 
+# the bench's failure of a PENDING later than the specification's 12 fabric cycles from edge A+1
+PENDING_FAILURE = status: STATUS read at fabric edge [0-9]+: PENDING still high [0-9]+ fabric edges after edge A\+1
+
+# the four-phase start handshake withdraws the request on the synchronized pulse, if the fabric side sees it at all,
+# and PENDING then waits for an acknowledge that has already fallen
 RATIO_SOURCE_ratio_start_acknowledge_pulse = rtl/mxu_host_start.sv
 RATIO_MUTANT_RUNS_ratio_start_acknowledge_pulse = test_normal.seed_1 test_inject.seed_8
 RATIO_FAILS_ratio_start_acknowledge_pulse = 2_1 15_8 17_8
-RATIO_FAILURE_ratio_start_acknowledge_pulse = status: read of 008 .*which the core side has not held
+RATIO_FAILURE_ratio_start_acknowledge_pulse = status: STATUS read .*PENDING still high
 
 # the status crossing slowed by two fabric and five core stages, the specification's 12 fabric cycles missed
 RATIO_SOURCE_ratio_status_crossing_slow = rtl/mxu_host_status.sv
@@ -166,17 +180,32 @@ RATIO_MUTANT_RUNS_start_accept_reset = test_resets.seed_6 test_inject.seed_8 tes
 RATIO_FAILS_start_accept_reset = 2_1 15_8 17_8
 RATIO_FAILURE_LINE_start_accept_reset = mxu_tb_start_copy.sv:[0-9]+: .*assertion failed
 
-# the same changes in the top's netlist
+# the status snapshot loading while the request is high gives the fabric side's copy a fresher value that no port
+# can tell from a correct one in a run without delays, so the check bound to the snapshot catches it
+RATIO_SOURCE_snapshot_load_inverted = rtl/mxu_host_status.sv
+RATIO_MUTANT_RUNS_snapshot_load_inverted = test_normal.seed_1 test_inject.seed_8
+RATIO_FAILS_snapshot_load_inverted = 2_1 15_8 17_8
+RATIO_FAILURE_LINE_snapshot_load_inverted = mxu_tb_snapshot_hold.sv:[0-9]+: .*assertion failed
+
+# the old PENDING term: the host of release 1.3.1, whose core holds its start acknowledge until a status transfer has
+# carried the pass, in every run; its sources lack the snapshot's mark, so the check bound to it is left out
+RATIO_OLD_TERM_SOURCES = rtl/mxu_host.sv rtl/mxu_host_start.sv rtl/mxu_host_status.sv
+RATIO_MUTANT_RUNS_pending_old_term = $(RATIO_RUNS)
+RATIO_FAILS_pending_old_term = 2_1 15_8 17_8
+RATIO_FAILURE_pending_old_term = $(PENDING_FAILURE)
+
+# the same changes in the top's netlist, which keeps no name that a check could be bound to, so the status
+# acknowledge pulse is seen only at 17/8, where the status handshake stalls and PENDING stays high
 RATIO_MUTANT_RUNS_ratio_netlist_start_acknowledge_pulse = $(RATIO_MUTANT_RUNS_ratio_start_acknowledge_pulse)
-RATIO_FAILS_ratio_netlist_start_acknowledge_pulse = 15_8 17_8
+RATIO_FAILS_ratio_netlist_start_acknowledge_pulse = 2_1 15_8 17_8
 RATIO_FAILURE_ratio_netlist_start_acknowledge_pulse = $(RATIO_FAILURE_ratio_start_acknowledge_pulse)
 
 RATIO_MUTANT_RUNS_ratio_netlist_status_crossing_slow = $(RATIO_MUTANT_RUNS_ratio_status_crossing_slow)
-RATIO_FAILS_ratio_netlist_status_crossing_slow = 15_8 17_8
+RATIO_FAILS_ratio_netlist_status_crossing_slow = 2_1 15_8 17_8
 RATIO_FAILURE_ratio_netlist_status_crossing_slow = $(RATIO_FAILURE_ratio_status_crossing_slow)
 
 RATIO_FAILS_ratio_netlist_status_acknowledge_pulse = 17_8
-RATIO_FAILURE_ratio_netlist_status_acknowledge_pulse = .
+RATIO_FAILURE_ratio_netlist_status_acknowledge_pulse = status: STATUS read .*PENDING still high
 
 # the mutant's copy in place of its original in the level's list, which must change
 define ratio_mutant_files
@@ -191,6 +220,18 @@ $(RATIOS)/rtl_mutants/%/files.f: $(RATIOS)/rtl/files.f $(SOURCE)/tests/cases/%.s
 	sed -f tests/cases/$*.sed $(RATIO_SOURCE_$*) > $(@D)/$(notdir $(RATIO_SOURCE_$*))
 	$(call ratio_mutant_files,$(RATIO_SOURCE_$*),$<)
 
+# release 1.3.1's host in place of the sources', each file of it changed, and the list without the snapshot's check
+$(OLD_TERM)/files.f: $(RATIOS)/rtl/files.f $(SOURCE)/tests/cases/pending_old_term.patch \
+		$(addprefix $(SOURCE)/,$(RATIO_OLD_TERM_SOURCES))
+	rm -rf $(@D)/rtl
+	mkdir -p $(@D)/rtl
+	cp $(RATIO_OLD_TERM_SOURCES) $(@D)/rtl/
+	patch -s -p1 -d $(@D) < tests/cases/pending_old_term.patch
+	sed $(foreach file,$(RATIO_OLD_TERM_SOURCES),-e 's|^$(file)$$|$(@D)/$(file)|') -e '\|^tb/mxu_tb_snapshot_hold.sv$$|d' \
+		$< > $@
+	$(foreach file,$(RATIO_OLD_TERM_SOURCES),! cmp -s $(file) $(@D)/$(file) && grep -q -x -F '$(@D)/$(file)' $@ &&) true
+	! grep -q -x -F tb/mxu_tb_snapshot_hold.sv $@
+
 $(RATIOS)/netlist_mutants/%/files.f: $(RATIOS)/netlist/files.f $(SOURCE)/tests/cases/%.py
 	mkdir -p $(@D)
 	python3 tests/cases/$*.py $(TOP)/synth.v $(@D)/synth.v
@@ -200,8 +241,7 @@ $(RATIOS)/netlist_mutants/%/files.f: $(RATIOS)/netlist/files.f $(SOURCE)/tests/c
 define ratio_mutant_runs
 	mkdir -p $(@D)
 	$(bench_runs) | grep $(foreach run,$(or $(RATIO_MUTANT_RUNS_$*),$(RATIO_MUTANT_RUN)),-e '^$(run) ') > $(@D)/bench_runs.txt
-	( $(foreach ratio,$(RATIO_FAILS_$*),sed 's|^\([^ ]*\)\(.*\)$$|$(ratio)/\1\2 +period_ns=$(RATIO_PERIOD_$(ratio))|' \
-		$(@D)/bench_runs.txt;) ) > $@
+	$(call ratio_runs,$(@D)/bench_runs.txt,$(RATIO_FAILS_$*)) > $@
 endef
 
 $(RATIOS)/rtl_mutants/%/runs.txt: $(SOURCE)/$(TOP_DESIGN) $(SOURCE)/tests/ratios.mk
@@ -231,9 +271,10 @@ run_proof = rm -rf $(@D) && mkdir -p $(@D) && sed -e 's|@PROOFS@|$(abspath tests
 	&& cd $(@D) && sby -f -d work $(1).sby > sby.log 2>&1
 
 .PHONY: proofs test-proofs proof-stall-after-scale-write
-proofs: $(PROOFS)/column_beat_unread/proof.pass $(PROOFS)/start_accept_reset/proof.pass
-test-proofs: $(PROOFS)/column_beat_unread_bad/proof.fail $(PROOFS)/start_accept_reset_bad/proof.fail \
-	$(PROOFS)/stall_after_scale_write_bad/proof.fail
+proofs: $(foreach proof,column_beat_unread start_accept_reset report_loaded start_ready_hold group_bound, \
+	$(PROOFS)/$(proof)/proof.pass)
+test-proofs: $(foreach proof,column_beat_unread start_accept_reset stall_after_scale_write report_loaded start_ready_hold \
+	group_bound,$(PROOFS)/$(proof)_bad/proof.fail)
 
 # the checker's column_beat is never read while it holds its reset value, so the mutant of that value is
 # equivalent outside scan; the bad input drops column_valid's reset
@@ -268,6 +309,57 @@ $(PROOFS)/start_accept_reset_bad/proof.fail: $(addprefix $(SOURCE)/,$(PROOF_FILE
 		> $(PROOFS)/mutants/start_acknowledge_pulse/mxu_host_start.sv
 	! ( $(call run_proof,start_accept_reset,rtl,$(PROOFS)/mutants/start_acknowledge_pulse/mxu_host_start.sv) )
 	grep 'failed assertion' $(@D)/sby.log
+	touch $@
+
+# the drawn mutant of report_pending's clear term changes the flag only between edges that read it, since a start
+# never meets the mark of the last pass's snapshot (report_loaded) while the sequencer holds start_ready low for as
+# long as start_ready_hold shows
+$(PROOFS)/report_loaded/proof.pass: $(addprefix $(SOURCE)/,$(PROOF_FILES) $(TOP_RTL))
+	$(call run_proof,report_loaded,rtl) || { tail -5 $(@D)/sby.log; exit 1; }
+	touch $@
+
+# the bad input holds the start pulse high, so that it meets the mark of its own pass's snapshot
+$(PROOFS)/report_loaded_bad/proof.fail: $(addprefix $(SOURCE)/,$(PROOF_FILES) $(TOP_RTL))
+	rm -rf $(PROOFS)/mutants/start_held
+	mkdir -p $(PROOFS)/mutants/start_held
+	cp rtl/*.sv $(PROOFS)/mutants/start_held/
+	sed -i 's/^      start <= accept;$$/      start <= accept | start;/' $(PROOFS)/mutants/start_held/mxu_host_start.sv
+	! cmp -s rtl/mxu_host_start.sv $(PROOFS)/mutants/start_held/mxu_host_start.sv
+	! ( $(call run_proof,report_loaded,$(PROOFS)/mutants/start_held) )
+	grep -E 'failed assertion .* step [0-9]+$$' $(@D)/sby.log
+	touch $@
+
+$(PROOFS)/start_ready_hold/proof.pass: $(addprefix $(SOURCE)/,$(PROOF_FILES) $(TOP_RTL))
+	$(call run_proof,start_ready_hold,rtl) || { tail -5 $(@D)/sby.log; exit 1; }
+	touch $@
+
+# the bad input takes start_ready from the registered busy, which is still low at the edge after a start
+$(PROOFS)/start_ready_hold_bad/proof.fail: $(addprefix $(SOURCE)/,$(PROOF_FILES) $(TOP_RTL))
+	rm -rf $(PROOFS)/mutants/start_ready_late
+	mkdir -p $(PROOFS)/mutants/start_ready_late
+	cp rtl/*.sv $(PROOFS)/mutants/start_ready_late/
+	sed -i 's/^      start_ready <= ~busy_next & load_empty_next;$$/      start_ready <= ~busy \& load_empty_next;/' \
+		$(PROOFS)/mutants/start_ready_late/mxu_seq.sv
+	! cmp -s rtl/mxu_seq.sv $(PROOFS)/mutants/start_ready_late/mxu_seq.sv
+	! ( $(call run_proof,start_ready_hold,$(PROOFS)/mutants/start_ready_late) )
+	grep -E 'failed assertion .* step [0-9]+$$' $(@D)/sby.log
+	touch $@
+
+# a group number that the checker logs is at most 264, and a pass's fault count at most 269, so the drawn mutants
+# of bit 15 of the checker's head group and bit 14 of the fault count are equivalent; the bad input counts a group
+# at every edge at which a stall holds the last sum
+$(PROOFS)/group_bound/proof.pass: $(addprefix $(SOURCE)/,$(PROOF_FILES) $(TOP_RTL))
+	$(call run_proof,group_bound,rtl) || { tail -5 $(@D)/sby.log; exit 1; }
+	touch $@
+
+$(PROOFS)/group_bound_bad/proof.fail: $(addprefix $(SOURCE)/,$(PROOF_FILES) $(TOP_RTL))
+	rm -rf $(PROOFS)/mutants/push_in_stall
+	mkdir -p $(PROOFS)/mutants/push_in_stall
+	cp rtl/*.sv $(PROOFS)/mutants/push_in_stall/
+	sed -i 's/^  assign push = sum_done & ~stall;$$/  assign push = sum_done;/' $(PROOFS)/mutants/push_in_stall/mxu_predictor.sv
+	! cmp -s rtl/mxu_predictor.sv $(PROOFS)/mutants/push_in_stall/mxu_predictor.sv
+	! ( $(call run_proof,group_bound,$(PROOFS)/mutants/push_in_stall) )
+	grep -E 'failed assertion .* step [0-9]+$$' $(@D)/sby.log
 	touch $@
 
 # no_stall_after_scale_write on the top's sources, which would show the tile's survivor equivalent; it was not

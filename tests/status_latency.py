@@ -11,6 +11,10 @@ import sys
 
 FIGURE = re.compile(r'^FIGURE status_latency_(\w+)_fab_cycles (\S+)$')
 MISS = re.compile(r'^BENCH MISS (\w+) latency ([0-9.]+) fabric cycles, acceptance at ([0-9.]+) ns')
+# the bench fails a read that still shows PENDING from the twelfth fabric edge after edge A+1 on
+LATE = re.compile(r'^BENCH FAIL +\d+ status: STATUS read at fabric edge \d+: PENDING still high \d+ fabric edges after edge '
+                  r'A\+1 \(([0-9.]+) fabric cycles\), acceptance at ([0-9.]+) ns$')
+LIMIT = 12.0
 
 
 def main(paths):
@@ -34,6 +38,10 @@ def main(paths):
                 if match.group(1) not in fields:
                     fields.append(match.group(1))
                 continue
+            match = LATE.match(line)
+            if match:
+                misses.append((float(match.group(1)), match.group(2)))
+                continue
             if line.startswith('BENCH MISS'):
                 match = MISS.match(line)
                 if not match:
@@ -42,8 +50,11 @@ def main(paths):
                 misses.append((float(match.group(2)), match.group(3)))
         if not figures:
             failures.append(f'{name}: no status latency figure')
+        for field, value in figures.items():
+            if value > LIMIT:
+                failures.append(f'{name}: status latency of {field} {value:.1f} fabric cycles, over {LIMIT:g}')
         for latency, time in misses:
-            failures.append(f'{name}: PENDING fell {latency} fabric cycles after the acceptance at {time} ns')
+            failures.append(f'{name}: PENDING late, {latency} fabric cycles, acceptance at {time} ns')
         rows.append((name, figures, misses))
 
     print('run', *fields, 'misses', 'largest_miss', sep='\t')
