@@ -19,10 +19,10 @@ TILE_RTL = $(call design_files,$(TILE_DESIGN))
 TOP_RTL = $(call design_files,$(TOP_DESIGN))
 # the levels of the 1.2 GHz grade, each in a folder of its level's name
 TILE = $(BUILD)/mxu_tile_1200
-TOP = $(BUILD)/mxu_1200
+TOP = $(BUILD)/mxu_wide_1200
 ECO = $(BUILD)/mxu_eco
 METAL = $(BUILD)/mxu_metal
-SRAMS = fakeram_256x128 fakeram_256x64 fakeram7_256x32
+SRAMS = fakeram7_256x256 fakeram_256x64 fakeram7_256x32
 SRAM_LIBS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(sram).lib)
 SRAM_LEFS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef)
 SRAM_VIEWS = $(foreach sram,$(SRAMS),$(BUILD)/sram/$(sram))
@@ -52,32 +52,35 @@ top-final: $(TOP)/final.odb $(TOP)/final.gds
 top-gds: $(TOP)/final.gds
 flat-timing: $(TOP)/flat_timing.SS.pass $(TOP)/flat_timing.FF.pass
 test-flat-timing: $(TOP)/flat_timing_stall_cut.fail $(TOP)/flat_timing_broadcast_late.fail $(TOP)/flat_timing_skew_spread.fail \
-	$(TOP)/flat_timing_weight_slow_read.fail $(TOP)/flat_timing_sram_hold.fail $(TOP)/flat_timing_spread_target.fail
+	$(TOP)/flat_timing_weight_slow_read.fail $(TOP)/flat_timing_sram_hold.fail $(TOP)/flat_timing_spread_target.fail \
+	$(TOP)/flat_timing_weight_tile_cut.fail
 check-floorplan: $(TILE)/floorplan.pass $(TOP)/floorplan.pass $(TOP)/floorplan_final.pass
 test-check-floorplan: $(TILE)/floorplan_north_pin.fail $(TILE)/floorplan_slvt_share.fail $(TOP)/floorplan_upright_south_tile.fail \
 	$(TOP)/floorplan_wide_channel.fail $(TOP)/floorplan_macro_power.fail $(TILE)/floorplan_low_utilization.fail \
 	$(TILE)/floorplan_square_tile.fail $(TILE)/floorplan_grid_on_m7.fail $(TILE)/floorplan_routing_layer.fail \
-	$(TILE)/floorplan_wide_tile.fail
+	$(TILE)/floorplan_wide_tile.fail $(TOP)/floorplan_turned_weight_sram.fail
 
 # the landing checks
 test:
 	tests/run.sh
 
-# release 1.3.2 at 1.2 GHz with its change in the sources: both levels rebuilt from their sources to the final
-# layout, the top on the views of the grade's tile (built from its commit), with the release 1.1 top whose abstract
-# the top keeps; the project's own checks and their bad inputs; then both levels judged, the tile first, since the
-# top's sign-off reads the tile's views and power, and the tile's power broken down from its run
+# the wide-memory derivative of release 1.3.2 at 1.2 GHz: the tile of release 1.3.1 and the top rebuilt from their
+# sources to the final layout, the top on the tile's own views, with the release 1.1 top whose abstract the top
+# keeps; the project's own checks and their bad inputs; then both levels judged, the tile first, since the top's
+# sign-off reads the tile's views and power, and the tile's power broken down from its run; last, the flow's
+# final slacks against sign-off's
 signoff:
-	rm -rf $(TILE) $(TOP) $(METAL) $(BUILD)/sram $(SCAN) $(BUILD)/ratios $(BUILD)/power $(BUILD)/proofs
-	$(MAKE) tile-final tile-equiv check-clock-gates grade-tile top-final release-1.1
+	rm -rf $(TILE) $(TOP) $(BUILD)/sram $(SCAN) $(BUILD)/ratios $(BUILD)/power $(BUILD)/proofs
+	$(MAKE) tile-final tile-equiv check-clock-gates top-final release-1.1
 	$(MAKE) check-insertion $(TILE)/clock_gates_final.pass flat-timing check-floorplan check-grid xcheck scan-shift \
-		crossing-ratios crossing-ratios-final proofs test-check-insertion \
+		check-tile-views check-pin-edges crossing-ratios crossing-ratios-final status-latency proofs test-check-insertion \
 		test-check-clock-gates test-flat-timing test-check-floorplan test-check-grid test-scan-shift test-handoff \
-		test-scan-reorder test-crossing-ratios status-latency test-status-latency test-proofs
+		test-scan-reorder test-crossing-ratios test-status-latency test-proofs test-check-tile-views test-check-pin-edges
 	tile=0; top=0; \
 	signoff run signoff/mxu_tile_1200.toml -D build=$(BUILD) -j $(THREADS) --out $(BUILD)/signoff/mxu_tile_1200 || tile=$$?; \
 	$(MAKE) power-breakdown test-power-breakdown tile-toggles test-tile-toggles || tile=$$?; \
-	signoff run signoff/mxu_1200.toml -D build=$(BUILD) -j $(THREADS) --out $(BUILD)/signoff/mxu_1200 || top=$$?; \
+	signoff run signoff/mxu_wide_1200.toml -D build=$(BUILD) -j $(THREADS) --out $(BUILD)/signoff/mxu_wide_1200 || top=$$?; \
+	$(MAKE) check-flow-slack test-check-flow-slack || top=$$?; \
 	[ $$tile -eq 0 ] && [ $$top -eq 0 ]
 
 # release 1.1 built from its commit in a worktree under the build folder: the start of the top's frozen
@@ -116,10 +119,22 @@ $(POWER_BENCH)/%:
 
 WORKLOAD_SOURCES = $(TOP_RTL) $(wildcard model/sram/*.sv) tests/scan/clock_gate_cell.sv
 
-POWER_TEST = $(BUILD)/power/tile_ports.vcd
-$(POWER_TEST): $(addprefix $(SOURCE)/,$(WORKLOAD_SOURCES) tests/power/tile_ports_dump.sv) $(POWER_BENCH_FILES)
+# the tile's power test runs on the sources of release 1.3.1 at 1.2 GHz, taken from its commit (that of release
+# 1.3.2, whose change lay in a patch), so that a later change of the top's sources moves no cell of the tile
+POWER_SOURCES_COMMIT = 615366b9fb30d73be6ca06bf10a47403d0730baf
+POWER_SOURCES = $(BUILD)/power/sources
+POWER_SOURCE_FILES = $(addprefix $(POWER_SOURCES)/,$(shell git show $(POWER_SOURCES_COMMIT):design.json \
+	| python3 -c 'import json, sys; print(" ".join(json.load(sys.stdin)["files"]))') \
+	model/sram/fakeram_256x128.sv model/sram/fakeram_256x64.sv model/sram/fakeram7_256x32.sv tests/scan/clock_gate_cell.sv)
+$(POWER_SOURCES)/%:
 	mkdir -p $(@D)
-	printf '%s\n' $(WORKLOAD_SOURCES) $(POWER_BENCH_FILES) tests/power/tile_ports_dump.sv > $(@D)/tile_ports.f
+	git show $(POWER_SOURCES_COMMIT):$* > $@.part
+	mv $@.part $@
+
+POWER_TEST = $(BUILD)/power/tile_ports.vcd
+$(POWER_TEST): $(POWER_SOURCE_FILES) $(SOURCE)/tests/power/tile_ports_dump.sv $(POWER_BENCH_FILES)
+	mkdir -p $(@D)
+	printf '%s\n' $(POWER_SOURCE_FILES) $(POWER_BENCH_FILES) tests/power/tile_ports_dump.sv > $(@D)/tile_ports.f
 	$(call simulate_dump,mxu_tb,$(@D)/tile_ports.f,tile_ports_dump,+test=workload +seed=2 +period_ns=0.83333 +dump_file=$@)
 	grep -q 'BENCH PASS' $(basename $@).log
 
@@ -306,22 +321,6 @@ $(BUILD)/sram/%.lib: $(SRAM_LIBS)
 	mkdir -p $(@D)
 	sed '1s/^library(\(.*\))/library(\1_$(subst .,,$(suffix $*)))/' $(PLATFORM_DIR)/lib/NLDM/$(basename $*).lib > $@
 
-# the grade's tile (run 49) built from the grade's release commit in a worktree under the build folder,
-# sharing release 1.1's build: the top is laid out on its views, as released, and then takes the revised
-# tile's layout, views and power, whose insertion delay make holds to this one's
-RELEASE_1_3_1200 = $(BUILD)/release-1.3-1200
-RELEASE_1_3_1200_COMMIT = 04a069b52ef09c353d046a52a990878b80374e4e
-GRADE_TILE = $(RELEASE_1_3_1200)/mxu_tile_1200
-.PHONY: grade-tile
-grade-tile: $(GRADE_TILE)/mxu_tile.lef
-
-$(GRADE_TILE)/mxu_tile.lef: $(RELEASE_1_1)/mxu_tile/final.def
-	git worktree prune
-	test -d $(RELEASE_1_3_1200)/src || git worktree add --detach $(RELEASE_1_3_1200)/src $(RELEASE_1_3_1200_COMMIT)
-	test "$$(git -C $(RELEASE_1_3_1200)/src rev-parse HEAD)" = $(RELEASE_1_3_1200_COMMIT) && git -C $(RELEASE_1_3_1200)/src diff --quiet HEAD
-	ln -sfn $(abspath $(RELEASE_1_1)) $(RELEASE_1_3_1200)/release-1.1
-	env -u MAKEFLAGS -u MFLAGS $(MAKE) -C $(RELEASE_1_3_1200)/src BUILD=$(abspath $(RELEASE_1_3_1200)) THREADS=$(THREADS) tile-final
-
 # top, with the tile as a hard macro by its views
 $(TOP)/%: export DESIGN_NAME = mxu
 $(TOP)/%: export SYNTH_DERATE =
@@ -343,10 +342,11 @@ $(TOP)/%: export PLACE_DENSITY = 0.60
 $(TOP)/%: export MIN_ROUTING_LAYER = M2
 $(TOP)/%: export MAX_ROUTING_LAYER = M7
 $(TOP)/%: export SCAN_CHAINS = core_clk 8 fab_clk 2
-$(TOP)/%: export ADDITIONAL_LEFS = $(SRAM_LEFS) $(GRADE_TILE)/mxu_tile.lef
+# every stage reads the tile that this checkout builds, whose views sign-off names for mxu_tile
+$(TOP)/%: export ADDITIONAL_LEFS = $(SRAM_LEFS) $(TILE)/mxu_tile.lef
 $(TOP)/%: export ADDITIONAL_LIBS =
 $(TOP)/%: export MACRO_VIEWS = $(SRAM_VIEWS)
-$(TOP)/%: export BLOCK_VIEWS = $(GRADE_TILE)/mxu_tile
+$(TOP)/%: export BLOCK_VIEWS = $(TILE)/mxu_tile
 $(TOP)/%: export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 $(TOP)/%: export CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_L
 $(TOP)/%: export CTS_MAX_SLEW = 50
@@ -369,7 +369,8 @@ $(TOP)/%: export SIGNAL_WIRE_LAYERS = M6 M7
 $(TOP)/%: export GDS_LEFS = $(SRAM_LEFS) $(TILE)/mxu_tile.lef
 $(TOP)/%: export GDS_BLOCKS = $(TILE)/final.gds
 # the top's own settings, which the tile does not have, so that the tile's settings stay as released
-$(TOP)/settings: LEVEL_SETTINGS = PLACE_KEEP_REPAIRS HOLD_MISSED_ONLY SPARE_CELLS SPARE_CENTRES PIN_PLACEMENT_DEF ROUTED_HOLD_MARGIN
+$(TOP)/settings: LEVEL_SETTINGS = PLACE_KEEP_REPAIRS HOLD_MISSED_ONLY SPARE_CELLS SPARE_CENTRES PIN_PLACEMENT_DEF ROUTED_HOLD_MARGIN \
+	READ_REGISTER_STRIP
 # hold margin of the routed layout, on sign-off's own extraction
 $(TOP)/%: export ROUTED_HOLD_MARGIN = 4
 # the pins of release 1.1, whose abstract the top keeps
@@ -378,14 +379,20 @@ $(TOP)/%: export PIN_PLACEMENT_DEF = $(RELEASE_1_1)/mxu_inject/final.def
 $(TOP)/%: export PLACE_KEEP_REPAIRS = 0.2
 # hold repair pads only the ends under its margin, which allows for what routing takes
 $(TOP)/%: export HOLD_MISSED_ONLY = 1
-# spare cells for metal-only changes, each cluster centred where release 1.2's placement put it (its
-# global placement's log, run 42)
+# the weight SRAMs' read registers are left to the placer (0), or held in a strip of this width (um) beside the
+# read outputs
+READ_REGISTER_STRIP ?= 0
+$(TOP)/%: export READ_REGISTER_STRIP := $(READ_REGISTER_STRIP)
+# spare cells for metal-only changes, each cluster centred on the median of its module's cells in this
+# global placement, since the wide weight SRAMs cover the places that release 1.2's placement gave two of them
 $(TOP)/%: export SPARE_CELLS = 1
-$(TOP)/%: export SPARE_CENTRES = checker {109.7 107.1} host {47.8 296.2} seq {52.5 280.6} out {104.7 226.8}
+$(TOP)/%: export SPARE_CENTRES =
 
-$(TOP)/synth.v: $(addprefix $(SOURCE)/,$(TOP_RTL)) $(SOURCE)/constraints/mxu.sdc $(SOURCE)/tools/synth.tcl $(GRADE_TILE)/mxu_tile.lef
+# the tile's view that synthesis reads is listed with its checksum beside the netlist
+$(TOP)/synth.v: $(addprefix $(SOURCE)/,$(TOP_RTL)) $(SOURCE)/constraints/mxu.sdc $(SOURCE)/tools/synth.tcl $(TILE)/mxu_tile.lef
 	mkdir -p $(TOP)/reports
-	$(call synthesize,mxu,$(TOP_RTL),constraints/mxu.sdc,$(SRAM_LIBS) $(GRADE_TILE)/mxu_tile.SS.lib,mxu_tile)
+	$(call synthesize,mxu,$(TOP_RTL),constraints/mxu.sdc,$(SRAM_LIBS) $(TILE)/mxu_tile.SS.lib,mxu_tile)
+	sha256sum $(TILE)/mxu_tile.SS.lib > $(TOP)/synth.views.txt
 
 $(TOP)/1_floorplan.odb: $(TOP)/synth.v $(TOP)/settings $(SOURCE)/flow/mxu.floorplan.tcl $(SOURCE)/flow/read_libraries.tcl \
 		$(SOURCE)/flow/released_pins.tcl \
@@ -411,10 +418,9 @@ $(TOP)/5_place.odb: $(TOP)/4_global_place.odb $(SOURCE)/flow/detail_place.tcl $(
 $(TOP)/10_routed.odb: $(TOP)/10_fill.odb $(SOURCE)/flow/final.tcl
 	CORNERS="SS FF" FINAL_OUTPUT=10_routed $(call layout_step,flow/final.tcl,placement routed route_violations setup hold limits)
 
-# sign-off reads the views of the tile that its configuration names, the revised tile's, whose abstract is the
-# grade tile's
+# sign-off's extraction of the routed top, with the tile's views that its configuration names
 $(TOP)/routed_signoff/parasitics/FF.spef: $(TOP)/10_routed.odb $(TILE)/mxu_tile.lef
-	signoff run signoff/mxu_1200.toml -D build=$(BUILD) -D stage=10_routed --only parasitics --out $(TOP)/routed_signoff \
+	signoff run signoff/mxu_wide_1200.toml -D build=$(BUILD) -D stage=10_routed --only parasitics --out $(TOP)/routed_signoff \
 		> $(TOP)/routed_signoff.log 2>&1 || { tail -5 $(TOP)/routed_signoff.log; exit 1; }
 
 $(TOP)/11_hold.odb: $(TOP)/10_routed.odb $(TOP)/routed_signoff/parasitics/FF.spef $(SOURCE)/flow/hold_eco.tcl \
@@ -509,6 +515,7 @@ FLAT_TIMING_FAILURE_broadcast_late = broadcast setup: slack -[0-9.]* ps
 FLAT_TIMING_FAILURE_skew_spread = skew: core_clk spread [0-9.]* ps over 100 ps
 FLAT_TIMING_FAILURE_weight_slow_read = weight setup: slack -[0-9.]* ps
 FLAT_TIMING_FAILURE_sram_hold = sram hold: slack -[0-9.]* ps
+FLAT_TIMING_FAILURE_weight_tile_cut = weight: u_wbuf_0.u_macro feeds 3 tiles, not 4; weight: u_tile_5 takes weights from 0 SRAMs
 
 # floorplan and scan targets of each placed level
 %/floorplan.pass: %/5_place.odb $(SOURCE)/flow/check_floorplan.tcl
@@ -524,10 +531,11 @@ $(TOP)/floorplan_final.pass: $(TOP)/final.odb $(SOURCE)/flow/check_floorplan.tcl
 	grep '^floorplan' $(TOP)/floorplan_final.log
 	touch $@
 
-# each deliberately bad input must fail the check, on the item that it breaks
+# each deliberately bad input must fail the check, on the item that it breaks and on no other
 expect_failure = DEF=$*/5_place.def BAD_DEF=$*/$(1).def openroad -no_init -exit tests/cases/$(1).tcl > $*/$(1).log 2>&1 \
 	&& ! DEF=$*/$(1).def openroad -no_init -exit flow/check_floorplan.tcl > $*/$(1).check.log 2>&1 \
-	&& grep -q -F 'FAIL  $(2)' $*/$(1).check.log && echo 'fails as it must: $(2)' && touch $@
+	&& grep -q -F 'FAIL  $(2)' $*/$(1).check.log && grep -q -x 'floorplan check: 1 failed' $*/$(1).check.log \
+	&& echo 'fails as it must: $(2)' && touch $@
 
 %/floorplan_north_pin.fail: %/5_place.odb $(SOURCE)/flow/check_floorplan.tcl $(SOURCE)/tests/cases/floorplan_north_pin.tcl
 	$(call expect_failure,floorplan_north_pin,signal pins on their planned edges)
@@ -550,28 +558,41 @@ expect_failure = DEF=$*/5_place.def BAD_DEF=$*/$(1).def openroad -no_init -exit 
 %/floorplan_wide_channel.fail: %/5_place.odb $(SOURCE)/flow/check_floorplan.tcl $(SOURCE)/tests/cases/floorplan_wide_channel.tcl
 	$(call expect_failure,floorplan_wide_channel,channels between tile columns at most 10 um)
 
-# a configuration that gives the tiles no power must fail the check
+# a configuration that gives the wide weight SRAMs no power must fail the check
 %/floorplan_macro_power.fail: %/5_place.odb $(SOURCE)/flow/check_floorplan.tcl $(SOURCE)/tests/cases/macro_power_missing.toml
-	DEF=$*/5_place.def POWER_CONFIGS="signoff/mxu_1200.limits.toml tests/cases/macro_power_missing.toml" \
+	DEF=$*/5_place.def POWER_CONFIGS="tests/cases/macro_power_missing.toml signoff/mxu_wide_1200.toml" \
 		openroad -no_init -exit flow/check_floorplan.tcl > $*/floorplan_macro_power.log 2>&1 \
-		&& exit 1; grep -q -F 'FAIL  every placed macro has a power' $*/floorplan_macro_power.log \
+		&& exit 1; grep -q -x -F 'FAIL  every placed macro has a power for the drop analysis: fakeram7_256x256 missing' \
+		$*/floorplan_macro_power.log && grep -q -x 'floorplan check: 1 failed' $*/floorplan_macro_power.log \
 		&& echo 'fails as it must: every placed macro has a power' && touch $@
 
 # a tile setting that lets signals route on M7 must fail the check
 %/floorplan_routing_layer.fail: %/5_place.odb $(SOURCE)/flow/check_floorplan.tcl
 	DEF=$*/5_place.def MAX_ROUTING_LAYER=M7 openroad -no_init -exit flow/check_floorplan.tcl > $*/floorplan_routing_layer.log 2>&1 \
 		&& exit 1; grep -q -F 'FAIL  signal routing ends on M6' $*/floorplan_routing_layer.log \
+		&& grep -q -x 'floorplan check: 1 failed' $*/floorplan_routing_layer.log \
 		&& echo 'fails as it must: signal routing ends on M6' && touch $@
 
 %/floorplan_upright_south_tile.fail: %/5_place.odb $(SOURCE)/flow/check_floorplan.tcl $(SOURCE)/tests/cases/floorplan_upright_south_tile.tcl
 	$(call expect_failure,floorplan_upright_south_tile,tiles 0 to 3 upright)
 
-# the supply pins and the whole power grid of each level against the released layout that make builds
-# from release 1.1's commit (its tile is release 1.0's): the grade keeps the grid and the bumps
+%/floorplan_turned_weight_sram.fail: %/5_place.odb $(SOURCE)/flow/check_floorplan.tcl $(SOURCE)/tests/cases/floorplan_turned_weight_sram.tcl
+	$(call expect_failure,floorplan_turned_weight_sram,weight SRAMs over their tile column pairs)
+
+# the supply pins and the power grid of each level against the released layout that make builds from release
+# 1.1's commit (its tile is release 1.0's): the tile keeps its whole grid; the top keeps its supply pins and M7
+# to M9 everywhere, and M1 to M6 below the SRAM band and the gap under it, whose grid follows the macros and is
+# judged by sign-off's grid check and drop; the gap begins at the top of the north tile row (129.6 + 89.64 um)
+# the grid generator trims each strap at its last via, and ten M7 straps end 1.076 um lower or higher at the die's
+# north edge where the weight SRAMs left or came, so the upper end of an M7 strap in the band is left free
 GRID_COMPARE = python3 flow/grid_compare.py
+GRID_BAND_BOTTOM = 219.24
+top_grid_compare = $(GRID_COMPARE) --start $(1) --final $(2) --layers M7 M8 M9 --trimmed-ends M7 \
+	--below-band M1 M2 M3 M4 M5 M6 --band-bottom $(GRID_BAND_BOTTOM) > $(3) 2>&1
 .PHONY: check-grid test-check-grid
 check-grid: $(TILE)/grid.pass $(TOP)/grid.pass
-test-check-grid: $(TOP)/grid_moved_strap.fail
+test-check-grid: $(TOP)/grid_moved_strap.fail $(TOP)/grid_moved_lower_strap.fail $(TOP)/grid_moved_band_m8.fail \
+	$(TOP)/grid_moved_band_m7.fail
 
 $(TILE)/grid.pass: $(TILE)/final.odb $(RELEASE_1_1)/mxu_tile/final.def $(SOURCE)/flow/grid_compare.py
 	$(GRID_COMPARE) --start $(RELEASE_1_1)/mxu_tile/final.def --final $(TILE)/final.def --layers M1 M2 M3 M4 M5 M6 \
@@ -580,20 +601,128 @@ $(TILE)/grid.pass: $(TILE)/final.odb $(RELEASE_1_1)/mxu_tile/final.def $(SOURCE)
 	touch $@
 
 $(TOP)/grid.pass: $(TOP)/final.odb $(RELEASE_1_1)/mxu_inject/final.def $(SOURCE)/flow/grid_compare.py
-	$(GRID_COMPARE) --start $(RELEASE_1_1)/mxu_inject/final.def --final $(TOP)/final.def --layers M1 M2 M3 M4 M5 M6 M7 M8 M9 \
-		> $(basename $@).log 2>&1 || { cat $(basename $@).log; exit 1; }
+	$(call top_grid_compare,$(RELEASE_1_1)/mxu_inject/final.def,$(TOP)/final.def,$(basename $@).log) \
+		|| { cat $(basename $@).log; exit 1; }
 	cat $(basename $@).log
 	touch $@
 
-# a copy of the top whose first M9 strap stands one track to the east must fail the comparison
-$(TOP)/grid_moved_strap.fail: $(TOP)/final.odb $(SOURCE)/flow/grid_compare.py
-	awk '!done && $$1 == "NEW" && $$2 == "M9" && $$11 == "(" { $$8 += 80; $$12 += 80; done = 1 } { print }' \
-		$(TOP)/final.def > $(basename $@).def
+# copies of the top with one strap moved must fail the comparison on the layers of that strap alone: the first
+# M9 strap one track to the east, the first M5 strap below the band 80 nm to the east, the first M8 strap over
+# the band 80 nm to the north, and the first M7 strap that ends in the band 80 nm to the east, whose free upper
+# end must not hide the move (the DEF counts 1,000 units to the micron)
+GRID_CEILING = $(shell awk 'BEGIN { printf "%d", $(GRID_BAND_BOTTOM) * 1000 }')
+GRID_MOVE_strap = $$1 == "NEW" && $$2 == "M9" && $$11 == "(" { $$8 += 80; $$12 += 80
+GRID_MOVE_lower_strap = $$1 == "NEW" && $$2 == "M5" && $$11 == "(" && $$8 == $$12 && $$9 < $(GRID_CEILING) && $$13 < $(GRID_CEILING) \
+	{ $$8 += 80; $$12 += 80
+GRID_MOVE_band_m8 = $$1 == "NEW" && $$2 == "M8" && $$11 == "(" && $$9 >= $(GRID_CEILING) && $$13 >= $(GRID_CEILING) { $$9 += 80; $$13 += 80
+GRID_MOVE_band_m7 = $$1 == "NEW" && $$2 == "M7" && $$11 == "(" && $$8 == $$12 && $$13 >= $(GRID_CEILING) { $$8 += 80; $$12 += 80
+GRID_UPPER = M7 M8 M9 \(upper ends of upright M7 straps in the band free\)
+GRID_FAILURE_strap = FAIL  (VDD|VSS) on $(GRID_UPPER): 1 segments lost, 1 gained
+GRID_FAILURE_lower_strap = FAIL  (VDD|VSS) on M1 M2 M3 M4 M5 M6 below the SRAM band at y = $(GRID_BAND_BOTTOM) um: 1 segments lost, 1 gained
+GRID_FAILURE_band_m8 = FAIL  (VDD|VSS) on $(GRID_UPPER): 1 segments lost, 1 gained
+GRID_FAILURE_band_m7 = FAIL  (VDD|VSS) on $(GRID_UPPER): 1 segments lost, 1 gained
+$(TOP)/grid_moved_%.fail: $(TOP)/final.odb $(SOURCE)/flow/grid_compare.py
+	grep -q -x 'UNITS DISTANCE MICRONS 1000 ;' $(TOP)/final.def
+	awk '!done && $(GRID_MOVE_$*); done = 1 } { print }' $(TOP)/final.def > $(basename $@).def
 	! cmp -s $(TOP)/final.def $(basename $@).def
-	! $(GRID_COMPARE) --start $(TOP)/final.def --final $(basename $@).def --layers M9 > $(basename $@).log 2>&1
-	grep -E '^FAIL  (VDD|VSS) on M9: 1 segments lost, 1 gained$$' $(basename $@).log
-	echo 'fails as it must: one M9 strap moved'
+	! $(call top_grid_compare,$(TOP)/final.def,$(basename $@).def,$(basename $@).log)
+	grep -E '^$(GRID_FAILURE_$*)$$' $(basename $@).log
+	grep -x 'grid comparison: 1 failed' $(basename $@).log
+	echo 'fails as it must: one strap moved ($*)'
 	rm $(basename $@).def
+	touch $@
+
+# every stage of the top, synthesis included, reads the tile views that sign-off names for mxu_tile, by checksum
+TOP_STAGES = 1_floorplan 2_pdn 3_scan 4_global_place 5_place 6_1_clock_tree 6_2_repair 7_global_route 8_detail_route \
+	9_antennas 10_fill 10_routed 11_hold final
+TOP_RECORDS = $(foreach stage,$(TOP_STAGES),$(TOP)/$(stage).record.json)
+tile_views_check = python3 flow/tile_views_check.py --config signoff/mxu_wide_1200.toml --build $(BUILD) --records $(1) \
+	--synthesis $(TOP)/synth.views.txt > $(2) 2>&1
+.PHONY: check-tile-views test-check-tile-views
+check-tile-views: $(TOP)/tile_views.pass
+test-check-tile-views: $(TOP)/tile_views_other_liberty.fail
+
+$(TOP)/tile_views.pass: $(TOP)/final.odb $(TILE)/mxu_tile.lef $(SOURCE)/flow/tile_views_check.py
+	$(call tile_views_check,$(TOP_RECORDS),$(basename $@).log) || { cat $(basename $@).log; exit 1; }
+	tail -1 $(basename $@).log
+	touch $@
+
+# a copy of the repair stage's record whose slow tile Liberty has another checksum must fail on that stage alone
+$(TOP)/tile_views_other_liberty.fail: $(TOP)/final.odb $(TILE)/mxu_tile.lef $(SOURCE)/flow/tile_views_check.py
+	mkdir -p $(basename $@)
+	python3 -c 'import json, sys; record = json.load(open(sys.argv[1])); \
+		entry = next(entry for entry in record["inputs"] if entry["path"].endswith("mxu_tile.SS.lib")); \
+		entry["sha256"] = "0" * 64; json.dump(record, open(sys.argv[2], "w"))' \
+		$(TOP)/6_2_repair.record.json $(basename $@)/6_2_repair.record.json
+	! $(call tile_views_check,$(filter-out $(TOP)/6_2_repair.record.json,$(TOP_RECORDS)) $(basename $@)/6_2_repair.record.json,$(basename $@).log)
+	grep -E '^FAIL  6_2_repair reads .*mxu_tile.SS.lib \(000000000000\), not sign-off' $(basename $@).log
+	test "$$(grep -c '^FAIL ' $(basename $@).log)" = 1
+	echo 'fails as it must: one stage read another slow tile view'
+	touch $@
+
+# the flow's final setup and hold slacks within 2% of the period of sign-off's, once sign-off has judged the top
+TOP_SIGNOFF_RUN ?= $(BUILD)/signoff/mxu_wide_1200
+flow_slack_check = python3 flow/flow_slack_check.py --log $(TOP)/final.log --report $(1) > $(2) 2>&1
+.PHONY: check-flow-slack test-check-flow-slack
+check-flow-slack: $(TOP)/flow_slack.pass
+test-check-flow-slack: $(TOP)/flow_slack_moved.fail
+
+$(TOP)/flow_slack.pass: $(TOP_SIGNOFF_RUN)/report.json $(TOP)/final.odb $(SOURCE)/flow/flow_slack_check.py
+	$(call flow_slack_check,$<,$(basename $@).log) || { cat $(basename $@).log; exit 1; }
+	cat $(basename $@).log
+	touch $@
+
+# a copy of sign-off's figures with the setup slack 20 ps better must fail on setup alone
+$(TOP)/flow_slack_moved.fail: $(TOP_SIGNOFF_RUN)/report.json $(TOP)/final.odb $(SOURCE)/flow/flow_slack_check.py
+	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); report["figures"]["setup_slack_ns"] += 0.020; \
+		json.dump(report, open(sys.argv[2], "w"))' $< $(basename $@).json
+	! $(call flow_slack_check,$(basename $@).json,$(basename $@).log)
+	grep -E '^FAIL  setup: ' $(basename $@).log
+	! grep -E '^FAIL  hold: ' $(basename $@).log
+	echo 'fails as it must: sign-off setup slack moved by 20 ps'
+	touch $@
+
+# the wide weight SRAMs' pin edges: no overflowed gcell along them at the first global route, and a routed wire
+# on every data pin
+WIDE_SRAM = fakeram7_256x256
+WIDE_SRAM_LEF = $(PLATFORM_DIR)/lef/$(WIDE_SRAM).lef
+pin_edge_congestion = python3 flow/pin_edge_congestion.py --def $(TOP)/5_place.def --lef $(WIDE_SRAM_LEF) --macro $(WIDE_SRAM) \
+	--report $(1) > $(2) 2>&1
+pin_access_check = python3 flow/pin_access_check.py --def $(1) --lef $(WIDE_SRAM_LEF) --macro $(WIDE_SRAM) > $(2) 2>&1
+.PHONY: check-pin-edges test-check-pin-edges
+check-pin-edges: $(TOP)/pin_edge_congestion.pass $(TOP)/pin_access.pass
+test-check-pin-edges: $(TOP)/pin_edge_overflow.fail $(TOP)/pin_access_unrouted.fail
+
+$(TOP)/pin_edge_congestion.pass: $(TOP)/7_global_route.odb $(SOURCE)/flow/pin_edge_congestion.py
+	$(call pin_edge_congestion,$(TOP)/reports/7_congestion.rpt,$(basename $@).log) || { cat $(basename $@).log; exit 1; }
+	cat $(basename $@).log
+	touch $@
+
+# the report with one overflowed gcell added beside u_wbuf_1's read outputs must fail on that macro alone
+$(TOP)/pin_edge_overflow.fail: $(TOP)/7_global_route.odb $(SOURCE)/flow/pin_edge_congestion.py
+	cp $(TOP)/reports/7_congestion.rpt $(basename $@).rpt
+	printf '%s\n' 'violation type: Horizontal congestion' '	srcs: net:case' '	comment: capacity:20 usage:21 congestion:1' \
+		'	bbox = (158.8800, 240.2100) - (159.4500, 240.7800) on Layer -' >> $(basename $@).rpt
+	! $(call pin_edge_congestion,$(basename $@).rpt,$(basename $@).log)
+	grep -E '^FAIL  u_wbuf_1\.u_macro \(N\): 512 data pins .* 1 overflowed gcells' $(basename $@).log
+	test "$$(grep -c '^FAIL ' $(basename $@).log)" = 1
+	echo 'fails as it must: an overflowed gcell beside a pin edge'
+	touch $@
+
+$(TOP)/pin_access.pass: $(TOP)/final.odb $(SOURCE)/flow/pin_access_check.py
+	$(call pin_access_check,$(TOP)/final.def,$(basename $@).log) || { cat $(basename $@).log; exit 1; }
+	cat $(basename $@).log
+	touch $@
+
+# a copy of the routed layout without the wires of one read output's net must fail on that pin alone
+$(TOP)/pin_access_unrouted.fail: $(TOP)/final.odb $(SOURCE)/flow/pin_access_check.py $(SOURCE)/tests/cases/pin_access_unrouted.py
+	python3 tests/cases/pin_access_unrouted.py $(TOP)/final.def $(basename $@).def
+	! $(call pin_access_check,$(basename $@).def,$(basename $@).log)
+	grep -F 'FAIL  u_wbuf_0.u_macro: 511 of 512 data pins reached by a routed wire on their own layer, 0 without a net, 1 with a net whose wires miss the pin: rd_out[5]' \
+		$(basename $@).log
+	test "$$(grep -c '^FAIL ' $(basename $@).log)" = 1
+	rm $(basename $@).def
+	echo 'fails as it must: one read output without its wires'
 	touch $@
 
 # the tile's clock insertion delay to its registers, early and late, at the slow and the fast corner, from
@@ -718,23 +847,21 @@ $(BUILD)/xcheck/xcheck.pass: $(addprefix $(SOURCE)/,$(TOP_RTL)) $(SOURCE)/tests/
 $(TOP)/mxu.lef: $(TOP)/final.odb $(TILE)/mxu_tile.lef $(SOURCE)/flow/views.tcl
 	for corner in SS TT FF; do CORNER=$$corner BLOCK_VIEWS=$(TILE)/mxu_tile SDC_PORT_DRIVERS=0 $(call layout_step,flow/views.tcl); done
 
-# hand-off views of release 1.3.2 at 1.2 GHz: the metal-only change's top with its flat timing report of the
-# stall and broadcast paths, release 1.3.1's abstract, which the changed top's must equal, and the tile of
-# release 1.3.1, with a list of the release that each file comes from
+# hand-off views of the wide-memory derivative: its top with the flat timing report of the stall, broadcast and
+# weight paths, and the tile of release 1.3.1, with a list of the release that each file comes from
 HANDOFF = $(BUILD)/handoff
-HANDOFF_SDC = $(foreach mode,func shift,$(METAL)/mxu.$(mode).sdc $(TILE)/mxu_tile.$(mode).sdc)
+HANDOFF_SDC = $(foreach mode,func shift,$(TOP)/mxu.$(mode).sdc $(TILE)/mxu_tile.$(mode).sdc)
 .PHONY: handoff test-handoff
-handoff: $(METAL)/final.odb $(METAL)/final.gds $(METAL)/mxu.lef $(TOP)/mxu.lef $(TILE)/final.odb $(TILE)/final.gds \
-		$(TILE)/mxu_tile.lef $(addsuffix .pass,$(HANDOFF_SDC)) $(METAL)/flat_timing.SS.pass $(METAL)/flat_timing.FF.pass \
-		$(METAL)/abstract.pass
+handoff: $(TOP)/final.odb $(TOP)/final.gds $(TOP)/mxu.lef $(TILE)/final.odb $(TILE)/final.gds \
+		$(TILE)/mxu_tile.lef $(addsuffix .pass,$(HANDOFF_SDC)) $(TOP)/flat_timing.SS.pass $(TOP)/flat_timing.FF.pass
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
-	cp $(METAL)/final.odb $(HANDOFF)/mxu.odb
-	cp $(METAL)/final.def $(HANDOFF)/mxu.def
-	cp $(METAL)/final.gds $(HANDOFF)/mxu.gds
-	cp $(TOP)/mxu.lef $(METAL)/mxu.SS.lib $(METAL)/mxu.TT.lib $(METAL)/mxu.FF.lib $(HANDOFF)/
-	cp $(METAL)/final.v $(HANDOFF)/mxu.v
-	cp $(METAL)/final.spef $(HANDOFF)/mxu.spef
+	cp $(TOP)/final.odb $(HANDOFF)/mxu.odb
+	cp $(TOP)/final.def $(HANDOFF)/mxu.def
+	cp $(TOP)/final.gds $(HANDOFF)/mxu.gds
+	cp $(TOP)/mxu.lef $(TOP)/mxu.SS.lib $(TOP)/mxu.TT.lib $(TOP)/mxu.FF.lib $(HANDOFF)/
+	cp $(TOP)/final.v $(HANDOFF)/mxu.v
+	cp $(TOP)/final.spef $(HANDOFF)/mxu.spef
 	cp $(TILE)/final.odb $(HANDOFF)/mxu_tile.odb
 	cp $(TILE)/final.def $(HANDOFF)/mxu_tile.def
 	cp $(TILE)/final.gds $(HANDOFF)/mxu_tile.gds
@@ -742,13 +869,12 @@ handoff: $(METAL)/final.odb $(METAL)/final.gds $(METAL)/mxu.lef $(TOP)/mxu.lef $
 	cp $(TILE)/final.v $(HANDOFF)/mxu_tile.v
 	cp $(TILE)/final.spef $(HANDOFF)/mxu_tile.spef
 	cp $(HANDOFF_SDC) $(HANDOFF)/
-	cp $(METAL)/flat_timing.SS.rpt $(METAL)/flat_timing.FF.rpt $(HANDOFF)/
+	cp $(TOP)/flat_timing.SS.rpt $(TOP)/flat_timing.FF.rpt $(HANDOFF)/
 	for file in $(HANDOFF)/*; do \
 		name=$${file##*/}; \
 		case $$name in \
-			mxu.lef) release="1.3.1 at 1.2 GHz, unchanged in 1.3.2 (the changed top's abstract holds the same pins, shapes and obstructions), the abstract of releases 1.1 to 1.3";; \
-			mxu_tile*) release="1.3.1 at 1.2 GHz, level mxu_tile_1200, unchanged in 1.3.2";; \
-			*) release="1.3.2 at 1.2 GHz, level mxu_1200_pending, the metal-only change on the layout of 1.3.1";; \
+			mxu_tile*) release="1.3.1 at 1.2 GHz, level mxu_tile_1200, unchanged in 1.3.2 and in the wide-memory derivative";; \
+			*) release="wide-memory derivative of 1.3.2 at 1.2 GHz, level mxu_wide_1200 (weight buffer in two fakeram7_256x256)";; \
 		esac; \
 		printf '%-24s release %s\n' "$$name" "$$release"; \
 	done > $(HANDOFF).manifest
@@ -810,19 +936,21 @@ HANDOFF_SDC_FAILURE_lost_budget = ports without a budget: fault (max)
 HANDOFF_SDC_FAILURE_broken_name = FAIL  read alone, every name found
 
 # the top's cells by origin, and its own power by group where a sign-off run of it is named
-# (COUNT_POWER_RUN=build/signoff/mxu_1200); the same count of release 1.1 (count-cells-1.1) and the one
-# recorded for release 1.2 stand beside it
+# (COUNT_POWER_RUN=build/signoff/mxu_wide_1200); the same count of release 1.1 (count-cells-1.1) and the one
+# recorded for release 1.2 stand beside it; another count's table, such as release 1.3.1's, can be set beside the
+# top's by COUNT_REFERENCE=FILE.tsv, with each group and each weight bus that grows by more than 10% marked
 .PHONY: count-cells count-cells-1.1
 count-cells: $(TOP)/cells.rst
 count-cells-1.1: $(RELEASE_1_1)/cells.rst
 COUNT_POWER_RUN ?=
 COUNT_POWER_RUN_1_1 ?=
+COUNT_REFERENCE ?=
 count_power = $(if $(1),POWER_DIR=$(1)/power REPORT_JSON=$(1)/report.json TILE_REPORT_JSON=$(BUILD)/signoff/mxu_tile_1200/report.json)
-count_cells = ODB=$(1) SYNTH="$(2)" ECO_CELLS=$(3) $(call count_power,$(4)) OUT=$@ \
+count_cells = ODB=$(1) SYNTH="$(2)" ECO_CELLS=$(3) $(call count_power,$(4)) REFERENCE=$(5) OUT=$@ \
 	$(call layout_script,flow/count_cells.tcl) > $(basename $@).log 2>&1 || { tail -5 $(basename $@).log; exit 1; }
 
-$(TOP)/cells.rst: $(TOP)/final.odb $(SOURCE)/flow/count_cells.tcl
-	$(call count_cells,$<,$(TOP)/synth.v,,$(COUNT_POWER_RUN))
+$(TOP)/cells.rst: $(TOP)/final.odb $(SOURCE)/flow/count_cells.tcl $(COUNT_REFERENCE)
+	$(call count_cells,$<,$(TOP)/synth.v,,$(COUNT_POWER_RUN),$(COUNT_REFERENCE))
 
 $(RELEASE_1_1)/cells.rst: $(RELEASE_1_1)/mxu_inject/final.def $(SOURCE)/flow/count_cells.tcl
 	$(call count_cells,$(RELEASE_1_1)/mxu_inject/final.odb,$(RELEASE_1_1)/mxu/synth.v $(RELEASE_1_1)/mxu_inject/synth.v,$(RELEASE_1_1)/mxu_inject/eco_cells.txt,$(COUNT_POWER_RUN_1_1))
@@ -867,7 +995,7 @@ $(METAL)/mxu_metal_change.png: $(METAL)/final.def $(METAL)/spares_used.txt $(SOU
 	$(call cell_picture,$<,$(METAL)/spares_used.txt,0.04,$(METAL)/eco_nets.txt)
 
 # maps of the static drop on both rails from one sign-off run, over the die of the level that it judged
-DROP_RUN ?= build/signoff/mxu_1200
+DROP_RUN ?= build/signoff/mxu_wide_1200
 DROP_DEF ?= $(TOP)/final.def
 DROP_MAPS = $(BUILD)/drop_maps/$(notdir $(DROP_RUN))
 .PHONY: drop-maps
@@ -1120,11 +1248,11 @@ $(METAL)/%: export SDC_FILE = constraints/mxu.sdc
 $(METAL)/%: export NETLIST = $(METAL)/synth.v
 $(METAL)/%: export MIN_ROUTING_LAYER = M2
 $(METAL)/%: export MAX_ROUTING_LAYER = M7
-# the flow times the released top on the grade tile's views, as its own stages did; sign-off reads the tile's
-$(METAL)/%: export ADDITIONAL_LEFS = $(SRAM_LEFS) $(GRADE_TILE)/mxu_tile.lef
+# the flow times the released top on the tile's own views, as its own stages did
+$(METAL)/%: export ADDITIONAL_LEFS = $(SRAM_LEFS) $(TILE)/mxu_tile.lef
 $(METAL)/%: export ADDITIONAL_LIBS =
 $(METAL)/%: export MACRO_VIEWS = $(SRAM_VIEWS)
-$(METAL)/%: export BLOCK_VIEWS = $(GRADE_TILE)/mxu_tile
+$(METAL)/%: export BLOCK_VIEWS = $(TILE)/mxu_tile
 $(METAL)/%: export SIGNAL_WIRE_LAYERS = M6 M7
 $(METAL)/%: export GDS_LEFS = $(SRAM_LEFS) $(TILE)/mxu_tile.lef
 $(METAL)/%: export GDS_BLOCKS = $(TILE)/final.gds

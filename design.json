@@ -20,7 +20,7 @@
     "rtl/mxu_reset_sync.sv",
     "rtl/mxu_resets.sv",
     "rtl/mxu_seq.sv",
-    "rtl/mxu_sram_256x128.sv",
+    "rtl/mxu_sram_256x256.sv",
     "rtl/mxu_sram_256x32.sv",
     "rtl/mxu_sram_256x64.sv",
     "rtl/mxu_sram_port.sv",
@@ -89,7 +89,7 @@
   "spec": "doc/interface.rst",
   "model": "model/mxu_model_pkg.sv",
   "macros": [
-    "fakeram_256x128",
+    "fakeram7_256x256",
     "fakeram_256x64",
     "fakeram7_256x32",
     "mxu_tile"

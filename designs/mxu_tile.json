@@ -42,14 +42,14 @@
       "rtl/mxu_reset_sync.sv",
       "rtl/mxu_resets.sv",
       "rtl/mxu_seq.sv",
-      "rtl/mxu_sram_256x128.sv",
+      "rtl/mxu_sram_256x256.sv",
       "rtl/mxu_sram_256x32.sv",
       "rtl/mxu_sram_256x64.sv",
       "rtl/mxu_sram_port.sv",
       "rtl/mxu_sync.sv",
       "rtl/mxu_tile_port.sv",
       "rtl/mxu_weight_path.sv",
-      "model/sram/fakeram_256x128.sv",
+      "model/sram/fakeram7_256x256.sv",
       "model/sram/fakeram_256x64.sv",
       "model/sram/fakeram7_256x32.sv",
       "model/mxu_model_pkg.sv",

@@ -187,12 +187,13 @@ if {$level eq "mxu_tile"} {
   check {[llength $illegal] == 0} "macros inside the core, on the grid, fixed and apart[expr {[llength $illegal] ? ": [lrange $illegal 0 4]" : ""}]"
 
   # every placed macro draws its power in the drop analysis, the tiles' included
-  set configs {signoff/mxu_1200.limits.toml signoff/mxu_1200.toml}
+  set configs {signoff/mxu_wide_1200.limits.toml signoff/mxu_wide_1200.toml}
   if {[info exists ::env(POWER_CONFIGS)]} {
     set configs $::env(POWER_CONFIGS)
   }
   # a stated power, or a hardened block whose own sign-off run the configuration names
   set powered {}
+  set stated {}
   foreach config $configs {
     set stream [open $config]
     set section ""
@@ -201,8 +202,9 @@ if {$level eq "mxu_tile"} {
       if {[regexp {^\s*\[\[?([A-Za-z0-9_.]+)\]} $line -> section]} {
         set name ""
       }
-      if {[regexp {^\s*macro_mw\.([A-Za-z0-9_]+)\s*=} $line -> master]} {
+      if {[regexp {^\s*macro_mw\.([A-Za-z0-9_]+)\s*=\s*([0-9.]+)} $line -> master milliwatts]} {
         lappend powered $master
+        dict set stated $master $milliwatts
       }
       if {$section eq "macro" && [regexp {^\s*name\s*=\s*"([^"]+)"} $line -> name]} {
         continue
@@ -220,7 +222,16 @@ if {$level eq "mxu_tile"} {
       lappend unpowered $master
     }
   }
-  check {[llength $unpowered] == 0} "every placed macro has a power for the drop analysis[expr {[llength $unpowered] ? ": $unpowered missing" : ""}]"
+  set stated_total 0.0
+  foreach inst $macros {
+    set master [[$inst getMaster] getName]
+    if {[dict exists $stated $master]} {
+      set stated_total [expr {$stated_total + [dict get $stated $master]}]
+    }
+  }
+  set stated_text [join [lmap master [lsort [dict keys $stated]] {string cat "$master [dict get $stated $master]"}] {, }]
+  check {[llength $unpowered] == 0} "every placed macro has a power for the drop analysis[expr {[llength $unpowered] ? ": $unpowered missing" :\
+" ($stated_text mW, [format %.2f $stated_total] mW stated in all)"}]"
 
   # tiles: two rows of four, north row upright, south row mirrored, pins facing the spine
   foreach inst $macros {
@@ -250,41 +261,164 @@ if {$level eq "mxu_tile"} {
   }
   check {$widest <= 10} "channels between tile columns at most 10 um ([format %.1f $widest])"
 
-  # SRAMs along the north edge, each weight SRAM above its column, the rest at the centre
-  set band_bottom [[$tile(0) getBBox] yMax]
-  set middle [expr {([$die xMin] + [$die xMax]) / 2}]
-  set placed_ok {}
+  # SRAMs, the macros other than the tiles, told apart by the registers that take their read data: the
+  # weight path's read registers, the feeder's registers, or else the weight sums'
+  proc is_register {inst} {
+    regexp {^(S?DF|ASYNC_DF|DHL|DLL)} [[$inst getMaster] getName]
+  }
+  proc plain {name} {
+    string map {\\ {}} $name
+  }
+  proc loads {iterms} {
+    set found {}
+    foreach iterm $iterms {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        foreach load [[$iterm getNet] getITerms] {
+          if {[$load isInputSignal]} {
+            lappend found $load
+          }
+        }
+      }
+    }
+    return $found
+  }
+  # the registers whose data inputs a cell's outputs reach through logic, and the blocks that they reach
+  proc data_ends {insts} {
+    set registers {}
+    set blocks {}
+    set seen {}
+    set front [loads [concat {*}[lmap inst $insts {$inst getITerms}]]]
+    for {set depth 0} {$depth < 16 && [llength $front] > 0} {incr depth} {
+      set next {}
+      foreach load $front {
+        set inst [$load getInst]
+        if {[[$inst getMaster] isBlock]} {
+          dict set blocks $inst 1
+        } elseif {[is_register $inst]} {
+          if {[[$load getMTerm] getName] eq "D"} {
+            dict set registers $inst 1
+          }
+        } elseif {![dict exists $seen $inst]} {
+          dict set seen $inst 1
+          lappend next {*}[loads [$inst getITerms]]
+        }
+      }
+      set front $next
+    }
+    list [dict keys $registers] [dict keys $blocks]
+  }
+  set tile_names [lmap {index inst} [array get tile] {$inst getName}]
+  set weight_srams {}
+  set activation_srams {}
+  set sum_srams {}
   foreach inst $macros {
-    set name [$inst getName]
-    set box [$inst getBBox]
-    if {![string match fakeram* [[$inst getMaster] getName]]} {
+    if {[$inst getName] in $tile_names} {
       continue
     }
-    if {[$box yMin] < $band_bottom} {
-      lappend placed_ok "$name not in the north band"
+    set names [lmap register [lindex [data_ends [list $inst]] 0] {plain [$register getName]}]
+    if {[llength $names] > 0 && [lsearch -not -glob $names u_weight_path.weight_read_word*] < 0} {
+      lappend weight_srams $inst
+    } elseif {[llength $names] > 0 && [lsearch -not -glob $names u_feeder.*] < 0} {
+      lappend activation_srams $inst
+    } else {
+      lappend sum_srams $inst
     }
-    if {[regexp {wbuf_([0-9])} $name -> column]} {
-      set column_box [$tile($column) getBBox]
-      if {[$box xMin] < [$column_box xMin] || [$box xMax] > [$column_box xMax]} {
-        lappend placed_ok "$name not above tile column $column"
+  }
+  check {[llength $weight_srams] == 2 && [llength $activation_srams] == 4 && [llength $sum_srams] == 1} \
+    "SRAMs by the registers that take their words: 2 weight, 4 activation and 1 weight-sum\
+([llength $weight_srams], [llength $activation_srams] and [llength $sum_srams])"
+
+  # the tile columns from west to east, and the middle of the die
+  set columns [lsort -integer -index 1 [lmap index {0 1 2 3} {list $index [[$tile($index) getBBox] xMin]}]]
+  foreach entry $columns {
+    set column_of(u_tile_[lindex $entry 0]) [lsearch -exact $columns $entry]
+    set column_of(u_tile_[expr {[lindex $entry 0] + 4}]) [lsearch -exact $columns $entry]
+    set column_box([lsearch -exact $columns $entry]) [$tile([lindex $entry 0]) getBBox]
+  }
+  set middle [expr {([$die xMin] + [$die xMax]) / 2}]
+  set band_bottom [[$tile(0) getBBox] yMax]
+
+  # the x of a macro's signal pins, all of which lie on one edge
+  proc pin_edge {inst} {
+    set sum 0.0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+        set box [$iterm getBBox]
+        set sum [expr {$sum + ([$box xMin] + [$box xMax]) / 2.0}]
+        incr count
       }
-      if {[microns [expr {[$core yMax] - [$box yMax]}]] > 10} {
-        lappend placed_ok "$name not along the north edge"
+    }
+    expr {$sum / max($count, 1)}
+  }
+
+  # each weight SRAM over the two tile columns that its words reach, along the north edge, its pin edge in
+  # the channel between them and its body on the side away from the die's middle, so that its read outputs
+  # lie the same distance from both columns
+  set weight_placed {}
+  foreach inst $weight_srams {
+    set name [plain [$inst getName]]
+    set box [$inst getBBox]
+    set stage [list $inst]
+    for {set step 0} {$step < 3} {incr step} {
+      set stage [lindex [data_ends $stage] 0]
+    }
+    set reached {}
+    foreach target [lindex [data_ends $stage] 1] {
+      if {[info exists column_of([$target getName])]} {
+        dict set reached $column_of([$target getName]) 1
       }
-    } elseif {[microns [expr {abs(([$box xMin] + [$box xMax]) / 2 - $middle)}]] > 30} {
-      lappend placed_ok "$name not at the centre"
+    }
+    set pair [lsort -integer [dict keys $reached]]
+    if {[llength $pair] != 2 || [lindex $pair 1] != [lindex $pair 0] + 1} {
+      lappend weight_placed "$name feeds tile columns [join $pair {, }], not a pair of neighbours"
+      continue
+    }
+    lassign $pair west east
+    set channel_west [$column_box($west) xMax]
+    set channel_east [$column_box($east) xMin]
+    set edge [pin_edge $inst]
+    set expected [expr {($channel_west + $channel_east) / 2 < $middle ? "MY" : "R0"}]
+    if {[$box yMin] < $band_bottom || [microns [expr {[$core yMax] - [$box yMax]}]] > 10} {
+      lappend weight_placed "$name not along the north edge"
+    }
+    if {[$box xMin] < [$column_box($west) xMin] || [$box xMax] > [$column_box($east) xMax]} {
+      lappend weight_placed "$name not over tile columns $west and $east"
+    }
+    if {$edge < $channel_west || $edge > $channel_east} {
+      lappend weight_placed "$name has its pins at x = [format %.2f [microns $edge]] um, outside the channel\
+from [format %.2f [microns $channel_west]] to [format %.2f [microns $channel_east]] um"
+    }
+    if {[$inst getOrient] ne $expected} {
+      lappend weight_placed "$name is [$inst getOrient], planned $expected"
+    }
+    puts "weight SRAM $name: tile columns $west and $east, [$inst getOrient], pins at x = [format %.2f [microns $edge]] um"
+  }
+  check {[llength $weight_placed] == 0} "weight SRAMs over their tile column pairs along the north edge, pins in the channel\
+between the columns, turned as planned[expr {[llength $weight_placed] ? ": [lrange $weight_placed 0 4]" : ""}]"
+
+  # activation and weight-sum SRAMs at the centre of the band, the activation stacks' pins toward the middle
+  set centre_placed {}
+  foreach inst [concat $activation_srams $sum_srams] {
+    set name [plain [$inst getName]]
+    set box [$inst getBBox]
+    set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+    if {[$box yMin] < $band_bottom} {
+      lappend centre_placed "$name not in the north band"
+    }
+    if {[microns [expr {abs($centre - $middle)}]] > 30} {
+      lappend centre_placed "$name not at the centre"
     }
     set expected R0
-    if {[regexp {wbuf_([0-9])} $name -> index] && $index >= 2} {
-      set expected MY
-    } elseif {[regexp {abuf_([0-9])} $name -> index] && $index < 2} {
+    if {$inst in $activation_srams && $centre < $middle} {
       set expected MY
     }
     if {[$inst getOrient] ne $expected} {
-      lappend placed_ok "$name is [$inst getOrient], planned $expected"
+      lappend centre_placed "$name is [$inst getOrient], planned $expected"
     }
   }
-  check {[llength $placed_ok] == 0} "SRAMs in the north band, placed and turned as planned[expr {[llength $placed_ok] ? ": [lrange $placed_ok 0 4]" : ""}]"
+  check {[llength $centre_placed] == 0} "activation and weight-sum SRAMs in the north band at the centre, turned as\
+planned[expr {[llength $centre_placed] ? ": [lrange $centre_placed 0 4]" : ""}]"
 
   # keep-outs: no cell over a macro or its halo
   set halo [expr {round(1.0 * $micron)}]

@@ -434,6 +434,71 @@ foreach inst $buffers {
   incr region_count([region $inst],all)
 }
 
+# the weight buses, found from the SRAMs by their connections: the weight SRAMs are those whose read
+# outputs reach the weight path's read registers, and each register stage on to the tiles is the set of
+# registers whose data inputs the stage before reaches through logic
+proc data_registers {insts} {
+  set registers {}
+  set seen {}
+  set front {}
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend front [$iterm getNet]
+      }
+    }
+  }
+  for {set depth 0} {$depth < 16 && [llength $front] > 0} {incr depth} {
+    set next {}
+    foreach net $front {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set origin [lindex $::origin_of($inst) 0]
+        if {[[$inst getMaster] isBlock] || $origin eq "clock"} {
+          continue
+        }
+        if {[is_register_master [[$inst getMaster] getName]]} {
+          if {[[$iterm getMTerm] getName] eq "D"} {
+            dict set registers $inst 1
+          }
+        } elseif {![dict exists $seen $inst]} {
+          dict set seen $inst 1
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  dict keys $registers
+}
+
+proc register_buses {registers} {
+  lsort -unique [lmap inst $registers {regsub {\[\d+\]$} [regsub {\$.*$} [plain [$inst getName]] {}] {}}]
+}
+
+set weight_srams {}
+foreach sram $srams {
+  set read_registers [data_registers [list $sram]]
+  set names [lmap inst $read_registers {plain [$inst getName]}]
+  if {[llength $names] == 0 || [lsearch -not -glob $names u_weight_path.weight_read_word*] >= 0} {
+    continue
+  }
+  set name [plain [$sram getName]]
+  lappend weight_srams $name
+  set spine_registers [data_registers $read_registers]
+  set port_registers [data_registers $spine_registers]
+  set weight_buses($name,read) [register_buses $read_registers]
+  set weight_buses($name,spine) [register_buses $spine_registers]
+  set weight_buses($name,port) [register_buses $port_registers]
+}
+
 # hold cells by the pins they serve
 set serve_kinds {SI D sram tile other}
 foreach kind $serve_kinds {
@@ -538,7 +603,7 @@ if {$power_run} {
 
   # the sign-off adds each macro's stated power to what its Liberty gives, and the tiles' Liberty gives none
   set repository [file dirname [file dirname [file normalize [info script]]]]
-  set configuration [list $repository/signoff/mxu_1200.toml $repository/signoff/mxu_1200.limits.toml]
+  set configuration [list $repository/signoff/mxu_wide_1200.toml $repository/signoff/mxu_wide_1200.limits.toml]
   if {[info exists ::env(SIGNOFF_CONFIG)] && $::env(SIGNOFF_CONFIG) ne ""} {
     set configuration $::env(SIGNOFF_CONFIG)
   }
@@ -645,6 +710,47 @@ proc heading {text mark} {
   return "$text\n[string repeat $mark [string length $text]]\n"
 }
 
+# another count's table, such as a released top's, whose cells stand beside these
+set reference {}
+if {[info exists ::env(REFERENCE)] && $::env(REFERENCE) ne ""} {
+  set file [open $::env(REFERENCE)]
+  foreach line [lrange [split [read $file] \n] 1 end] {
+    lassign [split $line \t] section item measure value
+    if {$measure in {cells buffers}} {
+      dict set reference "$section\t$item" $value
+    }
+  }
+  close $file
+  if {[dict size $reference] == 0} {
+    error "$::env(REFERENCE) holds no count"
+  }
+}
+
+# a count and, where a reference is read, its figure there and the change, marked where it grows by more than 10%
+proc beside {section item count} {
+  set cells [list [thousands $count]]
+  if {[dict size $::reference] == 0} {
+    return $cells
+  }
+  if {![dict exists $::reference "$section\t$item"]} {
+    return [concat $cells {"" ""}]
+  }
+  set before [dict get $::reference "$section\t$item"]
+  set change [expr {$count - $before}]
+  set text [format %+d $change]
+  if {$before > 0} {
+    append text [format " (%+.1f%%)" [expr {100.0 * $change / $before}]]
+  }
+  if {$change > 0.1 * $before} {
+    append text " \\*"
+  }
+  concat $cells [list [thousands $before] $text]
+}
+set reference_headers {}
+if {[dict size $reference] > 0} {
+  set reference_headers [list "Reference" "Change"]
+}
+
 set tsv_rows {}
 proc record {section item measure value} {
   lappend ::tsv_rows [join [list $section $item $measure $value] \t]
@@ -672,7 +778,7 @@ foreach {origin group label} $origins {
       continue
     }
   }
-  lappend rows [list $group $label [thousands $cell_count($origin)] [format %.1f $cell_area($origin)]]
+  lappend rows [concat [list $group $label] [beside origin "$group: $label" $cell_count($origin)] [list [format %.1f $cell_area($origin)]]]
   record origin "$group: $label" cells $cell_count($origin)
   record origin "$group: $label" area_um2 [format %.3f $cell_area($origin)]
   if {[lindex $origin 0] ni {macro physical}} {
@@ -682,18 +788,22 @@ foreach {origin group label} $origins {
 }
 foreach {prefix name} $leftover {
   set origin [list leftover $prefix]
-  lappend rows [list "left over" "$prefix* (such as ``$name``)" [thousands $cell_count($origin)] [format %.1f $cell_area($origin)]]
+  lappend rows [concat [list "left over" "$prefix* (such as ``$name``)"] [beside origin "left over: $prefix" $cell_count($origin)] [list [format %.1f $cell_area($origin)]]]
   record origin "left over: $prefix" cells $cell_count($origin)
   incr own_count $cell_count($origin)
   set own_area [expr {$own_area + $cell_area($origin)}]
 }
 set all_count [llength [$block getInsts]]
-lappend rows [list "" "the top's own cells (all but macros and physical cells)" [thousands $own_count] [format %.1f $own_area]]
-lappend rows [list "" "all instances" [thousands $all_count] ""]
+lappend rows [concat [list "" "the top's own cells (all but macros and physical cells)"] [beside origin "the top's own cells" $own_count] [list [format %.1f $own_area]]]
+lappend rows [concat [list "" "all instances"] [beside origin "all instances" $all_count] [list ""]]
 record origin "the top's own cells" cells $own_count
 record origin "the top's own cells" area_um2 [format %.3f $own_area]
 record origin "all instances" cells $all_count
-lappend report [heading "Cells by origin" -] [list_table {Group Origin Cells "Area (µm²)"} $rows]
+set reference_text ""
+if {[dict size $reference] > 0} {
+  set reference_text "The reference is the count ``$::env(REFERENCE)``, and a change marked \\* grows by more than 10%.\n"
+}
+lappend report [heading "Cells by origin" -] $reference_text [list_table [concat {Group Origin Cells} $reference_headers {"Area (µm²)"}] $rows]
 
 # buffers by bus
 set buses {}
@@ -724,6 +834,64 @@ lappend report [heading "Repair buffers by bus" -] \
 only joins scan inputs counts as the scan chains, and one between logic cells is named by the registers or\
 macros that its cone feeds.\n" \
   [list_table {Bus Source Buffers} $rows]
+
+# buffers of the weight buses: each weight SRAM's write inputs and read outputs, the read and column
+# registers in the spine that all weight SRAMs share, and the tile-port registers of the tiles that each feeds
+proc bus_buffers {buses} {
+  set count 0
+  foreach bus $buses {
+    if {[info exists ::bus_count($bus)]} {
+      incr count $::bus_count($bus)
+    }
+  }
+  return $count
+}
+set kind_labels {
+  write {write inputs (wd_in)}
+  read {read outputs (rd_out)}
+  control {address and enables (addr_in, ce_in, we_in)}
+  spine {spine (read and column registers)}
+  port {tile-port weights (wt_data)}
+}
+foreach {kind label} $kind_labels {
+  set kind_total($kind) 0
+}
+set rows {}
+set spine_buses {}
+foreach name $weight_srams {
+  lappend spine_buses {*}$weight_buses($name,read) {*}$weight_buses($name,spine)
+  set kind_buses(write) [list $name/wd_in]
+  set kind_buses(read) [list $name/rd_out]
+  set kind_buses(control) [list $name/addr_in $name/ce_in $name/we_in]
+  set kind_buses(port) $weight_buses($name,port)
+  foreach kind {write read control port} {
+    set count [bus_buffers $kind_buses($kind)]
+    incr kind_total($kind) $count
+    lappend rows [concat [list [dict get $kind_labels $kind] ``$name`` [join [lmap bus $kind_buses($kind) {string cat ``$bus``}] {, }] [thousands $count]] \
+      [lrange {"" ""} 0 [expr {[llength $reference_headers] - 1}]]]
+    record "weight bus" "$name: [dict get $kind_labels $kind]" buffers $count
+  }
+}
+set spine_buses [lsort -unique $spine_buses]
+set kind_total(spine) [bus_buffers $spine_buses]
+lappend rows [concat [list [dict get $kind_labels spine] "all" [join [lmap bus $spine_buses {string cat ``$bus``}] {, }]] \
+  [beside "weight bus" [dict get $kind_labels spine] $kind_total(spine)]]
+record "weight bus" [dict get $kind_labels spine] buffers $kind_total(spine)
+set weight_total 0
+foreach {kind label} $kind_labels {
+  if {$kind ne "spine"} {
+    lappend rows [concat [list $label "all" ""] [beside "weight bus" "all weight SRAMs: $label" $kind_total($kind)]]
+    record "weight bus" "all weight SRAMs: $label" buffers $kind_total($kind)
+  }
+  incr weight_total $kind_total($kind)
+}
+lappend rows [concat [list "all weight buses" "" ""] [beside "weight bus" "all weight buses" $weight_total]]
+record "weight bus" "all weight buses" buffers $weight_total
+lappend report [heading "Repair buffers of the weight buses" -] \
+  "The weight SRAMs are found as the macros whose read outputs reach the weight path's read registers, and the\
+registers of each further stage as those whose data inputs the stage before reaches. The counts are those of\
+the buses above ([llength $weight_srams] weight SRAMs).\n" \
+  [list_table [concat {Bus "Weight SRAM" "Buses counted" Buffers} $reference_headers] $rows]
 
 # buffers by region
 set kinds {}

@@ -27,31 +27,6 @@ set stall_stages [list "stall replicas to the tiles' clock-gate enables" \
 set broadcast_stages [list "tile-port registers to the tiles' input registers" \
   [list -through [get_pins {u_tile_*/bc_valid u_tile_*/bc_first u_tile_*/bc_last u_tile_*/bc_act*}]]]
 
-# weights: each pipeline stage from the weight SRAMs to the tiles' wt_data pins
-# the first three stages end at the data pins alone, because the scan chains also join these registers
-set weight_srams [get_cells -filter "ref_name == fakeram_256x128" *]
-set weight_stages [list \
-  "weight SRAMs to the read registers in the band" \
-  [list -from $weight_srams -to [get_pins u_weight_path.weight_read_word*/D]] \
-  "read registers to the column registers in the spine" \
-  [list -from [get_cells u_weight_path.weight_read_word*] -to [get_pins u_weight_path.weight_spine*/D]] \
-  "column registers to the tile-port registers" \
-  [list -from [get_cells u_weight_path.weight_spine*] -to [get_pins u_tile_port_*.wt_data*/D]] \
-  "tile-port registers through wt_data to the tiles' weight registers" \
-  [list -from [get_cells u_tile_port_*.wt_data*] -through [get_pins u_tile_*/wt_data*]]]
-
-# SRAMs: every register into the macros' inputs, which the clock tree clocks ahead of their launching
-# registers for hold, and the reads of the activation and weight-sum SRAMs, since the weight section
-# times the weight SRAMs' own
-set srams [get_cells -filter "ref_name =~ fakeram*" *]
-set sram_stages [list \
-  "registers to the SRAMs' inputs" \
-  [list -to [get_pins -of_objects $srams -filter "direction == input && name != clk"]] \
-  "activation and weight-sum SRAMs to the registers that take their words" \
-  [list -from [get_cells -filter "ref_name =~ fakeram* && ref_name != fakeram_256x128" *]]]
-
-set sections [list stall $stall_stages broadcast $broadcast_stages weight $weight_stages sram $sram_stages]
-
 # summary lines go to the log and to the report
 set summary {}
 proc note {line} {
@@ -59,8 +34,98 @@ proc note {line} {
   lappend ::summary $line
 }
 
+# SRAMs by their timing views; the weight SRAMs are those whose words go to the weight path's read registers
+set srams [get_cells -filter "is_memory == 1" *]
+proc data_ends {from} {
+  set ends {}
+  foreach path [find_timing_paths -from $from -path_delay max -group_path_count 100000] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin lib_pin_name] eq "D"} {
+      lappend ends $pin
+    }
+  }
+  return $ends
+}
+set weight_srams {}
+set other_srams {}
+foreach sram $srams {
+  set ends [data_ends $sram]
+  set names [lmap cell [get_cells -of_objects $ends] {get_full_name $cell}]
+  if {[llength $names] > 0 && [lsearch -not -glob $names u_weight_path.weight_read_word*] < 0} {
+    lappend weight_srams $sram
+    set read_ends([get_full_name $sram]) $ends
+  } else {
+    lappend other_srams $sram
+  }
+}
+
+# weights: each weight SRAM's stages to the tiles that its words reach, followed register by register
+# the first three stages end at the data pins alone, because the scan chains also join these registers
+set weight_stages {}
+foreach sram $weight_srams {
+  set name [get_full_name $sram]
+  set read_registers [get_cells -of_objects $read_ends($name)]
+  set spine_ends [data_ends $read_registers]
+  set spine_registers [get_cells -of_objects $spine_ends]
+  set port_ends [data_ends $spine_registers]
+  set port_registers [get_cells -of_objects $port_ends]
+  set reached {}
+  foreach path [find_timing_paths -from $port_registers -path_delay max -group_path_count 100000] {
+    if {[regexp {^(u_tile_[0-9]+)/} [get_full_name [get_property $path endpoint]] -> tile]} {
+      lappend reached $tile
+    }
+  }
+  set reached [lsort -dictionary -unique $reached]
+  set tiles_of($name) $reached
+  note "weight SRAM $name feeds [join $reached {, }]"
+  lappend weight_stages \
+    "$name to its read registers in the band" \
+    [list -from $sram -to $read_ends($name)] \
+    "$name: read registers to the column registers in the spine" \
+    [list -from $read_registers -to $spine_ends] \
+    "$name: column registers to the tile-port registers" \
+    [list -from $spine_registers -to $port_ends]
+  if {[llength $reached] > 0} {
+    lappend weight_stages \
+      "$name: tile-port registers through wt_data to the weight registers of [join $reached {, }]" \
+      [list -from $port_registers -through [get_pins [lmap tile $reached {string cat $tile /wt_data*}]]]
+  }
+}
+
+# every tile takes its weights from exactly one weight SRAM, and each of those feeds an equal share
+set weight_faults {}
+if {[llength $weight_srams] == 0} {
+  lappend weight_faults "no SRAM feeds the weight path's read registers"
+} else {
+  set share [expr {[llength $tiles] / [llength $weight_srams]}]
+  set fed {}
+  foreach name [lsort -dictionary [array names tiles_of]] {
+    if {[llength $tiles_of($name)] != $share} {
+      lappend weight_faults "$name feeds [llength $tiles_of($name)] tiles, not $share"
+    }
+    lappend fed {*}$tiles_of($name)
+  }
+  foreach tile $tiles {
+    set count [llength [lsearch -all -exact $fed [get_full_name $tile]]]
+    if {$count != 1} {
+      lappend weight_faults "[get_full_name $tile] takes weights from $count SRAMs"
+    }
+  }
+}
+
+# SRAMs: every register into the macros' inputs, which the clock tree clocks ahead of their launching
+# registers for hold, and the reads of the activation and weight-sum SRAMs, since the weight section
+# times the weight SRAMs' own
+set sram_stages [list \
+  "registers to the SRAMs' inputs" \
+  [list -to [get_pins -of_objects $srams -filter "direction == input && name != clk"]] \
+  "activation and weight-sum SRAMs to the registers that take their words" \
+  [list -from $other_srams]]
+
+set sections [list stall $stall_stages broadcast $broadcast_stages weight $weight_stages sram $sram_stages]
+
 # each stage must find its paths, and each section must meet both checks
-set failures {}
+set failures [lmap fault $weight_faults {string cat "weight: " $fault}]
 proc time_section {name stages} {
   foreach side {max min} {
     set check [expr {$side eq "max" ? "setup" : "hold"}]
@@ -109,15 +174,16 @@ set latencies {}
 
 # the SRAMs' clock pins are among the registers' clock pins, so the count shows that none is missing
 set clock_pins [all_registers -clock_pins -clock [get_clocks core_clk]]
-set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*" *] -filter "direction == input && name == clk"]
+set sram_clock_pins [get_pins -of_objects $srams -filter "direction == input && name == clk"]
 set clock_pin_names [lmap pin $clock_pins { get_full_name $pin }]
 foreach pin $sram_clock_pins {
   if {[get_full_name $pin] ni $clock_pin_names} {
     lappend failures "skew: [get_full_name $pin] is not among the registers' clock pins"
   }
 }
-if {[llength $sram_clock_pins] != 9} {
-  lappend failures "skew: [llength $sram_clock_pins] SRAM clock pins found, not 9"
+# seven SRAMs: two weight, four activation and one weight-sum
+if {[llength $sram_clock_pins] != 7} {
+  lappend failures "skew: [llength $sram_clock_pins] SRAM clock pins found, not 7"
 }
 foreach pin $clock_pins {
   set arrival [get_property $pin arrival_max_rise]

@@ -36,9 +36,9 @@ foreach inst [$block getInsts] {
   }
 }
 lassign $size(mxu_tile) tile_width tile_height
-lassign $size(fakeram_256x128) weight_width weight_height
-lassign $size(fakeram_256x64) activation_width activation_height
-lassign $size(fakeram7_256x32) sum_width sum_height
+lassign $size([[$weight_sram(0) getMaster] getName]) weight_width weight_height
+lassign $size([[$activation_sram(0) getMaster] getName]) activation_width activation_height
+lassign $size([[$sum_sram getMaster] getName]) sum_width sum_height
 
 # die from the tiles, in two rows of four about the spine, with the SRAM band above
 set edge 1.08
@@ -84,15 +84,13 @@ set band_top [expr {$die_height - $edge - $north_margin}]
 set strip 6.0
 set middle [expr {$die_width / 2.0}]
 
-# weight SRAMs, each above its tile column, pins toward the channel beside the column
-foreach column {0 1} {
-  set x [expr {$column_west($column) + $strip - $channel / 2.0}]
-  place_macro -macro_name [$weight_sram($column) getName] -location [on_grid $x [expr {$band_top - $weight_height}]] -orientation R0
-}
-foreach column {2 3} {
-  set x [expr {$column_east($column) - $strip + $channel / 2.0 - $weight_width}]
-  place_macro -macro_name [$weight_sram($column) getName] -location [on_grid $x [expr {$band_top - $weight_height}]] -orientation MY
-}
+# weight SRAMs, each over its pair of tile columns with its pin edge on the channel between them, so that
+# its read outputs lie as far from both columns
+set west_channel [expr {($column_east(0) + $column_west(1)) / 2.0}]
+set east_channel [expr {($column_east(2) + $column_west(3)) / 2.0}]
+place_macro -macro_name [$weight_sram(0) getName] -location [on_grid [expr {$west_channel - $weight_width}] [expr {$band_top - $weight_height}]] \
+  -orientation MY
+place_macro -macro_name [$weight_sram(1) getName] -location [on_grid $east_channel [expr {$band_top - $weight_height}]] -orientation R0
 
 # weight sums at the centre, the activation pairs either side, all pins into the two strips beside it
 set x [expr {$middle - $sum_width / 2.0}]
@@ -145,6 +143,39 @@ foreach port {out_valid out_last out_data* fault} {
   }
 }
 puts "output registers under the weight sums: [llength [$group getInsts]]"
+
+# each weight SRAM's read registers beside its read outputs, in a strip along the lowest part of its pin edge
+if {$::env(READ_REGISTER_STRIP) > 0} {
+  foreach index {0 1} {
+    set box [$weight_sram($index) getBBox]
+    set strip_bottom [expr {[microns [$box yMin]] + $halo}]
+    set strip_top [expr {$strip_bottom + $weight_height / 2.0}]
+    if {$index == 0} {
+      set strip_west [expr {[microns [$box xMax]] + $halo}]
+      set strip_east [expr {$strip_west + $::env(READ_REGISTER_STRIP)}]
+    } else {
+      set strip_east [expr {[microns [$box xMin]] - $halo}]
+      set strip_west [expr {$strip_east - $::env(READ_REGISTER_STRIP)}]
+    }
+    set region [odb::dbRegion_create $block read_registers_$index]
+    odb::dbBox_create $region [expr {round($strip_west * $micron)}] [expr {round($strip_bottom * $micron)}] \
+      [expr {round($strip_east * $micron)}] [expr {round($strip_top * $micron)}]
+    set group [odb::dbGroup_create $region read_registers_$index]
+    foreach iterm [$weight_sram($index) getITerms] {
+      if {![string match {rd_out*} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        set inst [$load getInst]
+        if {$inst ne $weight_sram($index) && [[$inst getMaster] isSequential]} {
+          $group addInst $inst
+        }
+      }
+    }
+    puts [format "read registers of %s in %.1f to %.1f um by %.1f to %.1f um: %d" [$weight_sram($index) getName] \
+      $strip_west $strip_east $strip_bottom $strip_top [llength [$group getInsts]]]
+  }
+}
 
 # the link's stages at one and two thirds of the width, so that no stage drives the rest of the die's
 # width alone; the link has time to spare, so placement would otherwise put both stages anywhere along it

@@ -95,9 +95,9 @@ module mxu
   logic act_read_busy;
 
   // SRAM pins
-  logic [COLUMNS-1:0] wbuf_ce;
-  logic [COLUMNS-1:0] wbuf_we;
-  logic [COLUMNS-1:0][SRAM_ADDR_WIDTH-1:0] wbuf_addr;
+  logic [1:0] wbuf_ce;
+  logic [1:0] wbuf_we;
+  logic [1:0][SRAM_ADDR_WIDTH-1:0] wbuf_addr;
   logic [COLUMNS-1:0][WEIGHT_WORD-1:0] wbuf_rdata;
   logic [ACT_SRAMS-1:0] abuf_ce;
   logic [ACT_SRAMS-1:0] abuf_we;
@@ -112,7 +112,7 @@ module mxu
   logic load_empty_next;
   logic [LOAD_DATA_WIDTH-1:0] write_data;
   logic [SRAM_ADDR_WIDTH-1:0] write_address;
-  logic [COLUMNS-1:0] weight_write;
+  logic [1:0] weight_write;
   logic act_write;
   logic wsum_write;
   logic [TILES-1:0] cfg_write;
@@ -336,7 +336,10 @@ module mxu
     .bias_sum      (bias_sum)
   );
 
-  // weight SRAMs, one above each tile column
+  // weight SRAMs, one for each half of a step's weights over its pair of tile columns: u_wbuf_0 holds half 0
+  // (columns 0 and 1, tiles 0, 4, 1 and 5) and u_wbuf_1 half 1 (columns 2 and 3, tiles 2, 6, 3 and 7), word k at
+  // step k in the load map's bit order, so that a load beat of a half is exactly one word and no write touches
+  // half a word; both are read at the weight address, each with its own stall copies of address and chip enable
   mxu_sram_port u_wbuf_port_0 (
     .clk           (core_clk),
     .rst_n         (core_rst_sync_n),
@@ -348,15 +351,6 @@ module mxu
     .ce            (wbuf_ce[0]),
     .we            (wbuf_we[0]),
     .addr          (wbuf_addr[0])
-  );
-
-  mxu_sram_256x128 u_wbuf_0 (
-    .clk   (core_clk),
-    .ce    (wbuf_ce[0]),
-    .we    (wbuf_we[0]),
-    .addr  (wbuf_addr[0]),
-    .wdata (write_data[WEIGHT_WORD-1:0]),
-    .rdata (wbuf_rdata[0])
   );
 
   mxu_sram_port u_wbuf_port_1 (
@@ -372,57 +366,22 @@ module mxu
     .addr          (wbuf_addr[1])
   );
 
-  mxu_sram_256x128 u_wbuf_1 (
+  mxu_sram_256x256 u_wbuf_0 (
+    .clk   (core_clk),
+    .ce    (wbuf_ce[0]),
+    .we    (wbuf_we[0]),
+    .addr  (wbuf_addr[0]),
+    .wdata (write_data),
+    .rdata ({wbuf_rdata[1], wbuf_rdata[0]})
+  );
+
+  mxu_sram_256x256 u_wbuf_1 (
     .clk   (core_clk),
     .ce    (wbuf_ce[1]),
     .we    (wbuf_we[1]),
     .addr  (wbuf_addr[1]),
-    .wdata (write_data[2*WEIGHT_WORD-1:WEIGHT_WORD]),
-    .rdata (wbuf_rdata[1])
-  );
-
-  mxu_sram_port u_wbuf_port_2 (
-    .clk           (core_clk),
-    .rst_n         (core_rst_sync_n),
-    .stall         (stall_weight),
-    .read_enable   (weight_read),
-    .read_address  (weight_address),
-    .write_enable  (weight_write[2]),
-    .write_address (write_address),
-    .ce            (wbuf_ce[2]),
-    .we            (wbuf_we[2]),
-    .addr          (wbuf_addr[2])
-  );
-
-  mxu_sram_256x128 u_wbuf_2 (
-    .clk   (core_clk),
-    .ce    (wbuf_ce[2]),
-    .we    (wbuf_we[2]),
-    .addr  (wbuf_addr[2]),
-    .wdata (write_data[WEIGHT_WORD-1:0]),
-    .rdata (wbuf_rdata[2])
-  );
-
-  mxu_sram_port u_wbuf_port_3 (
-    .clk           (core_clk),
-    .rst_n         (core_rst_sync_n),
-    .stall         (stall_weight),
-    .read_enable   (weight_read),
-    .read_address  (weight_address),
-    .write_enable  (weight_write[3]),
-    .write_address (write_address),
-    .ce            (wbuf_ce[3]),
-    .we            (wbuf_we[3]),
-    .addr          (wbuf_addr[3])
-  );
-
-  mxu_sram_256x128 u_wbuf_3 (
-    .clk   (core_clk),
-    .ce    (wbuf_ce[3]),
-    .we    (wbuf_we[3]),
-    .addr  (wbuf_addr[3]),
-    .wdata (write_data[2*WEIGHT_WORD-1:WEIGHT_WORD]),
-    .rdata (wbuf_rdata[3])
+    .wdata (write_data),
+    .rdata ({wbuf_rdata[3], wbuf_rdata[2]})
   );
 
   // activation SRAMs, pixel x in SRAM x mod 4

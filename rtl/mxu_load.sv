@@ -15,7 +15,7 @@ module mxu_load
   output logic                        empty_next,
   output logic [LOAD_DATA_WIDTH-1:0]  write_data,
   output logic [SRAM_ADDR_WIDTH-1:0]  write_address,
-  output logic [COLUMNS-1:0]          weight_write,
+  output logic [1:0]                  weight_write,
   output logic                        act_write,
   output logic                        wsum_write,
   output logic [TILES-1:0]            cfg_write,
@@ -143,8 +143,9 @@ module mxu_load
   assign act_write = act_pop;
   assign wsum_write = wsum_pop;
 
-  for (genvar c = 0; c < COLUMNS; c++) begin : g_weight
-    assign weight_write[c] = weight_pop & head_half == 1'(c / 2);
+  // a beat of half h is one word of weight SRAM h
+  for (genvar h = 0; h < 2; h++) begin : g_weight
+    assign weight_write[h] = weight_pop & head_half == 1'(h);
   end
 
   // scale and bias of one output channel

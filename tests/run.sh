@@ -27,48 +27,49 @@ step() {
   } 9>> "$logs/print.lock"
 }
 
-# sources, lock, testbench, its mutants and coverage at each level, and of the metal-only change on its
-# patched sources
+# sources, lock, testbench, its mutants and coverage at each level
 bench() {
   local level=$1
   step "$level: lock, design, bench, mutants, coverage" signoff run signoff/$level.toml --only lock,design,bench,mutants,coverage \
     -j "$THREADS" --out build/signoff/$level.bench
 }
 
-# the patched bench at the three periods on the patched sources, the old PENDING term and the release's handshake
-# mutants, which it must catch at their periods, and the proofs that show the drawn mutants that no run can see
-# equivalent
-pending() {
+# the bench at 833.33, 888.89 and 784.31 ps (2/1, 15/8 and 17/8 of the fabric clock) on the sources with the checks
+# bound to the host's handshakes and status snapshot, since the grade's own period walks the crossings through almost
+# no phases; the handshake mutants and the old PENDING term, which it must catch at every period, and the status
+# latency summary on its good and bad inputs
+sources() {
   bench mxu_tile_1200
-  bench mxu_1200_pending
-  step "mxu_1200_pending: patched bench on the patched sources at 2/1, 15/8 and 17/8" make -s pending-ratios-rtl
-  step "mxu_1200_pending: the old PENDING term and the handshake mutants fail at their periods" make -s test-pending-mutants
-  step "mxu_1200_pending: proofs of the equivalent drawn mutants, and their bad inputs" make -s -j 3 pending-proofs test-pending-proofs
+  step "sources: bench at 2/1, 15/8 and 17/8 with the bound checks" make -s crossing-ratios-rtl
+  step "sources: handshake mutants and the old PENDING term fail at their periods" make -s test-crossing-ratios-rtl
+  step "sources: status latency summary passes a clean run and fails one without figures and the old PENDING term" \
+    make -s test-status-latency
 }
 
-# the tile through placement; each step stops on an unconstrained endpoint, a name that matches nothing, an illegal
-# macro or an unconnected supply
+# the proofs that show drawn mutants which no run can see equivalent, and a hand mutant equivalent, with their bad
+# inputs
+proofs() {
+  step "sources: proofs of the equivalent mutants, and their bad inputs" make -s -j 3 proofs test-proofs
+}
+
+# the tile's placed netlist against the sources, its clock gates and its early sign-off
 tile() {
-  step "mxu_tile_1200: layout through placement" make -s tile-place
   step "mxu_tile_1200: placed netlist equals the sources" make -s tile-equiv
   step "mxu_tile_1200: synthesis puts in no clock gates, and a netlist with one fails" make -s check-clock-gates test-check-clock-gates
   step "mxu_tile_1200: early sign-off" signoff run signoff/mxu_tile_1200.toml --early build/mxu_tile_1200/5_place.def
 }
 
-# the top on the grade tile's views, which need none of the tile's steps above
+# the top through placement on the tile's views
 top() {
-  step "mxu_1200: layout through placement" make -s top-place
-  step "mxu_1200: scan reorder keeps each flop's logic loads, and fails on its bad copies" make -s test-scan-reorder
-  step "mxu_1200: early sign-off" signoff run signoff/mxu_1200.toml --early build/mxu_1200/5_place.def
+  step "mxu_wide_1200: layout through placement" make -s top-place
+  step "mxu_wide_1200: scan reorder keeps each flop's logic loads, and fails on its bad copies" make -s test-scan-reorder
+  step "mxu_wide_1200: early sign-off" signoff run signoff/mxu_wide_1200.toml --early build/mxu_wide_1200/5_place.def
 }
 
-# the bench at 888.89 and 784.31 ps (15/8 and 17/8 of the fabric clock) on the sources and the synthesized
-# netlists, where the grade's own period walks the crossings through almost no phases, the status latency
-# summary on its good and bad input, and the handshake mutants on the sources at all three periods
-ratios() {
-  step "crossing ratios: bench on the sources and netlists at 15/8 and 17/8" make -s crossing-ratios
-  step "crossing ratios: status latency summary passes a clean run and fails one without figures" make -s test-status-latency
-  step "crossing ratios: handshake mutants fail at their periods" make -s test-crossing-ratios
+# the bench at the three periods on both levels' synthesized netlists, and the handshake mutants in the top's netlist
+netlists() {
+  step "crossing ratios: bench on the synthesized netlists at 2/1, 15/8 and 17/8" make -s crossing-ratios-netlist
+  step "crossing ratios: handshake mutants in the top's netlist fail at their periods" make -s test-crossing-ratios-netlist
 }
 
 # floorplan targets of both routed levels, and the bad inputs that must fail them
@@ -77,22 +78,23 @@ floorplan() {
   step "floorplan check fails on its bad inputs" make -s test-check-floorplan
 }
 
-# the patched sources come first, since both the change's bench and its ratio runs read them
-step "mxu_1200_pending: patched sources" make -s metal-source
-bench mxu_1200 &
-pending &
+bench mxu_wide_1200 &
+sources &
+proofs &
 
-# release 1.1's tile, whose pins both levels take, is built once before the two levels start, since each
-# would otherwise build it in the same folder
+# release 1.1's tile, whose pins both levels take, and the tile's layout on to the views that the top reads are built
+# once before the two levels start, since each would otherwise build them in the same folder; each layout step stops
+# on an unconstrained endpoint, a name that matches nothing, an illegal macro or an unconnected supply
 step "release 1.1: tile, whose pins both levels take" make -s build/release-1.1/mxu_tile/final.def
+step "mxu_tile_1200: layout through placement, and on to the views that the top reads" make -s tile-place tile-views
 tile &
 tile_lane=$!
 top &
 top_lane=$!
 wait "$tile_lane" "$top_lane"
 
-# the ratio runs read both levels' synthesized netlists, and the floorplan check routes both levels
-ratios &
+# the netlist runs read both levels' synthesized netlists, and the floorplan check routes both levels
+netlists &
 floorplan &
 wait
 

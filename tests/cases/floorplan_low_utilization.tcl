@@ -5,6 +5,6 @@ foreach vt {L R SL} {
 }
 read_def $::env(DEF)
 
-# the outline is sized again for 50% at the same aspect, so the placed cells fill too little of it
-initialize_floorplan -site asap7sc7p5t -utilization 50 -aspect_ratio 2.0 -core_space 1.08
+# the core is drawn out to the grade's outline, so the placed cells fill too little of it (about 56%)
+initialize_floorplan -site asap7sc7p5t -die_area {0 0 45.792 89.64} -core_area {0 0 45.792 89.64}
 write_def $::env(BAD_DEF)

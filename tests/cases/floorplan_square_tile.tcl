@@ -5,6 +5,7 @@ foreach vt {L R SL} {
 }
 read_def $::env(DEF)
 
-# the outline is sized again as a square, at a utilization that the check accepts
-initialize_floorplan -site asap7sc7p5t -utilization 60 -aspect_ratio 1.0 -core_space 1.08
+# the core is drawn wider and shorter inside the grade's outline, at an aspect of 1.8 and a utilization
+# that the check accepts
+initialize_floorplan -site asap7sc7p5t -die_area {0 0 45.792 89.64} -core_area {0.108 3.78 45.684 85.86}
 write_def $::env(BAD_DEF)

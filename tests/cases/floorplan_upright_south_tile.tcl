@@ -10,7 +10,9 @@ read_def $::env(DEF)
 
 # tile 5 of the south row stands upright, its pins away from the spine
 set tile [[ord::get_db_block] findInst u_tile_5]
+lassign [$tile getLocation] x y
 $tile setPlacementStatus PLACED
 $tile setOrient R0
+$tile setLocation $x $y
 $tile setPlacementStatus FIRM
 write_def $::env(BAD_DEF)

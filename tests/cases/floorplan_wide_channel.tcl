@@ -18,4 +18,18 @@ foreach name {u_tile_3 u_tile_7} {
   $tile setLocation [expr {$x + $shift}] $y
   $tile setPlacementStatus FIRM
 }
+
+# the cells that the moved tiles and their keep-outs now cover are taken out of the placement, as the
+# placer would move them, so that the channel alone is wrong
+set halo [$block getDbUnitsPerMicron]
+foreach name {u_tile_3 u_tile_7} {
+  set keep [[$block findInst $name] getBBox]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {![[$inst getMaster] isBlock] && [$inst isPlaced] && [$box xMin] < [$keep xMax] + $halo && [$keep xMin] - $halo < [$box xMax]
+        && [$box yMin] < [$keep yMax] + $halo && [$keep yMin] - $halo < [$box yMax]} {
+      $inst setPlacementStatus NONE
+    }
+  }
+}
 write_def $::env(BAD_DEF)

@@ -5,7 +5,7 @@ foreach vt {L R SL} {
 }
 read_def $::env(DEF)
 
-# the outline grows by 20 sites and 8 rows, still upright and about 1:2, as a tile sized from a larger
-# synthesis would
-initialize_floorplan -site asap7sc7p5t -die_area {0 0 46.872 91.8} -core_area {1.08 1.08 45.792 90.72}
+# the outline grows by 4 sites and 2 rows, still upright, about 1:2 and at a utilization that the check
+# accepts, as a tile sized from a slightly larger synthesis would
+initialize_floorplan -site asap7sc7p5t -die_area {0 0 46.008 90.18} -core_area {1.08 1.08 44.928 89.1}
 write_def $::env(BAD_DEF)

@@ -1,13 +1,13 @@
-module fakeram_256x128 (
+module fakeram7_256x256 (
   input  logic         clk,
   input  logic         ce_in,
   input  logic         we_in,
   input  logic [7:0]   addr_in,
-  input  logic [127:0] wd_in,
-  output logic [127:0] rd_out
+  input  logic [255:0] wd_in,
+  output logic [255:0] rd_out
 );
 
-  logic [127:0] memory [0:255];
+  logic [255:0] memory [0:255];
 
   // A write replaces the word and the read port returns the old word. An unknown chip enable,
   // write enable or address reads X and spoils every word that the write could have reached.
