@@ -937,14 +937,15 @@ HANDOFF_SDC_FAILURE_broken_name = FAIL  read alone, every name found
 
 # the top's cells by origin, and its own power by group where a sign-off run of it is named
 # (COUNT_POWER_RUN=build/signoff/mxu_wide_1200); the same count of release 1.1 (count-cells-1.1) and the one
-# recorded for release 1.2 stand beside it; another count's table, such as release 1.3.1's, can be set beside the
-# top's by COUNT_REFERENCE=FILE.tsv, with each group and each weight bus that grows by more than 10% marked
+# recorded for release 1.2 stand beside it; another count's table stands beside the top's (COUNT_REFERENCE), by
+# default release 1.3.1's, written by this script from run 56's layout and sign-off run, with each group and each
+# weight bus that grows by more than 10% marked
 .PHONY: count-cells count-cells-1.1
 count-cells: $(TOP)/cells.rst
 count-cells-1.1: $(RELEASE_1_1)/cells.rst
 COUNT_POWER_RUN ?=
 COUNT_POWER_RUN_1_1 ?=
-COUNT_REFERENCE ?=
+COUNT_REFERENCE ?= runs/cells_release_1_3_1.tsv
 count_power = $(if $(1),POWER_DIR=$(1)/power REPORT_JSON=$(1)/report.json TILE_REPORT_JSON=$(BUILD)/signoff/mxu_tile_1200/report.json)
 count_cells = ODB=$(1) SYNTH="$(2)" ECO_CELLS=$(3) $(call count_power,$(4)) REFERENCE=$(5) OUT=$@ \
 	$(call layout_script,flow/count_cells.tcl) > $(basename $@).log 2>&1 || { tail -5 $(basename $@).log; exit 1; }
