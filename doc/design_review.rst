@@ -30,7 +30,12 @@ transfer, made before the revised bench was signed off. K1 to K5 come from the
 review of the plan for release 1.3.2 at 1.2 GHz, ``PENDING`` within the
 status transfer made in metal alone, and J1 to J6 from a review of its patch,
 its change description and the first mapping, made before the first edit of
-the routed top, and of the first routed result.
+the routed top, and of the first routed result. M1 to M4 come from the review
+of the plan for the wide-memory derivative of release 1.3.2 at 1.2 GHz, the
+weight buffer in two ``fakeram7_256x256``, and Y1 to Y6 from a review of its
+sources, flow and floorplan, made before its first layout (Y1, Y2), on its
+first layout and sign-off run (Y3 to Y5, run 60) and on the attempt of run 61
+(Y6).
 The plan has been changed as the fix column says, and each finding is covered
 by a testbench run or a flow run, or stays open where the fix column says so.
 
@@ -1069,3 +1074,112 @@ by a testbench run or a flow run, or stays open where the fix column says so.
      - The change's stages read the same views as the released top's;
        sign-off reads the tile's own views as before.
      - the stage's final timing (+36.1 ps, as the released top's)
+   * - M1
+     - The new top would be closed on the grade tile's views and signed
+       off on release 1.3.1's tile, whose views differ by up to 10.7 ps on
+       a scan output and 39 ps on the stall path.
+     - serious
+     - Every stage of ``mxu_wide_1200``, synthesis included, reads the
+       tile that main builds, whose views sign-off names for ``mxu_tile``;
+       the grade's tile leaves the top's flow.
+     - ``make check-tile-views`` (synthesis and 14 layout stages, each
+       tile view read equal to sign-off's by checksum) and its bad input;
+       ``make check-flow-slack`` (the final stage's setup and hold within
+       2% of the period of sign-off's) and its bad input
+   * - M2
+     - The supply-grid comparison with release 1.1 cannot pass once the
+       weight SRAMs move, since the macro grid and the band's straps and
+       vias move with them.
+     - serious
+     - The comparison keeps the supply pins and M7 to M9 equal everywhere
+       and M1 to M6 equal below the SRAM band and its gap
+       (y < 219.24 µm); sign-off's grid check, the macro powers and the
+       drop judge the band. The upper end of an M7 strap in the band is
+       left free (Y4).
+     - ``make check-grid``; bad inputs with one M9 strap moved, one M5
+       strap below the band moved, one M8 strap over the band moved and
+       one M7 strap ending in the band moved, each failing on its layers
+       alone
+   * - M3
+     - The floorplan check, flat timing and cell count named the weight
+       SRAMs by ``fakeram_256x128``, expected nine SRAM clock pins and read
+       ``mxu_1200``'s configuration.
+     - minor
+     - The checks find the SRAMs by the registers that take their read
+       data and hold the derivative to its own rules (each wide SRAM over
+       its column pair, pins on the channel between them, ``u_wbuf_0`` MY
+       and ``u_wbuf_1`` R0, seven SRAM clock pins, the ``mxu_wide_1200``
+       configuration); each bad input now fails one item alone.
+     - ``make check-floorplan``, ``test-check-floorplan`` (a new bad input
+       turns ``u_wbuf_1`` to MY), ``make flat-timing``,
+       ``test-flat-timing`` (a new bad input cuts one tile's weights)
+   * - M4
+     - The plan sized the pin-edge strip for registers and hold cells that
+       the design as built does not put there; what gathers at a pin edge
+       is the repair buffers of the write and read buses, now on one edge
+       at a 0.144 µm pitch.
+     - minor
+     - The 2 µm halo stays the keep-out along each pin edge: on the first
+       layout no gcell along either edge overflowed, every data pin was
+       reached, and the strip 2 to 6 µm outside each edge holds its cells
+       at 41% of its area. The read registers are left to the placer,
+       since holding them beside the read outputs moved the long run onto
+       the read-to-spine bus (Y6).
+     - ``make check-pin-edges`` and its bad inputs; the cell count's
+       repair buffers by bus against release 1.3.1's; runs 60 and 61
+   * - Y1
+     - Two spare clusters were centred where release 1.2's placement put
+       them, host at (47.8, 296.2) µm and sequencer at (52.5, 280.6) µm,
+       which lie under the new ``u_wbuf_0``.
+     - moderate
+     - Each cluster is centred on the median of its module's cells in the
+       derivative's own global placement.
+     - the global placement's spare-cell lines; the floorplan check's
+       ``no cell within 1 um of a macro``
+   * - Y2
+     - ``mxu_pkg`` is a source of the tile, and the tile's power test ran
+       on the top's sources, so a new package constant or the fold itself
+       would have rebuilt the tile, whose layout must stay release 1.3.1's.
+     - moderate
+     - The weight SRAMs' count stays local to the top, and the power test
+       runs on release 1.3.1's sources taken from its commit; its recording
+       is byte for byte the earlier one.
+     - ``make -n tile-final`` on the working build; the tile's files
+       compared with run 56's in the release run
+   * - Y3
+     - Sign-off reads the frozen check's start with the configuration's
+       macros, and release 1.1's start holds ``fakeram_256x128``, which the
+       derivative no longer names, so the check stopped with an error
+       (run 60).
+     - minor
+     - The configuration names ``fakeram_256x128`` by its LEF alone, as the
+       start's macro; the derivative places none.
+     - sign-off's ``frozen`` (ports, pins, pin order and outline)
+   * - Y4
+     - The grid generator trims each strap at its last via, and ten VSS M7
+       straps end 1.076 µm lower or higher at the die's north edge where
+       the weight SRAMs left or came, so M7 cannot stay equal everywhere
+       as M2 planned.
+     - minor
+     - An M7 strap's net, width, place and lower end must stay; only an
+       upper end that lies in the band is free.
+     - ``make check-grid``; the bad input with an M7 strap moved
+   * - Y5
+     - The tile's sign-off run reads the top's sources through the tile's
+       testbench, so its levels check fails the top after the fold although
+       the tile's layout is unchanged (run 60); the tile's design file also
+       named the 256x128's wrapper and model in its bench.
+     - minor
+     - ``make signoff`` judges the tile again before the top, and the
+       tile's design file names the 256x256's wrapper and model.
+     - sign-off's ``levels`` item of ``mxu_wide_1200``
+   * - Y6
+     - Holding each weight SRAM's 256 read registers in a 6 µm strip beside
+       its read outputs (run 61) left no repair buffer on the read outputs
+       but 1,279 on the read-to-spine bus, 2,882 on the weight buses in
+       all and 33,539 own cells, over release 1.3.1's 32,346.
+     - minor
+     - The read registers are left to the placer (``READ_REGISTER_STRIP``
+       of 0); the read outputs then carry more buffers than in release
+       1.3.1, the weight buses fewer in all.
+     - the cell count's weight buses in ``runs/wide_memory.rst``

@@ -3,20 +3,20 @@ Hamal-MXU integration notes
 
 Hamal-MXU is delivered as one hard macro ``mxu`` in ASAP7, closed for
 1.125 GHz at the slow corner (SS, 0.63 V, 100 °C), and in a second speed
-grade for 1.2 GHz. It holds eight instances of
-the hardened tile ``mxu_tile`` and nine SRAMs, and its die is 215.352 ×
-314.55 µm. The behaviour at its ports and registers is specified in the
-*Hamal-MXU interface* document, and the floorplan and budgets behind these
+grade for 1.2 GHz. It holds eight instances of the hardened tile ``mxu_tile``
+and nine SRAMs, or seven in the wide-memory derivative of the 1.2 GHz grade,
+and its die is 215.352 × 314.55 µm. The behaviour at its ports and registers
+is specified in the *Hamal-MXU interface* document, and the floorplan and budgets behind these
 notes are derived in the *Hamal-MXU plan*. These notes give what the SoC needs
 to place, connect and time the block.
 
 Figures that come from a layout are given in tables whose title names the
 run. Unless a table names another, the run is the release build of release
 1.0, commit ``4440d4d`` (run 23), built by ``make signoff`` and then ``make
-handoff`` in a clean checkout; the sections on releases 1.1, 1.2 and 1.3 give
-what later releases changed. The
-outline, the pin edges and the budgets are frozen, and the other figures
-change with each layout run.
+handoff`` in a clean checkout, and the sections on the later releases and on
+the wide-memory derivative give what each of them changed. The outline, the
+pin edges and the budgets are frozen, and the other figures change with each
+layout run.
 
 Release 1.1
 -----------
@@ -290,8 +290,8 @@ a metal-only change of the grade maps its difference onto these spares with
 ``make METAL_PATCH=FILE METAL_CHANGE=FILE metal-final``. The name, cell and
 place of every spare are listed by ``make count-cells``.
 
-The hand-off of the grade (``make handoff``) delivers ``mxu`` and
-``mxu_tile`` of the grade, with databases, GDS, LEF, Liberty at SS, TT and
+The hand-off of the grade (``make handoff`` on the grade's commit) delivers
+``mxu`` and ``mxu_tile`` of the grade, with databases, GDS, LEF, Liberty at SS, TT and
 FF, netlists, SPEF, constraints per mode and the flat timing reports. The
 views of release 1.3 at 1.125 GHz are built from its commit: ``git checkout
 09b5652``, then ``make signoff`` and ``make handoff`` in a clean checkout
@@ -344,8 +344,8 @@ grade). The tile's timing view states a minimum period of 816.8 ps at its
 clock pin, which the top's sign-off holds against 833.33 ps. The SoC's
 constraints, port budgets and reference registers do not change.
 
-The hand-off (``make handoff``) delivers ``mxu`` and ``mxu_tile`` of the
-revision, and its ``MANIFEST`` names each file's release: ``mxu.odb``,
+The hand-off (``make handoff`` on the revision's commit) delivers ``mxu`` and
+``mxu_tile`` of the revision, and its ``MANIFEST`` names each file's release: ``mxu.odb``,
 ``mxu.def``, ``mxu.v`` and ``mxu.spef`` as the layout of 1.3 at 1.2 GHz, and
 the tile's files as laid out again for power. Release 1.3 at 1.2 GHz is built
 from its commit: ``git checkout 04a069b``, then ``make signoff`` and ``make
@@ -410,22 +410,136 @@ sequencer and output clusters are untouched. The spares used, their
 connections and the nets changed are listed in ``runs/eco_pending.rst``, and
 ``doc/figures/mxu_pending_change.png`` draws them.
 
-The hand-off of 1.3.2 (``make handoff``) delivers the changed top's database,
-DEF, GDS, netlist, SPEF, timing views, constraints per mode and flat timing
-reports, with release 1.3.1's LEF and tile views unchanged. Its ``MANIFEST``
-names each file's release. Release 1.3.1 at 1.2 GHz is still built on the
-current commit, as the start of the change (``make top-final``), and its
-views by ``make`` on its own commit, 0e1811f.
+The hand-off of 1.3.2 (``make handoff`` on the release's commit) delivers the
+changed top's database, DEF, GDS, netlist, SPEF, timing views, constraints per
+mode and flat timing reports, with release 1.3.1's LEF and tile views
+unchanged. Its ``MANIFEST`` names each file's release. Since the wide-memory
+derivative, the current commit builds the derivative's top instead, and
+release 1.3.2 at 1.2 GHz with its hand-off is built from its own commit:
+``git checkout 615366b``, then ``make signoff handoff`` in a clean checkout.
+That commit also builds release 1.3.1's top, as the start of the change
+(``make top-final``), and release 1.3.1's own views are built by ``make`` on
+its commit, 0e1811f.
+
+Wide-memory derivative of release 1.3.2 at 1.2 GHz
+--------------------------------------------------
+
+The wide-memory derivative is a second hard macro of release 1.3.2 at
+1.2 GHz for SoCs whose memory set offers the 256x256 SRAM but no 256x128. It
+holds the weight buffer in two ``fakeram7_256x256`` instead of four
+``fakeram_256x128``, with the function, ports, programming model and slot of
+release 1.3.2 at 1.2 GHz. Its top is the level ``mxu_wide_1200`` of the module
+``mxu``, laid out again from sources that contain release 1.3.2's change, so
+``PENDING`` behaves as in 1.3.2. The tile is release 1.3.1's
+``mxu_tile_1200``, unchanged.
+
+The derivative places seven SRAMs of three macros. Its ``mxu.gds`` holds each
+of them as an empty cell under its macro's name, so the SoC merges two
+``fakeram7_256x256`` layouts, four ``fakeram_256x64`` and one
+``fakeram7_256x32`` into those cells before its DRC and LVS. It needs no
+``fakeram_256x128``.
+
+.. list-table:: SRAM macros of the derivative and of release 1.3.2 at 1.2 GHz
+   :header-rows: 1
+
+   * - Macro
+     - Size (µm)
+     - Release 1.3.2
+     - Derivative
+     - Power each in the drop analysis
+   * - ``fakeram_256x128``
+     - 16.72 × 84
+     - 4, ``u_wbuf_0`` to ``u_wbuf_3``
+     - none
+     - 4.27 mW
+   * - ``fakeram7_256x256``
+     - 33.25 × 84
+     - none
+     - 2, ``u_wbuf_0`` and ``u_wbuf_1``
+     - 8.53 mW, twice the 256x128's, since the specification gives no figure
+   * - ``fakeram_256x64``
+     - 16.72 × 42
+     - 4, ``u_abuf_0`` to ``u_abuf_3``
+     - 4, the same
+     - 2.67 mW
+   * - ``fakeram7_256x32``
+     - 8.36 × 42
+     - 1, ``u_wsum``
+     - 1, the same
+     - 1.60 mW
+   * - all SRAMs
+     -
+     - 9, 29.36 mW
+     - 7, 29.34 mW
+     -
+
+``u_wbuf_0`` holds the weights of tile columns 0 and 1, and ``u_wbuf_1`` those
+of columns 2 and 3. A load beat to half h of a step writes exactly one word of
+``u_wbuf_h``, so the load map at the ports is unchanged (*Hamal-MXU
+interface*, section Load port). The places of the seven SRAMs are given in
+`SRAM macros`_. The wide macro's typical timing view gives the same
+clock-to-output, setup and hold as the 256x128's.
+
+For the SoC the abstract is unchanged. The outline, the pins with their
+layers, shapes and places, and their order are those of releases 1.1 to
+1.3.2. Sign-off's frozen check compares them with its start, the top of
+release 1.1 built from that release's commit, and the derivative's ``mxu.lef``
+of run 62 holds the same pins, shapes and obstructions as release 1.3.2's
+hand-off LEF of run 59 (``flow/lef_compare.py``: 1,100 pins, 15 obstruction
+lines). The tiles, the spine, the
+channels and the bump array are release 1.3.2's. ``make check-grid``
+compares the supply pins and the M7 to M9 grid with release 1.1's everywhere,
+and M1 to M6 outside the SRAM band and the gap below it, where the grid
+follows the new macros. The port
+budgets, clocks, resets and modes are those of the 1.2 GHz grade. Everything
+else of the top is new: its netlist, timing views, SPEF and power, its clock
+tree with the SRAM taps, its placement and its spare cells.
+
+``VERSION`` still reads ``0x00000103``, since no register, field or rule that
+software uses changes. The derivative is told apart by its hard macro, whose
+GDS and netlist hold ``fakeram7_256x256`` where release 1.3.2's hold
+``fakeram_256x128``, and by its hand-off views, whose ``MANIFEST`` names the
+level ``mxu_wide_1200`` for every file of the top.
+
+The scan chains keep their ports and clocks. The top's own chains start at
+``scan_in[32]`` to ``scan_in[39]`` on ``core_clk`` and at ``scan_in[40]`` and
+``scan_in[41]`` on ``fab_clk``, and the tiles' chains are release 1.3.1's.
+The top's chains are stitched again on the new layout, so the SoC's test
+patterns for them are made anew. The table comes from tracing the chains
+through the final netlist and shifting a pattern through every one of them
+(``make scan-shift``, run 62).
+
+.. table:: The derivative's own scan chains (run 62)
+
+   ==========  ========  ==========  ===============
+   Chains      Clock     Flops each  Polarity
+   ==========  ========  ==========  ===============
+   32 to 38    core_clk  728         not inverting
+   39          core_clk  721         inverting
+   40          fab_clk   383         inverting
+   41          fab_clk   382         not inverting
+   ==========  ========  ==========  ===============
+
+The core domain holds 28,649 flops in 40 chains (22,832 in the tiles' 32) and
+the fabric domain 765 flops in 2 chains.
+
+``make handoff`` delivers the derivative's top and release 1.3.1's tile (see
+`Hand-off views`_). Release 1.3.2 at 1.2 GHz, with its four 256x128, stays
+buildable from its commit, 615366b (see `Release 1.3.2 at 1.2 GHz`_).
 
 Hand-off views
 --------------
 
 ``make handoff`` builds both levels from their sources when their layouts are
-missing, then the metal-only change of release 1.3 on the top of release 1.2,
-reads each constraint set back alone, and collects the views of the top of
-1.3 and the tile of 1.0 in ``$(BUILD)/handoff``, with a ``MANIFEST`` that gives
-the release of each file. The tile's views are included so that the top can be
-timed flat or rebuilt, and the SoC normally needs only those of ``mxu``.
+missing, the top as the wide-memory derivative (``mxu_wide_1200``) and the
+tile as release 1.3.1's (``mxu_tile_1200``). It then runs the flat timing at
+the slow and the fast corner, reads each constraint set back alone, and
+collects the views of the derivative's top and of the tile in
+``$(BUILD)/handoff``, with a ``MANIFEST`` that gives the release and level of
+each file. The tile's views are included so that the top can be timed flat or
+rebuilt, and the SoC normally needs only those of ``mxu``. Up to release 1.3.2
+the hand-off carried the top of that release, with four 256x128, and the
+earlier releases are built from the commits that their sections name.
 
 .. list-table::
    :header-rows: 1
@@ -665,7 +779,8 @@ bumps, so the SoC's own drop up to the bumps is outside the block's share. The
 top's analysis draws each tile's power from the tile's own sign-off run under
 the testbench's sustained workload (7.62 mW at TT) and the specification's
 estimates for the SRAMs (4 mW per 256x128, 2.5 mW per 256x64 and 1.5 mW per
-256x32), so its drop is an estimate.
+256x32), so its drop is an estimate. The 1.2 GHz grade scales these with the
+clock, and the wide-memory derivative's powers are given in its own section.
 
 Clocks
 ------
@@ -921,9 +1036,33 @@ SRAM macros
 -----------
 
 The kit supplies its SRAMs as views only, a LEF abstract and one typical
-timing view each, with no layout.
+timing view each, with no layout. The wide-memory derivative places them as
+follows, with the orientations as DEF names them.
 
-.. table:: SRAM instances (run 23)
+.. table:: SRAM instances of the wide-memory derivative (final layout of ``mxu_wide_1200``)
+
+   ====================  ====================  ============  =================  ===========
+   Instance              Macro                 Size (µm)     Origin (µm)        Orientation
+   ====================  ====================  ============  =================  ===========
+   ``u_wbuf_0.u_macro``  ``fakeram7_256x256``  33.25 × 84    22.626, 225.456    FN
+   ``u_wbuf_1.u_macro``  ``fakeram7_256x256``  33.25 × 84    159.462, 225.456   N
+   ``u_abuf_0.u_macro``  ``fakeram_256x64``    16.72 × 42    80.784, 267.6      FN
+   ``u_abuf_1.u_macro``  ``fakeram_256x64``    16.72 × 42    80.784, 225.456    FN
+   ``u_abuf_2.u_macro``  ``fakeram_256x64``    16.72 × 42    117.882, 267.6     N
+   ``u_abuf_3.u_macro``  ``fakeram_256x64``    16.72 × 42    117.882, 225.456   N
+   ``u_wsum.u_macro``    ``fakeram7_256x32``   8.36 × 42     103.518, 267.6     N
+   ====================  ====================  ============  =================  ===========
+
+Every SRAM has its pins on its west edge when placed N and on its east edge
+when mirrored (FN). ``u_wbuf_0`` spans tile columns 0 and 1 and has its pins
+at x = 55.88 µm, the centre of the channel between them, and ``u_wbuf_1``
+spans columns 2 and 3 with its pins at x = 159.46 µm.
+
+Releases 1.0 to 1.3.2 held the weights in four ``fakeram_256x128``, one above
+each tile column, with the activation SRAMs and ``u_wsum`` where the
+derivative has them.
+
+.. table:: Weight SRAMs of releases 1.0 to 1.3.2 (run 23)
 
    ====================  ====================  ============  =================  ===========
    Instance              Macro                 Size (µm)     Origin (µm)        Orientation
@@ -932,11 +1071,6 @@ timing view each, with no layout.
    ``u_wbuf_1.u_macro``  ``fakeram_256x128``   16.72 × 84    61.884, 225.456    N
    ``u_wbuf_2.u_macro``  ``fakeram_256x128``   16.72 × 84    136.728, 225.456   FN
    ``u_wbuf_3.u_macro``  ``fakeram_256x128``   16.72 × 84    188.514, 225.456   FN
-   ``u_abuf_0.u_macro``  ``fakeram_256x64``    16.72 × 42    80.784, 267.6      FN
-   ``u_abuf_1.u_macro``  ``fakeram_256x64``    16.72 × 42    80.784, 225.456    FN
-   ``u_abuf_2.u_macro``  ``fakeram_256x64``    16.72 × 42    117.882, 267.6     N
-   ``u_abuf_3.u_macro``  ``fakeram_256x64``    16.72 × 42    117.882, 225.456   N
-   ``u_wsum.u_macro``    ``fakeram7_256x32``   8.36 × 42     103.518, 267.6     N
    ====================  ====================  ============  =================  ===========
 
 Several figures of the block rest on these views and are therefore
@@ -945,7 +1079,9 @@ estimates:
 * Every timing figure and Liberty arc on a path through an SRAM uses its
   typical view at every corner. The SRAMs carry a derate of 10% (0.90 early
   and 1.10 late) in place of the 5% of the other cells to cover that.
-* The IR-drop figures use the specification's SRAM powers.
+* The IR-drop figures use the specification's SRAM powers, scaled with the
+  clock in the 1.2 GHz grade, and for the 256x256, which the specification
+  does not give, twice the 256x128's.
 * DRC and LVS treat the SRAMs as black boxes. ``mxu.gds`` holds each SRAM as
   an empty cell under its macro's name, and the SoC must merge the SRAMs' own
   layouts into those cells before its DRC and LVS.

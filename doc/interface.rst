@@ -526,7 +526,9 @@ since the grade changes no register, field or cycle count at the ports. The
 grades are told apart by their hard macro and hand-off views (see the
 integration notes). Release 1.3.2 also reads ``0x00000103``: it changes only
 when ``PENDING`` falls (see `Status transfer`_), and no register, field or
-rule that software uses.
+rule that software uses. So does the wide-memory derivative of release 1.3.2,
+which holds the weights in two wider SRAMs and changes nothing at the ports;
+it too is told apart by its hard macro and hand-off views.
 
 Resets
 ------

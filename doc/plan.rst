@@ -9,11 +9,11 @@ to INT8 with a per-channel scale and bias and a per-layer shift, and each
 pixel is checked against a checksum that is predicted from the same
 activations. The engine is built in ASAP7 for 1.125 GHz at the slow corner
 (SS, 0.63 V, 100 °C) as two levels. The tile ``mxu_tile`` is hardened once and
-placed eight times. The top ``mxu`` holds the nine SRAMs, the sequencer,
-feeders, checker and interfaces, and two stages of a fabric link that crosses
-the die. The behaviour at the ports and registers is specified in the
-*Hamal-MXU interface* document, and this plan gives the structure, sizes and
-budgets behind it.
+placed eight times. The top ``mxu`` holds the SRAMs (nine, or seven in the
+wide-memory derivative), the sequencer, feeders, checker and interfaces, and
+two stages of a fabric link that crosses the die. The behaviour at the ports
+and registers is specified in the *Hamal-MXU interface* document, and this
+plan gives the structure, sizes and budgets behind it.
 
 Levels
 ------
@@ -45,17 +45,19 @@ input channel at one window position. K is C for a 1x1 window and 9C for a
 3x3 window, between 32 and 256. Groups follow each other without a gap, and a
 group completes every K cycles.
 
-In step k the sequencer reads word k of the four weight SRAMs and of the
+In step k the sequencer reads word k of the weight SRAMs and of the
 weight-sum SRAM. The weights and the weight sums have separate address
 counters, because one shared counter with a fault would shift both sides of
 the check alike and hide the error. Every eighth step the feeders read one
 8-channel word per pixel from the activation SRAMs and rotate the words into
 pixel order. They then broadcast one channel of P pixels (8P bits) per step to
 all tiles. Pixel x is stored in activation SRAM x mod 4, so P adjacent pixels
-lie in different SRAMs and a window offset is only a rotation. The weight SRAM
-above tile column c delivers 128 bits per step, 64 to tile c and 64 to tile
-c + 4. The step's valid, first and last flags travel through the same
-registers as its data.
+lie in different SRAMs and a window offset is only a rotation. Each tile
+column c receives 128 weight bits per step, 64 for tile c and 64 for tile
+c + 4. In the wide-memory derivative the two weight SRAMs each serve a pair of
+columns with 256 bits per step. Up to release 1.3.2 four weight SRAMs served
+one column each, the SRAM above column c. The step's valid, first and last
+flags travel through the same registers as its data.
 
 Each tile is output-stationary. Its 8P MAC units register the product and add
 it into a 24-bit accumulator. At a group's last step the accumulators are
@@ -179,11 +181,21 @@ neither stretches nor repeats it.
 Memories
 --------
 
+The wide-memory derivative holds the weights in two 256x256 SRAMs, for SoCs
+whose memory set has no 256x128. Releases 1.0 to 1.3.2 held them in four
+256x128 SRAMs, one for each tile column. The activation and weight-sum SRAMs
+are the same in both.
+
 =========================  ====================  ============  ====================================
 Instances                  Macro                 Size (µm)     Use
 =========================  ====================  ============  ====================================
-``u_wbuf_0`` to ``_3``     ``fakeram_256x128``   16.72 × 84    weights of tile column c, read every
-                                                               step, written while no pass is busy
+``u_wbuf_0``, ``_1``       ``fakeram7_256x256``  33.25 × 84    wide-memory derivative: weights of
+                                                               half h of every step in
+                                                               ``u_wbuf_h``, read every step,
+                                                               written while no pass is busy
+``u_wbuf_0`` to ``_3``     ``fakeram_256x128``   16.72 × 84    releases 1.0 to 1.3.2: weights of
+                                                               tile column c, read every step,
+                                                               written while no pass is busy
 ``u_abuf_0`` to ``_3``     ``fakeram_256x64``    16.72 × 42    activations, pixel x in SRAM x mod 4,
                                                                read every eighth step, written in
                                                                any cycle without a feeder read and
@@ -191,6 +203,17 @@ Instances                  Macro                 Size (µm)     Use
 ``u_wsum``                 ``fakeram7_256x32``   8.36 × 42     weight sums, read every step, written
                                                                while no pass is busy
 =========================  ====================  ============  ====================================
+
+In the derivative ``u_wbuf_0`` holds half 0 of each step's weights, for tile
+columns 0 and 1 (tiles 0, 4, 1 and 5), and ``u_wbuf_1`` holds half 1, for
+columns 2 and 3 (tiles 2, 6, 3 and 7). Word k holds step k in the bit order of
+the load map (*Hamal-MXU interface*, section Load port), so bits 127:0 feed
+the first column of the pair and bits 255:128 the second. A load beat to half
+h of a step is then exactly one word of ``u_wbuf_h``. The macro has no write
+mask, and no write touches half a word. Both macros are read at the weight
+address in every step, and each takes that address and its chip enable from
+its own stall copies (``u_wbuf_port_0`` and ``u_wbuf_port_1``). The wrapper
+is ``mxu_sram_256x256``.
 
 A pass is busy from its accepted start until its last beat has been taken and
 its last group checked. Weights, weight sums, scales, biases and the bias sum
@@ -356,11 +379,13 @@ the fabric link crosses the die along that spine.
 ===================  ===========  ==================================================
 Region, north first  Height (µm)  Contents
 ===================  ===========  ==================================================
-SRAM band            84           ``u_wbuf_c`` above tile column c, activation SRAMs
-                                  stacked in pairs and ``u_wsum`` at the centre,
-                                  their registers, the load port, the output
-                                  registers, skid buffer and ``fault`` register,
-                                  and the AHB-Lite slave
+SRAM band            84           ``u_wbuf_0`` over tile columns 0 and 1 and
+                                  ``u_wbuf_1`` over columns 2 and 3 (up to release
+                                  1.3.2 ``u_wbuf_c`` above column c), activation
+                                  SRAMs stacked in pairs and ``u_wsum`` at the
+                                  centre, their registers, the load port, the
+                                  output registers, skid buffer and ``fault``
+                                  register, and the AHB-Lite slave
 gap                  6            halo and grid
 north tile row       h            tiles 0 to 3, orientation R0, pins on their south
                                   edges
@@ -405,15 +430,41 @@ limit of 10 µm. The edge margins and the gap under the SRAM band have the same
 contents and width. The height adds the south margin, two tile rows, the
 spine, the gap and the SRAM band.
 
-The SRAM band's macros take 108.7 µm of the 230 µm width. ``u_wbuf_1`` and
-``u_wbuf_2`` sit at the outer ends of their columns, which leaves about 72 µm
-between them for the two activation stacks, ``u_wsum`` and their registers.
-Each SRAM's pin edge faces a strip of at least 6 µm. A weight SRAM has 138
-data inputs. The first plan gave each about five hold buffers, which with the
-128-bit read register and the address copy needed about 210 µm² at 50%
-density, 2.5 µm of an 84 µm strip. With the SRAM clocked ahead (see
-`SRAM clocks`_) the strip holds the read register, the address copy and the
-load write registers.
+Up to release 1.3.2 the SRAM band's macros took 108.7 µm of the 230 µm
+width. ``u_wbuf_1`` and ``u_wbuf_2`` sat at the outer ends of their columns,
+which left about 72 µm between them for the two activation stacks, ``u_wsum``
+and their registers. Each SRAM's pin edge faced a strip of at least 6 µm. A
+weight SRAM had 138 data inputs. The first plan gave each about five hold
+buffers, which with the 128-bit read register and the address copy needed
+about 210 µm² at 50% density, 2.5 µm of an 84 µm strip. With the SRAM clocked
+ahead (see `SRAM clocks`_) the strip was to hold the read register, the
+address copy and the load write registers. As built in release 1.3.1 the
+placer put many read registers in the spine, the load buffer drove every
+SRAM's write inputs through one multiplexer, and no SRAM input had a hold
+cell. What gathered at a weight SRAM's pin edge was the repair buffers of its
+write and read buses, 711 and at least 131 respectively on the two west weight
+SRAMs.
+
+In the wide-memory derivative the band's macros take 108.3 µm of the die's
+215.35 µm width. Each wide weight SRAM sits over its pair of tile
+columns with its pin edge on the centre line of the channel between the two,
+so that its read outputs lie as far from one column as from the other.
+``u_wbuf_0`` is mirrored (MY) with its pins facing east at x = 55.88 µm, and
+``u_wbuf_1`` is placed unmirrored (R0) with its pins facing west at
+x = 159.46 µm. The activation stacks and ``u_wsum`` stay at the centre, and
+each wide macro's pin edge faces about 25 µm of rows up to the nearer
+activation stack. The wide macro has 266 data inputs. Its 256 read outputs
+lie within the lowest 37 µm of its pin edge at a pitch of 0.144 µm, and its
+256 write inputs within the next 37 µm, twice the pin density of the 256x128.
+The repair buffers of the write and read buses of two tile columns therefore
+gather at one edge of each wide macro, where release 1.3.2 spread them over
+the edges of two 256x128. The keep-out along each pin edge is the macros'
+2 µm halo: on the first layout the strip from 2 to 6 µm outside each edge
+held its cells at 41% of its area, no gcell along the edges overflowed in
+global routing and the router reached every data pin. The read registers are
+left to the placer, since holding them beside the read outputs moved the
+long run to the spine onto the read registers' outputs, with 1,207 more cells
+(runs 60 and 61 of the run table).
 
 As built
 ~~~~~~~~
@@ -561,11 +612,23 @@ its supply pins.
 =====================  =====  ===============================================  =========
 Macro                  Count  Power each                                       Drawn at
 =====================  =====  ===============================================  =========
-``fakeram_256x128``    4      4 mW, the specification's estimate               M4 pins
-``fakeram_256x64``     4      2.5 mW, the specification's estimate             M4 pins
-``fakeram7_256x32``    1      1.5 mW, the specification's estimate             M4 pins
+``fakeram7_256x256``   2      wide-memory derivative only: 8.53 mW at          M4 pins
+                              1.2 GHz, twice the 256x128's
+``fakeram_256x128``    4      up to release 1.3.2: 4 mW, the specification's   M4 pins
+                              estimate, and 4.27 mW at 1.2 GHz
+``fakeram_256x64``     4      2.5 mW, the specification's estimate, and        M4 pins
+                              2.67 mW at 1.2 GHz
+``fakeram7_256x32``    1      1.5 mW, the specification's estimate, and        M4 pins
+                              1.60 mW at 1.2 GHz
 ``mxu_tile``           8      the tile's power under the sustained workload    M6 pins
 =====================  =====  ===============================================  =========
+
+The specification's estimates hold at 1.125 GHz, and the 1.2 GHz grade scales
+them with the clock. The specification gives no figure for the 256x256. Each
+of its accesses reads twice the bits of a 256x128 access at the same depth, so
+the derivative's analysis takes twice the 256x128's power for each of its two
+weight SRAMs. The SRAMs' power at 1.2 GHz is then 29.3 mW in both memory
+sets, in fewer macros in the derivative.
 
 The analysis fails when a placed macro has no power. The tile's figure comes
 from the testbench's sustained workload run, whose activity also gives the
@@ -1152,3 +1215,11 @@ Where                                  What runs
 sign-off (``mxu_1200_pending``)        every check on the changed top, against the frozen release
                                        1.3.1 top and the locked limits of ``mxu_1200``
 =====================================  ================================================================
+
+The wide-memory derivative folds the change into the sources, model and
+testbench, so the patch, the change's description, its configuration and the
+targets that apply the patch have left the current sources. The patched
+bench's runs, the old term and the handshake mutants run on the sources
+under ``make crossing-ratios``, ``crossing-ratios-final``,
+``status-latency`` and ``test-crossing-ratios``, and the proofs under ``make
+proofs``. Release 1.3.2 itself is built from its commit, 615366b.

@@ -1,6 +1,81 @@
 Hamal-MXU releases
 ==================
 
+Wide-memory derivative of release 1.3.2 at 1.2 GHz
+--------------------------------------------------
+
+The wide-memory derivative holds the weight buffer in two
+``fakeram7_256x256`` instead of four ``fakeram_256x128``, for SoCs whose
+memory set has no 256x128, with release 1.3.2 at 1.2 GHz's function, ports,
+programming model and slot. ``VERSION`` still reads ``0x00000103``, since
+nothing that software uses changes; the derivative is told apart by its hard
+macro and its hand-off views. The tile is release 1.3.1's ``mxu_tile_1200``,
+byte for byte, and the top is the level ``mxu_wide_1200``.
+
+Changes since release 1.3.2 at 1.2 GHz
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Release 1.3.2's change is folded into the sources, model, testbench and run
+  list; its patch, its metal-only configuration and the four-macro top's
+  configuration leave main. The metal-only stage stays for a later change.
+* ``u_wbuf_0`` holds half 0 of each step's weights (tiles 0, 4, 1 and 5) and
+  ``u_wbuf_1`` half 1, word k at step k, so a load beat of half h is one word
+  of ``u_wbuf_h``; the wrapper is ``mxu_sram_256x256`` and the project's own
+  model of the macro is named for every simulation.
+* Each wide SRAM sits over its pair of tile columns with its pin edge on the
+  channel between them, ``u_wbuf_0`` mirrored and ``u_wbuf_1`` upright; the
+  outline, pins, tiles, spine, channels and bump array are release 1.3.2's.
+  The top is laid out on the tile's own views, which sign-off names.
+* New project checks: every top stage's tile views against sign-off's, the
+  flow's slacks against sign-off's, the first global route's overflow along
+  the pin edges and the router's access to the 1,024 data pins; the floorplan
+  check, flat timing, cell count and grid comparison hold the derivative to
+  its own rules.
+
+Figures against the derivative's targets (run 62, ``runs/wide_memory.rst``),
+beside release 1.3.2 at 1.2 GHz (run 59; run 56 for its layout figures):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Release 1.3.2
+     - Derivative
+   * - setup at SS at least +15 ps, hold at FF met in every mode and corner
+     - +32.5 ps, +4.2 ps
+     - +53.9 ps, +5.6 ps
+   * - core-clock spread across the hierarchy within 100 ps at SS and FF,
+       with the SRAM clock pins
+     - 68.75 ps, 43.13 ps (nine pins)
+     - 70.44 ps, 52.84 ps (seven pins)
+   * - SLVT share of the top's cells at most 25%
+     - 10.1%
+     - 12.2%
+   * - drop within 1.5% per rail at the top, with the locked macro powers
+     - 1.19% (VDD), 1.27% (VSS)
+     - 1.11% (VDD), 1.17% (VSS)
+   * - power at TT under the workload at most 142.8 mW
+     - 139.15 mW
+     - 132.2 mW; the SRAMs' share falls with their count, since the kit's
+       views give every SRAM the same clock energy, and no saving is claimed
+   * - the top's own cells no more than release 1.3.1's
+     - 32,346
+     - 32,332
+   * - repair buffers on the weight buses (write inputs, read outputs, spine,
+       tile-port weights)
+     - 1,126, 309, 320, 688; 2,496 in all (with address and enables)
+     - 803, 494, 229, 556; 2,114 in all
+   * - no overflow on M4 to M6 along each pin edge at the first global route;
+       every data pin reached
+     - 
+     - no overflowed gcell along either edge; 1,024 of 1,024 pins
+   * - ``PENDING`` and the status copies within 12 fabric cycles
+     - 11.9, 12.0
+     - 11.9, 12.0 over 90 runs at three periods on three levels
+   * - mutants and coverage at least release 1.3.2's
+     - 28 of 30 in the changed modules; 99.75%, 99.26%
+     - 30 of 30 over all modules, 20 of 20 in control; 99.75%, 99.26%
+
 Release 1.3.2 at 1.2 GHz
 ------------------------
 

@@ -93,12 +93,12 @@ mxu_tile_1200,bench_fault_latency_cycles,6
 mxu_tile_1200,bench_layer_macs_per_cycle,250.77
 mxu_tile_1200,bench_macs_per_cycle,256
 mxu_tile_1200,bench_pixels,4
-mxu_tile_1200,bench_status_latency_busy_fab_cycles,11.8
+mxu_tile_1200,bench_status_latency_busy_fab_cycles,10.3
 mxu_tile_1200,bench_status_latency_fault_count_fab_cycles,0
 mxu_tile_1200,bench_status_latency_fault_group_fab_cycles,0
 mxu_tile_1200,bench_status_latency_faulted_fab_cycles,0
-mxu_tile_1200,bench_status_latency_passes_fab_cycles,9.3
-mxu_tile_1200,bench_status_latency_pending_fab_cycles,12.3
+mxu_tile_1200,bench_status_latency_passes_fab_cycles,10.3
+mxu_tile_1200,bench_status_latency_pending_fab_cycles,6.3
 mxu_tile_1200,bench_workload_end_ns,7970.8
 mxu_tile_1200,bench_workload_start_ns,953.3
 mxu_tile_1200,cell_area_um2,2337.32
@@ -133,3 +133,29 @@ mxu_version,synth_cells,18843
 mxu_version,throughput_margin,0
 mxu_version,timed_endpoints,31674
 mxu_version,wire_length_um,443503
+mxu_wide_1200,bench_fault_latency_cycles,6
+mxu_wide_1200,bench_layer_macs_per_cycle,250.77
+mxu_wide_1200,bench_macs_per_cycle,256
+mxu_wide_1200,bench_pixels,4
+mxu_wide_1200,bench_status_latency_busy_fab_cycles,10.3
+mxu_wide_1200,bench_status_latency_fault_count_fab_cycles,0
+mxu_wide_1200,bench_status_latency_fault_group_fab_cycles,0
+mxu_wide_1200,bench_status_latency_faulted_fab_cycles,0
+mxu_wide_1200,bench_status_latency_passes_fab_cycles,10.3
+mxu_wide_1200,bench_status_latency_pending_fab_cycles,6.3
+mxu_wide_1200,bench_workload_end_ns,7970.8
+mxu_wide_1200,bench_workload_start_ns,953.3
+mxu_wide_1200,cell_area_um2,4838.05
+mxu_wide_1200,core_area_um2,66599
+mxu_wide_1200,die_area_um2,67739
+mxu_wide_1200,excepted_endpoints,428
+mxu_wide_1200,exceptions,8
+mxu_wide_1200,hold_slack_ns,0.005582
+mxu_wide_1200,max_delays_ns,0.83333
+mxu_wide_1200,period_ns,0.83333
+mxu_wide_1200,power_mw,132.183
+mxu_wide_1200,setup_slack_ns,0.053893
+mxu_wide_1200,synth_cells,18899
+mxu_wide_1200,throughput_margin,0
+mxu_wide_1200,timed_endpoints,31570
+mxu_wide_1200,wire_length_um,424110

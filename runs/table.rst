@@ -651,3 +651,40 @@ placed cell area, macros included at the top.
      - 0, 0, 0
      - 2,337, 46,505, 46,505
      - :doc:`release`, :doc:`eco_pending`
+   * - 60
+     - top (1.2 GHz, wide-memory derivative)
+     - first layout of ``mxu_wide_1200`` to GDS, the read registers left to
+       the placer, and its first sign-off: SIGNOFF FAIL on ``frozen`` (the
+       start's 256x128 not named), ``levels`` (the tile's report older than
+       the fold) and ``record``, every layout check passing
+     - +53.9
+     - 0
+     - +5.6
+     - 0 (16)
+     - 0
+     - 46,422
+     - :doc:`wide_memory`
+   * - 61
+     - top (1.2 GHz, wide-memory derivative)
+     - final, the read registers held in a 6 µm strip beside the read
+       outputs: 33,539 own cells and 1,279 buffers between the read and spine
+       registers, not taken
+     - +57.0 (flow)
+     - 0
+     - +7.4 (flow)
+     - 0 (19)
+     - 0
+     - 46,569
+     - :doc:`wide_memory`
+   * - 62
+     - tile, top (1.2 GHz, wide-memory derivative)
+     - the working build of 2bc1a4e (the layout of run 60) with every project
+       check and its bad inputs, SIGNOFF PASS for ``mxu_tile_1200`` and
+       ``mxu_wide_1200`` (recorded with ``--record``)
+     - +21.6, +53.9
+     - 0
+     - +11.2, +5.6
+     - 0 (7), 0 (16)
+     - 0, 0
+     - 2,337, 46,422
+     - :doc:`wide_memory`

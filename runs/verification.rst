@@ -715,6 +715,61 @@ The group proof's assumption that no stall comes while a pass is prepared is
 not stated by the interface specification; in legal use the output stream is
 empty by then.
 
+Wide-memory derivative of release 1.3.2 at 1.2 GHz
+--------------------------------------------------
+
+Release 1.3.2's change is folded into the sources: the host's start handshake,
+``report_wait`` and the status snapshot's mark stand in ``rtl/``, the model
+and the testbench are the patched ones, and ``tb/`` equals the locked bench
+with its ten runs. The weight buffer's two ``fakeram7_256x256`` change no
+port and no handshake, and the bench names no SRAM. The figures below come
+from run 62 of the run table (the working build of commit 2bc1a4e) and from
+the landing checks on a clean checkout of that commit.
+
+.. list-table:: The folded sources and the derivative's netlists
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - sign-off's bench, coverage and mutants of ``mxu_wide_1200`` at
+       833.33 ps (the landing checks)
+     - bench 14 of 14 items; 99.75% of lines and 99.26% of branches;
+       30 of 30 drawn mutants caught (one more shown equivalent by the
+       sign-off command, two set aside by its rule), 20 of 20 in control
+   * - the bench at 833.33, 888.89 and 784.31 ps on the sources, the
+       synthesized netlists and the final netlists (``make
+       crossing-ratios``, ``crossing-ratios-final``)
+     - 90 of 90 runs pass, the pending run among them
+   * - status latency of those 90 runs (``make status-latency``)
+     - ``PENDING`` at most 11.9 fabric cycles from edge A+1, the copies at
+       most 12.0; no late ``PENDING`` read
+   * - the old ``PENDING`` term, release 1.3.1's three host files under the
+       folded bench (``tests/cases/pending_old_term.patch``)
+     - fails at all three periods on the bench's line "PENDING still high
+       ... after edge A+1"; the latency summary fails its runs on their
+       late ``PENDING`` reads alone
+   * - the five handshake mutants and ``snapshot_load_inverted`` on the
+       sources
+     - each fails at all three periods, the start acknowledge pulse now on
+       a late ``PENDING``
+   * - the three handshake mutants in the top's synthesized netlist
+     - the start acknowledge pulse and the slow status crossing at all
+       three periods, the status acknowledge pulse at 784.31 ps only
+   * - proofs on the sources: ``column_beat_unread``,
+       ``start_accept_reset``, ``report_loaded``, ``start_ready_hold``,
+       ``group_bound``
+     - all five proved; their six bad inputs fail on a failed assertion
+   * - four-state run (``make xcheck``)
+     - XCHECK PASS, 489 core and 261 fabric cycles
+   * - scan shift through every chain of both levels (``make scan-shift``)
+     - SCAN SHIFT PASS, 42 chains at the top and 4 in the tile
+
+The drawn mutants of the folded sources leave no survivor, so the bound
+snapshot check and the three proofs that covered release 1.3.2's survivors
+stand as checks of their own rather than as the cover of a survivor. The
+``group_bound`` proof keeps its premise, checked in simulation only, that the
+checker takes each pixel's sum only from a valid queue head.
+
 Not run
 -------
 
