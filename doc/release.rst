@@ -75,6 +75,36 @@ beside release 1.3.2 at 1.2 GHz (run 59; run 56 for its layout figures):
    * - mutants and coverage at least release 1.3.2's
      - 28 of 30 in the changed modules; 99.75%, 99.26%
      - 30 of 30 over all modules, 20 of 20 in control; 99.75%, 99.26%
+   * - SIGNOFF PASS for ``mxu_tile_1200`` and ``mxu_wide_1200``, ``make
+       signoff`` exiting 0 on a clean checkout, CI within 20 minutes
+     - 
+     - SIGNOFF PASS for both in the clean-checkout run of 5f1d28a (run 63,
+       ``runs/release.rst``), ``make signoff`` exit 0 after 57.1 minutes,
+       ``make handoff`` exit 0; CI 707 s on a clean checkout of 2bc1a4e
+
+The derivative is commit 5f1d28a. Its top is byte for byte run 62's and its
+tile release 1.3.1's.
+
+What stays open in the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every open point of release 1.3.2 that concerns its sources or the tile
+stands, and:
+
+* The read outputs of the wide SRAMs carry 494 repair buffers against 309 on
+  release 1.3.1's read outputs; the weight buses carry fewer in all (2,114
+  against 2,496). Holding the read registers beside the read outputs moved
+  the buffers to the read-to-spine bus and broke the cell target (run 61).
+* The top's power falls to 132.18 mW mostly because the kit's views give
+  every SRAM the same clock energy and the derivative has two fewer SRAMs; no
+  saving is claimed for it.
+* The grid comparison leaves free the upper end of an M7 strap in the SRAM
+  band, where the grid generator trims ten straps differently after the
+  weight SRAMs moved.
+* The configuration names release 1.1's 256x128 by its LEF, so that sign-off
+  can read the frozen check's start; the derivative places none.
+* The top's hold margin at FF is 5.6 ps, from a weight read register to its
+  spine register.
 
 Release 1.3.2 at 1.2 GHz
 ------------------------

@@ -1,6 +1,43 @@
 Release runs
 ============
 
+Wide-memory derivative of release 1.3.2 at 1.2 GHz
+--------------------------------------------------
+
+The wide-memory derivative is commit 5f1d28a. A clean clone of it was placed
+beside the locked limits, so that the lock check ran, with ``build/`` a link
+to an empty folder, and ``make signoff`` and then ``make handoff`` ran once
+on 8 threads (run 63 of the run table). ``make signoff`` rebuilt the tile,
+the derivative's top and the release 1.1 start from their sources, ran every
+project check with its bad inputs (102 bad inputs failed as they must),
+signed off both levels, broke the tile's power down, and compared the flow's
+final slacks with sign-off's. It took 57.1 minutes and ended with exit 0.
+``make handoff`` ended with exit 0 after 1.3 minutes.
+
+Sign-off: ``SIGNOFF PASS mxu_tile_1200`` (29 passed) and ``SIGNOFF PASS
+mxu_wide_1200`` (31 passed), the lock check and the record check passing at
+both::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  frozen       4 of 4 items passed, 124 s
+   PASS  mutants      2 of 2 items passed, 1030 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        12 of 12 items passed, 0 s
+   PASS  record       28 of 28 items passed, 0 s
+   SIGNOFF PASS mxu_wide_1200: 31 passed; not applicable: antenna, rebuilt, faults
+
+   pass  setup: flow 43.32 ps, sign-off 53.89 ps, difference -10.57 ps (bound 16.67 ps, 2% of 833.33 ps)
+   pass  hold: flow 9.52 ps, sign-off 5.58 ps, difference +3.94 ps (bound 16.67 ps, 2% of 833.33 ps)
+
+The tile's final DEF, netlist, SPEF, LEF and timing views are byte for byte
+run 56's (release 1.3.1), and the top's synthesis, final DEF, netlist, SPEF,
+LEF and timing views are byte for byte the working build's of run 62. Of the
+hand-off, 23 of 25 files equal run 62's; the two GDS files differ only in the
+date fields of the library and cell headers, which the writer stamps at each
+run. Figures: setup +53.9 ps, hold +5.6 ps, drop 1.11% and 1.17%,
+132.18 mW, 32,332 own cells; the tile at +21.6 ps, +11.2 ps and 7.61 mW, as
+in run 56.
+
 Release 1.3.2 at 1.2 GHz
 ------------------------
 

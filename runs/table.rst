@@ -688,3 +688,16 @@ placed cell area, macros included at the top.
      - 0, 0
      - 2,337, 46,422
      - :doc:`wide_memory`
+   * - 63
+     - tile, top (1.2 GHz, wide-memory derivative)
+     - ``make signoff`` and ``make handoff`` on a clean checkout of 5f1d28a
+       beside the locked limits, SIGNOFF PASS for ``mxu_tile_1200`` and
+       ``mxu_wide_1200``, every project check passing; the top byte for byte
+       run 62's, the tile run 56's
+     - +21.6, +53.9
+     - 0
+     - +11.2, +5.6
+     - 0 (7), 0 (16)
+     - 0, 0
+     - 2,337, 46,422
+     - :doc:`release`, :doc:`wide_memory`

@@ -9,8 +9,9 @@ registers held beside the read outputs, and run 62 the working build of
 commit 2bc1a4e with every project check and both levels' sign-off. Runs 60
 and 62 have the same layout, byte for byte (the final database's checksum is
 ``2cce0dcc...`` in both, and in the landing checks' clean checkout of
-2bc1a4e). Release 1.3.2's figures come from run 59 and, for its layout, from
-run 56.
+2bc1a4e), and the release run on a clean checkout of 5f1d28a (run 63,
+``runs/release.rst``) rebuilt the same top byte for byte. Release 1.3.2's
+figures come from run 59 and, for its layout, from run 56.
 
 Macro placement
 ---------------

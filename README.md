@@ -46,10 +46,15 @@ top, each with its configuration in `signoff/`; the top's includes its locked
 limits and keeps the abstract of release 1.1 (ports, pins, pin order,
 outline). The layout is recorded in `runs/wide_memory.rst`.
 
-The figures below come from run 62 of `runs/table.rst` (the working build of
-commit 2bc1a4e, whose tile and top the landing checks rebuilt byte for byte on
-a clean checkout). The clean-checkout release run is recorded in
-`runs/release.rst` once it has been made.
+The derivative is commit 5f1d28a. `make signoff` on a clean checkout of it,
+placed beside the locked limits so that the lock check ran, rebuilt the tile
+and the top, ran every project check with its bad inputs, and gave SIGNOFF
+PASS for `mxu_tile_1200` and `mxu_wide_1200`; it exited 0 after 57.1 minutes
+on 8 threads, and `make handoff` exited 0 (run 63 of `runs/table.rst`,
+recorded in `runs/release.rst`). Its top is byte for byte the working build's
+of run 62 (commit 2bc1a4e), from which the figures below come, and its tile
+byte for byte release 1.3.1's; later commits change only documents and run
+records.
 
 Release 1.3.2 at 1.2 GHz stays buildable from commit 615366b, release 1.3.1
 at 1.2 GHz from 0e1811f, release 1.3 at 1.2 GHz from 04a069b, and the
