@@ -194,6 +194,8 @@ $(TILE)/%: export PLACE_KEEP_REPAIRS =
 $(TILE)/%: export HOLD_MISSED_ONLY =
 $(TILE)/%: export SPARE_CELLS =
 $(TILE)/%: export SPARE_CENTRES =
+$(TILE)/%: export RECOVER_SETUP_MARGIN =
+$(TILE)/%: export RECOVER_SLEW_LIMIT =
 # the pins of the released tile, whose order the grade keeps
 $(TILE)/%: export PIN_PLACEMENT_DEF = $(RELEASE_1_1)/mxu_tile/final.def
 $(TILE)/settings: LEVEL_SETTINGS = PIN_PLACEMENT_DEF SYNTH_DERATE SYNTH_POWER CLOCK_LEAF_CELLS CLOCK_BALANCE_PULL \
@@ -353,7 +355,8 @@ $(TOP)/%: export CTS_MAX_SLEW = 50
 $(TOP)/%: export CTS_MAX_SKEW = 20
 # each SRAM's clock pin 40 ps at SS ahead of the median of its launching registers, on a chain of
 # buffers 35 um apart with up to two more, from the plan's clocking section
-$(TOP)/%: export SRAM_CLOCK_LEAD = 40
+TOP_SRAM_CLOCK_LEAD ?= 40
+$(TOP)/%: export SRAM_CLOCK_LEAD = $(TOP_SRAM_CLOCK_LEAD)
 $(TOP)/%: export SRAM_CLOCK_STEP = 35
 $(TOP)/%: export SRAM_CLOCK_EXTRA = 2
 # never earlier than the latest register less the specification's 100 ps spread and 20 ps for routing
@@ -361,7 +364,8 @@ $(TOP)/%: export CLOCK_SPREAD_LIMIT = 100
 $(TOP)/%: export SRAM_CLOCK_MARGIN = 20
 # repair aims at 25 ps at SS: the load port's 400 ps budget leaves its entry registers about 47 ps at
 # best, so a higher aim would only add buffers
-$(TOP)/%: export SETUP_MARGIN = 25
+TOP_SETUP_MARGIN ?= 25
+$(TOP)/%: export SETUP_MARGIN = $(TOP_SETUP_MARGIN)
 $(TOP)/%: export HOLD_MARGIN = 12
 $(TOP)/%: export ROUTING_ADJUSTMENT = 0.25
 # signal wires estimated as the M6 and M7 that the long buses of the band, the spine and the link take
@@ -370,7 +374,7 @@ $(TOP)/%: export GDS_LEFS = $(SRAM_LEFS) $(TILE)/mxu_tile.lef
 $(TOP)/%: export GDS_BLOCKS = $(TILE)/final.gds
 # the top's own settings, which the tile does not have, so that the tile's settings stay as released
 $(TOP)/settings: LEVEL_SETTINGS = PLACE_KEEP_REPAIRS HOLD_MISSED_ONLY SPARE_CELLS SPARE_CENTRES PIN_PLACEMENT_DEF ROUTED_HOLD_MARGIN \
-	READ_REGISTER_STRIP
+	READ_REGISTER_STRIP RECOVER_SETUP_MARGIN RECOVER_SLEW_LIMIT
 # hold margin of the routed layout, on sign-off's own extraction
 $(TOP)/%: export ROUTED_HOLD_MARGIN = 4
 # the pins of release 1.1, whose abstract the top keeps
@@ -383,10 +387,10 @@ $(TOP)/%: export HOLD_MISSED_ONLY = 1
 # read outputs
 READ_REGISTER_STRIP ?= 0
 $(TOP)/%: export READ_REGISTER_STRIP := $(READ_REGISTER_STRIP)
-# spare cells for metal-only changes, each cluster centred on the median of its module's cells in this
-# global placement, since the wide weight SRAMs cover the places that release 1.2's placement gave two of them
+# spare cells for metal-only changes, each cluster at the centre (um) that the derivative's first layout found
+# as the median of its module's cells, so that a changed global placement moves none of them
 $(TOP)/%: export SPARE_CELLS = 1
-$(TOP)/%: export SPARE_CENTRES =
+$(TOP)/%: export SPARE_CENTRES = checker {116.0 105.1} host {60.5 306.6} seq {65.7 276.3} out {105.1 126.8}
 
 # the tile's view that synthesis reads is listed with its checksum beside the netlist
 $(TOP)/synth.v: $(addprefix $(SOURCE)/,$(TOP_RTL)) $(SOURCE)/constraints/mxu.sdc $(SOURCE)/tools/synth.tcl $(TILE)/mxu_tile.lef
@@ -412,6 +416,20 @@ $(TOP)/4_global_place.odb: $(TOP)/3_scan.odb $(SOURCE)/flow/global_place.tcl $(S
 $(TOP)/5_place.odb: $(TOP)/4_global_place.odb $(SOURCE)/flow/detail_place.tcl $(SOURCE)/flow/wire_rc.tcl
 	$(call layout_step,flow/detail_place.tcl,timed placement power_grid)
 
+# after global routing, repair buffers come out where the paths through them keep the setup aim at SS and the
+# hold margin at FF without them, judged on the routes' estimate after each removal; a removal that misses
+# either, or slows an edge past the recovery's slew limit, is put back
+RECOVER_SETUP_MARGIN ?= 40
+$(TOP)/%: export RECOVER_SETUP_MARGIN := $(RECOVER_SETUP_MARGIN)
+# 320 ps is the cells' own limit; repair keeps 20% of it in hand, and the routed wires take more
+$(TOP)/%: export RECOVER_SLEW_LIMIT = 200
+
+$(TOP)/7_recover.odb: $(TOP)/7_global_route.odb $(SOURCE)/flow/recover_buffers.tcl $(SOURCE)/flow/repair_settings.tcl
+	CORNERS="SS FF" $(call layout_step,flow/recover_buffers.tcl,placement setup hold limits)
+
+$(TOP)/8_detail_route.odb: $(TOP)/7_recover.odb $(SOURCE)/flow/detail_route.tcl
+	CORNERS="SS FF" ROUTE_INPUT=7_recover $(call layout_step,flow/detail_route.tcl,routed route_violations)
+
 # at the top, the routed layout is read once more as sign-off reads it: its own extraction of the routed
 # metal, with the scan inputs timed; the ends still under the hold margin get delay cells, placed with
 # every routed cell held, and only the nets that they split are routed again
@@ -429,6 +447,23 @@ $(TOP)/11_hold.odb: $(TOP)/10_routed.odb $(TOP)/routed_signoff/parasitics/FF.spe
 
 $(TOP)/final.odb: $(TOP)/11_hold.odb $(SOURCE)/flow/final.tcl
 	CORNERS="SS FF" FINAL_INPUT=11_hold $(call layout_step,flow/final.tcl,placement routed route_violations setup hold limits)
+
+# each repair stage's own slack of every endpoint (setup at SS, hold at FF) against the slack that
+# sign-off's timing run found, endpoint by endpoint; placement runs at the slow corner alone, as its step does
+OFFSET_STAGES = 5_place 6_2_repair 7_global_route 7_recover 10_routed
+SIGNOFF_TIMING = $(BUILD)/signoff/mxu_wide_1200/timing/func
+.PHONY: setup-offsets
+setup-offsets: $(TOP)/offsets/offsets.rst
+
+$(TOP)/offsets/%.setup.txt: $(TOP)/%.odb $(SOURCE)/flow/setup_offsets.tcl $(SOURCE)/flow/read_libraries.tcl $(SOURCE)/flow/wire_rc.tcl
+	mkdir -p $(@D)
+	CORNERS="$(if $(filter 5_place,$*),SS,SS FF)" OFFSET_STAGE=$* OFFSET_DATABASE=$< OFFSET_DIR=$(@D) \
+		$(call layout_script,flow/setup_offsets.tcl) > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
+
+$(TOP)/offsets/offsets.rst: $(foreach stage,$(OFFSET_STAGES),$(TOP)/offsets/$(stage).setup.txt) $(SOURCE)/flow/setup_offsets.py \
+		$(SIGNOFF_TIMING)/SS/sta.tsv $(SIGNOFF_TIMING)/FF/sta.tsv
+	python3 flow/setup_offsets.py --run $(notdir $(TOP)) $(@D) $(BUILD)/signoff/mxu_wide_1200 --out $(@D) \
+		--stages 5_place,6_2_repair,7_global_route,7_recover,10_routed --hold-stages 7_global_route,7_recover,10_routed
 
 # every step's database is kept
 .SECONDARY:
@@ -633,7 +668,7 @@ $(TOP)/grid_moved_%.fail: $(TOP)/final.odb $(SOURCE)/flow/grid_compare.py
 	touch $@
 
 # every stage of the top, synthesis included, reads the tile views that sign-off names for mxu_tile, by checksum
-TOP_STAGES = 1_floorplan 2_pdn 3_scan 4_global_place 5_place 6_1_clock_tree 6_2_repair 7_global_route 8_detail_route \
+TOP_STAGES = 1_floorplan 2_pdn 3_scan 4_global_place 5_place 6_1_clock_tree 6_2_repair 7_global_route 7_recover 8_detail_route \
 	9_antennas 10_fill 10_routed 11_hold final
 TOP_RECORDS = $(foreach stage,$(TOP_STAGES),$(TOP)/$(stage).record.json)
 tile_views_check = python3 flow/tile_views_check.py --config signoff/mxu_wide_1200.toml --build $(BUILD) --records $(1) \
@@ -956,6 +991,49 @@ $(TOP)/cells.rst: $(TOP)/final.odb $(SOURCE)/flow/count_cells.tcl $(COUNT_REFERE
 $(RELEASE_1_1)/cells.rst: $(RELEASE_1_1)/mxu_inject/final.def $(SOURCE)/flow/count_cells.tcl
 	$(call count_cells,$(RELEASE_1_1)/mxu_inject/final.odb,$(RELEASE_1_1)/mxu/synth.v $(RELEASE_1_1)/mxu_inject/synth.v,$(RELEASE_1_1)/mxu_inject/eco_cells.txt,$(COUNT_POWER_RUN_1_1))
 
+# every repair buffer, hold cell and rebuilt cell of the top by origin, group, the stage that inserted it, its
+# slack at SS and FF on sign-off's extraction, the wires of its nets and its power
+.PHONY: measure-repairs
+measure-repairs: $(TOP)/repairs/summary.rst
+MEASURE_STAGES = 4_global_place 5_place 6_1_clock_tree 6_2_repair 7_global_route 7_recover 8_detail_route 9_antennas \
+	10_routed 11_hold final
+MEASURE_SIGNOFF_RUN ?= $(BUILD)/signoff/mxu_wide_1200
+comma = ,
+empty =
+space = $(empty) $(empty)
+measure_script = $(call layout_script,flow/repair_measure.tcl) > $(basename $@).log 2>&1 || { tail -5 $(basename $@).log; exit 1; }
+
+$(TOP)/repairs/instances.count.tsv: $(TOP)/final.odb $(TOP)/synth.v $(SOURCE)/flow/count_cells.tcl
+	mkdir -p $(@D)
+	ODB=$< SYNTH=$(TOP)/synth.v OUT=$(@D)/cells.rst INSTANCES_OUT=$@ \
+		$(call layout_script,flow/count_cells.tcl) > $(basename $@).log 2>&1 || { tail -5 $(basename $@).log; exit 1; }
+
+$(TOP)/repairs/stages/%.tsv: $(TOP)/%.odb $(SOURCE)/flow/repair_measure.tcl
+	mkdir -p $(@D)
+	MODE=names ODB=$< OUT=$@ $(measure_script)
+
+$(TOP)/repairs/timing.%.tsv: $(TOP)/final.odb $(TOP)/final_signoff.pass $(TOP)/repairs/instances.count.tsv \
+		$(SOURCE)/flow/repair_measure.tcl
+	MODE=timing CORNER=$* ODB=$< SPEF=$(TOP)/final_signoff/parasitics/$*.spef INSTANCES=$(word 3,$^) OUT=$@ $(measure_script)
+
+$(TOP)/repairs/estimate.%.spef: $(TOP)/%.odb $(SOURCE)/flow/repair_measure.tcl
+	MODE=estimate CORNER=SS ODB=$< OUT=$@ $(measure_script)
+
+$(TOP)/repairs/summary.rst: $(TOP)/repairs/instances.count.tsv $(TOP)/cells.tsv $(TOP)/synth.v \
+		$(foreach stage,$(MEASURE_STAGES),$(TOP)/repairs/stages/$(stage).tsv) \
+		$(TOP)/repairs/timing.SS.tsv $(TOP)/repairs/timing.FF.tsv $(TOP)/final.def \
+		$(TOP)/final_signoff.pass $(TOP)/repairs/estimate.final.spef $(TOP)/repairs/estimate.6_2_repair.spef \
+		$(MEASURE_SIGNOFF_RUN)/power/instances.tsv $(SOURCE)/flow/repair_measure.py
+	python3 flow/repair_measure.py --title "the top ($(notdir $(TOP)))" --layout $(TOP)/final.odb \
+		--count $< --cells $(TOP)/cells.tsv --synthesis $(TOP)/synth.v --stages $(TOP)/repairs/stages \
+		--stage-list $(subst $(space),$(comma),$(MEASURE_STAGES)) \
+		--setup $(TOP)/repairs/timing.SS.tsv --hold $(TOP)/repairs/timing.FF.tsv --definition $(TOP)/final.def \
+		--signoff-spef $(TOP)/final_signoff/parasitics/SS.spef --estimate $(TOP)/repairs/estimate.final.spef \
+		--early-estimate $(TOP)/repairs/estimate.6_2_repair.spef --power $(MEASURE_SIGNOFF_RUN)/power/instances.tsv \
+		--out $(@D)/top
+	mv $(@D)/top.summary.rst $@
+	mv $(@D)/top.instances.tsv $(@D)/instances.tsv
+
 # layout pictures for the documents
 .PHONY: pictures
 pictures: $(TOP)/mxu_layout.png $(TILE)/mxu_tile_layout.png
@@ -966,6 +1044,14 @@ picture = rm -f $@; QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ RESOLUTION=$(1) op
 
 $(TOP)/mxu_layout.png: $(TOP)/final.def $(SOURCE)/flow/picture.tcl
 	$(call picture,0.3)
+
+# the final top with a mark where each buffer that the recovery after global routing took out stood
+.PHONY: recovery-picture
+recovery-picture: $(TOP)/mxu_recovery.png
+$(TOP)/mxu_recovery.png: $(TOP)/final.def $(TOP)/7_recover.odb $(SOURCE)/flow/recovery_picture.tcl
+	rm -f $@; QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ RESOLUTION=0.3 REMOVALS=$(TOP)/reports/7_recover.removals.tsv \
+		openroad -gui -no_init -exit flow/recovery_picture.tcl > $(basename $@).log 2>&1 && test -s $@ \
+		|| { tail -20 $(basename $@).log; exit 1; }
 
 $(TILE)/mxu_tile_layout.png: $(TILE)/final.def $(SOURCE)/flow/picture.tcl
 	$(call picture,0.12)

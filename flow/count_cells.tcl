@@ -1003,6 +1003,64 @@ puts $file [join $tsv_rows \n]
 close $file
 puts "wrote $::env(OUT) and $table_path"
 
+# every own cell with its origin, and for the repair's cells the bus that its chain or cone serves
+# a hold cell's chain is followed as a buffer's is, and a rebuilt gate is named by the cone that it feeds
+if {[info exists ::env(INSTANCES_OUT)] && $::env(INSTANCES_OUT) ne ""} {
+  set lines [list "instance\tmaster\torigin\tbus\tsource"]
+  foreach inst [$block getInsts] {
+    set origin $origin_of($inst)
+    if {[lindex $origin 0] in {macro physical}} {
+      continue
+    }
+    set bus ""
+    set source ""
+    if {[lindex $origin 0] in {buffer eco_buffer hold}} {
+      set root [chain_root [[$inst findITerm A] getNet]]
+      set ends [chain_ends [[$inst findITerm Y] getNet]]
+      set end_kinds [lsort -unique [lmap end $ends {pin_kind $end}]]
+      lassign [root_bus $root] bus source
+      if {$end_kinds eq "SI"} {
+        set bus "scan chains"
+        set source "scan"
+      } elseif {$source eq "port"} {
+        set source "input port"
+      } elseif {"port" in $end_kinds} {
+        set bus [bus_name [lsearch -inline -index 0 $ends port]]
+        set source "output port"
+      } elseif {$bus eq ""} {
+        lassign [cone_bus $ends] bus source
+        set source [expr {$source in {sram tile port} ? "logic to $source" : "logic to register"}]
+      }
+    } elseif {$origin eq {rebuilt logic}} {
+      set ends {}
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend ends {*}[chain_ends [$iterm getNet]]
+        }
+      }
+      set end_kinds [lsort -unique [lmap end $ends {pin_kind $end}]]
+      if {"port" in $end_kinds} {
+        set bus [bus_name [lsearch -inline -index 0 $ends port]]
+        set source "output port"
+      } else {
+        lassign [cone_bus $ends] bus source
+        set source [expr {$source in {sram tile port} ? "logic to $source" : "logic to register"}]
+      }
+    }
+    if {[lindex $origin 0] in {buffer eco_buffer hold} || $origin eq {rebuilt logic}} {
+      if {$bus eq ""} {
+        set bus "unnamed logic"
+        set source logic
+      }
+    }
+    lappend lines [join [list [plain [$inst getName]] [[$inst getMaster] getName] [join $origin " "] $bus $source] \t]
+  }
+  set file [open $::env(INSTANCES_OUT) w]
+  puts $file [join $lines \n]
+  close $file
+  puts "wrote $::env(INSTANCES_OUT)"
+}
+
 # every cell must have an origin, the synthesized names must be the netlist's cells, and the groups must add up
 if {[llength $renamed] > 0} {
   error "[llength $renamed] cells bear a name of the synthesis netlist with another function, such as\
