@@ -602,15 +602,17 @@ def growth(arguments):
         report.append(list_table(["Group", "Run 56", "Run 62", "Change"],
                                  [[group, old_groups[group], new_groups[group],
                                    f"{new_groups[group] - old_groups[group]:+d}"] for group in groups]))
-    report.append(heading("Repair lines of the stage logs", "-"))
+    # the stage logs' repair lines go to a file of their own, beside the tool layer's other log excerpts
+    excerpt = []
     for label, folder in (("Run 56", arguments.before_build), ("Run 62", arguments.after_build)):
         for stage in ("5_place", "6_2_repair", "7_global_route"):
             lines = [line.strip() for line in read_lines(Path(folder) / f"{stage}.log") if re.search(LOG_LINES, line)]
             if not lines:
                 fail(f"{folder}/{stage}.log has no repair lines")
-            report.append(f"{label}, {stage}::\n\n" + "\n".join("   " + line[:110] for line in lines) + "\n")
+            excerpt.append(f"{label}, {stage}\n" + "\n".join("  " + line for line in lines) + "\n")
     Path(arguments.out).write_text("\n".join(report))
-    print(f"wrote {arguments.out}")
+    Path(arguments.log_out).write_text("\n".join(excerpt))
+    print(f"wrote {arguments.out} and {arguments.log_out}")
 
 
 def main():
@@ -622,6 +624,7 @@ def main():
         parser.add_argument("--after-build", required=True)
         parser.add_argument("--causes", required=True)
         parser.add_argument("--out", required=True)
+        parser.add_argument("--log-out", required=True)
         growth(parser.parse_args(sys.argv[2:]))
         return
     parser = argparse.ArgumentParser()
