@@ -35,7 +35,9 @@ of the plan for the wide-memory derivative of release 1.3.2 at 1.2 GHz, the
 weight buffer in two ``fakeram7_256x256``, and Y1 to Y6 from a review of its
 sources, flow and floorplan, made before its first layout (Y1, Y2), on its
 first layout and sign-off run (Y3 to Y5, run 60) and on the attempt of run 61
-(Y6).
+(Y6). Q1 to Q5 come from the review of the plan for the area recovery in the
+derivative's top, and X1 to X4 from the measure of run 62 and the levers' own
+runs (runs 64 to 68).
 The plan has been changed as the fix column says, and each finding is covered
 by a testbench run or a flow run, or stays open where the fix column says so.
 
@@ -1183,3 +1185,94 @@ by a testbench run or a flow run, or stays open where the fix column says so.
        of 0); the read outputs then carry more buffers than in release
        1.3.1, the weight buses fewer in all.
      - the cell count's weight buses in ``runs/wide_memory.rst``
+   * - Q1
+     - Removing buffers turns hold-limited paths into hold cells: a removal
+       judged on setup alone takes the SRAM inputs first, though their hold
+       at FF is +17.5 ps, and a BUFx2 is 11.0 to 16.6 ps at FF; the hold
+       cells had no room in the bound.
+     - serious
+     - A buffer is tried only where its hold slack at FF less its own
+       shortest FF delay keeps the 12 ps margin, and kept out only where
+       setup at SS and hold at FF at its driver and loads still keep theirs;
+       the stage ends with hold repair, and the three kinds share one budget.
+     - the recovery's log ``reports/7_recover.removals.tsv`` (4,600 removed,
+       1,695 put back, 25 hold cells added, run 64); the count by origin
+       (7,801 of 9,140); sign-off's hold at FF (+4.45 ps)
+   * - Q2
+     - The setup margin cannot be read from the flow-slack check, which
+       compares worst slacks on different paths; with run 56's correlation a
+       15 ps margin would land near +11.4 ps.
+     - serious
+     - The margin is set endpoint by endpoint from each repair stage's
+       offset to sign-off on runs 56 and 62; the same rule bounds the
+       recovery's setup keep.
+     - ``runs/setup_offsets.rst`` (15 ps at every stage; every endpoint
+       under 60 ps pessimistic); run 65 (15 ps gave 100 more cells, the lever
+       dropped); the recovery's offsets (17.5 ps allowed, 40 ps kept);
+       sign-off's setup at SS (+44.1 ps)
+   * - Q3
+     - The wire-estimate lever can only add buffers, and a new global
+       placement moves the spare clusters with their modules' medians.
+     - serious
+     - The lever has a share only if measured resistances show the estimate
+       wrong; the clusters take run 62's centres as fixed centres.
+     - the resistance table of ``runs/repair_cells_run62.rst`` (the long
+       nets read 1.16 to 1.34 times the estimate, so a truer estimate adds
+       buffers, and the lever was dropped); the global placement and
+       ``spare_cells.txt`` byte for byte run 62's; ``make check-floorplan``
+   * - Q4
+     - No lever reached the read outputs' bound of 309, since their buffers
+       serve the read registers in the spine and meet slew and load limits,
+       and holding the registers at the pin edge moved the buffers onto the
+       read-to-spine bus.
+     - serious
+     - The read outputs and the read-to-spine bus are one budget (629); the
+       read registers move only in a run of their own where the measure
+       shows a gain in the sum.
+     - the cell count's weight buses (723 to 251 after the recovery, run
+       64); no read-register run was needed
+   * - Q5
+     - The 25% repair-buffer target did not deliver the 10% cell target:
+       about 19,960 cells do not move, and 3,232 buffers free about 307 µm²,
+       not 388.
+     - minor
+     - The budget is the three kinds together, at most 9,140, and the area
+       bound 4,530 µm².
+     - the count by origin and area against run 62's (27,762 cells,
+       4,393.9 µm², run 64)
+   * - X1
+     - Five in six of run 62's timing repair buffers (6,256 of 7,139) come
+       from the timing-driven global placement, which buffers while the
+       cells heap together; the margin after the tree steers only 435 of
+       them, and 11,901 of the 13,115 repair cells lie on paths with 100 ps
+       or more at sign-off.
+     - serious
+     - The buffers are taken out after global routing, where the routes'
+       estimate judges them, rather than by a lower margin.
+     - the count by stage in ``runs/repair_cells_run62.rst``; run 64
+   * - X2
+     - A recovery that keeps 20 ps of setup, as the offsets would allow,
+       took out 65 more buffers but left the routed layout 1.3 ps short of
+       hold on the flow's extraction, which stops the routed step (run 68).
+     - moderate
+     - The recovery keeps 40 ps; most candidates lie far above either keep.
+     - runs 64 and 68
+   * - X3
+     - The recovery also takes out buffers that the router's load repair
+       gave to nets over the tiles and SRAMs for sharper edges against
+       switching neighbours, which no limit asks for; sign-off has no
+       crosstalk analysis to judge that.
+     - moderate
+     - Every load's slew stays under 200 ps (320 ps is the cells' limit);
+       the nets over blocks get no bound of their own. Open.
+     - the recovery's slew check (1,304 buffers put back for it, run 64); none for
+       crosstalk
+   * - X4
+     - The clock lever's first try changed the clock tree script, which the
+       tile's stages also read, so make rebuilt the tile in the experiment
+       builds.
+     - minor
+     - The change was withdrawn with the lever; the recovery is a stage of
+       the top alone, and no script that the tile reads changed.
+     - the rebuilt tiles equal to release 1.3.1's by checksum (run 65's
+       build); the tile compared with run 56's in run 69

@@ -527,6 +527,29 @@ the fabric domain 765 flops in 2 chains.
 `Hand-off views`_). Release 1.3.2 at 1.2 GHz, with its four 256x128, stays
 buildable from its commit, 615366b (see `Release 1.3.2 at 1.2 GHz`_).
 
+Area recovery in the derivative's top
+-------------------------------------
+
+The revision lays the derivative's top out again from the same sources,
+synthesized netlist, tile, floorplan and limits, and takes out the repair
+buffers that the final layout does not need (``runs/area_recovery.rst``).
+For the SoC nothing changes at the abstract: the outline, the pins with
+their layers, shapes and places, their order, the obstructions and the
+supply pins are those of the derivative as released, which sign-off's frozen
+check compares with release 1.1's start. ``VERSION`` still reads
+``0x00000103``, the SRAMs and their places are the same, and the spare
+cells stand where the derivative's stood, cell for cell.
+
+What changes is the top's netlist and what rests on it. The top holds
+27,762 cells of its own instead of 32,332, in 4,393.9 µm² instead of
+4,838.1 µm², and its timing views, SPEF and power are new. The scan chains
+keep their ports, clocks, lengths and order, since they are stitched on the
+same global placement. The top's power at TT under the workload is
+131.03 mW (132.18 mW), and its own share 16.48 mW (17.95 mW).
+
+The derivative as released stays buildable from its commit, 5f1d28a:
+``git checkout 5f1d28a``, then ``make signoff handoff`` in a clean checkout.
+
 Hand-off views
 --------------
 

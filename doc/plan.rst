@@ -1223,3 +1223,40 @@ bench's runs, the old term and the handshake mutants run on the sources
 under ``make crossing-ratios``, ``crossing-ratios-final``,
 ``status-latency`` and ``test-crossing-ratios``, and the proofs under ``make
 proofs``. Release 1.3.2 itself is built from its commit, 615366b.
+
+Area recovery in the derivative's top
+-------------------------------------
+
+The derivative's first layout (run 62) held 12,371 repair buffers, hold
+cells and rebuilt cells, most of them on paths with 100 ps or more of setup
+slack at sign-off. Five in six of its timing buffers come from the
+timing-driven global placement, which buffers nets while the cells still
+heap together and keeps that buffering. The revision takes them out after
+global routing, where the routes' estimate judges each one, and keeps the
+sources, the synthesized netlist, the tile, the floorplan and the repair
+margins as they were.
+
+The recovery stage follows global routing. A repair buffer is tried only
+where the setup slack at SS through it is at least 40 ps and its hold slack
+at FF, less its own shortest delay at FF, at least the 12 ps hold margin. It
+stays out only if the worst setup slack at its driver and loads keeps 40 ps,
+the worst hold slack at its loads 12 ps, and every load's slew stays under
+200 ps, below the cells' 320 ps limit with room for the routed wires;
+otherwise it is put back where it stood. Hold repair then pads what still
+misses. The 40 ps lies well above what the endpoint offsets between the
+recovery's estimate and sign-off allow (15 ps plus at most 2.5 ps of
+optimism under 60 ps), since a lower keep gained little and left a hold miss
+on the routed layout.
+
+The spare clusters are given the derivative's centres, so that the global
+placement, which is unchanged, cannot move them.
+
+=====================================  ================================================================
+Where                                  What runs
+=====================================  ================================================================
+``build/mxu_wide_1200/7_recover``      the recovery stage, with its log of every buffer tried
+``make measure-repairs``               the top's repair cells by origin, group, stage, slack, wires
+                                       and power, from a sign-off run's extraction and power
+``make setup-offsets``                 each repair stage's endpoint slacks against sign-off's
+``make recovery-picture``              the final layout with the removed buffers marked
+=====================================  ================================================================

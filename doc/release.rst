@@ -1,6 +1,95 @@
 Hamal-MXU releases
 ==================
 
+Area recovery in the top of the wide-memory derivative
+------------------------------------------------------
+
+The revision lays the derivative's top ``mxu_wide_1200`` out again with fewer
+repair cells, from the same sources, synthesized netlist, tile, floorplan,
+spare clusters and locked limits. ``VERSION`` still reads ``0x00000103``,
+and the abstract is the derivative's. The derivative as released stays
+buildable from commit 5f1d28a.
+
+Changes since the derivative as released
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* A recovery stage after global routing takes out each repair buffer whose
+  paths keep 40 ps of setup at SS and the 12 ps hold margin at FF without it,
+  judged on the routes' estimate after each removal, with every load's slew
+  under 200 ps; a removal that misses either is put back, and hold repair
+  follows. Each decision is logged with both slacks.
+* The spare clusters are given the derivative's centres, so that the global
+  placement keeps them where they stood; the global placement is unchanged.
+* New targets that measure the repair cells by origin, group, stage, slack,
+  wires and power (``make measure-repairs``), each repair stage's endpoint
+  slacks against sign-off's (``make setup-offsets``), sign-off's worst slack
+  by endpoint group (``flow/group_slack.py``) and the removed buffers on the
+  layout (``make recovery-picture``).
+* The setup margin, the SRAM clock lead, a delayed read-register gate, the
+  read registers' placement and the wire estimate were measured or tried
+  and left as they were (``runs/area_recovery.rst``).
+
+Figures against the revision's targets (run 64, rebuilt byte for byte by run
+69), beside the derivative as released (run 62):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Run 62
+     - Revision
+   * - the top's own cells at most 29,100, their area at most 4,530 µm²
+     - 32,332, 4,838.1 µm²
+     - 27,762, 4,393.9 µm²
+   * - repair buffers, hold cells and rebuilt cells together at most 9,140
+     - 12,371
+     - 7,801
+   * - weight buses no more than release 1.3.1's (2,496), read outputs and
+       read-to-spine at most 629
+     - 2,114; 723
+     - 852; 251
+   * - the top's own power at TT at most 17.05 mW, the top at most
+       132.18 mW
+     - 17.95 mW, 132.18 mW
+     - 16.48 mW, 131.03 mW
+   * - setup at SS at least +15 ps, hold at FF met
+     - +53.9 ps, +5.6 ps
+     - +44.1 ps, +4.45 ps
+   * - flow's final slacks within 2% of the period of sign-off's
+     - -10.6 ps, +3.9 ps
+     - -5.4 ps, +3.2 ps
+   * - core-clock spread within 100 ps at SS and FF, seven SRAM clock pins
+     - 70.44 ps, 52.84 ps
+     - 72.96 ps, 62.26 ps
+   * - SLVT share at most 25%
+     - 12.3% (own cells but spares)
+     - 11.0%
+   * - drop within 1.5% per rail
+     - 1.11%, 1.17%
+     - 1.10%, 1.17%
+   * - no global-route overflow, no router violation
+     - none, 0
+     - none, 0
+   * - flat timing of the stall, broadcast and weight paths at SS and FF
+     - met
+     - met
+   * - SIGNOFF PASS for ``mxu_tile_1200`` and ``mxu_wide_1200`` with the
+       lock compared, ``make signoff`` exiting 0 on a clean checkout, CI
+       within 20 minutes
+     - passed (run 63)
+     - see ``runs/release.rst``
+
+What stays open is listed in the README. The recovery takes out buffers that
+the router had given nets over the tiles and SRAMs for sharper edges, which
+sign-off's checks cannot judge, and the hold margin at FF is 4.45 ps, at a
+scan input of the predictor.
+
+For the SoC, the abstract, the pins, the SRAMs and their places, the scan
+chains' ports, clocks and lengths and the spare cells are unchanged. The
+top's netlist holds 27,762 own cells instead of 32,332, and its timing views,
+SPEF and power are new (*Hamal-MXU integration notes*, section Area recovery
+in the derivative's top).
+
 Wide-memory derivative of release 1.3.2 at 1.2 GHz
 --------------------------------------------------
 

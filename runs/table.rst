@@ -701,3 +701,71 @@ placed cell area, macros included at the top.
      - 0, 0
      - 2,337, 46,422
      - :doc:`release`, :doc:`wide_memory`
+   * - 64
+     - top (1.2 GHz, wide-memory derivative)
+     - final, sign-off's timing and power alone (``--only``); the repair
+       buffers taken out after global routing where setup keeps 40 ps and
+       hold its 12 ps margin
+     - +44.1
+     - 0
+     - +4.45
+     - 0 (40)
+     - 0
+     - 46,189
+     - :doc:`area_recovery`
+   * - 65
+     - top (1.2 GHz, wide-memory derivative)
+     - final (flow); setup margin 15 ps after the tree and global routing,
+       no recovery
+     - +28.0 (flow)
+     - 0
+     - +8.0 (flow)
+     - 0 (16)
+     - 0
+     - 46,645
+     - :doc:`area_recovery`
+   * - 66
+     - top (1.2 GHz, wide-memory derivative)
+     - global route (flow); SRAM clock lead 50 ps, no recovery
+     - +29.5 (flow)
+     - 0
+     - +12.1 (flow)
+     - 0 (19)
+     - not routed
+     - not read
+     - :doc:`area_recovery`
+   * - 67
+     - top (1.2 GHz, wide-memory derivative)
+     - global route; the read registers' gate to follow the spine
+       registers', which inserted no buffer (2,534 hold cells to global
+       routing, 2,549 in run 62)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not read
+     - :doc:`area_recovery`
+   * - 68
+     - top (1.2 GHz, wide-memory derivative)
+     - routed, stopped by the flow's hold check; recovery keeping 20 ps
+     - +15.6 (flow)
+     - 0
+     - -1.3 (flow)
+     - not read
+     - 0
+     - 46,183
+     - :doc:`area_recovery`
+   * - 69
+     - tile, top (1.2 GHz, wide-memory derivative, area recovery)
+     - ``make signoff`` on a clean checkout of 0a01fc5 beside the locked
+       limits: every project check with its bad inputs, SIGNOFF PASS for
+       ``mxu_tile_1200``; the top byte for byte run 64's, the tile run 56's;
+       the top's sign-off read the earlier record
+     - +21.6, +44.1
+     - 0
+     - +11.2, +4.45
+     - 0 (7), 0 (40)
+     - 0, 0
+     - 2,337, 46,189
+     - :doc:`area_recovery`

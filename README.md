@@ -8,25 +8,30 @@ each result with a per-channel scale and bias and a per-layer shift, and
 checks every pixel against a checksum predicted from the same activations. A
 mismatch raises `fault` within 7 cycles of the group's last output. The block
 is two levels: the tile `mxu_tile`, hardened once and placed eight times, and
-the top `mxu`, which holds the nine SRAMs, the feeders, the checker, the load
+the top `mxu`, which holds the SRAMs (nine in the releases, seven in the
+wide-memory derivative), the feeders, the checker, the load
 port, the output stream, an AHB-Lite slave and a 288-bit fabric link that
 crosses the die.
 
 <img src="doc/figures/mxu_wide_1200_layout.png" alt="Top layout of the wide-memory derivative" width="420">
 
-The top's final layout of the wide-memory derivative of release 1.3.2 at
-1.2 GHz (run 62 of `runs/table.rst`, commit 2bc1a4e), drawn by `make
-pictures` (`flow/picture.tcl`) without the supply mesh and the routing: the
-SRAM band along the north edge with the two wide weight SRAMs over their
-column pairs, the four north tiles, the spine and the four mirrored south
-tiles. The top of release 1.3.1 and 1.3.2 at 1.2 GHz is
-`doc/figures/mxu_1200_layout.png` (run 50), the changed nets of release 1.3.2
-`doc/figures/mxu_pending_change.png` (run 58). The revised tile's picture is
-`doc/figures/mxu_tile_1200_recovered_layout.png` (run 53), the grade's
-`doc/figures/mxu_tile_1200_layout.png` (run 49). The pictures of the
-1.125 GHz releases are `doc/figures/mxu_layout.png` and `mxu_tile_layout.png`
-(release 1.2), `mxu_spare_cells.png`, `mxu_version_change.png` (release 1.3)
-and `mxu_inject_eco.png` (release 1.1).
+The top's final layout of the wide-memory derivative after its area recovery
+(run 64 of `runs/table.rst`, rebuilt byte for byte by runs 69 and 70), drawn
+by `make pictures` (`flow/picture.tcl`) without the supply mesh and the
+routing: the SRAM band along the north edge with the two wide weight SRAMs
+over their column pairs, the four north tiles, the spine and the four
+mirrored south tiles. `doc/figures/mxu_wide_1200_recovery.png` marks where
+the 4,600 repair buffers that the recovery took out stood (`make
+recovery-picture`). The derivative as released is
+`doc/figures/mxu_wide_1200_released_layout.png` (run 62). The top of release
+1.3.1 and 1.3.2 at 1.2 GHz is `doc/figures/mxu_1200_layout.png` (run 50), the
+changed nets of release 1.3.2 `doc/figures/mxu_pending_change.png` (run 58).
+The revised tile's picture is `doc/figures/mxu_tile_1200_recovered_layout.png`
+(run 53), the grade's `doc/figures/mxu_tile_1200_layout.png` (run 49). The
+pictures of the 1.125 GHz releases are `doc/figures/mxu_layout.png` and
+`mxu_tile_layout.png` (release 1.2), `mxu_spare_cells.png`,
+`mxu_version_change.png` (release 1.3) and `mxu_inject_eco.png` (release
+1.1).
 
 The specification is `doc/interface.rst` (ports, registers, load map,
 resets and every case where requests meet), with the plan in `doc/plan.rst`,
@@ -35,70 +40,81 @@ the review table in `doc/design_review.rst`, the integration notes in
 
 ## Status
 
-The current commit is the wide-memory derivative of release 1.3.2 at
-1.2 GHz. It holds the weight buffer in two `fakeram7_256x256` instead of four
-`fakeram_256x128`, for SoCs whose memory set has no 256x128, with release
-1.3.2's function, ports, programming model (`VERSION` reads 0x0000_0103) and
-slot; it is told apart by its hard macro and hand-off views. Release 1.3.2's
-`PENDING` change is folded into the sources, model and testbench. The levels
-are `mxu_tile_1200`, release 1.3.1's tile unchanged, and `mxu_wide_1200`, the
-top, each with its configuration in `signoff/`; the top's includes its locked
-limits and keeps the abstract of release 1.1 (ports, pins, pin order,
-outline). The layout is recorded in `runs/wide_memory.rst`.
+The current work is the area recovery in the top of the wide-memory
+derivative of release 1.3.2 at 1.2 GHz. The derivative holds the weight
+buffer in two `fakeram7_256x256` instead of four `fakeram_256x128`, for SoCs
+whose memory set has no 256x128, with release 1.3.2's function, ports,
+programming model (`VERSION` reads 0x0000_0103) and slot. The revision lays
+its top out again from the same sources, synthesized netlist, tile,
+floorplan and locked limits, and takes out the repair buffers that the final
+layout does not need, in a stage after global routing that keeps setup at SS
+and hold at FF through every path that a removal touches. The levels are
+`mxu_tile_1200`, release 1.3.1's tile unchanged, and `mxu_wide_1200`, the
+top, each with its configuration in `signoff/`. The measure, the levers and
+the result are recorded in `runs/area_recovery.rst`.
 
-The derivative is commit 5f1d28a. `make signoff` on a clean checkout of it,
-placed beside the locked limits so that the lock check ran, rebuilt the tile
-and the top, ran every project check with its bad inputs, and gave SIGNOFF
-PASS for `mxu_tile_1200` and `mxu_wide_1200`; it exited 0 after 57.1 minutes
-on 8 threads, and `make handoff` exited 0 (run 63 of `runs/table.rst`,
-recorded in `runs/release.rst`). Its top is byte for byte the working build's
-of run 62 (commit 2bc1a4e), from which the figures below come, and its tile
-byte for byte release 1.3.1's; later commits change only documents and run
-records.
+The flow's commit is 0a01fc5. Its layout is run 64, which gave SIGNOFF PASS
+for `mxu_wide_1200` in its working build (the run that recorded
+`runs/signoff.csv`); `make signoff` on a clean checkout of 0a01fc5 (run 69)
+rebuilt the same top and tile byte for byte, the tile byte for byte release
+1.3.1's, and ran every project check with its bad inputs. The figures below
+come from runs 64 and 69. The release run on the release commit is recorded
+in `runs/release.rst`.
 
-Release 1.3.2 at 1.2 GHz stays buildable from commit 615366b, release 1.3.1
-at 1.2 GHz from 0e1811f, release 1.3 at 1.2 GHz from 04a069b, and the
-1.125 GHz releases from theirs: 1.0 (4440d4d), 1.1 (937af92), 1.2 (39baf6c)
-and 1.3 (09b5652). Check one out in a clean checkout and run `make signoff`
-and `make handoff`. On the current commit `make release-1.1` builds release
-1.1 in a worktree under the build folder, as the start of the top's frozen
-abstract and the source of the top's and the tile's pins.
+The derivative as released stays buildable from commit 5f1d28a, release 1.3.2
+at 1.2 GHz from 615366b, release 1.3.1 at 1.2 GHz from 0e1811f, release 1.3
+at 1.2 GHz from 04a069b, and the 1.125 GHz releases from theirs: 1.0
+(4440d4d), 1.1 (937af92), 1.2 (39baf6c) and 1.3 (09b5652). Check one out in
+a clean checkout and run `make signoff` and `make handoff`. On the current
+commit `make release-1.1` builds release 1.1 in a worktree under the build
+folder, as the start of the top's frozen abstract and the source of the top's
+and the tile's pins.
 
 | Item | State |
 |---|---|
-| RTL of both levels and reference model | closed: release 1.3.2's function, with the weight buffer in two 256x256 SRAMs and the project's own model of the macro |
-| Testbench (the locked bench, 10 runs) | closed: every run passes on the sources at 833.33 ps (sign-off) and on the sources, the synthesized and the final netlists at 833.33, 888.89 and 784.31 ps, 90 runs (`make crossing-ratios`, `crossing-ratios-final`) |
-| `PENDING` and the status copies within 12 fabric cycles | closed: `PENDING` at most 11.9 from edge A+1, the copies at most 12.0 over those 90 runs (`make status-latency`) |
-| Mutants, coverage and proofs | closed: the old `PENDING` term and six handshake mutants fail at all three periods (`make test-crossing-ratios`, in CI); sign-off's draw caught 30 of 30 (20 of 20 in control), no survivor; coverage 99.75% of lines, 99.26% of branches; five proofs on the sources |
-| Tile `mxu_tile_1200` | closed: SIGNOFF PASS, byte for byte release 1.3.1's tile |
-| Top `mxu_wide_1200` | closed: SIGNOFF PASS, setup +53.9 ps, hold +5.6 ps, drop 1.17%, 132.2 mW |
-| Floorplan: wide SRAMs over their column pairs, pin edges on the channels | closed (`make check-floorplan` with its bad inputs); no overflowed gcell along either pin edge at the first global route and all 1,024 data pins reached (`make check-pin-edges`) |
-| Tile views of every top stage equal to sign-off's; flow slacks within 2% of the period of sign-off's | closed (`make check-tile-views`, `make check-flow-slack`, each with its bad input) |
-| Supply grid against release 1.1 | closed: supply pins and M7 to M9 everywhere (an M7 strap's upper end in the band free), M1 to M6 below the band (`make check-grid`, four bad inputs) |
-| Flat timing, scan shift through every chain, four-state run | closed (`make flat-timing`, `scan-shift`, `xcheck`) |
-| Hand-off views of the derivative | closed (`make handoff`) |
+| RTL of both levels and reference model | closed, unchanged: release 1.3.2's function, with the weight buffer in two 256x256 SRAMs and the project's own model of the macro |
+| Testbench (the locked bench, 10 runs) | closed: every run passes on the sources at 833.33 ps (sign-off) and on the sources, the synthesized and the final netlists at 833.33, 888.89 and 784.31 ps, 90 runs (`make crossing-ratios`, `crossing-ratios-final`, run 69) |
+| Mutants, coverage and proofs | closed: sign-off's draw caught 30 of 30 (20 of 20 in control); coverage 99.75% of lines, 99.26% of branches; five proofs on the sources |
+| Tile `mxu_tile_1200` | closed: byte for byte release 1.3.1's tile |
+| Top `mxu_wide_1200` | closed: SIGNOFF PASS (run 64), setup +44.1 ps, hold +4.45 ps, drop 1.10% and 1.17%, 131.03 mW |
+| Cells: the top's own at most 29,100 in 4,530 µm², repair, hold and rebuilt cells at most 9,140 | closed: 27,762 cells in 4,393.9 µm², 7,801 repair, hold and rebuilt cells (`make count-cells`) |
+| Weight buses: read outputs and read-to-spine at most 629 | closed: 251 (125 and 126), 852 on all weight buses against release 1.3.1's 2,496 |
+| Power: the top's own share at most 17.05 mW, the top at most 132.18 mW | closed: 16.48 mW and 131.03 mW |
+| Floorplan, grid, pin edges, tile views, flow slack, flat timing, scan shift, four-state run | closed (`make check-floorplan`, `check-grid`, `check-pin-edges`, `check-tile-views`, `check-flow-slack`, `flat-timing`, `scan-shift`, `xcheck`) |
+| Hand-off views of the revision | closed (`make handoff`) |
 
 Open points, none of them a failure of the sign-off command:
 
-- The read outputs of the wide SRAMs carry 494 repair buffers against
-  release 1.3.1's 309 on its weight SRAMs' read outputs, since each macro's
-  read outputs serve two tile columns from one edge and the placer keeps 216
-  of the 512 read registers in the spine (168 in release 1.3.1); the weight
-  buses carry 2,114 in all against 2,496. Holding the read registers beside the read
-  outputs (run 61) moved the long run onto the read-to-spine bus, 1,279
-  buffers there and 33,539 own cells, so the read registers stay with the
-  placer (`runs/wide_memory.rst`).
-- The top's power (132.2 mW) and its SRAMs' share fall against release
-  1.3.2's 139.15 mW mostly because the kit's views give every SRAM the same
-  clock energy whatever its width, and the top has seven SRAMs instead of
-  nine. This is an artefact of the views, and no saving is claimed for it.
-- The top's own share of power (17.95 mW) has no figure of sign-off's, so it
-  is taken from `make count-cells` rather than a goal.
-- The top's hold margin at FF is 5.6 ps on sign-off's extraction, from a
-  weight read register to its spine register.
+- The recovery also takes out buffers that the router's load repair gave to
+  nets over the tiles and SRAMs for sharper edges against switching
+  neighbours. It keeps every load's slew under 200 ps (the cells' limit is
+  320 ps), but sign-off has no crosstalk analysis to judge those nets.
+- The derivative as released missed its own per-bus bound on the read
+  outputs, 494 repair buffers against release 1.3.1's 309, since each wide
+  macro drives its 256 read outputs from one edge to read registers that the
+  placer keeps in the spine. That bound is replaced by the read outputs and
+  the read-to-spine bus together, at most 629 (723 in run 62), which the
+  revision meets with 251.
+- The top's hold margin at FF is 4.45 ps on sign-off's extraction (5.6 ps
+  before), at a scan input of the predictor (`u_predictor.sum[191]`); the
+  weight read-to-spine bus, the worst before, now holds +9.9 ps. 751 of run
+  62's hold cells lie on that bus, whose two register groups sit behind two
+  clock gates with subtrees of their own, and neither lever that moved a
+  clock arrival gained (`runs/area_recovery.rst`).
+- The repair buffers' power fell by 1.88 mW, and 0.39 mW of it came back in
+  the logic and registers behind them and 0.32 mW in the SRAMs' views, whose
+  inputs now see slower edges.
+- The growth of the derivative's rebuilt logic against release 1.3.1 (777 to
+  956, in the predictor and checker) was located but its cause not traced.
+- The top's power and its SRAMs' share fall against release 1.3.2's
+  139.15 mW mostly because the kit's views give every SRAM the same clock
+  energy whatever its width, and the top has seven SRAMs instead of nine. No
+  saving is claimed for it.
+- The top's own share of power has no figure of sign-off's, so it is taken
+  from `make count-cells` rather than a goal.
 - The grid comparison leaves free the upper end of an M7 strap in the SRAM
   band, where the grid generator trims ten straps by 1.076 um after the
-  weight SRAMs moved; the plan had M7 equal everywhere.
+  weight SRAMs moved.
 - Sign-off reads the frozen check's start with the configuration's macros, so
   the configuration names release 1.1's `fakeram_256x128` by its LEF, though
   the derivative places none.
@@ -145,28 +161,28 @@ Open points, none of them a failure of the sign-off command:
 
 ## Targets and results
 
-The wide-memory derivative, from run 62 of `runs/table.rst` (commit 2bc1a4e),
-against release 1.3.2 at 1.2 GHz (run 59, and run 56 for its layout figures).
-The tile's figures are release 1.3.1's.
+The area recovery in the derivative's top, from run 64 of `runs/table.rst`
+(its sign-off run in the working build) and run 69 (the clean checkout of
+0a01fc5, which rebuilt the same layout), against the derivative as released
+(run 62). The tile's figures are release 1.3.1's.
 
 | Target | Specification | Measured |
 |---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 833.33 ps (1.2 GHz), setup at least +15 ps | met: setup +21.6 ps (tile), +53.9 ps (top, +32.5 in 1.3.2); hold +11.2 ps, +5.6 ps (+4.2) |
+| Core clock at SS, 0.63 V, 100 C | 833.33 ps (1.2 GHz), setup at least +15 ps, hold met in every mode and corner | met: setup +21.6 ps (tile), +44.1 ps (top, +53.9 in run 62); hold +11.2 ps, +4.45 ps (+5.6) |
 | Fabric clock | 1,666.67 ps (600 MHz) | met, in the same runs |
-| Throughput | at least 64 MACs per cycle per pixel | 256 MACs per cycle at 4 pixels; 250.8 over four passes with streamed activations |
-| Pixels per tile | 3 or 4 | 4 |
-| Fault after a group's last output | at most 7 cycles | 6, self-test passes included |
-| Core-side change shown on the fabric side | within 12 fabric cycles | copies within 12.0; `PENDING` within 11.9 of the core edge after the acceptance |
-| Tile power at TT under the workload | at most 8.07 mW | 7.61 mW |
-| Top power at TT under the workload | at most 142.8 mW, own share at most 19.25 mW | 132.2 mW (139.15 in 1.3.2; the SRAMs' share falls with their count, an artefact of the views), own share 17.95 mW (18.33) |
+| The top's own cells and their area | at most 29,100 and 4,530 µm² | 27,762 and 4,393.9 µm² (32,332 and 4,838.1) |
+| Repair buffers, hold cells and rebuilt cells together | at most 9,140 | 7,801 (12,371): 4,268 repair buffers, 2,577 hold cells, 956 rebuilt |
+| Weight buses' repair buffers | no more than release 1.3.1's, read outputs and read-to-spine together at most 629 | 852 in all (2,496); 251 (723) |
+| The top's own power at TT under the workload | at most 17.05 mW | 16.48 mW (17.95) |
+| Top power at TT under the workload | at most 132.18 mW | 131.03 mW |
+| Flow's final slacks against sign-off's | within 2% of the period | setup 38.7 against 44.1 ps, hold 7.7 against 4.45 ps |
+| Core-clock spread across the hierarchy | within 100 ps at SS and FF, with the seven SRAM clock pins | 72.96 ps at SS, 62.26 ps at FF (70.44, 52.84) |
+| SLVT share | at most 25% | 11.0% of the top's cells but spares (12.3% by the same count in run 62), 9.4% (tile) |
+| Static IR drop | within 1.5% per rail at the top | 1.10% (VDD), 1.17% (VSS) |
+| Global routing and detailed routing | no overflow, no router violation | no overflow (40 gcell edges over the router's reserve after the recovery, 16 before), 0 violations |
+| Flat timing of the stall, broadcast and weight paths | met at SS and FF | met (weight hold at FF +10.1 ps, the worst section) |
+| Throughput, fault latency, status transfer | as release 1.3.2 | unchanged: 256 MACs per cycle at 4 pixels, fault within 6 cycles, copies within 12.0 fabric cycles |
 | Ports, pins, pin order and outline | release 1.3.2's | equal, by sign-off's frozen check against release 1.1's start |
-| Top arrangement | two rows of four tiles, spine, SRAMs north | as release 1.3.2, each wide weight SRAM over its column pair |
-| Channels between tiles | at most 10 um | 6.0 um |
-| Layers | M1-M6 in tiles, M1-M7 at the top, M8-M9 power | as planned |
-| SLVT share | at most 25% of cells at each level | 9.4% (tile), 12.2% (top) |
-| Core-clock skew across the hierarchy | within 100 ps | 70.44 ps at SS, 52.84 ps at FF, with the seven SRAM clock pins, on sign-off's extraction (68.75 and 43.13 in 1.3.2) |
-| Static IR drop | within 2% per rail (0.5% tile, 1.5% top) | tile 0.30% (VDD) and 0.35% (VSS), top 1.11% (VDD) and 1.17% (VSS) |
-| Cells | the top's own no more than release 1.3.1's 32,346 | 32,332 (`runs/wide_memory.rst`) |
 
 ## Building and testing
 
@@ -198,7 +214,7 @@ Other targets:
 | Target | Result |
 |---|---|
 | `make tile-place`, `make top-place` | synthesis, floorplan, power grid, scan, spare cells and placement of a level |
-| `make tile-final`, `make top-final` | clock tree, routing, the tile's threshold recovery and its tree balanced and brought back to the grade's insertion delay, the top's last hold repair on sign-off's extraction, fill, GDS, netlist and views; the top is laid out on the tile's own views |
+| `make tile-final`, `make top-final` | clock tree, routing, the tile's threshold recovery and its tree balanced and brought back to the grade's insertion delay, the top's buffer recovery after global routing and its last hold repair on sign-off's extraction, fill, GDS, netlist and views; the top is laid out on the tile's own views |
 | `make release-1.1` | release 1.1 built from its commit in a worktree under `build/release-1.1` |
 | `make flat-timing` | flat timing of both levels at the slow and fast corners on sign-off's extraction (stall, broadcast, weight and SRAM paths, and the core-clock spread with the SRAM clock pins), with a report for hand-off |
 | `make check-floorplan` | the floorplan targets of both levels, the derivative's SRAM placement among them |
@@ -211,6 +227,7 @@ Other targets:
 | `make path-groups` | the tile's endpoints grouped by the logic in front of them, with each group's worst setup slack |
 | `make xcheck` | four-state simulation: no control output unknown after reset |
 | `make scan-shift` | every chain of both levels traced and shifted on the final netlists |
+| `make measure-repairs`, `make setup-offsets` | the top's repair cells by origin, group, inserting stage, sign-off slack, wires and power, from a sign-off run (`MEASURE_SIGNOFF_RUN`); each repair stage's endpoint slacks against sign-off's |
 | `make count-cells` | the top's cells by origin and the weight buses' repair buffers by bus beside release 1.3.1's (`COUNT_REFERENCE`), with its own power by group where `COUNT_POWER_RUN` names a sign-off run |
 | `make check-insertion`, `make check-clock-gates` | the tile's insertion delay against the grade's tile, and no clock gate of synthesis's or layout's own, each with its bad input (`test-...`) |
 | `make power-breakdown`, `make register-activity`, `make tile-toggles` | the tile's power by kind, class, unit and register group from its sign-off run; the first tile's register groups through the workload; the tile's transitions by unit with and without delays |
@@ -218,7 +235,7 @@ Other targets:
 | `make handoff` | the derivative's top and release 1.3.1's tile: databases, GDS, LEF, Liberty, netlists, SPEF, constraints per mode, the flat timing report and a manifest naming each file's release, in `build/handoff/` |
 | `make metal-final METAL_PATCH=FILE METAL_CHANGE=FILE METAL_CONFIG=FILE`, `make test-metal` | a later change in metal alone on the spares of the routed top, with its proofs, and the stage's stops on bad inputs |
 | `make eco-final ECO_PATCH=FILE` | a change that adds cells, as an ECO on the routed top, as release 1.1 was made |
-| `make pictures`, `make spare-picture`, `make drop-maps` | the layout pictures, the spare cells' picture and the drop maps of a sign-off run |
+| `make pictures`, `make recovery-picture`, `make spare-picture`, `make drop-maps` | the layout pictures, the removed buffers marked on the final top, the spare cells' picture and the drop maps of a sign-off run |
 
 Every result is built under `build/`, which is never committed. A step is
 redone when the content of its sources or the level's settings changes.
@@ -240,7 +257,7 @@ hand-off constraints back and merge the GDS. The flow reads the ASAP7 kit from
 | `model/` | the reference model and the SRAM simulation models |
 | `tb/` | the self-checking top-level testbench, its status checker and the checks bound to the handshakes |
 | `constraints/` | one SDC per level, with the mode from `SIGNOFF_MODE` and the core period from one variable |
-| `flow/` | layout scripts by stage (the tile's threshold recovery and clock trim among them), the spare cells, the cell count, the power breakdown, the insertion-delay measure and comparison, the SDF for the toggle count, the ECO's patch finder and stage, the metal-only stage's mapping, edit, routing and comparison, flat timing, the floorplan, grid, tile-view, flow-slack and pin-edge checks and the pictures |
+| `flow/` | layout scripts by stage (the tile's threshold recovery and clock trim and the top's buffer recovery among them), the repair-cell measure, the stage offsets, the spare cells, the cell count, the power breakdown, the insertion-delay measure and comparison, the SDF for the toggle count, the ECO's patch finder and stage, the metal-only stage's mapping, edit, routing and comparison, flat timing, the floorplan, grid, tile-view, flow-slack and pin-edge checks and the pictures |
 | `tools/` | the tool layer |
 | `signoff/` | sign-off configurations and locked limits |
 | `runs/` | the run table and the records of runs that decided something |
