@@ -547,8 +547,10 @@ keep their ports, clocks, lengths and order, since they are stitched on the
 same global placement. The top's power at TT under the workload is
 131.03 mW (132.18 mW), and its own share 16.48 mW (17.95 mW).
 
-The derivative as released stays buildable from its commit, 5f1d28a:
-``git checkout 5f1d28a``, then ``make signoff handoff`` in a clean checkout.
+The hand-off's ``MANIFEST`` names the area recovery for every file of the
+top, so that its views are told apart from those of the derivative as first
+released. That derivative stays buildable from its commit, 5f1d28a: ``git
+checkout 5f1d28a``, then ``make signoff handoff`` in a clean checkout.
 
 Hand-off views
 --------------

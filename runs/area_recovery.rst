@@ -451,8 +451,11 @@ sign-off run of run 62. Run 69, ``make signoff`` on a clean checkout of
 0a01fc5, rebuilt the top's synthesis, final DEF, netlist, SPEF and recovery
 database byte for byte run 64's and the tile's final DEF, netlist, LEF and
 views byte for byte run 56's, ran every project check with its bad inputs,
-and gave SIGNOFF PASS for ``mxu_tile_1200``; its top sign-off read the
-figures that ``runs/signoff.csv`` held before this record.
+and gave SIGNOFF PASS for ``mxu_tile_1200``; its top sign-off failed the
+record check alone, since ``runs/signoff.csv`` still held run 62's figures
+(cell area 4,393.9 against 4,838.1 µm²), and passed every other check. Run
+70, the same on a clean checkout of the commit with this record, gave SIGNOFF
+PASS for both levels and exited 0 (``runs/release.rst``).
 
 Not checked
 -----------

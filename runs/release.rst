@@ -1,6 +1,41 @@
 Release runs
 ============
 
+Area recovery in the top of the wide-memory derivative
+------------------------------------------------------
+
+A clean clone of 7599ed7, the commit that records the recovery, was placed
+beside the locked limits, so that the lock check ran, with ``build/`` a link
+to an empty folder, and ``make signoff`` and then ``make handoff`` ran once
+on 8 threads (run 70 of the run table). ``make signoff`` rebuilt the tile,
+the top and the release 1.1 start from their sources, ran every project
+check with its bad inputs, signed off both levels, broke the tile's power
+down, and compared the flow's final slacks with sign-off's. It took 51.4
+minutes and ended with exit 0; ``make handoff`` ended with exit 0 after 1.3
+minutes.
+
+Sign-off: ``SIGNOFF PASS mxu_tile_1200`` (29 passed) and ``SIGNOFF PASS
+mxu_wide_1200`` (31 passed), the lock check and the record check passing at
+both::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  frozen       4 of 4 items passed, 109 s
+   PASS  mutants      2 of 2 items passed, 995 s
+   PASS  goals        12 of 12 items passed, 0 s
+   PASS  record       28 of 28 items passed, 0 s
+   SIGNOFF PASS mxu_wide_1200: 31 passed; not applicable: antenna, rebuilt, faults
+
+   pass  setup: flow 38.71 ps, sign-off 44.09 ps, difference -5.38 ps (bound 16.67 ps, 2% of 833.33 ps)
+   pass  hold: flow 7.68 ps, sign-off 4.45 ps, difference +3.23 ps (bound 16.67 ps, 2% of 833.33 ps)
+
+The top's synthesis, final DEF, netlist and SPEF are byte for byte run 64's,
+its LEF byte for byte run 62's, and its timing views run 69's; the tile's
+final DEF, netlist, SPEF, LEF and timing views are byte for byte run 56's
+(release 1.3.1). The scan chains' table of ``make scan-shift`` equals run
+62's. The hand-off's manifest of run 70 named the top's files by the
+derivative alone, so the release commit gives them a name of the revision,
+and the release run on it is recorded below.
+
 Wide-memory derivative of release 1.3.2 at 1.2 GHz
 --------------------------------------------------
 

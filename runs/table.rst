@@ -761,7 +761,8 @@ placed cell area, macros included at the top.
      - ``make signoff`` on a clean checkout of 0a01fc5 beside the locked
        limits: every project check with its bad inputs, SIGNOFF PASS for
        ``mxu_tile_1200``; the top byte for byte run 64's, the tile run 56's;
-       the top's sign-off read the earlier record
+       the top's sign-off failed the record check alone (cell area
+       4,393.9 against the 4,838.1 recorded before run 64's record)
      - +21.6, +44.1
      - 0
      - +11.2, +4.45
@@ -769,3 +770,17 @@ placed cell area, macros included at the top.
      - 0, 0
      - 2,337, 46,189
      - :doc:`area_recovery`
+   * - 70
+     - tile, top (1.2 GHz, wide-memory derivative, area recovery)
+     - ``make signoff`` and ``make handoff`` on a clean checkout of 7599ed7
+       beside the locked limits, SIGNOFF PASS for ``mxu_tile_1200`` and
+       ``mxu_wide_1200`` with the lock and the record compared, exit 0
+       (51.4 and 1.3 minutes); the top byte for byte run 64's, the tile run
+       56's
+     - +21.6, +44.1
+     - 0
+     - +11.2, +4.45
+     - 0 (7), 0 (40)
+     - 0, 0
+     - 2,337, 46,189
+     - :doc:`release`, :doc:`area_recovery`

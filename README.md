@@ -55,11 +55,15 @@ the result are recorded in `runs/area_recovery.rst`.
 
 The flow's commit is 0a01fc5. Its layout is run 64, which gave SIGNOFF PASS
 for `mxu_wide_1200` in its working build (the run that recorded
-`runs/signoff.csv`); `make signoff` on a clean checkout of 0a01fc5 (run 69)
-rebuilt the same top and tile byte for byte, the tile byte for byte release
-1.3.1's, and ran every project check with its bad inputs. The figures below
-come from runs 64 and 69. The release run on the release commit is recorded
-in `runs/release.rst`.
+`runs/signoff.csv`). `make signoff` and `make handoff` on a clean checkout of
+7599ed7, placed beside the locked limits so that the lock check ran, rebuilt
+the same top byte for byte, the tile byte for byte release 1.3.1's, ran
+every project check with its bad inputs, and gave SIGNOFF PASS for
+`mxu_tile_1200` and `mxu_wide_1200`; it exited 0 after 51.4 and 1.3 minutes
+(run 70, `runs/release.rst`). The release commit differs from it only in
+the hand-off manifest's naming of the revision and in documents, and its
+own clean-checkout run is recorded in `runs/release.rst`. The figures below
+come from runs 64 and 70.
 
 The derivative as released stays buildable from commit 5f1d28a, release 1.3.2
 at 1.2 GHz from 615366b, release 1.3.1 at 1.2 GHz from 0e1811f, release 1.3
