@@ -77,7 +77,9 @@ Figures against the revision's targets (run 64, rebuilt byte for byte by run
        lock compared, ``make signoff`` exiting 0 on a clean checkout, CI
        within 20 minutes
      - passed (run 63)
-     - see ``runs/release.rst``
+     - SIGNOFF PASS for both with the lock and the record, ``make signoff``
+       exit 0 after 50.9 minutes on a clean checkout of 61a2ee6 (run 71);
+       CI CITIME
 
 What stays open is listed in the README. The recovery takes out buffers that
 the router had given nets over the tiles and SRAMs for sharper edges, which

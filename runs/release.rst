@@ -4,7 +4,37 @@ Release runs
 Area recovery in the top of the wide-memory derivative
 ------------------------------------------------------
 
-A clean clone of 7599ed7, the commit that records the recovery, was placed
+The area recovery is commit 61a2ee6. A clean clone of it was placed beside
+the locked limits, so that the lock check ran, with ``build/`` a link to an
+empty folder, and ``make signoff`` and then ``make handoff`` ran once on 8
+threads (run 71 of the run table). ``make signoff`` rebuilt the tile, the
+top and the release 1.1 start from their sources, ran every project check
+with its bad inputs, signed off both levels, broke the tile's power down,
+and compared the flow's final slacks with sign-off's. It took 50.9 minutes
+and ended with exit 0; ``make handoff`` ended with exit 0 after 1.3 minutes.
+
+Sign-off: ``SIGNOFF PASS mxu_tile_1200`` (29 passed) and ``SIGNOFF PASS
+mxu_wide_1200`` (31 passed), the lock check and the record check passing at
+both::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  record       28 of 28 items passed, 0 s
+   SIGNOFF PASS mxu_tile_1200: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS mxu_wide_1200: 31 passed; not applicable: antenna, rebuilt, faults
+
+   pass  setup: flow 38.71 ps, sign-off 44.09 ps, difference -5.38 ps (bound 16.67 ps, 2% of 833.33 ps)
+   pass  hold: flow 7.68 ps, sign-off 4.45 ps, difference +3.23 ps (bound 16.67 ps, 2% of 833.33 ps)
+
+The top's synthesis, final DEF, netlist, SPEF, LEF and timing views are byte
+for byte run 70's, and so run 64's layout; the tile's final DEF, netlist,
+SPEF, LEF and timing views are byte for byte run 56's (release 1.3.1). Of the
+hand-off, 22 of 25 files equal run 70's; the manifest names the revision
+for every file of the top, and the two GDS files differ only in the date
+fields that the writer stamps at each run. Figures: setup +44.1 ps, hold
++4.45 ps, drop 1.10% and 1.17%, 131.03 mW, 27,762 own cells; the tile at
++21.6 ps, +11.2 ps and 7.61 mW, as in run 56.
+
+Before it, a clean clone of 7599ed7, the commit that records the recovery, was placed
 beside the locked limits, so that the lock check ran, with ``build/`` a link
 to an empty folder, and ``make signoff`` and then ``make handoff`` ran once
 on 8 threads (run 70 of the run table). ``make signoff`` rebuilt the tile,
@@ -33,8 +63,7 @@ its LEF byte for byte run 62's, and its timing views run 69's; the tile's
 final DEF, netlist, SPEF, LEF and timing views are byte for byte run 56's
 (release 1.3.1). The scan chains' table of ``make scan-shift`` equals run
 62's. The hand-off's manifest of run 70 named the top's files by the
-derivative alone, so the release commit gives them a name of the revision,
-and the release run on it is recorded below.
+derivative alone, so the release commit gives them a name of the revision.
 
 Wide-memory derivative of release 1.3.2 at 1.2 GHz
 --------------------------------------------------

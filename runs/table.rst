@@ -784,3 +784,17 @@ placed cell area, macros included at the top.
      - 0, 0
      - 2,337, 46,189
      - :doc:`release`, :doc:`area_recovery`
+   * - 71
+     - tile, top (1.2 GHz, wide-memory derivative, area recovery)
+     - ``make signoff`` and ``make handoff`` on a clean checkout of 61a2ee6
+       (the release commit) beside the locked limits, SIGNOFF PASS for
+       ``mxu_tile_1200`` and ``mxu_wide_1200`` with the lock and the record
+       compared, exit 0 (50.9 and 1.3 minutes); the top byte for byte run
+       70's, the tile run 56's, the manifest naming the revision
+     - +21.6, +44.1
+     - 0
+     - +11.2, +4.45
+     - 0 (7), 0 (40)
+     - 0, 0
+     - 2,337, 46,189
+     - :doc:`release`, :doc:`area_recovery`

@@ -60,10 +60,14 @@ for `mxu_wide_1200` in its working build (the run that recorded
 the same top byte for byte, the tile byte for byte release 1.3.1's, ran
 every project check with its bad inputs, and gave SIGNOFF PASS for
 `mxu_tile_1200` and `mxu_wide_1200`; it exited 0 after 51.4 and 1.3 minutes
-(run 70, `runs/release.rst`). The release commit differs from it only in
-the hand-off manifest's naming of the revision and in documents, and its
-own clean-checkout run is recorded in `runs/release.rst`. The figures below
-come from runs 64 and 70.
+(run 70). The release commit is 61a2ee6, which differs from 7599ed7 only in
+the hand-off manifest's naming of the revision and in documents. `make
+signoff` and `make handoff` on a clean checkout of it, beside the locked
+limits, gave SIGNOFF PASS for both levels with the lock and the record
+compared, and exited 0 after 50.9 and 1.3 minutes, with the top byte for
+byte run 70's and the tile release 1.3.1's (run 71, `runs/release.rst`).
+Later commits change only documents and run records. The figures below come
+from runs 64 and 71.
 
 The derivative as released stays buildable from commit 5f1d28a, release 1.3.2
 at 1.2 GHz from 615366b, release 1.3.1 at 1.2 GHz from 0e1811f, release 1.3
@@ -77,10 +81,10 @@ and the tile's pins.
 | Item | State |
 |---|---|
 | RTL of both levels and reference model | closed, unchanged: release 1.3.2's function, with the weight buffer in two 256x256 SRAMs and the project's own model of the macro |
-| Testbench (the locked bench, 10 runs) | closed: every run passes on the sources at 833.33 ps (sign-off) and on the sources, the synthesized and the final netlists at 833.33, 888.89 and 784.31 ps, 90 runs (`make crossing-ratios`, `crossing-ratios-final`, run 69) |
+| Testbench (the locked bench, 10 runs) | closed: every run passes on the sources at 833.33 ps (sign-off) and on the sources, the synthesized and the final netlists at 833.33, 888.89 and 784.31 ps, 90 runs (`make crossing-ratios`, `crossing-ratios-final`, run 71) |
 | Mutants, coverage and proofs | closed: sign-off's draw caught 30 of 30 (20 of 20 in control); coverage 99.75% of lines, 99.26% of branches; five proofs on the sources |
-| Tile `mxu_tile_1200` | closed: byte for byte release 1.3.1's tile |
-| Top `mxu_wide_1200` | closed: SIGNOFF PASS (run 64), setup +44.1 ps, hold +4.45 ps, drop 1.10% and 1.17%, 131.03 mW |
+| Tile `mxu_tile_1200` | closed: SIGNOFF PASS (run 71), byte for byte release 1.3.1's tile |
+| Top `mxu_wide_1200` | closed: SIGNOFF PASS (runs 64 and 71), setup +44.1 ps, hold +4.45 ps, drop 1.10% and 1.17%, 131.03 mW |
 | Cells: the top's own at most 29,100 in 4,530 µm², repair, hold and rebuilt cells at most 9,140 | closed: 27,762 cells in 4,393.9 µm², 7,801 repair, hold and rebuilt cells (`make count-cells`) |
 | Weight buses: read outputs and read-to-spine at most 629 | closed: 251 (125 and 126), 852 on all weight buses against release 1.3.1's 2,496 |
 | Power: the top's own share at most 17.05 mW, the top at most 132.18 mW | closed: 16.48 mW and 131.03 mW |
@@ -166,9 +170,9 @@ Open points, none of them a failure of the sign-off command:
 ## Targets and results
 
 The area recovery in the derivative's top, from run 64 of `runs/table.rst`
-(its sign-off run in the working build) and run 69 (the clean checkout of
-0a01fc5, which rebuilt the same layout), against the derivative as released
-(run 62). The tile's figures are release 1.3.1's.
+(its sign-off run in the working build) and run 71 (the clean checkout of
+the release commit 61a2ee6, which rebuilt the same layout), against the
+derivative as released (run 62). The tile's figures are release 1.3.1's.
 
 | Target | Specification | Measured |
 |---|---|---|
