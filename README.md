@@ -40,7 +40,7 @@ the review table in `doc/design_review.rst`, the integration notes in
 
 ## Status
 
-The current work is the area recovery in the top of the wide-memory
+The current commit is the area recovery in the top of the wide-memory
 derivative of release 1.3.2 at 1.2 GHz. The derivative holds the weight
 buffer in two `fakeram7_256x256` instead of four `fakeram_256x128`, for SoCs
 whose memory set has no 256x128, with release 1.3.2's function, ports,
@@ -212,8 +212,8 @@ netlists; and the floorplan check of both routed levels with its bad inputs.
 The bench's runs on the final netlists, the status latency summary of all
 runs and every other project check run only in `make signoff`. Independent
 steps run side by side, each printing its log when it ends. `.ci/run`
-installs what it needs and calls it; on this machine it took 707 s on a
-clean checkout of 2bc1a4e. The checkout needs the history back to release
+installs what it needs and calls it; on this machine it took 600 s (18
+checks passed) on a clean checkout of 0999972. The checkout needs the history back to release
 1.1 (commit 937af92), since make builds that release in a worktree and takes
 the tile's power test sources from release 1.3.2's commit.
 
