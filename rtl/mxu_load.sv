@@ -33,6 +33,7 @@ module mxu_load
     logic bias_total;
   } target_t;
 
+  logic ready;
   logic accept;
   logic pop;
   logic write_pointer;
@@ -63,6 +64,10 @@ module mxu_load
   logic scale_pop;
   logic bias_sum_pop;
   logic discard_pop;
+
+  // the ready register is cleared only at the first edge that the reset holds, so the synchronized reset masks
+  // it; a beat taken at that edge would be dropped with the entries
+  assign ld_ready = ready & core_rst_n;
 
   // address decode on entry
   assign accept = ld_valid & ld_ready;
@@ -128,12 +133,12 @@ module mxu_load
       valid <= '0;
       write_pointer <= 1'b0;
       read_pointer <= 1'b0;
-      ld_ready <= 1'b0;
+      ready <= 1'b0;
     end else begin
       valid <= valid_next;
       write_pointer <= write_pointer ^ accept;
       read_pointer <= read_pointer ^ pop;
-      ld_ready <= valid_next != '1;
+      ready <= valid_next != '1;
     end
   end
 
