@@ -983,7 +983,7 @@ interface, and in ``shift`` every port has 30% of the 10 ns period each way.
    * - scan, core chains
      - ``scan_in[39:0]``, ``scan_out[39:0]``, ``scan_en``
      - core
-     - 266.67 (30% of the period)
+     - 250.00 (30% of 833.33 ps)
      - 3,000
    * - scan, fabric chains
      - ``scan_in[41:40]``, ``scan_out[41:40]``, ``scan_en``
@@ -993,15 +993,18 @@ interface, and in ``shift`` every port has 30% of the 10 ns period each way.
 
 The reset pins have no budget. They are asserted asynchronously and meet only
 two-flop synchronizers in both domains, so their paths are bounded by
-888.89 ps and keep no hold check. Every crossing between the clocks passes a
-synchronizer or a handshake and is bounded by 888.89 ps in both modes, with no
-hold check. No path runs combinationally from an AHB-Lite input to an AHB-Lite
-output, and ``ld_ready`` and ``out_valid`` come from registers.
+833.33 ps and keep no hold check. Every crossing between the clocks passes a
+synchronizer or a handshake and is bounded by 833.33 ps in both modes, with no
+hold check. In the 1.125 GHz grade the core scan budget is 266.67 ps and
+these bounds are 888.89 ps. No path runs combinationally from an AHB-Lite
+input to an AHB-Lite output, and ``ld_ready`` and ``out_valid`` come from
+registers.
 
 ``fault`` follows the last beat of a faulted group by 4 ``core_clk`` cycles
 without back-pressure (the *Hamal-MXU interface* document, section Fault
-output), so a sink must hold a group for that long before it commits it. The
-fabric link repeats its input two ``fab_clk`` cycles later and has no ready.
+output), so a sink must hold a group until 4 cycles in which the stall
+register is low have passed after its last beat. The fabric link repeats its
+input two ``fab_clk`` cycles later and has no ready.
 
 Resets
 ------
@@ -1014,12 +1017,14 @@ section Resets, specifies.
 
 A domain's logic is held in reset at every rising edge of its clock from the
 third after the pin falls to the second after it rises, so a port can still
-complete a transfer in the first two cycles after the pin falls. The tiles
-follow the top two ``core_clk`` cycles later. Either reset can be applied
-alone and in any order. Load beats may be offered in the first cycle after a
-reset ends and are accepted once ``ld_ready`` rises. AHB-Lite transfers may
-also begin then and get OKAY once the slave is out of reset, up to three
-``fab_clk`` cycles after ``fab_rst_n`` rises.
+complete a transfer in the first two cycles after the pin falls, and a beat or
+pulse that the output stream or ``fault`` offers then can still be taken at the
+third edge, which clears them. The tiles follow the top two ``core_clk`` cycles
+later. Either reset can be applied alone and in any order. Load beats may be
+offered in the first cycle after a reset ends and are accepted once
+``ld_ready`` rises. AHB-Lite transfers may also begin then and get OKAY once
+the slave is out of reset, up to three ``fab_clk`` cycles after ``fab_rst_n``
+rises.
 
 Scan
 ----

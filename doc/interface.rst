@@ -161,15 +161,17 @@ output channel ``8t + c``. ``out_last`` is high on beat 8P-1 of every group.
 Beats leave in group order, and a pass of G groups produces exactly 8PG beats.
 
 Without back-pressure the first beats of consecutive groups are exactly K
-cycles apart, so the engine sustains 64P MACs per cycle. The values of a
+cycles apart, so the engine sustains 64P MACs per cycle. The first beat of a
+pass is seen at edge A + K + 20 (see `Status transfer`_). The values of a
 group leave the tiles' drain ports 2 cycles before they appear on
 ``out_data``.
 
 ``out_ready`` may be low in any cycle and may depend on ``out_valid``. The
 engine registers ``stall = out_valid and not out_ready`` and freezes its whole
 pipeline for one cycle for each cycle in which that register is high. A beat
-offered on ``out_data`` stays unchanged until it is taken. Back-pressure
-changes no value and loses or repeats no beat.
+offered on ``out_data`` stays unchanged until it is taken. A beat that
+arrives while the one ahead of it is refused appears at the edge at which that
+one is taken. Back-pressure changes no value and loses or repeats no beat.
 
 Fault output
 ------------
@@ -180,8 +182,9 @@ the cycle in which the group's last beat first appears on ``out_data``, which
 is 6 cycles after the group's last value leaves a tile's drain port. Under
 back-pressure the pulse is delayed by one cycle for every cycle in which the
 stall register is high between those two points, and still follows the
-group's last beat. The fault log (``FAULT_*`` registers) records every
-faulted group.
+group's last beat. ``FAULT_COUNT`` counts the faulted groups since the last
+accepted start, and ``FAULT_GROUP`` keeps the last one's number and pixel
+count.
 
 Load port
 ---------
@@ -189,7 +192,8 @@ Load port
 The load port writes the SRAMs and the tiles' scale and bias registers. A beat
 is accepted at an edge where ``ld_valid`` and ``ld_ready`` are high. Accepted
 beats are written in the order that they were accepted. ``ld_ready`` is low
-during core reset and whenever the port's two-entry buffer cannot take a beat.
+at every edge that the core reset holds and whenever the port's two-entry
+buffer cannot take a beat.
 
 .. list-table::
    :header-rows: 1
@@ -218,7 +222,8 @@ during core reset and whenever the port's two-entry buffer cannot take a beat.
      - bits 47:0
    * - any other
      - none
-     - accepted and discarded
+     - accepted and discarded at the edge after it reaches the head of the
+       buffer, also during a pass
 
 Input pixel ``(y, x)`` with channel word ``cw`` is stored in activation SRAM
 ``x % 4`` at word ``((y W/4) + x/4) N + cw``. W must be a multiple of 4, and
@@ -240,10 +245,11 @@ Registers
 ---------
 
 The AHB-Lite slave decodes ``ahb_haddr[11:0]`` and supports single 32-bit
-accesses. Every access takes one data-phase cycle with OKAY, except an ERROR,
-which takes two cycles (``ahb_hreadyout`` low with ``ahb_hresp`` high, then
-both high). ``ahb_hburst``, ``ahb_hprot`` and ``ahb_hmastlock`` are ignored.
-An access is answered with ERROR, and has no effect, when:
+accesses. Each NONSEQ or SEQ transfer is one access. Every access takes one
+data-phase cycle with OKAY, except an ERROR, which takes two cycles
+(``ahb_hreadyout`` low with ``ahb_hresp`` high, then both high).
+``ahb_hburst``, ``ahb_hprot`` and ``ahb_hmastlock`` are ignored. An access is
+answered with ERROR, and has no effect, when:
 
 * ``ahb_hsize`` is not 2 or the address is not a multiple of 4,
 * the address is not in the table below,
@@ -550,25 +556,30 @@ reset.
      - Effect
    * - ``core_rst_n``
      - Ends any pass: no beat and no ``fault`` follow until a new start is
-       accepted. Clears the load buffer, the output stream, the stall
-       register, ``STATUS``, the fault log and any pending start.
-       ``ld_ready``, ``out_valid`` and ``fault`` are low during it. Core-side
-       registers answer ERROR to every address phase sampled from the third
-       ``fab_clk`` edge after ``core_rst_n`` falls to the second after it
-       rises, and the first OKAY read shows their cleared values. The
-       fabric-side registers work as usual. The
-       bias sum is cleared, and the SRAM contents, scales and biases are
-       kept.
+       accepted. Clears the load buffer, so a beat not written before the first
+       held edge is discarded, though one written at that edge may be kept.
+       Also clears the output stream, the stall register, ``STATUS``, the fault
+       log (``FAULT_COUNT``, ``FAULT_GROUP``) and any pending start.
+       ``ld_ready`` is low at every edge that the reset holds. ``out_valid``
+       and ``fault`` fall at the first of them, so a beat or a pulse offered
+       before it can still be taken there. ``ld_ready`` rises at the third
+       ``core_clk`` edge after ``core_rst_n`` rises. Core-side registers answer
+       ERROR to every NONSEQ or SEQ transfer whose address phase is sampled
+       from the third ``fab_clk`` edge after ``core_rst_n`` falls to the second
+       after it rises, and the first OKAY read shows their cleared values. The
+       fabric-side registers work as usual. The bias sum is cleared, and the
+       SRAM contents, scales and biases are kept.
    * - ``fab_rst_n``
      - Returns the configuration registers to their reset values, drops the
-       two link beats in flight and any that arrive during it
-       (``lnk_out_valid`` low), and discards a start that the core has not
-       accepted. A running pass continues with its own copy. The AHB-Lite
-       slave answers ERROR to every selected address phase sampled from the
-       third ``fab_clk`` edge after ``fab_rst_n`` falls to the second after it
-       rises. A write answered OKAY takes effect, except where its data phase
-       ends at the first edge held by a reset, which overtakes it: the
-       register keeps its reset value, and a START write creates no start.
+       beat sampled at the edge before the first held edge and every beat
+       sampled at a held edge (``lnk_out_valid`` low), and discards a start
+       that the core has not accepted. A running pass continues with its own
+       copy. The AHB-Lite slave answers ERROR to every selected NONSEQ or SEQ
+       transfer whose address phase is sampled from the third ``fab_clk``
+       edge after ``fab_rst_n`` falls to the second after it rises. A write
+       answered OKAY takes effect, except where its data phase ends at the
+       first edge held by a reset, which overtakes it: the register keeps its
+       reset value, and a START write creates no start.
        Outside a transfer it drives ``ahb_hreadyout`` high and
        ``ahb_hresp`` low.
 
