@@ -82,7 +82,8 @@
       "+test=link +seed=7",
       "+test=inject +seed=8",
       "+test=crossings +seed=9",
-      "+test=pending +seed=10"
+      "+test=pending +seed=10",
+      "+test=load_resets +seed=11"
     ],
     "timescale": "1ns/1ps"
   },

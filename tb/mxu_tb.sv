@@ -1943,6 +1943,247 @@ module mxu_tb;
     link_mode = 0;
   endtask
 
+  // load beats in every cycle through a core reset
+
+  localparam int LOAD_TARGETS = 5;
+  localparam int LOAD_PHASES = 8;
+  localparam int LEAD_BEATS = 4;
+  localparam int TRAIL_BEATS = 4;
+  localparam string TARGET_NAMES [LOAD_TARGETS] = '{"activation", "weight", "weight sum", "scale and bias",
+                                                    "bias sum"};
+
+  // an activation word above the image, which no pass of the layer reads
+  function automatic load_beat_t spare_beat(layer_source source);
+    load_beat_t beat;
+    beat.address = 11'h200 + 11'(random_range(source.image_words(), 255));
+    beat.data = {8{$urandom()}};
+    return beat;
+  endfunction
+
+  // a moment in the core cycle from cycle_start, at least 20 ps from both clocks' rising edges
+  function automatic realtime clear_within(realtime moment, realtime cycle_start);
+    realtime forward;
+    forward = clear_of_edges(moment);
+    if (forward < cycle_start + period_ns - 0.02)
+      return forward;
+    while (near_edge(moment, period_ns) || near_edge(moment, FAB_PERIOD_NS))
+      moment -= 0.005;
+    return moment;
+  endfunction
+
+  // new values for one activation word, one half of a weight row and one bias, with the sums that follow from them
+  function automatic void change_targets(layer_source source, int round, output load_beat_t targets [LOAD_TARGETS]);
+    load_beat_t previous;
+    int word;
+    int step;
+    int half;
+    int channel;
+    int bias;
+
+    word = round % source.image_words();
+    previous = source.image_beat(word);
+    while (source.image_beat(word).data == previous.data)
+      for (int b = 0; b < 32; b++)
+        source.image[word][8 * b +: 8] = 8'(random_byte());
+
+    step = round % source.steps;
+    half = round % 2;
+    previous = source.weight_beat(step, half);
+    while (source.weight_beat(step, half).data == previous.data)
+      for (int column = 0; column < 2; column++)
+        for (int row = 0; row < 2; row++)
+          for (int j = 0; j < TILE_CHANNELS; j++)
+            source.set_weight(step, TILE_CHANNELS * (2 * half + column + 4 * row) + j, random_byte());
+
+    channel = round % CHANNELS;
+    bias = source.bias[channel];
+    while (source.bias[channel] == bias)
+      source.bias[channel] = int'($urandom_range(32'h1FFF_FFFF)) - 32'sh1000_0000;
+
+    targets[0] = source.image_beat(word);
+    targets[1] = source.weight_beat(step, half);
+    targets[2].address = 11'h300 + 11'(step);
+    targets[2].data = {224'(0), 32'(source.weight_sum(step))};
+    targets[3] = source.channel_beat(channel);
+    targets[4].address = 11'h440;
+    targets[4].data = {208'(0), 48'(source.bias_sum())};
+  endfunction
+
+  // the targets meet the edges from the first after the fall on, and each of them meets the first held edge in one of
+  // five rotations. The loader goes on after the reset with the beat that was not accepted.
+  task automatic load_reset(input layer_source source, input int round, input int rotation, input realtime phase,
+                            input realtime rise_phase, output int first_target, output bit first_taken,
+                            output realtime fall_phase);
+    load_beat_t targets [LOAD_TARGETS];
+    load_beat_t beats [$];
+    mxu_model snapshot;
+    mxu_model without;
+    mxu_result lost;
+    pass_record record;
+    int base;
+    int accepted;
+    int first_edge;
+    bit [10:0] address;
+    realtime cycle_start;
+    realtime fall;
+    realtime rise;
+    bit same;
+
+    first_target = -1;
+    first_taken = 0;
+    fall_phase = 0;
+    snapshot = core.live.copy();
+    change_targets(source, round, targets);
+    for (int i = 0; i < LEAD_BEATS; i++)
+      beats.push_back(spare_beat(source));
+    for (int s = 0; s < LOAD_TARGETS; s++)
+      beats.push_back(targets[(s + rotation) % LOAD_TARGETS]);
+    for (int i = 0; i < TRAIL_BEATS; i++)
+      beats.push_back(spare_beat(source));
+    base = core.loads_accepted;
+    foreach (beats[i])
+      core.load_queue.push_back(beats[i]);
+
+    // 1 ps after a falling edge the loader has decided on the beat for the next rising edge, so once the spare beats
+    // are counted the first target meets the rising edge after that, the first after a fall in the coming cycle
+    forever begin
+      @(negedge core_clk);
+      #0.001;
+      cycle_start = core.core_edge_time + period_ns;
+      accepted = core.loads_accepted - base;
+      if (accepted >= LEAD_BEATS)
+        break;
+    end
+    if (accepted != LEAD_BEATS) begin
+      fail($sformatf("bench error: round %0d, %0d beats accepted ahead of the fall, expected %0d", round, accepted,
+                     LEAD_BEATS));
+      return;
+    end
+    fall = clear_within(cycle_start + phase, cycle_start);
+    fall_phase = fall - cycle_start;
+    #(fall - $realtime);
+    core_rst_n = 0;
+    core_fall = $realtime;
+    hold_low(CORE_RESET_CYCLES, FAB_RESET_CYCLES);
+
+    // the beat accepted at the edge before the first held one may or may not be written, so it is sent again
+    if (core.fall_near)
+      fail($sformatf("bench error: round %0d, the fall at %t is within 20 ps of a core edge", round, fall));
+    first_edge = core.first_held;
+    first_taken = core.first_held_taken;
+    foreach (targets[t])
+      if (core.first_held_offered && core.first_held_address == targets[t].address)
+        first_target = t;
+    foreach (core.handshake_edges[h])
+      if (core.handshake_edges[h] == first_edge - 1) begin
+        address = core.handshake_addresses[h];
+        foreach (beats[i])
+          if (beats[i].address == address) begin
+            beats.push_back(beats[i]);
+            core.load_queue.push_back(beats[i]);
+            break;
+          end
+      end
+
+    @(negedge core_clk);
+    #0.001;
+    cycle_start = core.core_edge_time + period_ns;
+    rise = clear_within(cycle_start + rise_phase, cycle_start);
+    #(rise - $realtime);
+    core_rst_n = 1;
+    core_rise = $realtime;
+
+    // the reset cleared the bias sum
+    after_core_reset();
+    beats.push_back(targets[4]);
+    core.load_queue.push_back(targets[4]);
+    access_after_reset(STATUS, 32'hFFFF_0007, 32'h0, 20);
+    wait_loads(400);
+
+    // every target written, or a lost one shows in the pass
+    start_pass(source.layer, 1, record);
+    if (record.result.faulted_groups() != 0)
+      fail($sformatf("bench error: round %0d, the model faults %0d groups", round, record.result.faulted_groups()));
+    wait_pass(record);
+    check_status();
+
+    // the bias sum is loaded again after every reset, so only the handshake check sees its beat lost
+    for (int t = 0; t < 4; t++) begin
+      without = snapshot.copy();
+      foreach (beats[i])
+        if (beats[i].address != targets[t].address)
+          without.load(beats[i].address, beats[i].data);
+      lost = without.compute(source.layer);
+      same = 1;
+      foreach (lost.beats[b])
+        same &= lost.beats[b] == record.result.beats[b];
+      foreach (lost.faulted[g])
+        same &= lost.faulted[g] == record.result.faulted[g];
+      if (same)
+        fail($sformatf("bench error: round %0d, the pass would not show the %s beat lost", round, TARGET_NAMES[t]));
+    end
+  endtask
+
+  task automatic test_load_resets();
+    layer_source source;
+    int offered [LOAD_PHASES][LOAD_TARGETS];
+    int taken [LOAD_TARGETS];
+    int first_target;
+    bit first_taken;
+    realtime phase;
+    realtime rise_phase;
+    realtime fall_phase;
+    int falls;
+    int offers;
+    int takes;
+    int target_offers;
+    string phases;
+
+    // 1x1 at K = 64, 4 groups
+    source = new_source(0, 8, 4, 4, 22);
+    run_pass(source, 1);
+
+    foreach (offered[p, t])
+      offered[p][t] = 0;
+    foreach (taken[t])
+      taken[t] = 0;
+    // falls and rises spread over the core period
+    falls = 0;
+    phases = "";
+    for (int p = 0; p < LOAD_PHASES; p++) begin
+      phase = 0.025 + p * (period_ns - 0.05) / (LOAD_PHASES - 1);
+      for (int rotation = 0; rotation < LOAD_TARGETS; rotation++) begin
+        rise_phase = 0.025 + ((p + rotation + 3) % LOAD_PHASES) * (period_ns - 0.05) / (LOAD_PHASES - 1);
+        load_reset(source, falls, rotation, phase, rise_phase, first_target, first_taken, fall_phase);
+        falls++;
+        if (first_target >= 0) begin
+          offered[p][first_target]++;
+          taken[first_target] += first_taken;
+        end
+        if (rotation == 0)
+          phases = {phases, $sformatf(" %0d", int'(fall_phase * 1000.0))};
+      end
+    end
+
+    offers = 0;
+    takes = 0;
+    foreach (taken[t]) begin
+      target_offers = 0;
+      for (int p = 0; p < LOAD_PHASES; p++) begin
+        target_offers += offered[p][t];
+        if (offered[p][t] == 0)
+          fail($sformatf("bench error: no %s beat offered at the first held edge of a fall at phase %0d",
+                         TARGET_NAMES[t], p));
+      end
+      $display("load resets: %s beats offered at the first held edge %0d, accepted %0d", TARGET_NAMES[t],
+               target_offers, taken[t]);
+      offers += target_offers;
+      takes += taken[t];
+    end
+    $display("load resets: %0d falls, at%s ps after a core edge; a target offered at the first held edge in %0d, accepted there in %0d",
+             falls, phases, offers, takes);
+  endtask
+
   // the fabric link through traffic and resets
 
   task automatic test_link();
@@ -2871,6 +3112,7 @@ module mxu_tb;
       "inject": test_inject();
       "crossings": test_crossings();
       "pending": test_pending();
+      "load_resets": test_load_resets();
       default: fail($sformatf("unknown test %s", test));
     endcase
     wait_core(50);

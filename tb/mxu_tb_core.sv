@@ -96,6 +96,29 @@ module mxu_tb_core
   logic sampled_valid;
   bit seeded = 0;
 
+  // core reset as the rising edges that it holds, counted from the pin's edges. A rising edge within PIN_MARGIN of a
+  // pin edge may see either level, so it is judged neither held nor free.
+  localparam realtime PIN_MARGIN = 0.02;
+  localparam int NEVER = 32'h7FFF_FFFF;
+  int core_edge = 0;
+  realtime core_edge_time = 0;
+  bit reset_low = 1;
+  realtime fall_time = 0;
+  realtime rise_time = 0;
+  int fall_clear = 0;
+  bit fall_near = 0;
+  int rise_clear = 0;
+  bit rise_near = 0;
+  bit rise_judged = 1;
+
+  // load port at the first held edge
+  int first_held = NEVER;
+  bit first_held_offered = 0;
+  bit first_held_taken = 0;
+  bit [10:0] first_held_address;
+  int handshake_edges [$];
+  bit [10:0] handshake_addresses [$];
+
   initial begin
     ld_valid = 0;
     ld_addr = '0;
@@ -372,6 +395,86 @@ module mxu_tb_core
       fail($sformatf("ld_ready %b out_valid %b changed within the cycle from %b %b", ld_ready, out_valid,
                      sampled_ready, sampled_valid));
     cycle++;
+  end
+
+  // the pin starts low, as if it fell at time 0
+  always @(negedge core_rst_n) begin
+    if ($realtime > 0) begin
+      reset_low = 1;
+      fall_time = $realtime;
+      fall_near = core_edge > 0 && core_edge_time >= fall_time - PIN_MARGIN;
+      fall_clear = core_edge - fall_near;
+      first_held = NEVER;
+      rise_judged = 1;
+    end
+  end
+
+  always @(posedge core_rst_n) begin
+    reset_low = 0;
+    rise_time = $realtime;
+    rise_near = core_edge > 0 && core_edge_time >= rise_time - PIN_MARGIN;
+    rise_clear = core_edge - rise_near;
+    rise_judged = 0;
+  end
+
+  function automatic int held_from();
+    return fall_clear + fall_near + RESET_FIRST_EDGE;
+  endfunction
+
+  function automatic int held_to();
+    return reset_low ? NEVER : rise_clear + RESET_LAST_EDGE;
+  endfunction
+
+  // the handshake as the design samples it, from the values before this edge
+  always @(posedge core_clk) begin
+    bit held;
+    core_edge++;
+    core_edge_time = $realtime;
+    if (reset_low && !fall_near && core_edge == fall_clear + 1 && $realtime <= fall_time + PIN_MARGIN)
+      fall_near = 1;
+    if (!reset_low && !rise_near && core_edge == rise_clear + 1 && $realtime <= rise_time + PIN_MARGIN)
+      rise_near = 1;
+
+    // no beat accepted at an edge that the reset holds, the first one included
+    held = core_edge >= held_from() && core_edge <= held_to();
+    if (held) begin
+      if (core_edge == held_from()) begin
+        first_held = core_edge;
+        first_held_offered = ld_valid === 1'b1;
+        first_held_taken = ld_valid === 1'b1 && ld_ready === 1'b1;
+        first_held_address = ld_addr;
+      end
+      if (ld_valid === 1'b1 && ld_ready === 1'b1) begin
+        fail($sformatf("load beat to %h accepted at core edge %0d, edge %0d after core_rst_n fell, which the reset holds",
+                       ld_addr, core_edge, core_edge - fall_clear));
+      end else if (ld_ready !== 1'b0) begin
+        fail($sformatf("ld_ready %b at core edge %0d, edge %0d after core_rst_n fell, which the reset holds", ld_ready,
+                       core_edge, core_edge - fall_clear));
+      end
+    end
+
+    // ld_ready low after the last held edge, high after the third edge past the rise
+    if (!reset_low && !rise_judged) begin
+      if (core_edge == rise_clear + RESET_LAST_EDGE + 1 && ld_ready !== 1'b0)
+        fail($sformatf("ld_ready %b at core edge %0d, edge %0d after core_rst_n rose", ld_ready, core_edge,
+                       core_edge - rise_clear));
+      if (core_edge == rise_clear + rise_near + RESET_LAST_EDGE + 2) begin
+        rise_judged = 1;
+        if (ld_ready !== 1'b1)
+          fail($sformatf("ld_ready %b at core edge %0d, edge %0d after core_rst_n rose", ld_ready, core_edge,
+                         core_edge - rise_clear));
+      end
+    end
+
+    // the latest handshakes
+    if (ld_valid === 1'b1 && ld_ready === 1'b1) begin
+      handshake_edges.push_back(core_edge);
+      handshake_addresses.push_back(ld_addr);
+      if (handshake_edges.size() > HISTORY) begin
+        void'(handshake_edges.pop_front());
+        void'(handshake_addresses.pop_front());
+      end
+    end
   end
 
 endmodule
