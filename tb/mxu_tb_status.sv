@@ -50,6 +50,7 @@ module mxu_tb_status
     int written;
     realtime written_time;
     int ready_edge;
+    int ready_late;
     bit accepted;
     bit uncertain;
     realtime accept_early;
@@ -83,6 +84,7 @@ module mxu_tb_status
 
   int errors = 0;
   int pending_untimed = 0;
+  int changes_untimed = 0;
   int reads_checked = 0;
   bit blind = 0;
   int blind_cases = 0;
@@ -118,6 +120,10 @@ module mxu_tb_status
   int early_written = 0;
   int late_written = 0;
   bit late_uncertain = 0;
+
+  // late branch while the early one has accepted
+  int late_free = 0;
+  bit window_activation = 0;
 
   // AHB-Lite bus as the slave sees it
   bit data_phase = 0;
@@ -260,6 +266,46 @@ module mxu_tb_status
     busy_from = 0;
   endfunction
 
+  // the accepted pass's fields may show from edge A+1 of the earliest acceptance until the latest one is shown
+  function automatic void bound_entry(int index);
+    int entry;
+    int deadline;
+    entry = episodes[index].entry;
+    if (entry < 0)
+      return;
+    deadline = shown_edge(fab_upto(episodes[index].accept_late + core_period()));
+    if (history[entry].deadline == NEVER || deadline > history[entry].deadline)
+      history[entry].deadline = deadline;
+    history[entry].latest = episodes[index].accept_late + core_period();
+  endfunction
+
+  // a START answered OKAY shows that the start ahead of it had been accepted by its address phase, so one that still
+  // waits on the late branch was accepted at the earliest edge, and the buffer is the early branch's
+  function automatic void accept_early_branch(int index);
+    episodes[index].late_known = 1;
+    episodes[index].accept_late = episodes[index].accept_early;
+    episodes[index].late_edge = episodes[index].accept_edge;
+    bound_entry(index);
+    late_queue = early_queue;
+    late_written = early_written;
+    late_uncertain = window_activation;
+    window_activation = 0;
+  endfunction
+
+  // a core edge at the instant at which a START write ends may count as the first edge after it or not, so the
+  // latest acceptance is sought from one edge later. The edge is found at the next core edge, once the simulator has
+  // run both clocks' events of that instant in whichever order.
+  function automatic void resolve_ready();
+    int upto;
+    bit coincident;
+    for (int i = episodes.size() - 1; i >= 0 && episodes[i].ready_edge == NEVER; i--) begin
+      upto = core_upto(episodes[i].written_time);
+      coincident = upto > 0 && core_times[upto - 1] == episodes[i].written_time;
+      episodes[i].ready_edge = start_ready_edge(upto - coincident);
+      episodes[i].ready_late = episodes[i].ready_edge + coincident;
+    end
+  endfunction
+
   // core side
 
   function automatic void core_events();
@@ -267,8 +313,11 @@ module mxu_tb_status
     int last_early;
     int last_late;
     buffered_t beat;
+    buffered_t buffered [$];
+    int written;
     episode_t episode;
     bit held;
+    bit late_waiting;
     int open;
 
     held = core_pin_held(core_edge);
@@ -316,13 +365,14 @@ module mxu_tb_status
     // acceptance, with the buffer as it stood before this edge
     if (open >= 0 && !episodes[open].accepted && episodes[open].cleared == NEVER) begin
       last_early = early_queue.size() > 0 ? NEVER : early_written;
-      last_late = late_queue.size() > 0 ? NEVER : late_written;
       if (start_accepted(core_edge, episodes[open].ready_edge, running ? running_end : 0, last_early,
                          core_held(core_edge))) begin
         episodes[open].accepted = 1;
         episodes[open].accept_early = $realtime;
         episodes[open].accept_edge = core_edge;
         episodes[open].accept_number = latest().accepted + 1;
+        late_free = running ? running_end + 1 : core_edge;
+        window_activation = 0;
         running = 1;
         running_end = NEVER;
         busy_from = core_edge;
@@ -330,16 +380,25 @@ module mxu_tb_status
     end
     if (open >= 0 && episodes[open].accepted && !episodes[open].late_known && !episodes[open].uncertain) begin
       last_late = late_queue.size() > 0 ? NEVER : late_written;
-      if (core_edge > last_late) begin
+      if (start_accepted(core_edge, episodes[open].ready_late, 0, last_late, core_held(core_edge))) begin
         episodes[open].late_known = 1;
         episodes[open].accept_late = $realtime + (late_uncertain ? 4 : 0) * core_period();
         episodes[open].late_edge = core_edge + (late_uncertain ? 4 : 0);
         late_uncertain = 0;
-        if (accept_entry >= 0 && shown_edge(fab_upto(episodes[open].accept_late + core_period()))
-                                 > history[accept_entry].deadline)
-          history[accept_entry].deadline = shown_edge(fab_upto(episodes[open].accept_late + core_period()));
-        if (episodes[open].entry >= 0)
-          history[episodes[open].entry].latest = episodes[open].accept_late + core_period();
+        bound_entry(open);
+
+        // the beats that kept the start waiting on the late branch were written there ahead of its pass and are
+        // held on the early branch, so from here the late branch's buffer is the emptier one
+        if (core_edge > episodes[open].accept_edge) begin
+          buffered = early_queue;
+          early_queue = late_queue;
+          late_queue = buffered;
+          written = early_written;
+          early_written = late_written;
+          late_written = written;
+          late_uncertain = window_activation;
+        end
+        window_activation = 0;
       end
     end
     if (running && core_edge == accept_fields_edge(busy_from)) begin
@@ -347,22 +406,26 @@ module mxu_tb_status
       accept_entry = history.size() - 1;
       if (open >= 0 && episodes[open].accepted && episodes[open].entry < 0) begin
         episodes[open].entry = accept_entry;
-        if (!episodes[open].late_known)
+        if (!episodes[open].late_known) begin
           history[accept_entry].latest = UNKNOWN;
-        else if (episodes[open].accept_late + core_period() > $realtime)
+          history[accept_entry].deadline = NEVER;
+        end else if (episodes[open].accept_late + core_period() > $realtime)
           history[accept_entry].latest = episodes[open].accept_late + core_period();
       end
     end
 
     // load buffer writes, one beat an edge, other beats than activation words held while a pass is busy
+    late_waiting = open >= 0 && episodes[open].accepted && !episodes[open].late_known && !episodes[open].uncertain;
     if (early_queue.size() > 0 && early_queue[0].accepted < core_edge
         && (early_queue[0].activation || !running || core_edge < busy_from || core_edge >= running_end)) begin
+      window_activation |= late_waiting && early_queue[0].activation;
       void'(early_queue.pop_front());
       early_written = core_edge;
     end
     if (late_queue.size() > 0 && late_queue[0].accepted < core_edge
-        && (late_queue[0].activation || !running || core_edge < busy_from || core_edge - 1 >= running_end)) begin
-      if (late_queue[0].activation && running && core_edge >= busy_from)
+        && (late_queue[0].activation || (late_waiting ? core_edge >= late_free
+                                         : !running || core_edge < busy_from || core_edge - 1 >= running_end))) begin
+      if (late_queue[0].activation && !late_waiting && running && core_edge >= busy_from)
         late_uncertain = 1;
       void'(late_queue.pop_front());
       late_written = core_edge;
@@ -391,6 +454,7 @@ module mxu_tb_status
   always @(posedge core_clk) begin
     core_edge++;
     core_times.push_back($realtime);
+    resolve_ready();
     if (core_rst_n === 1'b0) begin
       core_reset_seen = 1;
     end else if (core_reset_seen && first_release == NEVER) begin
@@ -491,6 +555,7 @@ module mxu_tb_status
   function automatic void transfer_end(bit error);
     episode_t episode;
     bit expect_error;
+    int open;
 
     // ERROR in a reset's window
     expect_error = fab_held(phase_sampled, 0) || (core_address(phase_address) && fab_held(phase_sampled, 1));
@@ -507,7 +572,8 @@ module mxu_tb_status
     if (phase_write && phase_address == CTRL && phase_size == 3'd2 && hwdata[0] === 1'b1) begin
       episode.written = fab_edge;
       episode.written_time = $realtime;
-      episode.ready_edge = start_ready_edge(core_upto($realtime));
+      episode.ready_edge = NEVER;
+      episode.ready_late = NEVER;
       episode.accepted = 0;
       episode.uncertain = 0;
       episode.late_known = 0;
@@ -519,6 +585,10 @@ module mxu_tb_status
       episode.seen_low = 0;
       episode.high_until = 0;
       episode.entry = -1;
+
+      open = episodes.size() - 1;
+      if (open >= 0 && episodes[open].accepted && !episodes[open].late_known && !episodes[open].uncertain)
+        accept_early_branch(open);
 
       // a write that ends in a reset's hold of the fabric half creates no start, so PENDING reads low
       if (fab_held(fab_edge, 0) || fab_held(fab_edge, 1)) begin
@@ -631,13 +701,23 @@ module mxu_tb_status
   // a change's latency runs from its core edge to the first read of any of the three copies that proves a later snapshot
   function automatic void measure_change(int index, realtime moment);
     realtime earliest;
+    real cycles;
     if (history[index].extended || history[index].cleared || reads_since > history[index].older_until)
       return;
+
+    // the fields of a pass whose acceptance edge is not known changed at some edge up to latest, so the latency is
+    // taken from the earliest edge. Where that exceeds the specification's 12 cycles and the time from latest does
+    // not, the change proves nothing either way and is left untimed.
+    cycles = (moment - history[index].changed) / FAB_PERIOD_NS;
+    if (history[index].latest > history[index].changed + 0.001 && cycles > STATUS_LATENCY
+        && (moment - history[index].latest) / FAB_PERIOD_NS <= STATUS_LATENCY) begin
+      changes_untimed++;
+      return;
+    end
     earliest = fab_times[fab_upto(history[index].older_until)];
     foreach (history[index].moved[f])
       if (history[index].moved[f])
-        measure(f, (moment - history[index].changed) / FAB_PERIOD_NS,
-                (earliest - history[index].latest) / FAB_PERIOD_NS);
+        measure(f, cycles, (earliest - history[index].latest) / FAB_PERIOD_NS);
   endfunction
 
   function automatic void measure(int field, real cycles, real least);
@@ -766,8 +846,8 @@ module mxu_tb_status
                latency_samples[f], latency_floor[f], latency[f]);
     $display("status latency pending from edge A+1: %0d falls between STATUS reads at consecutive edges, the largest %0.1f fabric cycles",
              pending_exact_samples, pending_exact);
-    $display("status reads checked %0d, unpredicted starts %0d, START writes ending in a reset %0d, PENDING falls untimed for an uncertain acceptance %0d",
-             reads_checked, blind_cases, void_starts, pending_untimed);
+    $display("status reads checked %0d, unpredicted starts %0d, START writes ending in a reset %0d, PENDING falls untimed for an uncertain acceptance %0d, other field changes untimed for it %0d",
+             reads_checked, blind_cases, void_starts, pending_untimed, changes_untimed);
   endfunction
 
 endmodule
