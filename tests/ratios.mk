@@ -136,7 +136,7 @@ $(RATIOS)/status_latency_old_term.fail: $(SOURCE)/tests/status_latency.py $(OLD_
 # at each ratio named with the line given; RATIO_MUTANT_RUN unless the mutant names its runs
 RATIO_MUTANT_RUN = test_inject.seed_8
 RATIO_RTL_MUTANTS = ratio_start_acknowledge_pulse ratio_status_crossing_slow ratio_status_acknowledge_pulse \
-	status_acknowledge_seven start_accept_reset snapshot_load_inverted pending_old_term
+	status_acknowledge_seven start_accept_reset snapshot_load_inverted pending_old_term load_ready_unmasked
 RATIO_NETLIST_MUTANTS = ratio_netlist_start_acknowledge_pulse ratio_netlist_status_crossing_slow \
 	ratio_netlist_status_acknowledge_pulse
 
@@ -186,6 +186,13 @@ RATIO_SOURCE_snapshot_load_inverted = rtl/mxu_host_status.sv
 RATIO_MUTANT_RUNS_snapshot_load_inverted = test_normal.seed_1 test_inject.seed_8
 RATIO_FAILS_snapshot_load_inverted = 2_1 15_8 17_8
 RATIO_FAILURE_LINE_snapshot_load_inverted = mxu_tb_snapshot_hold.sv:[0-9]+: .*assertion failed
+
+# the load port's ready without the core reset's mask takes a beat at the first edge that the reset holds, which the
+# bench's check of the held edges sees in the resets runs at every period
+RATIO_SOURCE_load_ready_unmasked = rtl/mxu_load.sv
+RATIO_MUTANT_RUNS_load_ready_unmasked = test_resets.seed_6 test_load_resets.seed_11
+RATIO_FAILS_load_ready_unmasked = 2_1 15_8 17_8
+RATIO_FAILURE_load_ready_unmasked = load beat to [0-9a-f]+ accepted at core edge [0-9]+, edge 3 after core_rst_n fell, which the reset holds
 
 # the old PENDING term: the host of release 1.3.1, whose core holds its start acknowledge until a status transfer has
 # carried the pass, in every run; its sources lack the snapshot's mark, so the check bound to it is left out
