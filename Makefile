@@ -911,7 +911,7 @@ handoff: $(TOP)/final.odb $(TOP)/final.gds $(TOP)/mxu.lef $(TILE)/final.odb $(TI
 		name=$${file##*/}; \
 		case $$name in \
 			mxu_tile*) release="1.3.1 at 1.2 GHz, level mxu_tile_1200, unchanged in 1.3.2 and in the wide-memory derivative";; \
-			*) release="wide-memory derivative of 1.3.2 at 1.2 GHz with the top's area recovery, level mxu_wide_1200 (weight buffer in two fakeram7_256x256; the derivative as first released is 5f1d28a)";; \
+			*) release="wide-memory derivative of 1.3.2 at 1.2 GHz with the top's area recovery and the load port's reset repair, level mxu_wide_1200 (weight buffer in two fakeram7_256x256; the derivative as first released is 5f1d28a, with the area recovery alone 61a2ee6)";; \
 		esac; \
 		printf '%-24s release %s\n' "$$name" "$$release"; \
 	done > $(HANDOFF).manifest

@@ -24,7 +24,9 @@ of the plan for release 1.3.1 at 1.2 GHz, the tile's power recovery, and N1
 to N10 from a review of the breakdown, the budget, the flow changes and the
 first recovered tile, made before the top was signed off on it. T1 and T2
 are the two handshake faults that the testbench of release 1.3.1 at 1.2 GHz
-left unseen, and U1 to U15 come from the review of the plan for the
+left unseen, T3 the load port's fault at the start of a core reset that every
+bench up to the area recovery left unseen, and T4 a fault of the bench's
+status model that the load port's repair brought out. U1 to U15 come from the review of the plan for the
 testbench revision and of the specification's new section on the status
 transfer, made before the revised bench was signed off. K1 to K5 come from the
 review of the plan for release 1.3.2 at 1.2 GHz, ``PENDING`` within the
@@ -864,6 +866,35 @@ by a testbench run or a flow run, or stays open where the fix column says so.
        or in reset.
      - ``make test-crossing-ratios`` (``start_accept_reset`` at all three
        periods)
+   * - T3
+     - A load beat offered at the first edge that a core reset holds was
+       accepted, since ``ld_ready`` came from a register that the reset
+       clears only at that edge, and the same edge cleared the buffer's
+       entries, so the beat was lost: a scale and bias beat left its
+       channel with the old values, an activation beat gave wrong outputs
+       that the checker cannot see. Every run passed, since the loader
+       counted the beat as accepted and the outputs check began one or two
+       edges later.
+     - major
+     - ``ld_ready`` is the register masked by the synchronized core reset.
+       The bench checks at every edge that the reset holds that no beat is
+       accepted and ``ld_ready`` is low, and a run offers beats of every
+       target at the first held edge, with the fall at eight phases of the
+       core period, then judges a pass.
+     - ``load_resets`` run; ``make test-crossing-ratios``
+       (``load_ready_unmasked`` at all three periods)
+   * - T4
+     - Where a START write ended at an instant that is also a core edge, the
+       bench's status model took the earliest acceptance as the latest. A
+       synchronizer that resolves one edge later lets load beats that keep
+       arriving move the acceptance on by several edges, and the bench then
+       failed a ``PENDING`` that fell in time (``crossings`` at 888.89 ps
+       once the load port's repair changed the traffic after a reset).
+     - moderate
+     - The model's latest acceptance follows the count one higher through
+       the load buffer's rule.
+     - ``make crossing-ratios``; ``crossings`` with seeds 21 to 40 at three
+       periods, run once
    * - U1
      - The new section said ``PENDING`` falls at the acknowledge of the
        start, which would let ``BUSY`` read 0 between the acceptance and

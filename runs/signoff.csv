@@ -145,17 +145,17 @@ mxu_wide_1200,bench_status_latency_passes_fab_cycles,10.3
 mxu_wide_1200,bench_status_latency_pending_fab_cycles,6.3
 mxu_wide_1200,bench_workload_end_ns,7970.8
 mxu_wide_1200,bench_workload_start_ns,953.3
-mxu_wide_1200,cell_area_um2,4393.87
+mxu_wide_1200,cell_area_um2,4316.07
 mxu_wide_1200,core_area_um2,66599
 mxu_wide_1200,die_area_um2,67739
 mxu_wide_1200,excepted_endpoints,428
 mxu_wide_1200,exceptions,8
-mxu_wide_1200,hold_slack_ns,0.00445
+mxu_wide_1200,hold_slack_ns,0.005413
 mxu_wide_1200,max_delays_ns,0.83333
 mxu_wide_1200,period_ns,0.83333
-mxu_wide_1200,power_mw,131.03
-mxu_wide_1200,setup_slack_ns,0.044095
-mxu_wide_1200,synth_cells,18899
+mxu_wide_1200,power_mw,130.507
+mxu_wide_1200,setup_slack_ns,0.049167
+mxu_wide_1200,synth_cells,18973
 mxu_wide_1200,throughput_margin,0
 mxu_wide_1200,timed_endpoints,31570
-mxu_wide_1200,wire_length_um,422859
+mxu_wide_1200,wire_length_um,417504
