@@ -552,6 +552,25 @@ top, so that its views are told apart from those of the derivative as first
 released. That derivative stays buildable from its commit, 5f1d28a: ``git
 checkout 5f1d28a``, then ``make signoff handoff`` in a clean checkout.
 
+Load port's reset repair in the derivative's top
+------------------------------------------------
+
+The repair holds ``ld_ready`` low at the first ``core_clk`` edge that a core
+reset holds, as at the later ones, so a beat offered there is no longer
+taken and lost (``runs/load_port_reset.rst``). A loader that offers each
+beat until ``ld_valid`` and ``ld_ready`` are both high at an edge needs no
+change. ``ld_ready`` still rises at the third ``core_clk`` edge after
+``core_rst_n`` rises, and ``VERSION`` still reads ``0x00000103``.
+
+The abstract, the SRAMs and their places, the scan chains' ports, clocks,
+lengths and polarity, and the spare clusters' centres are those of the
+derivative. The top is laid out again from the changed sources, so its
+netlist, timing views, SPEF and power are new. It holds 26,802 cells of its
+own in 4,316.1 µm², and its power at TT under the workload is 130.51 mW, of
+which 15.79 mW is its own share. The hand-off's ``MANIFEST`` names the
+repair for every file of the top. The area recovery without the repair
+stays buildable from commit 61a2ee6.
+
 Hand-off views
 --------------
 

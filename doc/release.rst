@@ -1,6 +1,91 @@
 Hamal-MXU releases
 ==================
 
+Load port's reset repair in the wide-memory derivative
+------------------------------------------------------
+
+The revision mends the load port of the derivative with the area recovery,
+which accepted a beat at the first edge that a core reset holds and lost it.
+``ld_ready`` is now low at every edge that the reset holds, so the loader
+offers such a beat again once ``ld_ready`` rises. The top is laid out again
+from the changed sources with the same flow, tile, floorplan, spare clusters
+and locked limits. ``VERSION`` still reads ``0x00000103``, and the abstract
+is the derivative's. The area recovery without the repair stays buildable
+from commit 61a2ee6.
+
+Changes since the area recovery
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* ``ld_ready`` is the load port's ready register masked by the synchronized
+  core reset, so no load beat is accepted at any held edge.
+* The bench checks the load port at every held edge and has an eleventh run,
+  ``load_resets``, which offers a beat of each target at the first held edge
+  with the fall at eight phases of the core period and then judges a pass.
+  Its status model gives the latest acceptance where a START write ends on a
+  core edge and load beats keep arriving. The hand mutant
+  ``load_ready_unmasked`` must fail at all three periods.
+* The top's flow judges hold after the hold repair on the routed layout
+  rather than before it.
+* The interface specification and the integration notes settle the cases
+  that were left open at the ports and correct the statements that the
+  block did not meet.
+
+Figures against the targets of the area recovery (run 73,
+``runs/load_port_reset.rst``, rebuilt byte for byte by run 74), beside the
+area recovery (run 64):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Run 64
+     - Revision
+   * - the top's own cells at most 29,100, their area at most 4,530 µm²
+     - 27,762, 4,393.9 µm²
+     - 26,802, 4,316.1 µm²
+   * - repair buffers, hold cells and rebuilt cells together at most 9,140
+     - 7,801
+     - 6,797
+   * - weight buses no more than release 1.3.1's (2,496), read outputs and
+       read-to-spine at most 629
+     - 852; 251
+     - 740; 277
+   * - the top's own power at TT at most 17.05 mW, the top at most
+       132.18 mW
+     - 16.48 mW, 131.03 mW
+     - 15.79 mW, 130.51 mW
+   * - setup at SS at least +15 ps, hold at FF met
+     - +44.1 ps, +4.45 ps
+     - +49.2 ps, +5.41 ps
+   * - flow's final slacks within 2% of the period of sign-off's
+     - -5.4 ps, +3.2 ps
+     - -2.1 ps, +2.0 ps
+   * - core-clock spread within 100 ps at SS and FF, seven SRAM clock pins
+     - 72.96 ps, 62.26 ps
+     - 73.94 ps, 59.80 ps
+   * - SLVT share at most 25%
+     - 11.0%
+     - 11.8%
+   * - drop within 1.5% per rail
+     - 1.10%, 1.17%
+     - 1.06%, 1.21%
+   * - no global-route overflow, no router violation
+     - none, 0
+     - none, 0
+   * - flat timing of the stall, broadcast and weight paths at SS and FF
+     - met
+     - met
+   * - SIGNOFF PASS for ``mxu_tile_1200`` and ``mxu_wide_1200`` with the
+       lock and the record, ``make signoff`` exiting 0 on a clean checkout
+     - passed (run 71)
+     - SIGNOFF PASS for both with the lock and the record, ``make signoff``
+       exit 0 after 74.4 minutes on a clean checkout of 040c89b (run 74)
+
+For the SoC, the abstract, the pins, the SRAMs and their places, and the
+scan chains' ports, clocks, lengths and polarity are unchanged. The top's
+netlist, timing views, SPEF and power are new (*Hamal-MXU integration
+notes*, section Load port's reset repair in the derivative's top).
+
 Area recovery in the top of the wide-memory derivative
 ------------------------------------------------------
 

@@ -1,6 +1,43 @@
 Release runs
 ============
 
+Load port's reset repair in the wide-memory derivative
+------------------------------------------------------
+
+The load port's reset repair is commit 040c89b. A clean clone of it was
+placed beside the locked limits, so that the lock check ran, with ``build/``
+a link to an empty folder, and ``make signoff`` and then ``make handoff``
+ran once on 8 threads (run 74 of the run table). ``make signoff`` rebuilt
+the tile, the top and the release 1.1 start from their sources, ran every
+project check with its bad inputs, signed off both levels, broke the tile's
+power down, and compared the flow's final slacks with sign-off's. It took
+74.4 minutes and ended with exit 0; ``make handoff`` ended with exit 0
+after 2.0 minutes.
+
+Sign-off: ``SIGNOFF PASS mxu_tile_1200`` (29 passed) and ``SIGNOFF PASS
+mxu_wide_1200`` (31 passed), the lock check and the record check passing at
+both::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  record       28 of 28 items passed, 0 s
+   SIGNOFF PASS mxu_tile_1200: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS mxu_wide_1200: 31 passed; not applicable: antenna, rebuilt, faults
+
+   pass  setup: flow 47.09 ps, sign-off 49.17 ps, difference -2.08 ps (bound 16.67 ps, 2% of 833.33 ps)
+   pass  hold: flow 7.40 ps, sign-off 5.41 ps, difference +1.99 ps (bound 16.67 ps, 2% of 833.33 ps)
+
+The top's synthesis, final DEF, netlist and SPEF are byte for byte run 73's,
+the working build that recorded ``runs/signoff.csv``, and its GDS differs
+only in the date fields that the writer stamps at each run. The tile's
+synthesis, final DEF, netlist and SPEF are byte for byte those of the tile
+rebuilt from release 1.3.1's commit (0e1811f) on the same machine. The
+bench's 99 runs at three periods on three levels passed, with the status
+latency summary at 12.0 fabric cycles at most and ``PENDING`` at 11.9, and
+every hand mutant failed as it must. The manifest names the repair for
+every file of the top. Figures: setup +49.2 ps, hold +5.41 ps, drop 1.06%
+and 1.21%, 130.51 mW, 26,802 own cells; the tile at +21.6 ps, +11.2 ps and
+7.61 mW, as in release 1.3.1.
+
 Area recovery in the top of the wide-memory derivative
 ------------------------------------------------------
 

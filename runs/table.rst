@@ -798,3 +798,42 @@ placed cell area, macros included at the top.
      - 0, 0
      - 2,337, 46,189
      - :doc:`release`, :doc:`area_recovery`
+   * - 72
+     - top (1.2 GHz, wide-memory derivative, load port's reset repaired)
+     - routed, read with the flow's own extraction (failed hold at
+       ``u_tile_port_3.wt_data[5]/SI``, 19.2 ps lost from the routes'
+       estimate)
+     - +47.1
+     - 0
+     - −0.46
+     - 0 (1)
+     - 0
+     - 46,112
+     - :doc:`load_port_reset`
+   * - 73
+     - top (1.2 GHz, wide-memory derivative, load port's reset repaired)
+     - final, GDS; hold judged after the routed hold repair (2 delay
+       cells); SIGNOFF PASS in the working build with ``--record``, every
+       project check passing
+     - +49.2
+     - 0
+     - +5.41
+     - 0 (1)
+     - 0
+     - 46,112
+     - :doc:`load_port_reset`
+   * - 74
+     - tile, top (1.2 GHz, wide-memory derivative, load port's reset
+       repaired)
+     - ``make signoff`` and ``make handoff`` on a clean checkout of 040c89b
+       (the release commit) beside the locked limits, SIGNOFF PASS for
+       ``mxu_tile_1200`` and ``mxu_wide_1200`` with the lock and the record
+       compared, exit 0 (74.4 and 2.0 minutes); the top byte for byte run
+       73's, the tile release 1.3.1's
+     - +21.6, +49.2
+     - 0
+     - +11.2, +5.41
+     - 0 (7), 0 (1)
+     - 0, 0
+     - 2,337, 46,112
+     - :doc:`release`, :doc:`load_port_reset`

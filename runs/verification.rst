@@ -770,6 +770,52 @@ stand as checks of their own rather than as the cover of a survivor. The
 ``group_bound`` proof keeps its premise, checked in simulation only, that the
 checker takes each pixel's sum only from a valid queue head.
 
+Load port's reset repair
+-----------------------
+
+The load port's ``ld_ready`` is masked by the synchronized core reset, and
+the bench checks every edge that a core reset holds and has an eleventh run,
+``load_resets`` (``runs/load_port_reset.rst``). The figures below come from
+run 73 (the working build) and run 74 (``make signoff`` on a clean checkout).
+
+.. list-table:: The repaired sources and netlists
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - sign-off's bench, coverage and mutants of ``mxu_wide_1200`` at
+       833.33 ps
+     - bench 15 of 15 items, the eleven runs among them; 99.75% of lines
+       and 99.26% of branches; 30 of 30 drawn mutants caught (one more
+       shown equivalent, two set aside), 20 of 20 in control
+   * - sign-off's gate-level runs on the synthesized and final netlists
+     - 22 of 22 items, each run from three random starts and all ones
+   * - the bench at 833.33, 888.89 and 784.31 ps on the sources, the
+       synthesized netlists and the final netlists (``make
+       crossing-ratios``, ``crossing-ratios-final``)
+     - 99 of 99 runs pass
+   * - status latency of those 99 runs (``make status-latency``)
+     - ``PENDING`` at most 11.9 fabric cycles from edge A+1, the copies at
+       most 12.0; no late ``PENDING`` read
+   * - ``load_ready_unmasked``, the ready without the reset's mask
+     - fails at all three periods on the held-edge check, in ``resets`` and
+       ``load_resets``
+   * - the other hand mutants on the sources and in the top's netlist, and
+       the old ``PENDING`` term
+     - each fails as before
+   * - proofs on the sources and their bad inputs
+     - all five proved, the six bad inputs fail
+   * - four-state run (``make xcheck``)
+     - XCHECK PASS, 489 core and 261 fabric cycles
+   * - scan shift through every chain of both levels (``make scan-shift``)
+     - SCAN SHIFT PASS, 42 chains at the top and 4 in the tile
+
+Every run of the bench fails on the sources as released (61a2ee6): first on
+``ld_ready`` unknown at the first held edge after power-up, then on the beat
+accepted there. The ``crossings`` run with seeds 21 to 40 at the three
+periods, run once and not kept, passes all 60 runs with the corrected status
+model, against four failures before it.
+
 Not run
 -------
 

@@ -15,14 +15,16 @@ crosses the die.
 
 <img src="doc/figures/mxu_wide_1200_layout.png" alt="Top layout of the wide-memory derivative" width="420">
 
-The top's final layout of the wide-memory derivative after its area recovery
-(run 64 of `runs/table.rst`, rebuilt byte for byte by runs 69 and 70), drawn
-by `make pictures` (`flow/picture.tcl`) without the supply mesh and the
-routing: the SRAM band along the north edge with the two wide weight SRAMs
-over their column pairs, the four north tiles, the spine and the four
-mirrored south tiles. `doc/figures/mxu_wide_1200_recovery.png` marks where
-the 4,600 repair buffers that the recovery took out stood (`make
-recovery-picture`). The derivative as released is
+The top's final layout of the wide-memory derivative with the load port's
+reset repaired (run 73 of `runs/table.rst`), drawn by `make pictures`
+(`flow/picture.tcl`) without the supply mesh and the routing: the SRAM band
+along the north edge with the two wide weight SRAMs over their column pairs,
+the four north tiles, the spine and the four mirrored south tiles. The area
+recovery's layout before the repair is
+`doc/figures/mxu_wide_1200_recovered_layout.png` (run 64), and
+`doc/figures/mxu_wide_1200_recovery.png` marks where the 4,600 repair
+buffers that its recovery took out stood (`make recovery-picture`). The
+derivative as first released is
 `doc/figures/mxu_wide_1200_released_layout.png` (run 62). The top of release
 1.3.1 and 1.3.2 at 1.2 GHz is `doc/figures/mxu_1200_layout.png` (run 50), the
 changed nets of release 1.3.2 `doc/figures/mxu_pending_change.png` (run 58).
@@ -40,54 +42,53 @@ the review table in `doc/design_review.rst`, the integration notes in
 
 ## Status
 
-The current commit is the area recovery in the top of the wide-memory
-derivative of release 1.3.2 at 1.2 GHz. The derivative holds the weight
-buffer in two `fakeram7_256x256` instead of four `fakeram_256x128`, for SoCs
-whose memory set has no 256x128, with release 1.3.2's function, ports,
-programming model (`VERSION` reads 0x0000_0103) and slot. The revision lays
-its top out again from the same sources, synthesized netlist, tile,
-floorplan and locked limits, and takes out the repair buffers that the final
-layout does not need, in a stage after global routing that keeps setup at SS
-and hold at FF through every path that a removal touches. The levels are
-`mxu_tile_1200`, release 1.3.1's tile unchanged, and `mxu_wide_1200`, the
-top, each with its configuration in `signoff/`. The measure, the levers and
-the result are recorded in `runs/area_recovery.rst`.
+The current commit is the load port's reset repair in the wide-memory
+derivative of release 1.3.2 at 1.2 GHz, with the area recovery in its top.
+The derivative holds the weight buffer in two `fakeram7_256x256` instead of
+four `fakeram_256x128`, for SoCs whose memory set has no 256x128, with
+release 1.3.2's function, ports, programming model (`VERSION` reads
+0x0000_0103) and slot. The repair holds `ld_ready` low at the first edge
+that a core reset holds, where a beat was accepted and then lost, and lays
+the top out again from the changed sources with the same flow, tile,
+floorplan and locked limits. The levels are `mxu_tile_1200`, release
+1.3.1's tile unchanged, and `mxu_wide_1200`, the top, each with its
+configuration in `signoff/`. The fault, the bench's new checks and the
+layout are recorded in `runs/load_port_reset.rst`.
 
-The flow's commit is 0a01fc5. Its layout is run 64, which gave SIGNOFF PASS
-for `mxu_wide_1200` in its working build (the run that recorded
-`runs/signoff.csv`). `make signoff` and `make handoff` on a clean checkout of
-7599ed7, placed beside the locked limits so that the lock check ran, rebuilt
-the same top byte for byte, the tile byte for byte release 1.3.1's, ran
-every project check with its bad inputs, and gave SIGNOFF PASS for
-`mxu_tile_1200` and `mxu_wide_1200`; it exited 0 after 51.4 and 1.3 minutes
-(run 70). The release commit is 61a2ee6, which differs from 7599ed7 only in
-the hand-off manifest's naming of the revision and in documents. `make
-signoff` and `make handoff` on a clean checkout of it, beside the locked
-limits, gave SIGNOFF PASS for both levels with the lock and the record
-compared, and exited 0 after 50.9 and 1.3 minutes, with the top byte for
-byte run 70's and the tile release 1.3.1's (run 71, `runs/release.rst`).
+The top's layout is run 73, which gave SIGNOFF PASS for `mxu_tile_1200` and
+`mxu_wide_1200` in its working build (the run that recorded
+`runs/signoff.csv`), with every project check and its bad inputs passing.
+The release commit is 040c89b. `make signoff` and `make handoff` on a
+clean checkout of it, placed beside the locked limits so that the lock check
+ran, rebuilt the same top byte for byte and the tile byte for byte release
+1.3.1's, ran every project check with its bad inputs, gave SIGNOFF PASS for
+`mxu_tile_1200` and `mxu_wide_1200` with the lock and the record compared,
+and exited 0 after 74.4 and 2.0 minutes (run 74, `runs/release.rst`).
 Later commits change only documents and run records. The figures below come
-from runs 64 and 71.
+from runs 73 and 74.
 
-The derivative as released stays buildable from commit 5f1d28a, release 1.3.2
-at 1.2 GHz from 615366b, release 1.3.1 at 1.2 GHz from 0e1811f, release 1.3
-at 1.2 GHz from 04a069b, and the 1.125 GHz releases from theirs: 1.0
-(4440d4d), 1.1 (937af92), 1.2 (39baf6c) and 1.3 (09b5652). Check one out in
-a clean checkout and run `make signoff` and `make handoff`. On the current
-commit `make release-1.1` builds release 1.1 in a worktree under the build
-folder, as the start of the top's frozen abstract and the source of the top's
-and the tile's pins.
+The area recovery without the repair stays buildable from commit 61a2ee6,
+the derivative as first released from 5f1d28a, release 1.3.2 at 1.2 GHz
+from 615366b, release 1.3.1 at 1.2 GHz from 0e1811f, release 1.3 at 1.2 GHz
+from 04a069b, and the 1.125 GHz releases from theirs: 1.0 (4440d4d), 1.1
+(937af92), 1.2 (39baf6c) and 1.3 (09b5652). Check one out in a clean
+checkout and run `make signoff` and `make handoff`. On the current commit
+`make release-1.1` builds release 1.1 in a worktree under the build folder,
+as the start of the top's frozen abstract and the source of the top's and
+the tile's pins. The ECO and metal-only stages (`make eco-final`, `make
+metal-final`) stay in the Makefile, outside `make signoff` and CI; release
+1.1's ECO runs at 937af92 and release 1.3.2's metal change at 615366b.
 
 | Item | State |
 |---|---|
-| RTL of both levels and reference model | closed, unchanged: release 1.3.2's function, with the weight buffer in two 256x256 SRAMs and the project's own model of the macro |
-| Testbench (the locked bench, 10 runs) | closed: every run passes on the sources at 833.33 ps (sign-off) and on the sources, the synthesized and the final netlists at 833.33, 888.89 and 784.31 ps, 90 runs (`make crossing-ratios`, `crossing-ratios-final`, run 71) |
-| Mutants, coverage and proofs | closed: sign-off's draw caught 30 of 30 (20 of 20 in control); coverage 99.75% of lines, 99.26% of branches; five proofs on the sources |
-| Tile `mxu_tile_1200` | closed: SIGNOFF PASS (run 71), byte for byte release 1.3.1's tile |
-| Top `mxu_wide_1200` | closed: SIGNOFF PASS (runs 64 and 71), setup +44.1 ps, hold +4.45 ps, drop 1.10% and 1.17%, 131.03 mW |
-| Cells: the top's own at most 29,100 in 4,530 µm², repair, hold and rebuilt cells at most 9,140 | closed: 27,762 cells in 4,393.9 µm², 7,801 repair, hold and rebuilt cells (`make count-cells`) |
-| Weight buses: read outputs and read-to-spine at most 629 | closed: 251 (125 and 126), 852 on all weight buses against release 1.3.1's 2,496 |
-| Power: the top's own share at most 17.05 mW, the top at most 132.18 mW | closed: 16.48 mW and 131.03 mW |
+| RTL of both levels and reference model | closed: release 1.3.2's function with the weight buffer in two 256x256 SRAMs, and `ld_ready` low at every edge that a core reset holds |
+| Testbench (11 runs) | closed: every run passes on the sources at 833.33 ps (sign-off) and on the sources, the synthesized and the final netlists at 833.33, 888.89 and 784.31 ps, 99 runs (`make crossing-ratios`, `crossing-ratios-final`); the load port is checked at every held edge |
+| Mutants, coverage and proofs | closed: sign-off's draw caught 30 of 30 (20 of 20 in control); coverage 99.75% of lines, 99.26% of branches; five proofs on the sources; the hand mutant of the unmasked `ld_ready` fails at all three periods |
+| Tile `mxu_tile_1200` | closed: SIGNOFF PASS (runs 73 and 74), byte for byte release 1.3.1's tile |
+| Top `mxu_wide_1200` | closed: SIGNOFF PASS (runs 73 and 74), setup +49.2 ps, hold +5.41 ps, drop 1.06% and 1.21%, 130.51 mW |
+| Cells: the top's own at most 29,100 in 4,530 µm², repair, hold and rebuilt cells at most 9,140 | closed: 26,802 cells in 4,316.1 µm², 6,797 repair, hold and rebuilt cells (`make count-cells`) |
+| Weight buses: read outputs and read-to-spine at most 629 | closed: 277 (132 and 145), 740 on all weight buses against release 1.3.1's 2,496 |
+| Power: the top's own share at most 17.05 mW, the top at most 132.18 mW | closed: 15.79 mW and 130.51 mW |
 | Floorplan, grid, pin edges, tile views, flow slack, flat timing, scan shift, four-state run | closed (`make check-floorplan`, `check-grid`, `check-pin-edges`, `check-tile-views`, `check-flow-slack`, `flat-timing`, `scan-shift`, `xcheck`) |
 | Hand-off views of the revision | closed (`make handoff`) |
 
@@ -102,18 +103,37 @@ Open points, none of them a failure of the sign-off command:
   macro drives its 256 read outputs from one edge to read registers that the
   placer keeps in the spine. That bound is replaced by the read outputs and
   the read-to-spine bus together, at most 629 (723 in run 62), which the
-  revision meets with 251.
-- The top's hold margin at FF is 4.45 ps on sign-off's extraction (5.6 ps
-  before), at a scan input of the predictor (`u_predictor.sum[191]`); the
-  weight read-to-spine bus, the worst before, now holds +9.9 ps. 751 of run
-  62's hold cells lie on that bus, whose two register groups sit behind two
-  clock gates with subtrees of their own, and neither lever that moved a
-  clock arrival gained (`runs/area_recovery.rst`).
-- The repair buffers' power fell by 1.88 mW, and 0.39 mW of it came back in
-  the logic and registers behind them and 0.32 mW in the SRAMs' views, whose
-  inputs now see slower edges.
+  area recovery met with 251 and the repaired layout meets with 277.
+- The top's hold margin at FF is 5.41 ps on sign-off's extraction, in the
+  predictor (`u_predictor.tail[157]`); the area recovery's layout had
+  4.45 ps. 751 of run 62's hold cells lie on the weight read-to-spine bus,
+  whose two register groups sit behind two clock gates with subtrees of
+  their own, and neither lever that moved a clock arrival gained
+  (`runs/area_recovery.rst`).
+- One end of the repaired layout lost 19.2 ps of hold between the routes'
+  estimate and the routed wires, more than the 12 ps margin of the repair
+  before routing. The flow now judges hold after the repair on the routed
+  layout, which padded it, rather than at the routed step before it.
+- In the area recovery the repair buffers' power fell by 1.88 mW, and
+  0.39 mW of it came back in the logic and registers behind them and 0.32 mW
+  in the SRAMs' views, whose inputs saw slower edges.
 - The growth of the derivative's rebuilt logic against release 1.3.1 (777 to
-  956, in the predictor and checker) was located but its cause not traced.
+  956 in the area recovery, 1,001 in the repaired layout, in the predictor
+  and checker) was located but its cause not traced.
+- `ld_ready` is now the AND of two registers, the ready register and the
+  synchronized core reset, rather than one register. No input reaches it.
+- The bench's status model leaves an acceptance uncertain where the
+  specification allows the count to be one higher and load beats arrive, and
+  does not time `PENDING` for it (about 110 such falls in each `crossings`
+  run at 888.89 ps). Which of the two counts is the base at a coincident edge
+  is the model's reading of the specification.
+- On seeds 23, 33 and 38 of `crossings` at 888.89 ps, run once and not in the
+  run list, the status latency summary reads 12.3 to 12.8 fabric cycles on
+  the pass-end fields, since no read falls at the deadline's edge and the
+  figure is an upper bound; the reads themselves pass.
+- A layout step that fails leaves its database behind, so a later `make` in
+  the same build folder goes on from it. `make signoff` starts from an empty
+  folder and is not affected.
 - The top's power and its SRAMs' share fall against release 1.3.2's
   139.15 mW mostly because the kit's views give every SRAM the same clock
   energy whatever its width, and the top has seven SRAMs instead of nine. No
@@ -169,27 +189,29 @@ Open points, none of them a failure of the sign-off command:
 
 ## Targets and results
 
-The area recovery in the derivative's top, from run 64 of `runs/table.rst`
-(its sign-off run in the working build) and run 71 (the clean checkout of
-the release commit 61a2ee6, which rebuilt the same layout), against the
-derivative as released (run 62). The tile's figures are release 1.3.1's.
+The load port's reset repair, from run 73 of `runs/table.rst` (its sign-off
+run in the working build) and run 74 (the clean checkout of the release
+commit 040c89b, which rebuilt the same layout), against the area recovery
+(run 64). The tile's
+figures are release 1.3.1's.
 
 | Target | Specification | Measured |
 |---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 833.33 ps (1.2 GHz), setup at least +15 ps, hold met in every mode and corner | met: setup +21.6 ps (tile), +44.1 ps (top, +53.9 in run 62); hold +11.2 ps, +4.45 ps (+5.6) |
+| Core clock at SS, 0.63 V, 100 C | 833.33 ps (1.2 GHz), setup at least +15 ps, hold met in every mode and corner | met: setup +21.6 ps (tile), +49.2 ps (top, +44.1 in run 64); hold +11.2 ps, +5.41 ps (+4.45) |
 | Fabric clock | 1,666.67 ps (600 MHz) | met, in the same runs |
-| The top's own cells and their area | at most 29,100 and 4,530 µm² | 27,762 and 4,393.9 µm² (32,332 and 4,838.1) |
-| Repair buffers, hold cells and rebuilt cells together | at most 9,140 | 7,801 (12,371): 4,268 repair buffers, 2,577 hold cells, 956 rebuilt |
-| Weight buses' repair buffers | no more than release 1.3.1's, read outputs and read-to-spine together at most 629 | 852 in all (2,496); 251 (723) |
-| The top's own power at TT under the workload | at most 17.05 mW | 16.48 mW (17.95) |
-| Top power at TT under the workload | at most 132.18 mW | 131.03 mW |
-| Flow's final slacks against sign-off's | within 2% of the period | setup 38.7 against 44.1 ps, hold 7.7 against 4.45 ps |
-| Core-clock spread across the hierarchy | within 100 ps at SS and FF, with the seven SRAM clock pins | 72.96 ps at SS, 62.26 ps at FF (70.44, 52.84) |
-| SLVT share | at most 25% | 11.0% of the top's cells but spares (12.3% by the same count in run 62), 9.4% (tile) |
-| Static IR drop | within 1.5% per rail at the top | 1.10% (VDD), 1.17% (VSS) |
-| Global routing and detailed routing | no overflow, no router violation | no overflow (40 gcell edges over the router's reserve after the recovery, 16 before), 0 violations |
-| Flat timing of the stall, broadcast and weight paths | met at SS and FF | met (weight hold at FF +10.1 ps, the worst section) |
+| The top's own cells and their area | at most 29,100 and 4,530 µm² | 26,802 and 4,316.1 µm² (27,762 and 4,393.9) |
+| Repair buffers, hold cells and rebuilt cells together | at most 9,140 | 6,797 (7,801): 3,851 repair buffers, 1,945 hold cells, 1,001 rebuilt |
+| Weight buses' repair buffers | no more than release 1.3.1's, read outputs and read-to-spine together at most 629 | 740 in all (2,496); 277 (251) |
+| The top's own power at TT under the workload | at most 17.05 mW | 15.79 mW (16.48) |
+| Top power at TT under the workload | at most 132.18 mW | 130.51 mW (131.03) |
+| Flow's final slacks against sign-off's | within 2% of the period | setup 47.1 against 49.2 ps, hold 7.4 against 5.41 ps |
+| Core-clock spread across the hierarchy | within 100 ps at SS and FF, with the seven SRAM clock pins | 73.94 ps at SS, 59.80 ps at FF (72.96, 62.26) |
+| SLVT share | at most 25% | 11.8% of the top's cells but spares (11.0% in run 64), 9.4% (tile) |
+| Static IR drop | within 1.5% per rail at the top | 1.06% (VDD), 1.21% (VSS) |
+| Global routing and detailed routing | no overflow, no router violation | no overflow (3 gcell edges over the router's reserve after global routing, 1 after the recovery), 0 violations |
+| Flat timing of the stall, broadcast and weight paths | met at SS and FF | met (weight hold at FF +7.9 ps, the worst section) |
 | Throughput, fault latency, status transfer | as release 1.3.2 | unchanged: 256 MACs per cycle at 4 pixels, fault within 6 cycles, copies within 12.0 fabric cycles |
+| Load port in a core reset | no beat accepted at an edge that the reset holds | met: `load_resets` offers a beat at the first held edge in 40 falls, none accepted; the bench checks every held edge in every run |
 | Ports, pins, pin order and outline | release 1.3.2's | equal, by sign-off's frozen check against release 1.1's start |
 
 ## Building and testing
@@ -200,8 +222,8 @@ The test command is
 
 It runs sign-off's testbench, mutant and coverage checks at both levels; on
 the sources, the bench at 833.33, 888.89 and 784.31 ps with the checks bound
-to the host's handshakes and status snapshot, the handshake mutants and the
-old `PENDING` term at all three periods, the status latency summary on its
+to the host's handshakes and status snapshot, the handshake mutants, the
+old `PENDING` term and the load port's unmasked ready at all three periods, the status latency summary on its
 good and bad inputs, and the proofs of the equivalent mutants with their bad
 inputs; the tile's layout to its views with its equivalence proof and the
 check that synthesis put in no clock gates (with its bad input); the top's
