@@ -829,8 +829,8 @@ clock, and the wide-memory derivative's powers are given in its own section.
 Clocks
 ------
 
-``core_clk`` (888.89 ps) and ``fab_clk`` (1,666.67 ps) enter on the north edge
-and are asynchronous to each other. The block was closed with 27 ps of setup
+``core_clk`` (833.33 ps, 888.89 ps in the 1.125 GHz grade) and ``fab_clk``
+(1,666.67 ps) enter on the north edge and are asynchronous to each other. The block was closed with 27 ps of setup
 and 8 ps of hold uncertainty on ``core_clk``, 50 ps and 8 ps on ``fab_clk``,
 and 5% of on-chip variation. The top clocks its own registers at about the
 tiles' internal insertion delay, so the core-clock skew across the hierarchy
@@ -1168,7 +1168,7 @@ corner, without port drivers, since the clock port's driver would otherwise
 enter every arc. The top's synthesis reads the slow view with the tile as a
 black box, and its layout and sign-off read the views of each corner. The
 tile's functional ports have 20% of the core period outside the tile
-(177.78 ps) and its scan ports 30%. The top drives and takes every tile port
+(166.67 ps, 177.78 ps in the 1.125 GHz grade) and its scan ports 30%. The top drives and takes every tile port
 from registers beside the tile's pins, and only ``stall`` reaches logic
 inside the tile before a register. The flat timing checks the stall,
 broadcast and weight paths and the SRAMs' inputs and reads across both

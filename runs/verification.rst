@@ -771,7 +771,7 @@ stand as checks of their own rather than as the cover of a survivor. The
 checker takes each pixel's sum only from a valid queue head.
 
 Load port's reset repair
------------------------
+------------------------
 
 The load port's ``ld_ready`` is masked by the synchronized core reset, and
 the bench checks every edge that a core reset holds and has an eleventh run,
