@@ -79,7 +79,8 @@ area recovery (run 64):
        lock and the record, ``make signoff`` exiting 0 on a clean checkout
      - passed (run 71)
      - SIGNOFF PASS for both with the lock and the record, ``make signoff``
-       exit 0 after 74.4 minutes on a clean checkout of 040c89b (run 74)
+       exit 0 after 74.4 minutes on a clean checkout of 040c89b (run 74);
+       CI 919 s on a clean checkout of 6006fad (18 checks passed)
 
 For the SoC, the abstract, the pins, the SRAMs and their places, and the
 scan chains' ports, clocks, lengths and polarity are unchanged. The top's

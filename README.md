@@ -234,8 +234,9 @@ netlists; and the floorplan check of both routed levels with its bad inputs.
 The bench's runs on the final netlists, the status latency summary of all
 runs and every other project check run only in `make signoff`. Independent
 steps run side by side, each printing its log when it ends. `.ci/run`
-installs what it needs and calls it; on this machine it took 600 s (18
-checks passed) on a clean checkout of 0999972. The checkout needs the history back to release
+installs what it needs and calls it; on this machine it took 919 s (18
+checks passed) on a clean checkout of 6006fad, with an empty environment
+but for `PATH` and an empty home folder. The checkout needs the history back to release
 1.1 (commit 937af92), since make builds that release in a worktree and takes
 the tile's power test sources from release 1.3.2's commit.
 
